@@ -1,0 +1,370 @@
+Nikau-RMC interface specification
+=================================
+
+Nikau-RMC matches arriving message headers against receives that the host has posted. Headers arrive on the receive link, postings on the posting link, and one result for each header leaves on the DMA link, in header arrival order. Postings that cannot be held are returned on the DMA link as refusal records. Lists that overflow the on-chip cache are kept in host memory, which the engine reads and writes over an AXI4 master. Software controls the engine over an AXI4-Lite slave.
+
+Everything at the ports is synchronous to ``clk`` (1.0 GHz). The AXI4-Lite slave runs on ``lite_clk``, which is ``clk`` divided by two inside the block and published at the ``lite_phase`` output.
+
+Ports
+-----
+
+Links
+~~~~~
+
+Each link is a valid/ready pair. A transfer takes place at a rising edge of ``clk`` at which both valid and ready are high. A sender must hold valid and the data stable until the transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, synchronous to ``clk``
+   * - ``rx_valid``, ``rx_ready``
+     - in, out
+     - 1, 1
+     - receive link handshake
+   * - ``rx_data``
+     - in
+     - 128
+     - header
+   * - ``post_valid``, ``post_ready``
+     - in, out
+     - 1, 1
+     - posting link handshake
+   * - ``post_data``
+     - in
+     - 128
+     - posting
+   * - ``dma_valid``, ``dma_ready``
+     - out, in
+     - 1, 1
+     - DMA link handshake
+   * - ``dma_data``
+     - out
+     - 128
+     - result or refusal record
+   * - ``lite_phase``
+     - out
+     - 1
+     - high in the ``clk`` cycle that ends with a rising edge of ``lite_clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     - test mode: RAM read data from the collars' observation registers
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20, 20
+     - scan chains: bits 4s to 4s+3 belong to slice s, bits 16 to 19 to the top
+
+Host memory master (AXI4)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The master has no ID signals, so every channel is in order. Addresses are 64 bits and data 256 bits. Only the signals below exist. AxPROT, AxCACHE, AxLOCK, AxQOS and user signals are not driven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Signals
+   * - write address
+     - ``m_axi_awvalid``, ``m_axi_awready``, ``m_axi_awaddr[63:0]``, ``m_axi_awlen[7:0]``, ``m_axi_awsize[2:0]``, ``m_axi_awburst[1:0]``
+   * - write data
+     - ``m_axi_wvalid``, ``m_axi_wready``, ``m_axi_wdata[255:0]``, ``m_axi_wstrb[31:0]``, ``m_axi_wlast``
+   * - write response
+     - ``m_axi_bvalid``, ``m_axi_bready``, ``m_axi_bresp[1:0]``
+   * - read address
+     - ``m_axi_arvalid``, ``m_axi_arready``, ``m_axi_araddr[63:0]``, ``m_axi_arlen[7:0]``, ``m_axi_arsize[2:0]``, ``m_axi_arburst[1:0]``
+   * - read data
+     - ``m_axi_rvalid``, ``m_axi_rready``, ``m_axi_rdata[255:0]``, ``m_axi_rresp[1:0]``, ``m_axi_rlast``
+
+Register slave (AXI4-Lite)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_awaddr[11:0]``, ``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_bvalid``, ``s_axil_bready``, ``s_axil_bresp[1:0]``, ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_araddr[11:0]``, ``s_axil_rvalid``, ``s_axil_rready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]`` and the channel reset ``s_axil_aresetn`` (active low). Every one of them is sampled and driven at rising edges of ``lite_clk``. ``lite_clk`` rises at every rising edge of ``clk`` at which ``lite_phase`` is sampled high. While ``rst_n`` is low, ``lite_phase`` is held high and ``lite_clk`` equals ``clk``.
+
+Formats
+-------
+
+A key is the 80-bit triple of context, source and tag.
+
+.. list-table:: Header (``rx_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - tag
+   * - 63:32
+     - source
+   * - 79:64
+     - context
+   * - 103:80
+     - message id
+   * - 127:104
+     - length
+
+.. list-table:: Posting (``post_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 79:0
+     - key, as in the header
+   * - 95:80
+     - posting sequence
+   * - 127:96
+     - buffer handle
+
+.. list-table:: Result and record (``dma_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - kind
+   * - 5:4
+     - slice
+   * - 13:6
+     - set
+   * - 15:14
+     - zero
+   * - 39:16
+     - message id (zero in a posting record)
+   * - 63:40
+     - length (zero in a posting record)
+   * - 79:64
+     - context (zero in a posting record)
+   * - 95:80
+     - posting sequence of the matched or returned posting (zero for unexpected and error results)
+   * - 127:96
+     - buffer handle of the matched or returned posting (zero for unexpected and error results)
+
+.. list-table:: Kinds
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Record of
+     - Meaning
+   * - 1
+     - hit
+     - header
+     - matched a posting held in the cache
+   * - 2
+     - overflow hit
+     - header
+     - matched a posting fetched from host memory
+   * - 3
+     - unexpected
+     - header
+     - no posting on the key; the set is diverted
+   * - 4
+     - refused
+     - posting
+     - not held; the set is diverted
+   * - 5
+     - error
+     - header
+     - not matched because of a fatal AXI error
+   * - 6
+     - posting error
+     - posting
+     - not placed because of a fatal AXI error
+
+Hashing
+-------
+
+Every key maps to one slice, one set and one fingerprint. Here k[i] is bit i of the key, and byte j is k[8j+7:8j].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Bits
+     - Function
+   * - slice
+     - 2
+     - bit 0 is the XOR over j = 0 to 9 of k[8j + (j mod 8)], bit 1 the XOR of k[8j + ((j + 3) mod 8)]
+   * - set
+     - 8
+     - XOR of the ten key bytes and the slice's seed
+   * - fingerprint
+     - 24
+     - k[23:0] XOR k[55:32] XOR k[79:56]
+
+The 34 bits have rank 34 over the key, so the keys of one slice reach all 256 sets and all fingerprints.
+
+Matching
+--------
+
+The engine keeps, for every set of every slice, an ordered list of at most eight postings, oldest first, and a count of diverting records. The first four postings of a list are held in the cache, the rest in the set's overflow segment in host memory (while a fetch runs, some of the first four may still be in host memory). Postings and headers take effect in the order in which they were accepted. When a posting and a header are accepted in the same cycle, the posting takes effect first.
+
+A posting on key K in set S:
+
+1. After a fatal AXI error, it returns as a posting error record.
+2. Otherwise, when the diversion count of S is not zero, it is refused.
+3. Otherwise, when the list of S holds eight postings, it is refused.
+4. Otherwise it is appended to the list, and produces no record.
+
+A refusal adds one to the diversion count of S.
+
+A header on key K in set S:
+
+1. After a fatal AXI error, it completes with kind error.
+2. Otherwise, when the list of S holds a posting on K, the oldest such posting is removed from the list, and the result is a hit or an overflow hit that carries its posting sequence and buffer handle. The kind is hit when the posting was in the cache and overflow hit when it was fetched from host memory. On an engine that has been idle, the first four postings of the list are in the cache.
+3. Otherwise the result is unexpected, and the diversion count of S rises by one.
+
+A set is diverted while its count is not zero. Headers on a diverted set still match its postings. The host takes each unexpected and refused record into its own lists and then writes the set's count back to RELEASE, which subtracts it. A count never falls below zero. When any set of a slice reaches a count of 32, that slice stops taking operations from its dispatch queue until every count of the slice is below 32 again, so that no count can wrap. Operations for the other slices go on until the slice's dispatch queue is full.
+
+Host rules
+~~~~~~~~~~
+
+The engine's ordering guarantee holds when the host keeps these rules:
+
+- While the host holds a refused posting on key K, it keeps every later posting on K in its own list and does not send it.
+- The host returns a record to RELEASE only after every posting that it sent before it took the record has finished, which it sees in POSTINGS_DONE.
+- The host does not write overflow segments while the engine is enabled.
+
+Results
+~~~~~~~
+
+Header results leave in header arrival order. Refusal and posting error records are not ordered against header results. When both kinds wait, the DMA link alternates between them. A hit on an idle engine leaves at most 12 cycles after its header was accepted: the header is accepted at edge 0, and the result is transferred at edge 12 at the latest, with ``dma_ready`` high.
+
+Host memory layout
+------------------
+
+The overflow segment of set S in slice L is 64 bytes at OVF_BASE + (L x 256 + S) x 64. Slot n (0 to 3) holds a posting in bytes 16n to 16n+15, little endian, with the oldest overflow posting in slot 0. Which slots hold postings is known only to the engine. The engine issues these requests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Burst
+     - Use
+   * - segment read
+     - ARLEN 1, ARSIZE 5, ARBURST INCR, at the segment address
+     - a header finds no posting in the cache while the overflow holds some, or a way has been freed
+   * - spill write
+     - AWLEN 0, AWSIZE 5, INCR, at the segment address + 32 x (n / 2), strobes on bytes 16 x (n mod 2) to 16 x (n mod 2) + 15
+     - a posting appended to the overflow at slot n
+   * - write-back
+     - AWLEN 1, AWSIZE 5, INCR, at the segment address, strobes on the slots that hold postings
+     - the segment after a fetch, compacted toward slot 0
+
+A request on a segment waits for every earlier write to that segment to receive its response. Any response other than OKAY is fatal.
+
+Fatal errors
+~~~~~~~~~~~~
+
+After a non-OKAY response on any read or write, STATUS.FATAL is set. The engine issues no further AXI request, though bursts already under way complete. Every header not yet matched completes with kind error, every posting not yet placed returns as a posting error record, and both input links stop accepting until the core reset.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. A write honours its byte strobes. A write that is not allowed at that time returns SLVERR and changes nothing. An access to any other address returns SLVERR, and a read of it returns zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - CONTROL
+     - RW
+     - 0
+     - bit 0 ENABLE: the links accept traffic. A write during a clear or a BIST run returns SLVERR
+   * - 0x04
+     - STATUS
+     - RO
+     - 0
+     - bit 0 ENABLE, bit 1 IDLE (no operation accepted and unfinished, no memory request outstanding), bit 2 CLEARING, bit 3 BIST_BUSY, bit 4 BIST_DONE, bit 5 BIST_PASS, bit 6 FATAL, bit 7 HOLD (some slice has stopped for its diversion counts)
+   * - 0x08
+     - BIST_CONTROL
+     - WO
+     - 0
+     - bit 0 START. Allowed when ENABLE is 0 and the engine is idle and not clearing or running BIST
+   * - 0x0C
+     - BIST_FAIL
+     - RO
+     - 0
+     - one bit a RAM, set when it failed the last run: bit 5L is the tag RAM of slice L, bits 5L+1 to 5L+4 its data RAMs 0 to 3, bit 20 the header RAM, bit 21 the completion RAM, bits 22 and 23 the staging RAMs 0 and 1
+   * - 0x10
+     - SEEDS
+     - RW
+     - 0
+     - byte L is the seed of slice L. Allowed when ENABLE is 0 and the engine is idle and not clearing or running BIST; starts a clear
+   * - 0x14
+     - OVF_BASE_LO
+     - RW
+     - 0
+     - bits 31:6 of the overflow base; bits 5:0 read as zero. Allowed and followed by a clear as for SEEDS
+   * - 0x18
+     - OVF_BASE_HI
+     - RW
+     - 0
+     - bits 63:32 of the overflow base. Allowed and followed by a clear as for SEEDS
+   * - 0x1C
+     - RELEASE
+     - WO
+     - 0
+     - bits 7:0 set, bits 9:8 slice, bits 21:16 count to subtract. Always allowed; ignored during a clear
+   * - 0x20
+     - POSTINGS_ACCEPTED
+     - RO
+     - 0
+     - postings accepted on the posting link, modulo 2^32
+   * - 0x24
+     - POSTINGS_DONE
+     - RO
+     - 0
+     - postings placed, refused or returned as errors, modulo 2^32
+   * - 0x28
+     - BIST_CYCLES
+     - RO
+     - 0
+     - ``clk`` cycles of the last BIST run, from the START write to BIST_DONE
+
+Resets, clears and modes
+------------------------
+
+``rst_n`` resets the whole design, including the AXI4-Lite channel logic, and starts a clear. An AXI4-Lite or AXI4 access in flight is abandoned without a response, so the NIC resets the masters and the interconnect behind these ports whenever it asserts ``rst_n``. ``s_axil_aresetn`` alone resets only the AXI4-Lite channel logic: an access in flight is abandoned, no register changes, and the next access after its release is served normally.
+
+A clear takes 256 cycles. It empties every set (valid bits, overflow counts and diversion counts), so every posting is discarded. It follows the core reset, every BIST run, and every write of SEEDS, OVF_BASE_LO or OVF_BASE_HI. While ``rst_n`` is low, during a clear, during a BIST run, while ENABLE is 0, and after a fatal error, ``rx_ready`` and ``post_ready`` are low.
+
+A BIST run tests all 24 RAMs at once with March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) over 256 addresses, first with a solid and then with a checkerboard background. It ends with BIST_DONE, sets BIST_PASS when no RAM failed, and then clears the engine. A run takes under 40,000 cycles.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``clk`` 1.0 ns, ``lite_clk`` 2.0 ns
+   * - bist
+     - 0
+     - 0
+     - as func, with the collars selected by a BIST run
+   * - shift
+     - 1
+     - 1
+     - ``clk`` 10 ns, every clock gate open
