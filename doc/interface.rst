@@ -95,6 +95,29 @@ Register slave (AXI4-Lite)
 
 ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_awaddr[11:0]``, ``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_bvalid``, ``s_axil_bready``, ``s_axil_bresp[1:0]``, ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_araddr[11:0]``, ``s_axil_rvalid``, ``s_axil_rready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]`` and the channel reset ``s_axil_aresetn`` (active low). Every one of them is sampled and driven at rising edges of ``lite_clk``. ``lite_clk`` rises at every rising edge of ``clk`` at which ``lite_phase`` is sampled high. While ``rst_n`` is low, ``lite_phase`` is held high and ``lite_clk`` equals ``clk``.
 
+Register port clock
+~~~~~~~~~~~~~~~~~~~
+
+``lite_clk`` is not a port. It is ``clk`` gated on every second cycle inside the block, and ``lite_phase`` gives its phase at the boundary. The NIC clocks its AXI4-Lite master either on ``clk`` with every register of the master enabled by ``lite_phase``, or on a 500 MHz clock divided from ``clk`` whose rising edges are aligned with ``lite_phase`` to those of ``lite_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``s_axil_*``
+     - ``lite_clk``, 2.0 ns
+     - 1.0 ns
+     - 1.0 ns
+   * - ``lite_phase``
+     - ``clk``, 1.0 ns
+     -
+     - 0.40 ns
+
+The first rising edge of ``clk`` at which ``rst_n`` is sampled high is a rising edge of ``lite_clk``, and from then on every second edge is. In scan shift ``lite_clk`` equals ``clk``.
+
 Formats
 -------
 
@@ -227,6 +250,8 @@ A header on key K in set S:
 2. Otherwise, when the list of S holds a posting on K, the oldest such posting is removed from the list, and the result is a hit or an overflow hit that carries its posting sequence and buffer handle. The kind is hit when the posting was in the cache and overflow hit when it was fetched from host memory. On an engine that has been idle, the first four postings of the list are in the cache.
 3. Otherwise the result is unexpected, and the diversion count of S rises by one.
 
+The kind of a match follows from the position of the matched posting in its list when the header takes effect. A posting at position 5 to 8 is in host memory, and the result is an overflow hit. A posting at position 1 to 4 gives a hit, except while a fetch of S is under way, when it may give either kind. A fetch of S is under way from the header that starts it (a miss while the overflow holds postings, or a hit that frees a way while it does) until the fetched postings are in the cache and the segment has been written back.
+
 A set is diverted while its count is not zero. Headers on a diverted set still match its postings. The host takes each unexpected and refused record into its own lists and then writes the set's count back to RELEASE, which subtracts it. A count never falls below zero. When any set of a slice reaches a count of 32, that slice stops taking operations from its dispatch queue until every count of the slice is below 32 again, so that no count can wrap. Operations for the other slices go on until the slice's dispatch queue is full.
 
 Host rules
@@ -235,13 +260,21 @@ Host rules
 The engine's ordering guarantee holds when the host keeps these rules:
 
 - While the host holds a refused posting on key K, it keeps every later posting on K in its own list and does not send it.
-- The host returns a record to RELEASE only after every posting that it sent before it took the record has finished, which it sees in POSTINGS_DONE.
+- The host may return part of a set's count to RELEASE at any time, as long as at least one record of the set stays unreturned. The RELEASE that brings a set's count to zero is written only after every posting that the host sent before it took the set's last record has finished, which it sees in POSTINGS_DONE. A set stays diverted while its count is above zero, so a posting still on the link is refused, and a slice held at a count of 32 resumes as soon as the host has returned part of the count.
 - The host does not write overflow segments while the engine is enabled.
+
+The host also keeps these rules of operation, which the engine does not check:
+
+- Every unexpected and refused record is returned to RELEASE, with the slice and set that it carries, and no more is returned for a set than the host has taken for it. A set whose records are not returned stays diverted, and at a count of 32 its slice stops.
+- SEEDS, OVF_BASE_LO and OVF_BASE_HI are written, and BIST is started, only after ENABLE has been cleared and STATUS reads IDLE 1, CLEARING 0 and BIST_BUSY 0.
+- OVF_BASE points to 65,536 bytes of host memory (4 slices x 256 sets x 64 bytes), aligned to 64 bytes, that nothing else writes while the engine is enabled. The region needs no initial contents, because the engine reads a segment only after it has written it since the last clear.
+- After a clear the host treats every posting that it sent before as discarded and every diversion count as zero, and it returns no record taken before the clear.
+- After STATUS.FATAL is set the host asserts ``rst_n`` before it uses the engine again.
 
 Results
 ~~~~~~~
 
-Header results leave in header arrival order. Refusal and posting error records are not ordered against header results. When both kinds wait, the DMA link alternates between them. A hit on an idle engine leaves at most 12 cycles after its header was accepted: the header is accepted at edge 0, and the result is transferred at edge 12 at the latest, with ``dma_ready`` high.
+Header results leave in header arrival order. Refusal and posting error records are not ordered against header results. When both kinds wait, the DMA link alternates between them. Posting records of one slice leave in the order in which the slice produced them, so the records of one set leave in posting order. A diverting record has been added to its set's count before it is transferred on the DMA link. A hit on an idle engine leaves at most 12 cycles after its header was accepted: the header is accepted at edge 0, and the result is transferred at edge 12 at the latest, with ``dma_ready`` high.
 
 Host memory layout
 ------------------
@@ -340,10 +373,16 @@ Registers are 32 bits wide at word addresses. A write honours its byte strobes. 
      - 0
      - ``clk`` cycles of the last BIST run, from the START write to BIST_DONE
 
+An address whose bits 1:0 are not zero is not a register address. A write to a read-only register returns SLVERR, and a read of a write-only register returns zero with OKAY. In a write of BIST_CONTROL or RELEASE, a byte whose strobe is low is taken as zero. An allowed write of SEEDS, OVF_BASE_LO or OVF_BASE_HI starts a clear whatever its strobes. The slave serves one write and one read at a time, and takes the write address and write data in either order.
+
+The reset column gives the value while ``rst_n`` is low. STATUS.CLEARING reads 1 during the clear that follows the reset. STATUS.IDLE is 1 when every accepted header's result and every record has been transferred on the DMA link, no operation waits in the engine, and no memory request is outstanding. STATUS.FATAL is cleared only by ``rst_n``.
+
+A write of START clears BIST_DONE, BIST_PASS, BIST_FAIL and BIST_CYCLES, and BIST_PASS is meaningful only while BIST_DONE is 1. POSTINGS_ACCEPTED and POSTINGS_DONE are reset only by ``rst_n`` and keep counting across clears. A posting is counted in POSTINGS_DONE once it has been checked against its set's diversion count and placed in the cache, appended to the overflow, refused or returned as an error. A read returns the value of a register at some cycle between the read's acceptance and its response.
+
 Resets, clears and modes
 ------------------------
 
-``rst_n`` resets the whole design, including the AXI4-Lite channel logic, and starts a clear. An AXI4-Lite or AXI4 access in flight is abandoned without a response, so the NIC resets the masters and the interconnect behind these ports whenever it asserts ``rst_n``. ``s_axil_aresetn`` alone resets only the AXI4-Lite channel logic: an access in flight is abandoned, no register changes, and the next access after its release is served normally.
+``rst_n`` resets the whole design, including the AXI4-Lite channel logic, and starts a clear. An AXI4-Lite or AXI4 access in flight is abandoned without a response, so the NIC resets the masters and the interconnect behind these ports whenever it asserts ``rst_n``. ``s_axil_aresetn`` alone resets only the AXI4-Lite channel logic: an access in flight is abandoned, the reset itself changes no register, and the next access after its release is served normally. A write whose address and data were both accepted before the reset has taken effect, though its response is lost.
 
 A clear takes 256 cycles. It empties every set (valid bits, overflow counts and diversion counts), so every posting is discarded. It follows the core reset, every BIST run, and every write of SEEDS, OVF_BASE_LO or OVF_BASE_HI. While ``rst_n`` is low, during a clear, during a BIST run, while ENABLE is 0, and after a fatal error, ``rx_ready`` and ``post_ready`` are low.
 
@@ -368,3 +407,83 @@ A BIST run tests all 24 RAMs at once with March C- (up w0; up r0 w1; up r1 w0; d
      - 1
      - 1
      - ``clk`` 10 ns, every clock gate open
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+Edge E is the first rising edge of ``clk`` at which ``rst_n`` is sampled low, and edge E0 the first at which it is sampled high again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` asserted in mid-traffic
+     - From E, ``rx_ready``, ``post_ready``, ``dma_valid``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``, ``m_axi_bready`` and ``m_axi_rready`` are low. ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low from the first rising edge of ``lite_clk`` at which ``rst_n`` is sampled low, which is E or the edge after it. A transfer at that edge on the receive or posting link, on AXI4 or on AXI4-Lite is discarded, and a DMA transfer at E counts as delivered. A header accepted before E whose result has not been transferred gets no result, every posting is discarded, and a BIST run stops with its registers at 0
+   * - ``rst_n`` low
+     - No port accepts a transfer, and ``lite_phase`` is high
+   * - first cycles after ``rst_n``
+     - A clear starts at E0 and STATUS.CLEARING reads 1 for its 256 cycles. ENABLE is 0, so the links accept nothing until ENABLE is written 1 after the clear. The AXI4-Lite slave serves every access presented from E0 on. A write of CONTROL during the clear returns SLVERR and a RELEASE has no effect. No AXI4 request is issued before an operation needs one
+   * - ``s_axil_aresetn`` asserted in mid-traffic
+     - From the first rising edge of ``lite_clk`` at which it is sampled low, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low. A transfer at that edge is discarded, and an access in flight is abandoned without a response. The registers keep their values, and the links, the AXI4 master, a BIST run and a clear go on
+   * - first cycles after ``s_axil_aresetn``
+     - The channel is idle at the first rising edge of ``lite_clk`` at which ``s_axil_aresetn`` is sampled high, and an access presented from then on is served normally
+   * - both resets together
+     - as ``rst_n`` alone
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests can meet on one address or resource, or states that their order is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A header and a posting accepted in one cycle
+     - The posting takes effect first. On one key the header can match that posting
+   * - Operations on one set
+     - They take effect one at a time in acceptance order, at up to one a cycle, and their results are those of the list rules above. The kind of a match is given under Matching
+   * - Operations on different sets or slices
+     - Their order changes no result. Header results leave in arrival order and the posting records of one slice in the slice's order. The order between header results and posting records is free
+   * - ``dma_ready`` held low
+     - Results and records wait. When the reorder buffer or the record queue is full, the links stop accepting. Nothing is lost
+   * - A posting and a RELEASE of its set
+     - A posting accepted after the write response of the RELEASE is checked against the reduced count. For a posting accepted before the response either count is allowed
+   * - A RELEASE and a new diverting record of its set at the same time
+     - Both take effect. With a count c and a RELEASE of n, the count becomes c + 1 - n when n is at most c. When n is larger than c, it becomes 0 or 1 (order free)
+   * - A RELEASE larger than the count
+     - The count becomes 0, the write returns OKAY, and the excess is not kept
+   * - A RELEASE during a clear or a BIST run
+     - The write returns OKAY and has no lasting effect, because every count is 0 after the clear
+   * - The hold at 32
+     - When a record brings a count of a slice to 32, the slice stops taking operations and STATUS.HOLD reads 1. The operations inside the slice finish normally and can raise counts further, never to 63. Operations for the other slices go on until the held slice's dispatch queue is full, and then the links stop accepting. Once RELEASE has brought every count of the slice below 32, HOLD falls and the slice resumes. No operation is lost, repeated or reordered
+   * - A CONTROL write that clears ENABLE during traffic
+     - From the write response on, ``rx_ready`` and ``post_ready`` are low. Operations accepted before finish normally, and STATUS.IDLE reads 1 when they have
+   * - A CONTROL write that sets ENABLE
+     - The links may start to accept before or after the write response (order free)
+   * - A write of CONTROL during a clear or a BIST run
+     - SLVERR, no change
+   * - A write of SEEDS, OVF_BASE_LO, OVF_BASE_HI or BIST_CONTROL.START while ENABLE is 1, the engine is not idle, or a clear or a BIST run is under way
+     - SLVERR, no change. This includes a second such write during the clear that the first one started
+   * - An allowed write of SEEDS, OVF_BASE_LO or OVF_BASE_HI
+     - The register changes and a clear starts. STATUS.CLEARING reads 1 from the write response until the clear has ended
+   * - An allowed write of START
+     - STATUS.BIST_BUSY reads 1 from the write response until BIST_DONE is set. BIST_BUSY falls and CLEARING rises in the same cycle
+   * - A read and a write of one register presented in one ``lite_clk`` cycle
+     - Order free. The read returns the old or the new value
+   * - Two memory requests on one segment
+     - The later one waits until every earlier write to the segment has had its response. Requests on different segments go out in any order
+   * - A non-OKAY response on AXI4
+     - STATUS.FATAL is set. Each header accepted and not yet given a result completes exactly once, with its normal result or with kind error (free for each header). Each posting accepted and not yet counted in POSTINGS_DONE takes effect normally or returns as a posting error record (free for each posting). Every transfer accepted after the response completes as an error. No AXI4 request is presented for the first time more than one cycle after the edge at which the response is transferred. A request already presented is held until it is accepted, and its burst completes. ``m_axi_bready`` and ``m_axi_rready`` stay high, so every outstanding response is taken. A later error response has no further effect
+   * - A clear or a BIST run and traffic
+     - Neither meets an operation, because both start only on an idle engine with ENABLE at 0 (or after ``rst_n``). The links accept nothing until ENABLE is written 1 after the clear
+
+Open points
+-----------
+
+These points are not yet decided.
+
+- The largest number of operations that can be inside a slice behind ``req_ready`` with ``MISS_TRACKERS`` at 24 must be below 32, so that no count reaches 63. It is not yet counted.
+- The number of cycles between a non-OKAY response and the fall of ``rx_ready`` and ``post_ready`` is not fixed.

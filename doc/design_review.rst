@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Findings R1 to R10 come from that review. Findings S1 to S5 come from a second review of the plan as fixed. Every finding below was shown with a failing case, and the plan and :doc:`interface` carry the fixes.
+
+The tests are the testbench's runs, named by their plusargs. The scripts are the project's own scripts on the routed levels. None of them has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 29 18 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Run
+   * - R1
+     - A header read its tag word at edge 4 and wrote the consume at edge 6, so a header two cycles later in the same slice met that write on the single port. With a posting taking a read and a write as well, the port was 80 to 100% busy on the sustained workload, which gave 810 to 950 headers per 1,000 cycles.
+     - serious
+     - Live valid bits are kept in per-set flops, so a consume writes no RAM. Valid bits and ranks are rewritten at placement or refill, tag writes wait in a buffer behind reads, and each slice has an eight-entry dispatch queue. The port load is 0.75.
+     - ``+test=workload`` (headers per 1,000 cycles), assertion of at most one tag RAM access a cycle
+     - no
+   * - R2
+     - Headers on one key at cycles 0 to 3 were held two stages each. They ran at one every three cycles, and the fourth left 17 cycles after it was accepted.
+     - minor
+     - The pending tag word and the per-set flops are forwarded into the compare stage, and there is no hold.
+     - ``+test=latency`` (back-to-back headers on one set, one result a cycle)
+     - no
+   * - R3
+     - Eight postings on key K were accepted and a ninth was refused and kept by the host. A hit made room, a tenth was accepted into the overflow, and the next header matched the tenth ahead of the ninth. In a second case the host posted P before it had seen an unexpected record on the key, and a later header matched P.
+     - serious
+     - A refused posting or an unexpected header diverts its set, and every posting on a diverted set is refused until the host has returned the set's records through RELEASE.
+     - ``+test=diversion`` (both sequences), ``make model`` (message model)
+     - no
+   * - R4
+     - A hit on key A started a refill. A hit on cached key C in the same set was chained behind it and waited for host memory, and the reorder buffer stalled every later header.
+     - serious
+     - Only operations that need the overflow, or whose fingerprint equals that of a pending tracker's key, are chained. A refill counts the free ways again when its segment arrives.
+     - ``+test=overflow`` (hit during a refill of its set within 12 cycles), ``make model``
+     - no
+   * - R5
+     - Ready was registered across the slice edge with no buffer. With A and B on set 5 followed by C and D, the spine stage sent C and D before it saw ready fall, and C overwrote the held B.
+     - serious
+     - The receiving end of every valid/ready pair has a skid buffer of three entries, bypassed when empty.
+     - ``+test=random +stress=1`` (random ``dma_ready`` and memory readiness, skid buffer assertions that nothing is dropped)
+     - no
+   * - R6
+     - A seed written while postings were held left a posting in its old set, so its key then missed. A new overflow base made the engine fetch foreign memory as postings. A BIST run left overflow counts at 4, so a new posting was refused or wrote over the oldest slot.
+     - serious
+     - A write of a seed or of the overflow base, and every BIST run, end with the clear that follows the core reset, which discards every posting.
+     - ``+test=clears`` (a posting, a seed write and a lookup, then a posting into the overflow, a BIST run and a new posting)
+     - no
+   * - R7
+     - The core reset alone dropped a read that the AXI4-Lite slave had accepted, and the master waited for RVALID for ever.
+     - serious
+     - Both AXI ports are in the core reset's domain, and the NIC resets their masters and interconnect with ``rst_n``. ``s_axil_aresetn`` alone resets only the AXI4-Lite channel.
+     - ``+test=reset_core``, ``+test=reset_lite`` (each in mid-traffic, with an access in the first cycle after the reset)
+     - no
+   * - R8
+     - A write-back returned SLVERR while host memory still held two postings of the segment. A chained header then fetched one of them and matched it a second time.
+     - serious
+     - After a fatal error no AXI request is issued, every unmatched header completes with kind error, and every unplaced posting returns as a posting error record.
+     - ``+test=axi_error`` (SLVERR on a write-back with a chained header behind it)
+     - no
+   * - R9
+     - ENABLE written to 1 during a BIST run was accepted, and postings then disturbed the March sequence.
+     - minor
+     - A CONTROL write during a BIST run or a clear returns SLVERR, and the links accept nothing during a run.
+     - ``+test=bist``, ``+test=registers``
+     - no
+   * - R10
+     - An early RAM clock of 60 ps left 40 ps for every other skew term, while flop spread alone takes 25 to 40 ps on this kit.
+     - serious
+     - The RAM clock is at most 25 ps early, one delay cell on each RAM input covers the rest of the 55 ps hold, and the 100 ps skew budget is written as a sum of terms.
+     - clock insertion and skew script, both levels flat
+     - no
+   * - S1
+     - After a RELEASE, a later posting on key K was placed in the cache while the host still held an earlier refused posting on K, and the next header on K matched the later posting.
+     - serious
+     - A host rule in the specification. While the host holds a refused posting on K, it keeps every later posting on K in its own list.
+     - ``+test=diversion`` (host model keeps the rule, directed sequence), ``make model``
+     - no
+   * - S2
+     - A posting P was still on the posting link when a header on its key went unexpected. The host took the record and returned it, the count reached zero before P arrived, P was placed, and the unexpected message never met P.
+     - serious
+     - The POSTINGS_DONE register and a host rule, by which a record is returned only after every posting sent before it was taken has finished.
+     - ``+test=diversion`` (RELEASE with a posting in flight), ``make model``
+     - no
+   * - S3
+     - With one diversion count for a whole slice, steady traffic always leaves some record outstanding, so the count never reaches zero. No diverted set is released, and diversion spreads to every set.
+     - serious
+     - A 6-bit count for each set, returned set by set through RELEASE.
+     - ``+test=diversion`` (one set diverted under steady traffic while the others keep placing), ``+test=workload``
+     - no
+   * - S4
+     - The RAMs' read data is unknown in scan, so the compare and select logic fed by the RAMs cannot be controlled and is not testable.
+     - serious
+     - In scan mode each collar drives its RAM's read data from its observation flops.
+     - scan flush script, with a capture cycle through the bypass
+     - no
+   * - S5
+     - The slice's 16-bit count could wrap after enough unreturned records and release its diverted sets early.
+     - serious
+     - A slice stops taking operations while any of its sets has a count of 32 or more. That leaves room for the operations already inside it, so a 6-bit count never wraps.
+     - ``+test=diversion`` (a set driven to 32 without RELEASE, HOLD, resumption after RELEASE, nothing lost)
+     - no
+
+Two risks were noted without a failing case. About 1,050 wires cross the middle of the spine, on 58% of its M4 and M6 tracks, and the flat timing script and the first global route judge it. The top's IR share of 2.0% depends on logic power that is not yet known, and the IR sum script judges it at the first power run.

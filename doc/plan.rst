@@ -1,0 +1,681 @@
+Nikau-RMC design plan
+=====================
+
+Nikau-RMC is the match engine of the NIC. Arriving message headers are matched against receives that the host has posted, and one result for each header leaves for the DMA engine in arrival order. Posted receives are held in a set-associative cache of four slices, backed by an overflow store in host memory that the engine reads and writes over an AXI4 master. The design is one top level, ``nikau_rmc``, with four instances of one hardened partition, ``rmc_slice``. It is built in ASAP7 at 1.0 GHz.
+
+What is seen at the top ports and registers is specified in :doc:`interface`, and the notes for the NIC are in :doc:`integration`.
+
+Operation
+---------
+
+A key is the 80-bit triple of context, source and tag. Every key maps by hash to one slice and one set, so every posting and every header on a key meets in one set of one slice, in the order in which they were accepted. Each set keeps an ordered list of at most eight postings. The oldest four are held in the four ways of the cache, and the others in the set's overflow segment in host memory.
+
+A posting is placed in a free way when its set has one and the set's overflow is empty. Otherwise it is appended to the overflow segment. A posting on a set that already holds eight postings is refused and returned to the host as a record. An accepted posting produces no record.
+
+A refused posting or an unexpected header diverts its set. Each set has a 6-bit count of the diverting records it has produced, and the set is diverted while its count is not zero. Every posting on a diverted set is refused, so a posting that the host holds is never overtaken by a later one in the cache. Headers on a diverted set still match the postings the set holds, which are older than anything the host holds. The host subtracts from a set's count through the RELEASE register once it has taken the records into its own lists. A slice stops taking operations from its dispatch queue while any of its sets has a count of 32 or more. The operations already inside the slice can add at most about 30 to a count, so a count never reaches 63 and never wraps.
+
+A header looks up its set. A fingerprint hit is confirmed against the full key, and the oldest confirmed way wins. The way's live valid bit is cleared (the posting is consumed) and the result is a hit. When no way matches and the overflow is empty, the result is unexpected. When no way matches and the overflow holds postings, a miss tracker fetches the segment, matches its oldest posting on the key, moves the oldest remaining postings into free ways and writes the rest back compacted toward slot 0. The header then completes as an overflow hit or as unexpected.
+
+A set's cached postings are always older than its overflow postings. A hit that frees a way while the overflow holds postings starts a refill tracker, so a set is either full in the cache or has an empty overflow, except while a tracker runs. While a tracker owns a set, a later operation on that set takes a tracker of its own, chained behind the first, when it needs the overflow (a miss while the overflow holds postings, or a posting that must spill) or when its fingerprint equals that of a pending tracker's key. A chained tracker starts when its predecessor has completed, after the predecessor's last write has had its response. A header that is confirmed in the cache on another key completes at once. A refill counts the free ways again when its segment arrives. When a header and a posting are accepted in the same cycle, the posting is ordered first.
+
+The tag RAM has one port and no write mask. The live valid bit of each way is kept in per-set flops, so a consume writes no RAM, and the RAM's valid bits and ranks are rewritten at the next placement or refill of the set. A posting reads and writes the tag word, which takes two port cycles. Tag writes wait in a short buffer behind reads. The pending tag word and the per-set flops are forwarded into the compare stage, so operations on one set follow each other at full rate without a hold.
+
+Header results leave in arrival order through a 128-entry reorder buffer. Refusal records are not ordered against header results. An AXI error response on any read or write is fatal. From then on no AXI request is issued, every header not yet matched completes with kind error, every posting not yet placed returns as a posting error record, and both input links stop accepting until the core reset.
+
+Formats
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Bits
+     - Fields
+   * - Header (``rx_data``)
+     - 128
+     - tag [31:0], source [63:32], context [79:64], message id [103:80], length [127:104]
+   * - Posting (``post_data``)
+     - 128
+     - key [79:0], posting sequence [95:80], buffer handle [127:96]
+   * - Data RAM word
+     - 128
+     - the posting as received
+   * - Tag RAM word
+     - 128
+     - way w in [27w+26:27w] with fingerprint (24 bits), valid (1) and rank (2), zero in [127:108]
+   * - Overflow segment
+     - 512
+     - slots 0 to 3 of one posting each, oldest in slot 0, at OVF_BASE + (slice x 256 + set) x 64
+   * - Completion record (``rsp_data``)
+     - 64
+     - kind [3:0], set [11:4], posting sequence [27:12], buffer handle [59:28], zero [63:60]
+   * - Header RAM word
+     - 64
+     - context (16), message id (24) and length (24) of the header, written at acceptance
+   * - Result (``dma_data``)
+     - 128
+     - as specified in :doc:`interface`
+
+The set index is the XOR fold of the key's ten bytes, XORed once with the slice's 8-bit seed. It is the remote-set function of "UUC: Uniformly Utilised Last Level Cache of Modern Multicore Processors" (section 3.C, equation 2) without its home-set term, so the rule that inverts the low index bit on a collision with the home set does not apply. The slice select (2 bits) and the fingerprint (24 bits) are other GF(2)-linear functions of the key, given in :doc:`interface`. The 34 bits have rank 34 over the 80 key bits, so the keys of one slice reach all 256 sets and all fingerprints. A slice select that is a fold of the same bytes would reach only 64 sets in each slice, and a test shows that this does not happen.
+
+Units
+-----
+
+.. list-table:: Top (``nikau_rmc``, about 16,000 cells)
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Ingress
+     - registers both links, computes the slice select, allocates a reorder-buffer entry for each header and orders a same-cycle posting first
+   * - Reorder buffer
+     - 128 entries in two 128x64 RAMs. The header RAM is written at acceptance, the completion RAM when the slice's completion record arrives. Retirement reads both at the head, one entry a cycle
+   * - Dispatch
+     - one eight-entry queue for each slice (bypassed when empty) and a spine stage in front of each slice
+   * - Result merge
+     - takes one slice response a cycle (round robin, with backpressure) and alternates header results and posting records on the DMA link when both wait
+   * - List fetch unit
+     - takes slice memory requests, issues the AXI4 bursts, stages segments in two 64x256 RAMs, streams them to the slice and reports write completion
+   * - BIST controller
+     - March C- with solid and checkerboard backgrounds on all 24 RAMs at once, broadcast to the collars, one fail bit for each RAM
+   * - Registers
+     - AXI4-Lite channel logic on ``lite_clk``. The registers themselves are in the core domain
+   * - Clock divider
+     - toggle flop and clock gate that give ``lite_clk`` and ``lite_phase``
+
+.. list-table:: Slice (``rmc_slice``, about 24,000 cells)
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Input
+     - input registers and skid buffers of the request and memory response ports, set index
+   * - Tag pipeline
+     - tag RAM read, four fingerprint compares with forwarding, candidate mask and ranks, data RAM enables
+   * - Data pipeline
+     - data RAM reads of the candidate ways, four 80-bit compares, oldest-match select by rank
+   * - Write-back
+     - tag write buffer, tag and data writes for placement and refill
+   * - Set state
+     - for each of 256 sets four live valid bits, a 3-bit overflow count and a 6-bit diversion count
+   * - Miss trackers
+     - ``MISS_TRACKERS`` trackers (8 to 24, default 16) that fetch and write back segments and park chained operations
+   * - Output
+     - completion and memory request ports, status flops
+   * - Collars
+     - five RAM wrappers with BIST collars
+
+Hit pipeline
+------------
+
+Edge 0 is the rising edge of ``clk`` at which ``rx_valid`` and ``rx_ready`` are both sampled high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Work
+   * - 0
+     - top, west
+     - header registered at the pin
+   * - 1
+     - top, west
+     - slice select, reorder-buffer allocation and header RAM write, dispatch queue (bypassed when empty)
+   * - 2
+     - top, spine
+     - spine stage drives ``req_*``
+   * - 3
+     - slice
+     - input register, set index to the tag RAM address
+   * - 4
+     - slice
+     - tag RAM read. Fingerprint compare and way choice drive the data RAM enables and addresses in the same cycle, with the pending tag word and the per-set flops forwarded into the compare
+   * - 5
+     - slice
+     - data RAM read, 80-bit key compare and oldest-match select
+   * - 6
+     - slice
+     - response register, live valid flop cleared
+   * - 7
+     - top, spine
+     - response stage
+   * - 8
+     - top, west
+     - completion RAM write, or bypass when the entry is at the head
+   * - 9 to 10
+     - top, west
+     - retirement read and ``dma_data`` register
+
+A hit is transferred on the DMA link at edge 11 at the latest, one edge inside the limit of 12. The collars are multiplexers and taps on the RAM pins and add no register. The testbench measures the latency on an idle engine (``+test=latency``, figure to be measured).
+
+Throughput
+----------
+
+A header takes one tag RAM port cycle and a posting two. At one header and one posting a cycle, spread evenly over four slices, each slice's tag port is loaded to 0.25 x 1 + 0.25 x 2 = 0.75. Same-set sequences need no hold because of the forwarding. The workload run holds ``rx_valid`` and ``dma_ready`` high for 10,000 cycles with one posting a cycle and reports the headers accepted per 1,000 cycles, which must be 1,000 (``+test=workload``, figure to be measured).
+
+Memories and collars
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM
+     - Macro
+     - Wrapper
+     - Size (um)
+     - Count
+     - Where
+   * - Tag
+     - ``fakeram_256x128``
+     - ``rmc_sram_256x128``
+     - 16.72 x 84.00
+     - 1 a slice
+     - slice
+   * - Data
+     - ``fakeram_256x128``
+     - ``rmc_sram_256x128``
+     - 16.72 x 84.00
+     - 4 a slice
+     - slice
+   * - Header, completion
+     - ``fakeregfile_128x64``, both clocks on ``clk``
+     - ``rmc_rf_128x64``
+     - 8.36 x 33.60
+     - 2
+     - top, west
+   * - Segment staging
+     - ``fakeram7_64x256``
+     - ``rmc_sram_64x256``
+     - 33.25 x 46.80
+     - 2
+     - top, east
+
+Every macro has its pins on one side edge on M4. Read data appears in the cycle after a read, and a write returns the old word. With the enable low the read data is undefined, so it is used only in the cycle after a read. Simulation uses the project's own models of the three macros.
+
+Each RAM sits inside a collar. The collar contains the BIST input multiplexers, which take the macro pins while ``bist_run`` is high, the read comparator with its sticky fail flop (cleared by the BIST_CLEAR operation), and a row of observation flops. The observation flops capture the write data XORed with the address and the enables, so the logic that drives the RAM is observed in scan. In scan mode (``scan_mode`` high) the collar drives the RAM's read data from these observation flops instead of the macro. The logic fed by the RAM is then controlled from the scan chains and testable in scan. In functional and BIST modes ``scan_mode`` is low and the bypass is inactive.
+
+The RAMs have typical-only Liberty, so their timing is derated by 10% at every corner. Clock-to-output is 0.218 ns (0.24 ns derated), and setup and hold are 0.050 ns (0.055 ns derated). Figures that rest on these models are estimates.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+   * - ``clk``
+     - port ``clk``
+     - 1.0 ns in func and bist, 10.0 ns in shift
+   * - ``lite_clk``
+     - generated at the output of the divider's clock gate, edges 1, 2 and 5 of ``clk``
+     - 2.0 ns in func and bist, a high pulse of 0.5 ns
+
+The divider is a toggle flop that drives the enable of an ``rmc_clock_gate``. The toggle flop resets to 1 and the gate is held open while ``rst_n`` is low, so the lite flops see the reset, and in shift, where the gate's test enable is ``scan_en``. ``lite_phase`` is the toggle flop. It is high in the ``clk`` cycle that ends with a rising edge of ``lite_clk``. The two clocks are synchronous and every path between them is timed.
+
+``rst_n`` is synchronous and active low for the whole design, including the AXI4-Lite channel logic. ``s_axil_aresetn`` is synchronous to ``lite_clk`` and resets the AXI4-Lite channel logic only. Every flop has a synchronous reset or none (datapath), because the ASAP7 scan flops have no asynchronous reset. There is no asynchronous domain. The behaviour of each reset is specified in :doc:`interface`.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks and paths
+   * - func
+     - 0
+     - 0
+     - ``clk`` at 1.0 ns, ``lite_clk`` at 2.0 ns
+   * - bist
+     - 0
+     - 0
+     - as func, with the collars' BIST multiplexers selected by a BIST run
+   * - shift
+     - 1
+     - 1
+     - ``clk`` at 10 ns, every clock gate open, ``lite_clk`` equal to ``clk``
+
+Slice ports
+-----------
+
+Every slice port is on the edge that faces the spine. Every input is captured by a flop in the slice before any logic, and every output comes straight from a flop. The spine side is registered in the same way.
+
+The four valid/ready pairs (``req``, ``rsp``, ``mreq``, ``mrsp``) use a registered ready and a skid buffer of three entries at the receiving end. A transfer is every cycle in which valid is high at the receiver's input register, and the receiver takes every one. The sender raises valid only while the ready that it sampled through its own input flop is high. The receiver keeps ready high only while it can still take three more items, which covers the round trip of the two registers. The skid buffer is bypassed when empty and adds no latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock and reset
+   * - ``req_valid``, ``req_ready``
+     - in, out
+     - 1, 1
+     - operation handshake
+   * - ``req_op``
+     - in
+     - 1
+     - 0 header, 1 posting
+   * - ``req_rob``
+     - in
+     - 7
+     - reorder-buffer index of a header, 0 for a posting
+   * - ``req_data``
+     - in
+     - 128
+     - ``rx_data`` or ``post_data`` as received by the top
+   * - ``rsp_valid``, ``rsp_ready``
+     - out, in
+     - 1, 1
+     - completion handshake
+   * - ``rsp_rob``
+     - out
+     - 7
+     - the header's index, 0 for a posting record
+   * - ``rsp_data``
+     - out
+     - 64
+     - completion record. A placed or spilled posting produces none
+   * - ``mreq_valid``, ``mreq_ready``
+     - out, in
+     - 1, 1
+     - memory request handshake
+   * - ``mreq_op``
+     - out
+     - 2
+     - ``MREQ_READ``, ``MREQ_SPILL`` or ``MREQ_WRITE_BACK``
+   * - ``mreq_set``, ``mreq_tracker``
+     - out
+     - 8, 5
+     - segment and tracker
+   * - ``mreq_slot``, ``mreq_keep``
+     - out
+     - 2, 4
+     - slot of a spill or write-back transfer, mask of the slots that hold postings
+   * - ``mreq_data``
+     - out
+     - 128
+     - posting of a spill, slot contents of a write-back
+   * - ``mrsp_valid``, ``mrsp_ready``
+     - in, out
+     - 1, 1
+     - memory response handshake
+   * - ``mrsp_kind``
+     - in
+     - 2
+     - ``MRSP_DATA``, ``MRSP_DONE`` or ``MRSP_ERROR``
+   * - ``mrsp_tracker``, ``mrsp_slot``, ``mrsp_last``
+     - in
+     - 5, 2, 1
+     - tracker, slot of a data beat, last beat
+   * - ``mrsp_data``
+     - in
+     - 128
+     - one slot of a segment
+   * - ``bist_run``, ``bist_op``, ``bist_address``
+     - in
+     - 1, 2, 8
+     - BIST broadcast (``BIST_IDLE``, ``BIST_WRITE``, ``BIST_READ``, ``BIST_CLEAR``)
+   * - ``bist_background``, ``bist_compare``
+     - in
+     - 1, 1
+     - 0 solid or 1 checkerboard, 1 for the inverted pattern
+   * - ``bist_fail``
+     - out
+     - 5
+     - bit 0 the tag RAM, bits 1 to 4 data RAMs 0 to 3
+   * - ``cfg_enable``, ``cfg_seed``
+     - in
+     - 1, 8
+     - static between clears
+   * - ``cfg_clear``
+     - in
+     - 1
+     - one-cycle pulse that starts the 256-cycle clear
+   * - ``cfg_fatal``
+     - in
+     - 1
+     - level. Every later operation completes as error without touching state or memory
+   * - ``rel_valid``, ``rel_set``, ``rel_count``
+     - in
+     - 1, 8, 6
+     - subtract from a set's diversion count with a floor of 0, ignored during a clear
+   * - ``stat_idle``, ``stat_clearing``
+     - out
+     - 1, 1
+     - nothing inside the slice or buffered, clear running
+   * - ``stat_hold``, ``stat_post_done``
+     - out
+     - 1, 1
+     - some count at 32 or more, one pulse for each finished posting
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - scan. ``scan_out`` is tied low in RTL and the chains are stitched in layout
+
+A read is one ``mreq`` transfer, answered by four ``MRSP_DATA`` transfers for slots 0 to 3 in order, the last on slot 3. The beats may have gaps but are never interleaved with another response of the same slice. A spill is one transfer, answered by one ``MRSP_DONE`` after the write response. A write-back is four transfers for slots 0 to 3 in order with the same ``keep``, answered by one ``MRSP_DONE``. After a fatal AXI error the top answers each outstanding and each later request of the slice with one ``MRSP_ERROR`` (last high) and issues no AXI request. The top serves each slice's requests in order for each type. A slice never sends a request for a segment that has an earlier write outstanding.
+
+Slice port budgets
+------------------
+
+One set of budgets holds for all four instances. Both sides of every slice port are registered, and the top floorplan keeps every spine register within about 60 um of the slice pin it serves. The terms below are estimates from the kit's SS (0.63 V, 100 C) and FF library tables with 5% OCV, before extraction.
+
+.. list-table:: Input path, spine register to slice input register
+   :header-rows: 1
+
+   * - Term
+     - Side
+     - ns
+   * - spine register clock-to-output (``SDFHx1``, light load)
+     - top
+     - 0.10
+   * - buffer and 60 um of M4 or M5 to the slice pin
+     - top
+     - 0.07
+   * - clock arrival difference between the levels (20 ps mismatch and 10 ps OCV of the skew budget)
+     - top
+     - 0.03
+   * - slice input buffer and input register setup
+     - slice
+     - 0.08
+   * - setup uncertainty
+     - slice
+     - 0.03
+   * - total, against the 1.0 ns period
+     -
+     - 0.31
+
+.. list-table:: Output path, slice output register to spine register
+   :header-rows: 1
+
+   * - Term
+     - Side
+     - ns
+   * - slice output register clock-to-output and pin buffer
+     - slice
+     - 0.14
+   * - setup uncertainty
+     - slice
+     - 0.03
+   * - 60 um of wire and a buffer to the spine register
+     - top
+     - 0.07
+   * - spine register input buffer and setup
+     - top
+     - 0.08
+   * - clock arrival difference between the levels
+     - top
+     - 0.03
+   * - total, against the 1.0 ns period
+     -
+     - 0.35
+
+The budget of 0.45 ns on each side covers the top's share of either path (0.20 ns in, 0.18 ns out) with at least 0.25 ns to spare, and leaves the slice 0.55 ns for a share of at most 0.17 ns. For hold, a spine register's data changes no earlier than about 0.05 ns after its clock at FF, which is 0.02 ns after the latest slice clock, so a minimum input delay of 0 ns is safe. The spine registers need data held for 0.03 ns after the slice's clock, given as a minimum output delay of -0.03 ns. Clock uncertainty is added by each level's own constraints.
+
+.. list-table:: Slice port constraints (``clk``, every port except ``clk``)
+   :header-rows: 1
+
+   * - Mode
+     - Period (ns)
+     - Input max
+     - Input min
+     - Output max
+     - Output min
+   * - func, bist
+     - 1.0
+     - 0.45
+     - 0.00
+     - 0.45
+     - -0.03
+   * - shift
+     - 10.0
+     - 4.00
+     - 0.00
+     - 4.00
+     - -0.03
+
+The flat timing script measures the real cross-boundary paths on the assembled design (to be measured).
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+A slice holds five RAMs of 16.72 x 84.00 um, 5 x 1,404.5 = 7,022 um2, and about 24,000 cells at an average of 0.12 um2, 2,880 um2. At 54% utilization the core is 9,902 / 0.54 = 18,338 um2, and at 3:2 (width to height) it is 165.9 x 110.6 um, rounded to 166 x 111 um. A margin of 2.16 um (eight rows) on every side gives a slice outline of about 170 x 115 um (19,550 um2). These figures are corrected at the first synthesis.
+
+The port edge is a long edge and faces the spine. The five RAMs stand upright (84 um high) in a row against the opposite edge of the core, which leaves a strip of about 26.6 um along the port edge for the input, trackers, set state and output logic. The data RAMs stand in facing pairs (MY and R0) with their pin edges across a channel that holds their two collars and key comparators. The tag RAM faces the back of data RAM 1 across a channel that holds its collar and the fingerprint compares. The channels have minimum widths of 22 um for a pair, set by routing 2 x 266 M4 pins at a 0.288 um pitch into the collars, and 14 um for the tag RAM. After the RAMs (5 x 16.72 = 83.6 um) and a gap of two 2 um halos, the rest of the core width is shared among the three channels in proportion to these minimums.
+
+.. list-table:: Slice RAM row, from west to east, at a core width of 165.9 um
+   :header-rows: 1
+
+   * - Item
+     - Orientation
+     - Width (um)
+   * - data RAM 0
+     - MY (pins east)
+     - 16.72
+   * - pair channel
+     -
+     - 29.7
+   * - data RAM 1
+     - R0 (pins west)
+     - 16.72
+   * - tag channel
+     -
+     - 18.9
+   * - tag RAM
+     - R0 (pins west)
+     - 16.72
+   * - gap (two halos)
+     -
+     - 4.0
+   * - data RAM 2
+     - MY (pins east)
+     - 16.72
+   * - pair channel
+     -
+     - 29.7
+   * - data RAM 3
+     - R0 (pins west)
+     - 16.72
+   * - total
+     -
+     - 165.9
+
+The slice has 562 pins on its port edge, placed on M5 at an even pitch of 0.29 um in the order of the spine. The ``req`` and ``rsp`` pins come first from the west, then the configuration, release, status, BIST, reset and scan pins, and the ``mreq`` and ``mrsp`` pins take the east part. The clock pin is at the middle.
+
+Top
+~~~
+
+The top holds four slice outlines (78,200 um2), RAMs of 2 x 8.36 x 33.60 + 2 x 33.25 x 46.80 = 3,674 um2 and about 16,000 cells at 0.12 um2 (1,920 um2), 83,794 um2 in all. At 52% utilization the core is 161,142 um2, and at 2:1 it is 567.7 x 283.9 um, rounded to 568 x 284 um.
+
+The slices form a 2 x 2 array. North slices are placed R0 and south slices MX, so every port edge faces a horizontal spine across the middle. The east and west slices are separated by a plain channel of 12 um.
+
+The spine's width follows from the wires that cross its middle. The ``req`` and ``rsp`` ports of the two east slices come from the west column (2 x 211 wires), and the ``mreq`` and ``mrsp`` ports of the two west slices come from the east column (2 x 291 wires). With the BIST broadcast to the top's RAMs and the status and control between the columns and the registers, about 1,050 wires cross the middle of the spine from east to west. M2 is left to the cells of the spine stages, so the crossing wires are counted on M4 (20.8 tracks an um) and M6 (15.6 tracks an um). At about 60% of these tracks the spine must be at least 1,050 / (0.6 x 36.5) = 48 um wide. The 2:1 outline leaves 284 - 2 x 115 = 54 um between the slice rows, and 50 um inside the 2 um halos of the slices, so the crossing wires take 58% of the spine's tracks. If the first global route overflows there, the spine is widened before anything else is tried.
+
+.. list-table:: Top core, from north to south
+   :header-rows: 1
+
+   * - Item
+     - Height (um)
+   * - north slices
+     - 115
+   * - halo
+     - 2
+   * - spine
+     - 50
+   * - halo
+     - 2
+   * - south slices
+     - 115
+   * - total
+     - 284
+
+.. list-table:: Top core, from west to east
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+   * - west column
+     - 108
+   * - west slices
+     - 170
+   * - central channel
+     - 12
+   * - east slices
+     - 170
+   * - east column
+     - 108
+   * - total
+     - 568
+
+The two columns take what the slice array leaves, (568 - 2 x 170 - 12) / 2 = 108 um each, including the slices' halos. The top's die adds a margin of 2.16 um around the core. The west column holds the ingress, the reorder buffer with its two RAMs and the result merge next to the link pins, with the RAMs at the height of the spine. The east column holds the list fetch unit and the two staging RAMs next to the AXI4 pins. The dispatch queues and the spine and response stages lie in the spine, each stage within 60 um of its slice's pins. The registers, the BIST controller and the clock divider sit in the middle of the spine.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west
+     - ``rx_*``, ``post_*``, ``dma_*``, ``rst_n``
+     - 391 on 284 um, M4 and M6
+   * - east
+     - ``m_axi_*``
+     - 714 on 284 um, M4 and M6
+   * - north
+     - ``s_axil_*``, ``lite_phase`` around the central channel, ``clk`` at the middle
+     - 109, M5 and M7
+   * - south
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out`` around the central channel
+     - 42, M5
+
+Every top port is registered next to its pin. The AXI4-Lite wires cross the north slices on M7.
+
+Layers
+~~~~~~
+
+Slice signals use M1 to M6, and the slice's grid is on M1, M2, M5 and M6, with its M6 straps as the supply pins. Top signals use M1 to M7, and M7 crosses the slices. The top's mesh is on M8 and M9, with M7 stubs down to the slice straps.
+
+Clock plan
+----------
+
+The clock enters at the middle of the north edge, runs down the central channel to the middle of the spine and branches there as a balanced tree. One branch runs along the spine to the four slice clock pins at the middle of each port edge, and two run to the west and east columns. The top's tree is balanced against each slice's own insertion from its timing view. Clock buffers are LVT.
+
+The insertion is estimated as the top's longest branch plus a slice's own tree. The longest top branch runs about 570 um from the root to a far corner of a column. In stages of about 100 um on M7, each about 40 ps for a strong LVT buffer at SS, it takes about 250 ps with its leaf level. A slice's tree runs from its pin about 200 um to the far corners of the RAM row, through the clock gates, in about 200 ps. The sum of 450 ps is below the cap of 590 ps and bounds the balanced figure from above, because the spine branches to the slice pins are shorter than the longest top branch. The measured figure is to be measured.
+
+The RAMs need 55 ps of hold (derated) at their inputs. Their clock pins may be clocked up to 25 ps early against their flops, and the rest is met with one delay cell on each RAM input, 3,448 inputs in all (20 x 138, 2 x 80 and 2 x 264). The paths into the RAMs are one register deep and can afford it in setup.
+
+.. list-table:: Skew budget
+   :header-rows: 1
+
+   * - Term
+     - ps
+   * - early clock of the RAMs against their flops
+     - 25
+   * - flop spread within a level
+     - 30
+   * - spread between RAMs
+     - 15
+   * - mismatch between the levels
+     - 20
+   * - OCV on unshared branches
+     - 10
+   * - total, the limit
+     - 100
+
+The insertion and skew script measures both across the two levels on the routed designs (to be measured).
+
+Power grid and IR drop
+----------------------
+
+The limit of 3% static IR drop on each rail is shared as 2.0% for the top and 1.0% for a slice, because their drops add. Each RAM is assumed at 3 mW at full load, 15 mW a slice and 12 mW for the top's RAMs. The top is fed at points every 50 um along its M9 straps, which stand for the NIC's bumps. A slice's drop is measured from its M6 supply pins, and the top's from the feed points to the slice pins. The IR sum script adds the worst drops of the two levels (to be measured). The top's share depends on logic power that is not yet known and is judged at the first power run.
+
+DFT
+---
+
+Every flop is a scan flop (``SDFHx1``, whose output inverts), and every clock gate has its test enable on ``scan_en``. The AXI4-Lite flops share the chains, because ``lite_clk`` equals ``clk`` in shift. The collars' observation flops are in the chains, and the scan-mode read bypass makes the logic on both sides of every RAM testable.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Top port bits
+     - Chain
+   * - 4s to 4s+3
+     - the four chains of slice s (0 to 3)
+   * - 16 to 19
+     - the top's own chains
+
+Each slice has four chains of F_s / 4 flops, where F_s is the slice's flop count. Every chain must be within 10% of the others in length. With F_t top flops, the target length is L = (4 F_s + F_t) / 20. When F_t is larger than F_s, each slice chain is extended at the top by L - F_s / 4 = (F_t - F_s) / 20 top flops placed next to the slice's scan pins, and the four top chains take the rest, L flops each. Otherwise the four top chains take all F_t flops, which keeps them within 10% only while F_t is at least 0.9 F_s. The top's dispatch queues, port registers and collars are expected to make F_t the larger. The flop counts and chain lengths are measured after synthesis and checked by the chain script (to be measured). Shift runs at 100 MHz, and the scan flush script shifts a pattern through every chain of the routed netlists (to be measured).
+
+BIST
+----
+
+A run starts from a write of BIST_CONTROL and tests all 24 RAMs at once with March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) over 256 addresses, first with a solid and then with a checkerboard background. The controller in the spine broadcasts one operation a cycle to the slices, whose input registers pass it to the five collars, and to the top's four collars. A RAM ignores addresses beyond its depth. Each collar compares the read data one cycle after the read and keeps a sticky fail bit.
+
+A run takes 2 backgrounds x 10 operations x 256 addresses = 5,120 cycles of RAM operations, plus the BIST_CLEAR cycle at the start and a pipeline drain of a few cycles before the fail bits are read. The estimate is about 5,140 cycles against the limit of 40,000, measured as BIST_CYCLES by ``+test=bist`` (to be measured). The 256-cycle clear that follows a run is not counted. The broadcast is registered on both sides of the slice edge and closes at 1.0 GHz like every other slice port.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Limit
+   * - Slice cells
+     - 24,000
+     - 48,000
+   * - Top cells, its own
+     - 16,000
+     - 32,000
+   * - Assembled cells
+     - 112,000 and 24 RAMs
+     -
+   * - Tag to data path
+     - 240 ps RAM clock-to-output, about 350 ps of compare and select, 55 ps RAM setup and 30 ps uncertainty, 675 ps
+     - 1,000 ps
+   * - RAM input hold
+     - 25 ps early RAM clock and one delay cell on each input
+     - 55 ps derated
+   * - Tag RAM port load
+     - 0.75
+     - 1.0
+   * - BIST
+     - about 5,140 cycles
+     - 40,000 cycles
+   * - Hit latency
+     - edge 11
+     - 12 cycles
+   * - Throughput
+     - 1,000 headers per 1,000 cycles
+     - 1,000
+   * - Clock insertion, skew
+     - 450 ps, 100 ps as the sum of its terms
+     - 590 ps, 100 ps
+   * - Static IR drop
+     - top 2.0%, slice 1.0%
+     - 3% in all
+
+Synthesis maps to RVT and LVT cells. SLVT cells are used only where repair needs them, and they may be at most 25% of the cells at each level and in the assembled design. LVT is unrestricted. A project script counts the mix (to be measured).
+
+Verification and sign-off
+-------------------------
+
+The specification and a Python reference model come before the RTL. Two small Murphi models (``make model``) check the per-set ordering of postings, headers, trackers, refills, diversion and release, with AXI errors, at two keys, two ways and two overflow slots, and the slice pipeline's tag write buffer, forwarding and chaining cycle by cycle. The self-checking testbench at the top is written from the specification by an engineer other than the RTL's author. It models host memory as an AXI4 slave with variable latency and error injection, and its runs are listed in :doc:`design_review`.
+
+The sign-off configurations are ``signoff/rmc_slice.toml`` and ``signoff/nikau_rmc.toml``. Project scripts measure flat timing across both levels, clock insertion and skew, utilization, the Vt mix, chain lengths and a scan flush, a four-state reset check, the IR sum across the levels, and the BIST run on the routed netlists. No run has been made yet.
+
+Status
+------
+
+The RTL is not yet frozen. The freeze will be declared here, with the commit at which it took place.
