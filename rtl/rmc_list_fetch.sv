@@ -1,0 +1,659 @@
+module rmc_list_fetch (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              scan_mode,
+  input  logic [63:6]       base,
+  output logic              fatal,
+  output logic              empty,
+
+  // slice memory requests
+  input  logic [3:0]        mreq_valid,
+  output logic [3:0]        mreq_ready,
+  input  logic [3:0][1:0]   mreq_op,
+  input  logic [3:0][7:0]   mreq_set,
+  input  logic [3:0][4:0]   mreq_tracker,
+  input  logic [3:0][1:0]   mreq_slot,
+  input  logic [3:0][3:0]   mreq_keep,
+  input  logic [3:0][127:0] mreq_data,
+
+  // slice memory responses
+  output logic [3:0]        mrsp_valid,
+  input  logic [3:0]        mrsp_ready,
+  output logic [3:0][1:0]   mrsp_kind,
+  output logic [3:0][4:0]   mrsp_tracker,
+  output logic [3:0][1:0]   mrsp_slot,
+  output logic [3:0]        mrsp_last,
+  output logic [3:0][127:0] mrsp_data,
+
+  // host memory master
+  output logic              m_axi_awvalid,
+  input  logic              m_axi_awready,
+  output logic [63:0]       m_axi_awaddr,
+  output logic [7:0]        m_axi_awlen,
+  output logic [2:0]        m_axi_awsize,
+  output logic [1:0]        m_axi_awburst,
+  output logic              m_axi_wvalid,
+  input  logic              m_axi_wready,
+  output logic [255:0]      m_axi_wdata,
+  output logic [31:0]       m_axi_wstrb,
+  output logic              m_axi_wlast,
+  input  logic              m_axi_bvalid,
+  output logic              m_axi_bready,
+  input  logic [1:0]        m_axi_bresp,
+  output logic              m_axi_arvalid,
+  input  logic              m_axi_arready,
+  output logic [63:0]       m_axi_araddr,
+  output logic [7:0]        m_axi_arlen,
+  output logic [2:0]        m_axi_arsize,
+  output logic [1:0]        m_axi_arburst,
+  input  logic              m_axi_rvalid,
+  output logic              m_axi_rready,
+  input  logic [255:0]      m_axi_rdata,
+  input  logic [1:0]        m_axi_rresp,
+  input  logic              m_axi_rlast,
+
+  // BIST broadcast
+  input  logic              bist_run,
+  input  logic [1:0]        bist_op,
+  input  logic [7:0]        bist_address,
+  input  logic              bist_background,
+  input  logic              bist_compare,
+  output logic [1:0]        bist_fail
+);
+  import rmc_pkg::*;
+
+  localparam int REQUEST_BITS = 2 + 8 + 5 + 2 + 4 + 128;
+  localparam int WRITES = 16;
+
+  // request intake
+  logic [3:0]                    skid_valid;
+  logic [3:0]                    queue_empty;
+  logic [3:0][REQUEST_BITS-1:0]  skid_data;
+  logic [3:0][1:0]               head_op;
+  logic [3:0][7:0]               head_set;
+  logic [3:0][4:0]               head_tracker;
+  logic [3:0][1:0]               head_slot;
+  logic [3:0][3:0]               head_keep;
+  logic [3:0][127:0]             head_data;
+  logic [3:0]                    takeable;
+  logic [3:0]                    grant;
+  logic [1:0]                    grant_index;
+  logic [1:0]                    last_grant;
+  logic                          take;
+  logic [1:0]                    take_op;
+  logic [1:0]                    take_slot;
+  logic [3:0]                    take_keep;
+  logic [127:0]                  take_data;
+  logic                          take_read;
+  logic                          take_spill;
+  logic                          take_write_back;
+  logic                          take_beat;
+
+  // request stage
+  logic                          stage_valid;
+  logic [1:0]                    stage_slice;
+  logic [1:0]                    stage_op;
+  logic [7:0]                    stage_set;
+  logic [4:0]                    stage_tracker;
+  logic [1:0]                    stage_slot;
+  logic [3:0]                    stage_index;
+  logic                          stage_read;
+  logic                          stage_address_write;
+  logic                          stage_data_write;
+  logic                          read_busy;
+  logic                          address_busy;
+  logic                          data_busy;
+
+  // write-back assembly
+  logic                          write_back_lock;
+  logic [1:0]                    write_back_slice;
+  logic                          write_back_real;
+  logic [127:0]                  write_back_low;
+  logic                          low_clk;
+
+  // segment address
+  logic [47:0]                   base_high_next;
+  logic [10:0]                   segment_low;
+  logic [63:0]                   segment_address;
+
+  // AXI registers
+  logic                          read_load;
+  logic                          address_load;
+  logic                          data_load;
+  logic                          data_fill;
+  logic                          read_address_clk;
+  logic                          write_address_clk;
+  logic                          write_data_clk;
+  logic                          rvalid_pin;
+  logic                          rready_sampled;
+  logic [255:0]                  rdata_pin;
+  logic [1:0]                    rresp_pin;
+  logic                          rlast_pin;
+  logic                          bvalid_pin;
+  logic                          bready_sampled;
+  logic [1:0]                    bresp_pin;
+  logic                          read_take;
+  logic                          write_response_take;
+  logic                          read_beat;
+
+  // segment rings in the staging RAMs, sixteen segments a slice
+  logic [3:0][4:0]               alloc_pointer;
+  logic [3:0][4:0]               read_pointer;
+  logic [3:0][3:0]               fill_pointer;
+  logic [3:0][15:0]              filled;
+  logic [4:0]                    ring_tracker [4][16];
+  logic [3:0]                    ring_space;
+  logic [3:0]                    ring_empty;
+  logic [1:0]                    read_order [64];
+  logic [5:0]                    order_head;
+  logic [5:0]                    order_tail;
+  logic [1:0]                    fill_slice;
+  logic [3:0]                    fill_index;
+
+  // outstanding writes in AXI order
+  logic [1:0]                    write_slice [WRITES];
+  logic [4:0]                    write_tracker [WRITES];
+  logic [WRITES-1:0]             write_complete;
+  logic [3:0]                    write_head;
+  logic [3:0]                    write_tail;
+  logic [3:0]                    write_response;
+  logic [4:0]                    write_count;
+  logic                          write_push;
+  logic                          write_room;
+  logic [1:0]                    emit_write_slice;
+  logic                          emit_write_ready;
+
+  // segment streaming
+  logic [3:0]                    ready_sampled;
+  logic [3:0]                    active;
+  logic [3:0][1:0]               beat_slot;
+  logic [3:0][1:0]               next_slot;
+  logic [3:0]                    head_filled;
+  logic [3:0]                    stream_want;
+  logic [3:0]                    stream_pick;
+  logic [1:0]                    pick_index;
+  logic [1:0]                    last_pick;
+  logic                          pick;
+  logic                          beat_valid;
+  logic [1:0]                    beat_slice;
+  logic [1:0]                    beat_slot_read;
+  logic [3:0]                    inflight;
+  logic [3:0]                    emit_data;
+  logic [3:0]                    emit_error;
+  logic [3:0]                    emit_write;
+  logic [3:0]                    response_clk;
+  logic [255:0]                  beat_word;
+  logic [127:0]                  beat_data;
+
+  // staging RAM ports
+  logic [1:0]                    ram_write;
+  logic [1:0]                    ram_read;
+  logic [5:0]                    write_address;
+  logic [5:0]                    read_address;
+  logic [1:0][255:0]             ram_rdata;
+
+  // spine input registers and request queues
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_sampled <= '0;
+    end else begin
+      ready_sampled <= mrsp_ready;
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_skid
+    rmc_receive_queue #(
+      .WIDTH(REQUEST_BITS),
+      .BYPASS(1'b0)
+    ) u_queue (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .link_valid(mreq_valid[s]),
+      .link_data({mreq_op[s], mreq_set[s], mreq_tracker[s], mreq_slot[s], mreq_keep[s], mreq_data[s]}),
+      .link_ready(mreq_ready[s]),
+      .out_valid(skid_valid[s]),
+      .out_ready(grant[s]),
+      .out_data(skid_data[s]),
+      .empty(queue_empty[s])
+    );
+
+    assign {head_op[s], head_set[s], head_tracker[s], head_slot[s], head_keep[s], head_data[s]} = skid_data[s];
+  end
+
+  // which heads can go now; every AXI register is free only when nothing waits for it
+  assign read_busy = m_axi_arvalid || (stage_valid && stage_read);
+  assign address_busy = m_axi_awvalid || (stage_valid && stage_address_write);
+  assign data_busy = m_axi_wvalid || (stage_valid && stage_data_write);
+  assign write_room = write_count < 5'(WRITES - 1);
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      ring_space[s] = (alloc_pointer[s] - read_pointer[s]) != 5'd16;
+      ring_empty[s] = alloc_pointer[s] == read_pointer[s];
+      case (head_op[s])
+        MREQ_READ: begin
+          takeable[s] = skid_valid[s] && !read_busy && ring_space[s];
+        end
+        MREQ_SPILL: begin
+          takeable[s] = skid_valid[s] && !write_back_lock && !address_busy && !data_busy && write_room;
+        end
+        default: begin
+          if (head_slot[s] == 2'd0) begin
+            takeable[s] = skid_valid[s] && !write_back_lock && !address_busy && write_room;
+          end else begin
+            takeable[s] = skid_valid[s] && write_back_lock && (write_back_slice == 2'(s))
+                          && (!head_slot[s][0] || !data_busy);
+          end
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    grant = '0;
+    grant_index = last_grant;
+    for (int step = 4; step >= 1; step--) begin
+      if (takeable[2'(last_grant + 2'(step))]) begin
+        grant = '0;
+        grant[2'(last_grant + 2'(step))] = 1'b1;
+        grant_index = 2'(last_grant + 2'(step));
+      end
+    end
+  end
+
+  assign take = grant != 4'd0;
+  assign take_op = head_op[grant_index];
+  assign take_slot = head_slot[grant_index];
+  assign take_keep = head_keep[grant_index];
+  assign take_data = head_data[grant_index];
+  assign take_read = take && (take_op == MREQ_READ);
+  assign take_spill = take && (take_op == MREQ_SPILL);
+  assign take_write_back = take && (take_op == MREQ_WRITE_BACK);
+  assign take_beat = take_spill || (take_write_back && take_slot[0]);
+
+  // request stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_grant <= 2'd3;
+      stage_valid <= 1'b0;
+      write_back_lock <= 1'b0;
+    end else begin
+      if (take) begin
+        last_grant <= grant_index;
+      end
+      stage_valid <= take;
+      if (take_write_back) begin
+        write_back_lock <= take_slot != 2'd3;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_slice <= grant_index;
+    stage_op <= take_op;
+    stage_set <= head_set[grant_index];
+    stage_tracker <= head_tracker[grant_index];
+    stage_slot <= take_slot;
+    stage_index <= alloc_pointer[grant_index][3:0];
+    stage_read <= take_op == MREQ_READ;
+    stage_address_write <= (take_op == MREQ_SPILL) || ((take_op == MREQ_WRITE_BACK) && (take_slot == 2'd0));
+    stage_data_write <= (take_op == MREQ_SPILL) || ((take_op == MREQ_WRITE_BACK) && take_slot[0]);
+    if (take_write_back && (take_slot == 2'd0)) begin
+      write_back_slice <= grant_index;
+    end
+  end
+
+  // low half of a write-back beat
+  rmc_clock_gate u_low_gate (
+    .clk(clk),
+    .enable(take_write_back && !take_slot[0]),
+    .test_enable(scan_en),
+    .gated_clk(low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    write_back_low <= take_data;
+  end
+
+  // write data register, filled when the request is taken and raised a cycle later with its address
+  assign data_fill = take_beat;
+
+  rmc_clock_gate u_write_data_gate (
+    .clk(clk),
+    .enable(data_fill),
+    .test_enable(scan_en),
+    .gated_clk(write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    if (take_spill) begin
+      m_axi_wdata <= {take_data, take_data};
+      m_axi_wstrb <= take_slot[0] ? {{16{1'b1}}, {16{1'b0}}} : {{16{1'b0}}, {16{1'b1}}};
+      m_axi_wlast <= 1'b1;
+    end else begin
+      m_axi_wdata <= {take_data, write_back_low};
+      m_axi_wstrb <= take_slot[1] ? {{16{take_keep[3]}}, {16{take_keep[2]}}} : {{16{take_keep[1]}}, {16{take_keep[0]}}};
+      m_axi_wlast <= take_slot[1];
+    end
+  end
+
+  // segment address: OVF_BASE + (slice x 256 + set) x 64
+  always_ff @(posedge clk) begin
+    base_high_next <= base[63:16] + 48'd1;
+  end
+
+  assign segment_low = {1'b0, base[15:6]} + {1'b0, stage_slice, stage_set};
+  assign segment_address = {segment_low[10] ? base_high_next : base[63:16], segment_low[9:0], 6'd0};
+
+  // AXI request registers; a new request waits until the previous one has gone
+  assign read_load = stage_valid && stage_read && !fatal;
+  assign address_load = stage_valid && stage_address_write && !fatal;
+  assign data_load = stage_valid && stage_data_write && (stage_op == MREQ_SPILL ? !fatal : write_back_real);
+  assign write_push = stage_valid && stage_address_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_arvalid <= 1'b0;
+      m_axi_awvalid <= 1'b0;
+      m_axi_wvalid <= 1'b0;
+      m_axi_rready <= 1'b0;
+      m_axi_bready <= 1'b0;
+      write_back_real <= 1'b0;
+    end else begin
+      m_axi_arvalid <= read_load || (m_axi_arvalid && !m_axi_arready);
+      m_axi_awvalid <= address_load || (m_axi_awvalid && !m_axi_awready);
+      m_axi_wvalid <= data_load || (m_axi_wvalid && !m_axi_wready);
+      m_axi_rready <= 1'b1;
+      m_axi_bready <= 1'b1;
+      if (stage_valid && (stage_op == MREQ_WRITE_BACK) && (stage_slot == 2'd0)) begin
+        write_back_real <= !fatal;
+      end
+    end
+  end
+
+  rmc_clock_gate u_read_address_gate (
+    .clk(clk),
+    .enable(read_load),
+    .test_enable(scan_en),
+    .gated_clk(read_address_clk)
+  );
+
+  always_ff @(posedge read_address_clk) begin
+    m_axi_araddr <= segment_address;
+  end
+
+  rmc_clock_gate u_write_address_gate (
+    .clk(clk),
+    .enable(address_load),
+    .test_enable(scan_en),
+    .gated_clk(write_address_clk)
+  );
+
+  always_ff @(posedge write_address_clk) begin
+    m_axi_awaddr <= {segment_address[63:6], (stage_op == MREQ_SPILL) && stage_slot[1], 5'd0};
+    m_axi_awlen <= (stage_op == MREQ_SPILL) ? 8'd0 : 8'd1;
+  end
+
+  assign m_axi_arlen = 8'd1;
+  assign m_axi_arsize = 3'd5;
+  assign m_axi_arburst = 2'b01;
+  assign m_axi_awsize = 3'd5;
+  assign m_axi_awburst = 2'b01;
+
+  // response port registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rvalid_pin <= 1'b0;
+      rready_sampled <= 1'b0;
+      bvalid_pin <= 1'b0;
+      bready_sampled <= 1'b0;
+    end else begin
+      rvalid_pin <= m_axi_rvalid;
+      rready_sampled <= m_axi_rready;
+      bvalid_pin <= m_axi_bvalid;
+      bready_sampled <= m_axi_bready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rdata_pin <= m_axi_rdata;
+    rresp_pin <= m_axi_rresp;
+    rlast_pin <= m_axi_rlast;
+    bresp_pin <= m_axi_bresp;
+  end
+
+  assign read_take = rvalid_pin && rready_sampled;
+  assign write_response_take = bvalid_pin && bready_sampled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fatal <= 1'b0;
+      read_beat <= 1'b0;
+    end else begin
+      if ((read_take && (rresp_pin != 2'b00)) || (write_response_take && (bresp_pin != 2'b00))) begin
+        fatal <= 1'b1;
+      end
+      if (read_take) begin
+        read_beat <= !rlast_pin;
+      end
+    end
+  end
+
+  // read order and segment rings
+  assign fill_slice = read_order[order_head];
+  assign fill_index = fill_pointer[fill_slice];
+
+  always_ff @(posedge clk) begin
+    if (read_load) begin
+      read_order[order_tail] <= stage_slice;
+    end
+    if (take_read) begin
+      ring_tracker[grant_index][alloc_pointer[grant_index][3:0]] <= head_tracker[grant_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_head <= '0;
+      order_tail <= '0;
+      alloc_pointer <= '0;
+      read_pointer <= '0;
+      fill_pointer <= '0;
+      filled <= '0;
+    end else begin
+      if (read_load) begin
+        order_tail <= order_tail + 6'd1;
+      end
+      if (take_read) begin
+        alloc_pointer[grant_index] <= alloc_pointer[grant_index] + 5'd1;
+      end
+
+      // a read that meets the fatal flag is answered from the ring without a burst
+      if (stage_valid && stage_read && fatal) begin
+        filled[stage_slice][stage_index] <= 1'b1;
+      end
+      if (read_take && rlast_pin) begin
+        filled[fill_slice][fill_index] <= 1'b1;
+        fill_pointer[fill_slice] <= fill_index + 4'd1;
+        order_head <= order_head + 6'd1;
+      end
+
+      for (int s = 0; s < 4; s++) begin
+        if ((emit_data[s] && (beat_slot_read == 2'd3)) || emit_error[s]) begin
+          filled[s][read_pointer[s][3:0]] <= 1'b0;
+          read_pointer[s] <= read_pointer[s] + 5'd1;
+        end
+      end
+    end
+  end
+
+  // outstanding writes
+  always_ff @(posedge clk) begin
+    if (write_push) begin
+      write_slice[write_tail] <= stage_slice;
+      write_tracker[write_tail] <= stage_tracker;
+    end
+  end
+
+  assign emit_write_slice = write_slice[write_head];
+  assign emit_write_ready = (write_count != 5'd0) && write_complete[write_head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_head <= '0;
+      write_tail <= '0;
+      write_response <= '0;
+      write_count <= '0;
+      write_complete <= '0;
+    end else begin
+      if (write_push) begin
+        write_tail <= write_tail + 4'd1;
+        write_complete[write_tail] <= fatal;
+      end
+      if (write_response_take) begin
+        write_response <= write_response + 4'd1;
+        write_complete[write_response] <= 1'b1;
+      end
+      if (emit_write != 4'd0) begin
+        write_head <= write_head + 4'd1;
+      end
+      write_count <= write_count + 5'(write_push) - 5'(emit_write != 4'd0);
+    end
+  end
+
+  // segment streaming, one staging read a cycle and one beat in flight a slice
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      inflight[s] = beat_valid && (beat_slice == 2'(s));
+      next_slot[s] = active[s] ? beat_slot[s] : 2'd0;
+      head_filled[s] = filled[s][read_pointer[s][3:0]];
+      stream_want[s] = ready_sampled[s] && !inflight[s] && (active[s] || (head_filled[s] && !fatal))
+                       && !(read_take && (read_beat == next_slot[s][1]));
+      emit_data[s] = inflight[s] && ready_sampled[s];
+      emit_error[s] = ready_sampled[s] && !inflight[s] && !active[s] && head_filled[s] && fatal;
+      emit_write[s] = emit_write_ready && (emit_write_slice == 2'(s)) && ready_sampled[s] && !inflight[s]
+                      && !active[s] && !emit_error[s];
+    end
+  end
+
+  always_comb begin
+    stream_pick = '0;
+    pick_index = last_pick;
+    for (int step = 4; step >= 1; step--) begin
+      if (stream_want[2'(last_pick + 2'(step))]) begin
+        stream_pick = '0;
+        stream_pick[2'(last_pick + 2'(step))] = 1'b1;
+        pick_index = 2'(last_pick + 2'(step));
+      end
+    end
+  end
+
+  assign pick = stream_pick != 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_pick <= 2'd3;
+      beat_valid <= 1'b0;
+      active <= '0;
+      beat_slot <= '0;
+    end else begin
+      if (pick) begin
+        last_pick <= pick_index;
+        active[pick_index] <= 1'b1;
+      end
+      beat_valid <= pick;
+      for (int s = 0; s < 4; s++) begin
+        if (emit_data[s]) begin
+          beat_slot[s] <= beat_slot_read + 2'd1;
+          if (beat_slot_read == 2'd3) begin
+            active[s] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_slice <= pick_index;
+    beat_slot_read <= next_slot[pick_index];
+  end
+
+  // staging RAMs: beat 0 of a segment in RAM 0, beat 1 in RAM 1; R writes take precedence
+  assign write_address = {fill_slice, fill_index};
+  assign read_address = {pick_index, read_pointer[pick_index][3:0]};
+
+  for (genvar i = 0; i < 2; i++) begin : g_staging
+    assign ram_write[i] = read_take && (read_beat == 1'(i));
+    assign ram_read[i] = pick && (next_slot[pick_index][1] == 1'(i));
+
+    rmc_sram_64x256 u_ram (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_mode(scan_mode),
+      .ce(ram_write[i] || ram_read[i]),
+      .we(ram_write[i]),
+      .addr(ram_write[i] ? write_address : read_address),
+      .wdata(rdata_pin),
+      .rdata(ram_rdata[i]),
+      .bist_run(bist_run),
+      .bist_op(bist_op),
+      .bist_address(bist_address),
+      .bist_background(bist_background),
+      .bist_compare(bist_compare),
+      .bist_fail(bist_fail[i])
+    );
+  end
+
+  assign beat_word = ram_rdata[beat_slot_read[1]];
+  assign beat_data = beat_slot_read[0] ? beat_word[255:128] : beat_word[127:0];
+
+  // spine response registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mrsp_valid <= '0;
+    end else begin
+      mrsp_valid <= emit_data | emit_error | emit_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (emit_data[s]) begin
+        mrsp_kind[s] <= MRSP_DATA;
+        mrsp_tracker[s] <= ring_tracker[s][read_pointer[s][3:0]];
+        mrsp_slot[s] <= beat_slot_read;
+        mrsp_last[s] <= beat_slot_read == 2'd3;
+      end else if (emit_error[s]) begin
+        mrsp_kind[s] <= MRSP_ERROR;
+        mrsp_tracker[s] <= ring_tracker[s][read_pointer[s][3:0]];
+        mrsp_slot[s] <= 2'd0;
+        mrsp_last[s] <= 1'b1;
+      end else if (emit_write[s]) begin
+        mrsp_kind[s] <= fatal ? MRSP_ERROR : MRSP_DONE;
+        mrsp_tracker[s] <= write_tracker[write_head];
+        mrsp_slot[s] <= 2'd0;
+        mrsp_last[s] <= 1'b1;
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_response
+    rmc_clock_gate u_gate (
+      .clk(clk),
+      .enable(emit_data[s]),
+      .test_enable(scan_en),
+      .gated_clk(response_clk[s])
+    );
+
+    always_ff @(posedge response_clk[s]) begin
+      mrsp_data[s] <= beat_data;
+    end
+  end
+
+  assign empty = (queue_empty == 4'hf) && !stage_valid && !m_axi_arvalid
+                 && !m_axi_awvalid && !m_axi_wvalid && (ring_empty == 4'hf) && (write_count == 5'd0)
+                 && !write_back_lock && !beat_valid && (mrsp_valid == 4'd0);
+
+endmodule

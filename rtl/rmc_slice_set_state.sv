@@ -1,0 +1,66 @@
+module rmc_slice_set_state
+  import rmc_slice_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       scan_en,
+  input  logic       clear,
+
+  // read port, stage B
+  input  logic [7:0] read_set,
+  output set_state_t read_state,
+
+  // write port, stage C
+  input  logic       write_valid,
+  input  logic [7:0] write_set,
+  input  set_state_t write_state,
+
+  output logic       hold
+);
+
+  logic       reset_all;
+  set_state_t write_data;
+  set_state_t states [256];
+  logic [255:0] set_clock;
+  logic [255:0] over_limit;
+
+  // reset and clear share the data bus, so the per-set flops need no reset gate
+  assign reset_all = !rst_n || clear;
+  assign write_data = reset_all ? '0 : write_state;
+
+  for (genvar s = 0; s < 256; s++) begin : g_set
+    rmc_clock_gate u_gate (
+      .clk(clk),
+      .enable(reset_all || (write_valid && write_set == 8'(s))),
+      .test_enable(scan_en),
+      .gated_clk(set_clock[s])
+    );
+
+    set_state_t value;
+
+    always_ff @(posedge set_clock[s]) begin
+      value <= write_data;
+    end
+
+    assign states[s] = value;
+
+    assign over_limit[s] = states[s].divert[5];
+  end
+
+  // one-hot read, an AND-OR tree instead of a mux tree
+  always_comb begin
+    read_state = '0;
+    for (int s = 0; s < 256; s++) begin
+      read_state = read_state | (states[s] & {13{read_set == 8'(s)}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= |over_limit;
+    end
+  end
+
+endmodule
