@@ -84,7 +84,7 @@ The tests are the testbench's runs, named by their plusargs. The scripts are the
    * - S2
      - A posting P was still on the posting link when a header on its key went unexpected. The host took the record and returned it, the count reached zero before P arrived, P was placed, and the unexpected message never met P.
      - serious
-     - The POSTINGS_DONE register and a host rule, by which a record is returned only after every posting sent before it was taken has finished.
+     - The POSTINGS_ACCEPTED and POSTINGS_DONE registers and a host rule: the RELEASE that brings a set's count to zero waits until every posting sent before the last record was taken has been accepted and the two counts are then equal. Part of a count may be returned at any time, so a slice held at a count of 32 cannot wait for ever on a posting in its own queue.
      - ``+test=diversion`` (RELEASE with a posting in flight), ``make model``
      - no
    * - S3

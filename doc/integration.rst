@@ -82,7 +82,7 @@ Match protocol on the host
 The host keeps the rules given under Host rules in :doc:`interface`. In practice the driver works as follows:
 
 - It counts the postings that it sends, and for every unexpected or refused record that it takes, it notes the record's slice and set and the number of postings sent so far.
-- It returns records for a set by writing RELEASE with the slice, the set and a count of at most 63, once POSTINGS_DONE has reached the number noted with the last of those records.
+- It returns records for a set by writing RELEASE with the slice, the set and a count of at most 63. It may return all but one of a set's records at any time. It returns the last one only after POSTINGS_ACCEPTED has covered every posting sent before that record was taken and POSTINGS_DONE has then been read equal to POSTINGS_ACCEPTED, pausing its postings for as long as that takes.
 - While it holds a refused posting on a key, it keeps every later posting on that key in its own list.
 - It does not write the overflow region while ENABLE is 1.
 - When STATUS.HOLD stays at 1, some set has 32 records that have not been returned. Matching on that slice resumes once they are.

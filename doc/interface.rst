@@ -260,7 +260,7 @@ Host rules
 The engine's ordering guarantee holds when the host keeps these rules:
 
 - While the host holds a refused posting on key K, it keeps every later posting on K in its own list and does not send it.
-- The host may return part of a set's count to RELEASE at any time, as long as at least one record of the set stays unreturned. The RELEASE that brings a set's count to zero is written only after every posting that the host sent before it took the set's last record has finished, which it sees in POSTINGS_DONE. A set stays diverted while its count is above zero, so a posting still on the link is refused, and a slice held at a count of 32 resumes as soon as the host has returned part of the count.
+- The host may return part of a set's count to RELEASE at any time, as long as at least one record of the set stays unreturned. The RELEASE that brings a set's count to zero is written only when POSTINGS_ACCEPTED covers every posting that the host sent before it took the set's last record, and POSTINGS_DONE has then been read equal to POSTINGS_ACCEPTED, so that no posting is left inside the engine. Postings finish out of order across sets, because a posting can wait behind a fetch, so POSTINGS_DONE alone does not show that a given posting has finished. To reach that point under traffic, the host pauses its postings until the two counts meet. A set stays diverted while its count is above zero, so a posting still on the link is refused, and a slice held at a count of 32 resumes as soon as the host has returned part of the count.
 - The host does not write overflow segments while the engine is enabled.
 
 The host also keeps these rules of operation, which the engine does not check:
