@@ -15,8 +15,19 @@ module fakeram7_64x256 (
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
-      rd_out <= mem[addr_in];
+      if (nikau_tb_fault::armed) begin
+        rd_out <= mem[addr_in] | stuck_bits(addr_in);
+      end else begin
+        rd_out <= mem[addr_in];
+      end
     end
   end
+
+  // fault hook of the testbench
+  function automatic logic [255:0] stuck_bits(int address);
+    logic [255:0] bits;
+    bits = nikau_tb_fault::stuck_bits($sformatf("%m"), address);
+    return bits[255:0];
+  endfunction
 
 endmodule

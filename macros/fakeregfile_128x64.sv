@@ -21,8 +21,19 @@ module fakeregfile_128x64 (
   // a read in the cycle of a write to the same word returns its old contents
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      if (nikau_tb_fault::armed) begin
+        rdata_out <= mem[raddr_in] | stuck_bits(raddr_in);
+      end else begin
+        rdata_out <= mem[raddr_in];
+      end
     end
   end
+
+  // fault hook of the testbench
+  function automatic logic [63:0] stuck_bits(int address);
+    logic [255:0] bits;
+    bits = nikau_tb_fault::stuck_bits($sformatf("%m"), address);
+    return bits[63:0];
+  endfunction
 
 endmodule

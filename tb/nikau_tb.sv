@@ -1,0 +1,1816 @@
+module nikau_tb;
+  import nikau_tb_pkg::*;
+
+  typedef struct {
+    header_t header;
+    int      gap;
+    bit      timed;
+  } header_item_t;
+
+  typedef struct {
+    posting_t posting;
+    int       gap;
+  } posting_item_t;
+
+  real          period_ns = 1.0;
+  string        test_name = "workload";
+  int           seed = 1;
+  longint       watchdog_cycles = 200000;
+  bit           trace;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+
+  logic         rx_valid = 1'b0;
+  logic         rx_ready;
+  logic [127:0] rx_data = '0;
+  logic         post_valid = 1'b0;
+  logic         post_ready;
+  logic [127:0] post_data = '0;
+  logic         dma_valid;
+  logic         dma_ready = 1'b0;
+  logic [127:0] dma_data;
+
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [63:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [255:0] m_axi_wdata;
+  logic [31:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [63:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+
+  logic         s_axil_aresetn = 1'b0;
+  logic         s_axil_awvalid = 1'b0;
+  logic         s_axil_awready;
+  logic [11:0]  s_axil_awaddr = '0;
+  logic         s_axil_wvalid = 1'b0;
+  logic         s_axil_wready;
+  logic [31:0]  s_axil_wdata = '0;
+  logic [3:0]   s_axil_wstrb = '0;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready = 1'b0;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid = 1'b0;
+  logic         s_axil_arready;
+  logic [11:0]  s_axil_araddr = '0;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready = 1'b0;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         lite_phase;
+
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [19:0]  scan_in = '0;
+  logic [19:0]  scan_out;
+
+  nikau_rmc dut (.*);
+
+  nikau_tb_memory u_memory (.*);
+
+  match_reference reference = new();
+
+  // link sources and sink
+  header_item_t  rx_queue [$];
+  posting_item_t post_queue [$];
+  int            dma_ready_percent = 100;
+  bit            rx_fire;
+  bit            post_fire;
+  bit            dma_fire;
+
+  // sampled at every rising edge of clk
+  bit           lite_edge_seen;
+  logic         lite_awready_seen;
+  logic         lite_wready_seen;
+  logic         lite_bvalid_seen;
+  logic [1:0]   lite_bresp_seen;
+  logic         lite_arready_seen;
+  logic         lite_rvalid_seen;
+  logic [31:0]  lite_rdata_seen;
+  logic [1:0]   lite_rresp_seen;
+  bit           lite_abort;
+  longint       lite_write_cycle;
+  int           lite_writes_open;
+  int           lite_reads_open;
+
+  // bench state
+  bit           reset_seen;
+  bit           reset_held;
+  bit           lite_reset_held;
+  longint       links_closed_since = 0;
+  bit           record_results;
+  longint       result_cycles [$];
+  int           last_latency;
+  int unsigned  headers_accepted;
+  int unsigned  postings_accepted;
+  int unsigned  handle_count;
+  int unsigned  message_count;
+  logic [7:0]   handle_salt;
+  logic [31:0]  seeds_now;
+  logic [63:0]  base_now;
+
+  logic         dma_waiting;
+  logic [127:0] dma_held;
+  logic         lite_b_waiting;
+  logic [1:0]   lite_b_held;
+  logic         lite_r_waiting;
+  logic [33:0]  lite_r_held;
+
+  // workload generator
+  bit           workload_active;
+  logic [79:0]  workload_keys [$];
+
+  // random traffic generator
+  bit           random_active;
+  int           random_rx_gap;
+  int           random_post_gap;
+  int           random_sets;
+  int           random_keys_per_set;
+  int           random_fresh_percent;
+  logic [79:0]  random_pool [$];
+
+  // clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    drive_delay_ns = period_ns / 4.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // watchdog
+  always @(posedge clk) begin
+    if (bench_cycle > watchdog_cycles) begin
+      $display("bench: watchdog at cycle %0d in test %s", bench_cycle, test_name);
+      $display("BENCH FAIL");
+      $error("watchdog");
+      $finish;
+    end
+    if (failures >= 12) begin
+      $display("BENCH FAIL");
+      $error("too many failures");
+      $finish;
+    end
+  end
+
+  // monitor
+  always @(posedge clk) begin
+    string failure;
+    int latency;
+    logic [3:0] kind;
+    bench_cycle++;
+    rx_fire = 1'b0;
+    post_fire = 1'b0;
+    dma_fire = 1'b0;
+
+    lite_edge_seen = lite_phase;
+    lite_awready_seen = s_axil_awready;
+    lite_wready_seen = s_axil_wready;
+    lite_bvalid_seen = s_axil_bvalid;
+    lite_bresp_seen = s_axil_bresp;
+    lite_arready_seen = s_axil_arready;
+    lite_rvalid_seen = s_axil_rvalid;
+    lite_rdata_seen = s_axil_rdata;
+    lite_rresp_seen = s_axil_rresp;
+
+    if (!rst_n) begin
+      // ports are quiet from the second edge of a core reset
+      if (reset_held) begin
+        if (rx_ready || post_ready || dma_valid) begin
+          fail($sformatf("core reset: rx_ready %0d post_ready %0d dma_valid %0d", rx_ready, post_ready, dma_valid));
+        end
+        if (m_axi_awvalid || m_axi_wvalid || m_axi_arvalid || m_axi_bready || m_axi_rready) begin
+          fail($sformatf("core reset: AXI4 awvalid %0d wvalid %0d arvalid %0d bready %0d rready %0d", m_axi_awvalid,
+                         m_axi_wvalid, m_axi_arvalid, m_axi_bready, m_axi_rready));
+        end
+        if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid) begin
+          fail($sformatf("core reset: AXI4-Lite awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
+                         s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+        end
+        if (!lite_phase) begin
+          fail("core reset: lite_phase is low");
+        end
+      end
+      reset_held = 1'b1;
+      reset_seen = 1'b1;
+      dma_waiting = 1'b0;
+      lite_b_waiting = 1'b0;
+      lite_r_waiting = 1'b0;
+      lite_writes_open = 0;
+      lite_reads_open = 0;
+    end else if (reset_seen) begin
+      reset_held = 1'b0;
+      rx_fire = rx_valid && rx_ready;
+      post_fire = post_valid && post_ready;
+      dma_fire = dma_valid && dma_ready;
+
+      if ((rx_fire || post_fire) && links_closed_since >= 0 && bench_cycle > links_closed_since + 8) begin
+        fail($sformatf("a link accepted a transfer while closed since cycle %0d (rx %0d post %0d)",
+                       links_closed_since, rx_fire, post_fire));
+      end
+      if ((rx_fire || post_fire) && memory_error_cycle >= 0 && bench_cycle > memory_error_cycle + 8) begin
+        fail($sformatf("a link accepted a transfer after the fatal response of cycle %0d", memory_error_cycle));
+      end
+      if (memory_error_cycle >= 0) begin
+        reference.set_fatal();
+      end
+
+      if (trace && post_fire) begin
+        $display("trace: cycle %0d: posting %032h", bench_cycle, post_data);
+      end
+      if (trace && rx_fire) begin
+        $display("trace: cycle %0d: header %032h", bench_cycle, rx_data);
+      end
+      if (trace && dma_fire) begin
+        $display("trace: cycle %0d: record %s", bench_cycle, record_text(dma_data));
+      end
+
+      // a posting accepted with a header takes effect first
+      if (post_fire) begin
+        reference.posting(posting_t'(post_data), bench_cycle);
+        postings_accepted++;
+        if (workload_active) begin
+          workload_keys.push_back(post_data[79:0]);
+        end
+      end
+      if (rx_fire) begin
+        reference.header(header_t'(rx_data), bench_cycle, rx_queue.size() > 0 && rx_queue[0].timed, kind);
+        headers_accepted++;
+      end
+
+      // results
+      if (dma_waiting && (!dma_valid || dma_data != dma_held)) begin
+        fail("dma: record withdrawn or changed before dma_ready");
+      end
+      dma_waiting = dma_valid && !dma_ready;
+      dma_held = dma_data;
+      if (dma_fire) begin
+        latency = reference.record(dma_data, bench_cycle, failure);
+        if (failure != "") begin
+          fail({"dma: ", failure});
+        end
+        if (latency >= 0) begin
+          last_latency = latency;
+          if (record_results) begin
+            result_cycles.push_back(bench_cycle);
+          end
+        end
+      end
+
+      // register slave, at rising edges of lite_clk
+      if (lite_phase) begin
+        if (!s_axil_aresetn) begin
+          if (lite_reset_held && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid
+                                  || s_axil_rvalid)) begin
+            fail($sformatf("lite reset: awready %0d wready %0d arready %0d bvalid %0d rvalid %0d", s_axil_awready,
+                           s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+          end
+          lite_reset_held = 1'b1;
+          lite_b_waiting = 1'b0;
+          lite_r_waiting = 1'b0;
+          lite_writes_open = 0;
+          lite_reads_open = 0;
+        end else begin
+          lite_reset_held = 1'b0;
+          if (lite_b_waiting && (!s_axil_bvalid || s_axil_bresp != lite_b_held)) begin
+            fail("lite: write response withdrawn or changed before BREADY");
+          end
+          if (lite_r_waiting && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} != lite_r_held)) begin
+            fail("lite: read response withdrawn or changed before RREADY");
+          end
+          lite_b_waiting = s_axil_bvalid && !s_axil_bready;
+          lite_b_held = s_axil_bresp;
+          lite_r_waiting = s_axil_rvalid && !s_axil_rready;
+          lite_r_held = {s_axil_rresp, s_axil_rdata};
+          if (s_axil_awvalid && s_axil_awready) begin
+            lite_writes_open++;
+          end
+          if (s_axil_arvalid && s_axil_arready) begin
+            lite_reads_open++;
+          end
+          if (s_axil_bvalid && lite_writes_open == 0) begin
+            fail("lite: write response with no write outstanding");
+          end
+          if (s_axil_rvalid && lite_reads_open == 0) begin
+            fail("lite: read response with no read outstanding");
+          end
+          if (s_axil_bvalid && s_axil_bready) begin
+            if (lite_writes_open == 0) begin
+              fail("lite: write response with no write outstanding");
+            end
+            lite_writes_open--;
+          end
+          if (s_axil_rvalid && s_axil_rready) begin
+            if (lite_reads_open == 0) begin
+              fail("lite: read response with no read outstanding");
+            end
+            lite_reads_open--;
+          end
+        end
+      end
+    end
+  end
+
+  // receive link
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(drive_delay_ns);
+      if (rx_fire) begin
+        if (rx_queue.size() > 0) begin
+          void'(rx_queue.pop_front());
+        end
+        rx_valid = 1'b0;
+      end
+      if (!rx_valid && rx_queue.size() > 0 && rst_n) begin
+        if (rx_queue[0].gap > 0) begin
+          rx_queue[0].gap--;
+        end else begin
+          rx_valid = 1'b1;
+          rx_data = rx_queue[0].header;
+        end
+      end
+    end
+  end
+
+  // posting link
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(drive_delay_ns);
+      if (post_fire) begin
+        if (post_queue.size() > 0) begin
+          void'(post_queue.pop_front());
+        end
+        post_valid = 1'b0;
+      end
+      if (!post_valid && post_queue.size() > 0 && rst_n) begin
+        if (post_queue[0].gap > 0) begin
+          post_queue[0].gap--;
+        end else begin
+          post_valid = 1'b1;
+          post_data = post_queue[0].posting;
+        end
+      end
+    end
+  end
+
+  // DMA link
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(drive_delay_ns);
+      dma_ready = rst_n && (int'($urandom_range(99, 0)) < dma_ready_percent);
+    end
+  end
+
+  // helpers
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+    #(drive_delay_ns);
+  endtask
+
+  function automatic logic [79:0] fresh_key_in(logic [1:0] slice, logic [7:0] set);
+    return key_in_set(slice, set, seeds_now);
+  endfunction
+
+  function automatic int key_index(logic [79:0] key);
+    logic [1:0] slice;
+    slice = key_slice(key);
+    return int'(slice) * 256 + int'(key_set(key, seeds_now[8 * slice +: 8]));
+  endfunction
+
+  function automatic posting_t make_posting(logic [79:0] key);
+    posting_t item;
+    handle_count++;
+    item.key = key;
+    item.order = 16'($urandom());
+    item.handle = {handle_salt, 24'(handle_count)};
+    return item;
+  endfunction
+
+  function automatic header_t make_header(logic [79:0] key);
+    header_t item;
+    message_count++;
+    item.key = key;
+    item.message = 24'(message_count);
+    item.length = 24'($urandom());
+    return item;
+  endfunction
+
+  task automatic post(logic [79:0] key, int gap = 0);
+    posting_item_t item;
+    item.posting = make_posting(key);
+    item.gap = gap;
+    post_queue.push_back(item);
+  endtask
+
+  task automatic send_header(logic [79:0] key, int gap = 0, bit timed = 1'b0);
+    header_item_t item;
+    item.header = make_header(key);
+    item.gap = gap;
+    item.timed = timed;
+    rx_queue.push_back(item);
+  endtask
+
+  task automatic wait_links(int limit = 5000);
+    int waited;
+    waited = 0;
+    while ((rx_queue.size() > 0 || post_queue.size() > 0) && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("links did not accept their traffic within %0d cycles (%0d headers, %0d postings left)", limit,
+                     rx_queue.size(), post_queue.size()));
+      rx_queue.delete();
+      post_queue.delete();
+    end
+  endtask
+
+  task automatic wait_drained(int limit = 20000, bit links = 1'b1);
+    int waited;
+    string text;
+    if (links) begin
+      wait_links(limit);
+    end
+    waited = 0;
+    while (!reference.drained() && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%0d header result(s) and %0d posting record(s) missing after %0d cycles%s",
+                     reference.headers.size(), reference.missing_records(text), limit, text));
+      if (reference.headers.size() > 0) begin
+        fail($sformatf("oldest missing: header %0d accepted at cycle %0d, expected %s", reference.headers[0].number,
+                       reference.headers[0].accepted, record_text(reference.headers[0].allowed[0])));
+      end
+    end
+  endtask
+
+  // AXI4-Lite master on lite_clk
+  task automatic lite_edge();
+    do begin
+      @(posedge clk);
+      #(drive_delay_ns);
+    end while (!lite_edge_seen);
+  endtask
+
+  task automatic lite_write(logic [11:0] address, logic [31:0] data, output logic [1:0] response,
+                            input logic [3:0] strobe = 4'hF, input int data_delay = 0);
+    bit address_done;
+    bit data_done;
+    int edges;
+    lite_abort = 1'b0;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    response = 2'bxx;
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = address;
+    s_axil_wvalid = (data_delay == 0);
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_bready = 1'b1;
+    edges = 0;
+    forever begin
+      lite_edge();
+      edges++;
+      if (lite_abort) begin
+        break;
+      end
+      if (s_axil_awvalid && lite_awready_seen) begin
+        s_axil_awvalid = 1'b0;
+        address_done = 1'b1;
+      end
+      if (s_axil_wvalid && lite_wready_seen) begin
+        s_axil_wvalid = 1'b0;
+        data_done = 1'b1;
+      end
+      if (address_done && data_done && lite_write_cycle < 0) begin
+        lite_write_cycle = bench_cycle;
+      end
+      if (lite_bvalid_seen && s_axil_bready) begin
+        if (!address_done || !data_done) begin
+          fail($sformatf("lite: write response to %03h before its address and data", address));
+        end
+        response = lite_bresp_seen;
+        break;
+      end
+      if (!data_done && edges == data_delay) begin
+        s_axil_wvalid = 1'b1;
+      end
+      if (edges > 1000) begin
+        fail($sformatf("lite: write to %03h not answered", address));
+        break;
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+  endtask
+
+  task automatic lite_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    bit address_done;
+    int edges;
+    lite_abort = 1'b0;
+    address_done = 1'b0;
+    response = 2'bxx;
+    data = '0;
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = address;
+    s_axil_rready = 1'b1;
+    edges = 0;
+    forever begin
+      lite_edge();
+      edges++;
+      if (lite_abort) begin
+        break;
+      end
+      if (s_axil_arvalid && lite_arready_seen) begin
+        s_axil_arvalid = 1'b0;
+        address_done = 1'b1;
+      end
+      if (lite_rvalid_seen && s_axil_rready) begin
+        if (!address_done) begin
+          fail($sformatf("lite: read data from %03h before its address", address));
+        end
+        data = lite_rdata_seen;
+        response = lite_rresp_seen;
+        break;
+      end
+      if (edges > 1000) begin
+        fail($sformatf("lite: read of %03h not answered", address));
+        break;
+      end
+    end
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+  endtask
+
+  task automatic write_expect(logic [11:0] address, logic [31:0] data, logic [1:0] expected, string what,
+                              logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    if (trace) begin
+      $display("trace: cycle %0d: write %03h %08h (%s)", bench_cycle, address, data, what);
+    end
+    lite_write_cycle = -1;
+    lite_write(address, data, response, strobe);
+    if (response !== expected) begin
+      fail($sformatf("register %03h write %08h (%s): response %02b, expected %02b", address, data, what, response,
+                     expected));
+    end
+  endtask
+
+  task automatic read_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what,
+                             logic [1:0] expected_response = RESP_OKAY);
+    logic [31:0] data;
+    logic [1:0] response;
+    lite_read(address, data, response);
+    if (response !== expected_response || ((data ^ expected) & mask) != 0) begin
+      fail($sformatf("register %03h read (%s): %08h response %02b, expected %08h (mask %08h) response %02b",
+                     address, what, data, response, expected, mask, expected_response));
+    end
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    lite_read(address, data, response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("register %03h read: response %02b", address, response));
+    end
+  endtask
+
+  task automatic wait_status(int bit_number, bit value, int limit, string what);
+    logic [31:0] status;
+    longint start;
+    longint issued;
+    start = bench_cycle;
+    forever begin
+      issued = bench_cycle;
+      read_register(REG_STATUS, status);
+      if (status[STATUS_IDLE] && rx_queue.size() == 0 && post_queue.size() == 0) begin
+        reference.idle_mark = issued;
+      end
+      if (status[bit_number] == value) begin
+        break;
+      end
+      if (bench_cycle - start > limit) begin
+        fail($sformatf("STATUS bit %0d did not become %0d within %0d cycles (%s), STATUS %08h", bit_number, value,
+                       limit, what, status));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_memory();
+    int waited;
+    waited = 0;
+    while (memory_outstanding != 0 && waited < 20000) begin
+      cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_idle(string what, bit links = 1'b1);
+    wait_drained(20000, links);
+    wait_memory();
+    wait_status(STATUS_IDLE, 1'b1, 20000, what);
+  endtask
+
+  task automatic set_enable(bit value);
+    if (value) begin
+      links_closed_since = -1;
+    end
+    write_expect(REG_CONTROL, {31'd0, value}, RESP_OKAY, "ENABLE");
+    if (!value && links_closed_since < 0) begin
+      links_closed_since = bench_cycle;
+    end
+  endtask
+
+  task automatic write_seeds(logic [31:0] value);
+    write_expect(REG_SEEDS, value, RESP_OKAY, "seeds");
+    seeds_now = value;
+    memory_seeds = value;
+    reference.seeds = value;
+    reference.clear();
+    wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after a seed write");
+  endtask
+
+  task automatic write_base(logic [63:0] value);
+    memory_base = value;
+    write_expect(REG_OVF_BASE_LO, value[31:0], RESP_OKAY, "overflow base");
+    reference.clear();
+    wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after a base write");
+    write_expect(REG_OVF_BASE_HI, value[63:32], RESP_OKAY, "overflow base");
+    wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after a base write");
+    base_now = value;
+    read_expect(REG_OVF_BASE_LO, {value[31:6], 6'd0}, '1, "overflow base, low bits zero");
+    read_expect(REG_OVF_BASE_HI, value[63:32], '1, "overflow base");
+  endtask
+
+  task automatic release_set(int index, int count);
+    write_expect(REG_RELEASE, {10'd0, 6'(count), 6'd0, 2'(index / 256), 8'(index % 256)}, RESP_OKAY, "release");
+    reference.release_count(index, count);
+    cycles(16);
+  endtask
+
+  // core reset, with the masters and the memory behind the ports
+  task automatic core_reset(int length);
+    rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    lite_abort = 1'b1;
+    rx_queue.delete();
+    post_queue.delete();
+    rx_valid = 1'b0;
+    post_valid = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    workload_active = 1'b0;
+    random_active = 1'b0;
+    reference.reset();
+    postings_accepted = 0;
+    headers_accepted = 0;
+    seeds_now = '0;
+    base_now = '0;
+    memory_seeds = '0;
+    memory_base = '0;
+    memory_error_kind = 0;
+    links_closed_since = bench_cycle;
+    cycles(length);
+    rst_n = 1'b1;
+    s_axil_aresetn = 1'b1;
+  endtask
+
+  task automatic bring_up(logic [31:0] seeds, logic [63:0] base);
+    core_reset(8);
+    wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after reset");
+    write_seeds(seeds);
+    write_base(base);
+    set_enable(1'b1);
+  endtask
+
+  task automatic check_counters();
+    read_expect(REG_POSTINGS_ACCEPTED, postings_accepted, '1, "postings accepted");
+    read_expect(REG_POSTINGS_DONE, postings_accepted, '1, "postings done");
+  endtask
+
+  function automatic logic [63:0] random_base();
+    return {32'($urandom_range(255, 1)), $urandom()} & ~64'hFFFF;
+  endfunction
+
+  // sustained workload generator
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(drive_delay_ns / 2.0);
+      if (workload_active) begin
+        workload_step();
+      end
+      if (random_active) begin
+        random_step();
+      end
+    end
+  end
+
+  function automatic bit reserved_set(int index);
+    return index[3:0] == 4'hF;
+  endfunction
+
+  task automatic workload_step();
+    logic [79:0] key;
+    int index;
+    int planned;
+    while (post_queue.size() < 2) begin
+      forever begin
+        if ($urandom_range(7, 0) == 0 && workload_keys.size() > 0) begin
+          key = workload_keys[workload_keys.size() - 1];
+        end else begin
+          key = random_key();
+        end
+        index = key_index(key);
+        planned = 0;
+        foreach (post_queue[i]) begin
+          planned += int'(key_index(post_queue[i].posting.key) == index);
+        end
+        if (!reserved_set(index) && reference.length[index] + planned < 4 && reference.diversion[index] == 0) begin
+          break;
+        end
+      end
+      post(key);
+    end
+    while (rx_queue.size() < 2) begin
+      if (workload_keys.size() > 16 && $urandom_range(63, 0) != 0) begin
+        send_header(workload_keys.pop_front());
+      end else begin
+        key = fresh_key_in(2'($urandom()), {4'($urandom()), 4'hF});
+        send_header(key);
+      end
+    end
+  endtask
+
+  // random traffic on a small pool of sets, with some fresh keys
+  task automatic random_step();
+    logic [79:0] key;
+    int index;
+    int choice;
+    while (post_queue.size() < 2) begin
+      forever begin
+        if (int'($urandom_range(99, 0)) < random_fresh_percent) begin
+          key = random_key();
+        end else begin
+          key = random_pool[$urandom_range(random_pool.size() - 1, 0)];
+        end
+        index = key_index(key);
+        if (reference.diversion[index] == 0 || (reference.diversion[index] < 24 && $urandom_range(9, 0) == 0)) begin
+          break;
+        end
+      end
+      post(key, int'($urandom_range(random_post_gap, 0)));
+    end
+    while (rx_queue.size() < 2) begin
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        key = random_pool[$urandom_range(random_pool.size() - 1, 0)];
+        index = key_index(key);
+        choice = int'($urandom_range(99, 0));
+        if (reference.length[index] > 0 && choice < 90) begin
+          key = reference.entries[index][$urandom_range(reference.length[index] - 1, 0)].key;
+          break;
+        end
+        if (choice >= 95 && reference.diversion[index] < 24) begin
+          key = random_key();
+          break;
+        end
+        if (reference.length[index] == 0 && choice < 15 && reference.diversion[index] < 24) begin
+          break;
+        end
+      end
+      send_header(key, int'($urandom_range(random_rx_gap, 0)));
+    end
+  endtask
+
+  task automatic make_pool(int sets, int keys_per_set);
+    logic [1:0] slice;
+    logic [7:0] set;
+    logic [79:0] key;
+    random_pool.delete();
+    for (int s = 0; s < sets; s++) begin
+      slice = 2'(s);
+      set = 8'($urandom());
+      key = fresh_key_in(slice, set);
+      for (int k = 0; k < keys_per_set; k++) begin
+        random_pool.push_back(k == 1 ? key_twin(key, 0) : fresh_key_in(slice, set));
+      end
+      random_pool.push_back(key);
+    end
+  endtask
+
+  // pause, wait for every record, keep the host rule and return the counts
+  task automatic release_all(bit over_release);
+    random_active = 1'b0;
+    wait_drained();
+    check_counters();
+    for (int index = 0; index < 1024; index++) begin
+      if (reference.diversion[index] != 0) begin
+        release_set(index, reference.diversion[index] + (over_release ? 3 : 0));
+      end
+    end
+  endtask
+
+  task automatic random_traffic(int length, int release_period);
+    longint finish;
+    logic [31:0] status;
+    finish = bench_cycle + length;
+    while (bench_cycle < finish) begin
+      random_active = 1'b1;
+      for (int t = 0; t < release_period / 50 && bench_cycle < finish; t++) begin
+        cycles(50);
+        read_register(REG_STATUS, status);
+        if (status[STATUS_FATAL]) begin
+          fail("STATUS.FATAL set with no error response");
+        end
+      end
+      release_all($urandom_range(3, 0) == 0);
+    end
+  endtask
+
+  // tests
+  task automatic test_workload();
+    longint start;
+    int unsigned counted;
+    bring_up($urandom(), random_base());
+    dma_ready_percent = 100;
+    memory_ready_percent = 100;
+    workload_active = 1'b1;
+    while (headers_accepted == 0) begin
+      cycles(1);
+    end
+    cycles(200);
+    counted = headers_accepted;
+    start = bench_cycle;
+    cycles(10000);
+    counted = headers_accepted - counted;
+    workload_active = 1'b0;
+    workload_keys.delete();
+    wait_drained();
+    check_counters();
+    $display("bench: workload accepted %0d headers in 10000 cycles from cycle %0d, %0d hits, %0d unexpected",
+             counted, start, reference.kinds_seen[KIND_HIT], reference.kinds_seen[KIND_UNEXPECTED]);
+    $display("FIGURE headers_per_kcycle %0d", counted / 10);
+  endtask
+
+  task automatic timed_hit(logic [79:0] key);
+    wait_idle("before a timed hit");
+    send_header(key, 0, 1'b1);
+    wait_drained();
+    if (last_latency > 12) begin
+      fail($sformatf("hit on an idle engine took %0d cycles", last_latency));
+    end
+  endtask
+
+  task automatic test_latency();
+    logic [79:0] keys [4];
+    logic [79:0] key;
+    logic [7:0] set;
+    bring_up($urandom(), random_base());
+    dma_ready_percent = 100;
+
+    // one hit in each way position of each slice
+    for (int trial = 0; trial < 16; trial++) begin
+      set = 8'($urandom());
+      for (int i = 0; i < 4; i++) begin
+        keys[i] = fresh_key_in(2'(trial), set);
+      end
+      for (int i = 0; i <= trial / 4; i++) begin
+        post(keys[i]);
+      end
+      timed_hit(keys[trial / 4]);
+      for (int i = 0; i < trial / 4; i++) begin
+        send_header(keys[i]);
+      end
+      wait_drained();
+    end
+
+    // a fingerprint twin must not match
+    key = fresh_key_in(2'd1, 8'h5A);
+    post(key);
+    post(key_twin(key, 0));
+    timed_hit(key_twin(key, 0));
+    timed_hit(key);
+
+    // a posting and a header accepted together
+    key = fresh_key_in(2'd3, 8'h11);
+    wait_idle("before a posting and header together");
+    post(key);
+    send_header(key);
+    wait_drained();
+
+    // four headers on one key, one result a cycle
+    key = fresh_key_in(2'd2, 8'h77);
+    for (int i = 0; i < 4; i++) begin
+      post(key);
+    end
+    wait_idle("before back-to-back headers");
+    result_cycles.delete();
+    record_results = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      send_header(key, 0, i == 0);
+    end
+    wait_drained();
+    record_results = 1'b0;
+    for (int i = 1; i < result_cycles.size(); i++) begin
+      if (result_cycles[i] != result_cycles[i - 1] + 1) begin
+        fail($sformatf("back-to-back hits on one set: result %0d at cycle %0d, the one before at %0d", i,
+                       result_cycles[i], result_cycles[i - 1]));
+      end
+    end
+    check_counters();
+    if (reference.latency_worst > 12) begin
+      fail($sformatf("longest hit latency %0d cycles", reference.latency_worst));
+    end
+    $display("FIGURE hit_latency_cycles %0d", reference.latency_worst);
+  endtask
+
+  task automatic run_bist(output int counted, output logic [31:0] fail_bits, output bit passed);
+    logic [31:0] status;
+    longint start;
+    longint done;
+    int offered_headers;
+    int offered_postings;
+    write_expect(REG_BIST_CONTROL, 32'd1, RESP_OKAY, "BIST start");
+    start = lite_write_cycle;
+    links_closed_since = bench_cycle;
+    read_expect(REG_STATUS, 32'h0000_0008, 32'h0000_0009, "BIST busy, not enabled");
+
+    // not allowed while it runs
+    write_expect(REG_CONTROL, 32'd1, RESP_SLVERR, "ENABLE during BIST");
+    read_expect(REG_CONTROL, 32'd0, 32'd1, "ENABLE after a refused write");
+    write_expect(REG_BIST_CONTROL, 32'd1, RESP_SLVERR, "START during BIST");
+    write_expect(REG_SEEDS, 32'h0102_0304, RESP_SLVERR, "SEEDS during BIST");
+    write_expect(REG_RELEASE, 32'd0, RESP_OKAY, "RELEASE during BIST");
+    post(random_key());
+    send_header(random_key());
+    offered_headers = rx_queue.size();
+    offered_postings = post_queue.size();
+
+    forever begin
+      read_register(REG_STATUS, status);
+      if (status[STATUS_BIST_DONE]) begin
+        break;
+      end
+      if (bench_cycle - start > 45000) begin
+        fail("BIST_DONE not seen within 45,000 cycles");
+        break;
+      end
+    end
+    done = bench_cycle;
+    passed = status[STATUS_BIST_PASS];
+    if (rx_queue.size() != offered_headers || post_queue.size() != offered_postings) begin
+      fail("a link accepted traffic during BIST");
+    end
+    read_register(REG_BIST_CYCLES, status);
+    counted = int'(status);
+    if (longint'(counted) > done - start || longint'(counted) < 5120) begin
+      fail($sformatf("BIST_CYCLES %0d outside the %0d to %0d cycles seen from the START write to BIST_DONE",
+                     counted, 5120, done - start));
+    end
+    if (counted >= 40000) begin
+      fail($sformatf("BIST took %0d cycles", counted));
+    end
+    read_register(REG_BIST_FAIL, fail_bits);
+    if (fail_bits[31:24] != 0) begin
+      fail($sformatf("BIST_FAIL %08h has bits above 23", fail_bits));
+    end
+    reference.clear();
+    wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after BIST");
+  endtask
+
+  task automatic test_bist();
+    int counted;
+    int fault_bit;
+    logic [31:0] fail_bits;
+    bit passed;
+    logic [79:0] full_key;
+    logic [79:0] key;
+    string path;
+    int spills;
+    bring_up($urandom(), random_base());
+
+    // overflow before the run
+    full_key = fresh_key_in(2'd1, 8'h3C);
+    for (int i = 0; i < 6; i++) begin
+      post(i == 2 ? full_key : fresh_key_in(2'd1, 8'h3C));
+    end
+    key = fresh_key_in(2'd2, 8'h81);
+    post(key);
+    wait_drained();
+    write_expect(REG_BIST_CONTROL, 32'd1, RESP_SLVERR, "START while enabled");
+    set_enable(1'b0);
+    wait_idle("before BIST");
+
+    run_bist(counted, fail_bits, passed);
+    if (!passed || fail_bits != 0) begin
+      fail($sformatf("BIST on fault-free RAMs: BIST_PASS %0d BIST_FAIL %06h", passed, fail_bits));
+    end
+    $display("FIGURE bist_cycles %0d", counted);
+
+    // the clear after BIST discarded every posting
+    spills = memory_spills;
+    set_enable(1'b1);
+    send_header(key);
+    for (int i = 0; i < 3; i++) begin
+      post(fresh_key_in(2'd1, 8'h3C));
+    end
+    wait_drained();
+    post(full_key);
+    wait_drained();
+    wait_idle("after four postings");
+    send_header(full_key);
+    wait_drained();
+    if (memory_spills != spills) begin
+      fail($sformatf("%0d spill writes for four postings after BIST emptied the set", memory_spills - spills));
+    end
+    check_counters();
+
+    // a stuck bit in one RAM, named by BIST_FAIL
+    if ($value$plusargs("bist_fault=%d", fault_bit)) begin
+      if (!$value$plusargs("bist_fault_path=%s", path)) begin
+        fail("+bist_fault needs +bist_fault_path");
+      end
+      set_enable(1'b0);
+      wait_idle("before BIST with a fault");
+      nikau_tb_fault::fault_path = path;
+      nikau_tb_fault::fault_address = int'($urandom_range(255, 0)) % (fault_bit >= 22 ? 64 : 128);
+      nikau_tb_fault::fault_bit = int'($urandom_range(63, 0));
+      nikau_tb_fault::armed = 1'b1;
+      run_bist(counted, fail_bits, passed);
+      nikau_tb_fault::armed = 1'b0;
+      if (passed || fail_bits != (32'd1 << fault_bit)) begin
+        fail($sformatf("BIST with bit %0d of word %0d stuck in %s: BIST_PASS %0d BIST_FAIL %06h, expected %06h",
+                       nikau_tb_fault::fault_bit, nikau_tb_fault::fault_address, path, passed, fail_bits,
+                       32'd1 << fault_bit));
+      end
+      run_bist(counted, fail_bits, passed);
+      if (!passed || fail_bits != 0) begin
+        fail($sformatf("BIST after the fault was removed: BIST_PASS %0d BIST_FAIL %06h", passed, fail_bits));
+      end
+      set_enable(1'b1);
+      send_header(full_key);
+      wait_drained();
+    end
+  endtask
+
+  task automatic test_overflow();
+    logic [79:0] a;
+    logic [79:0] b;
+    logic [79:0] c;
+    logic [79:0] d;
+    logic [79:0] e;
+    logic [79:0] f;
+    logic [79:0] twin;
+    int index;
+    int spills;
+    int reads;
+    bring_up($urandom(), random_base());
+    memory_latency_min = 20;
+    memory_latency_max = 40;
+
+    // four cached, four spilled, one refused
+    a = fresh_key_in(2'd2, 8'h40);
+    b = fresh_key_in(2'd2, 8'h40);
+    c = fresh_key_in(2'd2, 8'h40);
+    d = fresh_key_in(2'd2, 8'h40);
+    e = fresh_key_in(2'd2, 8'h40);
+    f = fresh_key_in(2'd2, 8'h40);
+    twin = key_twin(c, 1);
+    index = key_index(a);
+    spills = memory_spills;
+    post(a);
+    post(b);
+    post(c);
+    post(d);
+    post(e);
+    post(a);
+    post(twin);
+    post(a);
+    post(f);
+    wait_drained();
+    wait_memory();
+    if (memory_spills - spills != 4) begin
+      fail($sformatf("%0d spill writes for four postings beyond the cache", memory_spills - spills));
+    end
+    wait_idle("after spilling");
+
+    // a cached hit starts a refill; a hit on another cached key does not wait for it
+    memory_latency_min = 300;
+    memory_latency_max = 300;
+    reads = memory_reads;
+    send_header(a, 0, 1'b1);
+    wait_drained();
+    if (last_latency > 12) begin
+      fail($sformatf("cached hit with the overflow full took %0d cycles", last_latency));
+    end
+    cycles(20);
+    if (memory_reads == reads && memory_outstanding == 0) begin
+      fail("no segment read after a hit freed a way while the overflow held postings");
+    end
+    send_header(c, 0, 1'b1);
+    wait_drained();
+    if (last_latency > 12) begin
+      fail($sformatf("cached hit during a refill of its set took %0d cycles", last_latency));
+    end
+    memory_latency_min = 10;
+    memory_latency_max = 60;
+
+    // the refilled and overflow postings, oldest first
+    send_header(a);
+    send_header(twin);
+    send_header(a);
+    send_header(b);
+    send_header(a);
+    send_header(e);
+    send_header(d);
+    send_header(f);
+    wait_drained();
+    release_set(index, reference.diversion[index]);
+
+    // chained misses and spills on one set
+    for (int i = 0; i < 7; i++) begin
+      post(i % 2 == 0 ? a : b);
+    end
+    wait_links();
+    send_header(b);
+    post(c);
+    send_header(c);
+    send_header(b);
+    post(a);
+    send_header(a);
+    send_header(b);
+    send_header(c);
+    wait_drained();
+    for (int i = 0; i < 6; i++) begin
+      send_header(i % 3 == 0 ? b : a);
+    end
+    wait_drained();
+    release_set(index, reference.diversion[index]);
+    wait_idle("after the directed cases");
+
+    // dense random traffic on few sets
+    memory_latency_min = 2;
+    memory_latency_max = 40;
+    make_pool(6, 5);
+    random_rx_gap = 2;
+    random_post_gap = 1;
+    random_fresh_percent = 10;
+    random_traffic(8000, 800);
+    wait_idle("after random traffic");
+    check_counters();
+  endtask
+
+  task automatic test_diversion();
+    logic [79:0] k;
+    logic [79:0] x;
+    logic [79:0] y;
+    logic [79:0] hold_key;
+    logic [79:0] other;
+    logic [79:0] keys [4];
+    int index;
+    int index_x;
+    int index_y;
+    int unsigned accepted;
+    logic [31:0] done;
+    logic [31:0] status;
+    bring_up($urandom(), random_base());
+    memory_latency_min = 10;
+    memory_latency_max = 30;
+
+    // eight postings, a ninth refused and a tenth behind it, then a refill
+    k = fresh_key_in(2'd0, 8'h21);
+    index = key_index(k);
+    for (int i = 0; i < 9; i++) begin
+      post(k);
+    end
+    wait_drained();
+    send_header(k);
+    wait_links();
+    post(k);
+    for (int i = 0; i < 8; i++) begin
+      send_header(k);
+    end
+    wait_drained();
+    if (reference.diversion[index] != 3) begin
+      fail($sformatf("bench: diversion count %0d in the first order", reference.diversion[index]));
+    end
+    release_set(index, 3);
+    post(k);
+    wait_drained();
+    send_header(k);
+    wait_drained();
+
+    // a posting sent before the host saw the unexpected record
+    x = fresh_key_in(2'd1, 8'h99);
+    index_x = key_index(x);
+    send_header(x);
+    post(x);
+    wait_drained();
+    send_header(x);
+    wait_drained();
+
+    // counts are kept per set, and a release stops at zero
+    y = fresh_key_in(2'd1, 8'h9A);
+    index_y = key_index(y);
+    send_header(y);
+    wait_drained();
+    release_set(index_y, 1);
+    post(y);
+    post(x);
+    wait_drained();
+    send_header(y);
+    release_set(index_x, 9);
+    post(x);
+    wait_drained();
+    send_header(x);
+    wait_drained();
+
+    // a posting in flight behind a slow fetch when the unexpected record arrives
+    memory_latency_min = 400;
+    memory_latency_max = 400;
+    k = fresh_key_in(2'd3, 8'h05);
+    index = key_index(k);
+    for (int i = 0; i < 5; i++) begin
+      post(fresh_key_in(2'd3, 8'h05));
+    end
+    wait_drained();
+    wait_idle("before the slow fetch");
+    send_header(k);
+    post(fresh_key_in(2'd3, 8'h05));
+    wait_links();
+    accepted = postings_accepted;
+    while (reference.headers.size() != 0) begin
+      cycles(1);
+    end
+    forever begin
+      read_register(REG_POSTINGS_DONE, done);
+      if (done > accepted) begin
+        fail($sformatf("POSTINGS_DONE %0d above the %0d postings accepted", done, accepted));
+      end
+      if (done >= accepted) begin
+        break;
+      end
+    end
+    release_set(index, 1);
+    wait_drained();
+    release_set(index, reference.diversion[index]);
+    memory_latency_min = 10;
+    memory_latency_max = 30;
+    post(fresh_key_in(2'd3, 8'h05));
+    wait_drained();
+    wait_idle("after the slow fetch");
+
+    // hold at a count of 32
+    hold_key = fresh_key_in(2'd2, 8'hC3);
+    index = key_index(hold_key);
+    for (int i = 0; i < 32; i++) begin
+      send_header(fresh_key_in(2'd2, 8'hC3));
+    end
+    wait_drained();
+    read_expect(REG_STATUS, 32'h80, 32'h80, "HOLD at a count of 32");
+    other = fresh_key_in(2'd2, 8'h10);
+    post(other);
+    send_header(other);
+    for (int i = 0; i < 4; i++) begin
+      keys[i] = fresh_key_in(2'(i == 2 ? 1 : i), 8'(i * 17));
+      send_header(keys[i]);
+    end
+    wait_links(100);
+    cycles(200);
+    if (reference.headers.size() != 5) begin
+      fail($sformatf("%0d results returned while slice 2 held for a count of 32", 5 - reference.headers.size()));
+    end
+    release_set(index, 1);
+    wait_drained();
+    read_expect(REG_STATUS, 32'h00, 32'h80, "HOLD after a release");
+    release_set(index, 31);
+    for (int l = 0; l < 4; l++) begin
+      for (int s = 0; s < 256; s++) begin
+        if (reference.diversion[l * 256 + s] != 0) begin
+          release_set(l * 256 + s, reference.diversion[l * 256 + s]);
+        end
+      end
+    end
+    post(hold_key);
+    send_header(hold_key);
+    wait_idle("at the end");
+    check_counters();
+  endtask
+
+  task automatic test_axi_error();
+    logic [79:0] cached [4];
+    logic [79:0] others [4];
+    logic [79:0] k;
+    logic [79:0] k2;
+    longint start;
+    bring_up($urandom(), random_base());
+    memory_latency_min = 20;
+    memory_latency_max = 30;
+
+    // a write-back fails with a chained header behind it
+    for (int i = 0; i < 4; i++) begin
+      cached[i] = fresh_key_in(2'd1, 8'h66);
+      post(cached[i]);
+    end
+    k = fresh_key_in(2'd1, 8'h66);
+    k2 = fresh_key_in(2'd1, 8'h66);
+    post(k);
+    post(k);
+    post(k2);
+    for (int i = 0; i < 4; i++) begin
+      others[i] = fresh_key_in(2'(i), 8'h20);
+      post(others[i]);
+    end
+    wait_drained();
+    wait_idle("before the error");
+    memory_error_kind = MEMORY_ERROR_WRITE_BACK;
+    memory_error_skip = 0;
+    send_header(k);
+    send_header(k);
+    send_header(k2);
+    send_header(others[0]);
+    post(fresh_key_in(2'd1, 8'h66));
+    send_header(cached[1]);
+    send_header(others[1]);
+    wait_links();
+    start = bench_cycle;
+    while (memory_error_cycle < 0 && bench_cycle < start + 3000) begin
+      cycles(1);
+    end
+    if (memory_error_cycle < 0) begin
+      fail($sformatf("no write-back was given the error (%0d write-backs)", memory_write_backs));
+    end
+
+    // the links stay closed and every header completes
+    cycles(10);
+    send_header(others[2]);
+    post(fresh_key_in(2'd0, 8'h01));
+    send_header(others[3]);
+    cycles(300);
+    if (rx_queue.size() != 2 || post_queue.size() != 1) begin
+      fail("a link accepted traffic after the fatal error");
+    end
+    wait_drained(20000, 1'b0);
+    read_expect(REG_STATUS, 32'h40, 32'h40, "FATAL");
+    check_counters();
+
+    // core reset recovers; then a failed read
+    bring_up($urandom(), random_base());
+    read_expect(REG_STATUS, 32'h00, 32'h40, "FATAL after reset");
+    for (int i = 0; i < 5; i++) begin
+      post(fresh_key_in(2'd3, 8'hE0));
+    end
+    wait_drained();
+    wait_idle("before a read error");
+    memory_error_kind = MEMORY_ERROR_READ;
+    memory_error_skip = 0;
+    send_header(fresh_key_in(2'd3, 8'hE0));
+    send_header(fresh_key_in(2'd3, 8'hE0));
+    send_header(others[0]);
+    wait_drained();
+    if (memory_error_cycle < 0) begin
+      fail("no read was given the error");
+    end
+    read_expect(REG_STATUS, 32'h40, 32'h40, "FATAL after a read error");
+    check_counters();
+
+    // and clean traffic after a second reset
+    bring_up($urandom(), random_base());
+    make_pool(4, 4);
+    random_rx_gap = 1;
+    random_post_gap = 1;
+    random_fresh_percent = 20;
+    random_traffic(1500, 1500);
+    wait_idle("at the end");
+  endtask
+
+  task automatic test_random();
+    int stress;
+    stress = 0;
+    void'($value$plusargs("stress=%d", stress));
+    bring_up($urandom(), random_base());
+    memory_ready_percent = stress ? 30 : 60;
+    memory_gap_percent = stress ? 60 : 30;
+    memory_latency_min = 1;
+    memory_latency_max = stress ? 120 : 50;
+    dma_ready_percent = stress ? 25 : 60;
+    make_pool(stress ? 4 : 10, stress ? 3 : 5);
+    random_rx_gap = stress ? 1 : 3;
+    random_post_gap = stress ? 0 : 2;
+    random_fresh_percent = stress ? 10 : 30;
+    random_traffic(stress ? 12000 : 14000, 1000);
+    wait_idle("at the end");
+    check_counters();
+    $display("bench: %0d headers, %0d postings, results by kind: %0d hit %0d overflow hit %0d unexpected %0d refused",
+             headers_accepted, postings_accepted, reference.kinds_seen[KIND_HIT],
+             reference.kinds_seen[KIND_OVERFLOW_HIT], reference.kinds_seen[KIND_UNEXPECTED],
+             reference.kinds_seen[KIND_REFUSED]);
+    if (reference.kinds_seen[KIND_OVERFLOW_HIT] == 0 || reference.kinds_seen[KIND_REFUSED] == 0) begin
+      fail("random traffic reached no overflow hit or no refusal");
+    end
+  endtask
+
+  task automatic test_reset_core();
+    logic [79:0] old_key;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit responded;
+    for (int round = 0; round < 2; round++) begin
+      bring_up($urandom(), random_base());
+      dma_ready_percent = 70;
+      memory_ready_percent = 70;
+      memory_latency_min = 40;
+      memory_latency_max = 120;
+      old_key = fresh_key_in(2'(round + 1), 8'h44);
+      post(old_key);
+      wait_drained();
+      make_pool(4, 5);
+      random_rx_gap = 0;
+      random_post_gap = 0;
+      random_fresh_percent = 20;
+      random_active = 1'b1;
+      cycles(700 + int'($urandom_range(200, 0)));
+
+      // reset with an access in flight
+      responded = 1'b0;
+      fork
+        begin
+          if (round == 0) begin
+            lite_read(REG_POSTINGS_ACCEPTED, data, response);
+          end else begin
+            lite_write(REG_RELEASE, 32'h0001_0000, response);
+          end
+          responded = !lite_abort;
+        end
+        begin
+          cycles(2 + round);
+          if (memory_outstanding == 0) begin
+            $display("bench: no AXI4 request in flight when the core reset came");
+          end
+          core_reset(10);
+        end
+      join
+      if (responded) begin
+        $display("bench: the access in flight completed before the core reset");
+      end
+
+      // an access in the first cycle after reset, and a header offered from it
+      send_header(old_key);
+      read_expect(REG_CONTROL, 32'd0, '1, "CONTROL in the first cycle after the core reset");
+      read_expect(REG_SEEDS, 32'd0, '1, "SEEDS after the core reset");
+      read_expect(REG_POSTINGS_ACCEPTED, 32'd0, '1, "POSTINGS_ACCEPTED after the core reset");
+      read_expect(REG_STATUS, 32'h0, 32'h71, "STATUS after the core reset");
+      wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after reset");
+      if (rx_queue.size() != 1) begin
+        fail("a header was accepted during the clear after the core reset");
+      end
+      write_seeds(seeds_now ^ 32'h0101_0101);
+      write_base(random_base());
+      set_enable(1'b1);
+      wait_drained();
+      make_pool(4, 5);
+      random_traffic(1200, 1200);
+      wait_idle("after the core reset");
+      check_counters();
+    end
+  endtask
+
+  task automatic lite_reset_pulse(int edges);
+    s_axil_aresetn = 1'b0;
+    lite_abort = 1'b1;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    repeat (edges) lite_edge();
+    s_axil_aresetn = 1'b1;
+  endtask
+
+  task automatic test_reset_lite();
+    logic [31:0] data;
+    bring_up($urandom(), random_base());
+    dma_ready_percent = 80;
+    make_pool(8, 4);
+    random_rx_gap = 1;
+    random_post_gap = 1;
+    random_fresh_percent = 30;
+    random_active = 1'b1;
+    cycles(500);
+
+    // a write whose data never came: CONTROL stays 1
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = REG_CONTROL;
+    s_axil_wdata = 32'd0;
+    s_axil_wstrb = 4'hF;
+    s_axil_bready = 1'b1;
+    lite_edge();
+    while (!(s_axil_awvalid && lite_awready_seen)) begin
+      lite_edge();
+    end
+    s_axil_awvalid = 1'b0;
+    lite_edge();
+    lite_reset_pulse(4);
+    read_expect(REG_CONTROL, 32'd1, '1, "CONTROL in the first cycle after the lite reset");
+    cycles(300);
+
+    // a read in flight
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = REG_STATUS;
+    s_axil_rready = 1'b0;
+    lite_edge();
+    while (!(s_axil_arvalid && lite_arready_seen)) begin
+      lite_edge();
+    end
+    s_axil_arvalid = 1'b0;
+    lite_reset_pulse(3);
+    write_expect(REG_RELEASE, 32'd0, RESP_OKAY, "RELEASE in the first cycle after the lite reset");
+    cycles(300);
+
+    // a write in flight, address and data given, response not taken
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_awaddr = REG_SEEDS;
+    s_axil_wdata = 32'hFFFF_FFFF;
+    s_axil_bready = 1'b0;
+    repeat (2) lite_edge();
+    lite_reset_pulse(2);
+    read_expect(REG_SEEDS, seeds_now, '1, "SEEDS after a refused write cut by the lite reset");
+    cycles(500);
+    release_all(1'b0);
+    wait_idle("after the lite resets");
+    check_counters();
+  endtask
+
+  task automatic test_clears();
+    logic [79:0] keys [6];
+    logic [79:0] k;
+    logic [63:0] old_base;
+    logic [31:0] seeds;
+    int spills;
+    bring_up($urandom(), random_base());
+
+    // seed write
+    k = fresh_key_in(2'd0, 8'h12);
+    post(k);
+    for (int i = 0; i < 6; i++) begin
+      keys[i] = fresh_key_in(2'd3, 8'hAB);
+      post(keys[i]);
+    end
+    wait_drained();
+    set_enable(1'b0);
+    wait_idle("before a seed write");
+    seeds = seeds_now ^ 32'h5A00_00A5;
+    write_expect(REG_SEEDS, seeds, RESP_OKAY, "seeds");
+    write_expect(REG_CONTROL, 32'd1, RESP_SLVERR, "ENABLE during the clear");
+    write_expect(REG_SEEDS, seeds, RESP_SLVERR, "SEEDS during the clear");
+    seeds_now = seeds;
+    memory_seeds = seeds;
+    reference.seeds = seeds;
+    reference.clear();
+    wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after a seed write");
+    read_expect(REG_SEEDS, seeds, '1, "SEEDS");
+    set_enable(1'b1);
+    send_header(k);
+    for (int i = 0; i < 6; i++) begin
+      send_header(keys[i]);
+    end
+    wait_drained();
+    for (int i = 0; i < 4; i++) begin
+      post(keys[i]);
+    end
+    wait_drained();
+    for (int i = 0; i < 4; i++) begin
+      send_header(keys[i]);
+    end
+    wait_drained();
+
+    // the same seeds written again still clear
+    for (int l = 0; l < 4; l++) begin
+      for (int s = 0; s < 256; s++) begin
+        if (reference.diversion[l * 256 + s] != 0) begin
+          release_set(l * 256 + s, reference.diversion[l * 256 + s]);
+        end
+      end
+    end
+    post(k);
+    wait_drained();
+    set_enable(1'b0);
+    wait_idle("before writing the same seeds");
+    write_seeds(seeds);
+    set_enable(1'b1);
+    send_header(k);
+    wait_drained();
+
+    // base write: postings in the old area are gone and the new area is used
+    wait_idle("before the base case");
+    for (int i = 0; i < 6; i++) begin
+      keys[i] = fresh_key_in(2'd2, 8'h3D);
+      post(keys[i]);
+    end
+    wait_drained();
+    set_enable(1'b0);
+    wait_idle("before a base write");
+    old_base = base_now;
+    write_base(old_base ^ 64'h0000_0001_0000_0000);
+    set_enable(1'b1);
+    spills = memory_spills;
+    for (int i = 0; i < 5; i++) begin
+      post(keys[5 - i]);
+    end
+    wait_idle("after five postings");
+    if (memory_spills - spills != 1) begin
+      fail($sformatf("%0d spill writes for five postings on an emptied set", memory_spills - spills));
+    end
+    for (int i = 0; i < 6; i++) begin
+      send_header(keys[i]);
+    end
+    wait_drained();
+    wait_idle("at the end");
+    check_counters();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [79:0] keys [6];
+    core_reset(8);
+
+    // reset values
+    read_expect(REG_CONTROL, 32'd0, '1, "CONTROL reset value");
+    read_expect(REG_SEEDS, 32'd0, '1, "SEEDS reset value");
+    read_expect(REG_OVF_BASE_LO, 32'd0, '1, "OVF_BASE_LO reset value");
+    read_expect(REG_OVF_BASE_HI, 32'd0, '1, "OVF_BASE_HI reset value");
+    read_expect(REG_BIST_FAIL, 32'd0, '1, "BIST_FAIL reset value");
+    read_expect(REG_BIST_CYCLES, 32'd0, '1, "BIST_CYCLES reset value");
+    read_expect(REG_POSTINGS_ACCEPTED, 32'd0, '1, "POSTINGS_ACCEPTED reset value");
+    read_expect(REG_POSTINGS_DONE, 32'd0, '1, "POSTINGS_DONE reset value");
+    read_expect(REG_STATUS, 32'd0, 32'h79, "STATUS reset value");
+    wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after reset");
+
+    // other addresses
+    for (int i = 0; i < 5; i++) begin
+      logic [11:0] address;
+      address = (i == 0) ? 12'h02C : (i == 1) ? 12'h030 : (i == 2) ? 12'h100 : (i == 3) ? 12'h7FC : 12'hFFC;
+      read_expect(address, 32'd0, '1, "unmapped address", RESP_SLVERR);
+      write_expect(address, 32'hFFFF_FFFF, RESP_SLVERR, "unmapped address");
+    end
+
+    // byte strobes and the base's low bits
+    write_expect(REG_SEEDS, 32'h1122_3344, RESP_OKAY, "seeds, bytes 0 and 2", 4'b0101);
+    wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after a seed write");
+    read_expect(REG_SEEDS, 32'h0022_0044, '1, "SEEDS after a write of bytes 0 and 2");
+    write_expect(REG_SEEDS, 32'hAABB_CCDD, RESP_OKAY, "seeds, byte 3", 4'b1000);
+    wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after a seed write");
+    read_expect(REG_SEEDS, 32'hAA22_0044, '1, "SEEDS after a write of byte 3");
+    seeds_now = 32'hAA22_0044;
+    memory_seeds = seeds_now;
+    reference.seeds = seeds_now;
+    memory_base = 64'h0000_0012_3456_0000;
+    write_expect(REG_OVF_BASE_LO, 32'h3456_007F, RESP_OKAY, "base");
+    wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after a base write");
+    read_expect(REG_OVF_BASE_LO, 32'h3456_0040, '1, "OVF_BASE_LO bits 5:0");
+    write_expect(REG_OVF_BASE_HI, 32'h0000_0012, RESP_OKAY, "base");
+    wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after a base write");
+    memory_base = 64'h0000_0012_3456_0040;
+
+    // write data two edges after its address
+    links_closed_since = -1;
+    lite_write(REG_CONTROL, 32'd1, response, 4'hF, 2);
+    if (response !== RESP_OKAY) begin
+      fail("ENABLE write refused");
+    end
+    read_expect(REG_STATUS, 32'h1, 32'h1, "ENABLE set");
+
+    // not allowed while enabled
+    write_expect(REG_SEEDS, 32'h0, RESP_SLVERR, "SEEDS while enabled");
+    write_expect(REG_OVF_BASE_LO, 32'h0, RESP_SLVERR, "OVF_BASE_LO while enabled");
+    write_expect(REG_OVF_BASE_HI, 32'h0, RESP_SLVERR, "OVF_BASE_HI while enabled");
+    write_expect(REG_BIST_CONTROL, 32'h1, RESP_SLVERR, "START while enabled");
+    read_expect(REG_SEEDS, seeds_now, '1, "SEEDS after a refused write");
+    read_expect(REG_OVF_BASE_LO, 32'h3456_0040, '1, "OVF_BASE_LO after a refused write");
+    read_expect(REG_OVF_BASE_HI, 32'h0000_0012, '1, "OVF_BASE_HI after a refused write");
+    write_expect(REG_RELEASE, 32'h0003_0305, RESP_OKAY, "RELEASE while enabled");
+
+    // read-only registers keep their value
+    for (int i = 0; i < 3; i++) begin
+      post(fresh_key_in(2'd1, 8'h07));
+    end
+    wait_drained();
+    lite_write(REG_POSTINGS_ACCEPTED, 32'h0, response);
+    $display("bench: a write of POSTINGS_ACCEPTED answered %02b", response);
+    lite_write(REG_BIST_CYCLES, 32'h1234, response);
+    lite_write(REG_STATUS, 32'hFF, response);
+    read_expect(REG_BIST_CYCLES, 32'd0, '1, "BIST_CYCLES after a write");
+    check_counters();
+
+    // not allowed while disabled but busy
+    memory_latency_min = 500;
+    memory_latency_max = 500;
+    for (int i = 0; i < 6; i++) begin
+      keys[i] = fresh_key_in(2'd0, 8'hF0);
+      post(keys[i]);
+    end
+    wait_drained();
+    wait_idle("before the slow fetch");
+    send_header(keys[5]);
+    wait_links();
+    cycles(20);
+    set_enable(1'b0);
+    read_expect(REG_STATUS, 32'h0, 32'h3, "not enabled, not idle during a fetch");
+    write_expect(REG_SEEDS, 32'h0, RESP_SLVERR, "SEEDS while not idle");
+    write_expect(REG_OVF_BASE_LO, 32'h0, RESP_SLVERR, "OVF_BASE_LO while not idle");
+    write_expect(REG_BIST_CONTROL, 32'h1, RESP_SLVERR, "START while not idle");
+    post(keys[0]);
+    cycles(40);
+    if (post_queue.size() != 1) begin
+      fail("posting accepted with ENABLE 0");
+    end
+    wait_idle("after the slow fetch", 1'b0);
+    memory_latency_min = 2;
+    memory_latency_max = 8;
+
+    // a seed write now clears, and ENABLE waits for the clear
+    write_expect(REG_SEEDS, 32'h0, RESP_OKAY, "SEEDS when idle");
+    write_expect(REG_CONTROL, 32'h1, RESP_SLVERR, "ENABLE during the clear");
+    write_expect(REG_RELEASE, 32'h0001_0001, RESP_OKAY, "RELEASE during the clear");
+    seeds_now = 32'h0;
+    memory_seeds = 32'h0;
+    reference.seeds = 32'h0;
+    reference.clear();
+    wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after a seed write");
+    set_enable(1'b1);
+    send_header(keys[1]);
+    wait_drained();
+    check_counters();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    handle_salt = 8'($urandom());
+    reset_seen = 1'b0;
+    reset_held = 1'b0;
+    lite_write_cycle = -1;
+    $display("bench: test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "bist": test_bist();
+      "overflow": test_overflow();
+      "diversion": test_diversion();
+      "axi_error": test_axi_error();
+      "random": test_random();
+      "reset_core": test_reset_core();
+      "reset_lite": test_reset_lite();
+      "clears": test_clears();
+      "registers": test_registers();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    cycles(20);
+    if (!reference.drained() || reference.headers.size() != 0) begin
+      fail("results outstanding at the end");
+    end
+    $display("bench: %0d cycles, %0d headers and %0d postings accepted, %0d records", bench_cycle,
+             reference.header_count, reference.posting_count, reference.records_seen);
+    if (failures != 0) begin
+      $display("BENCH FAIL");
+      $error("%0d failure(s)", failures);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
