@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Findings R1 to R10 come from that review. Findings S1 to S5 come from a second review of the plan as fixed. Every finding below was shown with a failing case, and the plan and :doc:`interface` carry the fixes.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Findings R1 to R10 come from that review. Findings S1 to S5 come from a second review of the plan as fixed. Finding M1 was shown by the message model of the ordering protocol. Every finding below was shown with a failing case, and the plan and :doc:`interface` carry the fixes.
 
-The tests are the testbench's runs, named by their plusargs. The scripts are the project's own scripts on the routed levels. None of them has been run yet.
+The tests are the testbench's runs, named by their plusargs. The scripts are the project's own scripts on the routed levels. Apart from ``make model``, none of them has been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -105,5 +105,11 @@ The tests are the testbench's runs, named by their plusargs. The scripts are the
      - A slice stops taking operations while any of its sets has a count of 32 or more. That leaves room for the operations already inside it, so a 6-bit count never wraps.
      - ``+test=diversion`` (a set driven to 32 without RELEASE, HOLD, resumption after RELEASE, nothing lost)
      - no
+   * - M1
+     - With every operation of a slice held at a count of 32, the host returned a record only after every posting that it had sent before it took the record had finished. In the message model, scaled down to a hold at a count of 2, two unexpected headers held the slice while a posting sent before the host took their records waited in front of it. That posting could not finish, so no record was returned and the slice never resumed.
+     - serious
+     - The host may return part of a set's count at any time while one record of the set stays unreturned. Only the RELEASE that brings the count to zero waits until POSTINGS_ACCEPTED covers the postings sent before the set's last record was taken and POSTINGS_DONE has then been read equal to it.
+     - ``make model`` (variant ``hold_all`` gives the deadlock), ``+test=diversion`` (a posting queued behind the hold at 32, partial RELEASE, the last RELEASE after POSTINGS_DONE)
+     - model only
 
 Two risks were noted without a failing case. About 1,050 wires cross the middle of the spine, on 58% of its M4 and M6 tracks, and the flat timing script and the first global route judge it. The top's IR share of 2.0% depends on logic power that is not yet known, and the IR sum script judges it at the first power run.

@@ -252,6 +252,8 @@ A header on key K in set S:
 
 The kind of a match follows from the position of the matched posting in its list when the header takes effect. A posting at position 5 to 8 is in host memory, and the result is an overflow hit. A posting at position 1 to 4 gives a hit, except while a fetch of S is under way, when it may give either kind. A fetch of S is under way from the header that starts it (a miss while the overflow holds postings, or a hit that frees a way while it does) until the fetched postings are in the cache and the segment has been written back.
 
+A posting on S that is accepted while a fetch or a spill of S is under way waits until it has finished, which for a fetch is when the postings that it moves have been written into their ways. The waiting posting is checked against the diversion count and the list length when it takes effect, not when it is accepted. A RELEASE of S, or a hit on another key of S, that completes while the posting waits can therefore decide whether it is refused (order free). A posting that finds a free way while the overflow of S holds postings, because a hit freed the way while the posting waited, first fetches the segment. The oldest overflow postings move into the free ways, and the posting is then appended at the end of the list, in a way that is still free or else in the overflow through the write-back. Later headers on its key match it in list order.
+
 A set is diverted while its count is not zero. Headers on a diverted set still match its postings. The host takes each unexpected and refused record into its own lists and then writes the set's count back to RELEASE, which subtracts it. A count never falls below zero. When any set of a slice reaches a count of 32, that slice stops taking operations from its dispatch queue until every count of the slice is below 32 again, so that no count can wrap. Operations for the other slices go on until the slice's dispatch queue is full.
 
 Host rules
@@ -260,7 +262,7 @@ Host rules
 The engine's ordering guarantee holds when the host keeps these rules:
 
 - While the host holds a refused posting on key K, it keeps every later posting on K in its own list and does not send it.
-- The host may return part of a set's count to RELEASE at any time, as long as at least one record of the set stays unreturned. The RELEASE that brings a set's count to zero is written only when POSTINGS_ACCEPTED covers every posting that the host sent before it took the set's last record, and POSTINGS_DONE has then been read equal to POSTINGS_ACCEPTED, so that no posting is left inside the engine. Postings finish out of order across sets, because a posting can wait behind a fetch, so POSTINGS_DONE alone does not show that a given posting has finished. To reach that point under traffic, the host pauses its postings until the two counts meet. A set stays diverted while its count is above zero, so a posting still on the link is refused, and a slice held at a count of 32 resumes as soon as the host has returned part of the count.
+- The host may return part of a set's count to RELEASE at any time, as long as at least one record of the set stays unreturned. The last record that the host has taken for a set is returned only while no posting is inside the engine. The host sees that point by pausing its postings until POSTINGS_ACCEPTED covers every posting that it has sent, and then reading POSTINGS_DONE equal to POSTINGS_ACCEPTED. The pause is needed for correctness, because postings finish out of order across sets (a posting can wait behind a fetch), so POSTINGS_DONE alone does not show that a given posting has finished. A set stays diverted while its count is above zero, so a posting still on the link is refused, and a slice held at a count of 32 resumes as soon as the host has returned part of the count.
 - The host does not write overflow segments while the engine is enabled.
 
 The host also keeps these rules of operation, which the engine does not check:
@@ -295,7 +297,7 @@ The overflow segment of set S in slice L is 64 bytes at OVF_BASE + (L x 256 + S)
      - a posting appended to the overflow at slot n
    * - write-back
      - AWLEN 1, AWSIZE 5, INCR, at the segment address, strobes on the slots that hold postings
-     - the segment after a fetch, compacted toward slot 0
+     - the segment after a fetch, compacted toward slot 0, with a posting that waited for the fetch appended
 
 A request on a segment waits for every earlier write to that segment to receive its response. Any response other than OKAY is fatal.
 
@@ -444,13 +446,13 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - A header and a posting accepted in one cycle
      - The posting takes effect first. On one key the header can match that posting
    * - Operations on one set
-     - They take effect one at a time in acceptance order, at up to one a cycle, and their results are those of the list rules above. The kind of a match is given under Matching
+     - They take effect one at a time in acceptance order, at up to one a cycle, and their results are those of the list rules above. A posting that waits for a fetch or a spill of its set takes effect when that has finished, and a hit on a cached key does not wait, so it can take effect before the waiting posting (order free). The kind of a match and the waiting posting are given under Matching
    * - Operations on different sets or slices
      - Their order changes no result. Header results leave in arrival order and the posting records of one slice in the slice's order. The order between header results and posting records is free
    * - ``dma_ready`` held low
      - Results and records wait. When the reorder buffer or the record queue is full, the links stop accepting. Nothing is lost
    * - A posting and a RELEASE of its set
-     - A posting accepted after the write response of the RELEASE is checked against the reduced count. For a posting accepted before the response either count is allowed
+     - A posting accepted after the write response of the RELEASE is checked against the reduced count. For a posting accepted before the response either count is allowed, and this includes a posting that waits for a fetch of its set
    * - A RELEASE and a new diverting record of its set at the same time
      - Both take effect. With a count c and a RELEASE of n, the count becomes c + 1 - n when n is at most c. When n is larger than c, it becomes 0 or 1 (order free)
    * - A RELEASE larger than the count

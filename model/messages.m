@@ -13,19 +13,19 @@ const
   FIFO_DEPTH: 2;
   COUNT_LIMIT: 6;
   HOLD_COUNT: 2;
-  WAIT_MAX: 3;
   RECORD_MAX: 6;
 
   -- switches; each false value shows one counterexample
   HOST_HOLDS_LATER: true;
+  PARTIAL_RETURNS: true;
+  HOST_WAITS_ACCEPTED: true;
   HOST_WAITS_DONE: true;
   COUNT_PER_SET: true;
-  HOST_STOPS_AT_HOLD: true;
   COUNT_WRAPS: 0;
   COUNT_HOLDS_ALL: 1;
   COUNT_SATURATES: 2;
   COUNT_HOLDS_HEADERS: 3;
-  COUNT_RULE: COUNT_HOLDS_HEADERS;
+  COUNT_RULE: COUNT_HOLDS_ALL;
   DIVERT_WHEN_RUN: true;
   SECOND_SET: false;
   AXI_ERRORS: true;
@@ -39,7 +39,6 @@ type
   set_t: 0..1;
   chain_t: 0..CHAIN-1;
   fifo_t: 0..FIFO_DEPTH-1;
-  wait_t: 0..WAIT_MAX;
 
   posting_t: record
     key: posting_key_t;
@@ -47,6 +46,7 @@ type
   end;
 
   location_t: enum {NOWHERE, ON_LINK, IN_ENGINE, IN_RECORD, HELD, UNSENT};
+  gate_t: enum {G_OPEN, G_ACCEPTED, G_DONE};
   kind_t: enum {HIT, OVERFLOW_HIT, UNEXPECTED, REFUSED, HEADER_ERROR, POSTING_ERROR};
   entry_kind_t: enum {E_HEADER, E_POSTING, E_REFILL};
   tracker_state_t: enum {T_START, T_READ, T_WRITE_BACK, T_SPILL};
@@ -141,8 +141,12 @@ var
 
   -- host
   unexpected_held: array [posting_key_t] of 0..LIVE_HEADERS;
-  release_wait: array [set_t] of array [wait_t] of 0..RECORD_MAX;
-  barrier_wait: array [set_t] of wait_t;
+  host_records: array [set_t] of 0..RECORD_MAX;
+
+  -- what the last return of a set still waits for: the posting that was on the link
+  -- when the host took the set's last record, then a read of POSTINGS_DONE equal to
+  -- POSTINGS_ACCEPTED
+  gate: array [set_t] of gate_t;
 
   -- diverting records not yet returned, per set
   outstanding: array [set_t] of 0..RECORD_MAX;
@@ -188,13 +192,10 @@ begin
   return n;
 end;
 
-function unfinished_postings(): 0..CHAIN+1;
-var n: 0..CHAIN+1;
+function postings_inside(): 0..CHAIN;
+var n: 0..CHAIN;
 begin
   n := 0;
-  if post_full then
-    n := n + 1;
-  endif;
   for i: chain_t do
     if i < chain_length & chain[i].kind = E_POSTING & !isundefined(chain[i].posting.key) then
       n := n + 1;
@@ -325,31 +326,20 @@ end;
 
 -- host side
 
-procedure posting_finished();
-begin
-  for s: set_t do
-    for w: wait_t do
-      if w > 0 then
-        release_wait[s][w-1] := release_wait[s][w-1] + release_wait[s][w];
-        release_wait[s][w] := 0;
-      endif;
-    endfor;
-    if barrier_wait[s] > 0 then
-      barrier_wait[s] := barrier_wait[s] - 1;
-    endif;
-  endfor;
-end;
-
--- a record that was not counted is never returned, but it holds back the return of
--- every record of its set until the postings sent before it have finished
+-- a record that was not counted is never returned, but it sets the gate of its set
 procedure record_taken(s: set_t; counted: boolean);
-var u: wait_t;
 begin
-  u := unfinished_postings();
   if counted then
-    release_wait[s][u] := release_wait[s][u] + 1;
-  elsif barrier_wait[s] < u then
-    barrier_wait[s] := u;
+    host_records[s] := host_records[s] + 1;
+  endif;
+  if host_records[s] > 0 then
+    if post_full & HOST_WAITS_ACCEPTED then
+      gate[s] := G_ACCEPTED;
+    elsif HOST_WAITS_DONE then
+      gate[s] := G_DONE;
+    else
+      gate[s] := G_OPEN;
+    endif;
   endif;
 end;
 
@@ -448,7 +438,6 @@ begin
   push_record(p, REFUSED);
   divert(0, counted);
   records[record_length-1].counted := counted;
-  posting_finished();
 end;
 
 procedure check_matched(p: posting_t);
@@ -552,7 +541,6 @@ var placed: boolean;
 begin
   if fatal then
     push_record(p, POSTING_ERROR);
-    posting_finished();
     return true;
   endif;
   if test_diversion & is_diverted(0) then
@@ -573,7 +561,6 @@ begin
         placed := true;
       endif;
     endfor;
-    posting_finished();
     return true;
   endif;
   return false;
@@ -650,7 +637,6 @@ begin
         endif;
       endfor;
       undefine chain[0].posting;
-      posting_finished();
     else
       rest[kept] := chain[0].posting;
       kept := kept + 1;
@@ -675,7 +661,6 @@ begin
     complete_header(chain[0].rob, HEADER_ERROR);
   elsif chain[0].kind = E_POSTING & !isundefined(chain[0].posting.key) then
     push_record(chain[0].posting, POSTING_ERROR);
-    posting_finished();
   endif;
   pop_chain();
 end;
@@ -696,7 +681,7 @@ ruleset k: posting_key_t do
   rule "host posts"
     live_postings(k) < RANKS & all_postings() < LIVE_POSTINGS
     & ((unexpected_held[k] > 0 & live_postings(k) = 0) | (HOST_HOLDS_LATER & host_holds(k))
-       | (!post_full & !(HOST_STOPS_AT_HOLD & holding())))
+       | !post_full)
   ==>
   begin
     if unexpected_held[k] > 0 & live_postings(k) = 0 then
@@ -718,7 +703,7 @@ ruleset k: posting_key_t do
   end;
 
   rule "host sends a posting it kept"
-    unexpected_held[k] = 0 & !post_full & !(HOST_STOPS_AT_HOLD & holding()) & host_holds(k) & location[k][host_oldest(k)] = UNSENT
+    unexpected_held[k] = 0 & !post_full & host_holds(k) & location[k][host_oldest(k)] = UNSENT
     & !host_holds_refused(k)
   ==>
   var r: rank_t;
@@ -776,6 +761,11 @@ begin
   post_full := false;
   undefine post_link;
   location[p.key][p.rank] := IN_ENGINE;
+  for s: set_t do
+    if gate[s] = G_ACCEPTED then
+      gate[s] := HOST_WAITS_DONE ? G_DONE : G_OPEN;
+    endif;
+  endfor;
 
   if chain_length > 0 then
     if !DIVERT_WHEN_RUN & is_diverted(0) then
@@ -866,9 +856,6 @@ begin
     endif;
   else
     assert m.kind = R_DONE "write answered by read data";
-    if chain[0].kind = E_POSTING & !isundefined(chain[0].posting.key) then
-      posting_finished();
-    endif;
     pop_chain();
   endif;
 end;
@@ -1068,22 +1055,21 @@ begin
 end;
 
 ruleset s: set_t do
-  rule "host writes RELEASE"
-    (HOST_WAITS_DONE & release_wait[s][0] > 0 & barrier_wait[s] = 0)
-    | (!HOST_WAITS_DONE & exists w: wait_t do release_wait[s][w] > 0 endexists)
+  rule "host reads POSTINGS_DONE equal to POSTINGS_ACCEPTED"
+    gate[s] = G_DONE & postings_inside() = 0
   ==>
-  var done: boolean;
   begin
-    if release_wait[s][0] > 0 then
-      release_wait[s][0] := release_wait[s][0] - 1;
-    else
-      done := false;
-      for w: wait_t do
-        if !done & release_wait[s][w] > 0 then
-          release_wait[s][w] := release_wait[s][w] - 1;
-          done := true;
-        endif;
-      endfor;
+    gate[s] := G_OPEN;
+  end;
+
+  -- part of the count may go back while another record of the set is unreturned
+  rule "host writes RELEASE"
+    host_records[s] > 0 & (gate[s] = G_OPEN | (PARTIAL_RETURNS & outstanding[s] > 1))
+  ==>
+  begin
+    host_records[s] := host_records[s] - 1;
+    if host_records[s] = 0 then
+      gate[s] := G_OPEN;
     endif;
     release(s);
   end;
@@ -1110,10 +1096,8 @@ begin
     count[s] := 0;
     diverted[s] := false;
     outstanding[s] := 0;
-    for w: wait_t do
-      release_wait[s][w] := 0;
-    endfor;
-    barrier_wait[s] := 0;
+    host_records[s] := 0;
+    gate[s] := G_OPEN;
   endfor;
   fatal := false;
   undefine chain;
@@ -1163,5 +1147,7 @@ invariant "cached postings are older than overflow postings"
 invariant "one request on the segment at a time"
   !(mreq.full & (reading | mrsp_length > 0));
 
-liveness "every operation can finish"
-  chain_length = 0 & rob_length = 0 & !mreq.full & !reading & mrsp_length = 0;
+-- after a fatal error a posting on the link stays there until the core reset
+liveness "every operation can finish and every record can be returned"
+  chain_length = 0 & rob_length = 0 & !mreq.full & !reading & mrsp_length = 0
+  & (fatal | (outstanding[0] = 0 & outstanding[1] = 0));

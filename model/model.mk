@@ -10,11 +10,13 @@ model:
 	$(MODEL_CHECK) model/messages.m messages pass
 	$(MODEL_CHECK) model/pipeline.m pipeline pass
 	$(MODEL_VARIANT) model/messages.m refusal_overtaken "older posting on its key is held by the host" HOST_HOLDS_LATER=false
-	$(MODEL_VARIANT) model/messages.m release_before_posting "posting joined the list" HOST_WAITS_DONE=false
+	$(MODEL_VARIANT) model/messages.m hold_all "deadlock" PARTIAL_RETURNS=false
+	$(MODEL_VARIANT) model/messages.m release_before_posting "posting joined the list" HOST_WAITS_ACCEPTED=false HOST_WAITS_DONE=false
+	$(MODEL_VARIANT) model/messages.m posting_on_link "posting joined the list" HOST_WAITS_ACCEPTED=false
+	$(MODEL_VARIANT) model/messages.m posting_behind_fetch "posting joined the list" HOST_WAITS_DONE=false
 	$(MODEL_VARIANT) model/messages.m slice_count "diverted only by its own records" SECOND_SET=true COUNT_PER_SET=false
 	$(MODEL_VARIANT) model/messages.m count_wrap "count never wraps" COUNT_RULE=COUNT_WRAPS
-	$(MODEL_VARIANT) model/messages.m hold_all "deadlock" COUNT_RULE=COUNT_HOLDS_ALL
-	$(MODEL_VARIANT) model/messages.m host_posts_in_hold "count never wraps" HOST_STOPS_AT_HOLD=false
+	$(MODEL_VARIANT) model/messages.m hold_headers "count never wraps" COUNT_RULE=COUNT_HOLDS_HEADERS
 	$(MODEL_VARIANT) model/messages.m count_saturates "posting joined the list" COUNT_RULE=COUNT_SATURATES
 	$(MODEL_VARIANT) model/messages.m divert_at_acceptance "posting joined the list" DIVERT_WHEN_RUN=false
 	$(MODEL_VARIANT) model/pipeline.m select_stale "found no posting" FORWARD_ONE_AHEAD=false

@@ -287,6 +287,46 @@ def test_hold_at_32_defers_the_slice():
     assert engine.holding(0)
 
 
+
+def test_hold_resumes_after_partial_return():
+    engine = rmc.Engine()
+    keys = keys_in_one_set(33)
+    for message_id, key in enumerate(keys[:32]):
+        header(engine, key, message_id)
+    post(engine, keys[32], 1)
+    assert engine.postings_accepted == engine.postings_done + 1
+
+    # the posting cannot finish while the slice holds, so part of the count goes back first
+    engine.release(0, 0, 31)
+    assert not engine.holding(0)
+    assert engine.postings_accepted == engine.postings_done
+    assert kinds(engine.posting_records) == [rmc.KIND_REFUSED]
+    assert engine.counts[0][0] == 2
+
+    engine.release(0, 0, 2)
+    assert engine.counts[0][0] == 0
+    post(engine, keys[32], 1)
+    result = header(engine, keys[32], 99)
+    assert (result["kind"], result["sequence"]) == (rmc.KIND_HIT, 1)
+
+
+def test_hold_covers_postings_on_other_sets_of_the_slice():
+    engine = rmc.Engine()
+    keys = keys_in_one_set(32)
+    other = keys_in_one_set(1, set_number=1)[0]
+    for message_id, key in enumerate(keys):
+        header(engine, key, message_id)
+    post(engine, other, 5)
+    assert engine.postings_done == engine.postings_accepted - 1
+    engine.header(rmc.header_data(other, 40, 64))
+    assert len(engine.header_results) == 32
+
+    engine.release(0, 0, 1)
+    assert engine.postings_done == engine.postings_accepted
+    result = rmc.decode_result(engine.header_results[-1])
+    assert (result["kind"], result["set"], result["sequence"]) == (rmc.KIND_HIT, 1, 5)
+
+
 # command line
 
 def test_command_line_script():
