@@ -168,7 +168,7 @@ module nikau_rmc (
   logic [1:0]             rob_fail;
   logic [1:0]             staging_fail;
 
-  // reset port register
+  // the handshake outputs and the lite channel take rst_n at the first edge; the rest a cycle later from this register
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
@@ -184,6 +184,7 @@ module nikau_rmc (
   rmc_ingress u_ingress (
     .clk(clk),
     .rst_n(reset_n),
+    .port_rst_n(rst_n),
     .scan_en(scan_en),
     .rx_valid(rx_valid),
     .rx_ready(rx_ready),
@@ -249,6 +250,7 @@ module nikau_rmc (
   rmc_result_merge u_result_merge (
     .clk(clk),
     .rst_n(reset_n),
+    .port_rst_n(rst_n),
     .scan_en(scan_en),
     .rsp_valid(rsp_valid),
     .rsp_ready(rsp_ready),
@@ -269,6 +271,7 @@ module nikau_rmc (
   rmc_list_fetch u_list_fetch (
     .clk(clk),
     .rst_n(reset_n),
+    .port_rst_n(rst_n),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .base(base),
@@ -365,6 +368,7 @@ module nikau_rmc (
   rmc_registers u_registers (
     .clk(clk),
     .rst_n(reset_n),
+    .port_rst_n(rst_n),
     .lite_clk(lite_clk),
     .lite_phase(lite_phase),
     .s_axil_aresetn(s_axil_aresetn),

@@ -91,8 +91,8 @@ module rmc_dispatch (
     end
   end
 
-  // two more operations can arrive after ready falls
-  assign room = count_next <= 4'(DEPTH - 2);
+  // a header and a posting can be taken at each of the next two edges before ready falls
+  assign room = count_next <= 4'(DEPTH - 4);
 
   always_comb begin
     head_entry = '0;

@@ -1,6 +1,7 @@
 module rmc_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   // receive and posting links
@@ -78,9 +79,9 @@ module rmc_ingress (
   assign header_slice = slice_select(header_data[KEY_BITS-1:0]);
   assign posting_slice = slice_select(posting_data[KEY_BITS-1:0]);
 
-  // registered ready; room already counts the operations in these registers
+  // registered ready; room counts the operations in these registers and the two transfers still possible
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       rx_ready <= 1'b0;
       post_ready <= 1'b0;
     end else begin

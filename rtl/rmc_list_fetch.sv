@@ -1,6 +1,7 @@
 module rmc_list_fetch (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
   input  logic              scan_en,
   input  logic              scan_mode,
   input  logic [63:6]       base,
@@ -85,7 +86,6 @@ module rmc_list_fetch (
   logic [1:0]                    take_slot;
   logic [3:0]                    take_keep;
   logic [127:0]                  take_data;
-  logic                          take_read;
   logic                          take_spill;
   logic                          take_write_back;
   logic                          take_beat;
@@ -109,8 +109,10 @@ module rmc_list_fetch (
   logic                          write_back_lock;
   logic [1:0]                    write_back_slice;
   logic                          write_back_real;
-  logic [127:0]                  write_back_low;
   logic                          low_clk;
+  logic                          high_clk;
+  logic [127:0]                  write_low;
+  logic [127:0]                  write_high;
 
   // segment address
   logic [47:0]                   base_high_next;
@@ -121,10 +123,8 @@ module rmc_list_fetch (
   logic                          read_load;
   logic                          address_load;
   logic                          data_load;
-  logic                          data_fill;
   logic                          read_address_clk;
   logic                          write_address_clk;
-  logic                          write_data_clk;
   logic                          rvalid_pin;
   logic                          rready_sampled;
   logic [255:0]                  rdata_pin;
@@ -166,6 +166,8 @@ module rmc_list_fetch (
 
   // segment streaming
   logic [3:0]                    ready_sampled;
+  logic [3:0][1:0]               sent;
+  logic [3:0]                    send_allowed;
   logic [3:0]                    active;
   logic [3:0][1:0]               beat_slot;
   logic [3:0][1:0]               next_slot;
@@ -205,21 +207,24 @@ module rmc_list_fetch (
   for (genvar s = 0; s < 4; s++) begin : g_skid
     rmc_receive_queue #(
       .WIDTH(REQUEST_BITS),
-      .BYPASS(1'b0)
+      .DEPTH(3),
+      .BYPASS(1'b0),
+      .HEAD_BITS(4)
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .link_valid(mreq_valid[s]),
-      .link_data({mreq_op[s], mreq_set[s], mreq_tracker[s], mreq_slot[s], mreq_keep[s], mreq_data[s]}),
+      .link_data({mreq_op[s], mreq_slot[s], mreq_set[s], mreq_tracker[s], mreq_keep[s], mreq_data[s]}),
       .link_ready(mreq_ready[s]),
       .out_valid(skid_valid[s]),
       .out_ready(grant[s]),
       .out_data(skid_data[s]),
+      .out_head({head_op[s], head_slot[s]}),
       .empty(queue_empty[s])
     );
 
-    assign {head_op[s], head_set[s], head_tracker[s], head_slot[s], head_keep[s], head_data[s]} = skid_data[s];
+    assign {head_set[s], head_tracker[s], head_keep[s], head_data[s]} = skid_data[s][REQUEST_BITS-5:0];
   end
 
   // which heads can go now; every AXI register is free only when nothing waits for it
@@ -241,10 +246,9 @@ module rmc_list_fetch (
         end
         default: begin
           if (head_slot[s] == 2'd0) begin
-            takeable[s] = skid_valid[s] && !write_back_lock && !address_busy && write_room;
+            takeable[s] = skid_valid[s] && !write_back_lock && !address_busy && !data_busy && write_room;
           end else begin
-            takeable[s] = skid_valid[s] && write_back_lock && (write_back_slice == 2'(s))
-                          && (!head_slot[s][0] || !data_busy);
+            takeable[s] = skid_valid[s] && write_back_lock && (write_back_slice == 2'(s)) && !data_busy;
           end
         end
       endcase
@@ -268,7 +272,6 @@ module rmc_list_fetch (
   assign take_slot = head_slot[grant_index];
   assign take_keep = head_keep[grant_index];
   assign take_data = head_data[grant_index];
-  assign take_read = take && (take_op == MREQ_READ);
   assign take_spill = take && (take_op == MREQ_SPILL);
   assign take_write_back = take && (take_op == MREQ_WRITE_BACK);
   assign take_beat = take_spill || (take_write_back && take_slot[0]);
@@ -305,39 +308,38 @@ module rmc_list_fetch (
     end
   end
 
-  // low half of a write-back beat
+  // write data register: a write-back assembles each beat in it, even slot low and odd slot high,
+  // and the beat is raised a cycle after its odd slot, with its address
   rmc_clock_gate u_low_gate (
     .clk(clk),
-    .enable(take_write_back && !take_slot[0]),
+    .enable(take_spill || (take_write_back && !take_slot[0])),
     .test_enable(scan_en),
     .gated_clk(low_clk)
   );
 
   always_ff @(posedge low_clk) begin
-    write_back_low <= take_data;
+    write_low <= take_data;
   end
 
-  // write data register, filled when the request is taken and raised a cycle later with its address
-  assign data_fill = take_beat;
-
-  rmc_clock_gate u_write_data_gate (
+  rmc_clock_gate u_high_gate (
     .clk(clk),
-    .enable(data_fill),
+    .enable(take_beat),
     .test_enable(scan_en),
-    .gated_clk(write_data_clk)
+    .gated_clk(high_clk)
   );
 
-  always_ff @(posedge write_data_clk) begin
+  always_ff @(posedge high_clk) begin
+    write_high <= take_data;
     if (take_spill) begin
-      m_axi_wdata <= {take_data, take_data};
       m_axi_wstrb <= take_slot[0] ? {{16{1'b1}}, {16{1'b0}}} : {{16{1'b0}}, {16{1'b1}}};
       m_axi_wlast <= 1'b1;
     end else begin
-      m_axi_wdata <= {take_data, write_back_low};
       m_axi_wstrb <= take_slot[1] ? {{16{take_keep[3]}}, {16{take_keep[2]}}} : {{16{take_keep[1]}}, {16{take_keep[0]}}};
       m_axi_wlast <= take_slot[1];
     end
   end
+
+  assign m_axi_wdata = {write_high, write_low};
 
   // segment address: OVF_BASE + (slice x 256 + set) x 64
   always_ff @(posedge clk) begin
@@ -354,19 +356,25 @@ module rmc_list_fetch (
   assign write_push = stage_valid && stage_address_write;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       m_axi_arvalid <= 1'b0;
       m_axi_awvalid <= 1'b0;
       m_axi_wvalid <= 1'b0;
       m_axi_rready <= 1'b0;
       m_axi_bready <= 1'b0;
-      write_back_real <= 1'b0;
     end else begin
       m_axi_arvalid <= read_load || (m_axi_arvalid && !m_axi_arready);
       m_axi_awvalid <= address_load || (m_axi_awvalid && !m_axi_awready);
       m_axi_wvalid <= data_load || (m_axi_wvalid && !m_axi_wready);
       m_axi_rready <= 1'b1;
       m_axi_bready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_back_real <= 1'b0;
+    end else begin
       if (stage_valid && (stage_op == MREQ_WRITE_BACK) && (stage_slot == 2'd0)) begin
         write_back_real <= !fatal;
       end
@@ -449,8 +457,10 @@ module rmc_list_fetch (
     if (read_load) begin
       read_order[order_tail] <= stage_slice;
     end
-    if (take_read) begin
-      ring_tracker[grant_index][alloc_pointer[grant_index][3:0]] <= head_tracker[grant_index];
+    for (int s = 0; s < 4; s++) begin
+      if (grant[s] && (head_op[s] == MREQ_READ)) begin
+        ring_tracker[s][alloc_pointer[s][3:0]] <= head_tracker[s];
+      end
     end
   end
 
@@ -466,8 +476,10 @@ module rmc_list_fetch (
       if (read_load) begin
         order_tail <= order_tail + 6'd1;
       end
-      if (take_read) begin
-        alloc_pointer[grant_index] <= alloc_pointer[grant_index] + 5'd1;
+      for (int s = 0; s < 4; s++) begin
+        if (grant[s] && (head_op[s] == MREQ_READ)) begin
+          alloc_pointer[s] <= alloc_pointer[s] + 5'd1;
+        end
       end
 
       // a read that meets the fatal flag is answered from the ring without a burst
@@ -531,9 +543,10 @@ module rmc_list_fetch (
       head_filled[s] = filled[s][read_pointer[s][3:0]];
       stream_want[s] = ready_sampled[s] && !inflight[s] && (active[s] || (head_filled[s] && !fatal))
                        && !(read_take && (read_beat == next_slot[s][1]));
-      emit_data[s] = inflight[s] && ready_sampled[s];
-      emit_error[s] = ready_sampled[s] && !inflight[s] && !active[s] && head_filled[s] && fatal;
-      emit_write[s] = emit_write_ready && (emit_write_slice == 2'(s)) && ready_sampled[s] && !inflight[s]
+      send_allowed[s] = ready_sampled[s] && !(mrsp_valid[s] && (sent[s] == 2'b11));
+      emit_data[s] = inflight[s] && send_allowed[s];
+      emit_error[s] = send_allowed[s] && !inflight[s] && !active[s] && head_filled[s] && fatal;
+      emit_write[s] = emit_write_ready && (emit_write_slice == 2'(s)) && send_allowed[s] && !inflight[s]
                       && !active[s] && !emit_error[s];
     end
   end
@@ -609,12 +622,17 @@ module rmc_list_fetch (
   assign beat_word = ram_rdata[beat_slot_read[1]];
   assign beat_data = beat_slot_read[0] ? beat_word[255:128] : beat_word[127:0];
 
-  // spine response registers
+  // spine response registers; the slice's three-entry skid buffer can take at most three of any four
+  // consecutive transfers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mrsp_valid <= '0;
+      sent <= '0;
     end else begin
       mrsp_valid <= emit_data | emit_error | emit_write;
+      for (int s = 0; s < 4; s++) begin
+        sent[s] <= {sent[s][0], mrsp_valid[s]};
+      end
     end
   end
 

@@ -1,6 +1,8 @@
 module rmc_receive_queue #(
   parameter int WIDTH = 8,
-  parameter bit BYPASS = 1'b1
+  parameter int DEPTH = 4,
+  parameter bit BYPASS = 1'b1,
+  parameter int HEAD_BITS = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,10 +17,9 @@ module rmc_receive_queue #(
   output logic             out_valid,
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data,
+  output logic [HEAD_BITS-1:0] out_head,
   output logic             empty
 );
-
-  localparam int DEPTH = 3;
 
   logic                        in_valid;
   logic [WIDTH-1:0]            in_data;
@@ -26,12 +27,13 @@ module rmc_receive_queue #(
   logic [DEPTH-1:0]            entry_clk;
   logic [DEPTH-1:0]            head;
   logic [DEPTH-1:0]            tail;
-  logic [1:0]                  count;
-  logic [1:0]                  count_next;
+  logic [2:0]                  count;
+  logic [2:0]                  count_next;
   logic                        stored;
   logic                        push;
   logic                        pop;
   logic [WIDTH-1:0]            head_data;
+  logic [1:0]                  ready_history;
 
   // port register
   always_ff @(posedge clk) begin
@@ -46,7 +48,8 @@ module rmc_receive_queue #(
     in_data <= link_data;
   end
 
-  // three entries behind it cover the ready round trip
+  // a transfer arrives here four edges after the ready that allowed it, so four transfers can follow the
+  // last ready; with three entries, ready is never high in four consecutive cycles
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic [WIDTH-1:0] value;
 
@@ -71,7 +74,7 @@ module rmc_receive_queue #(
     end
   end
 
-  assign stored = count != 2'd0;
+  assign stored = count != 3'd0;
 
   if (BYPASS) begin : g_bypass
     assign out_valid = stored || in_valid;
@@ -86,30 +89,58 @@ module rmc_receive_queue #(
   assign pop = stored && out_ready;
   assign empty = !stored && !in_valid;
 
+  // without the bypass, the top bits of the head entry are also kept in a register, so that the consumer
+  // can decide without waiting for the read multiplexer
+  if (BYPASS) begin : g_head_bypass
+    assign out_head = out_data[WIDTH-1 -: HEAD_BITS];
+  end else begin : g_head_register
+    logic [DEPTH-1:0]     head_next;
+    logic [HEAD_BITS-1:0] head_bits;
+
+    assign head_next = pop ? {head[DEPTH-2:0], head[DEPTH-1]} : head;
+
+    always_comb begin
+      head_bits = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        head_bits = head_bits | (entry[i][WIDTH-1 -: HEAD_BITS] & {HEAD_BITS{head_next[i]}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if ((count == 3'd0) || ((count == 3'd1) && pop)) begin
+        out_head <= in_data[WIDTH-1 -: HEAD_BITS];
+      end else begin
+        out_head <= head_bits;
+      end
+    end
+  end
+
   always_comb begin
     count_next = count;
     if (push && !pop) begin
-      count_next = count + 2'd1;
+      count_next = count + 3'd1;
     end else if (pop && !push) begin
-      count_next = count - 2'd1;
+      count_next = count - 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= 3'b001;
-      tail <= 3'b001;
+      head <= DEPTH'(1);
+      tail <= DEPTH'(1);
       count <= '0;
       link_ready <= 1'b0;
+      ready_history <= '0;
     end else begin
       if (push) begin
-        tail <= {tail[1:0], tail[2]};
+        tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
       end
       if (pop) begin
-        head <= {head[1:0], head[2]};
+        head <= {head[DEPTH-2:0], head[DEPTH-1]};
       end
       count <= count_next;
-      link_ready <= count_next == 2'd0;
+      link_ready <= (count_next == 3'd0) && ((DEPTH >= 4) || !(link_ready && (ready_history == 2'b11)));
+      ready_history <= {ready_history[0], link_ready};
     end
   end
 

@@ -1,6 +1,7 @@
 module rmc_registers (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        lite_clk,
   input  logic        lite_phase,
 
@@ -66,7 +67,6 @@ module rmc_registers (
   localparam logic [9:0] ADDR_POSTINGS_DONE = 10'h009;
   localparam logic [9:0] ADDR_BIST_CYCLES = 10'h00a;
 
-  logic        aresetn_pin;
   logic        channel_reset;
   logic        awvalid_pin;
   logic        awready_sampled;
@@ -112,12 +112,8 @@ module rmc_registers (
   logic        clear_request;
   logic        clearing;
 
-  // channel registers on lite_clk; s_axil_aresetn resets only these
-  always_ff @(posedge lite_clk) begin
-    aresetn_pin <= s_axil_aresetn;
-  end
-
-  assign channel_reset = !rst_n || !aresetn_pin;
+  // channel registers on lite_clk; s_axil_aresetn resets only these, from the edge that samples it
+  assign channel_reset = !port_rst_n || !s_axil_aresetn;
 
   always_ff @(posedge lite_clk) begin
     if (channel_reset) begin
@@ -214,7 +210,7 @@ module rmc_registers (
   end
 
   // core side acts once, in the middle of the lite_clk cycle that holds the request
-  assign act = !lite_phase && aresetn_pin && (request_write || request_read);
+  assign act = !lite_phase && (request_write || request_read);
   assign act_write = act && request_write;
   assign act_read = act && !request_write;
   assign access_address = request_write ? awaddr_pin : araddr_pin;

@@ -40,7 +40,7 @@ module rmc_reorder_buffer (
   logic [63:0]  header_rdata;
   logic [63:0]  completion_rdata;
   logic         result_bypass;
-  logic [63:0]  bypass_record;
+  logic [61:0]  bypass_record;
   logic [61:0]  record;
   logic         matched;
 
@@ -78,11 +78,11 @@ module rmc_reorder_buffer (
   end
 
   always_ff @(posedge clk) begin
-    bypass_record <= complete_record;
+    bypass_record <= complete_record[61:0];
   end
 
-  // two headers can still arrive after ready falls
-  assign room = count <= 8'd126;
+  // the header in the port register and two more can still arrive after ready falls
+  assign room = count <= 8'd125;
   assign empty = (count == 8'd0) && !result_valid;
 
   rmc_rf_128x64 u_header_ram (
@@ -122,7 +122,7 @@ module rmc_reorder_buffer (
   );
 
   // result format
-  assign record = result_bypass ? bypass_record[61:0] : completion_rdata[61:0];
+  assign record = result_bypass ? bypass_record : completion_rdata[61:0];
   assign matched = (record[3:0] == KIND_HIT) || (record[3:0] == KIND_OVERFLOW_HIT);
 
   always_comb begin

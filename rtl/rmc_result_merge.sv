@@ -1,6 +1,7 @@
 module rmc_result_merge (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
 
   // slice responses
@@ -36,6 +37,7 @@ module rmc_result_merge (
   logic [3:0]                 skid_valid;
   logic [3:0]                 queue_empty;
   logic [3:0][SKID_BITS-1:0]  skid_data;
+  logic [3:0][6:0]            skid_rob;
   logic [3:0]                 grant;
   logic [1:0]                 grant_index;
   logic [1:0]                 last_grant;
@@ -76,7 +78,9 @@ module rmc_result_merge (
   for (genvar s = 0; s < 4; s++) begin : g_skid
     rmc_receive_queue #(
       .WIDTH(SKID_BITS),
-      .BYPASS(1'b1)
+      .DEPTH(4),
+      .BYPASS(1'b1),
+      .HEAD_BITS(7)
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
@@ -87,6 +91,7 @@ module rmc_result_merge (
       .out_valid(skid_valid[s]),
       .out_ready(grant[s]),
       .out_data(skid_data[s]),
+      .out_head(skid_rob[s]),
       .empty(queue_empty[s])
     );
   end
@@ -120,7 +125,8 @@ module rmc_result_merge (
 
   always_ff @(posedge clk) begin
     merged_slice <= grant_index;
-    {merged_rob, merged_record} <= skid_data[grant_index];
+    merged_rob <= skid_rob[grant_index];
+    merged_record <= skid_data[grant_index][RECORD_BITS-1:0];
   end
 
   // header completions go to the reorder buffer, posting records to the record queue
@@ -185,7 +191,6 @@ module rmc_result_merge (
       header_tail <= 1'b0;
       header_count <= '0;
       last_header <= 1'b0;
-      dma_valid <= 1'b0;
     end else begin
       if (record_push) begin
         record_tail <= record_tail + 2'd1;
@@ -204,6 +209,13 @@ module rmc_result_merge (
       if (load) begin
         last_header <= take_header;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      dma_valid <= 1'b0;
+    end else begin
       dma_valid <= load || (dma_valid && !dma_ready);
     end
   end

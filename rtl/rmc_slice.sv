@@ -114,6 +114,9 @@ module rmc_slice #(
   set_state_t          state_read;
   logic                state_write;
   set_state_t          state_write_data;
+  logic                state_pending;
+  logic [7:0]          state_pending_set;
+  set_state_t          state_pending_data;
   logic [3:0]          data_read;
   logic [7:0]          data_read_set;
   logic [3:0]          data_write;
@@ -134,6 +137,7 @@ module rmc_slice #(
   logic [63:0]         response_data;
   logic                response_room;
   logic                post_done;
+  logic                alloc_store;
   logic                alloc_valid;
   logic [2:0]          alloc_job;
   logic [2:0]          alloc_state;
@@ -289,6 +293,9 @@ module rmc_slice #(
     .state_write(state_write),
     .state_write_set(stage_c.set),
     .state_write_data(state_write_data),
+    .state_pending(state_pending),
+    .state_pending_set(state_pending_set),
+    .state_pending_data(state_pending_data),
     .data_read(data_read),
     .data_read_set(data_read_set),
     .segment(segment),
@@ -313,6 +320,9 @@ module rmc_slice #(
     .write_valid(state_write),
     .write_set(stage_c.set),
     .write_state(state_write_data),
+    .pending_valid(state_pending),
+    .pending_set(state_pending_set),
+    .pending_state(state_pending_data),
     .hold(hold)
   );
 
@@ -339,6 +349,7 @@ module rmc_slice #(
     .response_rob(response_rob),
     .response_data(response_data),
     .post_done(post_done),
+    .alloc_store(alloc_store),
     .alloc_valid(alloc_valid),
     .alloc_job(alloc_job),
     .alloc_state(alloc_state),
@@ -371,6 +382,7 @@ module rmc_slice #(
     .key_match(key_match),
     .tail_freeing(tail_freeing),
     .room(tracker_room),
+    .alloc_store(alloc_store),
     .alloc_valid(alloc_valid),
     .alloc_job(alloc_job),
     .alloc_state(alloc_state),

@@ -45,7 +45,7 @@ module rmc_slice_input (
 
   rmc_skid_buffer #(
     .WIDTH(136),
-    .DEPTH(4)
+    .DEPTH(6)
   ) u_skid (
     .clk(clk),
     .rst_n(rst_n),
@@ -57,9 +57,9 @@ module rmc_slice_input (
     .out_data({op_posting, op_rob, op_data})
   );
 
-  // four transfers can follow a ready cycle (ready flop, sender input and output flops, input register),
-  // so the skid buffer has four entries and ready asks for all four free; ready also falls for a clear,
-  // a hold or BIST, so the occupancy is kept here as well
+  // four transfers can follow a ready cycle (ready flop, sender input and output flops, input register), so
+  // ready asks for four free entries; two more entries keep ready high over the one-cycle stall after each
+  // posting. Ready also falls for a clear, a hold or BIST, so the occupancy is kept here as well
   always_comb begin
     occupancy_next = occupancy;
     if (valid_q && !(op_valid && op_take)) begin
@@ -75,7 +75,7 @@ module rmc_slice_input (
       req_ready <= 1'b0;
     end else begin
       occupancy <= occupancy_next;
-      req_ready <= (occupancy_next == 3'd0) && accept;
+      req_ready <= (occupancy_next <= 3'd2) && accept;
     end
   end
 

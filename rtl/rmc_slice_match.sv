@@ -37,7 +37,8 @@ module rmc_slice_match
   output logic [63:0]         response_data,
   output logic                post_done,
 
-  // tracker allocation for a new operation
+  // tracker allocation for a new operation; the storage is written whenever one may be needed
+  output logic                alloc_store,
   output logic                alloc_valid,
   output logic [2:0]          alloc_job,
   output logic [2:0]          alloc_state,
@@ -105,11 +106,40 @@ module rmc_slice_match
   logic [2:0]  back_source [4];
   logic        back_moves;
 
+  // decision fields before the hit is known
+  logic        take_hit;
+  logic        base_state_write;
+  set_state_t  base_state_write_data;
+  logic        base_tag_push;
+  logic [3:0]  base_data_write;
+  logic        base_response_valid;
+  logic [3:0]  base_kind;
+  logic [6:0]  base_response_rob;
+  logic [63:0] base_response_data;
+  logic        base_post_done;
+  logic        base_alloc_valid;
+  logic [2:0]  base_alloc_job;
+  logic [2:0]  base_alloc_state;
+  logic        base_alloc_pred_valid;
+  logic [1:0]  base_alloc_slot;
+  logic        base_alloc_has_key;
+  logic        base_update_valid;
+  logic        base_update_free;
+  logic [2:0]  base_update_job;
+  logic [2:0]  base_update_state;
+  logic [1:0]  base_update_slot;
+  logic        base_segment_release;
+  logic        base_segment_store_posting;
+  logic        base_write_back_start;
+  logic        base_divert_step;
+  logic        hit_update_valid;
+  logic        hit_update_free;
+  logic [2:0]  hit_update_job;
+  logic        hit_alloc_valid;
+
   logic [3:0]  live_count;
   logic        list_full;
-  logic [3:0]  kind;
   logic [47:0] posting_fields;
-  logic        divert_step;
 
   assign is_header = stage_c.valid && stage_c.op == OP_HEADER;
   assign is_posting = stage_c.valid && stage_c.op == OP_POSTING;
@@ -286,205 +316,243 @@ module rmc_slice_match
     end
   end
 
-  // decision
+  // decision without a hit; a hit only overrides the header fields below
   always_comb begin
-    state_write = 1'b0;
-    state_write_data = state;
-    tag_push = 1'b0;
-    data_write = 4'd0;
-    response_valid = 1'b0;
-    kind = KIND_ERROR;
-    response_rob = 7'd0;
-    response_data = '0;
-    post_done = 1'b0;
-    alloc_valid = 1'b0;
-    alloc_job = JOB_HEADER;
-    alloc_state = TRK_WAIT;
-    alloc_pred_valid = 1'b0;
-    alloc_slot = 2'd0;
-    alloc_has_key = 1'b0;
-    update_valid = 1'b0;
-    update_free = 1'b0;
-    update_job = stage_c.job;
-    update_state = TRK_ISSUE;
-    update_slot = 2'd0;
-    credit_valid = 1'b0;
-    segment_release = 1'b0;
-    segment_store_posting = 1'b0;
-    write_back_start = 1'b0;
-    divert_step = 1'b0;
+    base_state_write = 1'b0;
+    base_state_write_data = state;
+    base_tag_push = 1'b0;
+    base_data_write = 4'd0;
+    base_response_valid = 1'b0;
+    base_kind = KIND_ERROR;
+    base_response_rob = 7'd0;
+    base_response_data = '0;
+    base_post_done = 1'b0;
+    base_alloc_valid = 1'b0;
+    base_alloc_job = JOB_HEADER;
+    base_alloc_state = TRK_WAIT;
+    base_alloc_pred_valid = 1'b0;
+    base_alloc_slot = 2'd0;
+    base_alloc_has_key = 1'b0;
+    base_update_valid = 1'b0;
+    base_update_free = 1'b0;
+    base_update_job = stage_c.job;
+    base_update_state = TRK_ISSUE;
+    base_update_slot = 2'd0;
+    base_segment_release = 1'b0;
+    base_segment_store_posting = 1'b0;
+    base_write_back_start = 1'b0;
+    base_divert_step = 1'b0;
 
     if (is_header) begin
-      response_rob = rob;
+      base_state_write = 1'b1;
+      base_response_rob = rob;
       if (fatal) begin
-        response_valid = 1'b1;
-        kind = KIND_ERROR;
-        update_valid = stage_c.replay;
-        update_free = 1'b1;
-      end else if (hit && !(own && key_match)) begin
-        response_valid = 1'b1;
-        kind = KIND_HIT;
-        response_data[59:12] = hit_posting;
-        state_write = 1'b1;
-        state_write_data.live = state.live & ~select;
-        credit_valid = own;
-        if (state.overflow != 3'd0) begin
-          if (stage_c.replay) begin
-            update_valid = 1'b1;
-            update_job = JOB_REFILL;
-            update_state = TRK_ISSUE;
-          end else begin
-            alloc_valid = 1'b1;
-            alloc_job = JOB_REFILL;
-            alloc_state = own ? TRK_WAIT : TRK_ISSUE;
-            alloc_pred_valid = own && !tail_freeing;
-          end
-        end else begin
-          update_valid = stage_c.replay;
-          update_free = 1'b1;
-        end
+        base_response_valid = 1'b1;
+        base_kind = KIND_ERROR;
+        base_update_valid = stage_c.replay;
+        base_update_free = 1'b1;
       end else if (own) begin
-        alloc_valid = 1'b1;
-        alloc_job = JOB_HEADER;
-        alloc_state = TRK_WAIT;
-        alloc_pred_valid = !tail_freeing;
-        alloc_has_key = 1'b1;
+        base_alloc_valid = 1'b1;
+        base_alloc_job = JOB_HEADER;
+        base_alloc_state = TRK_WAIT;
+        base_alloc_pred_valid = !tail_freeing;
+        base_alloc_has_key = 1'b1;
       end else if (state.overflow != 3'd0) begin
         if (stage_c.replay) begin
-          update_valid = 1'b1;
-          update_job = JOB_MISS;
-          update_state = TRK_ISSUE;
+          base_update_valid = 1'b1;
+          base_update_job = JOB_MISS;
+          base_update_state = TRK_ISSUE;
         end else begin
-          alloc_valid = 1'b1;
-          alloc_job = JOB_MISS;
-          alloc_state = TRK_ISSUE;
-          alloc_has_key = 1'b1;
+          base_alloc_valid = 1'b1;
+          base_alloc_job = JOB_MISS;
+          base_alloc_state = TRK_ISSUE;
+          base_alloc_has_key = 1'b1;
         end
       end else begin
-        response_valid = 1'b1;
-        kind = KIND_UNEXPECTED;
-        divert_step = 1'b1;
-        update_valid = stage_c.replay;
-        update_free = 1'b1;
+        base_response_valid = 1'b1;
+        base_kind = KIND_UNEXPECTED;
+        base_divert_step = 1'b1;
+        base_update_valid = stage_c.replay;
+        base_update_free = 1'b1;
       end
     end
 
     if (is_posting) begin
-      response_data[59:12] = posting_fields;
-      if (fatal) begin
-        response_valid = 1'b1;
-        kind = KIND_POSTING_ERROR;
-        post_done = 1'b1;
-        update_valid = stage_c.replay;
-        update_free = 1'b1;
+      base_response_data[59:12] = posting_fields;
+      // postings of an owned set wait their turn, so that their records leave in posting order
+      if (own) begin
+        base_alloc_valid = 1'b1;
+        base_alloc_job = JOB_POSTING;
+        base_alloc_state = TRK_WAIT;
+        base_alloc_pred_valid = !tail_freeing;
+        base_alloc_has_key = 1'b1;
+      end else if (fatal) begin
+        base_response_valid = 1'b1;
+        base_kind = KIND_POSTING_ERROR;
+        base_post_done = 1'b1;
+        base_update_valid = stage_c.replay;
+        base_update_free = 1'b1;
       end else if (state.divert != 6'd0) begin
-        response_valid = 1'b1;
-        kind = KIND_REFUSED;
-        divert_step = 1'b1;
-        post_done = 1'b1;
-        update_valid = stage_c.replay;
-        update_free = 1'b1;
-      end else if (own) begin
-        alloc_valid = 1'b1;
-        alloc_job = JOB_POSTING;
-        alloc_state = TRK_WAIT;
-        alloc_pred_valid = !tail_freeing;
-        alloc_has_key = 1'b1;
+        base_response_valid = 1'b1;
+        base_kind = KIND_REFUSED;
+        base_divert_step = 1'b1;
+        base_post_done = 1'b1;
+        base_update_valid = stage_c.replay;
+        base_update_free = 1'b1;
       end else if (list_full) begin
-        response_valid = 1'b1;
-        kind = KIND_REFUSED;
-        divert_step = 1'b1;
-        post_done = 1'b1;
-        update_valid = stage_c.replay;
-        update_free = 1'b1;
+        base_response_valid = 1'b1;
+        base_kind = KIND_REFUSED;
+        base_divert_step = 1'b1;
+        base_post_done = 1'b1;
+        base_update_valid = stage_c.replay;
+        base_update_free = 1'b1;
       end else if (free_ways != 4'd0 && state.overflow == 3'd0) begin
-        post_done = 1'b1;
-        state_write = 1'b1;
-        state_write_data.live = state.live | first_free;
-        tag_push = 1'b1;
-        data_write = first_free;
-        update_valid = stage_c.replay;
-        update_free = 1'b1;
+        base_post_done = 1'b1;
+        base_state_write = 1'b1;
+        base_state_write_data.live = state.live | first_free;
+        base_tag_push = 1'b1;
+        base_data_write = first_free;
+        base_update_valid = stage_c.replay;
+        base_update_free = 1'b1;
       end else if (state.overflow != 3'd4) begin
-        post_done = 1'b1;
-        state_write = 1'b1;
-        state_write_data.overflow = state.overflow + 3'd1;
+        base_post_done = 1'b1;
+        base_state_write = 1'b1;
+        base_state_write_data.overflow = state.overflow + 3'd1;
         if (stage_c.replay) begin
-          update_valid = 1'b1;
-          update_job = JOB_SPILL;
-          update_state = TRK_ISSUE;
-          update_slot = state.overflow[1:0];
+          base_update_valid = 1'b1;
+          base_update_job = JOB_SPILL;
+          base_update_state = TRK_ISSUE;
+          base_update_slot = state.overflow[1:0];
         end else begin
-          alloc_valid = 1'b1;
-          alloc_job = JOB_SPILL;
-          alloc_state = TRK_ISSUE;
-          alloc_slot = state.overflow[1:0];
+          base_alloc_valid = 1'b1;
+          base_alloc_job = JOB_SPILL;
+          base_alloc_state = TRK_ISSUE;
+          base_alloc_slot = state.overflow[1:0];
         end
       end else begin
         // a full overflow with a free way: refill first, then append
         if (stage_c.replay) begin
-          update_valid = 1'b1;
-          update_job = JOB_APPEND;
-          update_state = TRK_ISSUE;
+          base_update_valid = 1'b1;
+          base_update_job = JOB_APPEND;
+          base_update_state = TRK_ISSUE;
         end else begin
-          alloc_valid = 1'b1;
-          alloc_job = JOB_APPEND;
-          alloc_state = TRK_ISSUE;
+          base_alloc_valid = 1'b1;
+          base_alloc_job = JOB_APPEND;
+          base_alloc_state = TRK_ISSUE;
         end
       end
     end
 
     if (is_release) begin
-      state_write = 1'b1;
-      state_write_data.divert = (state.divert > stage_c.payload[5:0]) ? state.divert - stage_c.payload[5:0] : 6'd0;
+      base_state_write = 1'b1;
+      base_state_write_data.divert = (state.divert > stage_c.payload[5:0]) ? state.divert - stage_c.payload[5:0] : 6'd0;
     end
 
     if (is_complete) begin
-      update_valid = 1'b1;
-      update_free = 1'b1;
+      base_update_valid = 1'b1;
+      base_update_free = 1'b1;
       if (stage_c.job == JOB_MISS) begin
-        response_valid = 1'b1;
-        response_rob = rob;
+        base_response_valid = 1'b1;
+        base_response_rob = rob;
       end
       if (stage_c.job == JOB_APPEND) begin
-        response_data[59:12] = posting_fields;
-        post_done = 1'b1;
+        base_response_data[59:12] = posting_fields;
+        base_post_done = 1'b1;
       end
       if (stage_c.error || fatal) begin
-        kind = (stage_c.job == JOB_APPEND) ? KIND_POSTING_ERROR : KIND_ERROR;
-        response_valid = stage_c.job == JOB_MISS || stage_c.job == JOB_APPEND;
-        segment_release = !stage_c.error;
+        base_kind = (stage_c.job == JOB_APPEND) ? KIND_POSTING_ERROR : KIND_ERROR;
+        base_response_valid = stage_c.job == JOB_MISS || stage_c.job == JOB_APPEND;
+        base_segment_release = !stage_c.error;
       end else begin
         if (stage_c.job == JOB_MISS) begin
-          kind = found_any ? KIND_OVERFLOW_HIT : KIND_UNEXPECTED;
-          response_data[59:12] = found_any ? found_posting : 48'd0;
-          divert_step = !found_any;
+          base_kind = found_any ? KIND_OVERFLOW_HIT : KIND_UNEXPECTED;
+          base_response_data[59:12] = found_any ? found_posting : 48'd0;
+          base_divert_step = !found_any;
         end
-        state_write = 1'b1;
-        state_write_data.live = state.live | way_take;
-        state_write_data.overflow = remaining;
-        tag_push = |way_take;
-        data_write = way_take;
+        base_state_write = 1'b1;
+        base_state_write_data.live = state.live | way_take;
+        base_state_write_data.overflow = remaining;
+        base_tag_push = |way_take;
+        base_data_write = way_take;
         if (remaining != 3'd0 && (back_moves || extra)) begin
-          update_free = 1'b0;
-          update_state = TRK_DONE;
-          write_back_start = 1'b1;
-          segment_store_posting = extra;
+          base_update_free = 1'b0;
+          base_update_state = TRK_DONE;
+          base_write_back_start = 1'b1;
+          base_segment_store_posting = extra;
         end else begin
-          segment_release = 1'b1;
+          base_segment_release = 1'b1;
         end
       end
     end
 
-    if (divert_step) begin
-      state_write = 1'b1;
+    if (base_divert_step) begin
+      base_state_write = 1'b1;
       if (state.divert != 6'd63) begin
-        state_write_data.divert = state.divert + 6'd1;
+        base_state_write_data.divert = state.divert + 6'd1;
       end
     end
 
-    response_data[3:0] = kind;
-    response_data[11:4] = stage_c.set;
+    base_response_data[11:4] = stage_c.set;
+  end
+
+
+  // the hit path: the key compare arrives late, so it selects between two finished decisions
+  assign alloc_store = (is_header || is_posting) && !stage_c.replay;
+  assign take_hit = is_header && hit && !fatal && !(own && key_match);
+
+  always_comb begin
+    hit_update_valid = stage_c.replay;
+    hit_update_free = 1'b1;
+    hit_update_job = JOB_REFILL;
+    hit_alloc_valid = 1'b0;
+    if (state.overflow != 3'd0) begin
+      hit_update_free = 1'b0;
+      hit_alloc_valid = !stage_c.replay;
+    end
+  end
+
+  always_comb begin
+    state_write = base_state_write;
+    state_write_data = base_state_write_data;
+    tag_push = base_tag_push;
+    data_write = base_data_write;
+    response_valid = base_response_valid;
+    response_rob = base_response_rob;
+    response_data = base_response_data;
+    response_data[3:0] = base_kind;
+    post_done = base_post_done;
+    alloc_valid = base_alloc_valid;
+    alloc_job = base_alloc_job;
+    alloc_state = base_alloc_state;
+    alloc_pred_valid = base_alloc_pred_valid;
+    alloc_slot = base_alloc_slot;
+    alloc_has_key = base_alloc_has_key;
+    update_valid = base_update_valid;
+    update_free = base_update_free;
+    update_job = base_update_job;
+    update_state = base_update_state;
+    update_slot = base_update_slot;
+    credit_valid = 1'b0;
+    segment_release = base_segment_release;
+    segment_store_posting = base_segment_store_posting;
+    write_back_start = base_write_back_start;
+    if (take_hit) begin
+      state_write_data.live = state.live & ~select;
+      state_write_data.divert = state.divert;
+      response_valid = 1'b1;
+      response_data[3:0] = KIND_HIT;
+      response_data[59:12] = hit_posting;
+      alloc_valid = hit_alloc_valid;
+      alloc_job = JOB_REFILL;
+      alloc_state = own ? TRK_WAIT : TRK_ISSUE;
+      alloc_pred_valid = own && !tail_freeing;
+      alloc_has_key = 1'b0;
+      update_valid = hit_update_valid;
+      update_free = hit_update_free;
+      update_job = hit_update_job;
+      update_state = TRK_ISSUE;
+      credit_valid = own;
+    end
   end
 
 endmodule

@@ -78,8 +78,9 @@ module rmc_slice_output (
     end
   end
 
+  // the free entry at the tail is written every cycle, so that its enable does not wait for the late push
   always_ff @(posedge clk) begin
-    if (queue_push) begin
+    if (count != 3'(DEPTH)) begin
       queue[tail] <= {response_rob, response_data};
     end
   end
@@ -106,7 +107,7 @@ module rmc_slice_output (
   end
 
   always_ff @(posedge clk) begin
-    if (send) begin
+    if (rsp_ready_q) begin
       {rsp_rob, rsp_data} <= (count != 3'd0) ? queue[head] : {response_rob, response_data};
     end
   end

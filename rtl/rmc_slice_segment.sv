@@ -71,7 +71,13 @@ module rmc_slice_segment
   logic [1:0]   buffer_state;
   logic [1:0]   send_index [4];
   logic [1:0]   send_slot;
-  logic         data_blocked;
+  logic         accepting;
+  logic         beat_valid;
+  logic [1:0]   beat_kind;
+  logic [4:0]   beat_tracker;
+  logic [1:0]   beat_slot;
+  logic         beat_last;
+  logic [127:0] beat_data;
 
   // port register
   always_ff @(posedge clk) begin
@@ -124,18 +130,35 @@ module rmc_slice_segment
     end
   end
 
-  // data waits while another segment holds the buffer
-  assign data_blocked = head_kind == MRSP_DATA && (buffer_state == BUFFER_HELD || buffer_state == BUFFER_SEND);
-  assign head_take = head_valid && !data_blocked;
+  // responses wait while a segment holds the buffer; taking them does not depend on their contents
+  assign accepting = (buffer_state == BUFFER_FREE || buffer_state == BUFFER_FILL) && !(beat_valid && beat_kind == MRSP_DATA && beat_last);
+  assign head_take = head_valid && accepting;
 
-  assign event_valid = head_take;
-  assign event_kind = head_kind;
-  assign event_last = head_last;
-  assign event_tracker = head_tracker;
+  // response register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= head_take;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (head_take && head_kind == MRSP_DATA) begin
-      segment[head_slot] <= head_data;
+    beat_kind <= head_kind;
+    beat_tracker <= head_tracker;
+    beat_slot <= head_slot;
+    beat_last <= head_last;
+    beat_data <= head_data;
+  end
+
+  assign event_valid = beat_valid;
+  assign event_kind = beat_kind;
+  assign event_last = beat_last;
+  assign event_tracker = beat_tracker;
+
+  always_ff @(posedge clk) begin
+    if (beat_valid && beat_kind == MRSP_DATA) begin
+      segment[beat_slot] <= beat_data;
     end else if (store_posting) begin
       segment[0] <= posting;
     end
@@ -148,8 +171,8 @@ module rmc_slice_segment
     end else begin
       case (buffer_state)
         BUFFER_FREE, BUFFER_FILL: begin
-          if (head_take && head_kind == MRSP_DATA) begin
-            buffer_state <= head_last ? BUFFER_HELD : BUFFER_FILL;
+          if (beat_valid && beat_kind == MRSP_DATA) begin
+            buffer_state <= beat_last ? BUFFER_HELD : BUFFER_FILL;
           end
         end
         BUFFER_HELD: begin
@@ -187,7 +210,7 @@ module rmc_slice_segment
   assign write_back_slot = send_slot;
   assign write_back_data = segment[send_index[send_slot]];
 
-  assign busy = buffer_state != BUFFER_FREE || head_valid;
+  assign busy = buffer_state != BUFFER_FREE || head_valid || beat_valid;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin

@@ -48,6 +48,9 @@ module rmc_slice_tag_pipe
   input  logic                state_write,
   input  logic [7:0]          state_write_set,
   input  set_state_t          state_write_data,
+  input  logic                state_pending,
+  input  logic [7:0]          state_pending_set,
+  input  set_state_t          state_pending_data,
 
   // data RAM reads of candidate ways
   output logic [3:0]          data_read,
@@ -95,6 +98,7 @@ module rmc_slice_tag_pipe
   logic [TAG_BITS-1:0] word_b;
   logic [3:0]          fingerprint_equal;
   logic [3:0]          candidate;
+  set_state_t          state_b;
 
   // clear sequence
   always_ff @(posedge clk) begin
@@ -239,7 +243,9 @@ module rmc_slice_tag_pipe
     assign fingerprint_equal[w] = way_fingerprint(word_b, w) == stage_b.fp;
   end
 
-  assign candidate = fingerprint_equal & state_read.live;
+  // the write of the previous cycle is still on its way into the per-set flops
+  assign state_b = (state_pending && state_pending_set == stage_b.set) ? state_pending_data : state_read;
+  assign candidate = fingerprint_equal & state_b.live;
   assign data_read = (stage_b.valid && stage_b.op == OP_HEADER) ? candidate : 4'd0;
   assign data_read_set = stage_b.set;
 
@@ -251,7 +257,7 @@ module rmc_slice_tag_pipe
     end
     stage_c_word <= word_b;
     stage_c_candidate <= candidate;
-    stage_c_state <= (state_write && state_write_set == stage_b.set) ? state_write_data : state_read;
+    stage_c_state <= (state_write && state_write_set == stage_b.set) ? state_write_data : state_b;
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin
         stage_c_older[i][j] <= way_rank(word_b, i) < way_rank(word_b, j);

@@ -17,6 +17,7 @@ module rmc_slice_trackers
   output logic         room,
 
   // allocation for a new operation in stage C
+  input  logic         alloc_store,
   input  logic         alloc_valid,
   input  logic [2:0]   alloc_job,
   input  logic [2:0]   alloc_state,
@@ -81,7 +82,14 @@ module rmc_slice_trackers
   logic [N-1:0] on_set;
   logic [N-1:0] freeing;
   logic [N-1:0] response_freeing;
-  logic [N-1:0] eligible;
+  logic [N-1:0] inject_ready;
+  logic [N-1:0] issue_ready;
+  logic [N-1:0] inject_candidate;
+  logic [N-1:0] issue_candidate;
+  logic [N-1:0] inject_left;
+  logic [N-1:0] issue_left;
+  logic [N-1:0] picked;
+  logic         pick_issue;
   logic [4:0]   free_id;
   logic         free_any;
   logic [4:0]   pick;
@@ -96,7 +104,6 @@ module rmc_slice_trackers
   logic [23:0]  picked_fp;
   logic [127:0] picked_payload;
   logic [N-1:0] has_successor_mask;
-  logic         pick_valid;
   logic         pick_inject;
   logic [N-1:0] tracker_clock;
   logic [5:0]   free_total;
@@ -160,17 +167,31 @@ module rmc_slice_trackers
     end
   end
 
-  // sequencer: one replay, completion or memory request a cycle
+  // sequencer: one replay, completion or memory request a cycle; the lowest candidate of each kind is
+  // chosen a cycle ahead, so that the storage read starts from flops
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      eligible[i] = ((state[i] == TRK_REPLAY || state[i] == TRK_COMPLETE) && !inject.valid)
-                    || (state[i] == TRK_ISSUE && request_free);
+      inject_ready[i] = state[i] == TRK_REPLAY || state[i] == TRK_COMPLETE;
+      issue_ready[i] = state[i] == TRK_ISSUE;
     end
   end
 
-  // lowest eligible tracker, read through a one-hot AND-OR
-  assign pick_one_hot = eligible & ~(eligible - 1'b1);
-  assign pick_valid = |eligible;
+  assign pick_inject = (|inject_candidate) && !inject.valid;
+  assign pick_issue = !pick_inject && (|issue_candidate) && request_free;
+  assign pick_one_hot = pick_inject ? inject_candidate : issue_candidate;
+  assign picked = pick_inject ? inject_candidate : (pick_issue ? issue_candidate : '0);
+  assign inject_left = inject_ready & ~picked;
+  assign issue_left = issue_ready & ~picked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_candidate <= '0;
+      issue_candidate <= '0;
+    end else begin
+      inject_candidate <= inject_left & ~(inject_left - 1'b1);
+      issue_candidate <= issue_left & ~(issue_left - 1'b1);
+    end
+  end
 
   always_comb begin
     pick = 5'd0;
@@ -195,9 +216,7 @@ module rmc_slice_trackers
     end
   end
 
-  assign pick_inject = pick_valid && picked_state != TRK_ISSUE;
-
-  assign request_valid = pick_valid && picked_state == TRK_ISSUE;
+  assign request_valid = pick_issue;
   assign request_op = (picked_job == JOB_SPILL) ? MREQ_SPILL : MREQ_READ;
   assign request_set = picked_set;
   assign request_tracker = pick;
@@ -236,7 +255,7 @@ module rmc_slice_trackers
   for (genvar i = 0; i < N; i++) begin : g_storage
     rmc_clock_gate u_gate (
       .clk(clk),
-      .enable(alloc_valid && free_id == 5'(i)),
+      .enable(alloc_store && free_id == 5'(i)),
       .test_enable(scan_en),
       .gated_clk(tracker_clock[i])
     );
@@ -305,12 +324,12 @@ module rmc_slice_trackers
               end
             end
             TRK_REPLAY, TRK_COMPLETE: begin
-              if (pick_inject && pick == 5'(i)) begin
+              if (picked[i]) begin
                 state[i] <= TRK_PIPE;
               end
             end
             TRK_ISSUE: begin
-              if (request_valid && pick == 5'(i)) begin
+              if (picked[i]) begin
                 state[i] <= (job[i] == JOB_SPILL) ? TRK_DONE : TRK_DATA;
               end
             end

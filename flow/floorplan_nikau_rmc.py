@@ -1,0 +1,158 @@
+import math
+import os
+import re
+
+SLICE = "rmc_slice"
+REORDER_RAM = "fakeregfile_128x64"
+STAGING_RAM = "fakeram7_64x256"
+
+
+def size(inst):
+    master = inst.getMaster()
+    dbu = inst.getBlock().getDbUnitsPerMicron()
+    return master.getWidth() / dbu, master.getHeight() / dbu
+
+
+def of_master(block, name):
+    found = [inst for inst in block.getInsts() if inst.getMaster().getName() == name]
+    return sorted(found, key=lambda inst: [int(n) for n in re.findall(r"\d+", inst.getName())] or [0])
+
+
+def column_share(block, prefixes):
+    """Cell area of the units whose registers carry these prefixes, counted through their flops."""
+    dbu = block.getDbUnitsPerMicron()
+    area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or not inst.getName().startswith(tuple(prefixes)):
+            continue
+        area += master.getWidth() * master.getHeight() / dbu / dbu
+    return area
+
+
+def outline(block, cell_area, macro_area):
+    utilization = float(os.environ["CORE_UTILIZATION"])
+    aspect = float(os.environ["CORE_ASPECT"])
+    slices = of_master(block, SLICE)
+    if len(slices) != 4:
+        raise SystemExit(f"floorplan: expected four slices, found {len(slices)}")
+    slice_width, slice_height = size(slices[0])
+
+    # the slices count whole, their own utilization is their business
+    area = (cell_area + macro_area) / utilization
+    width = math.sqrt(area * aspect)
+    height = width / aspect
+    spine = height - 2 * slice_height
+    columns = width - 2 * slice_width - float(os.environ["SLICE_CHANNEL"])
+    if spine < 30 or columns < 60:
+        raise SystemExit(f"floorplan: spine {spine:.1f} um or columns {columns:.1f} um too narrow")
+    return {"width": width, "height": height, "spine height": round(spine, 2), "columns width": round(columns, 2)}
+
+
+def place(design, block, core):
+    slices = of_master(block, SLICE)
+    slice_width, slice_height = size(slices[0])
+    channel = float(os.environ["SLICE_CHANNEL"])
+    halo = float(os.environ["MACRO_HALO"])
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+
+    # column widths follow the logic of each side: ingress, reorder buffer and result merge west, list fetch east
+    west_logic = column_share(block, os.environ["WEST_UNITS"].split())
+    east_logic = column_share(block, os.environ["EAST_UNITS"].split())
+    reorder = of_master(block, REORDER_RAM)
+    staging = of_master(block, STAGING_RAM)
+    west_area = west_logic + sum(w * h for w, h in map(size, reorder))
+    east_area = east_logic + sum(w * h for w, h in map(size, staging))
+    columns = width - 2 * slice_width - channel
+    west = columns * west_area / (west_area + east_area)
+    east = columns - west
+    spine = height - 2 * slice_height
+    print(f"floorplan: west column {west:.1f} um, east column {east:.1f} um, spine {spine:.1f} um")
+
+    # slices: north R0, south MX, so that every port edge faces the spine
+    south_y = core[1]
+    north_y = core[3] - slice_height
+    west_x = core[0] + west
+    east_x = west_x + slice_width + channel
+    spots = [(west_x, north_y, "R0"), (east_x, north_y, "R0"), (west_x, south_y, "MX"), (east_x, south_y, "MX")]
+    for inst, (x, y, orient) in zip(slices, spots):
+        put(design, inst, x, y, orient)
+
+    # reorder buffer RAMs beside the west slices, just above and below the spine's mouth, pins west to their logic
+    spine_low = core[1] + slice_height
+    spine_high = core[3] - slice_height
+    ram_width, ram_height = size(reorder[0])
+    x = west_x - halo * 2 - ram_width
+    put(design, reorder[0], x, spine_high, "R0")
+    put(design, reorder[1], x, spine_low - ram_height, "R0")
+
+    # staging RAMs near the m_axi pins, past a strip for the pin registers, pins west to the list fetch logic
+    ram_width, ram_height = size(staging[0])
+    x = core[2] - float(os.environ["PIN_STRIP"]) - ram_width
+    put(design, staging[0], x, spine_high, "R0")
+    put(design, staging[1], x, spine_low - ram_height, "R0")
+
+    # pins
+    ports = [p.getName() for p in block.getBTerms() if p.getSigType() not in ("POWER", "GROUND")]
+    centre_x = (core[0] + core[2]) / 2
+    die = (core[2] + core[0], core[3] + core[1])
+    west_pins = pick(ports, ["rx_", "post_", "rst_n", "dma_"])
+    edge(design, west_pins, "west", core[1] + 2, core[3] - 2, die, ["M4", "M6"])
+    east_pins = pick(ports, ["m_axi_aw", "m_axi_w", "m_axi_b", "m_axi_ar", "m_axi_r"])
+    edge(design, east_pins, "east", core[1] + 2, core[3] - 2, die, ["M4", "M6"])
+    north_pins = pick(ports, ["s_axil_", "lite_phase"])
+    north_pins.insert(len(north_pins) // 2, "clk")
+    span = 0.5 * len(north_pins)
+    edge(design, north_pins, "north", centre_x - span / 2, centre_x + span / 2, die, ["M5", "M7"])
+    south_pins = pick(ports, ["scan_"])
+    span = 0.5 * len(south_pins)
+    edge(design, south_pins, "south", centre_x - span / 2, centre_x + span / 2, die, ["M5", "M7"])
+    placed = set(west_pins + east_pins + north_pins + south_pins)
+    missing = set(ports) - placed
+    if missing:
+        raise SystemExit(f"floorplan: ports without a place {sorted(missing)}")
+
+
+def put(design, inst, x, y, orient):
+    design.evalTclString(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x:.3f} {y:.3f}}} "
+                         f"-orientation {orient}")
+    inst.setPlacementStatus("FIRM")
+    print(f"floorplan: {inst.getName()} {orient} at {x:.3f} {y:.3f}")
+
+
+def pick(ports, prefixes):
+    chosen = []
+    for prefix in prefixes:
+        group = [p for p in ports if p.startswith(prefix) and p not in chosen]
+        chosen += sorted(group, key=bus_key)
+    return chosen
+
+
+WIDTH = {"M4": 0.024, "M5": 0.024, "M6": 0.032, "M7": 0.032}
+
+
+def edge(design, names, side, start, end, die, layers):
+    """Spread pins evenly between start and end along one edge, north to south or west to east."""
+    die_width, die_height = die
+    pitch = (end - start) / max(len(names) - 1, 1)
+    for index, name in enumerate(names):
+        along = end - index * pitch if side in ("west", "east") else start + index * pitch
+        if side == "west":
+            location = (0, along)
+        elif side == "east":
+            location = (die_width, along)
+        elif side == "north":
+            location = (along, die_height)
+        else:
+            location = (along, 0)
+        layer = layers[index % 2]
+        shape = f"{{0.6 {WIDTH[layer]}}}" if side in ("west", "east") else f"{{{WIDTH[layer]} 0.6}}"
+        design.evalTclString(f"place_pin -pin_name {{{name}}} -layer {layer} -location "
+                             f"{{{location[0]:.3f} {location[1]:.3f}}} -pin_size {shape} -force_to_die_boundary")
+    print(f"floorplan: {len(names)} pins on the {side} edge at {pitch:.3f} um")
+
+
+def bus_key(name):
+    match = re.match(r"(.*)\[(\d+)\]$", name)
+    return (match.group(1), int(match.group(2))) if match else (name, -1)

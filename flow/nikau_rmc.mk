@@ -1,0 +1,37 @@
+nikau_rmc_VERILOG = $(sort $(wildcard rtl/*.sv))
+nikau_rmc_BLACKBOXES := rmc_slice
+nikau_rmc_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+  $(BUILD)/rmc_slice/views/rmc_slice.lef
+nikau_rmc_RAM_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_64x256.lib
+# the slice's sources elaborate before the slice becomes a black box, so its RAM is read too
+nikau_rmc_SYNTH_LIBS := $(nikau_rmc_RAM_LIBS) $(LIB_DIR)/fakeram_256x128.lib
+nikau_rmc_MACRO_LIBS := $(nikau_rmc_RAM_LIBS) $(BUILD)/rmc_slice/views/rmc_slice_slow.lib
+nikau_rmc_MACRO_FAST_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_64x256.lib \
+  $(BUILD)/rmc_slice/views/rmc_slice_fast.lib
+nikau_rmc_BLOCK_CONSTANTS := $(BUILD)/rmc_slice/views/rmc_slice_constants.txt
+nikau_rmc_SDC := constraints/nikau_rmc.sdc
+
+nikau_rmc_SETTINGS := \
+  CLOCK_PERIOD_PS=1000 \
+  CORE_UTILIZATION=0.52 \
+  CORE_ASPECT=2.0 \
+  CORE_MARGIN=2.16 \
+  SLICE_CHANNEL=12 \
+  PIN_STRIP=20 \
+  MACRO_HALO=2 \
+  TAP_DISTANCE=25 \
+  SCAN_CHAINS=4 \
+  SCAN_FIRST_BIT=16 \
+  PLACE_DENSITY=0.60 \
+  MAX_ROUTING_LAYER=M7 \
+  SETUP_MARGIN_PS=0
+
+# registers of the units in each column, which set the columns' widths
+nikau_rmc_SETTINGS += WEST_UNITS="u_ingress u_reorder_buffer u_result_merge" EAST_UNITS="u_list_fetch"
+
+# placement times the functional mode; in the flow mode scan_en would reach every scan enable at 1 GHz,
+# a shift path that sign-off times at 10 ns, and its repair would bury the functional paths
+nikau_rmc_SETTINGS += PLACE_MODE=func
+
+# outputs that the slice ties off have no arc in its timing view, so they are set to their values as the view lists them
+nikau_rmc_SETTINGS += BLOCK_CONSTANTS="rmc_slice $(nikau_rmc_BLOCK_CONSTANTS)"

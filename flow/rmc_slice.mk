@@ -1,0 +1,29 @@
+rmc_slice_VERILOG = rtl/rmc_pkg.sv $(sort $(wildcard rtl/rmc_slice*.sv)) rtl/rmc_skid_buffer.sv \
+  rtl/rmc_sram_256x128.sv rtl/rmc_collar_1rw.sv rtl/rmc_clock_gate.sv
+rmc_slice_BLACKBOXES :=
+rmc_slice_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+rmc_slice_RAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib
+rmc_slice_SYNTH_LIBS := $(rmc_slice_RAM_LIBS)
+rmc_slice_MACRO_LIBS := $(rmc_slice_RAM_LIBS)
+rmc_slice_MACRO_FAST_LIBS := $(LIB_DIR)/fakeram_256x128.lib
+rmc_slice_SDC := constraints/rmc_slice.sdc
+
+rmc_slice_SETTINGS := \
+  CLOCK_PERIOD_PS=1000 \
+  CORE_UTILIZATION=0.54 \
+  CORE_ASPECT=1.5 \
+  CORE_MARGIN=2.16 \
+  PAIR_CHANNEL=22 \
+  TAG_CHANNEL=14 \
+  MACRO_HALO=2 \
+  PIN_LAYERS="M5 M3" \
+  TAP_DISTANCE=25 \
+  SCAN_CHAINS=4 \
+  SCAN_FIRST_BIT=0 \
+  PLACE_DENSITY=0.62 \
+  MAX_ROUTING_LAYER=M6 \
+  SETUP_MARGIN_PS=0
+
+# placement times the functional mode; in the flow mode scan_en would reach every scan enable at 1 GHz,
+# a shift path that sign-off times at 10 ns, and its repair would bury the functional paths
+rmc_slice_SETTINGS += PLACE_MODE=func

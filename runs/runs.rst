@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C, 5% OCV, RAMs +10%, 30 ps setup uncertainty).
+Timing at placement is with ideal clocks in the functional mode. Hold, overflow and DRC are not measured before the
+clock tree and routing.
+
+=========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
+Level      Stage      Cells    WNS (ps)    TNS (ps)     Hold    Overflow  DRC    Area              Record
+=========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
+rmc_slice  synthesis  46,275                                                                        rmc_slice_synthesis.rst
+rmc_slice  placement  46,275   -391.5      -2,518,597   n/m     n/m       n/m    14,559 um2, 56%   rmc_slice_placement.rst
+rmc_slice  placement  41,282   -40.3       -65.7        n/m     n/m       n/m    14,111 um2, 55%   rmc_slice_placement.rst
+rmc_slice  placement  41,504   +5.6        0.0          n/m     n/m       n/m    14,166 um2, 55%   rmc_slice_placement.rst
+rmc_slice  placement  41,504   +5.5        0.0          n/m     n/m       n/m    14,418 um2, 56%   rmc_slice_placement.rst
+nikau_rmc  synthesis  36,584                                                                        nikau_rmc_synthesis.rst
+=========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
+
+Cells are those of the synthesized netlist the run started from. The first slice placement timed the flow mode of the
+constraints (scan_en free); the others time the functional mode. n/m: not measured at this stage.
