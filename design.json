@@ -73,7 +73,8 @@
       "+test=reset_lite +seed=10",
       "+test=clears +seed=11",
       "+test=registers +seed=12"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": [
     "doc/interface.rst",

@@ -22,22 +22,23 @@ module rmc_dispatch (
   import rmc_pkg::*;
 
   localparam int DEPTH = 8;
+  localparam int ENTRY_BITS = 1 + 7 + 128;
 
-  logic [DEPTH-1:0][135:0] entry;
-  logic [DEPTH-1:0] entry_write;
-  logic [DEPTH-1:0] head_select;
-  logic [135:0] posting_entry;
-  logic [135:0] header_entry;
-  logic [1:0][135:0] bank_input;
-  logic [135:0] head_entry;
-  logic [DEPTH-1:0] entry_clk;
-  logic [2:0]   tail;
-  logic [2:0]   header_slot;
-  logic [3:0]   count;
-  logic [3:0]   count_next;
-  logic         ready_sampled;
-  logic         pop;
-  logic         spine_clk;
+  logic [DEPTH-1:0][ENTRY_BITS-1:0] entry;
+  logic [DEPTH-1:0]                 entry_write;
+  logic [DEPTH-1:0]                 entry_clk;
+  logic [DEPTH-1:0]                 head_select;
+  logic [ENTRY_BITS-1:0]            posting_entry;
+  logic [ENTRY_BITS-1:0]            header_entry;
+  logic [1:0][ENTRY_BITS-1:0]       bank_input;
+  logic [ENTRY_BITS-1:0]            head_entry;
+  logic [2:0]                       tail;
+  logic [2:0]                       header_slot;
+  logic [3:0]                       count;
+  logic [3:0]                       count_next;
+  logic                             ready_sampled;
+  logic                             pop;
+  logic                             spine_clk;
 
   // entry writes
   assign header_slot = posting_push ? tail + 3'd1 : tail;
@@ -55,14 +56,14 @@ module rmc_dispatch (
   assign bank_input[1] = (posting_push && tail[0]) ? posting_entry : header_entry;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic [ENTRY_BITS-1:0] value;
+
     rmc_clock_gate u_gate (
       .clk(clk),
       .enable(entry_write[i]),
       .test_enable(scan_en),
       .gated_clk(entry_clk[i])
     );
-
-    logic [135:0] value;
 
     always_ff @(posedge entry_clk[i]) begin
       value <= bank_input[i%2];
@@ -97,7 +98,7 @@ module rmc_dispatch (
   always_comb begin
     head_entry = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      head_entry = head_entry | (entry[i] & {136{head_select[i]}});
+      head_entry = head_entry | (entry[i] & {ENTRY_BITS{head_select[i]}});
     end
   end
 

@@ -68,9 +68,9 @@ module rmc_list_fetch (
   localparam int WRITES = 16;
 
   // request intake
-  logic [3:0]                    skid_valid;
+  logic [3:0]                    queue_valid;
   logic [3:0]                    queue_empty;
-  logic [3:0][REQUEST_BITS-1:0]  skid_data;
+  logic [3:0][REQUEST_BITS-1:0]  queue_data;
   logic [3:0][1:0]               head_op;
   logic [3:0][7:0]               head_set;
   logic [3:0][4:0]               head_tracker;
@@ -141,7 +141,9 @@ module rmc_list_fetch (
   logic [3:0][4:0]               alloc_pointer;
   logic [3:0][4:0]               read_pointer;
   logic [3:0][3:0]               fill_pointer;
-  logic [3:0][15:0]              filled;
+  logic [3:0][3:0]               alloc_index;
+  logic [3:0][3:0]               read_index;
+  logic [63:0]                   filled;
   logic [4:0]                    ring_tracker [4][16];
   logic [3:0]                    ring_space;
   logic [3:0]                    ring_empty;
@@ -166,11 +168,15 @@ module rmc_list_fetch (
 
   // segment streaming
   logic [3:0]                    ready_sampled;
-  logic [3:0][1:0]               sent;
+  logic [3:0]                    sent_once;
+  logic [3:0]                    sent_twice;
   logic [3:0]                    send_allowed;
   logic [3:0]                    active;
   logic [3:0][1:0]               beat_slot;
   logic [3:0][1:0]               next_slot;
+  logic [1:0]                    slot_now;
+  logic [3:0]                    next_ram;
+  logic                          pick_ram;
   logic [3:0]                    head_filled;
   logic [3:0]                    stream_want;
   logic [3:0]                    stream_pick;
@@ -204,7 +210,7 @@ module rmc_list_fetch (
     end
   end
 
-  for (genvar s = 0; s < 4; s++) begin : g_skid
+  for (genvar s = 0; s < 4; s++) begin : g_queue
     rmc_receive_queue #(
       .WIDTH(REQUEST_BITS),
       .DEPTH(3),
@@ -217,14 +223,14 @@ module rmc_list_fetch (
       .link_valid(mreq_valid[s]),
       .link_data({mreq_op[s], mreq_slot[s], mreq_set[s], mreq_tracker[s], mreq_keep[s], mreq_data[s]}),
       .link_ready(mreq_ready[s]),
-      .out_valid(skid_valid[s]),
+      .out_valid(queue_valid[s]),
       .out_ready(grant[s]),
-      .out_data(skid_data[s]),
+      .out_data(queue_data[s]),
       .out_head({head_op[s], head_slot[s]}),
       .empty(queue_empty[s])
     );
 
-    assign {head_set[s], head_tracker[s], head_keep[s], head_data[s]} = skid_data[s][REQUEST_BITS-5:0];
+    assign {head_set[s], head_tracker[s], head_keep[s], head_data[s]} = queue_data[s][REQUEST_BITS-5:0];
   end
 
   // which heads can go now; every AXI register is free only when nothing waits for it
@@ -239,16 +245,16 @@ module rmc_list_fetch (
       ring_empty[s] = alloc_pointer[s] == read_pointer[s];
       case (head_op[s])
         MREQ_READ: begin
-          takeable[s] = skid_valid[s] && !read_busy && ring_space[s];
+          takeable[s] = queue_valid[s] && !read_busy && ring_space[s];
         end
         MREQ_SPILL: begin
-          takeable[s] = skid_valid[s] && !write_back_lock && !address_busy && !data_busy && write_room;
+          takeable[s] = queue_valid[s] && !write_back_lock && !address_busy && !data_busy && write_room;
         end
         default: begin
           if (head_slot[s] == 2'd0) begin
-            takeable[s] = skid_valid[s] && !write_back_lock && !address_busy && !data_busy && write_room;
+            takeable[s] = queue_valid[s] && !write_back_lock && !address_busy && !data_busy && write_room;
           end else begin
-            takeable[s] = skid_valid[s] && write_back_lock && (write_back_slice == 2'(s)) && !data_busy;
+            takeable[s] = queue_valid[s] && write_back_lock && (write_back_slice == 2'(s)) && !data_busy;
           end
         end
       endcase
@@ -299,7 +305,7 @@ module rmc_list_fetch (
     stage_set <= head_set[grant_index];
     stage_tracker <= head_tracker[grant_index];
     stage_slot <= take_slot;
-    stage_index <= alloc_pointer[grant_index][3:0];
+    stage_index <= alloc_index[grant_index];
     stage_read <= take_op == MREQ_READ;
     stage_address_write <= (take_op == MREQ_SPILL) || ((take_op == MREQ_WRITE_BACK) && (take_slot == 2'd0));
     stage_data_write <= (take_op == MREQ_SPILL) || ((take_op == MREQ_WRITE_BACK) && take_slot[0]);
@@ -450,6 +456,11 @@ module rmc_list_fetch (
   end
 
   // read order and segment rings
+  for (genvar s = 0; s < 4; s++) begin : g_ring
+    assign alloc_index[s] = alloc_pointer[s][3:0];
+    assign read_index[s] = read_pointer[s][3:0];
+  end
+
   assign fill_slice = read_order[order_head];
   assign fill_index = fill_pointer[fill_slice];
 
@@ -459,7 +470,7 @@ module rmc_list_fetch (
     end
     for (int s = 0; s < 4; s++) begin
       if (grant[s] && (head_op[s] == MREQ_READ)) begin
-        ring_tracker[s][alloc_pointer[s][3:0]] <= head_tracker[s];
+        ring_tracker[s][alloc_index[s]] <= head_tracker[s];
       end
     end
   end
@@ -484,17 +495,17 @@ module rmc_list_fetch (
 
       // a read that meets the fatal flag is answered from the ring without a burst
       if (stage_valid && stage_read && fatal) begin
-        filled[stage_slice][stage_index] <= 1'b1;
+        filled[{stage_slice, stage_index}] <= 1'b1;
       end
       if (read_take && rlast_pin) begin
-        filled[fill_slice][fill_index] <= 1'b1;
+        filled[{fill_slice, fill_index}] <= 1'b1;
         fill_pointer[fill_slice] <= fill_index + 4'd1;
         order_head <= order_head + 6'd1;
       end
 
       for (int s = 0; s < 4; s++) begin
         if ((emit_data[s] && (beat_slot_read == 2'd3)) || emit_error[s]) begin
-          filled[s][read_pointer[s][3:0]] <= 1'b0;
+          filled[{2'(s), read_index[s]}] <= 1'b0;
           read_pointer[s] <= read_pointer[s] + 5'd1;
         end
       end
@@ -539,11 +550,13 @@ module rmc_list_fetch (
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       inflight[s] = beat_valid && (beat_slice == 2'(s));
-      next_slot[s] = active[s] ? beat_slot[s] : 2'd0;
-      head_filled[s] = filled[s][read_pointer[s][3:0]];
+      slot_now = active[s] ? beat_slot[s] : 2'd0;
+      next_slot[s] = slot_now;
+      next_ram[s] = slot_now[1];
+      head_filled[s] = filled[{2'(s), read_index[s]}];
       stream_want[s] = ready_sampled[s] && !inflight[s] && (active[s] || (head_filled[s] && !fatal))
-                       && !(read_take && (read_beat == next_slot[s][1]));
-      send_allowed[s] = ready_sampled[s] && !(mrsp_valid[s] && (sent[s] == 2'b11));
+                       && !(read_take && (read_beat == slot_now[1]));
+      send_allowed[s] = ready_sampled[s] && !(mrsp_valid[s] && sent_once[s] && sent_twice[s]);
       emit_data[s] = inflight[s] && send_allowed[s];
       emit_error[s] = send_allowed[s] && !inflight[s] && !active[s] && head_filled[s] && fatal;
       emit_write[s] = emit_write_ready && (emit_write_slice == 2'(s)) && send_allowed[s] && !inflight[s]
@@ -595,11 +608,12 @@ module rmc_list_fetch (
 
   // staging RAMs: beat 0 of a segment in RAM 0, beat 1 in RAM 1; R writes take precedence
   assign write_address = {fill_slice, fill_index};
-  assign read_address = {pick_index, read_pointer[pick_index][3:0]};
+  assign read_address = {pick_index, read_index[pick_index]};
+  assign pick_ram = next_ram[pick_index];
 
   for (genvar i = 0; i < 2; i++) begin : g_staging
     assign ram_write[i] = read_take && (read_beat == 1'(i));
-    assign ram_read[i] = pick && (next_slot[pick_index][1] == 1'(i));
+    assign ram_read[i] = pick && (pick_ram == 1'(i));
 
     rmc_sram_64x256 u_ram (
       .clk(clk),
@@ -627,12 +641,12 @@ module rmc_list_fetch (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mrsp_valid <= '0;
-      sent <= '0;
+      sent_once <= '0;
+      sent_twice <= '0;
     end else begin
       mrsp_valid <= emit_data | emit_error | emit_write;
-      for (int s = 0; s < 4; s++) begin
-        sent[s] <= {sent[s][0], mrsp_valid[s]};
-      end
+      sent_once <= mrsp_valid;
+      sent_twice <= sent_once;
     end
   end
 
@@ -640,12 +654,12 @@ module rmc_list_fetch (
     for (int s = 0; s < 4; s++) begin
       if (emit_data[s]) begin
         mrsp_kind[s] <= MRSP_DATA;
-        mrsp_tracker[s] <= ring_tracker[s][read_pointer[s][3:0]];
+        mrsp_tracker[s] <= ring_tracker[s][read_index[s]];
         mrsp_slot[s] <= beat_slot_read;
         mrsp_last[s] <= beat_slot_read == 2'd3;
       end else if (emit_error[s]) begin
         mrsp_kind[s] <= MRSP_ERROR;
-        mrsp_tracker[s] <= ring_tracker[s][read_pointer[s][3:0]];
+        mrsp_tracker[s] <= ring_tracker[s][read_index[s]];
         mrsp_slot[s] <= 2'd0;
         mrsp_last[s] <= 1'b1;
       end else if (emit_write[s]) begin

@@ -94,15 +94,20 @@ module rmc_receive_queue #(
   if (BYPASS) begin : g_head_bypass
     assign out_head = out_data[WIDTH-1 -: HEAD_BITS];
   end else begin : g_head_register
-    logic [DEPTH-1:0]     head_next;
-    logic [HEAD_BITS-1:0] head_bits;
+    logic [DEPTH-1:0]                head_next;
+    logic [DEPTH-1:0][HEAD_BITS-1:0] entry_head;
+    logic [HEAD_BITS-1:0]            head_bits;
 
     assign head_next = pop ? {head[DEPTH-2:0], head[DEPTH-1]} : head;
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry_head
+      assign entry_head[i] = entry[i][WIDTH-1 -: HEAD_BITS];
+    end
 
     always_comb begin
       head_bits = '0;
       for (int i = 0; i < DEPTH; i++) begin
-        head_bits = head_bits | (entry[i][WIDTH-1 -: HEAD_BITS] & {HEAD_BITS{head_next[i]}});
+        head_bits = head_bits | (entry_head[i] & {HEAD_BITS{head_next[i]}});
       end
     end
 

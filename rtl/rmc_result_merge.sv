@@ -30,54 +30,56 @@ module rmc_result_merge (
   import rmc_pkg::*;
 
   localparam int RECORD_BITS = 60;
-  localparam int SKID_BITS = 7 + RECORD_BITS;
+  localparam int QUEUE_BITS = 7 + RECORD_BITS;
   localparam int RECORD_DEPTH = 4;
   localparam int HEADER_DEPTH = 2;
 
-  logic [3:0]                 skid_valid;
-  logic [3:0]                 queue_empty;
-  logic [3:0][SKID_BITS-1:0]  skid_data;
-  logic [3:0][6:0]            skid_rob;
-  logic [3:0]                 grant;
-  logic [1:0]                 grant_index;
-  logic [1:0]                 last_grant;
-  logic                       record_room;
+  logic [3:0]                     queue_valid;
+  logic [3:0]                     queue_empty;
+  logic [3:0][QUEUE_BITS-1:0]     queue_data;
+  logic [3:0][6:0]                queue_rob;
+  logic [3:0][RECORD_BITS-1:0]    queue_record;
+  logic [3:0]                     grant;
+  logic [1:0]                     grant_index;
+  logic [1:0]                     last_grant;
+  logic                           record_room;
 
-  logic                       merged_valid;
-  logic [1:0]                 merged_slice;
-  logic [6:0]                 merged_rob;
-  logic [RECORD_BITS-1:0]     merged_record;
-  logic                       merged_posting;
+  logic                           merged_valid;
+  logic [1:0]                     merged_slice;
+  logic [6:0]                     merged_rob;
+  logic [RECORD_BITS-1:0]         merged_record;
+  logic                           merged_posting;
 
-  logic [RECORD_DEPTH-1:0][61:0] record_entry;
-  logic [1:0]                 record_head;
-  logic [1:0]                 record_tail;
-  logic [2:0]                 record_count;
-  logic                       record_push;
-  logic                       record_pop;
-  logic [RECORD_DEPTH-1:0]    record_clk;
-  logic [61:0]                record_next;
-  logic [127:0]               record_result;
+  logic [RECORD_DEPTH-1:0][61:0]  record_entry;
+  logic [1:0]                     record_head;
+  logic [1:0]                     record_tail;
+  logic [2:0]                     record_count;
+  logic                           record_push;
+  logic                           record_pop;
+  logic [RECORD_DEPTH-1:0]        record_clk;
+  logic [61:0]                    record_next;
+  logic [61:0]                    record_head_entry;
+  logic [127:0]                   record_result;
 
   logic [HEADER_DEPTH-1:0][127:0] header_entry;
-  logic                       header_head;
-  logic                       header_tail;
-  logic [1:0]                 header_count;
-  logic                       header_push;
-  logic                       header_pop;
-  logic [HEADER_DEPTH-1:0]    header_clk;
-  logic                       header_waiting;
-  logic                       record_waiting;
-  logic                       take_header;
-  logic                       last_header;
-  logic                       load;
-  logic                       dma_clk;
-  logic [127:0]               load_data;
+  logic                           header_head;
+  logic                           header_tail;
+  logic [1:0]                     header_count;
+  logic                           header_push;
+  logic                           header_pop;
+  logic [HEADER_DEPTH-1:0]        header_clk;
+  logic                           header_waiting;
+  logic                           record_waiting;
+  logic                           take_header;
+  logic                           last_header;
+  logic                           load;
+  logic                           dma_clk;
+  logic [127:0]                   load_data;
 
-  // spine input registers and skid buffers
-  for (genvar s = 0; s < 4; s++) begin : g_skid
+  // spine input registers and queues
+  for (genvar s = 0; s < 4; s++) begin : g_queue
     rmc_receive_queue #(
-      .WIDTH(SKID_BITS),
+      .WIDTH(QUEUE_BITS),
       .DEPTH(4),
       .BYPASS(1'b1),
       .HEAD_BITS(7)
@@ -88,12 +90,14 @@ module rmc_result_merge (
       .link_valid(rsp_valid[s]),
       .link_data({rsp_rob[s], rsp_data[s][RECORD_BITS-1:0]}),
       .link_ready(rsp_ready[s]),
-      .out_valid(skid_valid[s]),
+      .out_valid(queue_valid[s]),
       .out_ready(grant[s]),
-      .out_data(skid_data[s]),
-      .out_head(skid_rob[s]),
+      .out_data(queue_data[s]),
+      .out_head(queue_rob[s]),
       .empty(queue_empty[s])
     );
+
+    assign queue_record[s] = queue_data[s][RECORD_BITS-1:0];
   end
 
   // round robin, held back while the record queue could overflow
@@ -103,7 +107,7 @@ module rmc_result_merge (
     grant = '0;
     grant_index = last_grant;
     for (int step = 4; step >= 1; step--) begin
-      if (skid_valid[2'(last_grant + 2'(step))] && record_room) begin
+      if (queue_valid[2'(last_grant + 2'(step))] && record_room) begin
         grant = '0;
         grant[2'(last_grant + 2'(step))] = 1'b1;
         grant_index = 2'(last_grant + 2'(step));
@@ -125,8 +129,8 @@ module rmc_result_merge (
 
   always_ff @(posedge clk) begin
     merged_slice <= grant_index;
-    merged_rob <= skid_rob[grant_index];
-    merged_record <= skid_data[grant_index][RECORD_BITS-1:0];
+    merged_rob <= queue_rob[grant_index];
+    merged_record <= queue_record[grant_index];
   end
 
   // header completions go to the reorder buffer, posting records to the record queue
@@ -221,9 +225,9 @@ module rmc_result_merge (
   end
 
   // DMA link register
-  assign record_result = {record_entry[record_head][59:28], record_entry[record_head][27:12], 64'd0,
-                          2'b00, record_entry[record_head][11:4], record_entry[record_head][61:60],
-                          record_entry[record_head][3:0]};
+  assign record_head_entry = record_entry[record_head];
+  assign record_result = {record_head_entry[59:28], record_head_entry[27:12], 64'd0, 2'b00,
+                          record_head_entry[11:4], record_head_entry[61:60], record_head_entry[3:0]};
 
   always_comb begin
     if (!take_header) begin

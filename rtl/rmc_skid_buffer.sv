@@ -1,6 +1,6 @@
 module rmc_skid_buffer #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 3
+  parameter int DEPTH = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -16,6 +16,7 @@ module rmc_skid_buffer #(
   output logic [WIDTH-1:0] out_data
 );
 
+  localparam int ROUND_TRIP = 4;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int INDEX_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
 
@@ -48,7 +49,8 @@ module rmc_skid_buffer #(
     end
   end
 
-  // three transfers can still arrive after ready falls
+  // a ready decided at one edge governs the sender's valid two edges later, which is pushed two edges after
+  // that, so four transfers can still arrive once ready falls
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
@@ -63,7 +65,7 @@ module rmc_skid_buffer #(
         head <= (head == INDEX_BITS'(DEPTH - 1)) ? '0 : head + 1'b1;
       end
       count <= count_next;
-      in_ready <= (COUNT_BITS'(DEPTH) - count_next) >= COUNT_BITS'(3);
+      in_ready <= (COUNT_BITS'(DEPTH) - count_next) >= COUNT_BITS'(ROUND_TRIP);
     end
   end
 

@@ -95,7 +95,6 @@ module rmc_slice #(
   logic         request_valid;
   logic         request_take;
   logic         request_posting;
-  logic [6:0]   request_rob;
   logic [127:0] request_data;
 
   // pipeline
@@ -144,6 +143,7 @@ module rmc_slice #(
   logic                alloc_pred_valid;
   logic [1:0]          alloc_slot;
   logic                alloc_has_key;
+  logic                alloc_cached;
   logic                update_valid;
   logic [4:0]          update_tracker;
   logic                update_free;
@@ -256,13 +256,13 @@ module rmc_slice #(
     .op_valid(request_valid),
     .op_take(request_take),
     .op_posting(request_posting),
-    .op_rob(request_rob),
     .op_data(request_data)
   );
 
   rmc_slice_tag_pipe u_tag_pipe (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .seed(seed_q),
     .clear_start(clear_q),
     .bist(bist_run_q),
@@ -271,7 +271,6 @@ module rmc_slice #(
     .response_room(response_room),
     .request_valid(request_valid),
     .request_posting(request_posting),
-    .request_rob(request_rob),
     .request_data(request_data),
     .request_take(request_take),
     .release_valid(release_valid),
@@ -356,6 +355,7 @@ module rmc_slice #(
     .alloc_pred_valid(alloc_pred_valid),
     .alloc_slot(alloc_slot),
     .alloc_has_key(alloc_has_key),
+    .alloc_cached(alloc_cached),
     .update_valid(update_valid),
     .update_tracker(update_tracker),
     .update_free(update_free),
@@ -389,6 +389,7 @@ module rmc_slice #(
     .alloc_pred_valid(alloc_pred_valid),
     .alloc_slot(alloc_slot),
     .alloc_has_key(alloc_has_key),
+    .alloc_cached(alloc_cached),
     .alloc_set(stage_c.set),
     .alloc_fp(stage_c.fp),
     .alloc_payload(stage_c.payload),
@@ -419,6 +420,7 @@ module rmc_slice #(
   rmc_slice_segment u_segment (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .mrsp_valid(mrsp_valid),
     .mrsp_ready(mrsp_ready),
     .mrsp_kind(mrsp_kind),
@@ -455,6 +457,7 @@ module rmc_slice #(
   rmc_slice_output u_output (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .response_push(response_valid),
     .response_rob(response_rob),
     .response_data(response_data),

@@ -16,7 +16,6 @@ module rmc_slice_input (
   output logic         op_valid,
   input  logic         op_take,
   output logic         op_posting,
-  output logic [6:0]   op_rob,
   output logic [127:0] op_data
 );
 
@@ -25,6 +24,7 @@ module rmc_slice_input (
   logic [6:0]   rob_q;
   logic [127:0] data_q;
   logic         skid_ready;
+  logic [127:0] stored_data;
   logic [2:0]   occupancy;
   logic [2:0]   occupancy_next;
 
@@ -43,23 +43,26 @@ module rmc_slice_input (
     data_q <= req_data;
   end
 
+  // a header keeps its reorder index in place of its message id, which the slice does not use
+  assign stored_data = posting_q ? data_q : {data_q[127:87], rob_q, data_q[79:0]};
+
   rmc_skid_buffer #(
-    .WIDTH(136),
+    .WIDTH(129),
     .DEPTH(6)
   ) u_skid (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(valid_q),
-    .in_data({posting_q, rob_q, data_q}),
+    .in_data({posting_q, stored_data}),
     .in_ready(skid_ready),
     .out_valid(op_valid),
     .out_ready(op_take),
-    .out_data({op_posting, op_rob, op_data})
+    .out_data({op_posting, op_data})
   );
 
-  // four transfers can follow a ready cycle (ready flop, sender input and output flops, input register), so
-  // ready asks for four free entries; two more entries keep ready high over the one-cycle stall after each
-  // posting. Ready also falls for a clear, a hold or BIST, so the occupancy is kept here as well
+  // ready asks for four free entries like the skid buffer's own, and two more entries keep it high over the
+  // one-cycle stall after each posting. Ready also falls for a clear, a hold or BIST, so the occupancy is
+  // kept here as well
   always_comb begin
     occupancy_next = occupancy;
     if (valid_q && !(op_valid && op_take)) begin

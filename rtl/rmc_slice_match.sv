@@ -37,7 +37,7 @@ module rmc_slice_match
   output logic [63:0]         response_data,
   output logic                post_done,
 
-  // tracker allocation for a new operation; the storage is written whenever one may be needed
+  // tracker allocation for a new operation, whose storage is written whenever one may be needed
   output logic                alloc_store,
   output logic                alloc_valid,
   output logic [2:0]          alloc_job,
@@ -45,6 +45,7 @@ module rmc_slice_match
   output logic                alloc_pred_valid,
   output logic [1:0]          alloc_slot,
   output logic                alloc_has_key,
+  output logic                alloc_cached,
 
   // own tracker of a replay or completion
   output logic                update_valid,
@@ -316,7 +317,7 @@ module rmc_slice_match
     end
   end
 
-  // decision without a hit; a hit only overrides the header fields below
+  // decision without a hit, which a hit overrides below
   always_comb begin
     base_state_write = 1'b0;
     base_state_write_data = state;
@@ -430,7 +431,7 @@ module rmc_slice_match
           base_alloc_slot = state.overflow[1:0];
         end
       end else begin
-        // a full overflow with a free way: refill first, then append
+        // a full overflow beside a free way is refilled first and the posting appended after it
         if (stage_c.replay) begin
           base_update_valid = 1'b1;
           base_update_job = JOB_APPEND;
@@ -498,6 +499,7 @@ module rmc_slice_match
 
   // the hit path: the key compare arrives late, so it selects between two finished decisions
   assign alloc_store = (is_header || is_posting) && !stage_c.replay;
+  assign alloc_cached = hit;
   assign take_hit = is_header && hit && !fatal && !(own && key_match);
 
   always_comb begin
@@ -540,7 +542,9 @@ module rmc_slice_match
       state_write_data.live = state.live & ~select;
       state_write_data.divert = state.divert;
       response_valid = 1'b1;
-      response_data[3:0] = KIND_HIT;
+      // a chained header that missed the cache at arrival matches a posting that a fetch has moved in,
+      // which stood in the overflow when the header took effect
+      response_data[3:0] = (stage_c.replay && !stage_c.cached) ? KIND_OVERFLOW_HIT : KIND_HIT;
       response_data[59:12] = hit_posting;
       alloc_valid = hit_alloc_valid;
       alloc_job = JOB_REFILL;

@@ -1,6 +1,7 @@
 module rmc_slice_output (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // completion records from stage C
   input  logic         response_push,
@@ -53,6 +54,7 @@ module rmc_slice_output (
   logic              queue_push;
   logic              queue_pop;
   logic              send;
+  logic              request_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -79,10 +81,22 @@ module rmc_slice_output (
   end
 
   // the free entry at the tail is written every cycle, so that its enable does not wait for the late push
-  always_ff @(posedge clk) begin
-    if (count != 3'(DEPTH)) begin
-      queue[tail] <= {response_rob, response_data};
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_clock;
+    logic [70:0] value;
+
+    rmc_clock_gate u_gate (
+      .clk(clk),
+      .enable(count != 3'(DEPTH) && tail == 2'(i)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      value <= {response_rob, response_data};
     end
+
+    assign queue[i] = value;
   end
 
   // three operations in flight may each still add a record after room falls
@@ -112,7 +126,7 @@ module rmc_slice_output (
     end
   end
 
-  // memory requests: write-back transfers first
+  // memory requests, write-back transfers first
   assign request_free = mreq_ready_q;
 
   always_ff @(posedge clk) begin
@@ -123,7 +137,14 @@ module rmc_slice_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rmc_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(write_back_valid || tracker_valid),
+    .test_enable(scan_en),
+    .gated_clk(request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
     if (write_back_valid) begin
       mreq_op <= MREQ_WRITE_BACK;
       mreq_set <= write_back_set;
@@ -131,7 +152,7 @@ module rmc_slice_output (
       mreq_slot <= write_back_slot;
       mreq_keep <= write_back_keep;
       mreq_data <= write_back_data;
-    end else if (tracker_valid) begin
+    end else begin
       mreq_op <= tracker_op;
       mreq_set <= tracker_set;
       mreq_tracker <= tracker_id;

@@ -24,7 +24,7 @@ package rmc_slice_pkg;
   localparam logic [2:0] TRK_PIPE = 3'd6;
   localparam logic [2:0] TRK_DONE = 3'd7;
 
-  // tag word: way w at [27w+26:27w] = rank, valid, fingerprint
+  // tag word, way w at [27w+26:27w] with rank, valid bit and fingerprint from the top
   localparam int TAG_BITS = 108;
 
   // header payload keeps the reorder index above the key
@@ -38,6 +38,7 @@ package rmc_slice_pkg;
     logic [4:0]   tracker;
     logic [2:0]   job;
     logic         error;
+    logic         cached;
     logic [2:0]   credit;
     logic [7:0]   set;
     logic [23:0]  fp;

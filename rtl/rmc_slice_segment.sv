@@ -3,6 +3,7 @@ module rmc_slice_segment
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // port side
   input  logic         mrsp_valid,
@@ -65,8 +66,6 @@ module rmc_slice_segment
   logic         head_last;
   logic [127:0] head_data;
   logic         skid_ready;
-  logic [2:0]   occupancy;
-  logic [2:0]   occupancy_next;
 
   logic [1:0]   buffer_state;
   logic [1:0]   send_index [4];
@@ -110,27 +109,9 @@ module rmc_slice_segment
     .out_data({head_kind, head_tracker, head_slot, head_last, head_data})
   );
 
-  // four transfers can follow a ready cycle, so ready asks for all four entries free
-  always_comb begin
-    occupancy_next = occupancy;
-    if (valid_q && !head_take) begin
-      occupancy_next = occupancy + 3'd1;
-    end else if (!valid_q && head_take) begin
-      occupancy_next = occupancy - 3'd1;
-    end
-  end
+  assign mrsp_ready = skid_ready;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      occupancy <= 3'd0;
-      mrsp_ready <= 1'b0;
-    end else begin
-      occupancy <= occupancy_next;
-      mrsp_ready <= occupancy_next == 3'd0;
-    end
-  end
-
-  // responses wait while a segment holds the buffer; taking them does not depend on their contents
+  // responses wait while a segment holds the buffer, whatever their contents, so that taking one is decided early
   assign accepting = (buffer_state == BUFFER_FREE || buffer_state == BUFFER_FILL) && !(beat_valid && beat_kind == MRSP_DATA && beat_last);
   assign head_take = head_valid && accepting;
 
@@ -156,12 +137,26 @@ module rmc_slice_segment
   assign event_last = beat_last;
   assign event_tracker = beat_tracker;
 
-  always_ff @(posedge clk) begin
-    if (beat_valid && beat_kind == MRSP_DATA) begin
-      segment[beat_slot] <= beat_data;
-    end else if (store_posting) begin
-      segment[0] <= posting;
+  // one clock gate a slot, and slot 0 also takes the posting that a completion appends
+  for (genvar s = 0; s < 4; s++) begin : g_slot
+    logic         slot_write;
+    logic         slot_clock;
+    logic [127:0] value;
+
+    assign slot_write = beat_valid && beat_kind == MRSP_DATA && beat_slot == 2'(s);
+
+    rmc_clock_gate u_gate (
+      .clk(clk),
+      .enable(slot_write || (s == 0 && store_posting)),
+      .test_enable(scan_en),
+      .gated_clk(slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      value <= slot_write ? beat_data : posting;
     end
+
+    assign segment[s] = value;
   end
 
   always_ff @(posedge clk) begin
@@ -211,11 +206,5 @@ module rmc_slice_segment
   assign write_back_data = segment[send_index[send_slot]];
 
   assign busy = buffer_state != BUFFER_FREE || head_valid || beat_valid;
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!mrsp_ready || skid_ready) else $error("response ready above the skid buffer's");
-    end
-  end
 
 endmodule

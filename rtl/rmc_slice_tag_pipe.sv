@@ -4,6 +4,7 @@ module rmc_slice_tag_pipe
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic [7:0]          seed,
   input  logic                clear_start,
   input  logic                bist,
@@ -16,7 +17,6 @@ module rmc_slice_tag_pipe
   // new operations from the request skid buffer
   input  logic                request_valid,
   input  logic                request_posting,
-  input  logic [6:0]          request_rob,
   input  logic [127:0]        request_data,
   output logic                request_take,
 
@@ -94,6 +94,7 @@ module rmc_slice_tag_pipe
   logic                buffer_pop;
   logic                buffer_full;
   logic                buffer_oldest;
+  logic                push_first;
 
   logic [TAG_BITS-1:0] word_b;
   logic [3:0]          fingerprint_equal;
@@ -149,11 +150,11 @@ module rmc_slice_tag_pipe
       stage_a.op = request_posting ? OP_POSTING : OP_HEADER;
       stage_a.set = set_index(request_key, seed);
       stage_a.fp = fingerprint(request_key);
-      stage_a.payload = request_posting ? request_data : {41'd0, request_rob, request_key};
+      stage_a.payload = request_posting ? request_data : {41'd0, request_data[ROB_LSB +: 7], request_key};
     end
   end
 
-  // tag RAM port: a read for stage A, else the clear, else the oldest pending write
+  // tag RAM port, for a read of stage A, the clear or the oldest pending write in that order
   assign needs_tag = stage_a.valid && stage_a.op != OP_RELEASE;
   assign buffer_oldest = (&buffer_valid) ? !buffer_newer : buffer_valid[1];
   assign buffer_pop = !needs_tag && !clearing && (|buffer_valid);
@@ -177,7 +178,7 @@ module rmc_slice_tag_pipe
     end
   end
 
-  // two entries; buffer_newer names the younger one when both are full
+  // two entries, buffer_newer names the younger one when both are full
   always_ff @(posedge clk) begin
     if (!rst_n || clear_start) begin
       buffer_valid <= 2'b00;
@@ -201,16 +202,27 @@ module rmc_slice_tag_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_push) begin
-      if (!buffer_valid[0] || (buffer_pop && !buffer_oldest)) begin
-        buffer_set[0] <= tag_push_set;
-        buffer_word[0] <= tag_push_word;
-      end else begin
-        buffer_set[1] <= tag_push_set;
-        buffer_word[1] <= tag_push_word;
-      end
+  assign push_first = !buffer_valid[0] || (buffer_pop && !buffer_oldest);
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic                entry_clock;
+    logic [7:0]          entry_set;
+    logic [TAG_BITS-1:0] entry_word;
+
+    rmc_clock_gate u_gate (
+      .clk(clk),
+      .enable(tag_push && (push_first == (e == 0))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_set <= tag_push_set;
+      entry_word <= tag_push_word;
     end
+
+    assign buffer_set[e] = entry_set;
+    assign buffer_word[e] = entry_word;
   end
 
   // stage B

@@ -24,6 +24,7 @@ module rmc_slice_trackers
   input  logic         alloc_pred_valid,
   input  logic [1:0]   alloc_slot,
   input  logic         alloc_has_key,
+  input  logic         alloc_cached,
   input  logic [7:0]   alloc_set,
   input  logic [23:0]  alloc_fp,
   input  logic [127:0] alloc_payload,
@@ -72,6 +73,7 @@ module rmc_slice_trackers
   logic         has_successor [N];
   logic         has_key [N];
   logic         error [N];
+  logic         cached [N];
   logic [2:0]   credit [N];
   logic [1:0]   slot [N];
   logic [7:0]   set [N];
@@ -98,6 +100,7 @@ module rmc_slice_trackers
   logic [2:0]   picked_state;
   logic [2:0]   picked_job;
   logic         picked_error;
+  logic         picked_cached;
   logic [2:0]   picked_credit;
   logic [1:0]   picked_slot;
   logic [7:0]   picked_set;
@@ -106,6 +109,8 @@ module rmc_slice_trackers
   logic [N-1:0] has_successor_mask;
   logic         pick_inject;
   logic [N-1:0] tracker_clock;
+  logic         inject_clock;
+  logic [127:0] inject_payload;
   logic [5:0]   free_total;
 
   // lookup
@@ -129,7 +134,7 @@ module rmc_slice_trackers
     end
   end
 
-  // frees by host memory responses; frees of stage C never meet an allocation that chains
+  // frees by host memory responses, the only frees that can meet an allocation that chains
   always_comb begin
     for (int i = 0; i < N; i++) begin
       response_freeing[i] = event_valid && event_tracker == 5'(i) && state[i] == TRK_DONE
@@ -167,8 +172,8 @@ module rmc_slice_trackers
     end
   end
 
-  // sequencer: one replay, completion or memory request a cycle; the lowest candidate of each kind is
-  // chosen a cycle ahead, so that the storage read starts from flops
+  // one replay, completion or memory request a cycle. The lowest candidate of each kind is chosen a cycle
+  // ahead, so that the storage read starts from flops
   always_comb begin
     for (int i = 0; i < N; i++) begin
       inject_ready[i] = state[i] == TRK_REPLAY || state[i] == TRK_COMPLETE;
@@ -198,6 +203,7 @@ module rmc_slice_trackers
     picked_state = 3'd0;
     picked_job = 3'd0;
     picked_error = 1'b0;
+    picked_cached = 1'b0;
     picked_credit = 3'd0;
     picked_slot = 2'd0;
     picked_set = 8'd0;
@@ -208,6 +214,7 @@ module rmc_slice_trackers
       picked_state = picked_state | (state[i] & {3{pick_one_hot[i]}});
       picked_job = picked_job | (job[i] & {3{pick_one_hot[i]}});
       picked_error = picked_error | (error[i] & pick_one_hot[i]);
+      picked_cached = picked_cached | (cached[i] & pick_one_hot[i]);
       picked_credit = picked_credit | (credit[i] & {3{pick_one_hot[i]}});
       picked_slot = picked_slot | (slot[i] & {2{pick_one_hot[i]}});
       picked_set = picked_set | (set[i] & {8{pick_one_hot[i]}});
@@ -223,33 +230,48 @@ module rmc_slice_trackers
   assign request_slot = picked_slot;
   assign request_data = picked_payload;
 
+  // replay and completion register, with a clock gate for the payload
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject.valid <= 1'b0;
+    end else if (pick_inject) begin
+      inject.valid <= 1'b1;
+    end else if (inject_take) begin
+      inject.valid <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pick_inject) begin
-      inject.valid <= 1'b1;
       inject.op <= (picked_state == TRK_COMPLETE) ? OP_COMPLETE : ((picked_job == JOB_POSTING) ? OP_POSTING : OP_HEADER);
       inject.replay <= 1'b1;
       inject.tracker <= pick;
       inject.job <= picked_job;
       inject.error <= picked_error;
+      inject.cached <= picked_cached;
       inject.credit <= picked_credit;
       if (credit_valid && credit_set == picked_set && picked_job == JOB_POSTING && picked_credit != 3'd7) begin
         inject.credit <= picked_credit + 3'd1;
       end
       inject.set <= picked_set;
       inject.fp <= picked_fp;
-      inject.payload <= picked_payload;
-    end else begin
-      if (inject_take) begin
-        inject.valid <= 1'b0;
-      end
-      if (inject.valid && credit_valid && credit_set == inject.set && inject.op == OP_POSTING && inject.credit != 3'd7) begin
-        inject.credit <= inject.credit + 3'd1;
-      end
-    end
-    if (!rst_n) begin
-      inject.valid <= 1'b0;
+    end else if (inject.valid && credit_valid && credit_set == inject.set && inject.op == OP_POSTING && inject.credit != 3'd7) begin
+      inject.credit <= inject.credit + 3'd1;
     end
   end
+
+  rmc_clock_gate u_inject_gate (
+    .clk(clk),
+    .enable(pick_inject),
+    .test_enable(scan_en),
+    .gated_clk(inject_clock)
+  );
+
+  always_ff @(posedge inject_clock) begin
+    inject_payload <= picked_payload;
+  end
+
+  assign inject.payload = inject_payload;
 
   // operation storage, written once at allocation
   for (genvar i = 0; i < N; i++) begin : g_storage
@@ -286,6 +308,7 @@ module rmc_slice_trackers
         has_successor[i] <= 1'b0;
         has_key[i] <= 1'b0;
         error[i] <= 1'b0;
+        cached[i] <= 1'b0;
         credit[i] <= 3'd0;
         slot[i] <= 2'd0;
       end
@@ -311,6 +334,7 @@ module rmc_slice_trackers
           pred[i] <= tail;
           has_successor[i] <= 1'b0;
           has_key[i] <= alloc_has_key;
+          cached[i] <= alloc_cached;
           error[i] <= 1'b0;
           credit[i] <= 3'd0;
           slot[i] <= alloc_slot;

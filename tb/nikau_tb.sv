@@ -1,6 +1,10 @@
 module nikau_tb;
   import nikau_tb_pkg::*;
 
+  // delays in the bench are in nanoseconds
+  timeunit 1ns;
+  timeprecision 1ps;
+
   typedef struct {
     header_t header;
     int      gap;
@@ -15,7 +19,7 @@ module nikau_tb;
   real          period_ns = 1.0;
   string        test_name = "workload";
   int           seed = 1;
-  longint       watchdog_cycles = 200000;
+  longint       watchdog_cycles = 20000;
   bit           trace;
 
   logic         clk = 1'b0;
@@ -134,6 +138,9 @@ module nikau_tb;
   logic         lite_r_waiting;
   logic [33:0]  lite_r_held;
 
+  // host returns
+  bit           postings_paused;
+
   // workload generator
   bit           workload_active;
   logic [79:0]  workload_keys [$];
@@ -160,7 +167,17 @@ module nikau_tb;
   // watchdog
   always @(posedge clk) begin
     if (bench_cycle > watchdog_cycles) begin
+      string text;
       $display("bench: watchdog at cycle %0d in test %s", bench_cycle, test_name);
+      $display("bench: %0d header result(s) and %0d posting record(s) outstanding, %0d headers and %0d postings not accepted",
+               reference.headers.size(), reference.missing_records(text), rx_queue.size(), post_queue.size());
+      if (reference.headers.size() > 0) begin
+        $display("bench: oldest outstanding: header %0d accepted at cycle %0d, expected %s", reference.headers[0].number,
+                 reference.headers[0].accepted, record_text(reference.headers[0].allowed[0]));
+      end
+      if (text != "") begin
+        $display("bench: records outstanding:%s", text);
+      end
       $display("BENCH FAIL");
       $error("watchdog");
       $finish;
@@ -447,7 +464,7 @@ module nikau_tb;
     end
   endtask
 
-  task automatic wait_drained(int limit = 20000, bit links = 1'b1);
+  task automatic wait_drained(int limit = 6000, bit links = 1'b1);
     int waited;
     string text;
     if (links) begin
@@ -625,16 +642,16 @@ module nikau_tb;
   task automatic wait_memory();
     int waited;
     waited = 0;
-    while (memory_outstanding != 0 && waited < 20000) begin
+    while (memory_outstanding != 0 && waited < 6000) begin
       cycles(1);
       waited++;
     end
   endtask
 
   task automatic wait_idle(string what, bit links = 1'b1);
-    wait_drained(20000, links);
+    wait_drained(6000, links);
     wait_memory();
-    wait_status(STATUS_IDLE, 1'b1, 20000, what);
+    wait_status(STATUS_IDLE, 1'b1, 6000, what);
   endtask
 
   task automatic set_enable(bit value);
@@ -668,10 +685,97 @@ module nikau_tb;
     read_expect(REG_OVF_BASE_HI, value[63:32], '1, "overflow base");
   endtask
 
-  task automatic release_set(int index, int count);
+  task automatic return_records(int index, int count);
     write_expect(REG_RELEASE, {10'd0, 6'(count), 6'd0, 2'(index / 256), 8'(index % 256)}, RESP_OKAY, "release");
     reference.release_count(index, count);
+  endtask
+
+  // partial returns leave one record of every set with the host
+  task automatic return_partial();
+    for (int index = 0; index < 1024; index++) begin
+      if (reference.taken[index] >= 2) begin
+        return_records(index, reference.taken[index] - 1);
+      end
+    end
+  endtask
+
+  // postings paused until POSTINGS_ACCEPTED covers them all and POSTINGS_DONE equals it
+  task automatic wait_postings_done(bit keep_returning);
+    logic [31:0] accepted;
+    logic [31:0] done;
+    longint start;
+    start = bench_cycle;
+    while ((post_queue.size() > 0 || post_valid) && bench_cycle - start < 6000) begin
+      cycles(keep_returning ? 50 : 1);
+      if (keep_returning) begin
+        return_partial();
+      end
+    end
+    read_register(REG_POSTINGS_ACCEPTED, accepted);
+    if (post_queue.size() > 0 || accepted != 32'(postings_accepted)) begin
+      fail($sformatf("pause for a last return: POSTINGS_ACCEPTED %0d, %0d postings accepted, %0d not accepted",
+                     accepted, postings_accepted, post_queue.size()));
+    end
+    forever begin
+      read_register(REG_POSTINGS_DONE, done);
+      if (done == accepted) begin
+        break;
+      end
+      if (int'(done - accepted) > 0) begin
+        fail($sformatf("POSTINGS_DONE %0d above POSTINGS_ACCEPTED %0d", done, accepted));
+        break;
+      end
+      if (bench_cycle - start > 6000) begin
+        fail($sformatf("POSTINGS_DONE %0d did not reach POSTINGS_ACCEPTED %0d within 6000 cycles (%0d posting(s) inside)",
+                       done, accepted, accepted - done));
+        break;
+      end
+      if (keep_returning) begin
+        return_partial();
+      end
+    end
+  endtask
+
+  // directed return; the last record of a set goes back only with no posting inside the engine
+  task automatic release_set(int index, int count);
+    bit paused;
+    if (count >= reference.taken[index]) begin
+      paused = postings_paused;
+      postings_paused = 1'b1;
+      wait_postings_done(1'b0);
+      return_records(index, count);
+      postings_paused = paused;
+    end else begin
+      return_records(index, count);
+    end
     cycles(16);
+  endtask
+
+  // under traffic: partial returns, then with the postings paused every last record
+  task automatic host_returns(bit last);
+    return_partial();
+    if (last) begin
+      postings_paused = 1'b1;
+      wait_postings_done(1'b1);
+      for (int index = 0; index < 1024; index++) begin
+        if (reference.taken[index] > 0) begin
+          return_records(index, reference.taken[index]);
+        end
+      end
+      postings_paused = 1'b0;
+    end
+  endtask
+
+  // stop the generators and return every record once all have arrived
+  task automatic settle();
+    longint start;
+    random_active = 1'b0;
+    start = bench_cycle;
+    while ((rx_queue.size() > 0 || post_queue.size() > 0 || !reference.drained()) && bench_cycle - start < 6000) begin
+      cycles(50);
+      return_partial();
+    end
+    host_returns(1'b1);
   endtask
 
   // core reset, with the masters and the memory behind the ports
@@ -690,6 +794,7 @@ module nikau_tb;
     s_axil_rready = 1'b0;
     workload_active = 1'b0;
     random_active = 1'b0;
+    postings_paused = 1'b0;
     reference.reset();
     postings_accepted = 0;
     headers_accepted = 0;
@@ -743,7 +848,7 @@ module nikau_tb;
     logic [79:0] key;
     int index;
     int planned;
-    while (post_queue.size() < 2) begin
+    while (post_queue.size() < 2 && !postings_paused) begin
       forever begin
         if ($urandom_range(7, 0) == 0 && workload_keys.size() > 0) begin
           key = workload_keys[workload_keys.size() - 1];
@@ -776,7 +881,10 @@ module nikau_tb;
     logic [79:0] key;
     int index;
     int choice;
-    while (post_queue.size() < 2) begin
+    int start;
+    bit chosen;
+    start = int'($urandom_range(random_pool.size() - 1, 0));
+    while (post_queue.size() < 2 && !postings_paused) begin
       forever begin
         if (int'($urandom_range(99, 0)) < random_fresh_percent) begin
           key = random_key();
@@ -791,20 +899,28 @@ module nikau_tb;
       post(key, int'($urandom_range(random_post_gap, 0)));
     end
     while (rx_queue.size() < 2) begin
-      for (int attempt = 0; attempt < 8; attempt++) begin
+      chosen = 1'b0;
+      for (int attempt = 0; attempt < 8 && !chosen; attempt++) begin
         key = random_pool[$urandom_range(random_pool.size() - 1, 0)];
         index = key_index(key);
         choice = int'($urandom_range(99, 0));
         if (reference.length[index] > 0 && choice < 90) begin
           key = reference.entries[index][$urandom_range(reference.length[index] - 1, 0)].key;
-          break;
-        end
-        if (choice >= 95 && reference.diversion[index] < 24) begin
+          chosen = 1'b1;
+        end else if (choice >= 95 && reference.diversion[index] < 24) begin
           key = random_key();
-          break;
+          chosen = 1'b1;
+        end else if (reference.length[index] == 0 && choice < 15 && reference.diversion[index] < 24) begin
+          chosen = 1'b1;
         end
-        if (reference.length[index] == 0 && choice < 15 && reference.diversion[index] < 24) begin
-          break;
+      end
+
+      // otherwise a posted key of the pool, so that diverted sets do not starve the matches
+      for (int i = 0; i < random_pool.size() && !chosen; i++) begin
+        index = key_index(random_pool[(i + start) % random_pool.size()]);
+        if (reference.length[index] > 0) begin
+          key = reference.entries[index][$urandom_range(reference.length[index] - 1, 0)].key;
+          chosen = 1'b1;
         end
       end
       send_header(key, int'($urandom_range(random_rx_gap, 0)));
@@ -827,33 +943,26 @@ module nikau_tb;
     end
   endtask
 
-  // pause, wait for every record, keep the host rule and return the counts
-  task automatic release_all(bit over_release);
-    random_active = 1'b0;
-    wait_drained();
-    check_counters();
-    for (int index = 0; index < 1024; index++) begin
-      if (reference.diversion[index] != 0) begin
-        release_set(index, reference.diversion[index] + (over_release ? 3 : 0));
-      end
-    end
-  endtask
-
+  // records go back under traffic, partial returns every 250 cycles and last returns every period
   task automatic random_traffic(int length, int release_period);
     longint finish;
     logic [31:0] status;
     finish = bench_cycle + length;
+    random_active = 1'b1;
     while (bench_cycle < finish) begin
-      random_active = 1'b1;
       for (int t = 0; t < release_period / 50 && bench_cycle < finish; t++) begin
         cycles(50);
         read_register(REG_STATUS, status);
         if (status[STATUS_FATAL]) begin
           fail("STATUS.FATAL set with no error response");
         end
+        if (t % 5 == 4) begin
+          return_partial();
+        end
       end
-      release_all($urandom_range(3, 0) == 0);
+      host_returns(1'b1);
     end
+    settle();
   endtask
 
   // tests
@@ -1200,6 +1309,7 @@ module nikau_tb;
     int index_x;
     int index_y;
     int unsigned accepted;
+    int unsigned hits;
     logic [31:0] done;
     logic [31:0] status;
     bring_up($urandom(), random_base());
@@ -1267,22 +1377,16 @@ module nikau_tb;
     send_header(k);
     post(fresh_key_in(2'd3, 8'h05));
     wait_links();
-    accepted = postings_accepted;
-    while (reference.headers.size() != 0) begin
+    while (reference.headers.size() != 0 && reference.taken[index] == 0) begin
       cycles(1);
     end
-    forever begin
-      read_register(REG_POSTINGS_DONE, done);
-      if (done > accepted) begin
-        fail($sformatf("POSTINGS_DONE %0d above the %0d postings accepted", done, accepted));
-      end
-      if (done >= accepted) begin
-        break;
-      end
+    read_register(REG_POSTINGS_DONE, done);
+    if (done == postings_accepted) begin
+      $display("bench: the posting behind the slow fetch finished before the unexpected record arrived");
     end
     release_set(index, 1);
     wait_drained();
-    release_set(index, reference.diversion[index]);
+    release_set(index, reference.taken[index]);
     memory_latency_min = 10;
     memory_latency_max = 30;
     post(fresh_key_in(2'd3, 8'h05));
@@ -1297,8 +1401,12 @@ module nikau_tb;
     end
     wait_drained();
     read_expect(REG_STATUS, 32'h80, 32'h80, "HOLD at a count of 32");
+
+    // a posting queued behind the hold; other slices go on
+    accepted = postings_accepted;
+    post(hold_key);
+    post(fresh_key_in(2'd0, 8'h33));
     other = fresh_key_in(2'd2, 8'h10);
-    post(other);
     send_header(other);
     for (int i = 0; i < 4; i++) begin
       keys[i] = fresh_key_in(2'(i == 2 ? 1 : i), 8'(i * 17));
@@ -1309,20 +1417,33 @@ module nikau_tb;
     if (reference.headers.size() != 5) begin
       fail($sformatf("%0d results returned while slice 2 held for a count of 32", 5 - reference.headers.size()));
     end
-    release_set(index, 1);
+    read_expect(REG_POSTINGS_ACCEPTED, accepted + 2, '1, "both postings accepted during the hold");
+    read_expect(REG_POSTINGS_DONE, accepted + 1, '1, "the posting of the held slice not done");
+    read_expect(REG_STATUS, 32'h80, 32'h80, "HOLD before a return");
+
+    // a partial return resumes the slice, and the set stays diverted
+    release_set(index, reference.taken[index] - 1);
     wait_drained();
-    read_expect(REG_STATUS, 32'h00, 32'h80, "HOLD after a release");
-    release_set(index, 31);
-    for (int l = 0; l < 4; l++) begin
-      for (int s = 0; s < 256; s++) begin
-        if (reference.diversion[l * 256 + s] != 0) begin
-          release_set(l * 256 + s, reference.diversion[l * 256 + s]);
-        end
+    read_expect(REG_STATUS, 32'h00, 32'h80, "HOLD after a partial return");
+    if (reference.diversion[index] != 2) begin
+      fail($sformatf("bench: diversion count %0d after the partial return and the refusal", reference.diversion[index]));
+    end
+
+    // the last return after the pause, then a posting placed and hit
+    release_set(index, reference.taken[index]);
+    for (int l = 0; l < 1024; l++) begin
+      if (reference.taken[l] != 0) begin
+        release_set(l, reference.taken[l]);
       end
     end
     post(hold_key);
+    wait_drained();
+    hits = reference.kinds_seen[KIND_HIT];
     send_header(hold_key);
     wait_idle("at the end");
+    if (reference.kinds_seen[KIND_HIT] != hits + 1) begin
+      fail("the posting after the last return was not hit");
+    end
     check_counters();
   endtask
 
@@ -1379,7 +1500,7 @@ module nikau_tb;
     if (rx_queue.size() != 2 || post_queue.size() != 1) begin
       fail("a link accepted traffic after the fatal error");
     end
-    wait_drained(20000, 1'b0);
+    wait_drained(6000, 1'b0);
     read_expect(REG_STATUS, 32'h40, 32'h40, "FATAL");
     check_counters();
 
@@ -1427,7 +1548,7 @@ module nikau_tb;
     random_rx_gap = stress ? 1 : 3;
     random_post_gap = stress ? 0 : 2;
     random_fresh_percent = stress ? 10 : 30;
-    random_traffic(stress ? 12000 : 14000, 1000);
+    random_traffic(stress ? 12000 : 14000, 500);
     wait_idle("at the end");
     check_counters();
     $display("bench: %0d headers, %0d postings, results by kind: %0d hit %0d overflow hit %0d unexpected %0d refused",
@@ -1566,7 +1687,7 @@ module nikau_tb;
     lite_reset_pulse(2);
     read_expect(REG_SEEDS, seeds_now, '1, "SEEDS after a refused write cut by the lite reset");
     cycles(500);
-    release_all(1'b0);
+    settle();
     wait_idle("after the lite resets");
     check_counters();
   endtask
@@ -1778,6 +1899,21 @@ module nikau_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+
+    // the watchdogs add up to 245,000 cycles, so twelve runs stay inside the time budget even if all of them stop
+    case (test_name)
+      "workload": watchdog_cycles = 25000;
+      "latency": watchdog_cycles = 10000;
+      "bist": watchdog_cycles = 30000;
+      "overflow": watchdog_cycles = 30000;
+      "diversion": watchdog_cycles = 15000;
+      "axi_error": watchdog_cycles = 20000;
+      "random": watchdog_cycles = 30000;
+      "reset_core": watchdog_cycles = 20000;
+      "reset_lite": watchdog_cycles = 15000;
+      default: watchdog_cycles = 10000;
+    endcase
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
     void'($urandom(seed));
     handle_salt = 8'($urandom());
     reset_seen = 1'b0;

@@ -6,14 +6,35 @@ package nikau_tb_fault;
   int fault_address = 0;
   int fault_bit = 0;
 
+  // a netlist escapes the generate names (\g_data_ram[1].u_data_ram ) or flattens the hierarchy with '/'
+  function automatic string plain_path(string path);
+    string result;
+    result = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == "/") begin
+        result = {result, "."};
+      end else if (path[i] != "\\" && path[i] != " ") begin
+        result = {result, path.substr(i, i)};
+      end
+    end
+    return result;
+  endfunction
+
   function automatic bit path_matches(string path);
+    string wanted;
+    string plain;
     int length;
-    length = fault_path.len();
-    if (!armed || length == 0) begin
+    if (!armed) begin
       return 1'b0;
     end
-    for (int i = 0; i + length <= path.len(); i++) begin
-      if (path.substr(i, i + length - 1) == fault_path) begin
+    wanted = plain_path(fault_path);
+    plain = plain_path(path);
+    length = wanted.len();
+    if (length == 0) begin
+      return 1'b0;
+    end
+    for (int i = 0; i + length <= plain.len(); i++) begin
+      if (plain.substr(i, i + length - 1) == wanted) begin
         return 1'b1;
       end
     end

@@ -30,6 +30,9 @@ module nikau_tb_memory (
 );
   import nikau_tb_pkg::*;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   typedef struct {
     logic [63:0] address;
     logic [7:0]  length;

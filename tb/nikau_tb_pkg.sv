@@ -202,6 +202,7 @@ package nikau_tb_pkg;
     longint idle_mark;
     int length [1024];
     int diversion [1024];
+    int taken [1024];
     bit spilled [1024];
     logic [31:0] seeds;
     bit fatal;
@@ -224,6 +225,7 @@ package nikau_tb_pkg;
       for (int i = 0; i < 1024; i++) begin
         length[i] = 0;
         diversion[i] = 0;
+        taken[i] = 0;
         spilled[i] = 1'b0;
       end
     endfunction
@@ -371,6 +373,10 @@ package nikau_tb_pkg;
       if (diversion[set_index] < 0) begin
         diversion[set_index] = 0;
       end
+      taken[set_index] -= count;
+      if (taken[set_index] < 0) begin
+        taken[set_index] = 0;
+      end
     endfunction
 
     // one record on the DMA link; returns the latency of a header result, else -1
@@ -381,6 +387,12 @@ package nikau_tb_pkg;
       failure = "";
       records_seen++;
       kinds_seen[data[2:0]]++;
+
+      // the host takes every diverting record into its own lists, by the slice and set that it carries
+      if (data[3:0] == KIND_UNEXPECTED || data[3:0] == KIND_REFUSED) begin
+        taken[int'(data[5:4]) * 256 + int'(data[13:6])]++;
+      end
+
       if (data[3:0] == KIND_REFUSED || data[3:0] == KIND_POSTING_ERROR) begin
         handle = data[127:96];
         if (!postings.exists(handle)) begin
