@@ -9,7 +9,6 @@ export FLOW_HOME ?= /opt/orfs/flow
 export THREADS ?= 6
 export TMPDIR := /tmp
 export FLOW_DIR := $(CURDIR)/flow
-export QT_QPA_PLATFORM := offscreen
 
 BUILD := build
 LEVELS := rmc_slice nikau_rmc
@@ -27,16 +26,19 @@ FORCE:
 
 # one set of stages for each level; a stage reruns when the hash of its inputs changes
 define level_rules
-$(1)_DIR := $(BUILD)/$(1)
 $(1)_ENV = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC_FILE=$$($(1)_SDC) \
   VERILOG_FILES="$$($(1)_VERILOG)" BLACKBOXES="$$($(1)_BLACKBOXES)" \
   MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
   MACRO_FAST_LIBS="$$($(1)_MACRO_FAST_LIBS)" $$($(1)_SETTINGS)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) congestion-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place-$(1): $(BUILD)/$(1)/place.odb
+
+# global route of the placement, a report only
+congestion-$(1): $(BUILD)/$(1)/place.odb
+	$$($(1)_ENV) $(openroad) -exit flow/congestion.tcl 2>&1 | tee $(BUILD)/$(1)/logs/congestion.log
 
 # synthesis
 $(BUILD)/$(1)/stamps/synth: FORCE
@@ -100,3 +102,21 @@ $(BUILD)/rmc_slice/views/rmc_slice_%.lib: $(BUILD)/rmc_slice/stamps/views
 .PHONY: clean-%
 clean-%:
 	rm -rf $(BUILD)/$*
+
+# the test command of the repository: sources, bench, slice placement, early sign-off and targets
+.PHONY: check check-targets-bad check-vt-bad test-model
+check:
+	bash scripts/ci.sh
+
+test-model:
+	python3 -m pytest -q tests/model
+
+# the floorplan check refuses a slice that breaks the plan
+check-targets-bad:
+	CASE_DIR=$(BUILD)/cases/bad_slice openroad -no_splash -exit tests/cases/bad_slice.tcl
+	! python3 scripts/check_targets.py rmc_slice --settings tests/cases/bad_slice_settings.mk \
+	  --floorplan $(BUILD)/cases/bad_slice/floorplan.odb --placed $(BUILD)/cases/bad_slice/place.odb
+
+# the threshold check refuses a netlist with three SLVT cells in four
+check-vt-bad:
+	! python3 scripts/vt_mix.py tests/cases/slvt_heavy.v

@@ -17,6 +17,8 @@ estimate_parasitics -placement
 check_constrained
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 
+# timing repair can leave long wires behind, so slew and capacitance once more
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose

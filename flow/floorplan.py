@@ -63,6 +63,6 @@ with open(f"{out}/reports/floorplan.txt", "w") as report:
 print(open(f"{out}/reports/floorplan.txt").read())
 
 # macros and pins
-settings.place(design, block, [c / 1 for c in core])
+settings.place(design, block, core)
 
 design.writeDb(f"{out}/floorplan_macros.odb")

@@ -19,7 +19,7 @@ def of_master(block, name):
 
 
 def column_share(block, prefixes):
-    """Cell area of the units whose registers carry these prefixes, counted through their flops."""
+    # area of the instances named under these units, mostly registers, since mapped logic loses its hierarchy
     dbu = block.getDbUnitsPerMicron()
     area = 0.0
     for inst in block.getInsts():
@@ -38,7 +38,7 @@ def outline(block, cell_area, macro_area):
         raise SystemExit(f"floorplan: expected four slices, found {len(slices)}")
     slice_width, slice_height = size(slices[0])
 
-    # the slices count whole, their own utilization is their business
+    # the slices count at their full area
     area = (cell_area + macro_area) / utilization
     width = math.sqrt(area * aspect)
     height = width / aspect
@@ -133,7 +133,7 @@ WIDTH = {"M4": 0.024, "M5": 0.024, "M6": 0.032, "M7": 0.032}
 
 
 def edge(design, names, side, start, end, die, layers):
-    """Spread pins evenly between start and end along one edge, north to south or west to east."""
+    # spread pins evenly between start and end along one edge, north to south or west to east
     die_width, die_height = die
     pitch = (end - start) / max(len(names) - 1, 1)
     for index, name in enumerate(names):

@@ -25,7 +25,7 @@ def outline(block, cell_area, macro_area):
 
 
 def rams_of(block):
-    """The tag RAM and the data RAMs in index order, by instance name."""
+    # the tag RAM and the data RAMs in index order, by instance name
     found = {"data": {}}
     for inst in block.getInsts():
         if inst.getMaster().getName() != RAM:

@@ -18,7 +18,7 @@ def port_net(block, name):
 
 
 def swap_flops(block):
-    """Swap every flop for its scan twin, scan enable on the scan_en port."""
+    # swap every flop for its scan twin, scan enable on the scan_en port
     db = block.getDb()
     enable = port_net(block, "scan_en")
     swapped = 0
@@ -51,7 +51,7 @@ def centre(inst):
 
 
 def serpentine(flops, band, upward):
-    """Order flops in bands of the given height, alternating direction in x."""
+    # order flops in bands of the given height, alternating direction in x
     rows = {}
     for inst in flops:
         x, y = centre(inst)
@@ -73,7 +73,7 @@ def output_net(block, inst):
 
 
 def free_port(block, port):
-    """Detach an output port from its tie-off and remove the cells that only fed it."""
+    # detach an output port from its tie-off and remove the cells that only fed it
     net = port.getNet()
     if net is None:
         return
@@ -90,7 +90,7 @@ def free_port(block, port):
 
 
 def stitch(block, chains, first_bit, band):
-    """Split the scan flops into balanced chains by location, each running away from the scan pins and back."""
+    # split the scan flops into balanced chains by location, each running away from the scan pins and back
     flops = [i for i in block.getInsts() if SCAN_FLOP.match(i.getMaster().getName())]
     flops.sort(key=lambda inst: centre(inst))
     lengths = []

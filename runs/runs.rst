@@ -13,8 +13,17 @@ rmc_slice  placement  46,275   -391.5      -2,518,597   n/m     n/m       n/m   
 rmc_slice  placement  41,282   -40.3       -65.7        n/m     n/m       n/m    14,111 um2, 55%   rmc_slice_placement.rst
 rmc_slice  placement  41,504   +5.6        0.0          n/m     n/m       n/m    14,166 um2, 55%   rmc_slice_placement.rst
 rmc_slice  placement  41,504   +5.5        0.0          n/m     n/m       n/m    14,418 um2, 56%   rmc_slice_placement.rst
+rmc_slice  placement  42,847   +1.5        0.0          n/m     n/m       n/m    14,695 um2, 56%   rmc_slice_placement.rst
+rmc_slice  placement  41,482   +2.6        0.0          n/m     0         n/m    14,472 um2, 56%   rmc_slice_placement.rst
+rmc_slice  placement  41,237   +3.5        0.0          n/m     n/m       n/m    14,526 um2, 56%   rmc_slice_placement.rst
 nikau_rmc  synthesis  36,584                                                                        nikau_rmc_synthesis.rst
+nikau_rmc  synthesis  37,078                                                                        nikau_rmc_synthesis.rst
+nikau_rmc  placement  36,584   stopped     stopped      n/m     n/m       n/m    n/a               nikau_rmc_placement.rst
+nikau_rmc  placement  37,078   +2.1        0.0          n/m     n/m       n/m    122,991 um2, 52%  nikau_rmc_placement.rst
+nikau_rmc  placement  37,126   +1.6        0.0          n/m     0         n/m    121,685 um2, 53%  nikau_rmc_placement.rst
+nikau_rmc  placement  37,126   +0.5        0.0          n/m     0         n/m    121,725 um2, 53%  nikau_rmc_placement.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from. The first slice placement timed the flow mode of the
-constraints (scan_en free); the others time the functional mode. n/m: not measured at this stage.
+constraints (scan_en free); the others time the functional mode. The first top placement stopped on eight
+unconstrained endpoints behind outputs that the slice ties low. n/m: not measured at this stage.
