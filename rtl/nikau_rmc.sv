@@ -143,7 +143,6 @@ module nikau_rmc (
   logic                   fetch_empty;
 
   // control
-  logic                   enable;
   logic [31:0]            seeds;
   logic                   clear;
   logic [3:0]             release_valid;
@@ -401,7 +400,6 @@ module nikau_rmc (
     .bist_pass(bist_pass),
     .bist_fail(bist_result),
     .bist_cycles(bist_cycles),
-    .enable(enable),
     .links_open(links_open),
     .seeds(seeds),
     .base(base),
@@ -450,7 +448,6 @@ module nikau_rmc (
     .bist_background(bist_background),
     .bist_compare(bist_compare),
     .bist_fail(slice_bist_fail[0]),
-    .cfg_enable(enable),
     .cfg_seed(seeds[0+:8]),
     .cfg_clear(clear),
     .cfg_fatal(fatal),
@@ -500,7 +497,6 @@ module nikau_rmc (
     .bist_background(bist_background),
     .bist_compare(bist_compare),
     .bist_fail(slice_bist_fail[1]),
-    .cfg_enable(enable),
     .cfg_seed(seeds[8+:8]),
     .cfg_clear(clear),
     .cfg_fatal(fatal),
@@ -550,7 +546,6 @@ module nikau_rmc (
     .bist_background(bist_background),
     .bist_compare(bist_compare),
     .bist_fail(slice_bist_fail[2]),
-    .cfg_enable(enable),
     .cfg_seed(seeds[16+:8]),
     .cfg_clear(clear),
     .cfg_fatal(fatal),
@@ -600,7 +595,6 @@ module nikau_rmc (
     .bist_background(bist_background),
     .bist_compare(bist_compare),
     .bist_fail(slice_bist_fail[3]),
-    .cfg_enable(enable),
     .cfg_seed(seeds[24+:8]),
     .cfg_clear(clear),
     .cfg_fatal(fatal),

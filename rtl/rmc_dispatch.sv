@@ -21,7 +21,10 @@ module rmc_dispatch (
 );
   import rmc_pkg::*;
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 12;
+  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int SLICE_ENTRIES = 8;
   localparam int ENTRY_BITS = 1 + 7 + 128;
 
   logic [DEPTH-1:0][ENTRY_BITS-1:0] entry;
@@ -32,20 +35,31 @@ module rmc_dispatch (
   logic [ENTRY_BITS-1:0]            header_entry;
   logic [1:0][ENTRY_BITS-1:0]       bank_input;
   logic [ENTRY_BITS-1:0]            head_entry;
-  logic [2:0]                       tail;
-  logic [2:0]                       header_slot;
-  logic [3:0]                       count;
-  logic [3:0]                       count_next;
+  logic [INDEX_BITS-1:0]            tail;
+  logic [INDEX_BITS-1:0]            tail_next;
+  logic [INDEX_BITS-1:0]            header_slot;
+  logic [COUNT_BITS-1:0]            count;
+  logic [COUNT_BITS-1:0]            count_next;
   logic                             ready_sampled;
+  logic [3:0]                       credits;
   logic                             pop;
   logic                             spine_clk;
 
   // entry writes
-  assign header_slot = posting_push ? tail + 3'd1 : tail;
+  assign header_slot = !posting_push ? tail : (tail == INDEX_BITS'(DEPTH - 1)) ? '0 : tail + 1'b1;
+
+  always_comb begin
+    tail_next = tail;
+    if (posting_push && header_push) begin
+      tail_next = (tail >= INDEX_BITS'(DEPTH - 2)) ? tail - INDEX_BITS'(DEPTH - 2) : tail + INDEX_BITS'(2);
+    end else if (posting_push || header_push) begin
+      tail_next = (tail == INDEX_BITS'(DEPTH - 1)) ? '0 : tail + 1'b1;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      entry_write[i] = (posting_push && (tail == 3'(i))) || (header_push && (header_slot == 3'(i)));
+      entry_write[i] = (posting_push && (tail == INDEX_BITS'(i))) || (header_push && (header_slot == INDEX_BITS'(i)));
     end
   end
 
@@ -72,28 +86,30 @@ module rmc_dispatch (
     assign entry[i] = value;
   end
 
-  // pointers
-  assign pop = (count != 4'd0) && ready_sampled;
-  assign count_next = count + 4'(posting_push) + 4'(header_push) - 4'(pop);
+  // pointers, and a credit for each entry of the slice's input buffer, which req_ready returns one at a time
+  assign pop = (count != '0) && (credits != 4'd0);
+  assign count_next = count + COUNT_BITS'(posting_push) + COUNT_BITS'(header_push) - COUNT_BITS'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_select <= 8'd1;
+      head_select <= DEPTH'(1);
       tail <= '0;
       count <= '0;
       ready_sampled <= 1'b0;
+      credits <= 4'(SLICE_ENTRIES);
     end else begin
       if (pop) begin
         head_select <= {head_select[DEPTH-2:0], head_select[DEPTH-1]};
       end
-      tail <= tail + 3'(posting_push) + 3'(header_push);
+      tail <= tail_next;
       count <= count_next;
       ready_sampled <= req_ready;
+      credits <= credits - 4'(pop) + 4'(ready_sampled);
     end
   end
 
   // a header and a posting can be taken at each of the next two edges before ready falls
-  assign room = count_next <= 4'(DEPTH - 4);
+  assign room = count_next <= COUNT_BITS'(DEPTH - 4);
 
   always_comb begin
     head_entry = '0;
@@ -122,6 +138,6 @@ module rmc_dispatch (
     {req_op, req_rob, req_data} <= head_entry;
   end
 
-  assign empty = (count == 4'd0) && !req_valid;
+  assign empty = (count == '0) && !req_valid;
 
 endmodule

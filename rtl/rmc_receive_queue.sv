@@ -21,14 +21,17 @@ module rmc_receive_queue #(
   output logic             empty
 );
 
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int READY_LIMIT = (DEPTH >= 4) ? DEPTH - 4 : 0;
+
   logic                        in_valid;
   logic [WIDTH-1:0]            in_data;
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [DEPTH-1:0]            entry_clk;
   logic [DEPTH-1:0]            head;
   logic [DEPTH-1:0]            tail;
-  logic [2:0]                  count;
-  logic [2:0]                  count_next;
+  logic [COUNT_BITS-1:0]       count;
+  logic [COUNT_BITS-1:0]       count_next;
   logic                        stored;
   logic                        push;
   logic                        pop;
@@ -74,7 +77,7 @@ module rmc_receive_queue #(
     end
   end
 
-  assign stored = count != 3'd0;
+  assign stored = count != '0;
 
   if (BYPASS) begin : g_bypass
     assign out_valid = stored || in_valid;
@@ -112,7 +115,7 @@ module rmc_receive_queue #(
     end
 
     always_ff @(posedge clk) begin
-      if ((count == 3'd0) || ((count == 3'd1) && pop)) begin
+      if ((count == '0) || ((count == COUNT_BITS'(1)) && pop)) begin
         out_head <= in_data[WIDTH-1 -: HEAD_BITS];
       end else begin
         out_head <= head_bits;
@@ -123,9 +126,9 @@ module rmc_receive_queue #(
   always_comb begin
     count_next = count;
     if (push && !pop) begin
-      count_next = count + 3'd1;
+      count_next = count + 1'b1;
     end else if (pop && !push) begin
-      count_next = count - 3'd1;
+      count_next = count - 1'b1;
     end
   end
 
@@ -144,7 +147,11 @@ module rmc_receive_queue #(
         head <= {head[DEPTH-2:0], head[DEPTH-1]};
       end
       count <= count_next;
-      link_ready <= (count_next == 3'd0) && ((DEPTH >= 4) || !(link_ready && (ready_history == 2'b11)));
+      if (DEPTH >= 4) begin
+        link_ready <= count_next <= COUNT_BITS'(READY_LIMIT);
+      end else begin
+        link_ready <= (count_next == '0) && !(link_ready && (ready_history == 2'b11));
+      end
       ready_history <= {ready_history[0], link_ready};
     end
   end

@@ -40,7 +40,6 @@ module rmc_registers (
   input  logic [15:0] bist_cycles,
 
   // configuration
-  output logic        enable,
   output logic        links_open,
   output logic [31:0] seeds,
   output logic [63:6] base,
@@ -67,6 +66,7 @@ module rmc_registers (
   localparam logic [9:0] ADDR_POSTINGS_DONE = 10'h009;
   localparam logic [9:0] ADDR_BIST_CYCLES = 10'h00a;
 
+  logic        enable;
   logic        channel_reset;
   logic        awvalid_pin;
   logic        awready_sampled;

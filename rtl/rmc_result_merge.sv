@@ -80,7 +80,7 @@ module rmc_result_merge (
   for (genvar s = 0; s < 4; s++) begin : g_queue
     rmc_receive_queue #(
       .WIDTH(QUEUE_BITS),
-      .DEPTH(4),
+      .DEPTH(8),
       .BYPASS(1'b1),
       .HEAD_BITS(7)
     ) u_queue (

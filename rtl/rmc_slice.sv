@@ -1,5 +1,5 @@
 module rmc_slice #(
-  parameter int MISS_TRACKERS = 16
+  parameter int MISS_TRACKERS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -49,7 +49,6 @@ module rmc_slice #(
   output logic [4:0]   bist_fail,
 
   // configuration, static between clears
-  input  logic         cfg_enable,
   input  logic [7:0]   cfg_seed,
   input  logic         cfg_clear,
   input  logic         cfg_fatal,
@@ -109,6 +108,7 @@ module rmc_slice #(
   logic [127:0]        tag_rdata;
   logic                tag_push;
   logic [TAG_BITS-1:0] tag_push_word;
+  logic [3:0]          tag_push_ways;
   logic [7:0]          state_read_set;
   set_state_t          state_read;
   logic                state_write;
@@ -117,7 +117,9 @@ module rmc_slice #(
   logic [7:0]          state_pending_set;
   set_state_t          state_pending_data;
   logic [3:0]          data_read;
-  logic [7:0]          data_read_set;
+  logic [3:0]          data_write_b;
+  logic [7:0]          data_set_b;
+  logic [127:0]        data_wdata_b;
   logic [3:0]          data_write;
   logic [127:0]        data_wdata [4];
   logic [127:0]        data_rdata [4];
@@ -128,6 +130,9 @@ module rmc_slice #(
   logic [3:0]          stage_c_older [4];
   set_state_t          stage_c_state;
   logic [3:0]          stage_c_slot_match;
+  logic [1:0]          stage_c_way;
+  logic                stage_c_way_valid;
+  logic                stage_c_late_write;
   logic                pipe_busy;
 
   // decisions of stage C
@@ -252,7 +257,6 @@ module rmc_slice #(
     .req_op(req_op),
     .req_rob(req_rob),
     .req_data(req_data),
-    .accept(!hold && !clear_q && !clearing && !bist_run_q),
     .op_valid(request_valid),
     .op_take(request_take),
     .op_posting(request_posting),
@@ -267,6 +271,7 @@ module rmc_slice #(
     .clear_start(clear_q),
     .bist(bist_run_q),
     .clearing(clearing),
+    .hold(hold),
     .tracker_room(tracker_room),
     .response_room(response_room),
     .request_valid(request_valid),
@@ -287,6 +292,7 @@ module rmc_slice #(
     .tag_push(tag_push),
     .tag_push_set(stage_c.set),
     .tag_push_word(tag_push_word),
+    .tag_push_ways(tag_push_ways),
     .state_read_set(state_read_set),
     .state_read(state_read),
     .state_write(state_write),
@@ -296,7 +302,9 @@ module rmc_slice #(
     .state_pending_set(state_pending_set),
     .state_pending_data(state_pending_data),
     .data_read(data_read),
-    .data_read_set(data_read_set),
+    .data_write(data_write_b),
+    .data_set(data_set_b),
+    .data_wdata(data_wdata_b),
     .segment(segment),
     .credit_valid(credit_valid),
     .credit_set(stage_c.set),
@@ -306,6 +314,9 @@ module rmc_slice #(
     .stage_c_older(stage_c_older),
     .stage_c_state(stage_c_state),
     .stage_c_slot_match(stage_c_slot_match),
+    .stage_c_way(stage_c_way),
+    .stage_c_way_valid(stage_c_way_valid),
+    .stage_c_late_write(stage_c_late_write),
     .busy(pipe_busy)
   );
 
@@ -333,6 +344,8 @@ module rmc_slice #(
     .older(stage_c_older),
     .state(stage_c_state),
     .slot_match(stage_c_slot_match),
+    .way(stage_c_way),
+    .way_valid(stage_c_way_valid),
     .data_rdata(data_rdata),
     .segment(segment),
     .owned(owned),
@@ -342,6 +355,7 @@ module rmc_slice #(
     .state_write_data(state_write_data),
     .tag_push(tag_push),
     .tag_push_word(tag_push_word),
+    .tag_push_ways(tag_push_ways),
     .data_write(data_write),
     .data_wdata(data_wdata),
     .response_valid(response_valid),
@@ -508,18 +522,19 @@ module rmc_slice #(
     .bist_fail(bist_fail_next[0])
   );
 
-  // stage B reads and stage C writes never meet, because a writer in stage C leaves stage B empty
-  assign data_writer = stage_c.valid && (stage_c.op == OP_POSTING || stage_c.op == OP_COMPLETE);
+  // stage B reads or writes, and a completion or a posting that found its set full writes in stage C, which
+  // leaves stage B empty
+  assign data_writer = stage_c.valid && stage_c_late_write;
 
   for (genvar w = 0; w < 4; w++) begin : g_data_ram
     rmc_sram_256x128 u_data_ram (
       .clk(clk),
       .rst_n(reset_n),
       .scan_mode(scan_mode),
-      .ce(data_read[w] || data_write[w]),
-      .we(data_write[w]),
-      .addr(data_writer ? stage_c.set : data_read_set),
-      .wdata(data_wdata[w]),
+      .ce(data_read[w] || data_write_b[w] || data_write[w]),
+      .we(data_write_b[w] || data_write[w]),
+      .addr(data_writer ? stage_c.set : data_set_b),
+      .wdata(data_writer ? data_wdata[w] : data_wdata_b),
       .rdata(data_rdata[w]),
       .bist_run(bist_run_q),
       .bist_op(bist_op_q),
@@ -549,7 +564,7 @@ module rmc_slice #(
 
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      assert (!(|(data_read & data_write))) else $error("data RAM read and write in one cycle");
+      assert (!(|((data_read | data_write_b) & data_write))) else $error("data RAM access in stages B and C in one cycle");
     end
   end
 

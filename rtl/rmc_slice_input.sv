@@ -9,9 +9,6 @@ module rmc_slice_input (
   input  logic [6:0]   req_rob,
   input  logic [127:0] req_data,
 
-  // admission
-  input  logic         accept,
-
   // to stage A
   output logic         op_valid,
   input  logic         op_take,
@@ -23,10 +20,7 @@ module rmc_slice_input (
   logic         posting_q;
   logic [6:0]   rob_q;
   logic [127:0] data_q;
-  logic         skid_ready;
   logic [127:0] stored_data;
-  logic [2:0]   occupancy;
-  logic [2:0]   occupancy_next;
 
   // port register
   always_ff @(posedge clk) begin
@@ -48,43 +42,24 @@ module rmc_slice_input (
 
   rmc_skid_buffer #(
     .WIDTH(129),
-    .DEPTH(6)
+    .DEPTH(8)
   ) u_skid (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(valid_q),
     .in_data({posting_q, stored_data}),
-    .in_ready(skid_ready),
+    .in_ready(),
     .out_valid(op_valid),
     .out_ready(op_take),
     .out_data({op_posting, op_data})
   );
 
-  // ready asks for four free entries like the skid buffer's own, and two more entries keep it high over the
-  // one-cycle stall after each posting. Ready also falls for a clear, a hold or BIST, so the occupancy is
-  // kept here as well
-  always_comb begin
-    occupancy_next = occupancy;
-    if (valid_q && !(op_valid && op_take)) begin
-      occupancy_next = occupancy + 3'd1;
-    end else if (!valid_q && op_valid && op_take) begin
-      occupancy_next = occupancy - 3'd1;
-    end
-  end
-
+  // ready returns one credit for each operation taken, and the sender starts with one for each entry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      occupancy <= 3'd0;
       req_ready <= 1'b0;
     end else begin
-      occupancy <= occupancy_next;
-      req_ready <= (occupancy_next <= 3'd2) && accept;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!req_ready || skid_ready) else $error("request ready above the skid buffer's");
+      req_ready <= op_valid && op_take;
     end
   end
 

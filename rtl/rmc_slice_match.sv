@@ -11,6 +11,8 @@ module rmc_slice_match
   input  logic [3:0]          older [4],
   input  set_state_t          state,
   input  logic [3:0]          slot_match,
+  input  logic [1:0]          way,
+  input  logic                way_valid,
 
   // data RAM read data and the segment being completed
   input  logic [127:0]        data_rdata [4],
@@ -28,6 +30,7 @@ module rmc_slice_match
   // tag word and data RAM writes at the set of stage C
   output logic                tag_push,
   output logic [TAG_BITS-1:0] tag_push_word,
+  output logic [3:0]          tag_push_ways,
   output logic [3:0]          data_write,
   output logic [127:0]        data_wdata [4],
 
@@ -83,6 +86,7 @@ module rmc_slice_match
   // placement of postings into free ways
   logic [3:0]  free_ways;
   logic [3:0]  first_free;
+  logic [3:0]  placed_way;
   logic [3:0]  new_ways;
   logic [2:0]  new_order [4];
   logic [23:0] new_fp [4];
@@ -182,6 +186,10 @@ module rmc_slice_match
   assign free_ways = ~state.live;
   assign first_free = free_ways & ~(free_ways - 4'd1);
 
+  // stage B has written the data into its way, or found the set full and left a bubble, so that a way freed by
+  // the header just ahead is written here
+  assign placed_way = way_valid ? 4'd1 << way : first_free;
+
   always_comb begin
     found = 4'd0;
     for (int s = 3; s >= 0; s--) begin
@@ -276,9 +284,11 @@ module rmc_slice_match
         new_source[i] = way_source[i];
       end
     end else begin
-      new_ways = first_free;
+      new_ways = placed_way;
     end
   end
+
+  assign tag_push_ways = new_ways;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -410,9 +420,9 @@ module rmc_slice_match
       end else if (free_ways != 4'd0 && state.overflow == 3'd0) begin
         base_post_done = 1'b1;
         base_state_write = 1'b1;
-        base_state_write_data.live = state.live | first_free;
+        base_state_write_data.live = state.live | placed_way;
         base_tag_push = 1'b1;
-        base_data_write = first_free;
+        base_data_write = way_valid ? 4'd0 : placed_way;
         base_update_valid = stage_c.replay;
         base_update_free = 1'b1;
       end else if (state.overflow != 3'd4) begin

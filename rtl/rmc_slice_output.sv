@@ -54,6 +54,11 @@ module rmc_slice_output (
   logic              queue_push;
   logic              queue_pop;
   logic              send;
+  logic              send_held;
+  logic              send_direct;
+  logic              held_valid;
+  logic [70:0]       held;
+  logic              held_load;
   logic              request_clock;
 
   always_ff @(posedge clk) begin
@@ -66,10 +71,25 @@ module rmc_slice_output (
     end
   end
 
-  // response queue, bypassed when empty
-  assign send = rsp_ready_q && (count != 3'd0 || response_push);
+  // a record that is not sent at once waits a cycle in the response register, which then feeds the queue
   assign queue_pop = rsp_ready_q && count != 3'd0;
-  assign queue_push = response_push && !(rsp_ready_q && count == 3'd0);
+  assign send_held = rsp_ready_q && count == 3'd0 && held_valid;
+  assign send_direct = rsp_ready_q && count == 3'd0 && !held_valid && response_push;
+  assign send = queue_pop || send_held || send_direct;
+  assign queue_push = held_valid && !send_held;
+  assign held_load = response_push && !send_direct;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= held_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held <= {response_rob, response_data};
+  end
 
   always_comb begin
     count_next = count;
@@ -93,13 +113,13 @@ module rmc_slice_output (
     );
 
     always_ff @(posedge entry_clock) begin
-      value <= {response_rob, response_data};
+      value <= held;
     end
 
     assign queue[i] = value;
   end
 
-  // three operations in flight may each still add a record after room falls
+  // three operations in flight may each still add a record after room falls, and the response register holds one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= 2'd0;
@@ -115,14 +135,20 @@ module rmc_slice_output (
         head <= head + 2'd1;
       end
       count <= count_next;
-      response_room <= count_next <= 3'd1;
+      response_room <= (count_next + 3'(held_load)) <= 3'd1;
       rsp_valid <= send;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rsp_ready_q) begin
-      {rsp_rob, rsp_data} <= (count != 3'd0) ? queue[head] : {response_rob, response_data};
+      if (count != 3'd0) begin
+        {rsp_rob, rsp_data} <= queue[head];
+      end else if (held_valid) begin
+        {rsp_rob, rsp_data} <= held;
+      end else begin
+        {rsp_rob, rsp_data} <= {response_rob, response_data};
+      end
     end
   end
 
@@ -162,7 +188,7 @@ module rmc_slice_output (
     end
   end
 
-  assign busy = count != 3'd0 || rsp_valid || mreq_valid;
+  assign busy = count != 3'd0 || held_valid || rsp_valid || mreq_valid;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin

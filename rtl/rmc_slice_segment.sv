@@ -69,6 +69,7 @@ module rmc_slice_segment
 
   logic [1:0]   buffer_state;
   logic [1:0]   send_index [4];
+  logic [3:0][127:0] slots;
   logic [1:0]   send_slot;
   logic         accepting;
   logic         beat_valid;
@@ -139,11 +140,13 @@ module rmc_slice_segment
 
   // one clock gate a slot, and slot 0 also takes the posting that a completion appends
   for (genvar s = 0; s < 4; s++) begin : g_slot
+    localparam logic [1:0] SLOT = s;
+
     logic         slot_write;
     logic         slot_clock;
     logic [127:0] value;
 
-    assign slot_write = beat_valid && beat_kind == MRSP_DATA && beat_slot == 2'(s);
+    assign slot_write = beat_valid && beat_kind == MRSP_DATA && beat_slot == SLOT;
 
     rmc_clock_gate u_gate (
       .clk(clk),
@@ -156,7 +159,13 @@ module rmc_slice_segment
       value <= slot_write ? beat_data : posting;
     end
 
-    assign segment[s] = value;
+    assign slots[SLOT] = value;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      segment[i] = slots[i];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -192,7 +201,9 @@ module rmc_slice_segment
 
   always_ff @(posedge clk) begin
     if (write_back_start) begin
-      send_index <= write_back_index;
+      for (int j = 0; j < 4; j++) begin
+        send_index[j] <= write_back_index[j];
+      end
       write_back_request_keep <= write_back_keep;
       write_back_request_set <= write_back_set;
       write_back_request_tracker <= write_back_tracker;

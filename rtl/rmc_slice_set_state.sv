@@ -6,7 +6,7 @@ module rmc_slice_set_state
   input  logic       scan_en,
   input  logic       clear,
 
-  // read port, stage B
+  // read port, stage A
   input  logic [7:0] read_set,
   output set_state_t read_state,
 
@@ -21,11 +21,14 @@ module rmc_slice_set_state
   output logic       hold
 );
 
-  logic       reset_all;
-  set_state_t write_data;
-  set_state_t states [256];
-  logic [255:0] set_clock;
-  logic [255:0] over_limit;
+  localparam int STATE_BITS = $bits(set_state_t);
+
+  logic                        reset_all;
+  logic [STATE_BITS-1:0]       write_data;
+  logic [255:0][STATE_BITS-1:0] states;
+  logic [STATE_BITS-1:0]       read_bits;
+  logic [255:0]                set_clock;
+  logic [255:0]                over_limit;
 
   // the stage C write is registered first, so that its fanout to every set starts from flops
   always_ff @(posedge clk) begin
@@ -53,7 +56,7 @@ module rmc_slice_set_state
       .gated_clk(set_clock[s])
     );
 
-    set_state_t value;
+    logic [STATE_BITS-1:0] value;
 
     always_ff @(posedge set_clock[s]) begin
       value <= write_data;
@@ -61,16 +64,19 @@ module rmc_slice_set_state
 
     assign states[s] = value;
 
-    assign over_limit[s] = states[s].divert[5];
+    // divert is the top field
+    assign over_limit[s] = value[STATE_BITS-1];
   end
 
   // one-hot read, an AND-OR tree instead of a mux tree
   always_comb begin
-    read_state = '0;
+    read_bits = '0;
     for (int s = 0; s < 256; s++) begin
-      read_state = read_state | (states[s] & {13{read_set == 8'(s)}});
+      read_bits = read_bits | (states[s] & {STATE_BITS{read_set == 8'(s)}});
     end
   end
+
+  assign read_state = read_bits;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

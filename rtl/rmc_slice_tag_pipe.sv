@@ -10,6 +10,9 @@ module rmc_slice_tag_pipe
   input  logic                bist,
   output logic                clearing,
 
+  // diversion counts at the limit
+  input  logic                hold,
+
   // admission from the trackers and the response queue
   input  logic                tracker_room,
   input  logic                response_room,
@@ -41,8 +44,9 @@ module rmc_slice_tag_pipe
   input  logic                tag_push,
   input  logic [7:0]          tag_push_set,
   input  logic [TAG_BITS-1:0] tag_push_word,
+  input  logic [3:0]          tag_push_ways,
 
-  // per-set state, read in stage B and forwarded from the stage C write
+  // per-set state, read in stage A and forwarded from the stage C write
   output logic [7:0]          state_read_set,
   input  set_state_t          state_read,
   input  logic                state_write,
@@ -52,9 +56,11 @@ module rmc_slice_tag_pipe
   input  logic [7:0]          state_pending_set,
   input  set_state_t          state_pending_data,
 
-  // data RAM reads of candidate ways
+  // data RAM reads of candidate ways and the write of a posting, both in stage B
   output logic [3:0]          data_read,
-  output logic [7:0]          data_read_set,
+  output logic [3:0]          data_write,
+  output logic [7:0]          data_set,
+  output logic [127:0]        data_wdata,
 
   // overflow segment being completed
   input  logic [127:0]        segment [4],
@@ -70,9 +76,14 @@ module rmc_slice_tag_pipe
   output logic [3:0]          stage_c_older [4],
   output set_state_t          stage_c_state,
   output logic [3:0]          stage_c_slot_match,
+  output logic [1:0]          stage_c_way,
+  output logic                stage_c_way_valid,
+  output logic                stage_c_late_write,
 
   output logic                busy
 );
+
+  localparam int BUFFER_DEPTH = 4;
 
   operation_t          stage_a;
   operation_t          stage_b;
@@ -86,20 +97,33 @@ module rmc_slice_tag_pipe
   logic [7:0]          clear_address;
   logic [79:0]         request_key;
 
-  // pending tag writes
-  logic [1:0]          buffer_valid;
-  logic [7:0]          buffer_set [2];
-  logic [TAG_BITS-1:0] buffer_word [2];
-  logic                buffer_newer;
-  logic                buffer_pop;
-  logic                buffer_full;
-  logic                buffer_oldest;
-  logic                push_first;
+  // pending tag writes, at most one a set
+  logic [BUFFER_DEPTH-1:0] buffer_valid;
+  logic [7:0]              buffer_set [BUFFER_DEPTH];
+  logic [TAG_BITS-1:0]     buffer_word [BUFFER_DEPTH];
+  logic [BUFFER_DEPTH-1:0] buffer_match;
+  logic [BUFFER_DEPTH-1:0] buffer_free;
+  logic [BUFFER_DEPTH-1:0] buffer_in;
+  logic [BUFFER_DEPTH-1:0] buffer_first;
+  logic [BUFFER_DEPTH-1:0] buffer_out;
+  logic [BUFFER_DEPTH-1:0] buffer_hit;
+  logic                    buffer_pop;
+  logic                    buffer_full;
+  logic [7:0]              pop_set;
+  logic [TAG_BITS-1:0]     pop_word;
+  logic [TAG_BITS-1:0]     hit_word;
 
+  set_state_t          state_a;
+  set_state_t          state_b;
+  logic                push_b;
   logic [TAG_BITS-1:0] word_b;
+  logic [3:0]          live_b;
   logic [3:0]          fingerprint_equal;
   logic [3:0]          candidate;
-  set_state_t          state_b;
+  logic [3:0]          free_b;
+  logic [3:0]          first_free_b;
+  logic [1:0]          way_b;
+  logic                full_b;
 
   // clear sequence
   always_ff @(posedge clk) begin
@@ -119,13 +143,16 @@ module rmc_slice_tag_pipe
 
   // stage A admission
   assign buffer_full = &buffer_valid;
-  assign bubble = stage_b.valid && (stage_b.op == OP_POSTING || stage_b.op == OP_COMPLETE);
+  // a completion, or a posting that finds its set full in stage B, writes the data RAMs in stage C, so stage B
+  // stays empty behind it
+  assign full_b = stage_b.op == OP_POSTING && state_b.live == 4'hf;
+  assign bubble = stage_b.valid && (stage_b.op == OP_COMPLETE || full_b);
   assign common_go = !clearing && !clear_start && !bist;
   assign front_go = common_go && !bubble && !buffer_full && response_room;
 
   assign take_release = common_go && release_valid;
   assign take_inject = front_go && !release_valid && inject.valid;
-  assign take_request = front_go && !release_valid && !inject.valid && tracker_room && request_valid;
+  assign take_request = front_go && !release_valid && !inject.valid && tracker_room && !hold && request_valid;
 
   assign release_take = take_release;
   assign inject_take = take_inject;
@@ -154,10 +181,20 @@ module rmc_slice_tag_pipe
     end
   end
 
-  // tag RAM port, for a read of stage A, the clear or the oldest pending write in that order
+  // tag RAM port, for a read of stage A, the clear or a pending write in that order
   assign needs_tag = stage_a.valid && stage_a.op != OP_RELEASE;
-  assign buffer_oldest = (&buffer_valid) ? !buffer_newer : buffer_valid[1];
   assign buffer_pop = !needs_tag && !clearing && (|buffer_valid);
+  assign buffer_first = buffer_valid & ~(buffer_valid - 1'b1);
+  assign buffer_out = buffer_pop ? buffer_first : '0;
+
+  always_comb begin
+    pop_set = '0;
+    pop_word = '0;
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      pop_set = pop_set | (buffer_set[e] & {8{buffer_first[e]}});
+      pop_word = pop_word | (buffer_word[e] & {TAG_BITS{buffer_first[e]}});
+    end
+  end
 
   always_comb begin
     tag_ce = 1'b0;
@@ -173,45 +210,42 @@ module rmc_slice_tag_pipe
     end else if (buffer_pop) begin
       tag_ce = 1'b1;
       tag_we = 1'b1;
-      tag_address = buffer_set[buffer_oldest];
-      tag_wdata = {20'd0, buffer_word[buffer_oldest]};
+      tag_address = pop_set;
+      tag_wdata = {20'd0, pop_word};
     end
   end
 
-  // two entries, buffer_newer names the younger one when both are full
+  // a write to a set that is already waiting replaces its word, so the entries can leave in any order
+  for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_match
+    assign buffer_match[e] = buffer_valid[e] && buffer_set[e] == tag_push_set;
+    assign buffer_hit[e] = buffer_valid[e] && buffer_set[e] == stage_b.set;
+  end
+
+  assign buffer_free = ~buffer_valid | buffer_out;
+
+  always_comb begin
+    buffer_in = '0;
+    if (tag_push) begin
+      buffer_in = (buffer_match != '0) ? buffer_match : buffer_free & ~(buffer_free - 1'b1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear_start) begin
-      buffer_valid <= 2'b00;
-      buffer_newer <= 1'b0;
+      buffer_valid <= '0;
     end else begin
-      logic [1:0] valid_next;
-      valid_next = buffer_valid;
-      if (buffer_pop) begin
-        valid_next[buffer_oldest] = 1'b0;
-      end
-      if (tag_push) begin
-        if (!valid_next[0]) begin
-          valid_next[0] = 1'b1;
-          buffer_newer <= 1'b0;
-        end else begin
-          valid_next[1] = 1'b1;
-          buffer_newer <= 1'b1;
-        end
-      end
-      buffer_valid <= valid_next;
+      buffer_valid <= (buffer_valid & ~buffer_out) | buffer_in;
     end
   end
 
-  assign push_first = !buffer_valid[0] || (buffer_pop && !buffer_oldest);
-
-  for (genvar e = 0; e < 2; e++) begin : g_entry
+  for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_entry
     logic                entry_clock;
     logic [7:0]          entry_set;
     logic [TAG_BITS-1:0] entry_word;
 
     rmc_clock_gate u_gate (
       .clk(clk),
-      .enable(tag_push && (push_first == (e == 0))),
+      .enable(buffer_in[e]),
       .test_enable(scan_en),
       .gated_clk(entry_clock)
     );
@@ -233,33 +267,51 @@ module rmc_slice_tag_pipe
     end
   end
 
-  // newest pending write to the set stands in for the RAM word
+  // newest write to the set stands in for the RAM word, the one of stage C first
+  assign push_b = tag_push && tag_push_set == stage_b.set;
+
   always_comb begin
-    logic hit0;
-    logic hit1;
-    hit0 = buffer_valid[0] && buffer_set[0] == stage_b.set;
-    hit1 = buffer_valid[1] && buffer_set[1] == stage_b.set;
-    word_b = tag_rdata[TAG_BITS-1:0];
-    if (hit0 && hit1) begin
-      word_b = buffer_word[buffer_newer];
-    end else if (hit1) begin
-      word_b = buffer_word[1];
-    end else if (hit0) begin
-      word_b = buffer_word[0];
+    hit_word = '0;
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      hit_word = hit_word | (buffer_word[e] & {TAG_BITS{buffer_hit[e]}});
     end
   end
 
-  assign state_read_set = stage_b.set;
+  always_comb begin
+    word_b = tag_rdata[TAG_BITS-1:0];
+    if (push_b) begin
+      word_b = tag_push_word;
+    end else if (buffer_hit != '0) begin
+      word_b = hit_word;
+    end
+  end
+
+  // per-set state, selected in stage A. The write of the previous cycle is still on its way into the per-set
+  // flops, and the write of stage C is forwarded into the register
+  assign state_read_set = stage_a.set;
+  assign state_a = (state_pending && state_pending_set == stage_a.set) ? state_pending_data : state_read;
+
+  always_ff @(posedge clk) begin
+    state_b <= (state_write && state_write_set == stage_a.set) ? state_write_data : state_a;
+  end
+
+  // a posting placed by stage C adds its way
+  assign live_b = state_b.live | (push_b ? tag_push_ways : 4'd0);
 
   for (genvar w = 0; w < 4; w++) begin : g_way
     assign fingerprint_equal[w] = way_fingerprint(word_b, w) == stage_b.fp;
   end
 
-  // the write of the previous cycle is still on its way into the per-set flops
-  assign state_b = (state_pending && state_pending_set == stage_b.set) ? state_pending_data : state_read;
-  assign candidate = fingerprint_equal & state_b.live;
+  assign candidate = fingerprint_equal & live_b;
   assign data_read = (stage_b.valid && stage_b.op == OP_HEADER) ? candidate : 4'd0;
-  assign data_read_set = stage_b.set;
+
+  // a posting writes its data into a free way before stage C decides, because the data of a free way is never read
+  assign free_b = ~live_b;
+  assign first_free_b = free_b & ~(free_b - 4'd1);
+  assign way_b = {first_free_b[3] || first_free_b[2], first_free_b[3] || first_free_b[1]};
+  assign data_write = (stage_b.valid && stage_b.op == OP_POSTING) ? first_free_b : 4'd0;
+  assign data_set = stage_b.set;
+  assign data_wdata = stage_b.payload;
 
   // stage C
   always_ff @(posedge clk) begin
@@ -269,6 +321,9 @@ module rmc_slice_tag_pipe
     end
     stage_c_word <= word_b;
     stage_c_candidate <= candidate;
+    stage_c_way <= way_b;
+    stage_c_way_valid <= free_b != 4'd0;
+    stage_c_late_write <= stage_b.op == OP_COMPLETE || full_b;
     stage_c_state <= (state_write && state_write_set == stage_b.set) ? state_write_data : state_b;
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin
@@ -287,7 +342,8 @@ module rmc_slice_tag_pipe
     if (rst_n) begin
       assert (!(needs_tag && buffer_pop)) else $error("tag RAM read and buffered write in one cycle");
       assert (!(stage_b.valid && stage_b.op != OP_RELEASE && tag_rdata[127:TAG_BITS] != '0)) else $error("tag word with nonzero spare bits");
-      assert (!(tag_push && buffer_full && !buffer_pop)) else $error("tag write buffer overflow");
+      assert (!(tag_push && buffer_in == '0)) else $error("tag write buffer overflow");
+      assert (!($countones(buffer_hit) > 1)) else $error("two pending tag writes to one set");
     end
   end
 

@@ -2,7 +2,7 @@ module rmc_slice_trackers
   import rmc_pkg::*;
   import rmc_slice_pkg::*;
 #(
-  parameter int MISS_TRACKERS = 16
+  parameter int MISS_TRACKERS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -110,6 +110,7 @@ module rmc_slice_trackers
   logic         pick_inject;
   logic [N-1:0] tracker_clock;
   logic         inject_clock;
+  operation_t   inject_q;
   logic [127:0] inject_payload;
   logic [5:0]   free_total;
 
@@ -233,30 +234,30 @@ module rmc_slice_trackers
   // replay and completion register, with a clock gate for the payload
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inject.valid <= 1'b0;
+      inject_q.valid <= 1'b0;
     end else if (pick_inject) begin
-      inject.valid <= 1'b1;
+      inject_q.valid <= 1'b1;
     end else if (inject_take) begin
-      inject.valid <= 1'b0;
+      inject_q.valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pick_inject) begin
-      inject.op <= (picked_state == TRK_COMPLETE) ? OP_COMPLETE : ((picked_job == JOB_POSTING) ? OP_POSTING : OP_HEADER);
-      inject.replay <= 1'b1;
-      inject.tracker <= pick;
-      inject.job <= picked_job;
-      inject.error <= picked_error;
-      inject.cached <= picked_cached;
-      inject.credit <= picked_credit;
+      inject_q.op <= (picked_state == TRK_COMPLETE) ? OP_COMPLETE : ((picked_job == JOB_POSTING) ? OP_POSTING : OP_HEADER);
+      inject_q.replay <= 1'b1;
+      inject_q.tracker <= pick;
+      inject_q.job <= picked_job;
+      inject_q.error <= picked_error;
+      inject_q.cached <= picked_cached;
+      inject_q.credit <= picked_credit;
       if (credit_valid && credit_set == picked_set && picked_job == JOB_POSTING && picked_credit != 3'd7) begin
-        inject.credit <= picked_credit + 3'd1;
+        inject_q.credit <= picked_credit + 3'd1;
       end
-      inject.set <= picked_set;
-      inject.fp <= picked_fp;
-    end else if (inject.valid && credit_valid && credit_set == inject.set && inject.op == OP_POSTING && inject.credit != 3'd7) begin
-      inject.credit <= inject.credit + 3'd1;
+      inject_q.set <= picked_set;
+      inject_q.fp <= picked_fp;
+    end else if (inject_q.valid && credit_valid && credit_set == inject_q.set && inject_q.op == OP_POSTING && inject_q.credit != 3'd7) begin
+      inject_q.credit <= inject_q.credit + 3'd1;
     end
   end
 
@@ -271,7 +272,10 @@ module rmc_slice_trackers
     inject_payload <= picked_payload;
   end
 
-  assign inject.payload = inject_payload;
+  always_comb begin
+    inject = inject_q;
+    inject.payload = inject_payload;
+  end
 
   // operation storage, written once at allocation
   for (genvar i = 0; i < N; i++) begin : g_storage
