@@ -149,9 +149,16 @@ module nikau_tb;
   bit           random_active;
   int           random_rx_gap;
   int           random_post_gap;
-  int           random_sets;
+  int           random_phase_gap;
   int           random_keys_per_set;
   int           random_fresh_percent;
+  int           random_unexpected_percent = 6;
+  int           random_refused_percent = 3;
+  int           random_set_index [$];
+  int           random_headers_sent;
+  int           random_unexpected_sent;
+  int           random_postings_sent;
+  int           random_refusals_sent;
   logic [79:0]  random_pool [$];
 
   // clock
@@ -876,70 +883,148 @@ module nikau_tb;
     end
   endtask
 
-  // random traffic on a small pool of sets, with some fresh keys
-  task automatic random_step();
-    logic [79:0] key;
+  function automatic int queued_postings(int index);
+    int count;
+    count = 0;
+    foreach (post_queue[i]) begin
+      count += int'(key_index(post_queue[i].posting.key) == index);
+    end
+    return count;
+  endfunction
+
+  // postings on a key in the reference list that no queued header has claimed
+  function automatic int unclaimed(int index, logic [79:0] key);
+    int count;
+    count = 0;
+    for (int i = 0; i < reference.length[index]; i++) begin
+      count += int'(reference.entries[index][i].key == key);
+    end
+    foreach (rx_queue[i]) begin
+      count -= int'(rx_queue[i].header.key == key);
+    end
+    return count;
+  endfunction
+
+  function automatic logic [79:0] pool_key(int set_number);
+    int position;
+    position = set_number * random_keys_per_set + int'($urandom_range(random_keys_per_set - 1, 0));
+    return random_pool[position];
+  endfunction
+
+  function automatic logic [79:0] fresh_key_at(int index);
+    return fresh_key_in(2'(index / 256), 8'(index % 256));
+  endfunction
+
+  // most postings go to a pool set that is not diverted and has room, a few are refused on purpose
+  function automatic bit random_posting(output logic [79:0] key);
+    int candidates [$];
     int index;
+    int chosen;
+    int choice;
+    choice = int'($urandom_range(99, 0));
+    if (random_refusals_sent * 100 > random_refused_percent * random_postings_sent) begin
+      choice = 99;
+    end
+    foreach (random_set_index[s]) begin
+      index = random_set_index[s];
+      if (choice < random_refused_percent) begin
+        if ((reference.diversion[index] != 0 || reference.length[index] == 8) && reference.diversion[index] < 24) begin
+          candidates.push_back(s);
+        end
+      end else if (reference.diversion[index] == 0 && reference.length[index] + queued_postings(index) < 8) begin
+        candidates.push_back(s);
+      end
+    end
+    if (candidates.size() == 0) begin
+      return 1'b0;
+    end
+    chosen = candidates[$urandom_range(candidates.size() - 1, 0)];
+    random_postings_sent++;
+    random_refusals_sent += int'(choice < random_refused_percent);
+
+    // a refused key is never posted again, so it is a fresh one
+    if (choice < random_refused_percent + random_fresh_percent) begin
+      key = fresh_key_at(random_set_index[chosen]);
+    end else begin
+      key = pool_key(chosen);
+    end
+    return 1'b1;
+  endfunction
+
+  // most headers claim a posted key; a few find none, on a pool set or anywhere
+  function automatic bit random_header(output logic [79:0] key);
     int choice;
     int start;
-    bit chosen;
-    start = int'($urandom_range(random_pool.size() - 1, 0));
-    while (post_queue.size() < 2 && !postings_paused) begin
-      forever begin
-        if (int'($urandom_range(99, 0)) < random_fresh_percent) begin
-          key = random_key();
-        end else begin
-          key = random_pool[$urandom_range(random_pool.size() - 1, 0)];
-        end
-        index = key_index(key);
-        if (reference.diversion[index] == 0 || (reference.diversion[index] < 24 && $urandom_range(9, 0) == 0)) begin
-          break;
+    int index;
+    int position;
+    int length;
+    choice = int'($urandom_range(99, 0));
+    start = int'($urandom_range(random_set_index.size() - 1, 0));
+    // unexpected headers are kept to their share of the headers sent, also while the lists are empty
+    if (choice < random_unexpected_percent
+        && random_unexpected_sent * 100 <= random_unexpected_percent * random_headers_sent) begin
+      random_unexpected_sent++;
+      random_headers_sent++;
+      if (choice % 2 == 0) begin
+        key = random_key();
+      end else begin
+        key = pool_key(start);
+        if (unclaimed(random_set_index[start], key) > 0) begin
+          key = key_twin(key, 1);
         end
       end
-      post(key, int'($urandom_range(random_post_gap, 0)));
+      return reference.diversion[key_index(key)] < 24;
     end
-    while (rx_queue.size() < 2) begin
-      chosen = 1'b0;
-      for (int attempt = 0; attempt < 8 && !chosen; attempt++) begin
-        key = random_pool[$urandom_range(random_pool.size() - 1, 0)];
-        index = key_index(key);
-        choice = int'($urandom_range(99, 0));
-        if (reference.length[index] > 0 && choice < 90) begin
-          key = reference.entries[index][$urandom_range(reference.length[index] - 1, 0)].key;
-          chosen = 1'b1;
-        end else if (choice >= 95 && reference.diversion[index] < 24) begin
-          key = random_key();
-          chosen = 1'b1;
-        end else if (reference.length[index] == 0 && choice < 15 && reference.diversion[index] < 24) begin
-          chosen = 1'b1;
+    for (int i = 0; i < random_set_index.size(); i++) begin
+      index = random_set_index[(start + i) % random_set_index.size()];
+      length = reference.length[index];
+      if (length > 0) begin
+        position = int'($urandom_range(length - 1, 0));
+        for (int j = 0; j < length; j++) begin
+          key = reference.entries[index][(position + j) % length].key;
+          if (unclaimed(index, key) > 0) begin
+            random_headers_sent++;
+            return 1'b1;
+          end
         end
       end
+    end
+    return 1'b0;
+  endfunction
 
-      // otherwise a posted key of the pool, so that diverted sets do not starve the matches
-      for (int i = 0; i < random_pool.size() && !chosen; i++) begin
-        index = key_index(random_pool[(i + start) % random_pool.size()]);
-        if (reference.length[index] > 0) begin
-          key = reference.entries[index][$urandom_range(reference.length[index] - 1, 0)].key;
-          chosen = 1'b1;
-        end
-      end
-      send_header(key, int'($urandom_range(random_rx_gap, 0)));
+  // pool sets fill and drain in turn, so lists cross the cache and overflow both ways
+  task automatic random_step();
+    logic [79:0] key;
+    bit filling;
+    filling = ((bench_cycle / 256) % 2) == 0;
+    while (post_queue.size() < 2 && !postings_paused && random_posting(key)) begin
+      post(key, int'($urandom_range(random_post_gap + (filling ? 0 : random_phase_gap), 0)));
+    end
+    while (rx_queue.size() < 2 && random_header(key)) begin
+      send_header(key, int'($urandom_range(random_rx_gap + (filling ? random_phase_gap : 0), 0)));
     end
   endtask
 
+  // per set a key, its fingerprint twin and fresh keys
   task automatic make_pool(int sets, int keys_per_set);
     logic [1:0] slice;
     logic [7:0] set;
     logic [79:0] key;
+    int index;
     random_pool.delete();
+    random_set_index.delete();
+    random_keys_per_set = keys_per_set;
     for (int s = 0; s < sets; s++) begin
       slice = 2'(s);
-      set = 8'($urandom());
+      set = 8'(s / 4 * 64 + int'($urandom_range(62, 0)));
+      index = int'(slice) * 256 + int'(set);
+      random_set_index.push_back(index);
       key = fresh_key_in(slice, set);
-      for (int k = 0; k < keys_per_set; k++) begin
-        random_pool.push_back(k == 1 ? key_twin(key, 0) : fresh_key_in(slice, set));
-      end
       random_pool.push_back(key);
+      random_pool.push_back(key_twin(key, 0));
+      for (int k = 2; k < keys_per_set; k++) begin
+        random_pool.push_back(fresh_key_in(slice, set));
+      end
     end
   endtask
 
@@ -958,6 +1043,16 @@ module nikau_tb;
         end
         if (t % 5 == 4) begin
           return_partial();
+        end
+        if (trace) begin
+          string text;
+          text = "";
+          foreach (random_set_index[s]) begin
+            text = {text, $sformatf(" %0d/%0d", reference.length[random_set_index[s]],
+                                    reference.diversion[random_set_index[s]])};
+          end
+          $display("trace: cycle %0d: pool lists/counts%s, %0d headers %0d postings queued, paused %0d", bench_cycle,
+                   text, rx_queue.size(), post_queue.size(), postings_paused);
         end
       end
       host_returns(1'b1);
@@ -1504,20 +1599,29 @@ module nikau_tb;
     read_expect(REG_STATUS, 32'h40, 32'h40, "FATAL");
     check_counters();
 
-    // core reset recovers; then a failed read
+    // core reset recovers; then a failed read while every slice has a fetch outstanding
     bring_up($urandom(), random_base());
     read_expect(REG_STATUS, 32'h00, 32'h40, "FATAL after reset");
-    for (int i = 0; i < 5; i++) begin
-      post(fresh_key_in(2'd3, 8'hE0));
+    for (int l = 0; l < 4; l++) begin
+      for (int i = 0; i < 5; i++) begin
+        post(fresh_key_in(2'(l), 8'hE0));
+      end
     end
     wait_drained();
     wait_idle("before a read error");
+    memory_latency_min = 60;
+    memory_latency_max = 80;
     memory_error_kind = MEMORY_ERROR_READ;
     memory_error_skip = 0;
+    for (int l = 0; l < 4; l++) begin
+      send_header(fresh_key_in(2'(l), 8'hE0));
+    end
     send_header(fresh_key_in(2'd3, 8'hE0));
-    send_header(fresh_key_in(2'd3, 8'hE0));
+    post(fresh_key_in(2'd3, 8'hE0));
     send_header(others[0]);
     wait_drained();
+    memory_latency_min = 20;
+    memory_latency_max = 30;
     if (memory_error_cycle < 0) begin
       fail("no read was given the error");
     end
@@ -1544,10 +1648,12 @@ module nikau_tb;
     memory_latency_min = 1;
     memory_latency_max = stress ? 120 : 50;
     dma_ready_percent = stress ? 25 : 60;
-    make_pool(stress ? 4 : 10, stress ? 3 : 5);
-    random_rx_gap = stress ? 1 : 3;
-    random_post_gap = stress ? 0 : 2;
-    random_fresh_percent = stress ? 10 : 30;
+    make_pool(stress ? 6 : 12, stress ? 3 : 5);
+    random_rx_gap = stress ? 0 : 2;
+    random_post_gap = stress ? 0 : 1;
+    random_phase_gap = stress ? 0 : 3;
+    random_fresh_percent = stress ? 10 : 20;
+    random_unexpected_percent = stress ? 4 : 6;
     random_traffic(stress ? 12000 : 14000, 500);
     wait_idle("at the end");
     check_counters();
@@ -1555,8 +1661,12 @@ module nikau_tb;
              headers_accepted, postings_accepted, reference.kinds_seen[KIND_HIT],
              reference.kinds_seen[KIND_OVERFLOW_HIT], reference.kinds_seen[KIND_UNEXPECTED],
              reference.kinds_seen[KIND_REFUSED]);
-    if (reference.kinds_seen[KIND_OVERFLOW_HIT] == 0 || reference.kinds_seen[KIND_REFUSED] == 0) begin
-      fail("random traffic reached no overflow hit or no refusal");
+    if (reference.kinds_seen[KIND_OVERFLOW_HIT] == 0 || reference.kinds_seen[KIND_REFUSED] == 0
+        || reference.kinds_seen[KIND_UNEXPECTED] == 0) begin
+      fail("random traffic reached no overflow hit, no refusal or no unexpected result");
+    end
+    if (2 * (reference.kinds_seen[KIND_HIT] + reference.kinds_seen[KIND_OVERFLOW_HIT]) < headers_accepted) begin
+      fail("random traffic matched fewer than half of its headers");
     end
   endtask
 
@@ -1806,6 +1916,14 @@ module nikau_tb;
       write_expect(address, 32'hFFFF_FFFF, RESP_SLVERR, "unmapped address");
     end
 
+    // addresses with bits 1:0 set
+    read_expect(REG_CONTROL + 12'd1, 32'd0, '1, "unaligned address", RESP_SLVERR);
+    read_expect(REG_SEEDS + 12'd2, 32'd0, '1, "unaligned address", RESP_SLVERR);
+    write_expect(REG_SEEDS + 12'd3, 32'hFFFF_FFFF, RESP_SLVERR, "unaligned address");
+    write_expect(REG_CONTROL + 12'd2, 32'hFFFF_FFFF, RESP_SLVERR, "unaligned address");
+    read_expect(REG_SEEDS, 32'd0, '1, "SEEDS after an unaligned write");
+    read_expect(REG_CONTROL, 32'd0, '1, "CONTROL after an unaligned write");
+
     // byte strobes and the base's low bits
     write_expect(REG_SEEDS, 32'h1122_3344, RESP_OKAY, "seeds, bytes 0 and 2", 4'b0101);
     wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after a seed write");
@@ -1823,6 +1941,25 @@ module nikau_tb;
     write_expect(REG_OVF_BASE_HI, 32'h0000_0012, RESP_OKAY, "base");
     wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after a base write");
     memory_base = 64'h0000_0012_3456_0040;
+
+    // ENABLE sits in byte 0
+    write_expect(REG_CONTROL, 32'hFFFF_FFFF, RESP_OKAY, "CONTROL without byte 0", 4'b1110);
+    read_expect(REG_CONTROL, 32'd0, '1, "CONTROL after a write without byte 0");
+
+    // write data one and three edges after its address
+    lite_write(REG_SEEDS, seeds_now ^ 32'h0000_0100, response, 4'hF, 1);
+    if (response !== RESP_OKAY) begin
+      fail("SEEDS write with late data refused");
+    end
+    wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after a seed write");
+    read_expect(REG_SEEDS, seeds_now ^ 32'h0000_0100, '1, "SEEDS written with data one edge late");
+    lite_write(REG_SEEDS, seeds_now, response, 4'hF, 3);
+    if (response !== RESP_OKAY) begin
+      fail("SEEDS write with late data refused");
+    end
+    wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after a seed write");
+    read_expect(REG_SEEDS, seeds_now, '1, "SEEDS written with data three edges late");
+    read_expect(REG_OVF_BASE_HI, 32'h0000_0012, '1, "OVF_BASE_HI after the late seed writes");
 
     // write data two edges after its address
     links_closed_since = -1;

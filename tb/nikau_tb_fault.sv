@@ -1,10 +1,11 @@
 package nikau_tb_fault;
 
   // a RAM model whose instance path contains fault_path reads fault_bit of fault_address as one
-  bit armed = 1'b0;
-  string fault_path = "";
-  int fault_address = 0;
-  int fault_bit = 0;
+  // no initial values, because Verilator fails on them in a coverage build of the design without the bench
+  bit armed;
+  string fault_path;
+  int fault_address;
+  int fault_bit;
 
   // a netlist escapes the generate names (\g_data_ram[1].u_data_ram ) or flattens the hierarchy with '/'
   function automatic string plain_path(string path);
