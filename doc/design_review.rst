@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Findings R1 to R10 come from that review. Findings S1 to S5 come from a second review of the plan as fixed. Finding M1 was shown by the message model of the ordering protocol. Every finding below was shown with a failing case, and the plan and :doc:`interface` carry the fixes.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Findings R1 to R10 come from that review. Findings S1 to S5 come from a second review of the plan as fixed. Finding M1 was shown by the message model of the ordering protocol. Findings C1 to C4 record later changes of the architecture, each with the failing case that led to it. Every finding below was shown with a failing case, and the plan and :doc:`interface` carry the fixes.
 
-The tests are the testbench's runs, named by their plusargs. The scripts are the project's own scripts on the routed levels. Apart from ``make model``, none of them has been run yet.
+The tests are the testbench's runs, named by their plusargs. The scripts are the project's own scripts on the routed levels. The testbench runs on the RTL in Verilator, and none of the scripts has been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -111,5 +111,31 @@ The tests are the testbench's runs, named by their plusargs. The scripts are the
      - The host may return part of a set's count at any time while one record of the set stays unreturned. Only the RELEASE that brings the count to zero waits until POSTINGS_ACCEPTED covers the postings sent before the set's last record was taken and POSTINGS_DONE has then been read equal to it.
      - ``make model`` (variant ``hold_all`` gives the deadlock), ``+test=diversion`` (a posting queued behind the hold at 32, partial RELEASE, the last RELEASE after POSTINGS_DONE)
      - model only
+   * - C1
+     - The three-entry skid buffers of R5 assumed a round trip of three transfers. A ready decided at one edge governs the sender's valid two edges later, which is pushed two edges after that, so with ready high in four consecutive cycles four transfers still arrive after it falls, and the fourth overflowed the buffer.
+     - serious
+     - Buffers that use a ready rule keep four entries free. The request port uses credits instead (``req_ready`` is one credit for each operation taken from the slice's eight-entry input buffer), the top's response queues have 8 entries and are ready while at most 4 are held, and the dispatch queues have 12 entries.
+     - ``+test=random +stress=1`` (overflow assertions of every buffer), ``+test=workload``
+     - yes
+   * - C2
+     - The workload run gave 920 headers per 1,000 cycles. Each posting took a second, empty stage A slot for its data write, the two-entry tag write buffer stalled stage A, and the response and dispatch queues dropped ready before they were full.
+     - serious
+     - A posting writes its data RAM in stage B into a free way, and stage C places it there. The tag write buffer has four entries with at most one a set. The queues are sized as in C1.
+     - ``+test=workload`` (1,000 with seed 1, 999 with seeds 2 and 5), ``make model`` (pipeline model)
+     - yes
+   * - C3
+     - A posting in stage B found every way live because a header in stage C was consuming one. Stage C then placed it in the freed way, and its data write met the data read of the operation in stage B.
+     - serious
+     - Stage B stays empty behind a posting that finds its set full, and behind a completion, both of which write their data in stage C. The ways that stage C places in a cycle count as live in stage B, so a posting never writes a live way.
+     - ``make model`` (data RAM assertions of the pipeline model)
+     - yes
+   * - C4
+     - The slice synthesized to 41,237 cells with 16 miss trackers, against the plan's 24,000.
+     - serious
+     - ``MISS_TRACKERS`` is 8, the low end of the range. The slice is about 39,000 cells and stays far above the plan, because the per-set state, trackers and segment buffer alone exceed it. No fix within the statement of work brings it to 24,000.
+     - slice synthesis in the run table
+     - yes
+
+The slice input ``cfg_enable`` was removed, because the top closes the links while ENABLE is 0, so it had no effect.
 
 Two risks were noted without a failing case. About 1,050 wires cross the middle of the spine, on 58% of its M4 and M6 tracks, and the flat timing script and the first global route judge it. The top's IR share of 2.0% depends on logic power that is not yet known, and the IR sum script judges it at the first power run.

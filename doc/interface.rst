@@ -487,5 +487,5 @@ Open points
 
 These points are not yet decided.
 
-- The largest number of operations that can be inside a slice behind ``req_ready`` with ``MISS_TRACKERS`` at 24 must be below 32, so that no count reaches 63. It is not yet counted.
+- The largest number of operations that can be inside a slice past its hold, with ``MISS_TRACKERS`` at 8, must be below 32, so that no count reaches 63. It is estimated at 12 (the pipeline stages, the operations taken while the hold is registered, and one for each tracker) and not yet shown by a test.
 - The number of cycles between a non-OKAY response and the fall of ``rx_ready`` and ``post_ready`` is not fixed.
