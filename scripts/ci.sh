@@ -48,9 +48,13 @@ refused() {
   fi
 }
 
-# sources and bench
+# reference model
+step model_tests 10 python3 -m pytest -q tests/model
+
+# sources, bench, coverage and mutants
 step slice_function 30 signoff run signoff/rmc_slice.toml --only lock,design,bench -j "$cores" --out "$out/so_slice_function"
-step top_function 30 signoff run signoff/nikau_rmc.toml --only lock,design,bench -j "$cores" --out "$out/so_top_function"
+step top_function 60 signoff run signoff/nikau_rmc.toml --only lock,design,bench,coverage,mutants -j "$cores" \
+  --out "$out/so_top_function"
 
 # slice through global placement
 step slice_place 90 make place-rmc_slice
