@@ -266,7 +266,6 @@ module rmc_slice #(
   rmc_slice_tag_pipe u_tag_pipe (
     .clk(clk),
     .rst_n(reset_n),
-    .scan_en(scan_en),
     .seed(seed_q),
     .clear_start(clear_q),
     .bist(bist_run_q),

@@ -4,7 +4,6 @@ module rmc_slice_tag_pipe
 (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                scan_en,
   input  logic [7:0]          seed,
   input  logic                clear_start,
   input  logic                bist,
@@ -238,21 +237,16 @@ module rmc_slice_tag_pipe
     end
   end
 
+  // a data enable, not a clock gate: the write select settles too late in the cycle for a gate's enable
   for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_entry
-    logic                entry_clock;
     logic [7:0]          entry_set;
     logic [TAG_BITS-1:0] entry_word;
 
-    rmc_clock_gate u_gate (
-      .clk(clk),
-      .enable(buffer_in[e]),
-      .test_enable(scan_en),
-      .gated_clk(entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      entry_set <= tag_push_set;
-      entry_word <= tag_push_word;
+    always_ff @(posedge clk) begin
+      if (buffer_in[e]) begin
+        entry_set <= tag_push_set;
+        entry_word <= tag_push_word;
+      end
     end
 
     assign buffer_set[e] = entry_set;
