@@ -138,8 +138,8 @@ The block has full scan with clock gating. Every flop is a scan flop whose outpu
      - 1
      - high to shift, low to capture
    * - ``scan_in``, ``scan_out``
-     - 20, 20
-     - bits 4s to 4s+3 are the four chains of slice s, bits 16 to 19 the top's own chains
+     - 23, 23
+     - bits 4s to 4s+3 are the four chains of slice s, bits 16 to 22 the top's seven own chains
 
 .. list-table:: Modes
    :header-rows: 1

@@ -66,8 +66,8 @@ Each link is a valid/ready pair. A transfer takes place at a rising edge of ``cl
      - test mode: RAM read data from the collars' observation registers
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 20, 20
-     - scan chains: bits 4s to 4s+3 belong to slice s, bits 16 to 19 to the top
+     - 23, 23
+     - scan chains: bits 4s to 4s+3 belong to slice s, bits 16 to 22 to the top's seven chains
 
 Host memory master (AXI4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -651,10 +651,10 @@ Every flop is a scan flop (``SDFHx1``, whose output inverts), and every clock ga
      - Chain
    * - 4s to 4s+3
      - the four chains of slice s (0 to 3)
-   * - 16 to 19
-     - the top's own chains
+   * - 16 to 22
+     - the top's seven own chains
 
-Each slice has four chains of F_s / 4 flops, where F_s is the slice's flop count. Every chain must be within 10% of the others in length. With F_t top flops, the target length is L = (4 F_s + F_t) / 20. When F_t is larger than F_s, each slice chain is extended at the top by L - F_s / 4 = (F_t - F_s) / 20 top flops placed next to the slice's scan pins, and the four top chains take the rest, L flops each. Otherwise the four top chains take all F_t flops, which keeps them within 10% only while F_t is at least 0.9 F_s. The top's dispatch queues, port registers and collars are expected to make F_t the larger. The flop counts and chain lengths are measured after synthesis and checked by the chain script (to be measured). Shift runs at 100 MHz, and the scan flush script shifts a pattern through every chain of the routed netlists (to be measured).
+Each slice has four chains of F_s / 4 flops, where F_s is the slice's flop count, and the top has k chains of F_t / k flops, where F_t is the top's own flop count. Every chain must be within 10% of the others in length, so k is the whole number nearest to 4 F_t / F_s. The synthesized slice has 9,751 flops (chains of 2,437 and 2,438) and the top 16,151 (seven chains of 2,307 or 2,308, 5.4% shorter), so the top has seven chains. Four would be 66% longer than the slice's chains and six 10.4% longer. The counts are re-checked on every placed database by the chain check. Shift runs at 100 MHz, and the scan flush script shifts a pattern through every chain of the assembled netlists.
 
 BIST
 ----

@@ -6,8 +6,10 @@ nikau_rmc_RAM_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_64x2
 # the slice's sources elaborate before the slice becomes a black box, so its RAM is read too
 nikau_rmc_SYNTH_LIBS := $(nikau_rmc_RAM_LIBS) $(LIB_DIR)/fakeram_256x128.lib
 nikau_rmc_MACRO_LIBS := $(nikau_rmc_RAM_LIBS) $(BUILD)/rmc_slice/views/rmc_slice_slow.lib
+nikau_rmc_MACRO_TYPICAL_LIBS := $(nikau_rmc_RAM_LIBS) $(BUILD)/rmc_slice/views/rmc_slice_typical.lib
 nikau_rmc_MACRO_FAST_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_64x256.lib \
   $(BUILD)/rmc_slice/views/rmc_slice_fast.lib
+nikau_rmc_MACRO_GDS := $(BUILD)/rmc_slice/final.gds
 nikau_rmc_BLOCK_CONSTANTS := $(BUILD)/rmc_slice/views/rmc_slice_constants.txt
 nikau_rmc_SDC := constraints/nikau_rmc.sdc
 
@@ -20,14 +22,26 @@ nikau_rmc_SETTINGS := \
   PIN_STRIP=20 \
   MACRO_HALO=2 \
   TAP_DISTANCE=25 \
-  SCAN_CHAINS=4 \
+  SCAN_CHAINS=7 \
   SCAN_FIRST_BIT=16 \
   PLACE_DENSITY=0.60 \
   MAX_ROUTING_LAYER=M7 \
-  SETUP_MARGIN_PS=0
+  SETUP_MARGIN_PS=0 \
+  RAM_MASTERS="fakeregfile_128x64 fakeram7_64x256"
+
+# clock tree and hold; the slices are sinks with their views' insertion
+nikau_rmc_SETTINGS += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=50 CTS_BUFFER_DISTANCE=80 \
+  RAM_CLOCK_EARLY_PS=12 RAM_CLOCK_REACH_UM=120 HOLD_MARGIN_PS=5
+
+# routing
+nikau_rmc_SETTINGS += ROUTE_ADJUSTMENT=0.25 ROUTE_SETUP_LIMIT_PS=30 ROUTE_ITERATIONS=64
 
 # registers of the units in each column, which set the columns' widths
-nikau_rmc_SETTINGS += WEST_UNITS="u_ingress u_reorder_buffer u_result_merge" EAST_UNITS="u_list_fetch"
+nikau_rmc_SETTINGS += WEST_UNITS="u_ingress u_reorder_buffer u_result_merge" EAST_UNITS="u_list_fetch" \
+  WEST_COLUMN_UM=108
+
+# port registers stay in a strip along their pins' edge, the north ones in the top of the central channel
+nikau_rmc_SETTINGS += PORT_STRIP_UM=16
 
 # placement times the functional mode; in the flow mode scan_en would reach every scan enable at 1 GHz,
 # a shift path that sign-off times at 10 ns, and its repair would bury the functional paths

@@ -68,8 +68,8 @@ module nikau_rmc (
   // test
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [19:0]  scan_in,
-  output logic [19:0]  scan_out
+  input  logic [22:0]  scan_in,
+  output logic [22:0]  scan_out
 );
 
   import rmc_pkg::*;
@@ -607,6 +607,6 @@ module nikau_rmc (
     .stat_post_done(stat_post_done[3])
   );
 
-  assign scan_out[19:16] = 4'd0;
+  assign scan_out[22:16] = 7'd0;
 
 endmodule

@@ -83,8 +83,8 @@ module nikau_tb;
 
   logic         scan_en = 1'b0;
   logic         scan_mode = 1'b0;
-  logic [19:0]  scan_in = '0;
-  logic [19:0]  scan_out;
+  logic [22:0]  scan_in = '0;
+  logic [22:0]  scan_out;
 
   nikau_rmc dut (.*);
 
@@ -160,6 +160,9 @@ module nikau_tb;
   int           random_postings_sent;
   int           random_refusals_sent;
   logic [79:0]  random_pool [$];
+
+  // keys of the every-set pass
+  logic [79:0]  every_key [4096];
 
   // clock
   initial begin
@@ -501,7 +504,8 @@ module nikau_tb;
   endtask
 
   task automatic lite_write(logic [11:0] address, logic [31:0] data, output logic [1:0] response,
-                            input logic [3:0] strobe = 4'hF, input int data_delay = 0);
+                            input logic [3:0] strobe = 4'hF, input int data_delay = 0,
+                            input int address_delay = 0);
     bit address_done;
     bit data_done;
     int edges;
@@ -509,7 +513,7 @@ module nikau_tb;
     address_done = 1'b0;
     data_done = 1'b0;
     response = 2'bxx;
-    s_axil_awvalid = 1'b1;
+    s_axil_awvalid = (address_delay == 0);
     s_axil_awaddr = address;
     s_axil_wvalid = (data_delay == 0);
     s_axil_wdata = data;
@@ -542,6 +546,9 @@ module nikau_tb;
       end
       if (!data_done && edges == data_delay) begin
         s_axil_wvalid = 1'b1;
+      end
+      if (!address_done && edges == address_delay) begin
+        s_axil_awvalid = 1'b1;
       end
       if (edges > 1000) begin
         fail($sformatf("lite: write to %03h not answered", address));
@@ -1540,6 +1547,58 @@ module nikau_tb;
       fail("the posting after the last return was not hit");
     end
     check_counters();
+
+    // releases that meet steady traffic on their own slice and set
+    for (int slice = 0; slice < 4; slice++) begin
+      logic [79:0] near [64];
+      int releases;
+      k = fresh_key_in(2'(slice), 8'h5C);
+      index = key_index(k);
+      for (int i = 0; i < 64; i++) begin
+        near[i] = fresh_key_in(2'(slice), 8'(8'h60 + i / 4));
+        post(near[i]);
+      end
+      for (int i = 0; i < 8; i++) begin
+        send_header(fresh_key_in(2'(slice), 8'h5C));
+      end
+      wait_drained();
+      for (int i = 0; i < 64; i++) begin
+        send_header(near[i]);
+        if (i % 4 == 3) begin
+          send_header(fresh_key_in(2'(slice), 8'h5C));
+        end
+        if (i % 8 == 7) begin
+          post(fresh_key_in(2'(slice), 8'h5C), 6);
+        end
+      end
+      releases = 0;
+      while (rx_queue.size() > 0) begin
+        if (reference.taken[index] >= 2) begin
+          return_records(index, 1);
+          releases++;
+        end else begin
+          cycles(1);
+        end
+      end
+      wait_drained();
+      if (releases < 4) begin
+        fail($sformatf("only %0d releases of slice %0d set %02h during its traffic", releases, slice, index % 256));
+      end
+      if (reference.diversion[index] == 0) begin
+        fail("bench: the set under traffic lost its count");
+      end
+      release_set(index, reference.taken[index] - 1);
+      release_set(index, reference.taken[index]);
+      post(k);
+      wait_drained();
+      hits = reference.kinds_seen[KIND_HIT];
+      send_header(k);
+      wait_idle("after releases under traffic");
+      if (reference.kinds_seen[KIND_HIT] != hits + 1) begin
+        fail($sformatf("slice %0d: the posting after releases under traffic was not hit", slice));
+      end
+    end
+    check_counters();
   endtask
 
   task automatic test_axi_error();
@@ -1628,7 +1687,46 @@ module nikau_tb;
     read_expect(REG_STATUS, 32'h40, 32'h40, "FATAL after a read error");
     check_counters();
 
-    // and clean traffic after a second reset
+    // a spill write that fails, with headers on the spilled and cached keys behind it
+    bring_up($urandom(), random_base());
+    memory_latency_min = 20;
+    memory_latency_max = 30;
+    for (int l = 0; l < 4; l++) begin
+      for (int i = 0; i < 4; i++) begin
+        post(fresh_key_in(2'(l), 8'h4A));
+      end
+    end
+    wait_drained();
+    wait_idle("before a spill error");
+    memory_error_kind = MEMORY_ERROR_SPILL;
+    memory_error_skip = 1;
+    for (int l = 0; l < 4; l++) begin
+      cached[l] = fresh_key_in(2'(l), 8'h4A);
+      others[l] = fresh_key_in(2'(l), 8'h4A);
+      post(cached[l]);
+      post(others[l]);
+    end
+    for (int l = 0; l < 4; l++) begin
+      send_header(cached[l], 4);
+      send_header(fresh_key_in(2'(l), 8'h4A));
+      send_header(others[l]);
+    end
+    wait_links();
+    start = bench_cycle;
+    while (memory_error_cycle < 0 && bench_cycle < start + 3000) begin
+      cycles(1);
+    end
+    if (memory_error_cycle < 0) begin
+      fail($sformatf("no spill write was given the error (%0d spills)", memory_spills));
+    end
+    cycles(10);
+    send_header(cached[0]);
+    post(fresh_key_in(2'd2, 8'h4A));
+    wait_drained(6000, 1'b0);
+    read_expect(REG_STATUS, 32'h40, 32'h40, "FATAL after a spill error");
+    check_counters();
+
+    // and clean traffic after another reset
     bring_up($urandom(), random_base());
     make_pool(4, 4);
     random_rx_gap = 1;
@@ -1886,6 +1984,51 @@ module nikau_tb;
       send_header(keys[i]);
     end
     wait_drained();
+    wait_idle("after the base case");
+    check_counters();
+    every_set();
+  endtask
+
+  // every set of every slice: four postings and their hits, two unexpected headers and a refused posting, then a clear
+  task automatic every_set();
+    logic [79:0] k;
+    set_enable(1'b0);
+    wait_idle("before the every-set pass");
+    write_seeds(seeds_now ^ 32'h1010_1010);
+    set_enable(1'b1);
+    for (int index = 0; index < 1024; index++) begin
+      for (int i = 0; i < 4; i++) begin
+        every_key[4 * index + i] = fresh_key_in(2'(index / 256), 8'(index % 256));
+        post(every_key[4 * index + i]);
+      end
+    end
+    wait_drained(20000);
+    for (int index = 0; index < 1024; index++) begin
+      for (int i = 0; i < 4; i++) begin
+        send_header(every_key[4 * index + 3 - i]);
+      end
+      send_header(fresh_key_in(2'(index / 256), 8'(index % 256)));
+      send_header(fresh_key_in(2'(index / 256), 8'(index % 256)));
+    end
+    wait_drained(20000);
+    for (int index = 0; index < 1024; index++) begin
+      if (reference.diversion[index] != 2 || reference.length[index] != 0) begin
+        fail($sformatf("bench: slice %0d set %0d count %0d length %0d before its refusal", index / 256, index % 256,
+                       reference.diversion[index], reference.length[index]));
+      end
+      post(fresh_key_in(2'(index / 256), 8'(index % 256)));
+    end
+    wait_drained(20000);
+    set_enable(1'b0);
+    wait_idle("before the clear of every set");
+    write_seeds(seeds_now ^ 32'h0101_0101);
+    set_enable(1'b1);
+    for (int index = 0; index < 1024; index += 85) begin
+      k = fresh_key_in(2'(index / 256), 8'(index % 256));
+      post(k);
+      send_header(k, 8);
+    end
+    wait_drained();
     wait_idle("at the end");
     check_counters();
   endtask
@@ -1960,6 +2103,40 @@ module nikau_tb;
     wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after a seed write");
     read_expect(REG_SEEDS, seeds_now, '1, "SEEDS written with data three edges late");
     read_expect(REG_OVF_BASE_HI, 32'h0000_0012, '1, "OVF_BASE_HI after the late seed writes");
+
+    // address and data apart by one to four edges, either first, to registers whose addresses differ in bit 3
+    for (int order = 0; order < 2; order++) begin
+      for (int delay = 1; delay <= 4; delay++) begin
+        logic [11:0] address;
+        logic [31:0] value;
+        logic [31:0] seeds_read;
+        logic [31:0] high_read;
+        string what;
+        what = $sformatf("%s %0d edge(s) ahead", order ? "data" : "address", delay);
+        address = ((order + delay) % 2) ? REG_OVF_BASE_HI : REG_SEEDS;
+        value = $urandom();
+        read_register(REG_SEEDS, seeds_read);
+        read_register(REG_OVF_BASE_HI, high_read);
+        lite_write(address, value, response, 4'hF, order ? 0 : delay, order ? delay : 0);
+        if (response !== RESP_OKAY) begin
+          fail($sformatf("register %03h write with %s: response %02b", address, what, response));
+        end
+        wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after a write with address and data apart");
+        read_expect(REG_SEEDS, address == REG_SEEDS ? value : seeds_read, '1, {"SEEDS after a write with ", what});
+        read_expect(REG_OVF_BASE_HI, address == REG_OVF_BASE_HI ? value : high_read, '1,
+                    {"OVF_BASE_HI after a write with ", what});
+        lite_write(REG_RELEASE, 32'h0001_0000 | 32'(delay), response, 4'hF, order ? 0 : delay, order ? delay : 0);
+        if (response !== RESP_OKAY) begin
+          fail($sformatf("RELEASE write with %s: response %02b", what, response));
+        end
+        read_expect(REG_OVF_BASE_LO, 32'h3456_0040, '1, {"OVF_BASE_LO after a RELEASE write with ", what});
+        read_expect(REG_STATUS, 32'h0, 32'h4, {"no clear after a RELEASE write with ", what});
+      end
+    end
+    write_expect(REG_SEEDS, seeds_now, RESP_OKAY, "seeds restored");
+    wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after a seed write");
+    write_expect(REG_OVF_BASE_HI, 32'h0000_0012, RESP_OKAY, "base restored");
+    wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after a base write");
 
     // write data two edges after its address
     links_closed_since = -1;
@@ -2048,6 +2225,8 @@ module nikau_tb;
       "random": watchdog_cycles = 30000;
       "reset_core": watchdog_cycles = 20000;
       "reset_lite": watchdog_cycles = 15000;
+      "clears": watchdog_cycles = 30000;
+      "registers": watchdog_cycles = 15000;
       default: watchdog_cycles = 10000;
     endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
