@@ -209,6 +209,7 @@ package nikau_tb_pkg;
 
     expected_header_t headers [$];
     expected_posting_t postings [int unsigned];
+    bit returned [int unsigned];
     int unsigned header_count;
     int unsigned posting_count;
     int unsigned records_seen;
@@ -391,6 +392,17 @@ package nikau_tb_pkg;
       // the host takes every diverting record into its own lists, by the slice and set that it carries
       if (data[3:0] == KIND_UNEXPECTED || data[3:0] == KIND_REFUSED) begin
         taken[int'(data[5:4]) * 256 + int'(data[13:6])]++;
+      end
+
+      // a posting leaves once, matched or returned
+      if (data[3:0] == KIND_HIT || data[3:0] == KIND_OVERFLOW_HIT || data[3:0] == KIND_REFUSED
+          || data[3:0] == KIND_POSTING_ERROR) begin
+        handle = data[127:96];
+        if (returned.exists(handle)) begin
+          failure = $sformatf("posting %08h left the engine twice, now as %s", handle, record_text(data));
+          return -1;
+        end
+        returned[handle] = 1'b1;
       end
 
       if (data[3:0] == KIND_REFUSED || data[3:0] == KIND_POSTING_ERROR) begin
