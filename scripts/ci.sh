@@ -72,7 +72,7 @@ layout_group() {
     --floorplan build/rmc_slice/floorplan.odb --placed build/rmc_slice/place.odb
   step slice_vt_mix 10 python3 scripts/vt_mix.py build/rmc_slice/place.odb
   wait_for top_synth
-  step top_floorplan 45 make THREADS=6 floorplan-nikau_rmc
+  step top_floorplan 45 make THREADS=6 VIEW_STAGE=place floorplan-nikau_rmc
   step top_targets 20 python3 scripts/check_targets.py nikau_rmc --settings flow/nikau_rmc.mk \
     --floorplan build/nikau_rmc/floorplan.odb
 }
