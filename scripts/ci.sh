@@ -100,8 +100,15 @@ refusal_group >"$out/refusal_group.txt" 2>&1 &
 wait
 
 cat "$out"/*_group.txt
-passed=$(cat "$out"/*.result | grep -c '^PASS ')
-failed=$(cat "$out"/*.result | grep -c '^FAIL ')
+# the last line of each result is its verdict
+passed=0
+failed=0
+for result in "$out"/*.result; do
+  case $(tail -n 1 "$result") in
+    PASS*) passed=$((passed + 1)) ;;
+    *) failed=$((failed + 1)) ;;
+  esac
+done
 expected=15
 if ((passed + failed != expected)); then
   echo "FAIL ci: $((passed + failed)) results of $expected steps"
