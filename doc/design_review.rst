@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Findings R1 to R10 come from that review. Findings S1 to S5 come from a second review of the plan as fixed. Finding M1 was shown by the message model of the ordering protocol. Findings C1 to C4 record later changes of the architecture, each with the failing case that led to it. Every finding below was shown with a failing case, and the plan and :doc:`interface` carry the fixes.
 
-The tests are the testbench's runs, named by their plusargs. The scripts are the project's own scripts on the routed levels. The testbench runs on the RTL in Verilator, and none of the scripts has been run yet.
+The tests are the testbench's runs, named by their plusargs. The scripts are the project's own scripts on the routed levels. The testbench runs on the RTL in Verilator, where all twelve runs pass, and the message and pipeline models pass in ``make model``. No run on a gate-level netlist has been made, and the scripts on the routed levels (clock insertion and skew, flat timing) have not been run, because no level is routed yet.
 
 .. list-table::
    :header-rows: 1
@@ -20,55 +20,55 @@ The tests are the testbench's runs, named by their plusargs. The scripts are the
      - serious
      - Live valid bits are kept in per-set flops, so a consume writes no RAM. Valid bits and ranks are rewritten at placement or refill, tag writes wait in a buffer behind reads, and each slice has an eight-entry dispatch queue. The port load is 0.75.
      - ``+test=workload`` (headers per 1,000 cycles), assertion of at most one tag RAM access a cycle
-     - no
+     - RTL, all runs pass
    * - R2
      - Headers on one key at cycles 0 to 3 were held two stages each. They ran at one every three cycles, and the fourth left 17 cycles after it was accepted.
      - minor
      - The pending tag word and the per-set flops are forwarded into the compare stage, and there is no hold.
      - ``+test=latency`` (back-to-back headers on one set, one result a cycle)
-     - no
+     - RTL, all runs pass
    * - R3
      - Eight postings on key K were accepted and a ninth was refused and kept by the host. A hit made room, a tenth was accepted into the overflow, and the next header matched the tenth ahead of the ninth. In a second case the host posted P before it had seen an unexpected record on the key, and a later header matched P.
      - serious
      - A refused posting or an unexpected header diverts its set, and every posting on a diverted set is refused until the host has returned the set's records through RELEASE.
      - ``+test=diversion`` (both sequences), ``make model`` (message model)
-     - no
+     - RTL, all runs pass
    * - R4
      - A hit on key A started a refill. A hit on cached key C in the same set was chained behind it and waited for host memory, and the reorder buffer stalled every later header.
      - serious
      - Only operations that need the overflow, or whose fingerprint equals that of a pending tracker's key, are chained. A refill counts the free ways again when its segment arrives.
      - ``+test=overflow`` (hit during a refill of its set within 12 cycles), ``make model``
-     - no
+     - RTL, all runs pass
    * - R5
      - Ready was registered across the slice edge with no buffer. With A and B on set 5 followed by C and D, the spine stage sent C and D before it saw ready fall, and C overwrote the held B.
      - serious
      - The receiving end of every valid/ready pair has a skid buffer of three entries, bypassed when empty.
      - ``+test=random +stress=1`` (random ``dma_ready`` and memory readiness, skid buffer assertions that nothing is dropped)
-     - no
+     - RTL, all runs pass
    * - R6
      - A seed written while postings were held left a posting in its old set, so its key then missed. A new overflow base made the engine fetch foreign memory as postings. A BIST run left overflow counts at 4, so a new posting was refused or wrote over the oldest slot.
      - serious
      - A write of a seed or of the overflow base, and every BIST run, end with the clear that follows the core reset, which discards every posting.
      - ``+test=clears`` (a posting, a seed write and a lookup, then a posting into the overflow, a BIST run and a new posting)
-     - no
+     - RTL, all runs pass
    * - R7
      - The core reset alone dropped a read that the AXI4-Lite slave had accepted, and the master waited for RVALID for ever.
      - serious
      - Both AXI ports are in the core reset's domain, and the NIC resets their masters and interconnect with ``rst_n``. ``s_axil_aresetn`` alone resets only the AXI4-Lite channel.
      - ``+test=reset_core``, ``+test=reset_lite`` (each in mid-traffic, with an access in the first cycle after the reset)
-     - no
+     - RTL, all runs pass
    * - R8
      - A write-back returned SLVERR while host memory still held two postings of the segment. A chained header then fetched one of them and matched it a second time.
      - serious
      - After a fatal error no AXI request is issued, every unmatched header completes with kind error, and every unplaced posting returns as a posting error record.
      - ``+test=axi_error`` (SLVERR on a write-back with a chained header behind it)
-     - no
+     - RTL, all runs pass
    * - R9
      - ENABLE written to 1 during a BIST run was accepted, and postings then disturbed the March sequence.
      - minor
      - A CONTROL write during a BIST run or a clear returns SLVERR, and the links accept nothing during a run.
      - ``+test=bist``, ``+test=registers``
-     - no
+     - RTL, all runs pass
    * - R10
      - An early RAM clock of 60 ps left 40 ps for every other skew term, while flop spread alone takes 25 to 40 ps on this kit.
      - serious
@@ -80,37 +80,37 @@ The tests are the testbench's runs, named by their plusargs. The scripts are the
      - serious
      - A host rule in the specification. While the host holds a refused posting on K, it keeps every later posting on K in its own list.
      - ``+test=diversion`` (host model keeps the rule, directed sequence), ``make model``
-     - no
+     - RTL, all runs pass
    * - S2
      - A posting P was still on the posting link when a header on its key went unexpected. The host took the record and returned it, the count reached zero before P arrived, P was placed, and the unexpected message never met P.
      - serious
      - The POSTINGS_ACCEPTED and POSTINGS_DONE registers and a host rule: the RELEASE that brings a set's count to zero waits until every posting sent before the last record was taken has been accepted and the two counts are then equal. Part of a count may be returned at any time, so a slice held at a count of 32 cannot wait for ever on a posting in its own queue.
      - ``+test=diversion`` (RELEASE with a posting in flight), ``make model``
-     - no
+     - RTL, all runs pass
    * - S3
      - With one diversion count for a whole slice, steady traffic always leaves some record outstanding, so the count never reaches zero. No diverted set is released, and diversion spreads to every set.
      - serious
      - A 6-bit count for each set, returned set by set through RELEASE.
      - ``+test=diversion`` (one set diverted under steady traffic while the others keep placing), ``+test=workload``
-     - no
+     - RTL, all runs pass
    * - S4
      - The RAMs' read data is unknown in scan, so the compare and select logic fed by the RAMs cannot be controlled and is not testable.
      - serious
      - In scan mode each collar drives its RAM's read data from its observation flops.
-     - scan flush script, with a capture cycle through the bypass
-     - no
+     - ``scripts/collar_scan.sh`` (in scan mode the read data follows the observation flops), scan flush script
+     - yes, the collar check passes and refuses a collar without the bypass
    * - S5
      - The slice's 16-bit count could wrap after enough unreturned records and release its diverted sets early.
      - serious
      - A slice stops taking operations while any of its sets has a count of 32 or more. That leaves room for the operations already inside it, so a 6-bit count never wraps.
      - ``+test=diversion`` (a set driven to 32 without RELEASE, HOLD, resumption after RELEASE, nothing lost)
-     - no
+     - RTL, all runs pass
    * - M1
      - With every operation of a slice held at a count of 32, the host returned a record only after every posting that it had sent before it took the record had finished. In the message model, scaled down to a hold at a count of 2, two unexpected headers held the slice while a posting sent before the host took their records waited in front of it. That posting could not finish, so no record was returned and the slice never resumed.
      - serious
      - The host may return part of a set's count at any time while one record of the set stays unreturned. Only the RELEASE that brings the count to zero waits until POSTINGS_ACCEPTED covers the postings sent before the set's last record was taken and POSTINGS_DONE has then been read equal to it.
      - ``make model`` (variant ``hold_all`` gives the deadlock), ``+test=diversion`` (a posting queued behind the hold at 32, partial RELEASE, the last RELEASE after POSTINGS_DONE)
-     - model only
+     - model and RTL, both pass
    * - C1
      - The three-entry skid buffers of R5 assumed a round trip of three transfers. A ready decided at one edge governs the sender's valid two edges later, which is pushed two edges after that, so with ready high in four consecutive cycles four transfers still arrive after it falls, and the fourth overflowed the buffer.
      - serious
