@@ -26,3 +26,10 @@ export TIE_LOW := TIELOx1_ASAP7_75t_L L
 export TAP_CELL := TAPCELL_ASAP7_75t_L
 export KOGGE_STONE_MAP := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 export ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_speed.script
+
+# final stage
+export FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_ALLOW_EMPTY := ^(fakeram|fakeregfile)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -5,6 +5,7 @@ import re
 SLICE = "rmc_slice"
 REORDER_RAM = "fakeregfile_128x64"
 STAGING_RAM = "fakeram7_64x256"
+MACRO_GRID = 0.048
 
 
 def size(inst):
@@ -66,6 +67,9 @@ def place(design, block, core):
     east_area = east_logic + sum(w * h for w, h in map(size, staging))
     columns = width - 2 * slice_width - channel
     west = columns * west_area / (west_area + east_area)
+    # the list fetch logic serves the slice ports in the spine, so its register area would leave the west column too
+    # narrow for the link registers and the reorder buffer: the plan's width is the least the west column gets
+    west = max(west, float(os.environ.get("WEST_COLUMN_UM", "0")))
     east = columns - west
     spine = height - 2 * slice_height
     print(f"floorplan: west column {west:.1f} um, east column {east:.1f} um, spine {spine:.1f} um")
@@ -74,10 +78,20 @@ def place(design, block, core):
     south_y = core[1]
     north_y = core[3] - slice_height
     west_x = core[0] + west
-    east_x = west_x + slice_width + channel
-    spots = [(west_x, north_y, "R0"), (east_x, north_y, "R0"), (west_x, south_y, "MX"), (east_x, south_y, "MX")]
-    for inst, (x, y, orient) in zip(slices, spots):
-        put(design, inst, x, y, orient)
+    put(design, slices[0], west_x, north_y, "R0")
+    put(design, slices[2], west_x, south_y, "MX")
+
+    # place_macro rounds a location up to the macro grid, so the east column starts at the channel's end rounded down
+    dbu = block.getDbUnitsPerMicron()
+    west_end = slices[0].getBBox().xMax() / dbu
+    east_x = math.floor(round((west_end + channel) / MACRO_GRID, 6)) * MACRO_GRID
+    put(design, slices[1], east_x, north_y, "R0")
+    put(design, slices[3], east_x, south_y, "MX")
+    for west_slice, east_slice in ((slices[0], slices[1]), (slices[2], slices[3])):
+        gap = (east_slice.getBBox().xMin() - west_slice.getBBox().xMax()) / dbu
+        if gap > channel + 1e-9:
+            raise SystemExit(f"floorplan: channel of {gap:.3f} um between {west_slice.getName()} and {east_slice.getName()}")
+    print(f"floorplan: channel {(slices[1].getBBox().xMin() - slices[0].getBBox().xMax()) / dbu:.3f} um")
 
     # reorder buffer RAMs beside the west slices, just above and below the spine's mouth, pins west to their logic
     spine_low = core[1] + slice_height

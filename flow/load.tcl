@@ -2,18 +2,39 @@ set level $::env(LEVEL)
 set out $::env(LEVEL_DIR)
 set_thread_count $::env(THREADS)
 
+proc corner_libraries {corner} {
+  switch $corner {
+    slow { return [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] }
+    typical { return [concat $::env(TYPICAL_LIBS) $::env(MACRO_TYPICAL_LIBS)] }
+    fast { return [concat $::env(FAST_LIBS) $::env(MACRO_FAST_LIBS)] }
+  }
+  error "no corner $corner"
+}
+
 proc read_libraries {{corner slow}} {
   # the kit's liberty has timing groups on output ports, harmless and many
   suppress_message STA 1212
-  set libs [expr {$corner eq "fast" ? [concat $::env(FAST_LIBS) $::env(MACRO_FAST_LIBS)] \
-    : [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]}]
-  foreach lib $libs {
+  foreach lib [corner_libraries $corner] {
     read_liberty $lib
   }
 }
 
 proc load_stage {name {corner slow}} {
   read_libraries $corner
+  read_db $::out/$name.odb
+  source $::env(SET_RC)
+  set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+}
+
+# slow and fast in one session, for repair after the tree
+proc load_stage_corners {name} {
+  suppress_message STA 1212
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
   read_db $::out/$name.odb
   source $::env(SET_RC)
   set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)

@@ -5,7 +5,9 @@ rmc_slice_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 rmc_slice_RAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib
 rmc_slice_SYNTH_LIBS := $(rmc_slice_RAM_LIBS)
 rmc_slice_MACRO_LIBS := $(rmc_slice_RAM_LIBS)
+rmc_slice_MACRO_TYPICAL_LIBS := $(LIB_DIR)/fakeram_256x128.lib
 rmc_slice_MACRO_FAST_LIBS := $(LIB_DIR)/fakeram_256x128.lib
+rmc_slice_MACRO_GDS :=
 rmc_slice_SDC := constraints/rmc_slice.sdc
 
 rmc_slice_SETTINGS := \
@@ -22,7 +24,15 @@ rmc_slice_SETTINGS := \
   SCAN_FIRST_BIT=0 \
   PLACE_DENSITY=0.62 \
   MAX_ROUTING_LAYER=M6 \
-  SETUP_MARGIN_PS=0
+  SETUP_MARGIN_PS=0 \
+  RAM_MASTERS=fakeram_256x128
+
+# clock tree and hold; flat timing reads a slice's hold 4 to 6 ps worse than the slice alone, hence the margin
+rmc_slice_SETTINGS += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=50 CTS_BUFFER_DISTANCE=60 \
+  RAM_CLOCK_EARLY_PS=12 RAM_CLOCK_REACH_UM=100 HOLD_MARGIN_PS=10
+
+# routing
+rmc_slice_SETTINGS += ROUTE_ADJUSTMENT=0.15 ROUTE_SETUP_LIMIT_PS=30 ROUTE_ITERATIONS=64
 
 # placement times the functional mode; in the flow mode scan_en would reach every scan enable at 1 GHz,
 # a shift path that sign-off times at 10 ns, and its repair would bury the functional paths

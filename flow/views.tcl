@@ -43,13 +43,19 @@ if {$corner eq "lef"} {
   exit
 }
 
-# one corner in this session, and no driving cell on the inputs
+# one corner in this session, and no driving cell on the inputs; after the tree the arcs carry its insertion
 load_stage $stage $corner
-set ::writing_views 1
-read_constraints func
 if {[file exists $out/$stage.spef]} {
   read_spef $out/$stage.spef
 } else {
   estimate_parasitics -placement
+}
+set ::writing_views 1
+set ::clock_tree_built [expr {$stage ne "place"}]
+read_constraints func
+
+# a load set after the parasitics is timed wrongly until they are read again
+if {[file exists $out/$stage.spef]} {
+  read_spef $out/$stage.spef
 }
 write_timing_model -library_name ${level}_$corner $out/views/${level}_$corner.lib

@@ -16,6 +16,13 @@ rmc_slice  placement  41,504   +5.5        0.0          n/m     n/m       n/m   
 rmc_slice  placement  42,847   +1.5        0.0          n/m     n/m       n/m    14,695 um2, 56%   rmc_slice_placement.rst
 rmc_slice  placement  41,482   +2.6        0.0          n/m     0         n/m    14,472 um2, 56%   rmc_slice_placement.rst
 rmc_slice  placement  41,237   +3.5        0.0          n/m     n/m       n/m    14,526 um2, 56%   rmc_slice_placement.rst
+rmc_slice  tree       n/r      -107.9      -2,797.5     n/m     n/m       n/m    n/m               rmc_slice_clock_tree.rst
+rmc_slice  tree       n/r      -235.7      -15,157.1    n/m     n/m       n/m    n/m               rmc_slice_clock_tree.rst
+rmc_slice  tree       n/r      -213.5      -8,382.6     n/m     n/m       n/m    n/m               rmc_slice_clock_tree.rst
+rmc_slice  tree       n/r      -31.0       -344.9       +6.9    n/m       n/m    15,020 um2, 60%   rmc_slice_clock_tree.rst
+rmc_slice  placement  40,737   +2.0        0.0          n/m     n/m       n/m    14,328 um2, 56%   rmc_slice_route.rst
+rmc_slice  tree       40,737   -31.0       -569.1       +4.9    n/m       n/m    15,265 um2, 60%   rmc_slice_route.rst
+rmc_slice  route      40,737   n/m         n/m          n/m     2,153     n/m    15,265 um2, 60%   rmc_slice_route.rst
 nikau_rmc  synthesis  36,584                                                                        nikau_rmc_synthesis.rst
 nikau_rmc  synthesis  37,078                                                                        nikau_rmc_synthesis.rst
 nikau_rmc  placement  36,584   stopped     stopped      n/m     n/m       n/m    n/a               nikau_rmc_placement.rst
@@ -24,6 +31,8 @@ nikau_rmc  placement  37,126   +1.6        0.0          n/m     0         n/m   
 nikau_rmc  placement  37,126   +0.5        0.0          n/m     0         n/m    121,725 um2, 53%  nikau_rmc_placement.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
-Cells are those of the synthesized netlist the run started from. The first slice placement timed the flow mode of the
+Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the
+9,492-flop RTL whose synthesis report was overwritten). The first three clock tree trials were stopped at the start of
+setup repair; their figures are from before repair. The first slice placement timed the flow mode of the
 constraints (scan_en free); the others time the functional mode. The first top placement stopped on eight
 unconstrained endpoints behind outputs that the slice ties low. n/m: not measured at this stage.

@@ -1,0 +1,19 @@
+# clock tree: slvt buffers, since the insertion counts against the cap at every level; wires estimated on m5
+export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_SL
+export CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_WIRE_LAYER := M5
+export RAM_CLOCK_BUFFER := BUFx8_ASAP7_75t_SL
+export RAM_CLOCK_DELAY := BUFx4_ASAP7_75t_SL
+
+# clock gates drive the root buffer of their own tree, which the smallest gate does slowly
+export GATE_CELL := ICGx2_ASAP7_75t_R
+
+# delay on the clock of gates whose enable is late
+export GATE_DELAY_CELL := BUFx4_ASAP7_75t_L
+export GATE_DELAY_STEP_PS := 25
+export GATE_DELAY_MOST_PS := 50
+
+# hold: the kit's delay cells, which the flow bars elsewhere
+export HOLD_CELLS := */HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R
+export RAM_DELAY_CELL := HB2xp67_ASAP7_75t_R
+export RAM_DELAY_PS := 45
