@@ -83,3 +83,19 @@ area than its logic needs.
 .. image:: nikau_rmc_place.png
 
 Macros are grey, flops blue, logic green, buffers orange, clock gates and pins red.
+
+Placement of the current RTL
+----------------------------
+
+The RTL with dispatch queues of 12 entries, response queues of 8 and seven top scan chains synthesizes to 43,385 cells
+(16,151 flops). It was placed on the placed slice's views, in the floorplan of the first placement (a 62 um west
+column), from commit 123ba8c:
+
+.. code-block:: text
+
+   wns 1.2 ps
+   tns 0.0 ps
+   Design area 120722 um^2 53% utilization.
+
+The picture above is this run. The floorplan with the 108 um west column and the port-register strips has been
+through a floorplan only, not yet through placement.

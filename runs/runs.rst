@@ -29,6 +29,7 @@ nikau_rmc  placement  36,584   stopped     stopped      n/m     n/m       n/m   
 nikau_rmc  placement  37,078   +2.1        0.0          n/m     n/m       n/m    122,991 um2, 52%  nikau_rmc_placement.rst
 nikau_rmc  placement  37,126   +1.6        0.0          n/m     0         n/m    121,685 um2, 53%  nikau_rmc_placement.rst
 nikau_rmc  placement  37,126   +0.5        0.0          n/m     0         n/m    121,725 um2, 53%  nikau_rmc_placement.rst
+nikau_rmc  placement  43,385   +1.2        0.0          n/m     n/m       n/m    120,722 um2, 53%  nikau_rmc_placement.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the

@@ -4,28 +4,30 @@ Nikau-RMC is the rendezvous match engine of a supercomputer NIC. Arriving messag
 
 ![Top level after placement](runs/nikau_rmc_place.png)
 
-The picture is the top after placement (run of the table below): the four slices in a 2 x 2 array around the spine, the reorder buffer RAMs west and the staging RAMs east.
+The picture is the top after placement (commit 123ba8c, runs/nikau_rmc_placement.rst): the four slices in a 2 x 2 array around the spine (grey), the reorder buffer RAMs west and the staging RAMs east, flops blue and logic green.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed with positive slack at the slow corner; clock trees, routing, GDS and the whole `signoff run` are in progress. Every open item is listed in `signoff/pending` and below.
+The design is **not signed off**, and no level is routed yet. Both levels are placed on the derived floorplans with all 24 RAMs and positive setup slack at the slow corner (SS, 0.63 V, 100 C, 5% OCV, RAMs derated 10%, ideal clocks). The slice has been through its clock tree and hold repair (setup -31 ps), and its first global route overflows over data RAM 1 and along its pin edge (runs/rmc_slice_route.rst), which is a floorplan cause still to be fixed. No whole `signoff run` has been made, so every check that needs a routed database stands in `signoff/pending`, with the project's own targets that are not yet met or run.
+
+The RTL is not frozen. Figures marked RTL come from the testbench in Verilator; none rests on a netlist yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit latency | at most 12 cycles | STATUS_LATENCY | bench `+test=latency`, RTL |
-| Headers per 1,000 cycles | 1,000 | STATUS_THROUGHPUT | bench `+test=workload +seed=1`, RTL |
-| BIST of 24 RAMs | at most 40,000 cycles | STATUS_BIST | bench `+test=bist`, RTL |
-| Slice setup slack after placement, SS | within 5% of 1.0 ns | STATUS_SLICE_WNS | STATUS_SLICE_RUN |
-| Top setup slack after placement, SS | within 5% of 1.0 ns | STATUS_TOP_WNS | STATUS_TOP_RUN |
-| Slice cells | planned 24,000, ceiling 48,000 | STATUS_SLICE_CELLS | synthesis, `MISS_TRACKERS` 8 |
-| Top cells | planned 16,000, ceiling 32,000 | STATUS_TOP_CELLS | synthesis |
-| SLVT share | at most 25% | STATUS_VT | placement |
-| Starting utilization | slice 54%, top 52% | STATUS_UTIL | floorplan |
-| Scan chains | within 10% of each other | STATUS_CHAINS | placement |
-| Clock insertion and skew | 590 ps, 100 ps | not measured | |
+| Hit latency | at most 12 cycles | 11 cycles | bench `+test=latency`, RTL |
+| Headers per 1,000 cycles | 1,000 | 1,000 (999 with seeds 2 and 5) | bench `+test=workload +seed=1`, RTL |
+| BIST of 24 RAMs | at most 40,000 cycles | 5,139 cycles | bench `+test=bist`, RTL |
+| Slice setup slack after placement, SS | within 5% of 1.0 ns | +2.0 ps, TNS 0 | placement at commit e20dbfe, runs/runs.rst |
+| Top setup slack after placement, SS | within 5% of 1.0 ns | +1.2 ps, TNS 0 | placement at commit 123ba8c, runs/nikau_rmc_placement.rst |
+| Slice cells | planned 24,000, ceiling 48,000 | 40,737 (missed: 1.7 times the plan) | synthesis, `MISS_TRACKERS` 8 |
+| Top cells | planned 16,000, ceiling 32,000 | 43,385 (missed: over the ceiling) | synthesis |
+| SLVT share | at most 25% | slice 8.9% (placement), top 9.8% (synthesis) | `scripts/vt_mix.py` |
+| Starting utilization | slice 54%, top 52% | slice 54%, top 52% (placed 56% and 53%) | floorplan |
+| Scan chains | within 10% of each other | slice 2,437 to 2,438, top 2,307 to 2,308 (5.7%) | placement |
+| Clock insertion and skew | 590 ps, 100 ps across both levels | slice alone 274 to 403 ps, skew 129 ps (missed); top tree not built | slice tree at commit 9cae9fc, runs/rmc_slice_route.rst |
 | Static IR drop | 3% per rail (slice 1%, top 2%) | not measured | |
-| Line and branch coverage | 90% | STATUS_COVERAGE | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | STATUS_MUTANTS | `signoff run --only mutants` |
+| Line and branch coverage | 90% | 98.7% of lines, 98.5% of branches | `signoff run --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | `signoff run --only mutants` |
 
 ## Test
 
@@ -39,6 +41,8 @@ Other targets:
 |---|---|
 | `make place-rmc_slice`, `make place-nikau_rmc` | synthesis, floorplan and placement of a level |
 | `make views-rmc_slice` | the slice's LEF and Liberty for the top |
+| `make cts-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | clock tree, routing, and fill, netlist and GDS of a level |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on both levels and the project's scripts (outside CI; not yet run) |
 | `make model` | the Murphi models of the message protocol and of the slice pipeline (outside CI) |
 | `make test-model` | the Python reference model's tests |
 
@@ -63,3 +67,14 @@ Other targets:
 | `scripts/` | CI and the project's own checks |
 | `doc/` | plan, interface specification, review table, integration notes |
 | `runs/` | run table, run records, layout pictures |
+
+## Open items and known weaknesses
+
+- No level is routed. The slice's global route overflows over data RAM 1, whose pins face away from the tag RAM, so the tag-to-data wires cross it on M5 and M6. The RAM row order or the tag channel has to change (runs/rmc_slice_route.rst).
+- The slice's own clock insertion and skew already exceed what the two-level budget leaves for it: the tree builder balances gated branches coarsely, 45 clock gates are clocked late to meet their enable setup, and data RAM 3's clock arrives 40 ps late.
+- Both levels are far above the planned cell counts. The slice is 40,737 cells at the smallest tracker count (8), and the top, with the dispatch queues of 12 that the throughput needs, is 43,385 against a ceiling of 32,000.
+- The workload reaches 1,000 headers per 1,000 cycles with seed 1, and 999 with seeds 2 and 5, where bursts to one slice fill its dispatch queue (runs/bench_throughput.rst).
+- The AXI4 handshake flops at the east edge take the raw `rst_n` from the west edge, about 680 um away. The path met timing at placement by 2 ps before the clock tree. A registered copy would change the reset behaviour at those ports that the specification and the bench require, so it is not applied.
+- Surviving mutants: an inverted term in the slice's append response (a spill that ends with an error), the held AXI4-Lite write address bit 3, a collar observation flop (seen only in scan mode) and a collar read enable (no functional effect).
+- The project's scripts for flat timing, clock insertion and skew across levels, IR sum and BIST on netlists exist and refuse their bad inputs, but have not run on routed levels. The scan flush passed on the placed netlists of the earlier four-chain top, and the four-state check passes on the RTL.
+- `make model` runs the two Murphi models in about five minutes outside CI. The models leave out a second set with per-set counts and fingerprint collisions (model/README.rst).
