@@ -9,7 +9,7 @@ from pathlib import Path
 
 TARGETS = {
     "rmc_slice": {"utilization": 0.54, "aspect": 1.5, "top_layer": "M6", "chains": 4},
-    "nikau_rmc": {"utilization": 0.52, "aspect": 2.0, "top_layer": "M7", "chains": 4, "channel_um": 12.0},
+    "nikau_rmc": {"utilization": 0.52, "aspect": 2.0, "top_layer": "M7", "chains": 7, "channel_um": 12.0},
 }
 UTILIZATION_SLACK = 0.015
 ASPECT_SLACK = 0.02
