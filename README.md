@@ -26,8 +26,8 @@ The RTL is not frozen. Figures marked RTL come from the testbench in Verilator; 
 | Scan chains | within 10% of each other | slice 2,437 to 2,438, top 2,307 to 2,308 (5.7%) | placement |
 | Clock insertion and skew | 590 ps, 100 ps across both levels | slice alone 274 to 403 ps, skew 129 ps (missed); top tree not built | slice tree at commit 9cae9fc, runs/rmc_slice_route.rst |
 | Static IR drop | 3% per rail (slice 1%, top 2%) | not measured | |
-| Line and branch coverage | 90% | 98.7% of lines, 98.5% of branches | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | `signoff run --only mutants` |
+| Line and branch coverage | 90% | 99.1% of lines, 98.6% of branches | `signoff run --only coverage`, CI at commit 9cae9fc |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | `signoff run --only mutants`, CI at commit 9cae9fc |
 
 ## Test
 
@@ -77,4 +77,4 @@ Other targets:
 - The AXI4 handshake flops at the east edge take the raw `rst_n` from the west edge, about 680 um away. The path met timing at placement by 2 ps before the clock tree. A registered copy would change the reset behaviour at those ports that the specification and the bench require, so it is not applied.
 - Surviving mutants: an inverted term in the slice's append response (a spill that ends with an error), the held AXI4-Lite write address bit 3, a collar observation flop (seen only in scan mode) and a collar read enable (no functional effect).
 - The project's scripts for flat timing, clock insertion and skew across levels, IR sum and BIST on netlists exist and refuse their bad inputs, but have not run on routed levels. The scan flush passed on the placed netlists of the earlier four-chain top, and the four-state check passes on the RTL.
-- `make model` runs the two Murphi models in about five minutes outside CI. The models leave out a second set with per-set counts and fingerprint collisions (model/README.rst).
+- `make model` runs the two Murphi models and twelve counterexample variants outside CI; the message model took 187 s (8,784,867 states) and the pipeline model 187 s (2,577,127 states), both without error, at commit e398c6f. The models leave out a second set with per-set counts and fingerprint collisions (model/README.rst).
