@@ -491,26 +491,29 @@ Slice
 
 A slice holds five RAMs of 16.72 x 84.00 um, 5 x 1,404.5 = 7,022 um2, and about 24,000 cells at an average of 0.12 um2, 2,880 um2. At 54% utilization the core is 9,902 / 0.54 = 18,338 um2, and at 3:2 (width to height) it is 165.9 x 110.6 um, rounded to 166 x 111 um. A margin of 2.16 um (eight rows) on every side gives a slice outline of about 170 x 115 um (19,550 um2). These figures are corrected at the first synthesis.
 
-The port edge is a long edge and faces the spine. The five RAMs stand upright (84 um high) in a row against the opposite edge of the core, which leaves a strip of about 26.6 um along the port edge for the input, trackers, set state and output logic. The data RAMs stand in facing pairs (MY and R0) with their pin edges across a channel that holds their two collars and key comparators. The tag RAM faces the back of data RAM 1 across a channel that holds its collar and the fingerprint compares. The channels have minimum widths of 22 um for a pair, set by routing 2 x 266 M4 pins at a 0.288 um pitch into the collars, and 14 um for the tag RAM. After the RAMs (5 x 16.72 = 83.6 um) and a gap of two 2 um halos, the rest of the core width is shared among the three channels in proportion to these minimums.
+The port edge is a long edge and faces the spine. The five RAMs stand upright (84 um high) in a row against the opposite edge of the core, which leaves a strip of about 26.6 um along the port edge for the input, trackers, set state and output logic. The data RAMs stand in facing pairs (MY and R0) with their pin edges across a channel that holds their two collars and key comparators. The tag RAM faces the back of data RAM 1 across a narrow channel for its pin escapes. A pair channel is 22 um wide, set by routing 2 x 266 M4 pins at a 0.288 um pitch into the collars, and the tag channel is 6 um, enough for the tag RAM's pin escapes and halos but not for logic. The rest of the core width goes to the two ends of the row, which open straight onto the port strip. Logic in one channel can reach another channel only over a RAM, on M5 and M6, since the RAMs' obstructions cover M1 to M4. When the channels were stretched to fill the row, about 3,000 um2 of logic that serves no RAM pin settled between the RAMs, and some 900 nets crossed data RAM 1, which overflowed the slice's first global route (runs/rmc_slice_floorplan2.rst).
 
-.. list-table:: Slice RAM row, from west to east, at a core width of 165.9 um
+.. list-table:: Slice RAM row, from west to east, at the synthesized core width of 195.2 um
    :header-rows: 1
 
    * - Item
      - Orientation
      - Width (um)
+   * - west end
+     -
+     - 28.8
    * - data RAM 0
      - MY (pins east)
      - 16.72
    * - pair channel
      -
-     - 29.7
+     - 22.0
    * - data RAM 1
      - R0 (pins west)
      - 16.72
    * - tag channel
      -
-     - 18.9
+     - 6.0
    * - tag RAM
      - R0 (pins west)
      - 16.72
@@ -522,13 +525,16 @@ The port edge is a long edge and faces the spine. The five RAMs stand upright (8
      - 16.72
    * - pair channel
      -
-     - 29.7
+     - 22.0
    * - data RAM 3
      - R0 (pins west)
      - 16.72
+   * - east end
+     -
+     - 28.8
    * - total
      -
-     - 165.9
+     - 195.2
 
 The slice has 562 pins on its port edge, placed on M5 at an even pitch of 0.29 um in the order of the spine. The ``req`` and ``rsp`` pins come first from the west, then the configuration, release, status, BIST, reset and scan pins, and the ``mreq`` and ``mrsp`` pins take the east part. The clock pin is at the middle.
 

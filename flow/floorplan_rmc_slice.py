@@ -53,16 +53,17 @@ def place(design, block, core):
     halo = float(os.environ["MACRO_HALO"])
 
     # row along the back edge: D0 MY, D1 R0 facing it, tag R0 facing D1's back, D2 MY, D3 R0 facing it
-    pair = float(os.environ["PAIR_CHANNEL"])
-    tag = float(os.environ["TAG_CHANNEL"])
+    # channels keep their set widths; the rest of the width lies at the row's two ends, open to the front strip,
+    # so that logic which serves no RAM pin is not shut in between the RAMs and wired across them on M6
+    pair_channel = float(os.environ["PAIR_CHANNEL"])
+    tag_channel = float(os.environ["TAG_CHANNEL"])
     back_gap = 2 * halo
-    free = (core[2] - core[0]) - 5 * width - back_gap
-    scale = free / (2 * pair + tag)
-    pair_channel = pair * scale
-    tag_channel = tag * scale
+    end = ((core[2] - core[0]) - 5 * width - 2 * pair_channel - tag_channel - back_gap) / 2
+    if end < 0:
+        raise SystemExit("floorplan: the RAM row does not fit the core")
     # place_macro rounds up to the m4 pitch, so round down first to stay inside the core
     y = math.floor((core[3] - height) / 0.048) * 0.048
-    x = core[0]
+    x = core[0] + math.floor(end / 0.048) * 0.048
     row = [(data[0], "MY", pair_channel), (data[1], "R0", tag_channel), (rams["tag"], "R0", back_gap),
            (data[2], "MY", pair_channel), (data[3], "R0", 0)]
     for inst, orient, gap in row:
@@ -71,7 +72,7 @@ def place(design, block, core):
         inst.setPlacementStatus("FIRM")
         print(f"floorplan: {inst.getName()} {orient} at {x:.3f} {y:.3f}")
         x += width + gap
-    print(f"floorplan: pair channels {pair_channel:.2f} um, tag channel {tag_channel:.2f} um")
+    print(f"floorplan: pair channels {pair_channel:.2f} um, tag channel {tag_channel:.2f} um, row ends {end:.2f} um")
 
     # ports on the front edge, grouped by interface
     ports = [p.getName() for p in block.getBTerms() if p.getSigType() not in ("POWER", "GROUND")]

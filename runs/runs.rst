@@ -23,6 +23,9 @@ rmc_slice  tree       n/r      -31.0       -344.9       +6.9    n/m       n/m   
 rmc_slice  placement  40,737   +2.0        0.0          n/m     n/m       n/m    14,328 um2, 56%   rmc_slice_route.rst
 rmc_slice  tree       40,737   -31.0       -569.1       +4.9    n/m       n/m    15,265 um2, 60%   rmc_slice_route.rst
 rmc_slice  route      40,737   n/m         n/m          n/m     2,153     n/m    15,265 um2, 60%   rmc_slice_route.rst
+rmc_slice  placement  40,737   +0.2        0.0          n/m     34        n/m    14,346 um2, 56%   rmc_slice_floorplan2.rst
+rmc_slice  tree       40,737   -32.4       -119.9       +3.8    n/m       n/m    15,293 um2, 60%   rmc_slice_floorplan2.rst
+rmc_slice  route      40,737   n/m         n/m          n/m     1,175     n/m    15,293 um2, 60%   rmc_slice_floorplan2.rst
 nikau_rmc  synthesis  36,584                                                                        nikau_rmc_synthesis.rst
 nikau_rmc  synthesis  37,078                                                                        nikau_rmc_synthesis.rst
 nikau_rmc  placement  36,584   stopped     stopped      n/m     n/m       n/m    n/a               nikau_rmc_placement.rst
