@@ -8,7 +8,7 @@ The picture is the top after placement (commit 123ba8c, runs/nikau_rmc_placement
 
 ## Status
 
-The design is **not signed off**, and no level is routed yet. Both levels are placed on the derived floorplans with all 24 RAMs and positive setup slack at the slow corner (SS, 0.63 V, 100 C, 5% OCV, RAMs derated 10%, ideal clocks). The slice has been through its clock tree and hold repair (setup -31 ps), and its first global route overflows over data RAM 1 and along its pin edge (runs/rmc_slice_route.rst), which is a floorplan cause still to be fixed. No whole `signoff run` has been made, so every check that needs a routed database stands in `signoff/pending`, with the project's own targets that are not yet met or run.
+The design is **not signed off**, and no level is routed yet. Both levels are placed on the derived floorplans with all 24 RAMs and positive setup slack at the slow corner (SS, 0.63 V, 100 C, 5% OCV, RAMs derated 10%, ideal clocks). The slice has been through its clock tree and hold repair (setup -32 ps with estimated wires), and its global route still overflows in 1,175 gcells after a floorplan fix halved it (runs/rmc_slice_floorplan2.rst). No whole `signoff run` has been made, so every check that needs a routed database stands in `signoff/pending`, with the project's own targets that are not yet met or run.
 
 The RTL is not frozen. Figures marked RTL come from the testbench in Verilator; none rests on a netlist yet.
 
@@ -17,14 +17,14 @@ The RTL is not frozen. Figures marked RTL come from the testbench in Verilator; 
 | Hit latency | at most 12 cycles | 11 cycles | bench `+test=latency`, RTL |
 | Headers per 1,000 cycles | 1,000 | 1,000 (999 with seeds 2 and 5) | bench `+test=workload +seed=1`, RTL |
 | BIST of 24 RAMs | at most 40,000 cycles | 5,139 cycles | bench `+test=bist`, RTL |
-| Slice setup slack after placement, SS | within 5% of 1.0 ns | +2.0 ps, TNS 0 | placement at commit e20dbfe, runs/runs.rst |
+| Slice setup slack after placement, SS | within 5% of 1.0 ns | +0.2 ps, TNS 0 | placement with the floorplan of commit 300100a, runs/rmc_slice_floorplan2.rst |
 | Top setup slack after placement, SS | within 5% of 1.0 ns | +1.2 ps, TNS 0 | placement at commit 123ba8c, runs/nikau_rmc_placement.rst |
 | Slice cells | planned 24,000, ceiling 48,000 | 40,737 (missed: 1.7 times the plan) | synthesis, `MISS_TRACKERS` 8 |
 | Top cells | planned 16,000, ceiling 32,000 | 43,385 (missed: over the ceiling) | synthesis |
 | SLVT share | at most 25% | slice 8.9% (placement), top 9.8% (synthesis) | `scripts/vt_mix.py` |
-| Starting utilization | slice 54%, top 52% | slice 54%, top 52% (placed 56% and 53%) | floorplan |
+| Starting utilization | slice 54%, top 52% | slice 54%, top 52% (placed 56% and 53%) | floorplan, `scripts/check_targets.py` |
 | Scan chains | within 10% of each other | slice 2,437 to 2,438, top 2,307 to 2,308 (5.7%) | placement |
-| Clock insertion and skew | 590 ps, 100 ps across both levels | slice alone 274 to 403 ps, skew 129 ps (missed); top tree not built | slice tree at commit 9cae9fc, runs/rmc_slice_route.rst |
+| Clock insertion and skew | 590 ps, 100 ps across both levels | slice alone: skew 84 ps at the slow corner, which leaves too little for the top; top tree not built | slice tree, runs/rmc_slice_floorplan2.rst |
 | Static IR drop | 3% per rail (slice 1%, top 2%) | not measured | |
 | Line and branch coverage | 90% | 99.1% of lines, 98.6% of branches | `signoff run --only coverage`, CI at commit 9cae9fc |
 | Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | `signoff run --only mutants`, CI at commit 9cae9fc |
