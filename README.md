@@ -71,7 +71,7 @@ Other targets:
 ## Open items and known weaknesses
 
 - No level is routed. The slice's first global route overflowed over data RAM 1, because the stretched channels between the RAMs held logic that serves no RAM pin and its wires crossed the RAMs on M5 and M6. With fixed channels (22 um for a pair, 6 um for the tag RAM) and the spare width at the row's ends, the overflow after the clock tree fell from 2,153 to 1,175 gcells and the slice's skew from 129 to 84 ps (runs/rmc_slice_floorplan2.rst); the rest, mostly vertical M5 in the port strip below the western pair channel, is not yet traced.
-- The slice's own clock insertion and skew already exceed what the two-level budget leaves for it: the tree builder balances gated branches coarsely, 45 clock gates are clocked late to meet their enable setup, and data RAM 3's clock arrives 40 ps late.
+- The slice's own clock skew (84 ps at the slow corner with the present floorplan, 129 ps before it) leaves too little of the 100 ps budget for the top's tree. On the first tree the builder balanced gated branches coarsely, 45 clock gates were clocked late to meet their enable setup, and data RAM 3's clock arrived 40 ps late (runs/rmc_slice_route.rst).
 - Both levels are far above the planned cell counts. The slice is 40,737 cells at the smallest tracker count (8), and the top, with the dispatch queues of 12 that the throughput needs, is 43,385 against a ceiling of 32,000.
 - The workload reaches 1,000 headers per 1,000 cycles with seed 1, and 999 with seeds 2 and 5, where bursts to one slice fill its dispatch queue (runs/bench_throughput.rst).
 - The AXI4 handshake flops at the east edge take the raw `rst_n` from the west edge, about 680 um away. The path met timing at placement by 2 ps before the clock tree. A registered copy would change the reset behaviour at those ports that the specification and the bench require, so it is not applied.
