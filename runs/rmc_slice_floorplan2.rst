@@ -69,3 +69,15 @@ channels 22, 22 and 6 um    -32.4      -119.9     +3.8       1,175        244   
 The overflowing cells over data RAM 1 fell from 1,262 to 127 tracks, and the M6 overflow from 280 to 80. What is
 left is mostly M5 (vertical) in the front strip below the western pair channel and over data RAM 1, which has not
 been traced. The skew of the tree fell from 129.3 to 83.8 ps at the slow corner.
+
+The CI run at commit 300100a placed the slice with this floorplan from a clean checkout and gave the same slack:
+
+.. code-block:: text
+
+   wns 0.2 ps
+   tns 0.0 ps
+   Design area 14346 um^2 56% utilization.
+
+.. image:: rmc_slice_place.png
+
+Macros are grey, flops blue, logic green, buffers orange, clock gates and pins red.
