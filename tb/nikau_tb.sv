@@ -560,6 +560,85 @@ module nikau_tb;
     s_axil_bready = 1'b0;
   endtask
 
+  // the second write is presented once the first is taken, and BREADY of the first is raised after hold edges
+  task automatic lite_write_behind(logic [11:0] first_address, logic [31:0] first_data, logic [11:0] address,
+                                   logic [31:0] data, int hold, output logic [1:0] first_response,
+                                   output logic [1:0] response);
+    bit first_taken;
+    bit first_answered;
+    bit address_done;
+    bit data_done;
+    int held;
+    int edges;
+    lite_abort = 1'b0;
+    first_taken = 1'b0;
+    first_answered = 1'b0;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    first_response = 2'bxx;
+    response = 2'bxx;
+    held = 0;
+    edges = 0;
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = first_address;
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = first_data;
+    s_axil_wstrb = 4'hF;
+    s_axil_bready = 1'b0;
+    forever begin
+      lite_edge();
+      edges++;
+      if (lite_abort) begin
+        break;
+      end
+      if (s_axil_awvalid && lite_awready_seen) begin
+        s_axil_awvalid = 1'b0;
+        address_done = 1'b1;
+      end
+      if (s_axil_wvalid && lite_wready_seen) begin
+        s_axil_wvalid = 1'b0;
+        data_done = 1'b1;
+      end
+
+      // responses
+      if (lite_bvalid_seen && s_axil_bready) begin
+        if (!first_answered) begin
+          first_answered = 1'b1;
+          first_response = lite_bresp_seen;
+        end else begin
+          if (!address_done || !data_done) begin
+            fail($sformatf("lite: write response to %03h before its address and data", address));
+          end
+          response = lite_bresp_seen;
+          break;
+        end
+      end else if (lite_bvalid_seen && !first_answered) begin
+        if (held == hold) begin
+          s_axil_bready = 1'b1;
+        end
+        held++;
+      end
+
+      // second write
+      if (!first_taken && address_done && data_done) begin
+        first_taken = 1'b1;
+        address_done = 1'b0;
+        data_done = 1'b0;
+        s_axil_awvalid = 1'b1;
+        s_axil_awaddr = address;
+        s_axil_wvalid = 1'b1;
+        s_axil_wdata = data;
+      end
+      if (edges > 1000) begin
+        fail($sformatf("lite: write to %03h behind a held response not answered", address));
+        break;
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+  endtask
+
   task automatic lite_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
     bit address_done;
     int edges;
@@ -1607,6 +1686,7 @@ module nikau_tb;
     logic [79:0] k;
     logic [79:0] k2;
     longint start;
+    int reads;
     bring_up($urandom(), random_base());
     memory_latency_min = 20;
     memory_latency_max = 30;
@@ -1724,6 +1804,38 @@ module nikau_tb;
     post(fresh_key_in(2'd2, 8'h4A));
     wait_drained(6000, 1'b0);
     read_expect(REG_STATUS, 32'h40, 32'h40, "FATAL after a spill error");
+    check_counters();
+
+    // the hit that starts a failing refill is the 128th header since the reset, so a stray result of the refill
+    // would find the reorder buffer back at its first entry
+    bring_up($urandom(), random_base());
+    memory_latency_min = 60;
+    memory_latency_max = 80;
+    k = fresh_key_in(2'd3, 8'h6E);
+    post(k);
+    for (int i = 0; i < 4; i++) begin
+      post(fresh_key_in(2'd3, 8'h6E));
+    end
+    for (int i = 0; i < 127; i++) begin
+      send_header(fresh_key_in(2'(i % 3), 8'(i)));
+    end
+    wait_drained();
+    wait_idle("before a refill error");
+    memory_error_kind = MEMORY_ERROR_READ;
+    memory_error_skip = 0;
+    reads = memory_reads;
+    send_header(k);
+    wait_links();
+    start = bench_cycle;
+    while (memory_error_cycle < 0 && bench_cycle < start + 3000) begin
+      cycles(1);
+    end
+    if (memory_error_cycle < 0 || memory_reads != reads + 1) begin
+      fail($sformatf("no refill read was given the error (%0d reads after the hit)", memory_reads - reads));
+    end
+    cycles(100);
+    wait_drained(6000, 1'b0);
+    read_expect(REG_STATUS, 32'h40, 32'h40, "FATAL after a refill error");
     check_counters();
 
     // and clean traffic after another reset
@@ -2133,6 +2245,31 @@ module nikau_tb;
         read_expect(REG_STATUS, 32'h0, 32'h4, {"no clear after a RELEASE write with ", what});
       end
     end
+
+    // a write presented while the one before waits for BREADY, which is held for zero to six edges
+    for (int hold = 0; hold <= 6; hold++) begin
+      logic [11:0] address;
+      logic [31:0] value;
+      logic [31:0] seeds_read;
+      logic [31:0] high_read;
+      logic [1:0] first_response;
+      string what;
+      what = $sformatf("the write response before it held for %0d edge(s)", hold);
+      address = ((hold / 2) % 2) ? REG_SEEDS : REG_OVF_BASE_HI;
+      value = $urandom();
+      read_register(REG_SEEDS, seeds_read);
+      read_register(REG_OVF_BASE_HI, high_read);
+      lite_write_behind(REG_CONTROL, 32'd0, address, value, hold, first_response, response);
+      if (first_response !== RESP_OKAY || response !== RESP_OKAY) begin
+        fail($sformatf("CONTROL and then register %03h written with %s: responses %02b and %02b", address, what,
+                       first_response, response));
+      end
+      wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after a write behind a held response");
+      read_expect(REG_SEEDS, address == REG_SEEDS ? value : seeds_read, '1, {"SEEDS written with ", what});
+      read_expect(REG_OVF_BASE_HI, address == REG_OVF_BASE_HI ? value : high_read, '1,
+                  {"OVF_BASE_HI written with ", what});
+      read_expect(REG_OVF_BASE_LO, 32'h3456_0040, '1, {"OVF_BASE_LO after a write with ", what});
+    end
     write_expect(REG_SEEDS, seeds_now, RESP_OKAY, "seeds restored");
     wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after a seed write");
     write_expect(REG_OVF_BASE_HI, 32'h0000_0012, RESP_OKAY, "base restored");
@@ -2214,7 +2351,7 @@ module nikau_tb;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
 
-    // the watchdogs add up to 245,000 cycles, so twelve runs stay inside the time budget even if all of them stop
+    // the watchdogs add up to 270,000 cycles, so twelve runs stay inside the time budget even if all of them stop
     case (test_name)
       "workload": watchdog_cycles = 25000;
       "latency": watchdog_cycles = 10000;
