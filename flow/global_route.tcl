@@ -53,10 +53,19 @@ puts $summary "hold [format %.1f $hold] ps"
 close $summary
 puts [exec cat $reports/route_global_summary.txt]
 
-# detailed routing starts only with setup nearly met
+# detailed routing starts only with setup nearly met, unless make was given ROUTE_SETUP_WAIVED=1 for a pass that
+# must reach gds as it is
 if {$wns < -$::env(ROUTE_SETUP_LIMIT_PS)} {
-  write_db $out/route_global_failed.odb
-  utl::error FLW 30 "setup [format %.1f $wns] ps after global route, beyond the $::env(ROUTE_SETUP_LIMIT_PS) ps allowed before detailed routing"
+  set message "setup [format %.1f $wns] ps after global route, beyond the $::env(ROUTE_SETUP_LIMIT_PS) ps allowed before detailed routing"
+  if {[info exists ::env(ROUTE_SETUP_WAIVED)] && $::env(ROUTE_SETUP_WAIVED) eq "1"} {
+    utl::warn FLW 33 "$message; waived by ROUTE_SETUP_WAIVED"
+    set summary [open $reports/route_global_summary.txt a]
+    puts $summary "setup limit of $::env(ROUTE_SETUP_LIMIT_PS) ps waived"
+    close $summary
+  } else {
+    write_db $out/route_global_failed.odb
+    utl::error FLW 30 $message
+  }
 }
 
 write_db $out/route_global.odb

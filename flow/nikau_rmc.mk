@@ -40,8 +40,8 @@ nikau_rmc_SETTINGS += ROUTE_ADJUSTMENT=0.25 ROUTE_SETUP_LIMIT_PS=30 ROUTE_ITERAT
 nikau_rmc_SETTINGS += WEST_UNITS="u_ingress u_reorder_buffer u_result_merge" EAST_UNITS="u_list_fetch" \
   WEST_COLUMN_UM=108
 
-# port registers stay in a strip along their pins' edge, the north ones in the top of the central channel
-nikau_rmc_SETTINGS += PORT_STRIP_UM=16
+# no port register strips (PORT_STRIP_UM): the north strip filled the top of the central channel, and 92 cells that
+# global placement had put there could not be legalized out of it (DPL-0036)
 
 # placement times the functional mode; in the flow mode scan_en would reach every scan enable at 1 GHz,
 # a shift path that sign-off times at 10 ns, and its repair would bury the functional paths
