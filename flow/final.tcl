@@ -4,8 +4,16 @@ source $::env(FLOW_DIR)/checks.tcl
 read_libraries slow
 read_db $out/route.odb
 
-# fill every free site, then supplies for the new cells
-filler_placement $::env(FILL_CELLS)
+# fill every free site, then supplies for the new cells; the filler keeps each threshold's implant apart, so every
+# flavour of the fill cells is offered
+set fillers {}
+foreach cell $::env(FILL_CELLS) {
+  regsub {_(L|R|SL)$} $cell {} base
+  foreach flavour {L R SL} {
+    lappend fillers ${base}_$flavour
+  }
+}
+filler_placement [lsort -unique $fillers]
 check_placement -verbose
 global_connect
 check_macros
