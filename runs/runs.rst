@@ -26,6 +26,10 @@ rmc_slice  route      40,737   n/m         n/m          n/m     2,153     n/m   
 rmc_slice  placement  40,737   +0.2        0.0          n/m     34        n/m    14,346 um2, 56%   rmc_slice_floorplan2.rst
 rmc_slice  tree       40,737   -32.4       -119.9       +3.8    n/m       n/m    15,293 um2, 60%   rmc_slice_floorplan2.rst
 rmc_slice  route      40,737   n/m         n/m          n/m     1,175     n/m    15,293 um2, 60%   rmc_slice_floorplan2.rst
+rmc_slice  placement  40,737   +0.2        0.0          n/m     n/m       n/m    14,346 um2, 56%   rmc_slice_first_pass.rst
+rmc_slice  tree       40,737   -32.4       -119.9       +3.8    n/m       n/m    15,293 um2, 60%   rmc_slice_first_pass.rst
+rmc_slice  route      40,737   -162.4      -21,985.9    -10.3   0         n/m    n/m               rmc_slice_first_pass.rst
+rmc_slice  final      40,737   -267.2      -42,894.6    -18.3   0         9,227  15,412 um2, 61%   rmc_slice_first_pass.rst
 nikau_rmc  synthesis  36,584                                                                        nikau_rmc_synthesis.rst
 nikau_rmc  synthesis  37,078                                                                        nikau_rmc_synthesis.rst
 nikau_rmc  placement  36,584   stopped     stopped      n/m     n/m       n/m    n/a               nikau_rmc_placement.rst
@@ -33,6 +37,10 @@ nikau_rmc  placement  37,078   +2.1        0.0          n/m     n/m       n/m   
 nikau_rmc  placement  37,126   +1.6        0.0          n/m     0         n/m    121,685 um2, 53%  nikau_rmc_placement.rst
 nikau_rmc  placement  37,126   +0.5        0.0          n/m     0         n/m    121,725 um2, 53%  nikau_rmc_placement.rst
 nikau_rmc  placement  43,385   +1.2        0.0          n/m     n/m       n/m    120,722 um2, 53%  nikau_rmc_placement.rst
+nikau_rmc  placement  43,388   +1.3        0.0          n/m     n/m       n/m    120,760 um2, 53%  nikau_rmc_first_pass.rst
+nikau_rmc  placement  43,388   +5.9        0.0          n/m     n/m       n/m    120,760 um2, 53%  nikau_rmc_first_pass.rst
+nikau_rmc  tree       43,388   -241.2      -44,292.3    -8,822  n/m       n/m    122,444 um2, 53%  nikau_rmc_first_pass.rst
+nikau_rmc  final      43,388   -197.0      -26,439.7    -721.7  0         0      122,444 um2, 53%  nikau_rmc_first_pass.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the
@@ -40,3 +48,8 @@ Cells are those of the synthesized netlist the run started from (n/r: the clock 
 setup repair; their figures are from before repair. The first slice placement timed the flow mode of the
 constraints (scan_en free); the others time the functional mode. The first top placement stopped on eight
 unconstrained endpoints behind outputs that the slice ties low. n/m: not measured at this stage.
+
+In the first pass (rmc_slice_first_pass.rst and nikau_rmc_first_pass.rst) the route rows give the global route's
+overflow and the final rows the violations that the detailed router left. The top's tree row is in the flow mode,
+where the worst hold is a crossing from ``scan_en`` into ``lite_clk``; its final row is in the functional mode. The
+top's first placement row used views of the placed slice, the second views of the slice after its tree.

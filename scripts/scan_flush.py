@@ -256,8 +256,8 @@ def main():
 
     # the kit models RVT only, so the other thresholds take its cells
     renamed = []
-    for path in files:
-        copy = f"{OUT}/{os.path.basename(path)}"
+    for level, path in zip(("nikau_rmc", "rmc_slice"), files):
+        copy = f"{OUT}/{level}_{os.path.basename(path)}"
         with open(path) as source, open(copy, "w") as target:
             target.write(re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", source.read()))
         renamed.append(copy)
