@@ -1354,9 +1354,13 @@ module nikau_tb;
       nikau_tb_fault::fault_path = path;
       nikau_tb_fault::fault_address = int'($urandom_range(255, 0)) % (fault_bit >= 22 ? 64 : 128);
       nikau_tb_fault::fault_bit = int'($urandom_range(63, 0));
+      nikau_tb_fault::matched = 1'b0;
       nikau_tb_fault::armed = 1'b1;
       run_bist(counted, fail_bits, passed);
       nikau_tb_fault::armed = 1'b0;
+      if (!nikau_tb_fault::matched) begin
+        fail($sformatf("no RAM model whose instance path contains %s read word %0d", path, nikau_tb_fault::fault_address));
+      end
       if (passed || fail_bits != (32'd1 << fault_bit)) begin
         fail($sformatf("BIST with bit %0d of word %0d stuck in %s: BIST_PASS %0d BIST_FAIL %06h, expected %06h",
                        nikau_tb_fault::fault_bit, nikau_tb_fault::fault_address, path, passed, fail_bits,

@@ -1,8 +1,9 @@
 package nikau_tb_fault;
 
-  // a RAM model whose instance path contains fault_path reads fault_bit of fault_address as one
+  // a RAM model whose instance path contains the names of fault_path reads fault_bit of fault_address as one
   // no initial values, because Verilator fails on them in a coverage build of the design without the bench
   bit armed;
+  bit matched;
   string fault_path;
   int fault_address;
   int fault_bit;
@@ -21,21 +22,50 @@ package nikau_tb_fault;
     return result;
   endfunction
 
-  function automatic bit path_matches(string path);
-    string wanted;
+  typedef string names_t[$];
+
+  function automatic names_t path_names(string path);
+    names_t names;
     string plain;
-    int length;
+    int start;
+    plain = plain_path(path);
+    start = 0;
+    for (int i = 0; i <= plain.len(); i++) begin
+      if (i == plain.len() || plain[i] == ".") begin
+        if (i > start) begin
+          names.push_back(plain.substr(start, i - 1));
+        end
+        start = i + 1;
+      end
+    end
+    return names;
+  endfunction
+
+  // the gate simulation of the sign-off command puts u_ in front of every macro instance name
+  function automatic bit name_matches(string name, string wanted);
+    return name == wanted || name == {"u_", wanted};
+  endfunction
+
+  function automatic bit path_matches(string path);
+    names_t wanted;
+    names_t names;
+    bit same;
     if (!armed) begin
       return 1'b0;
     end
-    wanted = plain_path(fault_path);
-    plain = plain_path(path);
-    length = wanted.len();
-    if (length == 0) begin
+    wanted = path_names(fault_path);
+    names = path_names(path);
+    if (wanted.size() == 0) begin
       return 1'b0;
     end
-    for (int i = 0; i + length <= plain.len(); i++) begin
-      if (plain.substr(i, i + length - 1) == wanted) begin
+    for (int first = 0; first + wanted.size() <= names.size(); first++) begin
+      same = 1'b1;
+      for (int i = 0; i < wanted.size(); i++) begin
+        if (!name_matches(names[first + i], wanted[i])) begin
+          same = 1'b0;
+        end
+      end
+      if (same) begin
         return 1'b1;
       end
     end
@@ -47,6 +77,7 @@ package nikau_tb_fault;
     bits = '0;
     if (address == fault_address && path_matches(path)) begin
       bits[fault_bit] = 1'b1;
+      matched = 1'b1;
     end
     return bits;
   endfunction
