@@ -79,13 +79,32 @@ if {$slice_spef ne "none"} {
   }
 }
 
-# every driver annotated, as in sign-off's extraction
+# every driver with a load annotated, as in sign-off's extraction; the tree's dummy loads and tied block outputs
+# drive no net, so nothing can annotate them
 if {$top_spef ne "none" && $slice_spef ne "none"} {
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> count] || $count > 0} {
-    puts "FAIL $mode $corner: [string trimright [lindex [split [string trim $annotation] \n] 0] .] after reading $top_spef and $slice_spef"
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+    puts "FAIL $mode $corner: no annotation report after reading $top_spef and $slice_spef"
+    exit 1
+  }
+  set loaded {}
+  foreach line [lrange [split $annotation \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0)} {
+      lappend loaded $name
+    }
+  }
+  puts "annotation: $listed unannotated drivers, [llength $loaded] of them with loads"
+  if {[llength $loaded] > 0} {
+    puts "FAIL $mode $corner: [llength $loaded] drivers with loads unannotated after reading $top_spef and $slice_spef, first [lrange $loaded 0 4]"
     exit 1
   }
 }
