@@ -69,8 +69,17 @@ module rmc_skid_buffer #(
     end
   end
 
+  // checks wait for a reset, because gate simulation starts every flop at any value
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(push && count == COUNT_BITS'(DEPTH))) else $error("skid buffer overflow");
     end
   end

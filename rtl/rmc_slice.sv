@@ -561,8 +561,17 @@ module rmc_slice #(
 
   assign scan_out = 4'd0;
 
+  // checks wait for a reset, because gate simulation starts every flop at any value
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_on) begin
       assert (!(|((data_read | data_write_b) & data_write))) else $error("data RAM access in stages B and C in one cycle");
     end
   end

@@ -190,8 +190,17 @@ module rmc_slice_output (
 
   assign busy = count != 3'd0 || held_valid || rsp_valid || mreq_valid;
 
+  // checks wait for a reset, because gate simulation starts every flop at any value
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(queue_push && count == 3'(DEPTH))) else $error("response queue overflow");
       assert (!(write_back_valid && tracker_valid)) else $error("two memory requests in one cycle");
     end

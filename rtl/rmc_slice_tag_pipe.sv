@@ -332,8 +332,17 @@ module rmc_slice_tag_pipe
 
   assign busy = stage_b.valid || stage_c.valid || clearing || (|buffer_valid);
 
+  // checks wait for a reset, because gate simulation starts every flop at any value
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(needs_tag && buffer_pop)) else $error("tag RAM read and buffered write in one cycle");
       assert (!(stage_b.valid && stage_b.op != OP_RELEASE && tag_rdata[127:TAG_BITS] != '0)) else $error("tag word with nonzero spare bits");
       assert (!(tag_push && buffer_in == '0)) else $error("tag write buffer overflow");
