@@ -53,7 +53,7 @@ simulate() {
       -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
       --x-initial unique --x-assign unique --top-module nikau_tb --Mdir "$out/$name/obj" -o bench \
       rtl/rmc_pkg.sv tb/nikau_tb_fault.sv tb/nikau_tb_pkg.sv "$out/$name/top.v" "$out/$name/slice.v" macros/*.sv \
-      "$cells" sim/ICGx1_ASAP7_75t_R.sv tb/nikau_tb_memory.sv tb/nikau_tb.sv \
+      "$cells" sim/ICGx1_ASAP7_75t_R.sv sim/ICGx2_ASAP7_75t_R.sv tb/nikau_tb_memory.sv tb/nikau_tb.sv \
       >"$out/$name/build.log" 2>&1; then
     grep -m 10 '%Error' "$out/$name/build.log"
     fail "$name: verilator stopped (log $out/$name/build.log)"

@@ -22,23 +22,40 @@ package nikau_tb_fault;
     return result;
   endfunction
 
-  typedef string names_t[$];
-
-  function automatic names_t path_names(string path);
-    names_t names;
-    string plain;
+  // names are taken one at a time, since Icarus stops on functions that return a queue
+  function automatic int name_count(string plain);
+    int count;
     int start;
-    plain = plain_path(path);
+    count = 0;
     start = 0;
     for (int i = 0; i <= plain.len(); i++) begin
       if (i == plain.len() || plain[i] == ".") begin
         if (i > start) begin
-          names.push_back(plain.substr(start, i - 1));
+          count++;
         end
         start = i + 1;
       end
     end
-    return names;
+    return count;
+  endfunction
+
+  function automatic string name_at(string plain, int index);
+    int count;
+    int start;
+    count = 0;
+    start = 0;
+    for (int i = 0; i <= plain.len(); i++) begin
+      if (i == plain.len() || plain[i] == ".") begin
+        if (i > start) begin
+          if (count == index) begin
+            return plain.substr(start, i - 1);
+          end
+          count++;
+        end
+        start = i + 1;
+      end
+    end
+    return "";
   endfunction
 
   // the gate simulation of the sign-off command puts u_ in front of every macro instance name
@@ -47,21 +64,25 @@ package nikau_tb_fault;
   endfunction
 
   function automatic bit path_matches(string path);
-    names_t wanted;
-    names_t names;
+    string wanted;
+    string plain;
+    int wanted_count;
+    int count;
     bit same;
     if (!armed) begin
       return 1'b0;
     end
-    wanted = path_names(fault_path);
-    names = path_names(path);
-    if (wanted.size() == 0) begin
+    wanted = plain_path(fault_path);
+    plain = plain_path(path);
+    wanted_count = name_count(wanted);
+    count = name_count(plain);
+    if (wanted_count == 0) begin
       return 1'b0;
     end
-    for (int first = 0; first + wanted.size() <= names.size(); first++) begin
+    for (int first = 0; first + wanted_count <= count; first++) begin
       same = 1'b1;
-      for (int i = 0; i < wanted.size(); i++) begin
-        if (!name_matches(names[first + i], wanted[i])) begin
+      for (int i = 0; i < wanted_count; i++) begin
+        if (!name_matches(name_at(plain, first + i), name_at(wanted, i))) begin
           same = 1'b0;
         end
       end
