@@ -43,3 +43,50 @@ record         no row for the slice in runs/signoff.csv
 
 Mutants at the slice's own draw: the check passed, with four survivors (a BIST clear compare in a collar, a stuck key
 match in the trackers, and two constant bits in the trackers' credit and error memories).
+
+Project scripts
+---------------
+
+Run on the first pass of both levels, from the project's root:
+
+===============================================  ======  ==================================================================
+Script                                           Result  Figures
+===============================================  ======  ==================================================================
+``python3 scripts/vt_mix.py`` on each final.odb  pass    slice 7,982 of 51,597 cells SLVT (15.5%), top 5,472 of 60,521 (9.0%)
+``sta -exit scripts/flat_timing.tcl``            fail    see below
+``sta -exit scripts/clock_tree.tcl``             fail    55,181 clock pins, 582.2 to 1,232.9 ps at the slow corner, skew 650.7 ps
+``python3 scripts/scan_flush.py``                fail    21 of 23 chains flush; chains 20 and 21 show the pattern 12 and 63 shifts early
+``bash scripts/four_state.sh``                   pass    RTL and the synthesized netlists of both levels, no control output unknown after reset
+``bash scripts/bist_netlist.sh``                 pass    on the synthesized and on the routed netlists of both levels, BIST names ``u_slice1.g_data_ram[1]`` (BIST_FAIL bit 7) and passes once the fault is removed
+``python3 scripts/ir_sum.py``                    see     below
+===============================================  ======  ==================================================================
+
+Flat timing read both levels' final netlists with the flow's extracted parasitics (``final.spef`` of each level; the
+sign-off runs keep no parasitics), one session for each mode and corner:
+
+.. code-block:: text
+
+   FAIL func  slow setup WNS   -267.2 TNS  -193964.3  hold WNS   -415.8 TNS   -54050.6 (ps)
+   FAIL func  fast setup WNS     26.2 TNS        0.0  hold WNS   -318.3 TNS   -67538.8 (ps)
+   FAIL shift slow setup WNS   5216.8 TNS        0.0  hold WNS   -146.7 TNS   -19674.6 (ps)
+   FAIL shift fast setup WNS   5423.2 TNS        0.0  hold WNS   -118.3 TNS   -22401.9 (ps)
+   FAIL bist  slow setup WNS   -267.2 TNS  -193964.3  hold WNS   -415.8 TNS   -54050.6 (ps)
+   FAIL bist  fast setup WNS     26.2 TNS        0.0  hold WNS   -318.3 TNS   -67538.8 (ps)
+
+Its first run counted 3,153 unannotated drivers and stopped. All of them drive no net (1,365 dummy loads of the
+top's tree, 447 of the slice's, and the slices' tied outputs ``rsp_data[63:60]``), so the script now counts only
+drivers with loads. With a foreign SPEF for the slices it still refuses: 209,736 loaded drivers unannotated.
+
+The clock script's latest pins are AXI4-Lite registers behind the clock divider (1,232.9 ps), its earliest the
+flops of slice 3's output queue (582.2 ps).
+
+The scan flush shifts a marked pattern through all 23 chains of the assembled routed netlists at once (Icarus, cells
+without delay). The slices' 16 chains (2,437 and 2,438 flops) and five of the top's seven (2,307 and 2,308) show it
+after exactly their length. Chains 20 and 21 show it after 2,295 and 2,244 shifts in place of 2,307, so 12 and 63
+flops on them take a bit a cycle early. The cause is not traced; in a simulation without delays, a flop whose clock
+passes one more gate than its neighbour's in the chain takes that neighbour's new value, and the chains are stitched
+by location without lockup latches. Its first run stopped: ``vvp`` crashed on the fault hook's functions that
+returned a queue, which the bench package now avoids.
+
+The BIST run on the routed netlists first stopped on the ICGx2 clock gates that the flow sizes the gates to, which
+had no model for the simulation; the script now reads one.

@@ -8,26 +8,28 @@ The picture is the top after placement (commit 123ba8c, runs/nikau_rmc_placement
 
 ## Status
 
-The design is **not signed off**, and no level is routed yet. Both levels are placed on the derived floorplans with all 24 RAMs and positive setup slack at the slow corner (SS, 0.63 V, 100 C, 5% OCV, RAMs derated 10%, ideal clocks). The slice has been through its clock tree and hold repair (setup -32 ps with estimated wires), and its global route still overflows in 1,175 gcells after a floorplan fix halved it (runs/rmc_slice_floorplan2.rst). No whole `signoff run` has been made, so every check that needs a routed database stands in `signoff/pending`, with the project's own targets that are not yet met or run.
+The design is **not signed off**. Both levels have been through a first pass to GDS, with the timing and routing far from closed, and each has been judged by a whole `signoff run` (runs/signoff.rst). The slice's router left 9,227 violations in one corner, where 148 of the 256 per-set clock gates crowd together, and its setup on the extracted layout misses by 267 ps at the slow corner (runs/rmc_slice_first_pass.rst). The top was built against the slice's views from its clock tree stage, routed in six detailed-route iterations, and judged against the routed slice's views (runs/nikau_rmc_first_pass.rst). Every check that fails stands in `signoff/pending` with its figure.
 
-The RTL is not frozen. Figures marked RTL come from the testbench in Verilator; none rests on a netlist yet.
+The RTL is not frozen: the runs call for RTL changes (the slice's stage C path from the data RAMs through the key compare to the trackers is about 860 ps at the slow corner, and the per-set clock gates crowd the router). Figures marked RTL come from the testbench in Verilator.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit latency | at most 12 cycles | 11 cycles | bench `+test=latency`, RTL |
-| Headers per 1,000 cycles | 1,000 | 1,000 (999 with seeds 2 and 5) | bench `+test=workload +seed=1`, RTL |
-| BIST of 24 RAMs | at most 40,000 cycles | 5,139 cycles | bench `+test=bist`, RTL |
-| Slice setup slack after placement, SS | within 5% of 1.0 ns | +0.2 ps, TNS 0 | placement with the floorplan of commit 300100a, runs/rmc_slice_floorplan2.rst |
-| Top setup slack after placement, SS | within 5% of 1.0 ns | +1.2 ps, TNS 0 | placement at commit 123ba8c, runs/nikau_rmc_placement.rst |
-| Slice cells | planned 24,000, ceiling 48,000 | 40,737 (missed: 1.7 times the plan) | synthesis, `MISS_TRACKERS` 8 |
-| Top cells | planned 16,000, ceiling 32,000 | 43,385 (missed: over the ceiling) | synthesis |
-| SLVT share | at most 25% | slice 8.9% (placement), top 9.8% (synthesis) | `scripts/vt_mix.py` |
-| Starting utilization | slice 54%, top 52% | slice 54%, top 52% (placed 56% and 53%) | floorplan, `scripts/check_targets.py` |
-| Scan chains | within 10% of each other | slice 2,437 to 2,438, top 2,307 to 2,308 (5.7%) | placement |
-| Clock insertion and skew | 590 ps, 100 ps across both levels | slice alone: skew 84 ps at the slow corner, which leaves too little for the top; top tree not built | slice tree, runs/rmc_slice_floorplan2.rst |
-| Static IR drop | 3% per rail (slice 1%, top 2%) | not measured | |
-| Line and branch coverage | 90% | 99.1% of lines, 98.6% of branches | `signoff run --only coverage`, CI at commit 9cae9fc |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | `signoff run --only mutants`, CI at commit 9cae9fc |
+| Hit latency | at most 12 cycles | 11 cycles | bench `+test=latency`, RTL, whole slice run (runs/signoff.rst) |
+| Headers per 1,000 cycles | 1,000 | 1,000 (999 with seeds 2 and 5) | bench `+test=workload +seed=1`, RTL, whole slice run |
+| BIST of 24 RAMs | at most 40,000 cycles | 5,139 cycles | bench `+test=bist`, RTL, whole slice run |
+| Slice setup slack, SS | not negative | placed +0.2 ps; extracted -267.2 ps (missed) | placement and whole slice run, runs/rmc_slice_first_pass.rst |
+| Top setup slack, SS | not negative | placed +5.9 ps; extracted -197.0 ps in the flow's own report (missed) | runs/nikau_rmc_first_pass.rst |
+| Slice routing | no violation | 9,227 router violations left at one corner (missed) | runs/rmc_slice_first_pass.rst |
+| Top routing | no violation | clean after seven iterations | runs/nikau_rmc_first_pass.rst |
+| Slice cells | planned 24,000, ceiling 48,000 | 40,732 (1.7 times the plan) | whole slice run, synthesis |
+| Top cells | planned 16,000, ceiling 32,000 | 43,388 (missed: over the ceiling) | synthesis, `MISS_TRACKERS` 8 |
+| SLVT share | at most 25% | slice 15.5%, top 9.0% of the routed cells | `scripts/vt_mix.py` on both final databases |
+| Utilization | slice 54%, top 52% at the start | slice 54%, placed 56%, final 61%; top 52%, placed and final 53% | floorplan and runs table |
+| Scan chains | within 10% of each other | slice 2,437 to 2,438, top 2,307 to 2,308 (5.7%) | placement of the first pass |
+| Clock insertion and skew | 590 ps and 100 ps across both levels | slice alone 256 to 383 ps, skew 126 ps; top sinks 317 to 807 ps, skew 490 ps (missed) | flow final reports, runs/nikau_rmc_first_pass.rst |
+| Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.52% (whole slice run); the sum across levels waits for the top's whole run | `scripts/ir_sum.py` |
+| Line and branch coverage | 90% | 99.1% of lines, 98.6% of branches | `signoff run --only coverage` at commit a9ec35e |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `signoff run --only mutants` at commit a9ec35e |
 
 ## Test
 
@@ -42,7 +44,7 @@ Other targets:
 | `make place-rmc_slice`, `make place-nikau_rmc` | synthesis, floorplan and placement of a level |
 | `make views-rmc_slice` | the slice's LEF and Liberty for the top |
 | `make cts-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | clock tree, routing, and fill, netlist and GDS of a level |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on both levels and the project's scripts (outside CI; not yet run) |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on both levels and the project's scripts (outside CI). It stops at the slice's setup gate before detailed routing unless given `ROUTE_SETUP_WAIVED=1`, and has not been run as one command; the first pass ran its steps one at a time (runs/signoff.rst) |
 | `make model` | the Murphi models of the message protocol and of the slice pipeline (outside CI) |
 | `make test-model` | the Python reference model's tests |
 
@@ -70,11 +72,19 @@ Other targets:
 
 ## Open items and known weaknesses
 
-- No level is routed. The slice's first global route overflowed over data RAM 1, because the stretched channels between the RAMs held logic that serves no RAM pin and its wires crossed the RAMs on M5 and M6. With fixed channels (22 um for a pair, 6 um for the tag RAM) and the spare width at the row's ends, the overflow after the clock tree fell from 2,153 to 1,175 gcells and the slice's skew from 129 to 84 ps (runs/rmc_slice_floorplan2.rst); the rest, mostly vertical M5 in the port strip below the western pair channel, is not yet traced.
-- The slice's own clock skew (84 ps at the slow corner with the present floorplan, 129 ps before it) leaves too little of the 100 ps budget for the top's tree. On the first tree the builder balanced gated branches coarsely, 45 clock gates were clocked late to meet their enable setup, and data RAM 3's clock arrived 40 ps late (runs/rmc_slice_route.rst).
-- Both levels are far above the planned cell counts. The slice is 40,737 cells at the smallest tracker count (8), and the top, with the dispatch queues of 12 that the throughput needs, is 43,385 against a ceiling of 32,000.
+- Slice routing. Detailed routing leaves 9,227 violations in a 60 x 40 um box at the slice's south-west corner, where placement puts 148 of the 256 per-set clock gates of the set state beside their decoder (runs/rmc_slice_first_pass.rst). The global route showed no overflow only because its layer adjustment of 0.15 leaves the router 85% of each layer. The same corner gives the slice's DRC and LVS failures. The next pass has to spread these gates or use fewer of them.
+- Slice timing. Setup misses by 267 ps at the slow corner on the extracted layout. The worst paths run from the data RAMs' read data through the key compare and the way choice to the trackers and `rsp_data`, about 860 ps of logic at the slow corner; skew grew from 84 ps (tree, estimated) to 126 ps (extracted).
+- Top clock tree. The builder balances the top's registers against the slices' internal insertion (334 ps in the view) with 234 delay buffers, so the top's registers arrive at up to 807 ps and the slices' flops at 620 ps or later: above the 590 ps cap, with 490 ps of skew at the top (runs/nikau_rmc_first_pass.rst). The `lite_clk` latency reads 1,242 ps at the fast corner in the flow, which gives hold misses of up to 737 ps on scan inputs of AXI4-Lite registers fed from `clk` registers.
+- The top of the first pass was placed and given its tree on the slice's views from its tree stage, not from the routed slice, and its global route, detailed route and final stage were run by hand with the committed scripts after the route stage's repair was stopped. `make` would place it again for the routed slice's views.
+- The first pass went past the flow's setup gate before detailed routing (`ROUTE_SETUP_WAIVED=1`), and the slice's route ran six iterations in place of the 64 that `ROUTE_ITERATIONS` sets, by hand.
+- Gate-level BIST. In the slice's whole run the BIST run with a fault in data RAM 1 of slice 1 saw no fault on the slice's netlists, because sign-off's gate simulation renames each RAM instance and the bench's fault hook did not recognise it. The hook now matches whole names and the renamed ones; `scripts/bist_netlist.sh` names the faulty RAM on the synthesized and on the routed netlists of both levels. The slice's gate simulation has not been run again in sign-off.
+- Top gate simulation. All 24 runs stopped at the first clock edges on the slices' assertions, which were enabled before the reset had reached the slices. The assertions now wait for a reset; the runs then passed on both netlists outside sign-off, and have not been run again in sign-off.
+- The top's final netlist is proved equal to its synthesized netlist, but sign-off's comparison with the RTL finds 31 of 621 outputs, 11,969 of 15,878 registers' next states and 718 of 2,126 slice inputs different. The cause is not traced.
+- Scan flush. `scripts/scan_flush.py` flushes 21 of the 23 chains of the assembled routed netlists. On the top's chains 20 and 21 the pattern comes out 12 and 63 shifts early; the chains are stitched by location without lockup latches, and the cause is not traced (runs/signoff.rst).
+- Both levels are far above the planned cell counts. The slice is 40,732 cells at the smallest tracker count (8), and the top, with the dispatch queues of 12 that the throughput needs, is 43,388 against a ceiling of 32,000.
 - The workload reaches 1,000 headers per 1,000 cycles with seed 1, and 999 with seeds 2 and 5, where bursts to one slice fill its dispatch queue (runs/bench_throughput.rst).
-- The AXI4 handshake flops at the east edge take the raw `rst_n` from the west edge, about 680 um away. The path met timing at placement by 2 ps before the clock tree. A registered copy would change the reset behaviour at those ports that the specification and the bench require, so it is not applied.
-- Surviving mutants: an inverted term in the slice's append response (a spill that ends with an error), the held AXI4-Lite write address bit 3, a collar observation flop (seen only in scan mode) and a collar read enable (no functional effect).
-- The project's scripts for flat timing, clock insertion and skew across levels, IR sum and BIST on netlists exist and refuse their bad inputs, but have not run on routed levels. The scan flush passed on the placed netlists of the earlier four-chain top, and the four-state check passes on the RTL.
+- The AXI4 handshake flops at the east edge take the raw `rst_n` from the west edge, about 680 um away. A registered copy would change the reset behaviour at those ports that the specification and the bench require, so it is not applied.
+- Surviving mutants of the top's draw: a collar observation flop, seen only in scan mode, and the header RAM's read enable, which changes no result (tb/README.rst). At the slice's own draw four survive: a BIST clear compare in a collar, a stuck key match in the trackers, and two constant bits of the trackers' credit and error memories.
+- No run reaches the slice's append path for a posting that finds a free way beside a full overflow list (`rmc_slice_match.sv` lines 428 to 474 are not covered); it may be unreachable, which has not been shown.
+- The specification does not say whether a RELEASE counts as an operation for the idle rule: a write of SEEDS just after a RELEASE can be refused with SLVERR while the engine is briefly busy.
 - `make model` runs the two Murphi models and twelve counterexample variants outside CI; the message model took 187 s (8,784,867 states) and the pipeline model 187 s (2,577,127 states), both without error, at commit e398c6f. The models leave out a second set with per-set counts and fingerprint collisions (model/README.rst).
