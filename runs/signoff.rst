@@ -90,3 +90,40 @@ returned a queue, which the bench package now avoids.
 
 The BIST run on the routed netlists first stopped on the ICGx2 clock gates that the flow sizes the gates to, which
 had no model for the simulation; the script now reads one.
+
+nikau_rmc
+---------
+
+``signoff run signoff/nikau_rmc.toml -j 8 --record --out build/signoff/nikau_rmc`` on the first pass of
+runs/nikau_rmc_first_pass.rst was started after the slice's run. It had not ended when this record was written, 70
+minutes in, with the DRC deck still running on the 458 MB GDS; the timing, power, IR, routing, macro, levels and
+record checks had not reported. The checks that had reported:
+
+=============  ======  ===========================================================================================
+Check          Result  Items that failed
+=============  ======  ===========================================================================================
+lock           pass
+size           pass    cells inside ``rmc_slice`` are not counted
+design         pass
+bench          pass
+coverage       pass
+mutants        pass
+equiv          fail    only the pending row, which said the top was not routed; the row is removed
+antenna        fail    only the pending row; removed (the kit has no antenna rules)
+grid           fail    only the pending row; removed
+placement      fail    only the pending row; removed
+structure      open    40 constant outputs not listed: ``dma_data[14]``, ``dma_data[15]``, ``m_axi_araddr[0]`` to
+                       ``[2]`` and 35 more
+gatesim        open    0 of 24: every run stopped at 1 ns on the slices' assertions (``tag word with nonzero spare
+                       bits``), before the reset had reached the slices
+rtl            open    31 of 621 outputs, 11,969 of 15,878 registers' next states and 718 of 2,126 slice inputs
+                       differ from the RTL
+crossings      open    12 crossings from the slices' tied outputs (``mreq_tracker[4]``, ``rsp_data[3]``), which
+                       have no arc in the slice's view
+lvs            open    4 shorts: ``scan_in[21]`` with ``scan_out[14]``, ``scan_out[5]`` and the inside of
+                       ``u_slice3``; ``lite_phase`` with ``s_axil_wdata`` bits; VDD with VSS and two signal nets; a
+                       net with the inside of ``u_slice2``
+=============  ======  ===========================================================================================
+
+The gate simulation's assertions were changed afterwards to wait for a reset. The runs then passed on both netlists
+outside sign-off (48 of 48 each, runs of the synthesized and the final netlist with the slices as RTL).

@@ -2,13 +2,13 @@
 
 Nikau-RMC is the rendezvous match engine of a supercomputer NIC. Arriving message headers (context, source, tag) are matched against receives that the host has posted, and one result for each header leaves for the DMA engine in arrival order. Posted receives are held in a four-way, 256-set cache in each of four hardened slices (`rmc_slice`), backed by overflow segments in host memory that the top (`nikau_rmc`) reads and writes over an AXI4 master. The design has 24 SRAMs and is built in ASAP7 at 1.0 GHz with the project's own Yosys and OpenROAD flow.
 
-![Top level after placement](runs/nikau_rmc_place.png)
+![Top level after its first pass to GDS](runs/nikau_rmc_final.png)
 
-The picture is the top after placement (commit 123ba8c, runs/nikau_rmc_placement.rst): the four slices in a 2 x 2 array around the spine (grey), the reorder buffer RAMs west and the staging RAMs east, flops blue and logic green.
+The picture is the routed top of the first pass (runs/nikau_rmc_first_pass.rst): the four slices in a 2 x 2 array around the spine (grey), the reorder buffer RAMs west and the staging RAMs east, flops blue, logic green and buffers orange.
 
 ## Status
 
-The design is **not signed off**. Both levels have been through a first pass to GDS, with the timing and routing far from closed, and each has been judged by a whole `signoff run` (runs/signoff.rst). The slice's router left 9,227 violations in one corner, where 148 of the 256 per-set clock gates crowd together, and its setup on the extracted layout misses by 267 ps at the slow corner (runs/rmc_slice_first_pass.rst). The top was built against the slice's views from its clock tree stage, routed in six detailed-route iterations, and judged against the routed slice's views (runs/nikau_rmc_first_pass.rst). Every check that fails stands in `signoff/pending` with its figure.
+The design is **not signed off**. Both levels have been through a first pass to GDS, with the timing and the slice's routing far from closed. The slice has been judged by a whole `signoff run`; the top's whole run was still in its DRC deck when this was written, and 15 of its checks had reported (runs/signoff.rst). The slice's router left 9,227 violations in one corner, where 148 of the 256 per-set clock gates crowd together, and its setup on the extracted layout misses by 267 ps at the slow corner (runs/rmc_slice_first_pass.rst). The top was built against the slice's views from its clock tree stage, routed clean in seven detailed-route iterations, and given its final stage against the routed slice's views (runs/nikau_rmc_first_pass.rst). Every check that fails stands in `signoff/pending` with its figure.
 
 The RTL is not frozen: the runs call for RTL changes (the slice's stage C path from the data RAMs through the key compare to the trackers is about 860 ps at the slow corner, and the per-set clock gates crowd the router). Figures marked RTL come from the testbench in Verilator.
 
