@@ -2,195 +2,202 @@
 # where the NIC's bumps will stand
 [power.sources]
 VDD = [
-  ["M9", 7.16, 25],
-  ["M9", 7.16, 75],
-  ["M9", 7.16, 125],
-  ["M9", 7.16, 175],
-  ["M9", 7.16, 225],
-  ["M9", 7.16, 275],
-  ["M9", 7.16, 325],
-  ["M9", 32.16, 25],
-  ["M9", 32.16, 75],
-  ["M9", 32.16, 125],
-  ["M9", 32.16, 175],
-  ["M9", 32.16, 225],
-  ["M9", 32.16, 275],
-  ["M9", 32.16, 325],
-  ["M9", 57.16, 25],
-  ["M9", 57.16, 75],
-  ["M9", 57.16, 125],
-  ["M9", 57.16, 175],
-  ["M9", 57.16, 225],
-  ["M9", 57.16, 275],
-  ["M9", 57.16, 325],
-  ["M9", 82.16, 25],
-  ["M9", 82.16, 75],
-  ["M9", 82.16, 125],
-  ["M9", 82.16, 175],
-  ["M9", 82.16, 225],
-  ["M9", 82.16, 275],
-  ["M9", 82.16, 325],
-  ["M9", 107.16, 25],
-  ["M9", 107.16, 75],
-  ["M9", 107.16, 125],
-  ["M9", 107.16, 175],
-  ["M9", 107.16, 225],
-  ["M9", 107.16, 275],
-  ["M9", 107.16, 325],
-  ["M9", 132.16, 25],
-  ["M9", 132.16, 75],
-  ["M9", 132.16, 125],
-  ["M9", 132.16, 175],
-  ["M9", 132.16, 225],
-  ["M9", 132.16, 275],
-  ["M9", 132.16, 325],
-  ["M9", 157.16, 25],
-  ["M9", 157.16, 75],
-  ["M9", 157.16, 125],
-  ["M9", 157.16, 175],
-  ["M9", 157.16, 225],
-  ["M9", 157.16, 275],
-  ["M9", 157.16, 325],
-  ["M9", 182.16, 25],
-  ["M9", 182.16, 75],
-  ["M9", 182.16, 125],
-  ["M9", 182.16, 175],
-  ["M9", 182.16, 225],
-  ["M9", 182.16, 275],
-  ["M9", 182.16, 325],
-  ["M9", 207.16, 25],
-  ["M9", 207.16, 75],
-  ["M9", 207.16, 125],
-  ["M9", 207.16, 175],
-  ["M9", 207.16, 225],
-  ["M9", 207.16, 275],
-  ["M9", 207.16, 325],
-  ["M9", 232.16, 25],
-  ["M9", 232.16, 75],
-  ["M9", 232.16, 125],
-  ["M9", 232.16, 175],
-  ["M9", 232.16, 225],
-  ["M9", 232.16, 275],
-  ["M9", 232.16, 325],
-  ["M9", 257.16, 25],
-  ["M9", 257.16, 75],
-  ["M9", 257.16, 125],
-  ["M9", 257.16, 175],
-  ["M9", 257.16, 225],
-  ["M9", 257.16, 275],
-  ["M9", 257.16, 325],
-  ["M9", 282.16, 25],
-  ["M9", 282.16, 75],
-  ["M9", 282.16, 125],
-  ["M9", 282.16, 175],
-  ["M9", 282.16, 225],
-  ["M9", 282.16, 275],
-  ["M9", 282.16, 325],
-  ["M9", 307.16, 25],
-  ["M9", 307.16, 75],
-  ["M9", 307.16, 125],
-  ["M9", 307.16, 175],
-  ["M9", 307.16, 225],
-  ["M9", 307.16, 275],
-  ["M9", 307.16, 325],
-  ["M9", 332.16, 25],
-  ["M9", 332.16, 75],
-  ["M9", 332.16, 125],
-  ["M9", 332.16, 175],
-  ["M9", 332.16, 225],
-  ["M9", 332.16, 275],
-  ["M9", 332.16, 325],
-  ["M9", 357.16, 25],
-  ["M9", 357.16, 75],
-  ["M9", 357.16, 125],
-  ["M9", 357.16, 175],
-  ["M9", 357.16, 225],
-  ["M9", 357.16, 275],
-  ["M9", 357.16, 325],
-  ["M9", 382.16, 25],
-  ["M9", 382.16, 75],
-  ["M9", 382.16, 125],
-  ["M9", 382.16, 175],
-  ["M9", 382.16, 225],
-  ["M9", 382.16, 275],
-  ["M9", 382.16, 325],
-  ["M9", 407.16, 25],
-  ["M9", 407.16, 75],
-  ["M9", 407.16, 125],
-  ["M9", 407.16, 175],
-  ["M9", 407.16, 225],
-  ["M9", 407.16, 275],
-  ["M9", 407.16, 325],
-  ["M9", 432.16, 25],
-  ["M9", 432.16, 75],
-  ["M9", 432.16, 125],
-  ["M9", 432.16, 175],
-  ["M9", 432.16, 225],
-  ["M9", 432.16, 275],
-  ["M9", 432.16, 325],
-  ["M9", 457.16, 25],
-  ["M9", 457.16, 75],
-  ["M9", 457.16, 125],
-  ["M9", 457.16, 175],
-  ["M9", 457.16, 225],
-  ["M9", 457.16, 275],
-  ["M9", 457.16, 325],
-  ["M9", 482.16, 25],
-  ["M9", 482.16, 75],
-  ["M9", 482.16, 125],
-  ["M9", 482.16, 175],
-  ["M9", 482.16, 225],
-  ["M9", 482.16, 275],
-  ["M9", 482.16, 325],
-  ["M9", 507.16, 25],
-  ["M9", 507.16, 75],
-  ["M9", 507.16, 125],
-  ["M9", 507.16, 175],
-  ["M9", 507.16, 225],
-  ["M9", 507.16, 275],
-  ["M9", 507.16, 325],
-  ["M9", 532.16, 25],
-  ["M9", 532.16, 75],
-  ["M9", 532.16, 125],
-  ["M9", 532.16, 175],
-  ["M9", 532.16, 225],
-  ["M9", 532.16, 275],
-  ["M9", 532.16, 325],
-  ["M9", 557.16, 25],
-  ["M9", 557.16, 75],
-  ["M9", 557.16, 125],
-  ["M9", 557.16, 175],
-  ["M9", 557.16, 225],
-  ["M9", 557.16, 275],
-  ["M9", 557.16, 325],
-  ["M9", 582.16, 25],
-  ["M9", 582.16, 75],
-  ["M9", 582.16, 125],
-  ["M9", 582.16, 175],
-  ["M9", 582.16, 225],
-  ["M9", 582.16, 275],
-  ["M9", 582.16, 325],
-  ["M9", 607.16, 25],
-  ["M9", 607.16, 75],
-  ["M9", 607.16, 125],
-  ["M9", 607.16, 175],
-  ["M9", 607.16, 225],
-  ["M9", 607.16, 275],
-  ["M9", 607.16, 325],
-  ["M9", 632.16, 25],
-  ["M9", 632.16, 75],
-  ["M9", 632.16, 125],
-  ["M9", 632.16, 175],
-  ["M9", 632.16, 225],
-  ["M9", 632.16, 275],
-  ["M9", 632.16, 325],
-  ["M9", 657.16, 25],
-  ["M9", 657.16, 75],
-  ["M9", 657.16, 125],
-  ["M9", 657.16, 175],
-  ["M9", 657.16, 225],
-  ["M9", 657.16, 275],
-  ["M9", 657.16, 325],
+  ["M9", 8.16, 25],
+  ["M9", 8.16, 75],
+  ["M9", 8.16, 125],
+  ["M9", 8.16, 175],
+  ["M9", 8.16, 225],
+  ["M9", 8.16, 275],
+  ["M9", 8.16, 325],
+  ["M9", 33.16, 25],
+  ["M9", 33.16, 75],
+  ["M9", 33.16, 125],
+  ["M9", 33.16, 175],
+  ["M9", 33.16, 225],
+  ["M9", 33.16, 275],
+  ["M9", 33.16, 325],
+  ["M9", 58.16, 25],
+  ["M9", 58.16, 75],
+  ["M9", 58.16, 125],
+  ["M9", 58.16, 175],
+  ["M9", 58.16, 225],
+  ["M9", 58.16, 275],
+  ["M9", 58.16, 325],
+  ["M9", 83.16, 25],
+  ["M9", 83.16, 75],
+  ["M9", 83.16, 125],
+  ["M9", 83.16, 175],
+  ["M9", 83.16, 225],
+  ["M9", 83.16, 275],
+  ["M9", 83.16, 325],
+  ["M9", 108.16, 25],
+  ["M9", 108.16, 75],
+  ["M9", 108.16, 125],
+  ["M9", 108.16, 175],
+  ["M9", 108.16, 225],
+  ["M9", 108.16, 275],
+  ["M9", 108.16, 325],
+  ["M9", 133.16, 25],
+  ["M9", 133.16, 75],
+  ["M9", 133.16, 125],
+  ["M9", 133.16, 175],
+  ["M9", 133.16, 225],
+  ["M9", 133.16, 275],
+  ["M9", 133.16, 325],
+  ["M9", 158.16, 25],
+  ["M9", 158.16, 75],
+  ["M9", 158.16, 125],
+  ["M9", 158.16, 175],
+  ["M9", 158.16, 225],
+  ["M9", 158.16, 275],
+  ["M9", 158.16, 325],
+  ["M9", 183.16, 25],
+  ["M9", 183.16, 75],
+  ["M9", 183.16, 125],
+  ["M9", 183.16, 175],
+  ["M9", 183.16, 225],
+  ["M9", 183.16, 275],
+  ["M9", 183.16, 325],
+  ["M9", 208.16, 25],
+  ["M9", 208.16, 75],
+  ["M9", 208.16, 125],
+  ["M9", 208.16, 175],
+  ["M9", 208.16, 225],
+  ["M9", 208.16, 275],
+  ["M9", 208.16, 325],
+  ["M9", 233.16, 25],
+  ["M9", 233.16, 75],
+  ["M9", 233.16, 125],
+  ["M9", 233.16, 175],
+  ["M9", 233.16, 225],
+  ["M9", 233.16, 275],
+  ["M9", 233.16, 325],
+  ["M9", 258.16, 25],
+  ["M9", 258.16, 75],
+  ["M9", 258.16, 125],
+  ["M9", 258.16, 175],
+  ["M9", 258.16, 225],
+  ["M9", 258.16, 275],
+  ["M9", 258.16, 325],
+  ["M9", 283.16, 25],
+  ["M9", 283.16, 75],
+  ["M9", 283.16, 125],
+  ["M9", 283.16, 175],
+  ["M9", 283.16, 225],
+  ["M9", 283.16, 275],
+  ["M9", 283.16, 325],
+  ["M9", 308.16, 25],
+  ["M9", 308.16, 75],
+  ["M9", 308.16, 125],
+  ["M9", 308.16, 175],
+  ["M9", 308.16, 225],
+  ["M9", 308.16, 275],
+  ["M9", 308.16, 325],
+  ["M9", 333.16, 25],
+  ["M9", 333.16, 75],
+  ["M9", 333.16, 125],
+  ["M9", 333.16, 175],
+  ["M9", 333.16, 225],
+  ["M9", 333.16, 275],
+  ["M9", 333.16, 325],
+  ["M9", 358.16, 25],
+  ["M9", 358.16, 75],
+  ["M9", 358.16, 125],
+  ["M9", 358.16, 175],
+  ["M9", 358.16, 225],
+  ["M9", 358.16, 275],
+  ["M9", 358.16, 325],
+  ["M9", 383.16, 25],
+  ["M9", 383.16, 75],
+  ["M9", 383.16, 125],
+  ["M9", 383.16, 175],
+  ["M9", 383.16, 225],
+  ["M9", 383.16, 275],
+  ["M9", 383.16, 325],
+  ["M9", 408.16, 25],
+  ["M9", 408.16, 75],
+  ["M9", 408.16, 125],
+  ["M9", 408.16, 175],
+  ["M9", 408.16, 225],
+  ["M9", 408.16, 275],
+  ["M9", 408.16, 325],
+  ["M9", 433.16, 25],
+  ["M9", 433.16, 75],
+  ["M9", 433.16, 125],
+  ["M9", 433.16, 175],
+  ["M9", 433.16, 225],
+  ["M9", 433.16, 275],
+  ["M9", 433.16, 325],
+  ["M9", 458.16, 25],
+  ["M9", 458.16, 75],
+  ["M9", 458.16, 125],
+  ["M9", 458.16, 175],
+  ["M9", 458.16, 225],
+  ["M9", 458.16, 275],
+  ["M9", 458.16, 325],
+  ["M9", 483.16, 25],
+  ["M9", 483.16, 75],
+  ["M9", 483.16, 125],
+  ["M9", 483.16, 175],
+  ["M9", 483.16, 225],
+  ["M9", 483.16, 275],
+  ["M9", 483.16, 325],
+  ["M9", 508.16, 25],
+  ["M9", 508.16, 75],
+  ["M9", 508.16, 125],
+  ["M9", 508.16, 175],
+  ["M9", 508.16, 225],
+  ["M9", 508.16, 275],
+  ["M9", 508.16, 325],
+  ["M9", 533.16, 25],
+  ["M9", 533.16, 75],
+  ["M9", 533.16, 125],
+  ["M9", 533.16, 175],
+  ["M9", 533.16, 225],
+  ["M9", 533.16, 275],
+  ["M9", 533.16, 325],
+  ["M9", 558.16, 25],
+  ["M9", 558.16, 75],
+  ["M9", 558.16, 125],
+  ["M9", 558.16, 175],
+  ["M9", 558.16, 225],
+  ["M9", 558.16, 275],
+  ["M9", 558.16, 325],
+  ["M9", 583.16, 25],
+  ["M9", 583.16, 75],
+  ["M9", 583.16, 125],
+  ["M9", 583.16, 175],
+  ["M9", 583.16, 225],
+  ["M9", 583.16, 275],
+  ["M9", 583.16, 325],
+  ["M9", 608.16, 25],
+  ["M9", 608.16, 75],
+  ["M9", 608.16, 125],
+  ["M9", 608.16, 175],
+  ["M9", 608.16, 225],
+  ["M9", 608.16, 275],
+  ["M9", 608.16, 325],
+  ["M9", 633.16, 25],
+  ["M9", 633.16, 75],
+  ["M9", 633.16, 125],
+  ["M9", 633.16, 175],
+  ["M9", 633.16, 225],
+  ["M9", 633.16, 275],
+  ["M9", 633.16, 325],
+  ["M9", 658.16, 25],
+  ["M9", 658.16, 75],
+  ["M9", 658.16, 125],
+  ["M9", 658.16, 175],
+  ["M9", 658.16, 225],
+  ["M9", 658.16, 275],
+  ["M9", 658.16, 325],
+  ["M9", 683.16, 25],
+  ["M9", 683.16, 75],
+  ["M9", 683.16, 125],
+  ["M9", 683.16, 175],
+  ["M9", 683.16, 225],
+  ["M9", 683.16, 275],
+  ["M9", 683.16, 325],
 ]
 VSS = [
   ["M9", 5.16, 25],
