@@ -1483,6 +1483,55 @@ module nikau_tb;
     check_counters();
   endtask
 
+  // refusals behind a held DMA link
+  task automatic held_refusals();
+    logic [79:0] blocking_key;
+    logic [79:0] filling_key;
+    int blocking_index;
+    int filling_index;
+    int unsigned refused;
+
+    // one diverted set in slice 0 and one in slice 3
+    blocking_key = fresh_key_in(2'd0, 8'h4E);
+    filling_key = fresh_key_in(2'd3, 8'hB2);
+    blocking_index = key_index(blocking_key);
+    filling_index = key_index(filling_key);
+    send_header(blocking_key);
+    send_header(filling_key);
+    wait_drained();
+
+    // the first round is shorter, so that slice 3's result queue starts the second at another entry
+    for (int round = 0; round < 2; round++) begin
+      refused = reference.kinds_seen[KIND_REFUSED];
+      dma_ready_percent = 0;
+
+      // slice 0 fills the DMA register and the record queue
+      for (int i = 0; i < 6; i++) begin
+        post(fresh_key_in(2'd0, 8'h4E));
+      end
+      wait_links();
+      cycles(60);
+
+      // slice 3 then waits in its own queue
+      for (int i = 0; i < (round == 0 ? 5 : 16); i++) begin
+        post(fresh_key_in(2'd3, 8'hB2));
+      end
+      cycles(200);
+
+      dma_ready_percent = 100;
+      wait_drained();
+      if (reference.kinds_seen[KIND_REFUSED] != refused + (round == 0 ? 11 : 22)) begin
+        fail($sformatf("%0d refusals after the DMA link was held in round %0d",
+                       reference.kinds_seen[KIND_REFUSED] - refused, round));
+      end
+    end
+
+    release_set(blocking_index, reference.taken[blocking_index]);
+    release_set(filling_index, reference.taken[filling_index]);
+    wait_idle("after the held DMA link");
+    check_counters();
+  endtask
+
   task automatic test_diversion();
     logic [79:0] k;
     logic [79:0] x;
@@ -1500,6 +1549,7 @@ module nikau_tb;
     bring_up($urandom(), random_base());
     memory_latency_min = 10;
     memory_latency_max = 30;
+    held_refusals();
 
     // eight postings, a ninth refused and a tenth behind it, then a refill
     k = fresh_key_in(2'd0, 8'h21);

@@ -204,6 +204,7 @@ package nikau_tb_pkg;
     int diversion [1024];
     int taken [1024];
     bit spilled [1024];
+    longint record_posting [1024];
     logic [31:0] seeds;
     bit fatal;
 
@@ -239,6 +240,9 @@ package nikau_tb_pkg;
       idle_mark = -1;
       headers.delete();
       postings.delete();
+      for (int i = 0; i < 1024; i++) begin
+        record_posting[i] = -1;
+      end
       header_count = 0;
       posting_count = 0;
     endfunction
@@ -384,6 +388,7 @@ package nikau_tb_pkg;
     function int record(logic [127:0] data, longint cycle, ref string failure);
       expected_header_t head;
       int unsigned handle;
+      int set_index;
       bit found;
       failure = "";
       records_seen++;
@@ -425,6 +430,15 @@ package nikau_tb_pkg;
                               : postings[handle].required ? record_text(postings[handle].failed) : "no record");
           return -1;
         end
+
+        // records of one set leave in posting order
+        set_index = int'(data[5:4]) * 256 + int'(data[13:6]);
+        if (postings[handle].accepted <= record_posting[set_index]) begin
+          failure = $sformatf("%s, posting accepted at cycle %0d, after the record of one accepted at cycle %0d",
+                              record_text(data), postings[handle].accepted, record_posting[set_index]);
+          return -1;
+        end
+        record_posting[set_index] = postings[handle].accepted;
         return -1;
       end
       results_seen++;
