@@ -265,3 +265,25 @@ electrical     open    slew over 320 ps on 50 pins at SS (worst 427.3 ps), 39 at
 Passed: lock, size, structure, placement, grid, design, equiv, lvs, macros, bench, parasitics, corners, coverage,
 crossings, routing, exceptions, constrained, sdc, power (44.6 mW), gatesim (24 of 24), drc, rtl, ir, mutants. Every
 check that is open stands in signoff/pending with these figures.
+
+Slice, third pass rebuilt
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The build folders of the earlier passes were lost with their machine. The slice was built again from the committed
+files at commit 9c189df (``make THREADS=10 final-rmc_slice views-rmc_slice``, 1 hour 54 minutes) and gave the third
+pass's figures at every stage. ``signoff run signoff/rmc_slice.toml -j 4`` then ran on it, beside the top's flow,
+in about an hour, with its own ``--out``; its folder was then moved to ``build/signoff/rmc_slice``, where the top's
+``levels`` check reads it:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rmc_slice (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen,
+   antenna, rebuilt, levels, goals, faults
+   figures: bench_headers_per_kcycle=1000 bench_hit_latency_cycles=11 bench_bist_cycles=5139 synth_cells=46352
+   die_area_um2=27923 core_area_um2=26470 cell_area_um2=8330 wire_length_um=5.361e+05 power_mw=44.593
+   period_ns=1 setup_slack_ns=-0.040023 hold_slack_ns=-0.011094 timed_endpoints=62274 exceptions=4
+
+The open items and their figures are those of the third pass above, to the tenth of a picosecond. The record
+check passed as well, and the mutant check listed seven survivors within its limits: the four of the README and
+three of the control draw (a tracker's error event match, the stage C error in a base segment's release, and
+``clear_q`` in ``stat_clearing``).
