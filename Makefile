@@ -46,6 +46,11 @@ final-$(1): $(BUILD)/$(1)/final.gds
 do-$(1):
 	$$($(1)_ENV) $(openroad) -exit $$(STEP) 2>&1 | tee $(BUILD)/$(1)/logs/$$(basename $$(notdir $$(STEP))).log
 
+# any command with the level's settings, such as the final stage's python steps: make run-LEVEL CMD="..."
+.PHONY: run-$(1)
+run-$(1):
+	$$($(1)_ENV) $$(CMD)
+
 # global route of the placement, a report only
 congestion-$(1): $(BUILD)/$(1)/place.odb
 	$$($(1)_ENV) $(openroad) -exit flow/congestion.tcl 2>&1 | tee $(BUILD)/$(1)/logs/congestion.log

@@ -15,23 +15,25 @@ set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_AD
 pin_access
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 
-# repair on the routed wires
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+# repair on the routed wires, unless ROUTE_REPAIR is 0
+if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
+  estimate_parasitics -global_routing
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 
-estimate_parasitics -global_routing
-report_worst_slack -max
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -skip_last_gasp
-set_dont_use $::env(DONT_USE_CELLS)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
-check_placement -verbose
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
+  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -skip_last_gasp
+  set_dont_use $::env(DONT_USE_CELLS)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
+  check_placement -verbose
+}
 
 # antennas by the technology's rules
 if {[check_antennas -report_file $reports/route_global_antennas.txt]} {

@@ -51,6 +51,11 @@ nikau_rmc_SETTINGS += CTS_NO_INSERTION_DELAY=1
 # routing
 nikau_rmc_SETTINGS += ROUTE_ADJUSTMENT=0.25 ROUTE_SETUP_LIMIT_PS=30 ROUTE_ITERATIONS=64
 
+# no repair at the global route: repair_design put a wire buffer where the legalizer found no site within its reach
+# (DPL-0036, wire32738), and with the router's pin access rerun on each update it had not passed its first progress
+# line after 15 minutes, in both passes. the tree stage's netlist is routed as it is
+nikau_rmc_SETTINGS += ROUTE_REPAIR=0
+
 # registers of the units in each column, which set the columns' widths
 nikau_rmc_SETTINGS += WEST_UNITS="u_ingress u_reorder_buffer u_result_merge" EAST_UNITS="u_list_fetch" \
   WEST_COLUMN_UM=108

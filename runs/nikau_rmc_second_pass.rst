@@ -44,3 +44,70 @@ the raw ``rst_n`` by design and stand at the east edge, about 680 um from the po
 
 Slices and RAMs are grey, flops blue, logic green, buffers orange, clock gates and pins red. The logic gathers in the
 spine and in the west column beside the reorder buffer's RAMs; the list fetch sits by the east staging RAMs.
+
+Clock tree
+----------
+
+The tree was built as in runs/nikau_rmc_clock_tree.rst, now on the routed slice's views. End of
+``flow/cts_hold.tcl`` (flow mode, both corners loaded):
+
+.. code-block:: text
+
+   wns -120.5 ps
+   tns -2671.3 ps
+   hold -62.8 ps
+   clock slow: 16045 sinks, insertion 377.1 to 615.2 ps, skew 238.1 ps
+   clock slow: 4 block clock pins at 226.3 to 226.9 ps, their flops at 432.9 to 540.4 ps by the views; both levels 377.1 to 615.2 ps, skew 238.1 ps
+   clock fast: 16045 sinks, insertion 249.5 to 411.4 ps, skew 161.9 ps
+   clock fast: 4 block clock pins at 151.8 to 152.5 ps, their flops at 284.7 to 372.8 ps by the views; both levels 249.5 to 411.4 ps, skew 161.9 ps
+   Design area 126916 um^2 53% utilization.
+
+The trunk reached the slices' pins at 226 ps, so that the middle of their flops lies 1.2 ps from the register mean
+of 483.4 ps. The RAM clock pins stand 14.8 to 1.3 ps ahead of that mean. Six pins broke the slew limit of 320 ps
+after the tree (worst 347.8 ps at SS). The option ``-balance_levels`` was tried on the tree builder and is obsolete
+in this OpenROAD (CTS-0132), so it changed nothing.
+
+Of the 40 worst setup paths (20 in each clock group), 23 run from the ``rst_n`` port to the handshake registers of
+the ports (``m_axi_arvalid``, ``m_axi_awvalid``, ``post_ready``, ``rx_ready``, the AXI4-Lite ready and valid
+registers, ``lite_phase`` and the divider's gate). The rest are the AXI4-Lite read data registers behind
+``response_data`` (-82.4 ps, ``lite_clk``), the list fetch's ``beat_slot_read`` into
+``mrsp_data`` (-75.5 ps) and ``dma_ready`` into the result merge's counters (-29.5 ps). The first path:
+
+.. code-block:: text
+
+                      527.9  527.9   clock network delay (propagated)
+                      400.0  927.9 v input external delay
+                            1475.7   data arrival time
+                      396.6 1396.6   clock network delay (propagated)
+                      -30.0 1366.6   clock uncertainty
+                            -120.5   slack (VIOLATED)
+
+The input's budget is counted from the mean latency of the top's registers (527.9 ps), but the capturing register
+is outside every clock gate and its clock arrives at 396.6 ps. Without latency balancing, the registers outside clock
+gates arrive 110 to 150 ps ahead of the gated ones, and the wire of 538 ps from the west edge to the east edge then
+misses. Had the capturing clock arrived at the mean, the path would have met by about 10 ps. The cause is the tree,
+not the logic, and the fix belongs to the next pass's tree (a delay on the early leaf nets of the ungated registers).
+
+Global and detailed route
+-------------------------
+
+The route stage's global route ended without overflow after six extra iterations (994,673 um, usage 7.9%, 12.4% on
+M2, 0.9% on M7). Its repair then stalled as in the first pass: ``repair_design`` put a wire buffer (``wire32738``)
+where the legalizer found no free site within its reach of 500 sites and 100 rows (DPL-0036), and after 15 minutes
+it had not printed its first progress line, with the process in the router's pin access for the instances that the
+repair had moved. The stage was stopped. The flow now has ``ROUTE_REPAIR=0`` at the top, so that the tree stage's
+netlist is routed as it is, and the global route, detailed route and final stage were run again by hand with the
+committed scripts (``make do-nikau_rmc`` and ``make run-nikau_rmc``, twelve threads), since ``make`` would first
+have routed the slice again for the changed global route script. The setup gate before detailed routing was
+waived (``ROUTE_SETUP_WAIVED=1``). After the global route, in the functional mode:
+
+.. code-block:: text
+
+   wns -166.4 ps
+   tns -7426.8 ps
+   hold -74.1 ps
+   setup limit of 30 ps waived
+
+The worst paths are those of the tree stage, now on routed wires: ``rst_n`` to ``post_ready`` and ``rx_ready``
+(-166.4 ps), ``m_axi_arvalid`` and ``m_axi_awvalid`` (-113.9 ps), and ``m_axi_bready`` into the reorder buffer's
+``done`` flags (-90.8 ps). The worst hold, -24.7 ps at FF, is inside the list fetch's queues.
