@@ -1383,6 +1383,8 @@ module nikau_tb;
     logic [79:0] d;
     logic [79:0] e;
     logic [79:0] f;
+    logic [79:0] g;
+    logic [79:0] h;
     logic [79:0] twin;
     int index;
     int spills;
@@ -1470,6 +1472,49 @@ module nikau_tb;
     wait_drained();
     release_set(index, reference.diversion[index]);
     wait_idle("after the directed cases");
+
+    // two headers on one key behind a spill
+    memory_latency_min = 200;
+    memory_latency_max = 200;
+    g = fresh_key_in(2'd0, 8'h58);
+    h = fresh_key_in(2'd0, 8'h58);
+    post(g);
+    post(g);
+    post(g);
+    post(h);
+    post(fresh_key_in(2'd0, 8'h58));
+    wait_links();
+    send_header(g, 4);
+    send_header(g, 2);
+    wait_drained();
+    wait_idle("after a header behind a spill");
+
+    // cached hits beside a waiting posting and a refill
+    post(fresh_key_in(2'd0, 8'h58));
+    post(fresh_key_in(2'd0, 8'h58));
+    post(fresh_key_in(2'd0, 8'h58), 4);
+    wait_links();
+    send_header(h, 4, 1'b1);
+    wait_drained();
+    if (last_latency > 12) begin
+      fail($sformatf("cached hit while a posting waited behind a spill of its set took %0d cycles", last_latency));
+    end
+    wait_idle("after a hit beside a waiting posting");
+    g = fresh_key_in(2'd0, 8'h59);
+    post(g);
+    post(g);
+    for (int i = 0; i < 3; i++) begin
+      post(fresh_key_in(2'd0, 8'h59));
+    end
+    wait_drained();
+    wait_idle("before a refill");
+    send_header(g);
+    send_header(g, 2, 1'b1);
+    wait_drained();
+    if (last_latency > 12) begin
+      fail($sformatf("cached hit during a refill started by its own key took %0d cycles", last_latency));
+    end
+    wait_idle("after hits beside a spill and a refill");
 
     // dense random traffic on few sets
     memory_latency_min = 2;
@@ -1741,6 +1786,7 @@ module nikau_tb;
     logic [79:0] k2;
     longint start;
     int reads;
+    int behind [2] = '{3, 6};
     bring_up($urandom(), random_base());
     memory_latency_min = 20;
     memory_latency_max = 30;
@@ -1820,6 +1866,33 @@ module nikau_tb;
     end
     read_expect(REG_STATUS, 32'h40, 32'h40, "FATAL after a read error");
     check_counters();
+
+    // a failed read just behind a good one of the same slice
+    foreach (behind[g]) begin
+      bring_up($urandom(), random_base());
+      for (int i = 0; i < 5; i++) begin
+        post(fresh_key_in(2'd2, 8'h31));
+        post(fresh_key_in(2'd2, 8'h93));
+      end
+      wait_drained();
+      wait_idle("before a good read and a failed one");
+      memory_latency_min = 40;
+      memory_latency_max = 40;
+      memory_error_kind = MEMORY_ERROR_READ;
+      memory_error_skip = 1;
+      reads = memory_reads;
+      send_header(fresh_key_in(2'd2, 8'h31));
+      send_header(fresh_key_in(2'd2, 8'h93), behind[g]);
+      wait_drained();
+      memory_latency_min = 20;
+      memory_latency_max = 30;
+      if (memory_error_cycle < 0 || memory_reads != reads + 2) begin
+        fail($sformatf("the second of two reads was not given the error (%0d reads)", memory_reads - reads));
+      end
+      read_expect(REG_STATUS, 32'h40, 32'h40, "FATAL after a good read and a failed one");
+      check_counters();
+      wait_idle("after a good read and a failed one");
+    end
 
     // a spill write that fails, with headers on the spilled and cached keys behind it
     bring_up($urandom(), random_base());

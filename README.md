@@ -86,7 +86,7 @@ Other targets:
 - Both levels are far above the planned cell counts. The slice is 46,357 cells at the smallest tracker count (8), and the top, with the dispatch queues of 12 that the throughput needs, is 43,388 against a ceiling of 32,000.
 - The workload reaches 1,000 headers per 1,000 cycles with seed 1, and 999 with seeds 2 and 5, where bursts to one slice fill its dispatch queue (runs/bench_throughput.rst).
 - The AXI4 handshake flops at the east edge take the raw `rst_n` from the west edge, about 680 um away. A registered copy would change the reset behaviour at those ports that the specification and the bench require, so it is not applied.
-- Surviving mutants of the top's draw: a collar observation flop, seen only in scan mode, and the header RAM's read enable, which changes no result (tb/README.rst). With the RTL of commit 7bf555e the draw changed, and a third survives: the clock of one result queue entry's clock gate inverted (`rmc_clock_gate.sv` line 8, at `u_result_merge.g_queue[3].u_queue.g_entry[5]`), which no test at the ports can see without cell delays: a queue entry is never written in the cycle in which it is read, so taking the record half a cycle early changes no result (tb/README.rst). The bench now checks that the records of one set leave in posting order and holds the DMA link while refusals wait, and the mutant still survives. At the slice's own draw four survive: a BIST clear compare in a collar, a stuck key match in the trackers, and two constant bits of the trackers' credit and error memories. Three control mutants of the slice's draw survive as well (the slice's whole run of this session): a tracker's error event match stuck at 1 (`rmc_slice_trackers.sv` line 386), the stage C error inverted in the release of a base segment (`rmc_slice_match.sv` line 510), and `clear_q` stuck at 0 in `stat_clearing` (`rmc_slice.sv` line 574). The mutant limits pass, and none of these has a test yet.
+- Surviving mutants of the top's draw: a collar observation flop, seen only in scan mode, and the header RAM's read enable, which changes no result (tb/README.rst). With the RTL of commit 7bf555e the draw changed, and a third survives: the clock of one result queue entry's clock gate inverted (`rmc_clock_gate.sv` line 8, at `u_result_merge.g_queue[3].u_queue.g_entry[5]`), which no test at the ports can see without cell delays: a queue entry is never written in the cycle in which it is read, so taking the record half a cycle early changes no result (tb/README.rst). The bench now checks that the records of one set leave in posting order and holds the DMA link while refusals wait, and the mutant still survives. At the slice's own draw four survive: a BIST clear compare in a collar, a stuck key match in the trackers, and two constant bits of the trackers' credit and error memories. Three control mutants of the slice's draw survive as well (the slice's whole run of this session): a tracker's error event match stuck at 1 (`rmc_slice_trackers.sv` line 386), the stage C error inverted in the release of a base segment (`rmc_slice_match.sv` line 510), and `clear_q` stuck at 0 in `stat_clearing` (`rmc_slice.sv` line 574). The mutant limits pass. The bench now has tests that fail on hand-made copies of the stuck key match and of the inverted stage C error (a read error on the second of two segments in the AXI4 error run, and timed hits beside a spill and during a refill in the overflow run); a sign-off draw has not yet confirmed them. The tracker's error event match and `clear_q` cannot be seen at the ports (tb/README.rst gives the reasons), and the collar's clear compare and the two constant bits have no test.
 - No run reaches the slice's append path for a posting that finds a free way beside a full overflow list (`rmc_slice_match.sv` lines 465 to 492 and the append completion at lines 506 and 511 are not covered, CI run at commit a234056); it may be unreachable, which has not been shown.
 - The slice's floorplan failed once with PSM-0069 (VDD unconnected at the row ends beside the tag channel) at a die of 200.934 x 135.540 um, from an RTL state between commits d3e1d8f and 7bf555e; the current die passes. A later change of area can meet it again.
 - The key register `key_q` of the slice's input, which the key's byte fold reads, could have its load enable stuck at 1 without any effect that a test sees, since it equals the port register whenever a transfer is present; a mutant drawn there would survive.
