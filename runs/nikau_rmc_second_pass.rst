@@ -111,3 +111,48 @@ waived (``ROUTE_SETUP_WAIVED=1``). After the global route, in the functional mod
 The worst paths are those of the tree stage, now on routed wires: ``rst_n`` to ``post_ready`` and ``rx_ready``
 (-166.4 ps), ``m_axi_arvalid`` and ``m_axi_awvalid`` (-113.9 ps), and ``m_axi_bready`` into the reorder buffer's
 ``done`` flags (-90.8 ps). The worst hold, -24.7 ps at FF, is inside the list fetch's queues.
+
+Detailed routing was clean after seven iterations in 45 minutes on twelve threads (871,693 um, no antenna violation).
+The logs of these hand runs are ``global_route.log`` and ``detail_route.log`` in the level's log folder.
+
+==========  ===========
+Iteration   Violations
+==========  ===========
+0           18,282
+1           2,153
+2           1,135
+3           31
+4           5
+5           5
+6           0
+==========  ===========
+
+Final stage
+-----------
+
+Figures of ``flow/final_report.tcl`` on the extracted wires, functional mode:
+
+.. code-block:: text
+
+   wns -75.0 ps
+   tns -1072.4 ps
+   hold -62.8 ps
+   hold tns -2796.2 ps
+   clock slow: 16045 sinks, insertion 355.3 to 570.4 ps, skew 215.0 ps
+   clock slow: 4 block clock pins at 194.8 to 197.8 ps, their flops at 401.5 to 511.4 ps by the views; both levels 355.3 to 570.4 ps, skew 215.0 ps
+   clock fast: 16045 sinks, insertion 237.9 to 384.9 ps, skew 147.0 ps
+   clock fast: 4 block clock pins at 127.1 to 130.2 ps, their flops at 260.0 to 350.4 ps by the views; both levels 237.9 to 384.9 ps, skew 147.0 ps
+   Design area 126916 um^2 53% utilization.
+   stream: build/nikau_rmc/final.gds, 232 cells
+
+The extracted wires read better than the global route's estimate. The worst setup path now runs from a dispatch
+queue's ``header_data`` to ``rx_ready`` and ``post_ready`` (-75.0 ps), then from ``scan_in`` ports into the slices
+(-46.5 ps) and the AXI4-Lite register block (-31.5 ps). The worst hold at FF is at the east staging RAM's inputs
+from its collar's ``observe_next`` registers (-34.0 ps) and from ``post_data`` ports into the dispatch queues
+(-29.3 ps). Every insertion lies under the 590 ps allowed, but the skew across both levels is 215.0 ps against
+100 ps. Without the route stage's repair, 198 pins break the slew limit of 320 ps at SS (worst 596.8 ps at
+``input568/A``, an input buffer far from its port). The cells are 37.4% LVT, 54.1% RVT and 8.4% SLVT (60,071 cells
+with the tree, repair and tap cells). The final database holds 3,660,538 filler cells (958 MB), and the GDS is
+465 MB.
+
+.. image:: nikau_rmc_final2.png
