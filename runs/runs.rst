@@ -53,6 +53,10 @@ nikau_rmc  placement  43,388   +5.9        0.0          n/m     n/m       n/m   
 nikau_rmc  tree       43,388   -241.2      -44,292.3    -8,822  n/m       n/m    122,444 um2, 53%  nikau_rmc_first_pass.rst
 nikau_rmc  final      43,388   -197.0      -26,439.7    -721.7  0         0      122,444 um2, 53%  nikau_rmc_first_pass.rst
 nikau_rmc  tree       43,388   -89.2       -1,703.3     -243.6  n/m       n/m    122,247 um2, 53%  nikau_rmc_clock_tree.rst
+nikau_rmc  placement  43,388   -19.4       -89.4        n/m     n/m       n/m    125,521 um2, 53%  nikau_rmc_second_pass.rst
+nikau_rmc  tree       43,388   -120.5      -2,671.3     -62.8   n/m       n/m    126,916 um2, 53%  nikau_rmc_second_pass.rst
+nikau_rmc  route      43,388   -166.4      -7,426.8     -74.1   0         n/m    n/m               nikau_rmc_second_pass.rst
+nikau_rmc  final      43,388   -75.0       -1,072.4     -62.8   0         0      126,916 um2, 53%  nikau_rmc_second_pass.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the
@@ -71,3 +75,6 @@ with their registers, whose global route stopped with 8,765 overflows after 50 e
 rows are those of the RTL with one gate for each group of 16 sets (commit d3e1d8f), whose placement overflow is a route
 of the placed cells with no extra iteration at 0.15, and the last four those of the shorter paths of commit 7bf555e
 (the third pass). The top's second tree row is in the flow mode with both corners loaded.
+
+The top's second pass (nikau_rmc_second_pass.rst) was built on the rebuilt third-pass slice. Its tree row is in the
+flow mode with both corners loaded, and its route row is the global route without repair (``ROUTE_REPAIR=0``).
