@@ -2,15 +2,15 @@
 
 Nikau-RMC is the rendezvous match engine of a supercomputer NIC. Arriving message headers (context, source, tag) are matched against receives that the host has posted, and one result for each header leaves for the DMA engine in arrival order. Posted receives are held in a four-way, 256-set cache in each of four hardened slices (`rmc_slice`), backed by overflow segments in host memory that the top (`nikau_rmc`) reads and writes over an AXI4 master. The design has 24 SRAMs and is built in ASAP7 at 1.0 GHz with the project's own Yosys and OpenROAD flow.
 
-![Top level after its first pass to GDS](runs/nikau_rmc_final.png)
+![Top level after its second pass to GDS](runs/nikau_rmc_final2.png)
 
-The picture is the routed top of the first pass (runs/nikau_rmc_first_pass.rst): the four slices in a 2 x 2 array around the spine (grey), the reorder buffer RAMs west and the staging RAMs east, flops blue, logic green and buffers orange.
+The picture is the routed top of the second pass (runs/nikau_rmc_second_pass.rst): the four slices in a 2 x 2 array around the spine (grey), the reorder buffer RAMs west and the staging RAMs east, flops blue, logic green and buffers orange.
 
 ## Status
 
 The design is **not signed off**. Both levels have been through a first pass to GDS and a whole `signoff run`: the slice ended SIGNOFF FAIL with 9 checks open, the top SIGNOFF FAIL with 13 checks passed (runs/signoff.rst). The first pass's slice router left 9,227 violations in one corner, where 148 of the 256 per-set clock gates had piled up, and setup on the extracted slice missed by 267 ps at the slow corner (runs/rmc_slice_first_pass.rst). The top's IR drop is 5.95% against 2%, its LVS shorts come from routing on the slice's tree-stage LEF, and its clock tree reached the top's sinks at up to 829 ps (runs/nikau_rmc_first_pass.rst).
 
-The slice has had two more passes. With one clock gate for each group of 16 sets in its set state (commit d3e1d8f) it routed clean; with its paths into and out of the data RAMs shortened as well (commit 7bf555e, the current RTL) its whole `signoff run` ends SIGNOFF OPEN: 24 checks pass, and slack (setup -40.0 ps, hold -11.1 ps), clock slew and signal slew stay open (runs/rmc_slice_second_pass.rst, runs/signoff.rst). The top has not yet been built on this slice. The top's tree was rebuilt on a trunk to the slice pins (runs/nikau_rmc_clock_tree.rst) but not yet routed. Every check that fails stands in `signoff/pending` with its figure.
+The slice has had two more passes. With one clock gate for each group of 16 sets in its set state (commit d3e1d8f) it routed clean; with its paths into and out of the data RAMs shortened as well (commit 7bf555e, the current RTL) its whole `signoff run` ends SIGNOFF OPEN: 24 checks pass, and slack (setup -40.0 ps, hold -11.1 ps), clock slew and signal slew stay open (runs/rmc_slice_second_pass.rst, runs/signoff.rst). The top's second pass was built on this slice, rebuilt from the committed files, with a trunk to the slice pins and a denser grid over the slices (runs/nikau_rmc_second_pass.rst). It routed clean, and its final report gives setup -75.0 ps and hold -62.8 ps on extracted wires, clock insertion of 355.3 to 570.4 ps across both levels at the slow corner (under 590 ps) and skew of 215.0 ps (against 100 ps). Every check that fails stands in `signoff/pending` with its figure.
 
 The RTL is not frozen: the runs still call for RTL changes (the slice's paths from stage C registers to the data RAMs' enables and from the data RAMs' read data to `rsp_data` lose about 100 ps between the tree stage and the global route). Figures marked RTL come from the testbench in Verilator.
 
@@ -20,14 +20,14 @@ The RTL is not frozen: the runs still call for RTL changes (the slice's paths fr
 | Headers per 1,000 cycles | 1,000 | 1,000 (999 with seeds 2 and 5) | bench `+test=workload +seed=1`, RTL, whole slice run |
 | BIST of 24 RAMs | at most 40,000 cycles | 5,139 cycles | bench `+test=bist`, RTL, whole slice run |
 | Slice setup slack, SS | not negative | third pass: placed +38.7 ps, sign-off -40.0 ps, hold -11.1 ps at FF (missed); second pass -72.8 ps, first pass -267.2 ps | whole slice run of the third pass at commit 3ddd3b3, runs/signoff.rst |
-| Top setup slack, SS | not negative | placed +5.9 ps; sign-off -181.8 ps, hold -500.2 ps (missed) | whole top run, runs/signoff.rst |
+| Top setup slack, SS | not negative | second pass: placed -19.4 ps, final report -75.0 ps, hold -62.8 ps (missed); first pass sign-off -181.8 ps, hold -500.2 ps | runs/nikau_rmc_second_pass.rst; first pass's whole run, runs/signoff.rst |
 | Slice routing | no violation | second and third passes clean in 8 and 7 detailed-route iterations; sign-off's routing, DRC and LVS pass | runs/rmc_slice_second_pass.rst, runs/signoff.rst |
-| Top routing | no violation | clean after seven iterations | runs/nikau_rmc_first_pass.rst |
+| Top routing | no violation | first and second passes clean after seven iterations | runs/nikau_rmc_first_pass.rst, runs/nikau_rmc_second_pass.rst |
 | Slice cells | planned 24,000, ceiling 48,000 | 46,357 (1.9 times the plan) | synthesis at commit 7bf555e, runs/rmc_slice_second_pass.rst |
 | Top cells | planned 16,000, ceiling 32,000 | 43,388 (missed: over the ceiling) | synthesis, `MISS_TRACKERS` 8 |
-| SLVT share | at most 25% | slice 12.2% (third pass), top 9.0% (first pass) of the routed cells | `scripts/vt_mix.py` and the final stage's count |
+| SLVT share | at most 25% | slice 12.2% (third pass), top 8.4% (second pass) of the routed cells | `scripts/vt_mix.py` and the final stage's count |
 | Utilization | slice 54%, top 52% at the start | slice 54%, placed 56%, final 58% (third pass); top 52%, placed and final 53% | floorplan and runs table |
-| Scan chains | within 10% of each other | slice 2,437 to 2,438, top 2,307 to 2,308 (5.7%) | placement of the first pass |
+| Scan chains | within 10% of each other | slice 2,476 each, top 2,307 to 2,308, all 23 chains 7.3% apart | `scripts/check_targets.py` on the third-pass slice and second-pass top |
 | Clock insertion and skew | 590 ps and 100 ps across both levels | first pass 582 to 1,233 ps, skew 651 ps (missed); second tree, estimated: top 370 to 622 ps, slice alone 257 to 323 ps (skew 66 ps) | `scripts/clock_tree.tcl` (runs/signoff.rst); runs/nikau_rmc_clock_tree.rst, runs/rmc_slice_second_pass.rst |
 | Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.53%, top 5.95%, sum 6.5% on VDD (missed) | whole runs of both levels, `scripts/ir_sum.py` (runs/signoff.rst) |
 | Line and branch coverage | 90% | 99.1% of lines (1,599 of 1,613), 98.7% of branches (601 of 609) | `signoff run --only coverage` in CI at commit a234056 |
@@ -76,10 +76,10 @@ Other targets:
 
 - Slice routing. In the first pass detailed routing left 9,227 violations in a 60 x 40 um box where placement had put 148 of the 256 per-set clock gates beside their decoder. Gates moved to the middle of their registers piled up in the array's middle, and gathering each gate's registers took away the bit lanes of the set state, whose global route then stopped with 8,765 overflows (runs/rmc_slice_second_pass.rst). The RTL now has one gate for each group of 16 sets; with it the second pass's global route has no overflow after 4 extra iterations and detailed routing is clean after 8.
 - Slice timing. On the third pass's extracted layout (RTL of commit 7bf555e) setup misses by 40.0 ps at the slow corner on 34 endpoints, from `stage_b_fp` and stage C registers to the data RAMs' enables, and hold by 11.1 ps at FF on 45 endpoints; setup fell by 64 ps between the global route (+23.6 ps) and the extracted layout. Clock slew (68.0 ps against 60 ps at TT on 25 pins) and signal slew (50 pins, worst 427 ps) stay open. The second pass missed by 72.8 ps and the first by 267 ps (runs/rmc_slice_second_pass.rst, runs/signoff.rst).
-- Top clock tree. The first tree reached the top's sinks at up to 829 ps and read hold misses of 737 ps from a real `lite_clk` imbalance (the builder found no arrival at the divider's registers). The second tree puts the slices on a trunk of their own and reaches the top's registers at 370 to 622 ps (estimated), still over 590 ps, and the slices' own flops span 138 ps by their first-pass views, more than the 100 ps allowed across both levels (runs/nikau_rmc_clock_tree.rst).
-- Top IR drop. 5.95% on VDD and 5.63% on VSS against 2%, worst inside the slices at x 209.9 um; the top's grid feeds the slices too weakly (runs/signoff.rst).
-- The top of the first pass was placed and given its tree on the slice's views from its tree stage, not from the routed slice, and its global route, detailed route and final stage were run by hand with the committed scripts after the route stage's repair was stopped. `make` would place it again for the routed slice's views.
-- The first pass went past the flow's setup gate before detailed routing (`ROUTE_SETUP_WAIVED=1`), and the slice's route ran six iterations in place of the 64 that `ROUTE_ITERATIONS` sets, by hand. The second pass also waived the gate (-66.3 ps after global route); the third met it (+23.6 ps). The second and third passes were built in build folders of their own (`BUILD=build2`, `BUILD=build4`) and judged from checkouts whose build folder pointed there, so that the first pass's sign-off kept its inputs; a single global route of the second pass at 0.15 was run by hand with the committed script.
+- Top clock tree. The first tree reached the top's sinks at up to 829 ps and read hold misses of 737 ps from a real `lite_clk` imbalance (the builder found no arrival at the divider's registers). The second pass's tree puts the slices on a trunk of their own and, on extracted wires, reaches every sink of both levels at 355.3 to 570.4 ps at the slow corner, under 590 ps, but with a skew of 215.0 ps against 100 ps. Without latency balancing, the registers outside clock gates arrive 110 to 150 ps ahead of the gated ones, and the slice's own flops span about 107 ps by its views. The early ungated registers at the east edge also give the worst setup paths of the tree stage, from `rst_n` (input budget counted from the register mean) to the port handshake registers, -120.5 ps (runs/nikau_rmc_second_pass.rst). A delay on the early leaf nets is the next step; it has not been tried.
+- Top IR drop. The first pass measured 5.95% on VDD and 5.63% on VSS against 2%, worst inside the slices. The second pass's grid has M7 every 5.4 um over the slices and M8 every 6.25 um at 2 um width; an estimate on the floorplan put the drop at 9.8 mV (1.4%), and the second pass's sign-off run measures it (runs/nikau_rmc_second_pass.rst).
+- The top of the first pass was placed and given its tree on the slice's views from its tree stage, and its global route, detailed route and final stage were run by hand after the route stage's repair was stopped. In the second pass the same repair stalled again (a wire buffer with no legal site, DPL-0036), so the flow routes the top without repair at the global route (`ROUTE_REPAIR=0`), and the second pass's global route, detailed route and final stage were run by hand with the committed scripts (`make do-nikau_rmc`, `make run-nikau_rmc`), since `make` would first have routed the slice again for the changed global route script. Without that repair 198 pins of the top break the slew limit at SS (worst 596.8 ps).
+- The first pass went past the flow's setup gate before detailed routing (`ROUTE_SETUP_WAIVED=1`), and the slice's route ran six iterations in place of the 64 that `ROUTE_ITERATIONS` sets, by hand. The second pass also waived the gate (-66.3 ps after global route); the third met it (+23.6 ps). The second and third passes were built in build folders of their own (`BUILD=build2`, `BUILD=build4`) and judged from checkouts whose build folder pointed there, so that the first pass's sign-off kept its inputs; a single global route of the second pass at 0.15 was run by hand with the committed script. Those build folders were lost with their machine; the slice's third pass was built again in `build` from the committed files with the same figures, and the top's second pass waived the gate (-166.4 ps after its global route without repair).
 - Gate-level BIST. In the slice's whole run the BIST run with a fault in data RAM 1 of slice 1 saw no fault on the slice's netlists, because sign-off's gate simulation renames each RAM instance and the bench's fault hook did not recognise it. The hook now matches whole names and the renamed ones; `scripts/bist_netlist.sh` names the faulty RAM on the synthesized and on the routed netlists of both levels. The slice's gate simulation has not been run again in sign-off; the top's whole run passes all 24 gate-level runs.
 - Sign-off's `rtl` check at the top reports as different the registers that only register a slice output, so it does not give the hardened slices' outputs the same free value on both sides; its row in `signoff/pending` starts with `tool:`. The top's final netlist is proved equal to its synthesized netlist by sign-off's `equiv`, and `scripts/rtl_equiv.sh` compares the synthesized netlist with the RTL, the slices black boxes on both sides.
 - Scan flush. `scripts/scan_flush.py` flushes 21 of the 23 chains of the assembled routed netlists. On the top's chains 20 and 21 the pattern comes out 12 and 63 shifts early; the chains are stitched by location without lockup latches, and the cause is not traced (runs/signoff.rst).
