@@ -287,3 +287,37 @@ The open items and their figures are those of the third pass above, to the tenth
 check passed as well, and the mutant check listed seven survivors within its limits: the four of the README and
 three of the control draw (a tracker's error event match, the stage C error in a base segment's release, and
 ``clear_q`` in ``stat_clearing``).
+
+Top, second pass
+^^^^^^^^^^^^^^^^
+
+The top's second pass (runs/nikau_rmc_second_pass.rst) is judged by two runs side by side, since the DRC deck took
+two of the three hours of the first pass's whole run: ``signoff run signoff/nikau_rmc.toml -j 8 --record --out
+build/signoff/nikau_rmc`` with every check but ``drc`` named in ``--only``, and ``signoff run
+signoff/nikau_rmc.toml --only drc -j 3 --out build/signoff/nikau_rmc_drc``. Together they make every check of a
+whole run, but neither gives the whole run's verdict. Both started at 15:25 UTC on the final stage's database. The
+checks that had reported 20 minutes in:
+
+=============  ======  ===========================================================================================
+Check          Result  Items that failed
+=============  ======  ===========================================================================================
+lock           pass
+size           pass
+structure      pass
+design         pass
+equiv          pass
+bench          pass    15 of 15
+coverage       pass
+placement      pass
+gatesim        pass    24 of 24 on the synthesized and final netlists
+mutants        pass    survivors: a collar observation flop, the result queue entry's inverted gate clock and the
+                       header RAM's read enable (tb/README.rst)
+rtl            open    the ``tool:`` row, tried again: 31 of 621 outputs, 11,989 of 15,884 registers and 709 of
+                       2,126 slice inputs differ, as in the first pass
+antenna        n/a     the kit has no antenna rules
+=============  ======  ===========================================================================================
+
+Project checks on the same build: ``scripts/check_targets.py`` passes at both levels (all 23 chains of the
+assembled design 2,307 to 2,476 flops, 7.3% apart), ``scripts/vt_mix.py`` gives 12.2% SLVT in the slice and 8.4%
+in the top, ``scripts/four_state.sh`` sees no unknown output in 400 cycles after reset, and
+``scripts/scan_flush.py`` flushes all 23 chains of the routed netlists.

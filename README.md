@@ -82,7 +82,7 @@ Other targets:
 - The first pass went past the flow's setup gate before detailed routing (`ROUTE_SETUP_WAIVED=1`), and the slice's route ran six iterations in place of the 64 that `ROUTE_ITERATIONS` sets, by hand. The second pass also waived the gate (-66.3 ps after global route); the third met it (+23.6 ps). The second and third passes were built in build folders of their own (`BUILD=build2`, `BUILD=build4`) and judged from checkouts whose build folder pointed there, so that the first pass's sign-off kept its inputs; a single global route of the second pass at 0.15 was run by hand with the committed script. Those build folders were lost with their machine; the slice's third pass was built again in `build` from the committed files with the same figures, and the top's second pass waived the gate (-166.4 ps after its global route without repair).
 - Gate-level BIST. In the slice's whole run the BIST run with a fault in data RAM 1 of slice 1 saw no fault on the slice's netlists, because sign-off's gate simulation renames each RAM instance and the bench's fault hook did not recognise it. The hook now matches whole names and the renamed ones; `scripts/bist_netlist.sh` names the faulty RAM on the synthesized and on the routed netlists of both levels. The slice's gate simulation has not been run again in sign-off; the top's whole run passes all 24 gate-level runs.
 - Sign-off's `rtl` check at the top reports as different the registers that only register a slice output, so it does not give the hardened slices' outputs the same free value on both sides; its row in `signoff/pending` starts with `tool:`. The top's final netlist is proved equal to its synthesized netlist by sign-off's `equiv`, and `scripts/rtl_equiv.sh` compares the synthesized netlist with the RTL, the slices black boxes on both sides.
-- Scan flush. `scripts/scan_flush.py` flushes 21 of the 23 chains of the assembled routed netlists. On the top's chains 20 and 21 the pattern comes out 12 and 63 shifts early; the chains are stitched by location without lockup latches, and the cause is not traced (runs/signoff.rst).
+- Scan flush. `scripts/scan_flush.py` flushed 21 of the 23 chains of the first pass's assembled routed netlists (top chains 20 and 21 came out 12 and 63 shifts early, cause not traced). On the second pass it flushes all 23 (2,307 to 2,476 flops); the chains are still stitched by location without lockup latches.
 - Both levels are far above the planned cell counts. The slice is 46,357 cells at the smallest tracker count (8), and the top, with the dispatch queues of 12 that the throughput needs, is 43,388 against a ceiling of 32,000.
 - The workload reaches 1,000 headers per 1,000 cycles with seed 1, and 999 with seeds 2 and 5, where bursts to one slice fill its dispatch queue (runs/bench_throughput.rst).
 - The AXI4 handshake flops at the east edge take the raw `rst_n` from the west edge, about 680 um away. A registered copy would change the reset behaviour at those ports that the specification and the bench require, so it is not applied.
