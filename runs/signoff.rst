@@ -321,3 +321,23 @@ Project checks on the same build: ``scripts/check_targets.py`` passes at both le
 assembled design 2,307 to 2,476 flops, 7.3% apart), ``scripts/vt_mix.py`` gives 12.2% SLVT in the slice and 8.4%
 in the top, ``scripts/four_state.sh`` sees no unknown output in 400 cycles after reset, and
 ``scripts/scan_flush.py`` flushes all 23 chains of the routed netlists.
+
+``scripts/bist_netlist.sh`` names the faulty RAM (``u_slice1.g_data_ram[1]``, bit 7) on the synthesized and on the
+final netlists of both levels, and ``scripts/rtl_equiv.sh`` proves the synthesized top equal to its RTL. Two project
+checks fail. ``scripts/clock_tree.tcl`` reads 55,793 clock pins across both levels at 378.4 to 613.2 ps at the slow
+corner (skew 234.8 ps) and 417.7 ps at most at the fast corner (skew 164.9 ps), against 590 ps and 100 ps. The
+latest pins are the AXI4-Lite ``wdata_pin`` registers behind the ``lite_clk`` divider, the earliest the list
+fetch's ungated registers. ``scripts/flat_timing.tcl`` on both final netlists with sign-off's parasitics:
+
+.. code-block:: text
+
+   FAIL func  slow setup WNS    -95.5 TNS    -1812.5  hold WNS    -47.5 TNS     -409.8 (ps)
+   FAIL func  fast setup WNS    142.5 TNS        0.0  hold WNS    -41.6 TNS    -2951.1 (ps)
+   PASS shift slow setup WNS   5318.6 TNS        0.0  hold WNS      1.0 TNS        0.0 (ps)
+   FAIL shift fast setup WNS   5548.2 TNS        0.0  hold WNS    -34.0 TNS     -734.9 (ps)
+   FAIL bist  slow setup WNS    -95.5 TNS    -1812.5  hold WNS    -47.5 TNS     -409.8 (ps)
+   FAIL bist  fast setup WNS    142.5 TNS        0.0  hold WNS    -41.6 TNS    -2951.1 (ps)
+
+The worst flat setup path runs from ``scan_in[13]`` into ``u_slice3``'s input register, and the worst hold at FF
+from ``post_data[105]`` into a dispatch queue's ``posting_data``, both port paths whose budgets count from the
+register mean while their registers are clocked apart from it.
