@@ -296,7 +296,7 @@ two of the three hours of the first pass's whole run: ``signoff run signoff/nika
 build/signoff/nikau_rmc`` with every check but ``drc`` named in ``--only``, and ``signoff run
 signoff/nikau_rmc.toml --only drc -j 3 --out build/signoff/nikau_rmc_drc``. Together they make every check of a
 whole run, but neither gives the whole run's verdict. Both started at 15:25 UTC on the final stage's database. The
-checks that had reported 20 minutes in:
+checks that had reported:
 
 =============  ======  ===========================================================================================
 Check          Result  Items that failed
@@ -315,7 +315,18 @@ mutants        pass    survivors: a collar observation flop, the result queue en
 rtl            open    the ``tool:`` row, tried again: 31 of 621 outputs, 11,989 of 15,884 registers and 709 of
                        2,126 slice inputs differ, as in the first pass
 antenna        n/a     the kit has no antenna rules
+grid           pass
+crossings      pass
+lvs            pass    the shorts of the first pass, from routing on the tree stage's LEF, are gone
 =============  ======  ===========================================================================================
+
+Grid, crossings and LVS had passed 1 hour 54 minutes in. At 2 hours 7 minutes, when this record was written, the
+checks routing, macros, power, ir, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
+levels, goals, faults and record had not reported, and the DRC run had read 137 of its 490 windows. Neither run had
+ended, so neither verdict nor the run's row in runs/signoff.csv exists for the second pass, and these checks are
+unjudged on it. The pending rows of macros, ir, drc, exceptions and constrained were removed before the runs, on
+the changes that should clear them (the routed slice's LEF, the new grid and the constraints); a run that finds
+them failing will show them as failures.
 
 Project checks on the same build: ``scripts/check_targets.py`` passes at both levels (all 23 chains of the
 assembled design 2,307 to 2,476 flops, 7.3% apart), ``scripts/vt_mix.py`` gives 12.2% SLVT in the slice and 8.4%

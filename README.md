@@ -10,7 +10,7 @@ The picture is the routed top of the second pass (runs/nikau_rmc_second_pass.rst
 
 The design is **not signed off**. Both levels have been through a first pass to GDS and a whole `signoff run`: the slice ended SIGNOFF FAIL with 9 checks open, the top SIGNOFF FAIL with 13 checks passed (runs/signoff.rst). The first pass's slice router left 9,227 violations in one corner, where 148 of the 256 per-set clock gates had piled up, and setup on the extracted slice missed by 267 ps at the slow corner (runs/rmc_slice_first_pass.rst). The top's IR drop is 5.95% against 2%, its LVS shorts come from routing on the slice's tree-stage LEF, and its clock tree reached the top's sinks at up to 829 ps (runs/nikau_rmc_first_pass.rst).
 
-The slice has had two more passes. With one clock gate for each group of 16 sets in its set state (commit d3e1d8f) it routed clean; with its paths into and out of the data RAMs shortened as well (commit 7bf555e, the current RTL) its whole `signoff run` ends SIGNOFF OPEN: 24 checks pass, and slack (setup -40.0 ps, hold -11.1 ps), clock slew and signal slew stay open (runs/rmc_slice_second_pass.rst, runs/signoff.rst). The top's second pass was built on this slice, rebuilt from the committed files, with a trunk to the slice pins and a denser grid over the slices (runs/nikau_rmc_second_pass.rst). It routed clean, and its final report gives setup -75.0 ps and hold -62.8 ps on extracted wires, clock insertion of 355.3 to 570.4 ps across both levels at the slow corner (under 590 ps) and skew of 215.0 ps (against 100 ps). Every check that fails stands in `signoff/pending` with its figure.
+The slice has had two more passes. With one clock gate for each group of 16 sets in its set state (commit d3e1d8f) it routed clean; with its paths into and out of the data RAMs shortened as well (commit 7bf555e, the current RTL) its whole `signoff run` ends SIGNOFF OPEN: 24 checks pass, and slack (setup -40.0 ps, hold -11.1 ps), clock slew and signal slew stay open (runs/rmc_slice_second_pass.rst, runs/signoff.rst). The top's second pass was built on this slice, rebuilt from the committed files, with a trunk to the slice pins and a denser grid over the slices (runs/nikau_rmc_second_pass.rst). It routed clean, and its final report gives setup -75.0 ps and hold -62.8 ps on extracted wires, clock insertion of 355.3 to 570.4 ps across both levels at the slow corner (under 590 ps) and skew of 215.0 ps (against 100 ps). Its sign-off ran as two runs side by side, every check but DRC and DRC alone. When this status was written neither had ended: every function and logic check, placement, grid, crossings and LVS passed, `rtl` stayed on its `tool:` row, and routing, macros, power, IR, DRC and the timing checks had not reported (runs/signoff.rst). On the flat netlists of both levels the clock reaches its pins at 378.4 to 613.2 ps (skew 234.8 ps) and setup misses by 95.5 ps and hold by 47.5 ps. Every check that fails stands in `signoff/pending` with its figure.
 
 The RTL is not frozen: the runs still call for RTL changes (the slice's paths from stage C registers to the data RAMs' enables and from the data RAMs' read data to `rsp_data` lose about 100 ps between the tree stage and the global route). Figures marked RTL come from the testbench in Verilator.
 
@@ -28,7 +28,7 @@ The RTL is not frozen: the runs still call for RTL changes (the slice's paths fr
 | SLVT share | at most 25% | slice 12.2% (third pass), top 8.4% (second pass) of the routed cells | `scripts/vt_mix.py` and the final stage's count |
 | Utilization | slice 54%, top 52% at the start | slice 54%, placed 56%, final 58% (third pass); top 52%, placed and final 53% | floorplan and runs table |
 | Scan chains | within 10% of each other | slice 2,476 each, top 2,307 to 2,308, all 23 chains 7.3% apart | `scripts/check_targets.py` on the third-pass slice and second-pass top |
-| Clock insertion and skew | 590 ps and 100 ps across both levels | first pass 582 to 1,233 ps, skew 651 ps (missed); second tree, estimated: top 370 to 622 ps, slice alone 257 to 323 ps (skew 66 ps) | `scripts/clock_tree.tcl` (runs/signoff.rst); runs/nikau_rmc_clock_tree.rst, runs/rmc_slice_second_pass.rst |
+| Clock insertion and skew | 590 ps and 100 ps across both levels | second pass 378.4 to 613.2 ps, skew 234.8 ps (missed); first pass 582 to 1,233 ps, skew 651 ps | `scripts/clock_tree.tcl` on both passes (runs/signoff.rst) |
 | Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.53%, top 5.95%, sum 6.5% on VDD (missed) | whole runs of both levels, `scripts/ir_sum.py` (runs/signoff.rst) |
 | Line and branch coverage | 90% | 99.1% of lines (1,599 of 1,613), 98.7% of branches (601 of 609) | `signoff run --only coverage` in CI at commit a234056 |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (2 more proved equivalent), 19 of 20 | `signoff run --only mutants` in CI at commit a234056 |
