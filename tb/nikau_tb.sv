@@ -1297,6 +1297,27 @@ module nikau_tb;
     wait_status(STATUS_CLEARING, 1'b0, 2000, "clear after BIST");
   endtask
 
+  // a BIST run with one read bit stuck at one, which BIST_FAIL must name as fail_bit
+  task automatic faulty_bist(string path, int address, int bit_number, int fail_bit);
+    int counted;
+    logic [31:0] fail_bits;
+    bit passed;
+    nikau_tb_fault::fault_path = path;
+    nikau_tb_fault::fault_address = address;
+    nikau_tb_fault::fault_bit = bit_number;
+    nikau_tb_fault::matched = 1'b0;
+    nikau_tb_fault::armed = 1'b1;
+    run_bist(counted, fail_bits, passed);
+    nikau_tb_fault::armed = 1'b0;
+    if (!nikau_tb_fault::matched) begin
+      fail($sformatf("no RAM model whose instance path contains %s read word %0d", path, address));
+    end
+    if (passed || fail_bits != (32'd1 << fail_bit)) begin
+      fail($sformatf("BIST with bit %0d of word %0d stuck in %s: BIST_PASS %0d BIST_FAIL %06h, expected %06h",
+                     bit_number, address, path, passed, fail_bits, 32'd1 << fail_bit));
+    end
+  endtask
+
   task automatic test_bist();
     int counted;
     int fault_bit;
@@ -1305,6 +1326,7 @@ module nikau_tb;
     logic [79:0] full_key;
     logic [79:0] key;
     string path;
+    int address;
     int spills;
     bring_up($urandom(), random_base());
 
@@ -1345,35 +1367,28 @@ module nikau_tb;
     check_counters();
 
     // a stuck bit in one RAM, named by BIST_FAIL
+    set_enable(1'b0);
+    wait_idle("before BIST with a fault");
     if ($value$plusargs("bist_fault=%d", fault_bit)) begin
       if (!$value$plusargs("bist_fault_path=%s", path)) begin
         fail("+bist_fault needs +bist_fault_path");
       end
-      set_enable(1'b0);
-      wait_idle("before BIST with a fault");
-      nikau_tb_fault::fault_path = path;
-      nikau_tb_fault::fault_address = int'($urandom_range(255, 0)) % (fault_bit >= 22 ? 64 : 128);
-      nikau_tb_fault::fault_bit = int'($urandom_range(63, 0));
-      nikau_tb_fault::matched = 1'b0;
-      nikau_tb_fault::armed = 1'b1;
-      run_bist(counted, fail_bits, passed);
-      nikau_tb_fault::armed = 1'b0;
-      if (!nikau_tb_fault::matched) begin
-        fail($sformatf("no RAM model whose instance path contains %s read word %0d", path, nikau_tb_fault::fault_address));
-      end
-      if (passed || fail_bits != (32'd1 << fault_bit)) begin
-        fail($sformatf("BIST with bit %0d of word %0d stuck in %s: BIST_PASS %0d BIST_FAIL %06h, expected %06h",
-                       nikau_tb_fault::fault_bit, nikau_tb_fault::fault_address, path, passed, fail_bits,
-                       32'd1 << fault_bit));
-      end
-      run_bist(counted, fail_bits, passed);
-      if (!passed || fail_bits != 0) begin
-        fail($sformatf("BIST after the fault was removed: BIST_PASS %0d BIST_FAIL %06h", passed, fail_bits));
-      end
-      set_enable(1'b1);
-      send_header(full_key);
-      wait_drained();
+      address = int'($urandom_range(255, 0)) % (fault_bit >= 22 ? 64 : 128);
+      faulty_bist(path, address, int'($urandom_range(63, 0)), fault_bit);
     end
+
+    // the last element of March C- (up r0 on the checkerboard) reads this bit as one, so a write follows every
+    // read that sees it, and the fail flag must hold through those writes
+    address = int'($urandom_range(255, 0));
+    faulty_bist("u_slice0.g_data_ram[2]", address, int'($urandom_range(63, 0)) * 2 + address % 2, 3);
+
+    run_bist(counted, fail_bits, passed);
+    if (!passed || fail_bits != 0) begin
+      fail($sformatf("BIST after the fault was removed: BIST_PASS %0d BIST_FAIL %06h", passed, fail_bits));
+    end
+    set_enable(1'b1);
+    send_header(full_key);
+    wait_drained();
   endtask
 
   task automatic test_overflow();
