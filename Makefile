@@ -33,12 +33,13 @@ $(1)_ENV = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC_FILE=$$($(1)_SDC) \
   MACRO_TYPICAL_LIBS="$$($(1)_MACRO_TYPICAL_LIBS)" MACRO_FAST_LIBS="$$($(1)_MACRO_FAST_LIBS)" \
   GDS_FILES="$$(CELL_GDS) $$($(1)_MACRO_GDS)" $$($(1)_SETTINGS)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) congestion-$(1) cts-$(1) route-$(1) final-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) congestion-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place-$(1): $(BUILD)/$(1)/place.odb
 cts-$(1): $(BUILD)/$(1)/cts.odb
 route-$(1): $(BUILD)/$(1)/route.odb
+eco-$(1): $(BUILD)/$(1)/eco.odb
 final-$(1): $(BUILD)/$(1)/final.gds
 
 # one script of a stage on the databases already built, without checking its inputs: make do-LEVEL STEP=flow/cts.tcl
@@ -112,14 +113,29 @@ $(BUILD)/$(1)/route_global.odb: $(BUILD)/$(1)/stamps/route
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route_global.odb
 	$$($(1)_ENV) $(openroad) -exit flow/detail_route.tcl 2>&1 | tee $(BUILD)/$(1)/logs/route_detail.log
 
+# eco on the extracted wires, for a level whose settings have ECO=1: clock pins, slew and capacitance, setup and hold,
+# the changed cells legalized and the changed nets given guides; then every net routed again on its guides
+$(1)_ROUTED = $$(if $$(filter ECO=1,$$($(1)_SETTINGS)),eco,route)
+
+$(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/route.odb FORCE
+	@$(stamp) $$@ $(BUILD)/$(1)/route.odb $$($(1)_SDC) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_TYPICAL_LIBS) \
+	  $$($(1)_MACRO_FAST_LIBS) $$($(1)_BLOCK_CONSTANTS) flow/eco.tcl flow/eco_route.tcl flow/load.tcl flow/checks.tcl \
+	  flow/asap7.mk flow/stages.mk flow/$(1).mk -- "$$($(1)_SETTINGS)"
+
+$(BUILD)/$(1)/eco_placed.odb: $(BUILD)/$(1)/stamps/eco
+	$$($(1)_ENV) $(openroad) -exit flow/eco.tcl 2>&1 | tee $(BUILD)/$(1)/logs/eco.log
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco_placed.odb
+	$$($(1)_ENV) $(openroad) -exit flow/eco_route.tcl 2>&1 | tee $(BUILD)/$(1)/logs/eco_route.log
+
 # fill, hand-off files, extracted timing at both corners, picture
-$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/route.odb $$($(1)_MACRO_GDS) FORCE
-	@$(stamp) $$@ $(BUILD)/$(1)/route.odb $$($(1)_MACRO_GDS) $$($(1)_SDC) flow/final.tcl flow/final_report.tcl \
+$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/$$($(1)_ROUTED).odb $$($(1)_MACRO_GDS) FORCE
+	@$(stamp) $$@ $(BUILD)/$(1)/$$($(1)_ROUTED).odb $$($(1)_MACRO_GDS) $$($(1)_SDC) flow/final.tcl flow/final_report.tcl \
 	  flow/stream.py flow/clock.tcl flow/load.tcl flow/boxes.py flow/images.py flow/asap7.mk flow/stages.mk flow/$(1).mk \
 	  -- "$$($(1)_SETTINGS)"
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/stamps/final
-	$$($(1)_ENV) $(openroad) -exit flow/final.tcl 2>&1 | tee $(BUILD)/$(1)/logs/final.log
+	$$($(1)_ENV) ROUTED=$$($(1)_ROUTED) $(openroad) -exit flow/final.tcl 2>&1 | tee $(BUILD)/$(1)/logs/final.log
 	$$($(1)_ENV) $(openroad) -exit flow/final_report.tcl 2>&1 | tee $(BUILD)/$(1)/logs/final_report.log
 	$$($(1)_ENV) VT_STAGE=final $(openroad) -exit -python flow/vt_mix.py 2>&1 | tee $(BUILD)/$(1)/logs/final_vt.log
 	$$($(1)_ENV) IMAGE_STAGE=final $(openroad) -exit -python flow/boxes.py 2>&1 | tee $(BUILD)/$(1)/logs/final_images.log

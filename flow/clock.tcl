@@ -593,3 +593,52 @@ proc size_clock_gates {cell} {
   }
   puts "clock: $count clock gates sized to $cell"
 }
+
+# leaf buffers whose registers the tree clocks well ahead of the register mean get delay cells on their input: without
+# latency balancing the registers outside clock gates come about 110 ps early, and the port budgets and the slices'
+# trunk count from the mean. a leaf that also clocks a gate is left alone, since its gated registers come late (in a
+# trial, delaying those leaves too put the latest register at 630 ps); the rams and blocks follow the new mean
+proc delay_early_leaves {cell below_ps step_ps most_ps report} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
+  set target [expr {$mean - $below_ps}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set channel [open $report w]
+  puts $channel "register mean [format %.1f $mean] ps (slow), leaves aimed at [format %.1f $target] ps"
+  set delayed 0
+  set index 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match {clkbuf_leaf_*} [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set arrivals {}
+    set gates 0
+    foreach load [[$output getNet] getITerms] {
+      if {$load eq $output || ![[[$load getInst] getMaster] isSequential]} continue
+      if {[string match {ICG*} [[[$load getInst] getMaster] getName]]} {
+        incr gates
+      }
+      set arrival [clock_arrival [$load getName] slow]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    if {![llength $arrivals] || $gates} continue
+    set arrival [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set steps [expr {min(int(round(($target - $arrival) / $step_ps)), int($most_ps / $step_ps))}]
+    if {$steps < 1} continue
+    set name [$inst getName]
+    lassign [pin_location [$inst findITerm A]] x y
+    for {set step 0} {$step < $steps} {incr step} {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name/A] -buffer_name leaf_delay_$index \
+        -net_name leaf_delay_net_$index -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr index
+    }
+    puts $channel "$name: [llength $arrivals] registers at [format %.1f $arrival] ps, $steps delay cells"
+    incr delayed
+  }
+  puts $channel "$delayed leaves delayed with $index cells of $cell"
+  close $channel
+  puts "clock: $delayed early leaves clocked later by $index delay cells"
+}

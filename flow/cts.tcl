@@ -28,6 +28,13 @@ clock_tree_synthesis {*}$balance -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -repair_clock_nets -apply_ndr none
 detailed_placement
 
+# early leaves up to the register mean
+if {[info exists ::env(LEAF_DELAY_BELOW_MEAN_PS)]} {
+  delay_early_leaves $::env(GATE_DELAY_CELL) $::env(LEAF_DELAY_BELOW_MEAN_PS) $::env(GATE_DELAY_STEP_PS) \
+    $::env(LEAF_DELAY_MOST_PS) $reports/cts_leaf_delays.txt
+  detailed_placement
+}
+
 # rams on the register tree, a little ahead of the registers
 hang_ram_clocks $detached $::env(RAM_CLOCK_EARLY_PS) $::env(RAM_CLOCK_REACH_UM) $reports/cts_ram_clocks.txt
 detailed_placement

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
 
 read_libraries slow
-read_db $out/route.odb
+read_db $out/$::env(ROUTED).odb
 
 # fill every free site, then supplies for the new cells; the filler keeps each threshold's implant apart, so every
 # flavour of the fill cells is offered

@@ -72,3 +72,10 @@ nikau_rmc_SETTINGS += BLOCK_CONSTANTS="rmc_slice $(nikau_rmc_BLOCK_CONSTANTS)"
 
 # a buffer at every port: the first pass's top had 159 ports wired straight to logic or registers
 nikau_rmc_SETTINGS += BUFFER_PORTS=1 PORT_BUFFER=BUFx2_ASAP7_75t_R
+
+# eco after detailed routing, on the extracted wires: the route stage repairs nothing (ROUTE_REPAIR=0)
+nikau_rmc_SETTINGS += ECO=1
+
+# no delay on early leaves (LEAF_DELAY_BELOW_MEAN_PS): in a trial, 353 delay cells on the 145 early leaves that clock
+# no gate left the earliest register at 376 ps and put the latest at 638 ps (skew 262 ps against 238); the tree
+# stage's setup went from -120.5 to -121.5 ps and its total from -2.7 to -9.1 ns

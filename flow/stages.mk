@@ -17,3 +17,13 @@ export GATE_DELAY_MOST_PS := 50
 export HOLD_CELLS := */HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R
 export RAM_DELAY_CELL := HB2xp67_ASAP7_75t_R
 export RAM_DELAY_PS := 45
+
+# post-route eco on the extracted wires: register clock pins are held 5 ps under sign-off's 60 ps at the typical
+# corner, since the resized drivers' nets are routed again; clock drivers grow along these sizes
+export ECO_CLOCK_SLEW_PS := 55
+export ECO_CLOCK_BUFFERS := BUFx4 BUFx8 BUFx12 BUFx16f BUFx24
+export ECO_CLOCK_GATES := ICGx2 ICGx3 ICGx4 ICGx5
+
+# setup margin of the eco's repair, which times unchanged nets on their extracted wires and only the nets that it
+# changes on their global route
+export ECO_SETUP_MARGIN_PS := 10
