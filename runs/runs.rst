@@ -57,6 +57,10 @@ nikau_rmc  placement  43,388   -19.4       -89.4        n/m     n/m       n/m   
 nikau_rmc  tree       43,388   -120.5      -2,671.3     -62.8   n/m       n/m    126,916 um2, 53%  nikau_rmc_second_pass.rst
 nikau_rmc  route      43,388   -166.4      -7,426.8     -74.1   0         n/m    n/m               nikau_rmc_second_pass.rst
 nikau_rmc  final      43,388   -75.0       -1,072.4     -62.8   0         0      126,916 um2, 53%  nikau_rmc_second_pass.rst
+nikau_rmc  tree       43,388   -143.5      -2,895.8     n/m     n/m       n/m    n/m               nikau_rmc_eco.rst
+nikau_rmc  tree       43,388   -121.5      -9,090.2     -56.2   n/m       n/m    126,946 um2, 53%  nikau_rmc_eco.rst
+nikau_rmc  eco        43,388   -54.0       -3,043.1     -69.4   0         0      n/m               nikau_rmc_eco.rst
+nikau_rmc  final      43,388   -54.0       -3,063.0     -69.4   0         0      127,151 um2, 53%  nikau_rmc_eco.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the
@@ -78,3 +82,9 @@ of the placed cells with no extra iteration at 0.15, and the last four those of 
 
 The top's second pass (nikau_rmc_second_pass.rst) was built on the rebuilt third-pass slice. Its tree row is in the
 flow mode with both corners loaded, and its route row is the global route without repair (``ROUTE_REPAIR=0``).
+
+The rows of nikau_rmc_eco.rst start from the second pass. The two tree rows are the early-leaf delay trials (every early
+leaf, stopped after setup repair; leaves that clock no gate), each from the second pass's placement. The eco row is
+the ECO stage on the second pass's routed database and the final row its fill and hand-off files; both come from the
+flow's report with the slow, typical and fast corners loaded in one session, in the functional mode, where the worst
+hold is a ``lite_clk`` path timed with the slow corner's latency at the fast corner.
