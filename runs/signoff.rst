@@ -352,3 +352,55 @@ fetch's ungated registers. ``scripts/flat_timing.tcl`` on both final netlists wi
 The worst flat setup path runs from ``scan_in[13]`` into ``u_slice3``'s input register, and the worst hold at FF
 from ``post_data[105]`` into a dispatch queue's ``posting_data``, both port paths whose budgets count from the
 register mean while their registers are clocked apart from it.
+
+A whole run of the second pass was started again in the next session, alone on the machine, and was ended after
+2 hours 16 minutes by the kernel's out-of-memory killer, once an ECO route and a tree trial had been started beside
+it; it had passed lock, size, structure, design, equiv, bench, coverage, gatesim, mutants, grid and power, and left
+``rtl`` on its ``tool:`` row (runs/nikau_rmc_eco.rst). It left no verdict.
+
+Top, second pass after the ECO
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ECO stage (runs/nikau_rmc_eco.rst) ran on the second pass's routed database, and its final stage was built in a
+build folder of its own. Sign-off judged its timing with ``signoff run signoff/nikau_rmc.toml --only
+parasitics,slack,clocks,electrical,corners,sdc,constrained,exceptions -j 2 --out build/signoff/nikau_rmc_eco``, from
+a checkout whose build folder pointed there (the pending rows it compared with were those of the second pass):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 3869 s
+   OPEN  electrical   10 of 19 items passed, 3870 s
+           fail slew/func/SS: 26 pins over; worst wire23172/A 0.5587 ns (at most 0.32), _45845_/A 0.4565 ns (at most 0.32)
+   PASS  corners      14 of 14 items passed, 3875 s
+   OPEN  slack        45 of 54 items passed, 3876 s
+           fail setup/func/SS: -0.048618 ns (at least 0), scan_in[4] to u_slice1/scan_in[0]; 19 of 34376 endpoints miss, by 0.2265 ns in all
+           fail hold/func/FF: -0.013896 ns (at least 0), post_data[101] to g_dispatch[0].u_dispatch.posting_data[101]$_DFF_P_/D; 11 of 34376 endpoints miss, by 0.04517 ns in all
+           fail hold/shift/SS: -0.10146 ns (at least 0), s_axil_awaddr[7] to u_registers.awaddr_pin[7]$_DFFE_PP_/D; 27 of 34376 endpoints miss, by 1.124 ns in all
+
+Against the second pass's own timing sessions (the reports of the run that was ended, runs/nikau_rmc_eco.rst) the
+ECO took functional setup at SS from -75.0 to -48.6 ps, functional hold from -36.2 ps at SS, -29.2 at TT and -34.0
+at FF to +11.9, -3.2 and -13.9 ps, and slew at SS from 171 pins to 26. Shift-mode hold stays at about -100 ps: in
+shift mode the AXI4-Lite registers take ``clk`` through the divider's gate and its delay cells, later than the
+register mean from which the input budget counts, and the ECO repairs hold in the functional mode only.
+
+Project checks on the same build: ``scripts/scan_flush.py`` flushes all 23 chains (2,307 to 2,476 flops),
+``scripts/bist_netlist.sh`` names the faulty RAM on the synthesized and the final netlists of both levels, and
+``flow/vt_mix.py`` counts 5,088 of 62,189 cells SLVT (8.2%). ``scripts/clock_tree.tcl`` reads 55,793 clock pins with
+insertion up to 647.6 ps at the slow corner and skew 243.5 ps (the latest the ``lite_clk`` registers, whose tree
+buffers the ECO moved and resized), and ``scripts/flat_timing.tcl``, on the flow's extracted parasitics of the top
+(no sign-off parasitics existed for that build when it ran), gives:
+
+.. code-block:: text
+
+   FAIL func  slow setup WNS   -108.2 TNS    -1509.8  hold WNS    -11.4 TNS      -14.4 (ps)
+   FAIL func  fast setup WNS    142.3 TNS        0.0  hold WNS    -37.3 TNS    -1490.4 (ps)
+   PASS shift slow setup WNS   5307.8 TNS        0.0  hold WNS     15.3 TNS        0.0 (ps)
+   FAIL shift fast setup WNS   5540.9 TNS        0.0  hold WNS    -12.2 TNS     -190.8 (ps)
+   FAIL bist  slow setup WNS   -108.2 TNS    -1509.8  hold WNS    -11.4 TNS      -14.4 (ps)
+   FAIL bist  fast setup WNS    142.3 TNS        0.0  hold WNS    -37.3 TNS    -1490.4 (ps)
+
+The flat setup path runs from ``scan_in[13]`` through the slice's own hold buffer on its scan input (461.8 ps, driven
+across the top by a ``BUFx2``) into ``u_slice3``'s first scan register; sign-off, which times the slice by its
+view, reads the same kind of path at -48.6 ps. Flat shift-mode hold passes at SS while sign-off's shift mode misses
+by 101.5 ps: the flat script and sign-off clock the AXI4-Lite registers differently in shift mode, which has not
+been traced.

@@ -10,7 +10,7 @@ The picture is the routed top of the second pass (runs/nikau_rmc_second_pass.rst
 
 The design is **not signed off**. Both levels have been through a first pass to GDS and a whole `signoff run`: the slice ended SIGNOFF FAIL with 9 checks open, the top SIGNOFF FAIL with 13 checks passed (runs/signoff.rst). The first pass's slice router left 9,227 violations in one corner, where 148 of the 256 per-set clock gates had piled up, and setup on the extracted slice missed by 267 ps at the slow corner (runs/rmc_slice_first_pass.rst). The top's IR drop is 5.95% against 2%, its LVS shorts come from routing on the slice's tree-stage LEF, and its clock tree reached the top's sinks at up to 829 ps (runs/nikau_rmc_first_pass.rst).
 
-The slice has had two more passes. With one clock gate for each group of 16 sets in its set state (commit d3e1d8f) it routed clean; with its paths into and out of the data RAMs shortened as well (commit 7bf555e, the current RTL) its whole `signoff run` ends SIGNOFF OPEN: 24 checks pass, and slack (setup -40.0 ps, hold -11.1 ps), clock slew and signal slew stay open (runs/rmc_slice_second_pass.rst, runs/signoff.rst). The top's second pass was built on this slice, rebuilt from the committed files, with a trunk to the slice pins and a denser grid over the slices (runs/nikau_rmc_second_pass.rst). It routed clean, and its final report gives setup -75.0 ps and hold -62.8 ps on extracted wires, clock insertion of 355.3 to 570.4 ps across both levels at the slow corner (under 590 ps) and skew of 215.0 ps (against 100 ps). Its sign-off ran as two runs side by side, every check but DRC and DRC alone. When this status was written neither had ended: every function and logic check, placement, grid, crossings and LVS passed, `rtl` stayed on its `tool:` row, and routing, macros, power, IR, DRC and the timing checks had not reported (runs/signoff.rst). On the flat netlists of both levels the clock reaches its pins at 378.4 to 613.2 ps (skew 234.8 ps) and setup misses by 95.5 ps and hold by 47.5 ps. Every check that fails stands in `signoff/pending` with its figure.
+The slice has had two more passes. With one clock gate for each group of 16 sets in its set state (commit d3e1d8f) it routed clean; with its paths into and out of the data RAMs shortened as well (commit 7bf555e, the current RTL) its whole `signoff run` ends SIGNOFF OPEN: 24 checks pass, and slack (setup -40.0 ps, hold -11.1 ps), clock slew and signal slew stay open (runs/rmc_slice_second_pass.rst, runs/signoff.rst). The top's second pass was built on this slice, rebuilt from the committed files, with a trunk to the slice pins and a denser grid over the slices (runs/nikau_rmc_second_pass.rst). It routed clean. Its whole `signoff run` was ended by the machine's out-of-memory killer after 2 hours 16 minutes, when every function and logic check, grid and power had passed and `rtl` had stayed on its `tool:` row; it left no verdict (runs/nikau_rmc_eco.rst). The top now has a post-route ECO stage (`flow/eco.tcl`, `flow/eco_route.tcl`). On the second pass it took sign-off's functional setup at SS from -75.0 to -48.6 ps and functional hold from -36.2 ps (SS) and -34.0 ps (FF) to -13.9 ps at FF, but shift-mode hold stays at -101.5 ps on the AXI4-Lite inputs, and clock insertion across both levels rose to 647.6 ps (skew 243.5 ps), since the ECO moved two `lite_clk` buffers (`signoff run --only` the timing checks, runs/signoff.rst). Routing, IR, DRC and LVS have not been judged on the ECO's layout. Every check that fails stands in `signoff/pending` with its figure.
 
 The RTL is not frozen: the runs still call for RTL changes (the slice's paths from stage C registers to the data RAMs' enables and from the data RAMs' read data to `rsp_data` lose about 100 ps between the tree stage and the global route). Figures marked RTL come from the testbench in Verilator.
 
@@ -20,15 +20,15 @@ The RTL is not frozen: the runs still call for RTL changes (the slice's paths fr
 | Headers per 1,000 cycles | 1,000 | 1,000 (999 with seeds 2 and 5) | bench `+test=workload +seed=1`, RTL, whole slice run |
 | BIST of 24 RAMs | at most 40,000 cycles | 5,139 cycles | bench `+test=bist`, RTL, whole slice run |
 | Slice setup slack, SS | not negative | third pass: placed +38.7 ps, sign-off -40.0 ps, hold -11.1 ps at FF (missed); second pass -72.8 ps, first pass -267.2 ps | whole slice run of the third pass at commit 3ddd3b3, runs/signoff.rst |
-| Top setup slack, SS | not negative | second pass: placed -19.4 ps, final report -75.0 ps, hold -62.8 ps (missed); first pass sign-off -181.8 ps, hold -500.2 ps | runs/nikau_rmc_second_pass.rst; first pass's whole run, runs/signoff.rst |
+| Top setup slack, SS | not negative | second pass after the ECO: sign-off -48.6 ps, hold -13.9 ps at FF, shift-mode hold -101.5 ps (missed); before the ECO -75.0 ps, hold -36.2 ps; first pass -181.8 ps, hold -500.2 ps | `signoff run --only` the timing checks on the ECO's build, runs/signoff.rst; second pass's timing reports, runs/nikau_rmc_eco.rst |
 | Slice routing | no violation | second and third passes clean in 8 and 7 detailed-route iterations; sign-off's routing, DRC and LVS pass | runs/rmc_slice_second_pass.rst, runs/signoff.rst |
 | Top routing | no violation | first and second passes clean after seven iterations | runs/nikau_rmc_first_pass.rst, runs/nikau_rmc_second_pass.rst |
 | Slice cells | planned 24,000, ceiling 48,000 | 46,357 (1.9 times the plan) | synthesis at commit 7bf555e, runs/rmc_slice_second_pass.rst |
 | Top cells | planned 16,000, ceiling 32,000 | 43,388 (missed: over the ceiling) | synthesis, `MISS_TRACKERS` 8 |
-| SLVT share | at most 25% | slice 12.2% (third pass), top 8.4% (second pass) of the routed cells | `scripts/vt_mix.py` and the final stage's count |
+| SLVT share | at most 25% | slice 12.2% (third pass), top 8.2% (second pass after the ECO; 8.4% before) of the routed cells | `scripts/vt_mix.py` and the final stage's count |
 | Utilization | slice 54%, top 52% at the start | slice 54%, placed 56%, final 58% (third pass); top 52%, placed and final 53% | floorplan and runs table |
 | Scan chains | within 10% of each other | slice 2,476 each, top 2,307 to 2,308, all 23 chains 7.3% apart | `scripts/check_targets.py` on the third-pass slice and second-pass top |
-| Clock insertion and skew | 590 ps and 100 ps across both levels | second pass 378.4 to 613.2 ps, skew 234.8 ps (missed); first pass 582 to 1,233 ps, skew 651 ps | `scripts/clock_tree.tcl` on both passes (runs/signoff.rst) |
+| Clock insertion and skew | 590 ps and 100 ps across both levels | second pass after the ECO up to 647.6 ps, skew 243.5 ps (missed); before the ECO 378.4 to 613.2 ps, skew 234.8 ps; first pass 582 to 1,233 ps, skew 651 ps | `scripts/clock_tree.tcl` on each build (runs/signoff.rst) |
 | Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.53%, top 5.95%, sum 6.5% on VDD (missed) | whole runs of both levels, `scripts/ir_sum.py` (runs/signoff.rst) |
 | Line and branch coverage | 90% | 99.1% of lines (1,599 of 1,613), 98.7% of branches (601 of 609) | `signoff run --only coverage` in CI at commit a234056 |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (2 more proved equivalent), 19 of 20 | `signoff run --only mutants` in CI at commit a234056 |
@@ -45,7 +45,7 @@ Other targets:
 |---|---|
 | `make place-rmc_slice`, `make place-nikau_rmc` | synthesis, floorplan and placement of a level |
 | `make views-rmc_slice` | the slice's LEF and Liberty for the top |
-| `make cts-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | clock tree, routing, and fill, netlist and GDS of a level |
+| `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | clock tree, routing, the post-route ECO of a level whose settings have `ECO=1` (the top), and fill, netlist and GDS of a level |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on both levels and the project's scripts (outside CI). It stops at the slice's setup gate before detailed routing unless given `ROUTE_SETUP_WAIVED=1`, and has not been run as one command; the first pass ran its steps one at a time (runs/signoff.rst) |
 | `make model` | the Murphi models of the message protocol and of the slice pipeline (outside CI) |
 | `make test-model` | the Python reference model's tests |
@@ -76,9 +76,9 @@ Other targets:
 
 - Slice routing. In the first pass detailed routing left 9,227 violations in a 60 x 40 um box where placement had put 148 of the 256 per-set clock gates beside their decoder. Gates moved to the middle of their registers piled up in the array's middle, and gathering each gate's registers took away the bit lanes of the set state, whose global route then stopped with 8,765 overflows (runs/rmc_slice_second_pass.rst). The RTL now has one gate for each group of 16 sets; with it the second pass's global route has no overflow after 4 extra iterations and detailed routing is clean after 8.
 - Slice timing. On the third pass's extracted layout (RTL of commit 7bf555e) setup misses by 40.0 ps at the slow corner on 34 endpoints, from `stage_b_fp` and stage C registers to the data RAMs' enables, and hold by 11.1 ps at FF on 45 endpoints; setup fell by 64 ps between the global route (+23.6 ps) and the extracted layout. Clock slew (68.0 ps against 60 ps at TT on 25 pins) and signal slew (50 pins, worst 427 ps) stay open. The second pass missed by 72.8 ps and the first by 267 ps (runs/rmc_slice_second_pass.rst, runs/signoff.rst).
-- Top clock tree. The first tree reached the top's sinks at up to 829 ps and read hold misses of 737 ps from a real `lite_clk` imbalance (the builder found no arrival at the divider's registers). The second pass's tree puts the slices on a trunk of their own and, on extracted wires, reaches every sink of both levels at 355.3 to 570.4 ps at the slow corner, under 590 ps, but with a skew of 215.0 ps against 100 ps. Without latency balancing, the registers outside clock gates arrive 110 to 150 ps ahead of the gated ones, and the slice's own flops span about 107 ps by its views. The early ungated registers at the east edge also give the worst setup paths of the tree stage, from `rst_n` (input budget counted from the register mean) to the port handshake registers, -120.5 ps (runs/nikau_rmc_second_pass.rst). A delay on the early leaf nets is the next step; it has not been tried.
-- Top IR drop. The first pass measured 5.95% on VDD and 5.63% on VSS against 2%, worst inside the slices. The second pass's grid has M7 every 5.4 um over the slices and M8 every 6.25 um at 2 um width; an estimate on the floorplan put the drop at 9.8 mV (1.4%), and the second pass's sign-off run measures it (runs/nikau_rmc_second_pass.rst).
-- The top of the first pass was placed and given its tree on the slice's views from its tree stage, and its global route, detailed route and final stage were run by hand after the route stage's repair was stopped. In the second pass the same repair stalled again (a wire buffer with no legal site, DPL-0036), so the flow routes the top without repair at the global route (`ROUTE_REPAIR=0`), and the second pass's global route, detailed route and final stage were run by hand with the committed scripts (`make do-nikau_rmc`, `make run-nikau_rmc`), since `make` would first have routed the slice again for the changed global route script. Without that repair 198 pins of the top break the slew limit at SS (worst 596.8 ps).
+- Top clock tree. The first tree reached the top's sinks at up to 829 ps and read hold misses of 737 ps from a real `lite_clk` imbalance (the builder found no arrival at the divider's registers). The second pass's tree puts the slices on a trunk of their own and, on extracted wires, reaches every sink of both levels at 355.3 to 570.4 ps at the slow corner, under 590 ps, but with a skew of 215.0 ps against 100 ps. Without latency balancing, the registers outside clock gates arrive 110 to 150 ps ahead of the gated ones, and the slice's own flops span about 107 ps by its views. The early ungated registers at the east edge also give the worst setup paths of the tree stage, from `rst_n` (input budget counted from the register mean) to the port handshake registers, -120.5 ps (runs/nikau_rmc_second_pass.rst). A delay on the early leaf nets was tried at the tree stage and left off: with every early leaf delayed the clock gates on those leaves moved too, and with only the leaves that clock no gate the earliest register stayed at 376 ps while the latest rose to 638 ps (runs/nikau_rmc_eco.rst). The ECO on the second pass moved and resized `lite_clk` tree buffers for clock slew, and the latest pins, the AXI4-Lite registers, then reached 647.6 ps.
+- Top IR drop. The first pass measured 5.95% on VDD and 5.63% on VSS against 2%, worst inside the slices. The second pass's grid has M7 every 5.4 um over the slices and M8 every 6.25 um at 2 um width; an estimate on the floorplan put the drop at 9.8 mV (1.4%), but no sign-off run has yet measured the second pass's drop: its whole run was ended before the IR check (runs/nikau_rmc_eco.rst).
+- The top of the first pass was placed and given its tree on the slice's views from its tree stage, and its global route, detailed route and final stage were run by hand after the route stage's repair was stopped. In the second pass the same repair stalled again (a wire buffer with no legal site, DPL-0036), so the flow routes the top without repair at the global route (`ROUTE_REPAIR=0`), and the second pass's global route, detailed route and final stage were run by hand with the committed scripts (`make do-nikau_rmc`, `make run-nikau_rmc`), since `make` would first have routed the slice again for the changed global route script. Without that repair 198 pins of the top broke the slew limit at SS (worst 596.8 ps). The top now has a post-route ECO stage instead (`ECO=1`, runs/nikau_rmc_eco.rst), which leaves 26 pins over at SS. Its run on the second pass was made by hand with the committed scripts (`make do-nikau_rmc STEP=flow/eco.tcl`, then `flow/eco_route.tcl`, at 3 and 8 threads), and its final stage and checks in a build folder of their own, so that the second pass's files stayed in place for its sign-off run. The ECO times and repairs with three corners in one session, so its hold repair sees `lite_clk` with the slow corner's latency at the fast corner: it inserted 2,001 hold buffers where sign-off finds tens of misses. It repairs the functional mode only, so the shift mode's AXI4-Lite input hold (-101.5 ps) stays, and its second setup pass, with buffers, ended worse than it began (runs/nikau_rmc_eco.rst).
 - The first pass went past the flow's setup gate before detailed routing (`ROUTE_SETUP_WAIVED=1`), and the slice's route ran six iterations in place of the 64 that `ROUTE_ITERATIONS` sets, by hand. The second pass also waived the gate (-66.3 ps after global route); the third met it (+23.6 ps). The second and third passes were built in build folders of their own (`BUILD=build2`, `BUILD=build4`) and judged from checkouts whose build folder pointed there, so that the first pass's sign-off kept its inputs; a single global route of the second pass at 0.15 was run by hand with the committed script. Those build folders were lost with their machine; the slice's third pass was built again in `build` from the committed files with the same figures, and the top's second pass waived the gate (-166.4 ps after its global route without repair).
 - Gate-level BIST. In the slice's whole run the BIST run with a fault in data RAM 1 of slice 1 saw no fault on the slice's netlists, because sign-off's gate simulation renames each RAM instance and the bench's fault hook did not recognise it. The hook now matches whole names and the renamed ones; `scripts/bist_netlist.sh` names the faulty RAM on the synthesized and on the routed netlists of both levels. The slice's gate simulation has not been run again in sign-off; the top's whole run passes all 24 gate-level runs.
 - Sign-off's `rtl` check at the top reports as different the registers that only register a slice output, so it does not give the hardened slices' outputs the same free value on both sides; its row in `signoff/pending` starts with `tool:`. The top's final netlist is proved equal to its synthesized netlist by sign-off's `equiv`, and `scripts/rtl_equiv.sh` compares the synthesized netlist with the RTL, the slices black boxes on both sides.
@@ -86,9 +86,11 @@ Other targets:
 - Both levels are far above the planned cell counts. The slice is 46,357 cells at the smallest tracker count (8), and the top, with the dispatch queues of 12 that the throughput needs, is 43,388 against a ceiling of 32,000.
 - The workload reaches 1,000 headers per 1,000 cycles with seed 1, and 999 with seeds 2 and 5, where bursts to one slice fill its dispatch queue (runs/bench_throughput.rst).
 - The AXI4 handshake flops at the east edge take the raw `rst_n` from the west edge, about 680 um away. A registered copy would change the reset behaviour at those ports that the specification and the bench require, so it is not applied.
-- Surviving mutants of the top's draw: a collar observation flop, seen only in scan mode, and the header RAM's read enable, which changes no result (tb/README.rst). With the RTL of commit 7bf555e the draw changed, and a third survives: the clock of one result queue entry's clock gate inverted (`rmc_clock_gate.sv` line 8, at `u_result_merge.g_queue[3].u_queue.g_entry[5]`), which no test at the ports can see without cell delays: a queue entry is never written in the cycle in which it is read, so taking the record half a cycle early changes no result (tb/README.rst). The bench now checks that the records of one set leave in posting order and holds the DMA link while refusals wait, and the mutant still survives. At the slice's own draw four survive: a BIST clear compare in a collar, a stuck key match in the trackers, and two constant bits of the trackers' credit and error memories. Three control mutants of the slice's draw survive as well (the slice's whole run of this session): a tracker's error event match stuck at 1 (`rmc_slice_trackers.sv` line 386), the stage C error inverted in the release of a base segment (`rmc_slice_match.sv` line 510), and `clear_q` stuck at 0 in `stat_clearing` (`rmc_slice.sv` line 574). The mutant limits pass. The bench now has tests that fail on hand-made copies of the stuck key match and of the inverted stage C error (a read error on the second of two segments in the AXI4 error run, and timed hits beside a spill and during a refill in the overflow run); a sign-off draw has not yet confirmed them. The tracker's error event match and `clear_q` cannot be seen at the ports (tb/README.rst gives the reasons), and the collar's clear compare and the two constant bits have no test.
+- Surviving mutants of the top's draw: a collar observation flop, seen only in scan mode, and the header RAM's read enable, which changes no result (tb/README.rst). With the RTL of commit 7bf555e the draw changed, and a third survives: the clock of one result queue entry's clock gate inverted (`rmc_clock_gate.sv` line 8, at `u_result_merge.g_queue[3].u_queue.g_entry[5]`), which no test at the ports can see without cell delays: a queue entry is never written in the cycle in which it is read, so taking the record half a cycle early changes no result (tb/README.rst). The bench now checks that the records of one set leave in posting order and holds the DMA link while refusals wait, and the mutant still survives. At the slice's own draw four survive: a BIST clear compare in a collar, a stuck key match in the trackers, and two constant bits of the trackers' credit and error memories. The BIST run now has a second faulty run on a bit that March C- reads as one just before a write, which fails on a hand-made copy of the inverted clear compare (seeds 3 and 20 to 23); the two constant bits cannot be seen at the ports (tb/README.rst). Three control mutants of the slice's draw survive as well (the slice's whole run of this session): a tracker's error event match stuck at 1 (`rmc_slice_trackers.sv` line 386), the stage C error inverted in the release of a base segment (`rmc_slice_match.sv` line 510), and `clear_q` stuck at 0 in `stat_clearing` (`rmc_slice.sv` line 574). The mutant limits pass. The bench now has tests that fail on hand-made copies of the stuck key match and of the inverted stage C error (a read error on the second of two segments in the AXI4 error run, and timed hits beside a spill and during a refill in the overflow run); a sign-off draw has not yet confirmed them. The tracker's error event match and `clear_q` cannot be seen at the ports (tb/README.rst gives the reasons), and a sign-off draw has not yet confirmed the test of the collar's clear compare.
 - No run reaches the slice's append path for a posting that finds a free way beside a full overflow list (`rmc_slice_match.sv` lines 465 to 492 and the append completion at lines 506 and 511 are not covered, CI run at commit a234056); it may be unreachable, which has not been shown.
 - The slice's floorplan failed once with PSM-0069 (VDD unconnected at the row ends beside the tag channel) at a die of 200.934 x 135.540 um, from an RTL state between commits d3e1d8f and 7bf555e; the current die passes. A later change of area can meet it again.
 - The key register `key_q` of the slice's input, which the key's byte fold reads, could have its load enable stuck at 1 without any effect that a test sees, since it equals the port register whenever a transfer is present; a mutant drawn there would survive.
 - The specification does not say whether a RELEASE counts as an operation for the idle rule: a write of SEEDS just after a RELEASE can be refused with SLVERR while the engine is briefly busy.
 - `make model` runs the two Murphi models and twelve counterexample variants outside CI; the message model took 187 s (8,784,867 states) and the pipeline model 187 s (2,577,127 states), both without error, at commit e398c6f. The models leave out a second set with per-set counts and fingerprint collisions (model/README.rst).
+- The testbench's reference decides whether a posting is refused when the posting is accepted. The interface specification leaves open whether hits on other keys of the set that complete while the posting waits behind a fetch or spill count first; the RTL counts up to seven of them. With eight such hits a correct engine that places the posting would fail the bench. No run is known to reach that case.
+- Memory: the top's whole `signoff run` grew to 17.7 GB in its own process; with an ECO route (14 GB) beside it the 48 GB machine's out-of-memory killer ended it. A whole run of the top needs the machine to itself.
