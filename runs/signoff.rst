@@ -404,3 +404,19 @@ across the top by a ``BUFx2``) into ``u_slice3``'s first scan register; sign-off
 view, reads the same kind of path at -48.6 ps. Flat shift-mode hold passes at SS while sign-off's shift mode misses
 by 101.5 ps: the flat script and sign-off clock the AXI4-Lite registers differently in shift mode, which has not
 been traced.
+
+A second run on the same build, ``signoff run signoff/nikau_rmc.toml --only power,ir,lvs,equiv -j 4 --out
+build/signoff/nikau_rmc_eco2``, reported before this record was written:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 191 s
+   PASS  power        3 of 3 items passed, 1854 s
+   FAIL  lvs          6 of 7 items passed, 2598 s
+           fail gds/wires: 11 wires, vias or pins of the database are missing from the GDS: on M2 at 357.954 143.217 um, on M2 at 262.194 146.457 um, on M2 at 344.274 146.997 um, on M2 at 146.496 158.805 um, on M2 at 276.456 181.395 um and 6 more
+
+KLayout's DEF reader warned twelve times while ``flow/stream.py`` wrote the ECO's GDS, ``Joining path (or parts of
+it) because of short-edged begin or end segments (layer M2 (20/0) ...)``, at the same places (for example 344.49,
+146.997 um and 358.17, 143.217 um): it merged short M2 segments of the ECO's routing into their neighbours and lost
+them. The second pass's own stream gave no such warning, and its LVS passed. The IR check and the clocks check of
+the first run had not reported when this record was written, so the ECO's IR drop and port skew are unjudged.

@@ -10,7 +10,7 @@ The picture is the routed top of the second pass (runs/nikau_rmc_second_pass.rst
 
 The design is **not signed off**. Both levels have been through a first pass to GDS and a whole `signoff run`: the slice ended SIGNOFF FAIL with 9 checks open, the top SIGNOFF FAIL with 13 checks passed (runs/signoff.rst). The first pass's slice router left 9,227 violations in one corner, where 148 of the 256 per-set clock gates had piled up, and setup on the extracted slice missed by 267 ps at the slow corner (runs/rmc_slice_first_pass.rst). The top's IR drop is 5.95% against 2%, its LVS shorts come from routing on the slice's tree-stage LEF, and its clock tree reached the top's sinks at up to 829 ps (runs/nikau_rmc_first_pass.rst).
 
-The slice has had two more passes. With one clock gate for each group of 16 sets in its set state (commit d3e1d8f) it routed clean; with its paths into and out of the data RAMs shortened as well (commit 7bf555e, the current RTL) its whole `signoff run` ends SIGNOFF OPEN: 24 checks pass, and slack (setup -40.0 ps, hold -11.1 ps), clock slew and signal slew stay open (runs/rmc_slice_second_pass.rst, runs/signoff.rst). The top's second pass was built on this slice, rebuilt from the committed files, with a trunk to the slice pins and a denser grid over the slices (runs/nikau_rmc_second_pass.rst). It routed clean. Its whole `signoff run` was ended by the machine's out-of-memory killer after 2 hours 16 minutes, when every function and logic check, grid and power had passed and `rtl` had stayed on its `tool:` row; it left no verdict (runs/nikau_rmc_eco.rst). The top now has a post-route ECO stage (`flow/eco.tcl`, `flow/eco_route.tcl`). On the second pass it took sign-off's functional setup at SS from -75.0 to -48.6 ps and functional hold from -36.2 ps (SS) and -34.0 ps (FF) to -13.9 ps at FF, but shift-mode hold stays at -101.5 ps on the AXI4-Lite inputs, and clock insertion across both levels rose to 647.6 ps (skew 243.5 ps), since the ECO moved two `lite_clk` buffers (`signoff run --only` the timing checks, runs/signoff.rst). Routing, IR, DRC and LVS have not been judged on the ECO's layout. Every check that fails stands in `signoff/pending` with its figure.
+The slice has had two more passes. With one clock gate for each group of 16 sets in its set state (commit d3e1d8f) it routed clean; with its paths into and out of the data RAMs shortened as well (commit 7bf555e, the current RTL) its whole `signoff run` ends SIGNOFF OPEN: 24 checks pass, and slack (setup -40.0 ps, hold -11.1 ps), clock slew and signal slew stay open (runs/rmc_slice_second_pass.rst, runs/signoff.rst). The top's second pass was built on this slice, rebuilt from the committed files, with a trunk to the slice pins and a denser grid over the slices (runs/nikau_rmc_second_pass.rst). It routed clean. Its whole `signoff run` was ended by the machine's out-of-memory killer after 2 hours 16 minutes, when every function and logic check, grid and power had passed and `rtl` had stayed on its `tool:` row; it left no verdict (runs/nikau_rmc_eco.rst). The top now has a post-route ECO stage (`flow/eco.tcl`, `flow/eco_route.tcl`). On the second pass it took sign-off's functional setup at SS from -75.0 to -48.6 ps and functional hold from -36.2 ps (SS) and -34.0 ps (FF) to -13.9 ps at FF, but shift-mode hold stays at -101.5 ps on the AXI4-Lite inputs, and clock insertion across both levels rose to 647.6 ps (skew 243.5 ps), since the ECO moved two `lite_clk` buffers (`signoff run --only` the timing checks, runs/signoff.rst). Sign-off's `equiv` and `power` pass on the ECO's build, and its LVS fails on 11 M2 wires that KLayout's DEF reader dropped while streaming the ECO's GDS (short-edged path segments, warned at the same places); routing, IR, DRC and port skew have not been judged on it. Every check that fails stands in `signoff/pending` with its figure.
 
 The RTL is not frozen: the runs still call for RTL changes (the slice's paths from stage C registers to the data RAMs' enables and from the data RAMs' read data to `rsp_data` lose about 100 ps between the tree stage and the global route). Figures marked RTL come from the testbench in Verilator.
 
@@ -37,7 +37,7 @@ The RTL is not frozen: the runs still call for RTL changes (the slice's paths fr
 
     make check
 
-`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets, each of which is also shown refusing a bad input. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder, `.ci/run` passed 17 of 17 steps in 30 minutes at commits 01ec939 and a234056.
+`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets, each of which is also shown refusing a bad input. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder, `.ci/run` passed 17 of 17 steps in 30 minutes at commits 01ec939 and a234056, and in 39 minutes at commit 8b7837c, beside two sign-off runs.
 
 Other targets:
 
