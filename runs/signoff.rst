@@ -418,5 +418,19 @@ build/signoff/nikau_rmc_eco2``, reported before this record was written:
 KLayout's DEF reader warned twelve times while ``flow/stream.py`` wrote the ECO's GDS, ``Joining path (or parts of
 it) because of short-edged begin or end segments (layer M2 (20/0) ...)``, at the same places (for example 344.49,
 146.997 um and 358.17, 143.217 um): it merged short M2 segments of the ECO's routing into their neighbours and lost
-them. The second pass's own stream gave no such warning, and its LVS passed. The IR check and the clocks check of
-the first run had not reported when this record was written, so the ECO's IR drop and port skew are unjudged.
+them. The second pass's own stream gave no such warning, and its LVS passed. The IR check had not reported when
+this record was written, so the ECO's IR drop is unjudged. The first run ended later, after 2 hours 30 minutes:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 8980 s
+   OPEN  clocks       15 of 21 items passed, 8982 s
+           fail port_skew/func/SS/clk: 0.12048 ns (at most 0.05), m_axi_bready$_DFF_P_/CLK at 0.3868, mean 0.5073; 544 of 1054 port registers over
+           fail port_skew/func/TT/clk: 0.092539 ns (at most 0.05), m_axi_bready$_DFF_P_/CLK at 0.3068, mean 0.3993; 383 of 1054 port registers over
+           fail port_skew/func/FF/clk: 0.076608 ns (at most 0.05), m_axi_bready$_DFF_P_/CLK at 0.2643, mean 0.3409; 273 of 1054 port registers over
+   PASS  constrained  26 of 26 items passed, 8982 s
+   PASS  sdc          29 of 29 items passed, 8986 s
+   SIGNOFF PARTIAL nikau_rmc (not signed off): 5 passed; open: slack, clocks, electrical; not run: ...
+
+Clock slew passes after the ECO. Port skew fails as the tree predicted: the ungated AXI4 handshake registers at the
+east edge are clocked about 120 ps ahead of the register mean.
