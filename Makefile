@@ -131,7 +131,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco_placed.odb
 # fill, hand-off files, extracted timing at both corners, picture
 $(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/$$($(1)_ROUTED).odb $$($(1)_MACRO_GDS) FORCE
 	@$(stamp) $$@ $(BUILD)/$(1)/$$($(1)_ROUTED).odb $$($(1)_MACRO_GDS) $$($(1)_SDC) flow/final.tcl flow/final_report.tcl \
-	  flow/stream.py flow/clock.tcl flow/load.tcl flow/boxes.py flow/images.py flow/asap7.mk flow/stages.mk flow/$(1).mk \
+	  flow/stream.py flow/def_wires.py flow/clock.tcl flow/load.tcl flow/boxes.py flow/images.py flow/asap7.mk flow/stages.mk flow/$(1).mk \
 	  -- "$$($(1)_SETTINGS)"
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/stamps/final
@@ -143,6 +143,8 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def
 	$$($(1)_ENV) python3 flow/stream.py 2>&1 | tee $(BUILD)/$(1)/logs/stream.log
+	@! grep -m 5 "Joining path" $(BUILD)/$(1)/logs/stream.log || \
+	  { echo "stream: KLayout's DEF reader joined wire segments, so the GDS may lack parts of wires"; exit 1; }
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

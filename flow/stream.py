@@ -4,8 +4,24 @@ import sys
 
 import klayout.db as db
 
+from def_wires import mend_short_ends, routing_widths
+
 out = os.environ["LEVEL_DIR"]
 level = os.environ["LEVEL"]
+
+# the router's short wire ends, which KLayout's DEF reader would join and cut short, are mended in a copy of the DEF
+with open(f"{out}/final.def") as source:
+    text = source.read()
+with open(os.environ["TECH_LEF"]) as lef:
+    widths = routing_widths(lef.read())
+text, mended, left = mend_short_ends(text, widths)
+print(f"stream: {mended} short wire ends mended")
+if left:
+    sys.exit(f"stream: {len(left)} short wire ends with a bend or before a via, which KLayout's reader would join: "
+             + ", ".join(f"{layer} at {x:.3f} {y:.3f} um" for layer, x, y in left[:10]))
+# written beside final.def, since the reader finds nothing relative to the folder of the DEF that it reads
+with open(f"{out}/final_stream.def", "w") as target:
+    target.write(text)
 
 # the platform's layer map and reader settings, with every lef that the database was made from
 technology = db.Technology()
@@ -17,7 +33,7 @@ options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in
 options.lefdef_config.read_lef_with_def = False
 
 layout = db.Layout()
-layout.read(f"{out}/final.def", options)
+layout.read(f"{out}/final_stream.def", options)
 top = layout.cell(level)
 
 # cells stay instances: their abstracts are emptied and filled from the cells' own gds

@@ -88,6 +88,9 @@ refusal_group() {
   sed 's/assign rdata = scan_mode ? observe : ram_rdata;/assign rdata = ram_rdata;/' rtl/rmc_collar_1rw.sv \
     >"$out/collar_without_bypass.sv"
   refused bad_collar_scan "collar_scan" bash scripts/collar_scan.sh "$out/collar_without_bypass.sv"
+  local tech_lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7_tech_1x_201209.lef
+  step def_wires 5 python3 flow/def_wires.py tests/cases/short_wire_straight.def "$tech_lef"
+  refused bad_def_wires "def_wires" python3 flow/def_wires.py tests/cases/short_wire_bend.def "$tech_lef"
 }
 
 # a step of another group is done when its result is written
@@ -113,7 +116,7 @@ for result in "$out"/*.result; do
     *) failed=$((failed + 1)) ;;
   esac
 done
-expected=17
+expected=19
 if ((passed + failed != expected)); then
   echo "FAIL ci: $((passed + failed)) results of $expected steps"
   failed=$((failed + 1))

@@ -1,0 +1,11 @@
+VERSION 5.8 ;
+DESIGN short_wire_bend ;
+UNITS DISTANCE MICRONS 1000 ;
+NETS 2 ;
+    - a ( u0 A ) ( u1 Y ) + USE SIGNAL
+      + ROUTED M1 ( 1000 2000 ) VIA12 ( 1200 * ) VIA23 ( * 2500 ) VIA23 ( 1600 * ) ( * 2503 0 ) ;
+    - b ( u2 A ) ( u3 Y ) + USE SIGNAL
+      + ROUTED M2 ( 3000 2000 0 ) ( 3004 * ) ( 3400 * ) VIA23
+      NEW M3 ( 3400 2000 ) VIA23 ( * * 0 ) ( 3405 * ) ( 3800 * ) ;
+END NETS
+END DESIGN
