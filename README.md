@@ -12,7 +12,7 @@ The design is **not signed off**. Both levels have been through a first pass to 
 
 The slice has had two more passes. With one clock gate for each group of 16 sets in its set state (commit d3e1d8f) it routed clean; with its paths into and out of the data RAMs shortened as well (commit 7bf555e, the current RTL) its whole `signoff run` ends SIGNOFF OPEN: 24 checks pass, and slack (setup -40.0 ps, hold -11.1 ps), clock slew and signal slew stay open (runs/rmc_slice_second_pass.rst, runs/signoff.rst). The top's second pass was built on this slice, rebuilt from the committed files, with a trunk to the slice pins and a denser grid over the slices (runs/nikau_rmc_second_pass.rst). It routed clean. Its whole `signoff run` was ended by the machine's out-of-memory killer after 2 hours 16 minutes, when every function and logic check, grid and power had passed and `rtl` had stayed on its `tool:` row; it left no verdict (runs/nikau_rmc_eco.rst). The top now has a post-route ECO stage (`flow/eco.tcl`, `flow/eco_route.tcl`). On the second pass it took sign-off's functional setup at SS from -75.0 to -48.6 ps and functional hold from -36.2 ps (SS) and -34.0 ps (FF) to -13.9 ps at FF, but shift-mode hold stays at -101.5 ps on the AXI4-Lite inputs, and clock insertion across both levels rose to 647.6 ps (skew 243.5 ps), since the ECO moved two `lite_clk` buffers (`signoff run --only` the timing checks, runs/signoff.rst). Sign-off's `equiv` and `power` pass on the ECO's build, and its LVS fails on 11 M2 wires that KLayout's DEF reader dropped while streaming the ECO's GDS (short-edged path segments, warned at the same places); port register skew fails at 120.5 ps at SS against 50 ps, clock slew passes, and routing, IR and DRC have not been judged on it. Every check that fails stands in `signoff/pending` with its figure.
 
-The RTL is not frozen: the runs still call for RTL changes (the slice's paths from stage C registers to the data RAMs' enables and from the data RAMs' read data to `rsp_data` lose about 100 ps between the tree stage and the global route). Figures marked RTL come from the testbench in Verilator.
+The RTL is frozen at the RTL of commit 7bf555e (doc/plan.rst gives the reasons and the risk). Figures marked RTL come from the testbench in Verilator.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
