@@ -119,11 +119,20 @@ $(1)_ROUTED = $$(if $$(filter ECO=1,$$($(1)_SETTINGS)),eco,route)
 
 $(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/route.odb FORCE
 	@$(stamp) $$@ $(BUILD)/$(1)/route.odb $$($(1)_SDC) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_TYPICAL_LIBS) \
-	  $$($(1)_MACRO_FAST_LIBS) $$($(1)_BLOCK_CONSTANTS) flow/eco.tcl flow/eco_route.tcl flow/load.tcl flow/checks.tcl \
+	  $$($(1)_MACRO_FAST_LIBS) $$($(1)_BLOCK_CONSTANTS) flow/eco.tcl flow/eco_hold.tcl flow/eco_place.tcl flow/eco_route.tcl \
+	  flow/eco_common.tcl flow/load.tcl flow/checks.tcl \
 	  flow/asap7.mk flow/stages.mk flow/$(1).mk -- "$$($(1)_SETTINGS)"
 
 $(BUILD)/$(1)/eco_placed.odb: $(BUILD)/$(1)/stamps/eco
 	$$($(1)_ENV) $(openroad) -exit flow/eco.tcl 2>&1 | tee $(BUILD)/$(1)/logs/eco.log
+	previous=eco_repaired; \
+	for session in $(ECO_HOLD_SESSIONS); do \
+	  next=eco_hold_$$$${session//[:+]/_}; \
+	  $$($(1)_ENV) ECO_HOLD_CORNERS=$$$${session%:*} ECO_HOLD_MODE=$$$${session#*:} ECO_HOLD_IN=$$$$previous \
+	    ECO_HOLD_OUT=$$$$next $(openroad) -exit flow/eco_hold.tcl 2>&1 | tee $(BUILD)/$(1)/logs/$$$$next.log; \
+	  previous=$$$$next; \
+	done; \
+	$$($(1)_ENV) ECO_PLACE_IN=$$$$previous $(openroad) -exit flow/eco_place.tcl 2>&1 | tee $(BUILD)/$(1)/logs/eco_place.log
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco_placed.odb
 	$$($(1)_ENV) $(openroad) -exit flow/eco_route.tcl 2>&1 | tee $(BUILD)/$(1)/logs/eco_route.log

@@ -18,12 +18,13 @@ def routing_widths(technology_lef):
 
 def mend_short_ends(text, widths):
     """Mends the routed wires whose first or last segment is shorter than half the wire's width and has an end
-    extension below half the width. KLayout's DEF reader joins such a path into one and ends it at that point, losing
-    the half width by which the next segment reaches past it in the database (seen as wires missing from the GDS).
-    Where the short segment runs straight on from the next one, the point is dropped, so that the path ends on the
-    next segment with its default extension, which is the database's shape; where it is a repeated point after a
-    via, the path starts at the via with the default extension, inside the via's own pad. Returns the new text, the
-    count mended, and the short ends left (with a bend, or before a via), which are not changed."""
+    extension below half the width. KLayout's DEF reader joins such a path into one, which ends it at that point with
+    its extension and loses whatever the next point's own extension reached past it in the database (seen as wires
+    missing from the GDS). Where the short segment runs straight on from the next one, its end point is dropped and
+    the next point takes the extension that reaches as far as both did, so the path covers the database's shape; where
+    it is a repeated point after a via, the path starts at the via with the default extension, inside the via's own
+    pad. Returns the new text, the count mended, and the short ends left (with a bend, before a via, or with edits
+    that would overlap), which are not changed."""
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
     token = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+(\d+))?\s*\)|;|\S+")
     edits = []      # (start, end, replacement) in the text
@@ -43,14 +44,18 @@ def mend_short_ends(text, widths):
         points.clear()
         if len(run) < 3 or wire_layer not in widths:
             return
-        half = widths[wire_layer] * units / 2
+        half = round(widths[wire_layer] * units / 2)
         # the end
         last, before = run[-1], run[-2]
         if last[3] is not None and last[3] < half and 0 < length(before, last) < half:
-            if at_end and straight(run[-3], before, last):
-                edits.append((last[0].start(), last[0].end(), ""))
+            reach = max(half if before[3] is None else before[3], length(before, last) + last[3])
+            if not at_end or not straight(run[-3], before, last) or (before[0] is None and reach > half):
+                left.append(f"{wire_layer} at {last[1] / units:.3f} {last[2] / units:.3f} um")
             else:
-                left.append((wire_layer, last[1] / units, last[2] / units))
+                edits.append((last[0].start(), last[0].end(), ""))
+                if before[0] is not None and (before[3] is not None or reach > half):
+                    match = before[0]
+                    edits.append((match.start(), match.end(), f"( {match.group(1)} {match.group(2)} {reach} )"))
         # the start: a repeated point after a via, or the first point of a statement
         first = run[0]
         if first[0] is None and run[1][3] is not None and run[1][3] < half and length(first, run[1]) == 0:
@@ -59,10 +64,11 @@ def mend_short_ends(text, widths):
         elif first[0] is not None and first[3] is not None and first[3] < half and 0 < length(first, run[1]) < half:
             second = run[1]
             if straight(first, second, run[2]):
-                extension = "" if second[3] is None else f" {second[3]}"
+                reach = max(half if second[3] is None else second[3], length(first, second) + first[3])
+                extension = "" if second[3] is None and reach == half else f" {reach}"
                 edits.append((first[0].start(), second[0].end(), f"( {second[1]} {second[2]}{extension} )"))
             else:
-                left.append((wire_layer, first[1] / units, first[2] / units))
+                left.append(f"{wire_layer} at {first[1] / units:.3f} {first[2] / units:.3f} um")
 
     nets = re.search(r"^NETS .*?^END NETS", text, re.M | re.S)
     if nets is None:
@@ -99,12 +105,17 @@ def mend_short_ends(text, widths):
             points.append((None, last[1], last[2], None))
     parts = []
     position = 0
+    mended = 0
     for start, end, replacement in sorted(edits):
+        if start < position:
+            left.append(f"two edits at line {text.count(chr(10), 0, start) + 1}")
+            continue
         parts.append(text[position:start])
         parts.append(replacement)
         position = end
+        mended += 1
     parts.append(text[position:])
-    return "".join(parts), len(edits), left
+    return "".join(parts), mended, left
 
 
 def main():
@@ -119,8 +130,8 @@ def main():
     except (ValueError, AttributeError) as error:
         print(f"FAIL def_wires: {error}")
         return 1
-    for layer, x, y in left:
-        print(f"FAIL def_wires: short wire end with a bend or before a via on {layer} at {x:.3f} {y:.3f} um")
+    for place in left:
+        print(f"FAIL def_wires: short wire end that cannot be mended, {place}")
     if left:
         return 1
     print(f"PASS def_wires: {mended} short wire ends to mend")

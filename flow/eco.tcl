@@ -20,22 +20,6 @@ foreach corner {slow typical fast} {
 }
 summary eco_before
 
-# every cell's master and place, and every net's pins, to find what the repairs touch
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-proc net_pins {net} {
-  set pins {}
-  foreach pin [$net getITerms] {
-    lappend pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
-  }
-  foreach port [$net getBTerms] {
-    lappend pins [$port getName]
-  }
-  return [lsort $pins]
-}
-
 set block [ord::get_db_block]
 set cells_before {}
 foreach inst [$block getInsts] {
@@ -105,53 +89,6 @@ proc load_centre {inst} {
   return [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]]
 }
 
-# cells that are new or moved and overlap a block or RAM with its halo go to the nearest side that lies in the core
-proc evict_from_macros {cells_before halo_um} {
-  set block [ord::get_db_block]
-  set halo [$block micronsToDbu $halo_um]
-  set core [$block getCoreArea]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-  }
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 1] eq [$inst getLocation]} continue
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    for {set round 0} {$round < 4} {incr round} {
-      lassign [$inst getLocation] x y
-      set inside ""
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x + $width > $x0 && $x < $x1 && $y + $height > $y0 && $y < $y1} {
-          set inside $box
-          break
-        }
-      }
-      if {$inside eq ""} break
-      lassign $inside x0 y0 x1 y1
-      set options {}
-      if {$x0 - $width >= [$core xMin]} { lappend options [list [expr {$x + $width - $x0}] [expr {$x0 - $width}] $y] }
-      if {$x1 + $width <= [$core xMax]} { lappend options [list [expr {$x1 - $x}] $x1 $y] }
-      if {$y0 - $height >= [$core yMin]} { lappend options [list [expr {$y + $height - $y0}] $x [expr {$y0 - $height}]] }
-      if {$y1 + $height <= [$core yMax]} { lappend options [list [expr {$y1 - $y}] $x $y1] }
-      lassign [lindex [lsort -integer -index 0 $options] 0] distance new_x new_y
-      $inst setLocation $new_x $new_y
-    }
-    if {$round > 0} {
-      incr moved
-    }
-  }
-  return $moved
-}
-
 set drivers {}
 foreach item [slow_clock_pins typical $::env(ECO_CLOCK_SLEW_PS)] {
   set driver [driver_of [lindex $item 0]]
@@ -196,105 +133,22 @@ foreach line $clock_changes {
 close $channel
 puts [exec cat $reports/eco_clock.txt]
 
-# electrical limits, then setup by sizing and swaps, then with buffers if still short. no buffer is removed: the
-# port buffers would go first, and in a trial the removals left setup 20 ps worse
+# electrical limits, then setup by sizing and swaps. no buffer is removed: the port buffers would go first, and in
+# a trial the removals left setup 20 ps worse. the pass with buffers is left out: on the second pass it reached
+# -11.8 ps at its 14th move and ended at -73.7 ps, against -15.3 ps by sizing alone
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -skip_gate_cloning -skip_last_gasp \
   -skip_buffer_removal
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(ECO_SETUP_MARGIN_PS)} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_gate_cloning -skip_buffer_removal
-}
 
-# hold at the fast corner, keeping the setup margin
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS)
-set_dont_use $::env(DONT_USE_CELLS)
-
+# hold is repaired afterwards one corner and one mode a session (flow/eco_hold.tcl): with three corners here the
+# divided clock takes the slow latency up to its divider at the fast corner too, and the port budgets count from a
+# register chosen near the mean of all three corners at once, where sign-off chooses it for one corner
 write_db $out/eco_repaired.odb
 
-# new cells that the repairs dropped on a hardened block or RAM move to the nearest edge of its halo, since the
-# legalizer finds no site within its reach there (DPL-0036 on a wire buffer over a slice)
-set moved [evict_from_macros $cells_before $::env(MACRO_HALO)]
-puts "eco: $moved new or moved cells taken off the macros"
-
-# legalize the changed cells only, so that the others keep their places and guides
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# nets whose pins or cells changed lose their wires and get new guides
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
-    lappend changed $name
-  }
-}
-set removed 0
-dict for {name state} $cells_before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-set nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    dict set nets $name $net
-  }
-}
-foreach name $changed {
-  foreach pin [[$block findInst $name] getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength $changed] cells changed or added, $removed removed, [dict size $nets] nets to route"
-# an incremental global route begun on the read database stops the resizer (GRT-0703, a pin without a segment of the
-# stored routes), so the global router routes here the nets that have no wires and leaves the others as they are
-set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
-global_route -congestion_report_file $reports/eco_congestion.rpt
-set wired 0
-set guided 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} { incr wired }
-  if {[llength [$net getGuides]]} { incr guided }
-}
-puts "eco: $wired signal nets with wires, $guided with guides"
-
-set channel [open $reports/eco_placed.txt w]
-puts $channel "[llength $changed] cells changed or added, $removed removed, [dict size $nets] nets routed again, $moved taken off macros"
-puts $channel "$wired signal nets with wires, $guided with guides"
+# the routed database's cells and nets, for the stage that legalizes and routes what the repairs changed; the hold
+# sessions write their list of tight endpoints afresh
+file delete $out/eco_setup_tight.txt
+set channel [open $out/eco_before.tcl w]
+puts $channel "set cells_before [list $cells_before]"
+puts $channel "set nets_before [list $nets_before]"
 close $channel
-set channel [open $reports/eco_cells.txt w]
-foreach name [lsort $changed] {
-  set inst [$block findInst $name]
-  set was [expr {[dict exists $cells_before $name] ? [lindex [dict get $cells_before $name] 0] : "new"}]
-  puts $channel "$name $was [[$inst getMaster] getName]"
-}
-close $channel
-
-
-# timing with the changed nets on their estimates
-summary eco_placed
-write_db $out/eco_placed.odb

@@ -77,3 +77,66 @@ proc summary {name} {
   close $channel
   puts [exec cat $::reports/${name}_summary.txt]
 }
+
+# every cell's master and place, and every net's pins, to find what the repairs touch
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    lappend pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  }
+  foreach port [$net getBTerms] {
+    lappend pins [$port getName]
+  }
+  return [lsort $pins]
+}
+
+# cells that are new or moved and overlap a block or RAM with its halo go to the nearest side that lies in the core
+proc evict_from_macros {cells_before halo_um} {
+  set block [ord::get_db_block]
+  set halo [$block micronsToDbu $halo_um]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 1] eq [$inst getLocation]} continue
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    for {set round 0} {$round < 4} {incr round} {
+      lassign [$inst getLocation] x y
+      set inside ""
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x + $width > $x0 && $x < $x1 && $y + $height > $y0 && $y < $y1} {
+          set inside $box
+          break
+        }
+      }
+      if {$inside eq ""} break
+      lassign $inside x0 y0 x1 y1
+      set options {}
+      if {$x0 - $width >= [$core xMin]} { lappend options [list [expr {$x + $width - $x0}] [expr {$x0 - $width}] $y] }
+      if {$x1 + $width <= [$core xMax]} { lappend options [list [expr {$x1 - $x}] $x1 $y] }
+      if {$y0 - $height >= [$core yMin]} { lappend options [list [expr {$y + $height - $y0}] $x [expr {$y0 - $height}]] }
+      if {$y1 + $height <= [$core yMax]} { lappend options [list [expr {$y1 - $y}] $x $y1] }
+      lassign [lindex [lsort -integer -index 0 $options] 0] distance new_x new_y
+      $inst setLocation $new_x $new_y
+    }
+    if {$round > 0} {
+      incr moved
+    }
+  }
+  return $moved
+}

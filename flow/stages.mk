@@ -27,3 +27,13 @@ export ECO_CLOCK_GATES := ICGx2 ICGx3 ICGx4 ICGx5
 # setup margin of the eco's repair, which times unchanged nets on their extracted wires and only the nets that it
 # changes on their global route
 export ECO_SETUP_MARGIN_PS := 10
+
+# hold margin of the eco's hold sessions, which time the changed nets on placement estimates and the others on
+# their extracted wires; corners and modes in the order of the sessions, each reading the database that the one
+# before wrote. a margin of 10 ps took 3,566 hold buffers at the fast corner in the functional mode alone, nearly all
+# on scan inputs that sign-off passes with a few ps to spare
+export ECO_HOLD_MARGIN_PS := 3
+# functional setup slack at the slow corner under which an endpoint's shift-mode hold is not repaired: a hold buffer
+# sized at the fast corner takes about twice its delay at the slow one
+export ECO_SHIFT_SETUP_GUARD_PS := 250
+ECO_HOLD_SESSIONS := slow+fast:func slow+typical:func fast:lite typical:lite fast:shift typical:shift slow:shift

@@ -17,8 +17,8 @@ with open(os.environ["TECH_LEF"]) as lef:
 text, mended, left = mend_short_ends(text, widths)
 print(f"stream: {mended} short wire ends mended")
 if left:
-    sys.exit(f"stream: {len(left)} short wire ends with a bend or before a via, which KLayout's reader would join: "
-             + ", ".join(f"{layer} at {x:.3f} {y:.3f} um" for layer, x, y in left[:10]))
+    sys.exit(f"stream: {len(left)} short wire ends that cannot be mended, which KLayout's reader would join: "
+             + ", ".join(left[:10]))
 # written beside final.def, since the reader finds nothing relative to the folder of the DEF that it reads
 with open(f"{out}/final_stream.def", "w") as target:
     target.write(text)
