@@ -22,8 +22,8 @@ def mend_short_ends(text, widths):
     its extension and loses whatever the next point's own extension reached past it in the database (seen as wires
     missing from the GDS). Where the short segment runs straight on from the next one, its end point is dropped and
     the next point takes the extension that reaches as far as both did, so the path covers the database's shape; where
-    it is a repeated point after a via, the path starts at the via with the default extension, inside the via's own
-    pad. Returns the new text, the count mended, and the short ends left (with a bend, before a via, or with edits
+    it ends at a via, the point before it is dropped instead; where it is a repeated point after a via, the path starts
+    at the via with the default extension. What a via end adds lies inside the via's own pad. Returns the new text, the count mended, and the short ends left (with a bend, before a via, or with edits
     that would overlap), which are not changed."""
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
     token = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+(\d+))?\s*\)|;|\S+")
@@ -49,7 +49,11 @@ def mend_short_ends(text, widths):
         last, before = run[-1], run[-2]
         if last[3] is not None and last[3] < half and 0 < length(before, last) < half:
             reach = max(half if before[3] is None else before[3], length(before, last) + last[3])
-            if not at_end or not straight(run[-3], before, last) or (before[0] is None and reach > half):
+            if not at_end and straight(run[-3], before, last) and before[0] is not None:
+                # before a via the end point stays where the via is, and the point before it goes: the path then ends
+                # there with the default extension, inside the via's own pad
+                edits.append((before[0].start(), last[0].end(), f"( {last[1]} {last[2]} )"))
+            elif not at_end or not straight(run[-3], before, last) or (before[0] is None and reach > half):
                 left.append(f"{wire_layer} at {last[1] / units:.3f} {last[2] / units:.3f} um")
             else:
                 edits.append((last[0].start(), last[0].end(), ""))

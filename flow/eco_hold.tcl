@@ -100,7 +100,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env
 set added [expr {[llength [$block getInsts]] - $cells}]
 
 set channel [open $reports/${name}.txt w]
-puts $channel "[join $corners { and }] corners, $session_mode mode, extracted wires and $estimated changed nets on placement estimates"
+puts $channel "[join $corners { and }] [expr {[llength $corners] > 1 ? "corners" : "corner"}], $session_mode mode, extracted wires and $estimated changed nets on placement estimates"
 puts $channel $before
 puts $channel [hold_line after]
 puts $channel "$added cells added"

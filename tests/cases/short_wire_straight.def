@@ -1,7 +1,7 @@
 VERSION 5.8 ;
 DESIGN short_wire ;
 UNITS DISTANCE MICRONS 1000 ;
-NETS 3 ;
+NETS 4 ;
     - a ( u0 A ) ( u1 Y ) + USE SIGNAL
       + ROUTED M1 ( 1000 2000 ) VIA12 ( 1200 * ) VIA23 ( * 2500 ) VIA23 ( 1600 * ) ( 1603 * 0 ) ;
     - b ( u2 A ) ( u3 Y ) + USE SIGNAL
@@ -9,5 +9,7 @@ NETS 3 ;
       NEW M3 ( 3400 2000 ) VIA23 ( * * 0 ) ( 3405 * ) ( 3800 * ) ;
     - c ( u4 A ) ( u5 Y ) + USE SIGNAL
       + ROUTED M2 ( 5000 2000 ) VIA23 ( * 2500 ) VIA23 ( 5400 * 0 ) ( 5403 * 0 ) ;
+    - d ( u6 A ) ( u7 Y ) + USE SIGNAL
+      + ROUTED M1 ( 1000 4000 ) VIA12 ( 1400 * ) ( 1403 * 0 ) VIA23 ( * 4500 ) ;
 END NETS
 END DESIGN
