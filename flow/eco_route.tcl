@@ -36,6 +36,10 @@ if {![design_is_routed]} {
   utl::error FLW 42 "unrouted nets left"
 }
 
+# written before the extraction, which drops the router's patches: databases written after it streamed with V1
+# enclosure and M2, M3 corner spacing markers all over the ECO's routing
+write_db $out/eco.odb
+
 # extracted timing of the new wires
 define_process_corner -ext_model_index 0 X
 set ::clock_tree_built 1
@@ -46,5 +50,3 @@ report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew ca
   > $reports/eco_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 \
   > $reports/eco_hold.txt
-
-write_db $out/eco.odb
