@@ -118,3 +118,78 @@ Delaying every early leaf also delayed the clock gates on those leaves and every
 clk register went from 541.9 to 629.6 ps). Leaving out the leaves that clock a gate moved the mean by 10 ps but left
 the earliest register at 376 ps and raised the latest. Neither run gained, and the setting stays off
 (``flow/nikau_rmc.mk``).
+
+Second ECO: hold by corner and mode (``flow/eco_hold.tcl``, ``flow/eco_place.tcl``)
+-------------------------------------------------------------------------------------
+
+The first ECO repaired hold in the session that repaired setup, with the slow, typical and fast corners loaded at
+once and in the functional mode only. Sign-off then still found functional hold misses at FF (-13.9 ps on
+``post_data``) and shift-mode hold misses of about 100 ps on the AXI4-Lite inputs, while the session had inserted
+2,001 hold buffers. The second ECO keeps the first session for the clock drivers, ``repair_design`` and setup repair
+by sizing (the pass with buffers, which had ended 58 ps worse than it began, is left out), and repairs hold afterwards
+in sessions of their own, each reading the database that the one before wrote. Unchanged nets are timed on the
+route stage's extracted wires, and a net whose pins changed on its placement estimate.
+
+It was built in a build folder of its own from the second pass's routed database. Two runs were stopped before their
+detailed route, each on a cause found by timing its database at the slow corner:
+
+- With one corner a session, the fast-corner session in the functional mode put three hold buffers (``HB4xp67``)
+  into a path from ``u_list_fetch.read_index`` to the east staging RAM's input, and setup at the slow corner went
+  from -21.9 to -186.0 ps. The functional sessions now load the slow corner beside the fast or the typical one, so
+  that the repair keeps its setup margin, and leave ``lite_clk`` to sessions of one corner, since with two corners
+  loaded its latency up to the divider is the slow corner's at both.
+- The shift-mode session at the fast corner put a hold buffer of about 180 ps at SS on each collar observation
+  input from ``m_axi_rdata`` (``u_list_fetch.g_staging[0].u_ram.u_collar.observe_next``), and functional setup there
+  went to -41.4 ps. A shift-mode session has no functional setup in view, so the first functional session now writes
+  the endpoints within 250 ps of functional setup at SS (6,340 of them), and the shift-mode sessions leave their
+  hold alone. Their shift-mode hold misses stand instead.
+
+Two traps of OpenSTA shaped the shift-mode sessions. A clock gate whose test enable is held at 1 passes no clock
+edge, so with ``scan_en`` held at 1 every gated register, the AXI4-Lite ones too, was untimed; the sessions hold the
+scan flops' own select pins at 1 and leave the gates' test enable free. With every net on a placement estimate,
+the clock tree on Steiner trees read 520 failing endpoints at FF where sign-off reads 55; the route stage's
+extracted wires fixed that. The constraints file sets a variable named ``mode`` of its own, which overwrote the
+session's mode in the run below, so its two ``lite`` sessions repaired hold of every clock at one corner (no cell was
+added); the script now keeps the session's mode under another name.
+
+Sessions of the run that was routed (hold margin 3 ps; a margin of 10 ps had taken 3,566 buffers at FF alone,
+nearly all on scan inputs that sign-off passes by a few ps):
+
+=====================  ======  ==============================  =========================  ===========
+Corners                Mode    Hold before (ps), failing       Hold after (ps)            Cells added
+=====================  ======  ==============================  =========================  ===========
+slow and fast          func    -38.7, 294                      +3.0                       865
+slow and typical       func    +0.3                            +5.9                       0
+fast                   lite    +7.8                            +7.8                       0
+typical                lite    +15.8                           +15.8                      0
+fast                   shift   -128.9, 200                     -2.3, 1                    298
+typical                shift   +0.3                            +5.9                       0
+slow                   shift   +9.4                            +9.4                       0
+=====================  ======  ==============================  =========================  ===========
+
+The ECO changed or added 1,324 cells (1,159 hold buffers, 111 buffers from ``repair_design``, 51 cells resized and
+4 pins swapped by setup repair, 11 clock drivers grown or moved, two of them ``lite_clk`` buffers as before) and
+routed 2,620 nets again. The detailed route of every signal net took eight iterations (11,550, 1,109, 720, 15, 6, 5,
+5 and 0 violations, 88 minutes on 6 threads). The flow's own summary after extraction, with the three corners
+in one session, gives setup -76.7 ps on ``u_registers.request_write`` into ``response_data`` (between two ``lite_clk``
+registers), hold -104.1 ps (three corners in one session, as above) and 58 slew violators; sign-off's figures follow.
+
+Sign-off of the second ECO did not report. ``signoff run --only parasitics,slack,clocks,electrical,corners,equiv``
+and ``--only lvs`` were started on its build beside the whole run of the first ECO (runs/signoff.rst), with their
+processes first in line for the out-of-memory killer; the killer ended an OpenSTA session of the first (10.6 GB) and
+the second's own process (9.9 GB) after about 70 minutes. Only ``equiv`` reported, and passed. Its GDS also carries
+the fault found by that whole run's DRC, since it was routed with the same ``flow/eco_route.tcl`` (database written
+after the extraction, which drops the router's patches), so it is not a candidate for sign-off until its detailed
+route is run again.
+
+Project checks on the second ECO's build: ``scripts/scan_flush.py`` flushes all 23 chains (2,307 to 2,476 flops),
+``scripts/vt_mix.py`` counts 5,087 of 61,345 cells SLVT (8.3%), and the flow's own report puts clock insertion at
+385.5 to 602.3 ps at the slow corner (skew 216.9 ps) across both levels. ``scripts/flat_timing.tcl``, on the flow's
+extracted parasitics of the top as for the first ECO, gives (first ECO in brackets):
+
+.. code-block:: text
+
+   FAIL func  slow setup WNS   -109.3 TNS    -1747.9  hold WNS      5.1 TNS        0.0 (ps)   [-108.2, hold -11.4]
+   FAIL func  fast setup WNS    140.4 TNS        0.0  hold WNS    -15.1 TNS     -707.4 (ps)   [hold -37.3]
+   PASS shift slow setup WNS   5307.6 TNS        0.0  hold WNS     15.2 TNS        0.0 (ps)   [hold +15.3]
+

@@ -61,6 +61,8 @@ nikau_rmc  tree       43,388   -143.5      -2,895.8     n/m     n/m       n/m   
 nikau_rmc  tree       43,388   -121.5      -9,090.2     -56.2   n/m       n/m    126,946 um2, 53%  nikau_rmc_eco.rst
 nikau_rmc  eco        43,388   -54.0       -3,043.1     -69.4   0         0      n/m               nikau_rmc_eco.rst
 nikau_rmc  final      43,388   -54.0       -3,063.0     -69.4   0         0      127,151 um2, 53%  nikau_rmc_eco.rst
+nikau_rmc  eco        43,388   -76.7       -4,512.2     -104.1  0         0      n/m               nikau_rmc_eco.rst
+nikau_rmc  final      43,388   -76.7       -4,520.2     -104.1  0         0      127,064 um2, 53%  nikau_rmc_eco.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the
@@ -88,3 +90,7 @@ leaf, stopped after setup repair; leaves that clock no gate), each from the seco
 the ECO stage on the second pass's routed database and the final row its fill and hand-off files; both come from the
 flow's report with the slow, typical and fast corners loaded in one session, in the functional mode, where the worst
 hold is a ``lite_clk`` path timed with the slow corner's latency at the fast corner.
+
+The last two rows are the second ECO on the same routed database (hold repaired in sessions of their own corners
+and mode); its figures too come from the three-corner report of the flow, whose worst setup is a path between two
+``lite_clk`` registers, and sign-off's figures are in nikau_rmc_eco.rst.

@@ -434,3 +434,64 @@ this record was written, so the ECO's IR drop is unjudged. The first run ended l
 
 Clock slew passes after the ECO. Port skew fails as the tree predicted: the ungated AXI4 handshake registers at the
 east edge are clocked about 120 ps ahead of the register mean.
+
+Top, whole run after the ECO
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/nikau_rmc.toml -j 8 --record --out build/signoff/nikau_rmc`` ran on the first ECO's build
+(the second pass after ``flow/eco.tcl`` and ``flow/eco_route.tcl`` of runs/nikau_rmc_eco.rst, streamed again with
+the first version of ``flow/def_wires.py``) from a checkout at commit dde809e, started at 00:55 UTC. It ran beside
+the second ECO, whose processes were given the out-of-memory killer's first choice; the killer ended two of them and
+left this run alone (its own process reached 19.4 GB). The checks that had reported when this record was written,
+after 5 hours:
+
+=============  ======  ===========================================================================================
+Check          Result  Items that failed
+=============  ======  ===========================================================================================
+lock           pass
+size           pass
+structure      pass    40 constant outputs listed
+design         pass
+equiv          pass
+bench          pass    15 of 15
+coverage       pass
+gatesim        pass    24 of 24
+mutants        pass    survivors 5, 12 and 107, as before (tb/README.rst)
+rtl            open    the ``tool:`` row, tried again with signoff 1.6d: 31 of 621 outputs, 11,989 of 15,884
+                       registers and 709 of 2,126 slice inputs differ, as in the second pass
+lvs            fail    5 M2 wires of the database missing from the GDS (at 487.918 142.443 um and four more), where
+                       the first version of the stream's mend dropped a wire end whose point before it had an
+                       extension of 0
+crossings      pass
+placement      pass
+power          pass
+grid           pass
+drc            fail    46,958 ``V1.M2.EN.2``, 3,022 ``M3.S.6``, 378 ``M2.S.6``, 52 ``M4.S.2``, 34 ``V1.S.3`` and 2
+                       ``M2.S.2`` markers in the 490 windows read, spread over the whole routed area (see below)
+parasitics     pass
+electrical     open    slew over 320 ps on 26 pins at SS (worst ``wire23172/A``, 558.7 ps), 3 at TT, 22 at FF
+slack          open    setup -48.6 ps at SS (``scan_in[4]`` to ``u_slice1/scan_in[0]``, 19 endpoints); hold -13.9
+                       ps at FF and -3.2 ps at TT (``post_data[101]``); shift-mode hold -101.5 ps at SS, -92.1 at TT,
+                       -85.0 at FF (``s_axil_awaddr[7]`` into ``awaddr_pin[7]``)
+corners        pass
+macros         pass
+ir             pass    VDD 1.55%, VSS 1.50% against 2% (196 bump points each)
+exceptions     pass
+constrained    pass
+clocks         open    port register skew 120.5 ps at SS, 92.5 at TT, 76.6 at FF against 50 ps
+sdc            pass
+=============  ======  ===========================================================================================
+
+Routing, levels, goals, faults and record had not reported, so the run's verdict and its row in runs/signoff.csv are
+not in this record. With ``lvs`` and ``drc`` failing outside the pending list, its verdict cannot be better than
+SIGNOFF FAIL.
+
+The DRC markers come from the ECO's route stage: ``flow/eco_route.tcl`` wrote ``eco.odb`` after
+``extract_parasitics``, which drops the detailed router's patches, so the vias and wire ends that the router had
+patched stream without them. The route stage of the normal flow writes its database before any extraction, and the
+first pass's whole run found only 208 markers, all inside the slices. The script now writes the database first
+(commit ba420d9); the ECO's route has not been run again with it. The five missing wires are mended by the second
+version of the stream's mend (the GDS streamed again from the same DEF has M2 at all five places and at the eleven
+of the earlier run, read with KLayout), which no sign-off LVS has judged yet: the second ECO's LVS run was ended by
+the out-of-memory killer.
+

@@ -10,7 +10,7 @@ The picture is the routed top of the second pass (runs/nikau_rmc_second_pass.rst
 
 The design is **not signed off**. Both levels have been through a first pass to GDS and a whole `signoff run`: the slice ended SIGNOFF FAIL with 9 checks open, the top SIGNOFF FAIL with 13 checks passed (runs/signoff.rst). The first pass's slice router left 9,227 violations in one corner, where 148 of the 256 per-set clock gates had piled up, and setup on the extracted slice missed by 267 ps at the slow corner (runs/rmc_slice_first_pass.rst). The top's IR drop is 5.95% against 2%, its LVS shorts come from routing on the slice's tree-stage LEF, and its clock tree reached the top's sinks at up to 829 ps (runs/nikau_rmc_first_pass.rst).
 
-The slice has had two more passes. With one clock gate for each group of 16 sets in its set state (commit d3e1d8f) it routed clean; with its paths into and out of the data RAMs shortened as well (commit 7bf555e, the current RTL) its whole `signoff run` ends SIGNOFF OPEN: 24 checks pass, and slack (setup -40.0 ps, hold -11.1 ps), clock slew and signal slew stay open (runs/rmc_slice_second_pass.rst, runs/signoff.rst). The top's second pass was built on this slice, rebuilt from the committed files, with a trunk to the slice pins and a denser grid over the slices (runs/nikau_rmc_second_pass.rst). It routed clean. Its whole `signoff run` was ended by the machine's out-of-memory killer after 2 hours 16 minutes, when every function and logic check, grid and power had passed and `rtl` had stayed on its `tool:` row; it left no verdict (runs/nikau_rmc_eco.rst). The top now has a post-route ECO stage (`flow/eco.tcl`, `flow/eco_route.tcl`). On the second pass it took sign-off's functional setup at SS from -75.0 to -48.6 ps and functional hold from -36.2 ps (SS) and -34.0 ps (FF) to -13.9 ps at FF, but shift-mode hold stays at -101.5 ps on the AXI4-Lite inputs, and clock insertion across both levels rose to 647.6 ps (skew 243.5 ps), since the ECO moved two `lite_clk` buffers (`signoff run --only` the timing checks, runs/signoff.rst). Sign-off's `equiv` and `power` pass on the ECO's build, and its LVS fails on 11 M2 wires that KLayout's DEF reader dropped while streaming the ECO's GDS (short-edged path segments, warned at the same places); port register skew fails at 120.5 ps at SS against 50 ps, clock slew passes, and routing, IR and DRC have not been judged on it. Every check that fails stands in `signoff/pending` with its figure.
+The slice has had two more passes. With one clock gate for each group of 16 sets in its set state (commit d3e1d8f) it routed clean; with its paths into and out of the data RAMs shortened as well (commit 7bf555e, the current RTL) its whole `signoff run` ends SIGNOFF OPEN: 24 checks pass, and slack (setup -40.0 ps, hold -11.1 ps), clock slew and signal slew stay open (runs/rmc_slice_second_pass.rst, runs/signoff.rst). The top's second pass was built on this slice, rebuilt from the committed files, with a trunk to the slice pins and a denser grid over the slices (runs/nikau_rmc_second_pass.rst). It routed clean. A post-route ECO stage (`flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_place.tcl`, `flow/eco_route.tcl`) repairs it. The whole `signoff run` of the top on the first ECO's build had passed 21 checks after 5 hours, among them IR drop (VDD 1.55%, VSS 1.50% against 2%), grid, power, equiv and every function check; it fails DRC and LVS and leaves slack, clocks, electrical and the `rtl` check's `tool:` row open, and its last checks and verdict had not reported when this status was written (runs/signoff.rst). DRC fails because the ECO's route wrote its database after the extraction, which drops the detailed router's patches (46,958 V1 enclosure markers among others); LVS fails on 5 M2 wires that the stream's first mend of short wire ends cut short. Both scripts are fixed; the ECO's route has not been run again with them. Timing on that build: setup -48.6 ps at SS on the scan inputs into the slices, hold -13.9 ps at FF, shift-mode hold -101.5 ps on the AXI4-Lite inputs, port register skew 120.5 ps against 50 ps, and 26 slew pins at SS. A second ECO repairs hold in sessions of their own corners and mode; on its build, flat timing's functional hold at FF went from -37.3 to -15.1 ps and at SS from -11.4 to +5.1 ps, but its sign-off runs were ended by the out-of-memory killer and it carries the same DRC fault (runs/nikau_rmc_eco.rst). Every check that fails stands in `signoff/pending` with its figure.
 
 The RTL is frozen at the RTL of commit 7bf555e (doc/plan.rst gives the reasons and the risk). Figures marked RTL come from the testbench in Verilator.
 
@@ -20,7 +20,7 @@ The RTL is frozen at the RTL of commit 7bf555e (doc/plan.rst gives the reasons a
 | Headers per 1,000 cycles | 1,000 | 1,000 (999 with seeds 2 and 5) | bench `+test=workload +seed=1`, RTL, whole slice run |
 | BIST of 24 RAMs | at most 40,000 cycles | 5,139 cycles | bench `+test=bist`, RTL, whole slice run |
 | Slice setup slack, SS | not negative | third pass: placed +38.7 ps, sign-off -40.0 ps, hold -11.1 ps at FF (missed); second pass -72.8 ps, first pass -267.2 ps | whole slice run of the third pass at commit 3ddd3b3, runs/signoff.rst |
-| Top setup slack, SS | not negative | second pass after the ECO: sign-off -48.6 ps, hold -13.9 ps at FF, shift-mode hold -101.5 ps (missed); before the ECO -75.0 ps, hold -36.2 ps; first pass -181.8 ps, hold -500.2 ps | `signoff run --only` the timing checks on the ECO's build, runs/signoff.rst; second pass's timing reports, runs/nikau_rmc_eco.rst |
+| Top setup slack, SS | not negative | first ECO: sign-off -48.6 ps, hold -13.9 ps at FF, shift-mode hold -101.5 ps (missed); second ECO, flat timing on the flow's parasitics: -109.3 ps, hold -15.1 ps at FF; before the ECO -75.0 ps, hold -36.2 ps; first pass -181.8 ps | top's whole run after the first ECO (runs/signoff.rst); runs/nikau_rmc_eco.rst |
 | Slice routing | no violation | second and third passes clean in 8 and 7 detailed-route iterations; sign-off's routing, DRC and LVS pass | runs/rmc_slice_second_pass.rst, runs/signoff.rst |
 | Top routing | no violation | first and second passes clean after seven iterations | runs/nikau_rmc_first_pass.rst, runs/nikau_rmc_second_pass.rst |
 | Slice cells | planned 24,000, ceiling 48,000 | 46,357 (1.9 times the plan) | synthesis at commit 7bf555e, runs/rmc_slice_second_pass.rst |
@@ -29,7 +29,7 @@ The RTL is frozen at the RTL of commit 7bf555e (doc/plan.rst gives the reasons a
 | Utilization | slice 54%, top 52% at the start | slice 54%, placed 56%, final 58% (third pass); top 52%, placed and final 53% | floorplan and runs table |
 | Scan chains | within 10% of each other | slice 2,476 each, top 2,307 to 2,308, all 23 chains 7.3% apart | `scripts/check_targets.py` on the third-pass slice and second-pass top |
 | Clock insertion and skew | 590 ps and 100 ps across both levels | second pass after the ECO up to 647.6 ps, skew 243.5 ps (missed); before the ECO 378.4 to 613.2 ps, skew 234.8 ps; first pass 582 to 1,233 ps, skew 651 ps | `scripts/clock_tree.tcl` on each build (runs/signoff.rst) |
-| Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.53%, top 5.95%, sum 6.5% on VDD (missed) | whole runs of both levels, `scripts/ir_sum.py` (runs/signoff.rst) |
+| Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.53%, top 1.55% after the ECO (first pass 5.95%), sum 2.08% on VDD and 1.97% on VSS; `scripts/ir_sum.py` not yet run on it | whole slice run; top's whole run after the ECO, IR check's logs (runs/signoff.rst) |
 | Line and branch coverage | 90% | 99.1% of lines (1,599 of 1,613), 98.7% of branches (601 of 609) | `signoff run --only coverage` in CI at commit a234056 |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (2 more proved equivalent), 19 of 20 | `signoff run --only mutants` in CI at commit a234056 |
 
@@ -37,7 +37,7 @@ The RTL is frozen at the RTL of commit 7bf555e (doc/plan.rst gives the reasons a
 
     make check
 
-`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets, each of which is also shown refusing a bad input. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder, `.ci/run` passed 17 of 17 steps in 30 minutes at commits 01ec939 and a234056, and in 39 minutes at commit 8b7837c, beside two sign-off runs.
+`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets, each of which is also shown refusing a bad input. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder, `.ci/run` passed 17 of 17 steps in 30 minutes at commits 01ec939 and a234056, and in 39 minutes at commit 8b7837c, beside two sign-off runs. Two steps have been added since (the stream's check of short wire ends on a good input and its refusal of a bad one, 19 in all); the 19-step version has not yet been run in a clean clone.
 
 Other targets:
 
