@@ -74,7 +74,7 @@ The tests are the testbench's runs, named by their plusargs. The scripts are the
      - serious
      - The RAM clock is at most 25 ps early, one delay cell on each RAM input covers the rest of the 55 ps hold, and the 100 ps skew budget is written as a sum of terms.
      - clock insertion and skew script, both levels flat
-     - first pass, slow corner: 55,181 clock pins from 582.2 to 1,232.9 ps, skew 650.7 ps, both missed; the latest are the AXI4-Lite registers behind the clock divider, the earliest flops of slice 3 (runs/nikau_rmc_first_pass.rst)
+     - second pass after the first ECO, slow corner: 55,793 clock pins from the top's ``clk`` port up to 647.6 ps, skew 243.5 ps, both missed (first pass 582.2 to 1,232.9 ps, skew 650.7 ps); the latest are the AXI4-Lite registers behind the clock divider, the earliest the list fetch's ungated registers (runs/signoff.rst). The skew is not yet given as a sum of measured terms.
    * - S1
      - After a RELEASE, a later posting on key K was placed in the cache while the host still held an earlier refused posting on K, and the next header on K matched the later posting.
      - serious

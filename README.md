@@ -77,7 +77,7 @@ Other targets:
 - Slice routing. In the first pass detailed routing left 9,227 violations in a 60 x 40 um box where placement had put 148 of the 256 per-set clock gates beside their decoder. Gates moved to the middle of their registers piled up in the array's middle, and gathering each gate's registers took away the bit lanes of the set state, whose global route then stopped with 8,765 overflows (runs/rmc_slice_second_pass.rst). The RTL now has one gate for each group of 16 sets; with it the second pass's global route has no overflow after 4 extra iterations and detailed routing is clean after 8.
 - Slice timing. On the third pass's extracted layout (RTL of commit 7bf555e) setup misses by 40.0 ps at the slow corner on 34 endpoints, from `stage_b_fp` and stage C registers to the data RAMs' enables, and hold by 11.1 ps at FF on 45 endpoints; setup fell by 64 ps between the global route (+23.6 ps) and the extracted layout. Clock slew (68.0 ps against 60 ps at TT on 25 pins) and signal slew (50 pins, worst 427 ps) stay open. The second pass missed by 72.8 ps and the first by 267 ps (runs/rmc_slice_second_pass.rst, runs/signoff.rst).
 - Top clock tree. The first tree reached the top's sinks at up to 829 ps and read hold misses of 737 ps from a real `lite_clk` imbalance (the builder found no arrival at the divider's registers). The second pass's tree puts the slices on a trunk of their own and, on extracted wires, reaches every sink of both levels at 355.3 to 570.4 ps at the slow corner, under 590 ps, but with a skew of 215.0 ps against 100 ps. Without latency balancing, the registers outside clock gates arrive 110 to 150 ps ahead of the gated ones, and the slice's own flops span about 107 ps by its views. The early ungated registers at the east edge also give the worst setup paths of the tree stage, from `rst_n` (input budget counted from the register mean) to the port handshake registers, -120.5 ps (runs/nikau_rmc_second_pass.rst). A delay on the early leaf nets was tried at the tree stage and left off: with every early leaf delayed the clock gates on those leaves moved too, and with only the leaves that clock no gate the earliest register stayed at 376 ps while the latest rose to 638 ps (runs/nikau_rmc_eco.rst). The ECO on the second pass moved and resized `lite_clk` tree buffers for clock slew, and the latest pins, the AXI4-Lite registers, then reached 647.6 ps.
-- Top IR drop. The first pass measured 5.95% on VDD and 5.63% on VSS against 2%, worst inside the slices. The second pass's grid has M7 every 5.4 um over the slices and M8 every 6.25 um at 2 um width; an estimate on the floorplan put the drop at 9.8 mV (1.4%), but no sign-off run has yet measured the second pass's drop: its whole run was ended before the IR check (runs/nikau_rmc_eco.rst).
+- Top IR drop. The first pass measured 5.95% on VDD and 5.63% on VSS against 2%, worst inside the slices. With the second pass's grid (M7 every 5.4 um over the slices, M8 every 6.25 um at 2 um width) the top's whole run after the ECO measured 1.55% and 1.50%, which passes; `scripts/ir_sum.py` has not yet summed it with the slice's, since that run had not written its report when the records were made.
 - The top of the first pass was placed and given its tree on the slice's views from its tree stage, and its global route, detailed route and final stage were run by hand after the route stage's repair was stopped. In the second pass the same repair stalled again (a wire buffer with no legal site, DPL-0036), so the flow routes the top without repair at the global route (`ROUTE_REPAIR=0`), and the second pass's global route, detailed route and final stage were run by hand with the committed scripts (`make do-nikau_rmc`, `make run-nikau_rmc`), since `make` would first have routed the slice again for the changed global route script. Without that repair 198 pins of the top broke the slew limit at SS (worst 596.8 ps). The top now has a post-route ECO stage instead (`ECO=1`, runs/nikau_rmc_eco.rst), which leaves 26 pins over at SS. Its run on the second pass was made by hand with the committed scripts (`make do-nikau_rmc STEP=flow/eco.tcl`, then `flow/eco_route.tcl`, at 3 and 8 threads), and its final stage and checks in a build folder of their own, so that the second pass's files stayed in place for its sign-off run. The ECO times and repairs with three corners in one session, so its hold repair sees `lite_clk` with the slow corner's latency at the fast corner: it inserted 2,001 hold buffers where sign-off finds tens of misses. It repairs the functional mode only, so the shift mode's AXI4-Lite input hold (-101.5 ps) stays, and its second setup pass, with buffers, ended worse than it began (runs/nikau_rmc_eco.rst).
 - The first pass went past the flow's setup gate before detailed routing (`ROUTE_SETUP_WAIVED=1`), and the slice's route ran six iterations in place of the 64 that `ROUTE_ITERATIONS` sets, by hand. The second pass also waived the gate (-66.3 ps after global route); the third met it (+23.6 ps). The second and third passes were built in build folders of their own (`BUILD=build2`, `BUILD=build4`) and judged from checkouts whose build folder pointed there, so that the first pass's sign-off kept its inputs; a single global route of the second pass at 0.15 was run by hand with the committed script. Those build folders were lost with their machine; the slice's third pass was built again in `build` from the committed files with the same figures, and the top's second pass waived the gate (-166.4 ps after its global route without repair).
 - Gate-level BIST. In the slice's whole run the BIST run with a fault in data RAM 1 of slice 1 saw no fault on the slice's netlists, because sign-off's gate simulation renames each RAM instance and the bench's fault hook did not recognise it. The hook now matches whole names and the renamed ones; `scripts/bist_netlist.sh` names the faulty RAM on the synthesized and on the routed netlists of both levels. The slice's gate simulation has not been run again in sign-off; the top's whole run passes all 24 gate-level runs.
@@ -93,4 +93,6 @@ Other targets:
 - The specification does not say whether a RELEASE counts as an operation for the idle rule: a write of SEEDS just after a RELEASE can be refused with SLVERR while the engine is briefly busy.
 - `make model` runs the two Murphi models and twelve counterexample variants outside CI; the message model took 187 s (8,784,867 states) and the pipeline model 187 s (2,577,127 states), both without error, at commit e398c6f. The models leave out a second set with per-set counts and fingerprint collisions (model/README.rst).
 - The testbench's reference decides whether a posting is refused when the posting is accepted. The interface specification leaves open whether hits on other keys of the set that complete while the posting waits behind a fetch or spill count first; the RTL counts up to seven of them. With eight such hits a correct engine that places the posting would fail the bench. No run is known to reach that case.
-- Memory: the top's whole `signoff run` grew to 17.7 GB in its own process; with an ECO route (14 GB) beside it the 48 GB machine's out-of-memory killer ended it. A whole run of the top needs the machine to itself.
+- Memory: the top's whole `signoff run` grows to about 19 GB in its own process, and an ECO route takes 14 GB. Beside it, give other jobs the out-of-memory killer's first choice (`/proc/PID/oom_score_adj` 1000): in this way the killer twice ended the second ECO's sign-off runs and left the whole run alone.
+- ECO stage. The route stage of the ECO must write its database before any extraction (fixed, not yet rerun); the two ECO builds on this machine carry the lost patches. A session in shift mode cannot see functional setup, so endpoints within 250 ps of functional setup at SS keep their shift-mode hold misses (the collar observation inputs from `m_axi_rdata` among them). The clock-driver step still moves two `lite_clk` tree buffers, which made those registers the latest of both levels (647.6 ps).
+- Scan inputs into the slices. In the functional mode the top's scan inputs reach the slices' scan pins through 300 ps of buffers and long wires, against a budget that counts from the register mean, and the slice's own 462 ps hold buffer sits behind each pin; setup misses by 48.6 ps at SS. Routing these nets on upper layers, or a smaller hold buffer inside the slice, is the next step.
