@@ -2,18 +2,18 @@ name,figure,value
 nikau_rmc,bench_bist_cycles,5139
 nikau_rmc,bench_headers_per_kcycle,1000
 nikau_rmc,bench_hit_latency_cycles,11
-nikau_rmc,cell_area_um2,11040.4
-nikau_rmc,core_area_um2,229931
-nikau_rmc,die_area_um2,234344
+nikau_rmc,cell_area_um2,11333.5
+nikau_rmc,core_area_um2,238431
+nikau_rmc,die_area_um2,242924
 nikau_rmc,excepted_endpoints,0
-nikau_rmc,exceptions,4
-nikau_rmc,hold_slack_ns,-0.500164
+nikau_rmc,exceptions,5
+nikau_rmc,hold_slack_ns,-0.101459
 nikau_rmc,period_ns,1
-nikau_rmc,power_mw,232.599
-nikau_rmc,setup_slack_ns,-0.1818
+nikau_rmc,power_mw,227.189
+nikau_rmc,setup_slack_ns,-0.048618
 nikau_rmc,synth_cells,43380
 nikau_rmc,timed_endpoints,104940
-nikau_rmc,wire_length_um,898742
+nikau_rmc,wire_length_um,872628
 rmc_slice,bench_bist_cycles,5139
 rmc_slice,bench_headers_per_kcycle,1000
 rmc_slice,bench_hit_latency_cycles,11

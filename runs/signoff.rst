@@ -442,8 +442,7 @@ Top, whole run after the ECO
 (the second pass after ``flow/eco.tcl`` and ``flow/eco_route.tcl`` of runs/nikau_rmc_eco.rst, streamed again with
 the first version of ``flow/def_wires.py``) from a checkout at commit dde809e, started at 00:55 UTC. It ran beside
 the second ECO, whose processes were given the out-of-memory killer's first choice; the killer ended two of them and
-left this run alone (its own process reached 19.4 GB). The checks that had reported when this record was written,
-after 5 hours:
+left this run alone (its own process reached 19.4 GB). The checks:
 
 =============  ======  ===========================================================================================
 Check          Result  Items that failed
@@ -482,11 +481,25 @@ clocks         open    port register skew 120.5 ps at SS, 92.5 at TT, 76.6 at FF
 sdc            pass
 =============  ======  ===========================================================================================
 
-Routing, levels, goals, faults and record had not reported, so the run's verdict and its row in runs/signoff.csv are
-not in this record. With ``lvs`` and ``drc`` failing outside the pending list, its verdict cannot be better than
-SIGNOFF FAIL.
+It ended after 5 hours 11 minutes:
 
-The DRC markers come from the ECO's route stage: ``flow/eco_route.tcl`` wrote ``eco.odb`` after
+.. code-block:: text
+
+   FAIL  routing      5 of 16 items passed, 18676 s
+           fail rules/Corner_Spacing/M2: 403 ...   rules/Corner_Spacing/M3: 3530 ...   rules/Corner_Spacing/M4: 718 ...
+           fail rules/Corner_Spacing/M5: 31 ...    rules/Lef58EolKeepOut/M4: 3, rules/Lef58SpacingEndOfLine/M4: 1
+   OPEN  levels       0 of 1 items passed
+           fail rmc_slice: build/signoff/rmc_slice/report.json says OPEN
+   PASS  goals        3 of 3 items passed
+   SIGNOFF FAIL nikau_rmc (not signed off): 21 passed; failed: routing, drc, lvs; open: rtl, slack, clocks,
+   electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... synth_cells=43380 die_area_um2=2.4292e+05 cell_area_um2=11333 wire_length_um=8.7263e+05
+   power_mw=227.19 period_ns=1 setup_slack_ns=-0.048618 hold_slack_ns=-0.10146
+
+The run wrote its row to runs/signoff.csv. ``scripts/ir_sum.py`` on both levels' reports passes: VDD 0.523% +
+1.554% = 2.077%, VSS 0.519% + 1.501% = 2.020%, against 3% a rail.
+
+The DRC and routing markers come from the ECO's route stage: ``flow/eco_route.tcl`` wrote ``eco.odb`` after
 ``extract_parasitics``, which drops the detailed router's patches, so the vias and wire ends that the router had
 patched stream without them. The route stage of the normal flow writes its database before any extraction, and the
 first pass's whole run found only 208 markers, all inside the slices. The script now writes the database first

@@ -10,7 +10,7 @@ The picture is the routed top of the second pass (runs/nikau_rmc_second_pass.rst
 
 The design is **not signed off**. Both levels have been through a first pass to GDS and a whole `signoff run`: the slice ended SIGNOFF FAIL with 9 checks open, the top SIGNOFF FAIL with 13 checks passed (runs/signoff.rst). The first pass's slice router left 9,227 violations in one corner, where 148 of the 256 per-set clock gates had piled up, and setup on the extracted slice missed by 267 ps at the slow corner (runs/rmc_slice_first_pass.rst). The top's IR drop is 5.95% against 2%, its LVS shorts come from routing on the slice's tree-stage LEF, and its clock tree reached the top's sinks at up to 829 ps (runs/nikau_rmc_first_pass.rst).
 
-The slice has had two more passes. With one clock gate for each group of 16 sets in its set state (commit d3e1d8f) it routed clean; with its paths into and out of the data RAMs shortened as well (commit 7bf555e, the current RTL) its whole `signoff run` ends SIGNOFF OPEN: 24 checks pass, and slack (setup -40.0 ps, hold -11.1 ps), clock slew and signal slew stay open (runs/rmc_slice_second_pass.rst, runs/signoff.rst). The top's second pass was built on this slice, rebuilt from the committed files, with a trunk to the slice pins and a denser grid over the slices (runs/nikau_rmc_second_pass.rst). It routed clean. A post-route ECO stage (`flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_place.tcl`, `flow/eco_route.tcl`) repairs it. The whole `signoff run` of the top on the first ECO's build had passed 21 checks after 5 hours, among them IR drop (VDD 1.55%, VSS 1.50% against 2%), grid, power, equiv and every function check; it fails DRC and LVS and leaves slack, clocks, electrical and the `rtl` check's `tool:` row open, and its last checks and verdict had not reported when this status was written (runs/signoff.rst). DRC fails because the ECO's route wrote its database after the extraction, which drops the detailed router's patches (46,958 V1 enclosure markers among others); LVS fails on 5 M2 wires that the stream's first mend of short wire ends cut short. Both scripts are fixed; the ECO's route has not been run again with them. Timing on that build: setup -48.6 ps at SS on the scan inputs into the slices, hold -13.9 ps at FF, shift-mode hold -101.5 ps on the AXI4-Lite inputs, port register skew 120.5 ps against 50 ps, and 26 slew pins at SS. A second ECO repairs hold in sessions of their own corners and mode; on its build, flat timing's functional hold at FF went from -37.3 to -15.1 ps and at SS from -11.4 to +5.1 ps, but its sign-off runs were ended by the out-of-memory killer and it carries the same DRC fault (runs/nikau_rmc_eco.rst). Every check that fails stands in `signoff/pending` with its figure.
+The slice has had two more passes. With one clock gate for each group of 16 sets in its set state (commit d3e1d8f) it routed clean; with its paths into and out of the data RAMs shortened as well (commit 7bf555e, the current RTL) its whole `signoff run` ends SIGNOFF OPEN: 24 checks pass, and slack (setup -40.0 ps, hold -11.1 ps), clock slew and signal slew stay open (runs/rmc_slice_second_pass.rst, runs/signoff.rst). The top's second pass was built on this slice, rebuilt from the committed files, with a trunk to the slice pins and a denser grid over the slices (runs/nikau_rmc_second_pass.rst). It routed clean. A post-route ECO stage (`flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_place.tcl`, `flow/eco_route.tcl`) repairs it. The whole `signoff run` of the top on the first ECO's build ended SIGNOFF FAIL after 5 hours 11 minutes: 21 checks pass, among them IR drop (VDD 1.55%, VSS 1.50% against 2%), grid, power, equiv and every function check; routing, DRC and LVS fail, and slack, clocks, electrical, levels and the `rtl` check's `tool:` row stay open (runs/signoff.rst). Routing and DRC fail because the ECO's route wrote its database after the extraction, which drops the detailed router's patches (4,682 corner-spacing markers in the router's checker, 46,958 V1 enclosure markers in the deck among others); LVS fails on 5 M2 wires that the stream's first mend of short wire ends cut short. Both scripts are fixed; the ECO's route has not been run again with them. Timing on that build: setup -48.6 ps at SS on the scan inputs into the slices, hold -13.9 ps at FF, shift-mode hold -101.5 ps on the AXI4-Lite inputs, port register skew 120.5 ps against 50 ps, and 26 slew pins at SS. A second ECO repairs hold in sessions of their own corners and mode; on its build, flat timing's functional hold at FF went from -37.3 to -15.1 ps and at SS from -11.4 to +5.1 ps, but its sign-off runs were ended by the out-of-memory killer and it carries the same DRC fault (runs/nikau_rmc_eco.rst). Every check that fails stands in `signoff/pending` with its figure.
 
 The RTL is frozen at the RTL of commit 7bf555e (doc/plan.rst gives the reasons and the risk). Figures marked RTL come from the testbench in Verilator.
 
@@ -29,7 +29,7 @@ The RTL is frozen at the RTL of commit 7bf555e (doc/plan.rst gives the reasons a
 | Utilization | slice 54%, top 52% at the start | slice 54%, placed 56%, final 58% (third pass); top 52%, placed and final 53% | floorplan and runs table |
 | Scan chains | within 10% of each other | slice 2,476 each, top 2,307 to 2,308, all 23 chains 7.3% apart | `scripts/check_targets.py` on the third-pass slice and second-pass top |
 | Clock insertion and skew | 590 ps and 100 ps across both levels | second pass after the ECO up to 647.6 ps, skew 243.5 ps (missed); before the ECO 378.4 to 613.2 ps, skew 234.8 ps; first pass 582 to 1,233 ps, skew 651 ps | `scripts/clock_tree.tcl` on each build (runs/signoff.rst) |
-| Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.53%, top 1.55% after the ECO (first pass 5.95%), sum 2.08% on VDD and 1.97% on VSS; `scripts/ir_sum.py` not yet run on it | whole slice run; top's whole run after the ECO, IR check's logs (runs/signoff.rst) |
+| Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.52%, top 1.55% after the ECO (first pass 5.95%), sum 2.08% on VDD and 2.02% on VSS | whole runs of both levels, `scripts/ir_sum.py` (runs/signoff.rst) |
 | Line and branch coverage | 90% | 99.1% of lines (1,599 of 1,613), 98.7% of branches (601 of 609) | `signoff run --only coverage` in CI at commit a234056 |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (2 more proved equivalent), 19 of 20 | `signoff run --only mutants` in CI at commit a234056 |
 
@@ -77,7 +77,7 @@ Other targets:
 - Slice routing. In the first pass detailed routing left 9,227 violations in a 60 x 40 um box where placement had put 148 of the 256 per-set clock gates beside their decoder. Gates moved to the middle of their registers piled up in the array's middle, and gathering each gate's registers took away the bit lanes of the set state, whose global route then stopped with 8,765 overflows (runs/rmc_slice_second_pass.rst). The RTL now has one gate for each group of 16 sets; with it the second pass's global route has no overflow after 4 extra iterations and detailed routing is clean after 8.
 - Slice timing. On the third pass's extracted layout (RTL of commit 7bf555e) setup misses by 40.0 ps at the slow corner on 34 endpoints, from `stage_b_fp` and stage C registers to the data RAMs' enables, and hold by 11.1 ps at FF on 45 endpoints; setup fell by 64 ps between the global route (+23.6 ps) and the extracted layout. Clock slew (68.0 ps against 60 ps at TT on 25 pins) and signal slew (50 pins, worst 427 ps) stay open. The second pass missed by 72.8 ps and the first by 267 ps (runs/rmc_slice_second_pass.rst, runs/signoff.rst).
 - Top clock tree. The first tree reached the top's sinks at up to 829 ps and read hold misses of 737 ps from a real `lite_clk` imbalance (the builder found no arrival at the divider's registers). The second pass's tree puts the slices on a trunk of their own and, on extracted wires, reaches every sink of both levels at 355.3 to 570.4 ps at the slow corner, under 590 ps, but with a skew of 215.0 ps against 100 ps. Without latency balancing, the registers outside clock gates arrive 110 to 150 ps ahead of the gated ones, and the slice's own flops span about 107 ps by its views. The early ungated registers at the east edge also give the worst setup paths of the tree stage, from `rst_n` (input budget counted from the register mean) to the port handshake registers, -120.5 ps (runs/nikau_rmc_second_pass.rst). A delay on the early leaf nets was tried at the tree stage and left off: with every early leaf delayed the clock gates on those leaves moved too, and with only the leaves that clock no gate the earliest register stayed at 376 ps while the latest rose to 638 ps (runs/nikau_rmc_eco.rst). The ECO on the second pass moved and resized `lite_clk` tree buffers for clock slew, and the latest pins, the AXI4-Lite registers, then reached 647.6 ps.
-- Top IR drop. The first pass measured 5.95% on VDD and 5.63% on VSS against 2%, worst inside the slices. With the second pass's grid (M7 every 5.4 um over the slices, M8 every 6.25 um at 2 um width) the top's whole run after the ECO measured 1.55% and 1.50%, which passes; `scripts/ir_sum.py` has not yet summed it with the slice's, since that run had not written its report when the records were made.
+- Top IR drop. The first pass measured 5.95% on VDD and 5.63% on VSS against 2%, worst inside the slices. With the second pass's grid (M7 every 5.4 um over the slices, M8 every 6.25 um at 2 um width) the top's whole run after the ECO measured 1.55% and 1.50%, and `scripts/ir_sum.py` sums the levels to 2.08% and 2.02% against 3%.
 - The top of the first pass was placed and given its tree on the slice's views from its tree stage, and its global route, detailed route and final stage were run by hand after the route stage's repair was stopped. In the second pass the same repair stalled again (a wire buffer with no legal site, DPL-0036), so the flow routes the top without repair at the global route (`ROUTE_REPAIR=0`), and the second pass's global route, detailed route and final stage were run by hand with the committed scripts (`make do-nikau_rmc`, `make run-nikau_rmc`), since `make` would first have routed the slice again for the changed global route script. Without that repair 198 pins of the top broke the slew limit at SS (worst 596.8 ps). The top now has a post-route ECO stage instead (`ECO=1`, runs/nikau_rmc_eco.rst), which leaves 26 pins over at SS. Its run on the second pass was made by hand with the committed scripts (`make do-nikau_rmc STEP=flow/eco.tcl`, then `flow/eco_route.tcl`, at 3 and 8 threads), and its final stage and checks in a build folder of their own, so that the second pass's files stayed in place for its sign-off run. The ECO times and repairs with three corners in one session, so its hold repair sees `lite_clk` with the slow corner's latency at the fast corner: it inserted 2,001 hold buffers where sign-off finds tens of misses. It repairs the functional mode only, so the shift mode's AXI4-Lite input hold (-101.5 ps) stays, and its second setup pass, with buffers, ended worse than it began (runs/nikau_rmc_eco.rst).
 - The first pass went past the flow's setup gate before detailed routing (`ROUTE_SETUP_WAIVED=1`), and the slice's route ran six iterations in place of the 64 that `ROUTE_ITERATIONS` sets, by hand. The second pass also waived the gate (-66.3 ps after global route); the third met it (+23.6 ps). The second and third passes were built in build folders of their own (`BUILD=build2`, `BUILD=build4`) and judged from checkouts whose build folder pointed there, so that the first pass's sign-off kept its inputs; a single global route of the second pass at 0.15 was run by hand with the committed script. Those build folders were lost with their machine; the slice's third pass was built again in `build` from the committed files with the same figures, and the top's second pass waived the gate (-166.4 ps after its global route without repair).
 - Gate-level BIST. In the slice's whole run the BIST run with a fault in data RAM 1 of slice 1 saw no fault on the slice's netlists, because sign-off's gate simulation renames each RAM instance and the bench's fault hook did not recognise it. The hook now matches whole names and the renamed ones; `scripts/bist_netlist.sh` names the faulty RAM on the synthesized and on the routed netlists of both levels. The slice's gate simulation has not been run again in sign-off; the top's whole run passes all 24 gate-level runs.
