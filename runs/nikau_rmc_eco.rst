@@ -192,4 +192,10 @@ extracted parasitics of the top as for the first ECO, gives (first ECO in bracke
    FAIL func  slow setup WNS   -109.3 TNS    -1747.9  hold WNS      5.1 TNS        0.0 (ps)   [-108.2, hold -11.4]
    FAIL func  fast setup WNS    140.4 TNS        0.0  hold WNS    -15.1 TNS     -707.4 (ps)   [hold -37.3]
    PASS shift slow setup WNS   5307.6 TNS        0.0  hold WNS     15.2 TNS        0.0 (ps)   [hold +15.3]
+   FAIL shift fast setup WNS   5541.2 TNS        0.0  hold WNS    -14.7 TNS     -256.8 (ps)   [hold -12.2]
+   FAIL bist  slow and fast as func
+
+Functional hold improves at both corners, while flat shift-mode hold at FF does not: the flat script clocks the
+AXI4-Lite registers in shift mode as sign-off does not (runs/signoff.rst), and the endpoints left out of the
+shift-mode sessions keep their misses. The flat setup path is still the scan input into ``u_slice3``.
 
