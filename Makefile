@@ -126,7 +126,7 @@ $(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/route.odb FORCE
 $(BUILD)/$(1)/eco_placed.odb: $(BUILD)/$(1)/stamps/eco
 	$$($(1)_ENV) $(openroad) -exit flow/eco.tcl 2>&1 | tee $(BUILD)/$(1)/logs/eco.log
 	previous=eco_repaired; \
-	for session in $(ECO_HOLD_SESSIONS); do \
+	for session in $$(or $$($(1)_ECO_HOLD_SESSIONS),$(ECO_HOLD_SESSIONS)); do \
 	  next=eco_hold_$$$${session//[:+]/_}; \
 	  $$($(1)_ENV) ECO_HOLD_CORNERS=$$$${session%:*} ECO_HOLD_MODE=$$$${session#*:} ECO_HOLD_IN=$$$$previous \
 	    ECO_HOLD_OUT=$$$$next $(openroad) -exit flow/eco_hold.tcl 2>&1 | tee $(BUILD)/$(1)/logs/$$$$next.log; \

@@ -137,6 +137,37 @@ puts [exec cat $reports/eco_clock.txt]
 # a trial the removals left setup 20 ps worse. the pass with buffers is left out: on the second pass it reached
 # -11.8 ps at its 14th move and ended at -73.7 ps, against -15.3 ps by sizing alone
 repair_design
+
+# slow signal pins on the extracted wires. repair_design looks at a net on placement estimates, and on the slice's
+# third pass it found 5 slew violations where the extracted wires gave 51 (most of them the far loads of long nets):
+# the driver of each pin over the limit grows within its cell's equivalents, one size at a time by area, while the
+# worst slew at its loads at the slow corner falls, on the same extracted wires. a driver that may not be swapped
+# (the scan flops, the dont_use sizes) is left as it is
+# loads still slow after that lie at the end of long wires: a buffer halfway to them splits the wire
+# (flow/eco_common.tcl); on the slice's third pass these two steps left no slew or capacitance violator of the 52 on
+# the extracted wires and the changed nets' estimates, where repair_design alone left 51
+set slew_changes [grow_slow_drivers $reports/eco_slew_before.txt]
+set cap_changes [grow_loaded_drivers $reports/eco_capacitance_before.txt]
+set split_changes [split_slow_nets $reports/eco_slew_split.txt $::env(ECO_SLEW_BUFFER)]
+set estimated [estimate_changed_nets $nets_before $out/eco_route.spef]
+est::set_parasitics_src placement
+set channel [open $reports/eco_slew.txt w]
+puts $channel "[llength $slew_changes] signal drivers grown on the extracted wires"
+foreach line $slew_changes {
+  puts $channel $line
+}
+puts $channel "[llength $cap_changes] drivers grown for capacitance"
+foreach line $cap_changes {
+  puts $channel $line
+}
+puts $channel "[llength $split_changes] nets split by a buffer"
+foreach line $split_changes {
+  puts $channel $line
+}
+puts $channel "$estimated changed nets on placement estimates"
+close $channel
+puts [exec cat $reports/eco_slew.txt]
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -skip_gate_cloning -skip_last_gasp \
   -skip_buffer_removal
 

@@ -140,3 +140,174 @@ proc evict_from_macros {cells_before halo_um} {
   }
   return $moved
 }
+
+# signal drivers of the pins over the slew limit, grown within their cells' equivalents on the extracted wires
+proc allowed_cell {lib_cell} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern [get_name $lib_cell]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# the larger sizes of a cell's own family (NAND2xp5, NAND2x1, NAND2x1p5 ...; BUFx12, BUFx12f ...) in its own
+# threshold flavour, by area; a swap that does not fit the cell's pins is refused by replace_cell and skipped
+proc larger_equivalents {cell} {
+  set master [get_property $cell ref_name]
+  if {![regexp {^([A-Z0-9]+)x[0-9p]+f?_ASAP7_75t_(\w+)$} $master -> family flavour]} {
+    return {}
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set found {}
+  foreach lib_cell [get_lib_cells */${family}x*_ASAP7_75t_$flavour] {
+    set name [get_name $lib_cell]
+    if {![regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_$flavour\$" $name] || ![allowed_cell $lib_cell]} continue
+    set cell_area [get_property $lib_cell area]
+    if {$cell_area > $area && ![dict exists $found $name]} {
+      dict set found $name $cell_area
+    }
+  }
+  set sizes {}
+  dict for {name cell_area} $found {
+    lappend sizes [list $name $cell_area]
+  }
+  return [lmap pair [lsort -real -index 1 $sizes] {lindex $pair 0}]
+}
+
+proc worst_load_slew {cell corner} {
+  set worst 0.0
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    set worst [expr {max($worst, [pin_slew $output $corner])}]
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set worst [expr {max($worst, [pin_slew $load $corner])}]
+    }
+  }
+  return $worst
+}
+
+proc grow_slow_drivers {report} {
+  report_check_types -max_slew -violators > $report
+  set drivers {}
+  foreach line [split [exec cat $report] "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      set pin [sta::find_pin $pin_name]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      foreach driver [driver_of [get_full_name $pin]] {
+        set cell [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $cell] $cell
+      }
+    }
+  }
+  set changes {}
+  dict for {name cell} $drivers {
+    set master [get_property $cell ref_name]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    set current $master
+    set worst [worst_load_slew $cell slow]
+    foreach next [larger_equivalents $cell] {
+      if {[catch {replace_cell $cell $next}]} continue
+      set slew [worst_load_slew $cell slow]
+      if {$slew > $worst - 2.0} {
+        replace_cell $cell $current
+        break
+      }
+      set current $next
+      set worst $slew
+    }
+    if {$current ne $master} {
+      lappend changes "$name $master to $current, [format %.1f $worst] ps"
+    }
+  }
+  return $changes
+}
+
+# loads still over the slew limit at the end of a long net, once their driver has grown: a buffer halfway between the
+# driver and the middle of those loads drives them, so that each half of the wire carries half its length
+proc split_slow_nets {report buffer_cell} {
+  report_check_types -max_slew -violators > $report
+  set loads {}
+  foreach line [split [exec cat $report] "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      set pin [sta::find_pin $pin_name]
+      if {$pin eq "NULL" || $pin eq "" || [get_property $pin direction] ne "input"} continue
+      set net [get_nets -of_objects $pin]
+      if {[llength $net] != 1} continue
+      dict lappend loads [get_full_name $net] $pin
+    }
+  }
+  set block [ord::get_db_block]
+  set changes {}
+  set index 0
+  dict for {net_name pins} $loads {
+    set driver [driver_of [get_full_name [lindex $pins 0]]]
+    if {[llength $driver] != 1} continue
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    if {!$found} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [$block dbuToMicrons [expr {round(($driver_x + $sum_x / [llength $pins]) / 2.0)}]]
+    set y [$block dbuToMicrons [expr {round(($driver_y + $sum_y / [llength $pins]) / 2.0)}]]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets $net_name] -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    lappend changes "$net_name: [llength $pins] loads behind a buffer at [format %.2f $x] [format %.2f $y] um"
+    incr index
+  }
+  return $changes
+}
+
+# a placement estimate for each net whose pins changed since the routed database, the others on their extracted wires
+proc estimate_changed_nets {nets_before spef} {
+  estimate_parasitics -placement
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $spef
+  }
+  set estimated 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set net_name [$net getName]
+    if {![dict exists $nets_before $net_name] || [dict get $nets_before $net_name] ne [net_pins $net]} {
+      est::estimate_parasitic_net [sta::find_net $net_name]
+      incr estimated
+    }
+  }
+  return $estimated
+}
+
+# drivers over their capacitance limit grow to the next size of their family, in up to four rounds
+proc grow_loaded_drivers {report} {
+  set changes {}
+  for {set round 0} {$round < 4} {incr round} {
+    report_check_types -max_capacitance -violators > $report
+    set drivers {}
+    foreach line [split [exec cat $report] "\n"] {
+      if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        set pin [sta::find_pin $pin_name]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        foreach driver [driver_of [get_full_name $pin]] {
+          set cell [get_cells -of_objects $driver]
+          dict set drivers [get_full_name $cell] $cell
+        }
+      }
+    }
+    if {![dict size $drivers]} break
+    set grown 0
+    dict for {name cell} $drivers {
+      set master [get_property $cell ref_name]
+      foreach next [larger_equivalents $cell] {
+        if {![catch {replace_cell $cell $next}]} {
+          lappend changes "$name $master to $next for capacitance"
+          incr grown
+          break
+        }
+      }
+    }
+    if {!$grown} break
+  }
+  return $changes
+}

@@ -30,11 +30,15 @@ read_constraints [expr {$session_mode eq "lite" ? "func" : $session_mode}]
 
 # with several corners loaded the divided clock takes the slow latency up to its divider at the fast corner too, so
 # its hold is repaired in sessions of one corner (mode lite), where it is the only clock whose hold is repaired
-if {$session_mode eq "func" && [llength $corners] > 1} {
+# (a level without the divider, the slice, has no lite_clk and no lite sessions)
+if {$session_mode eq "func" && [llength $corners] > 1 && [llength [get_clocks -quiet lite_clk]]} {
   set_false_path -hold -from [get_clocks lite_clk]
   set_false_path -hold -to [get_clocks lite_clk]
 }
 if {$session_mode eq "lite"} {
+  if {![llength [get_clocks -quiet lite_clk]]} {
+    utl::error FLW 44 "a lite session on a level without lite_clk"
+  }
   set_false_path -hold -from [get_clocks clk] -to [get_clocks clk]
 }
 

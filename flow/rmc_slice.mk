@@ -39,3 +39,10 @@ rmc_slice_SETTINGS += ROUTE_ADJUSTMENT=0.15 ROUTE_SETUP_LIMIT_PS=30 ROUTE_ITERAT
 # placement times the functional mode; in the flow mode scan_en would reach every scan enable at 1 GHz,
 # a shift path that sign-off times at 10 ns, and its repair would bury the functional paths
 rmc_slice_SETTINGS += PLACE_MODE=func
+
+# eco after detailed routing, on the extracted wires, as at the top: the third pass ended with setup -40.0 ps at SS
+# into the data RAMs' enables (lost between global route and extraction), hold -11.1 ps at FF, 25 inject registers'
+# clock pins at 68 ps against 60 ps at TT and 50 slew pins over 320 ps at SS. the slice has no divided clock, so its
+# hold sessions leave out the lite ones
+rmc_slice_SETTINGS += ECO=1
+rmc_slice_ECO_HOLD_SESSIONS := slow+fast:func slow+typical:func fast:shift typical:shift slow:shift

@@ -27,6 +27,8 @@ export ECO_CLOCK_GATES := ICGx2 ICGx3 ICGx4 ICGx5
 # setup margin of the eco's repair, which times unchanged nets on their extracted wires and only the nets that it
 # changes on their global route
 export ECO_SETUP_MARGIN_PS := 10
+# buffer that splits a long net whose far loads stay over the slew limit once their driver has grown
+export ECO_SLEW_BUFFER := BUFx4f_ASAP7_75t_R
 
 # hold margin of the eco's hold sessions, which time the changed nets on placement estimates and the others on
 # their extracted wires; corners and modes in the order of the sessions, each reading the database that the one
