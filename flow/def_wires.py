@@ -78,9 +78,17 @@ def mend_short_ends(text, widths):
     if nets is None:
         return text, 0, []
     expect_layer = False
+    in_patch = False
     for match in token.finditer(text, nets.start(), nets.end()):
         word = match.group(0)
-        if match.group(1) is not None:
+        if in_patch:
+            # the router's patch, RECT ( dx1 dy1 dx2 dy2 ) at the point before it: a rectangle, not a wire
+            in_patch = word != ")"
+            continue
+        if word == "RECT" and wire_layer is not None:
+            points.clear()
+            in_patch = True
+        elif match.group(1) is not None:
             if wire_layer is not None:
                 x = points[-1][1] if match.group(1) == "*" else int(match.group(1))
                 y = points[-1][2] if match.group(2) == "*" else int(match.group(2))
