@@ -119,23 +119,17 @@ $(1)_ROUTED = $$(if $$(filter ECO=1,$$($(1)_SETTINGS)),eco,route)
 
 $(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/route.odb FORCE
 	@$(stamp) $$@ $(BUILD)/$(1)/route.odb $$($(1)_SDC) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_TYPICAL_LIBS) \
-	  $$($(1)_MACRO_FAST_LIBS) $$($(1)_BLOCK_CONSTANTS) flow/eco.tcl flow/eco_hold.tcl flow/eco_place.tcl flow/eco_route.tcl \
+	  $$($(1)_MACRO_FAST_LIBS) $$($(1)_BLOCK_CONSTANTS) flow/eco.tcl flow/eco_hold.tcl flow/eco_place.tcl flow/eco_route.tcl flow/eco_round.sh \
 	  flow/eco_common.tcl flow/load.tcl flow/checks.tcl \
 	  flow/asap7.mk flow/stages.mk flow/$(1).mk -- "$$($(1)_SETTINGS)"
 
-$(BUILD)/$(1)/eco_placed.odb: $(BUILD)/$(1)/stamps/eco
-	$$($(1)_ENV) $(openroad) -exit flow/eco.tcl 2>&1 | tee $(BUILD)/$(1)/logs/eco.log
-	previous=eco_repaired; \
-	for session in $$(or $$($(1)_ECO_HOLD_SESSIONS),$(ECO_HOLD_SESSIONS)); do \
-	  next=eco_hold_$$$${session//[:+]/_}; \
-	  $$($(1)_ENV) ECO_HOLD_CORNERS=$$$${session%:*} ECO_HOLD_MODE=$$$${session#*:} ECO_HOLD_IN=$$$$previous \
-	    ECO_HOLD_OUT=$$$$next $(openroad) -exit flow/eco_hold.tcl 2>&1 | tee $(BUILD)/$(1)/logs/$$$$next.log; \
-	  previous=$$$$next; \
-	done; \
-	$$($(1)_ENV) ECO_PLACE_IN=$$$$previous $(openroad) -exit flow/eco_place.tcl 2>&1 | tee $(BUILD)/$(1)/logs/eco_place.log
-
-$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco_placed.odb
-	$$($(1)_ENV) $(openroad) -exit flow/eco_route.tcl 2>&1 | tee $(BUILD)/$(1)/logs/eco_route.log
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/stamps/eco
+	base=route; \
+	for ((round = 1; round <= $$(or $$($(1)_ECO_ROUNDS),1); round++)); do \
+	  $$($(1)_ENV) ECO_BASE=$$$$base ECO_ROUND=$$$$round \
+	    ECO_HOLD_SESSIONS="$$(or $$($(1)_ECO_HOLD_SESSIONS),$(ECO_HOLD_SESSIONS))" flow/eco_round.sh; \
+	  base=eco; \
+	done
 
 # fill, hand-off files, extracted timing at both corners, picture
 $(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/$$($(1)_ROUTED).odb $$($(1)_MACRO_GDS) FORCE

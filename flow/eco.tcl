@@ -2,10 +2,12 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/eco_common.tcl
 
-load_eco_corners route
+# the route stage's database for the first round, the eco's own for a later one (flow/eco_round.sh)
+set base [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "route"}]
+load_eco_corners $base
 set reports $out/reports
 if {![design_is_routed]} {
-  utl::error FLW 40 "route.odb is not routed"
+  utl::error FLW 40 "$base.odb is not routed"
 }
 
 # extracted timing of the routed database
@@ -144,8 +146,10 @@ repair_design
 # worst slew at its loads at the slow corner falls, on the same extracted wires. a driver that may not be swapped
 # (the scan flops, the dont_use sizes) is left as it is
 # loads still slow after that lie at the end of long wires: a buffer halfway to them splits the wire
-# (flow/eco_common.tcl); on the slice's third pass these two steps left no slew or capacitance violator of the 52 on
-# the extracted wires and the changed nets' estimates, where repair_design alone left 51
+# (flow/eco_common.tcl). on the slice's third pass these steps left no slew or capacitance violator of the 52 on the
+# extracted wires and the changed nets' estimates, where repair_design alone left 51; once every net was routed again
+# 17 loads that had been under 320 ps were over it, by up to 10.6 ps, so the steps aim at ECO_SLEW_LIMIT_PS
+set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
 set slew_changes [grow_slow_drivers $reports/eco_slew_before.txt]
 set cap_changes [grow_loaded_drivers $reports/eco_capacitance_before.txt]
 set split_changes [split_slow_nets $reports/eco_slew_split.txt $::env(ECO_SLEW_BUFFER)]

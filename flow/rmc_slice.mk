@@ -46,3 +46,8 @@ rmc_slice_SETTINGS += PLACE_MODE=func
 # hold sessions leave out the lite ones
 rmc_slice_SETTINGS += ECO=1
 rmc_slice_ECO_HOLD_SESSIONS := slow+fast:func slow+typical:func fast:shift typical:shift slow:shift
+# two rounds: the first round's route of every net moved setup from +11.6 ps (its own repair on estimates) to -14.5 ps
+# and put 17 loads over the slew limit, so the slice's setup margin in the eco is 25 ps and a second round mends what
+# the first round's route left
+rmc_slice_ECO_ROUNDS := 2
+rmc_slice_SETTINGS += ECO_SETUP_MARGIN_PS=25

@@ -29,6 +29,9 @@ export ECO_CLOCK_GATES := ICGx2 ICGx3 ICGx4 ICGx5
 export ECO_SETUP_MARGIN_PS := 10
 # buffer that splits a long net whose far loads stay over the slew limit once their driver has grown
 export ECO_SLEW_BUFFER := BUFx4f_ASAP7_75t_R
+# slew that the eco's own slew steps aim at, under the 320 ps of the Liberty files: routing every net again after the
+# slice's first eco round put 17 loads over 320 ps that the round had left under it (worst 330.6 ps)
+export ECO_SLEW_LIMIT_PS := 290
 
 # hold margin of the eco's hold sessions, which time the changed nets on placement estimates and the others on
 # their extracted wires; corners and modes in the order of the sessions, each reading the database that the one
