@@ -199,3 +199,23 @@ Functional hold improves at both corners, while flat shift-mode hold at FF does 
 AXI4-Lite registers in shift mode as sign-off does not (runs/signoff.rst), and the endpoints left out of the
 shift-mode sessions keep their misses. The flat setup path is still the scan input into ``u_slice3``.
 
+
+Second ECO routed again
+-----------------------
+
+The second ECO's database was routed again with the committed ``flow/eco_route.tcl``, which writes ``eco.odb``
+before the extraction and so keeps the detailed router's patches: 0 violations after eight iterations (18,425
+violations at the first), 50.6 minutes on 10 threads. Its first stream stopped on ``via RECT of unknown layers``:
+the mend of short wire ends (``flow/def_wires.py``) did not know the router's patches, ``RECT ( ... )`` after a
+point, which that route now kept; with the patches passed through, the stream wrote the GDS and reported no joined
+path. The final stage's report gives the same figures as before the new route (three corners in one session): setup
+-76.7 ps, hold -104.1 ps, 58 slew violators, clock insertion 385.5 to 602.3 ps at SS (skew 216.9 ps), utilization
+53%; ``scripts/vt_mix.py`` counts 5,087 of 61,345 cells SLVT (8.3%). The placement did not change, so the layout
+picture is that of the second ECO above (nikau_rmc_final_eco2.png).
+
+``signoff run --only routing,drc,lvs`` (5 jobs) and ``--only corners,parasitics,slack,clocks,electrical`` (4 jobs)
+were started on this build. Neither had reported when the machine that ran them was replaced, and the build folder
+went with it, so whether the kept patches clear the routing and DRC markers of the first ECO's whole run is not known;
+the pending rows of the top still give that run's figures. Rebuilding the top to this point takes the slice's whole
+flow, the top's flow and both ECOs (more than the hours left in the session that found the loss), so it was not
+rebuilt.

@@ -1,0 +1,50 @@
+Slice post-route ECO
+====================
+
+The slice's ECO stage (``ECO=1``, two rounds, ``flow/eco_round.sh``) on the third pass's routed database (RTL of
+commit 7bf555e). Figures are from the flow's own reports (``eco_before_summary.txt``, ``eco_after_summary.txt`` and
+the hold sessions' logs), with the slow, typical and fast corners in one session except in the hold sessions, which
+load only their own corners and mode. They are not sign-off figures: no ``signoff run`` has judged an ECO of the slice.
+
+First trial (ECO without a slew target)
+---------------------------------------
+
+Made in an earlier session on a copy of the third pass's build, at commit 7fa8157 with a 10 ps setup margin and no
+``ECO_SLEW_LIMIT_PS``. Seven clock drivers changed (the inject registers' buffers moved), six signal drivers grown and
+five nets split; hold at slow and fast in the functional mode went from -11.1 to +3.0 ps with 101 buffers, and no other
+session added a cell; 150 cells changed and 326 nets routed again; the detailed route was clean after seven iterations
+in 41 minutes on 8 threads. After that route: setup -14.5 ps on one endpoint (``stage_b_fp[3]`` to data RAM 0's
+``ce_in``), hold -0.4 ps on two, 17 slew violators from 320.6 to 330.6 ps (all on pins that the ECO made), no
+capacitance violator, and 4 clock pins over 55 ps at TT (worst 56.3 ps; the sign-off limit is 60 ps). Routing every
+signal net again had moved setup from +11.6 ps (on the placement estimates) to -14.5 ps, so the committed stage takes
+two rounds with a 25 ps setup margin and aims its slew steps at 290 ps (commit 6fac3e8). Its second round was
+running, and its build folder was lost with the machine; that build's figures above were read from its logs and
+reports before the loss.
+
+Rebuilt from the committed files (commit 6fac3e8)
+-------------------------------------------------
+
+``make THREADS=10 final-rmc_slice views-rmc_slice`` in an empty build folder. Synthesis to the route gave the third
+pass's figures again (on the routed database: setup -40.0 ps on 34 endpoints, hold -11.1 ps on 45, 51 slew
+violators, one capacitance violator, 41 clock pins over 55 ps at TT, worst 68.0 ps), the detailed route clean in
+13 minutes 22 seconds on 10 threads.
+
+Round 1 (from ``route.odb``): 7 clock drivers changed, 17 signal drivers grown on the extracted wires, none for
+capacitance, 14 nets split by a buffer, 35 changed nets estimated on placement; 226 lines in ``eco_cells.txt``.
+
+=====================  ======  ============================  ======================  ===========
+Corners                Mode    Hold before (ps), failing     Hold after (ps)         Cells added
+=====================  ======  ============================  ======================  ===========
+slow and fast          func    -11.1, 65                     +3.0                    101
+slow and typical       func    +9.8                          +9.8                    0
+fast                   shift   +3.0                          +3.0                    0
+typical                shift   +9.8                          +9.8                    0
+slow                   shift   +11.8                         +11.8                   0
+=====================  ======  ============================  ======================  ===========
+
+The ECO route was clean (0 violations, about 17 minutes on 10 threads). After it, on extracted wires: setup -10.8 ps
+on 2 endpoints (-14.3 ps in all), hold +0.2 ps, no slew, capacitance or fanout violator, 4 clock pins over 55 ps at
+TT (worst 56.4 ps).
+
+Round 2 (from round 1's ``eco.odb``): hold at slow and fast in the functional mode +0.2 to +3.5 ps with 12 buffers,
+slow and typical +11.1 ps with none; setup repair resized 18 instances and swapped pins on 4.
