@@ -48,3 +48,9 @@ TT (worst 56.4 ps).
 
 Round 2 (from round 1's ``eco.odb``): hold at slow and fast in the functional mode +0.2 to +3.5 ps with 12 buffers,
 slow and typical +11.1 ps with none; setup repair resized 18 instances and swapped pins on 4.
+Round 2 also changed 2 clock drivers, grew 3 signal drivers and split 2 nets; its route was clean (0 violations,
+about 16 minutes on 10 threads). After it, on extracted wires with the three corners in one session: setup +3.2 ps
+(no endpoint failing), hold -3.1 ps on 3 endpoints (-6.0 ps in all), no slew, capacitance or fanout violator, and no
+clock pin over 55 ps at TT. The hold misses are open: the hold session at slow and fast had left +3.5 ps, so the
+route moved them, and no ECO round follows the last route. The final stage, the views and the slice's whole
+``signoff run`` on this database had not finished when this record was written; they are the next step.

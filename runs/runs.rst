@@ -43,6 +43,7 @@ rmc_slice  route      46,357   +23.6       0.0          +10.0   0         n/m   
 rmc_slice  final      46,357   -40.0       -310.7       -11.1   0         0      15,483 um2, 58%   rmc_slice_second_pass.rst
 rmc_slice  route      46,357   -40.0       -310.7       -11.1   0         n/m    n/m               rmc_slice_eco.rst
 rmc_slice  eco        46,357   -10.8       -14.3        +0.2    0         n/m    n/m               rmc_slice_eco.rst
+rmc_slice  eco        46,357   +3.2        0.0          -3.1    0         n/m    n/m               rmc_slice_eco.rst
 nikau_rmc  synthesis  36,584                                                                        nikau_rmc_synthesis.rst
 nikau_rmc  synthesis  37,078                                                                        nikau_rmc_synthesis.rst
 nikau_rmc  placement  36,584   stopped     stopped      n/m     n/m       n/m    n/a               nikau_rmc_placement.rst
@@ -98,4 +99,4 @@ and mode); its figures too come from the three-corner report of the flow, whose 
 ``lite_clk`` registers, and sign-off's figures are in nikau_rmc_eco.rst.
 
 The two rows of rmc_slice_eco.rst are the slice rebuilt from commit 6fac3e8: its route row is the routed database
-before the ECO and its eco row is after the first ECO round's route, both from the flow's three-corner report.
+before the ECO and its eco rows are after the first and second ECO rounds' routes, all from the flow's three-corner report.
