@@ -52,5 +52,8 @@ Round 2 also changed 2 clock drivers, grew 3 signal drivers and split 2 nets; it
 about 16 minutes on 10 threads). After it, on extracted wires with the three corners in one session: setup +3.2 ps
 (no endpoint failing), hold -3.1 ps on 3 endpoints (-6.0 ps in all), no slew, capacitance or fanout violator, and no
 clock pin over 55 ps at TT. The hold misses are open: the hold session at slow and fast had left +3.5 ps, so the
-route moved them, and no ECO round follows the last route. The final stage, the views and the slice's whole
-``signoff run`` on this database had not finished when this record was written; they are the next step.
+route moved them, and no ECO round follows the last route. The final stage then streamed the GDS (no short wire end to mend, 195 cells) and its report gives setup +3.2 ps, hold
+-3.1 ps, 15,499 um2 at 59% utilization, and the slice's own clock at SS reaching 9,909 sinks in 254.7 to 354.0 ps
+(skew 99.2 ps; 152.1 to 234.1 ps, skew 82.0 ps, at FF). Picture: rmc_slice_final_eco.png (flops blue, logic green,
+buffers orange, red the cells the ECO changed last). The views and the slice's whole ``signoff run`` on this
+database had not run when this record was written; they are the next step.
