@@ -55,5 +55,5 @@ clock pin over 55 ps at TT. The hold misses are open: the hold session at slow a
 route moved them, and no ECO round follows the last route. The final stage then streamed the GDS (no short wire end to mend, 195 cells) and its report gives setup +3.2 ps, hold
 -3.1 ps, 15,499 um2 at 59% utilization, and the slice's own clock at SS reaching 9,909 sinks in 254.7 to 354.0 ps
 (skew 99.2 ps; 152.1 to 234.1 ps, skew 82.0 ps, at FF). Picture: rmc_slice_final_eco.png (flops blue, logic green,
-buffers orange, red the cells the ECO changed last). The views and the slice's whole ``signoff run`` on this
+buffers orange, clock gates and pins red). The views and the slice's whole ``signoff run`` on this
 database had not run when this record was written; they are the next step.
