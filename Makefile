@@ -17,6 +17,7 @@ include flow/asap7.mk
 include flow/stages.mk
 include flow/rmc_slice.mk
 include flow/nikau_rmc.mk
+include flow/eco_rounds.mk
 
 stamp := python3 flow/stamp.py
 openroad := openroad -no_splash -threads $(THREADS)
@@ -81,11 +82,14 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
 $(BUILD)/$(1)/stamps/place: $(BUILD)/$(1)/floorplan.odb $$($(1)_SDC) $$($(1)_MACRO_LIBS) $$($(1)_BLOCK_CONSTANTS) FORCE
 	@$(stamp) $$@ $(BUILD)/$(1)/floorplan.odb $$($(1)_SDC) $$($(1)_MACRO_LIBS) $$($(1)_BLOCK_CONSTANTS) \
 	  flow/global_place.tcl flow/scan.py flow/stitch.py flow/ports.py flow/detail_place.tcl flow/load.tcl flow/checks.tcl \
-	  flow/vt_mix.py flow/boxes.py flow/images.py flow/$(1).mk -- "$$($(1)_SETTINGS)"
+	  flow/vt_mix.py flow/boxes.py flow/images.py flow/$(1).mk $$($(1)_PLACE_STEPS) -- "$$($(1)_SETTINGS)"
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/stamps/place
 	$$($(1)_ENV) $(openroad) -exit flow/global_place.tcl 2>&1 | tee $(BUILD)/$(1)/logs/global_place.log
 	$$($(1)_ENV) $(openroad) -exit -python flow/stitch.py 2>&1 | tee $(BUILD)/$(1)/logs/stitch.log
+	for step in $$($(1)_PLACE_STEPS); do \
+	  $$($(1)_ENV) $(openroad) -exit -python $$$$step 2>&1 | tee $(BUILD)/$(1)/logs/$$$$(basename $$$$step .py).log; \
+	done
 	$$($(1)_ENV) $(openroad) -exit flow/detail_place.tcl 2>&1 | tee $(BUILD)/$(1)/logs/detail_place.log
 	$$($(1)_ENV) $(openroad) -exit -python flow/vt_mix.py 2>&1 | tee $(BUILD)/$(1)/logs/vt_mix.log
 	$$($(1)_ENV) $(openroad) -exit -python flow/boxes.py 2>&1 | tee $(BUILD)/$(1)/logs/images.log
@@ -121,12 +125,15 @@ $(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/route.odb FORCE
 	@$(stamp) $$@ $(BUILD)/$(1)/route.odb $$($(1)_SDC) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_TYPICAL_LIBS) \
 	  $$($(1)_MACRO_FAST_LIBS) $$($(1)_BLOCK_CONSTANTS) flow/eco.tcl flow/eco_hold.tcl flow/eco_place.tcl flow/eco_route.tcl flow/eco_round.sh \
 	  flow/eco_common.tcl flow/load.tcl flow/checks.tcl \
-	  flow/asap7.mk flow/stages.mk flow/$(1).mk -- "$$($(1)_SETTINGS)"
+	  flow/asap7.mk flow/stages.mk flow/$(1).mk flow/eco_rounds.mk -- "$$($(1)_SETTINGS)"
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/stamps/eco
 	base=route; \
-	for ((round = 1; round <= $$(or $$($(1)_ECO_ROUNDS),1); round++)); do \
-	  $$($(1)_ENV) ECO_BASE=$$$$base ECO_ROUND=$$$$round \
+	rounds=$$(or $$($(1)_ECO_ROUNDS),1); \
+	for ((round = 1; round <= rounds; round++)); do \
+	  margin=$$(ECO_HOLD_MARGIN_PS); \
+	  if [ $$$$round = $$$$rounds ]; then margin=$$(or $$($(1)_ECO_LAST_HOLD_MARGIN_PS),$$(ECO_HOLD_MARGIN_PS)); fi; \
+	  $$($(1)_ENV) ECO_BASE=$$$$base ECO_ROUND=$$$$round ECO_HOLD_MARGIN_PS=$$$$margin \
 	    ECO_HOLD_SESSIONS="$$(or $$($(1)_ECO_HOLD_SESSIONS),$(ECO_HOLD_SESSIONS))" flow/eco_round.sh; \
 	  base=eco; \
 	done

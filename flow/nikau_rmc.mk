@@ -56,6 +56,9 @@ nikau_rmc_SETTINGS += ROUTE_ADJUSTMENT=0.25 ROUTE_SETUP_LIMIT_PS=30 ROUTE_ITERAT
 # line after 15 minutes, in both passes. the tree stage's netlist is routed as it is
 nikau_rmc_SETTINGS += ROUTE_REPAIR=0
 
+# the registers of the slices' scan inputs head the slices' chains, so they leave the top's own chains after the stitch
+nikau_rmc_PLACE_STEPS := flow/scan_heads.py
+
 # registers of the units in each column, which set the columns' widths
 nikau_rmc_SETTINGS += WEST_UNITS="u_ingress u_reorder_buffer u_result_merge" EAST_UNITS="u_list_fetch" \
   WEST_COLUMN_UM=108

@@ -164,12 +164,20 @@ module nikau_rmc (
   logic                   bist_background;
   logic                   bist_compare;
   logic [23:0]            bist_fail;
+  logic [15:0]            slice_scan_in;
   logic [1:0]             rob_fail;
   logic [1:0]             staging_fail;
 
   // the handshake outputs and the lite channel take rst_n at the first edge; the rest a cycle later from this register
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
+  end
+
+  // the slices' scan inputs, registered next to their pins as every top port is: from the pin straight to a slice the
+  // 0.40 ns input budget, the top's wire along the die and the slice's own input left no time in the functional mode.
+  // layout makes each register the first element of its slice chain (scan input and data input on one net)
+  always_ff @(posedge clk) begin
+    slice_scan_in <= scan_in[15:0];
   end
 
   rmc_clock_divider u_clock_divider (
@@ -416,7 +424,7 @@ module nikau_rmc (
     .rst_n(reset_n),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[0+:4]),
+    .scan_in(slice_scan_in[0+:4]),
     .scan_out(scan_out[0+:4]),
     .req_valid(req_valid[0]),
     .req_ready(req_ready[0]),
@@ -465,7 +473,7 @@ module nikau_rmc (
     .rst_n(reset_n),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[4+:4]),
+    .scan_in(slice_scan_in[4+:4]),
     .scan_out(scan_out[4+:4]),
     .req_valid(req_valid[1]),
     .req_ready(req_ready[1]),
@@ -514,7 +522,7 @@ module nikau_rmc (
     .rst_n(reset_n),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[8+:4]),
+    .scan_in(slice_scan_in[8+:4]),
     .scan_out(scan_out[8+:4]),
     .req_valid(req_valid[2]),
     .req_ready(req_ready[2]),
@@ -563,7 +571,7 @@ module nikau_rmc (
     .rst_n(reset_n),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[12+:4]),
+    .scan_in(slice_scan_in[12+:4]),
     .scan_out(scan_out[12+:4]),
     .req_valid(req_valid[3]),
     .req_ready(req_ready[3]),

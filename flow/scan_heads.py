@@ -1,0 +1,74 @@
+import os
+import re
+
+import odb
+from openroad import Design, Tech
+
+# registers whose data input is a scan input of a lower level's chain (a port bit below SCAN_FIRST_BIT) become the
+# first element of that chain: the stitch by location (flow/stitch.py) has put them into the level's own chains, so
+# each is taken out of its chain, whose neighbours are joined, and its scan input joins its data input. the chain it
+# leaves is one flop shorter, and the lower level's chain one longer.
+out = os.environ["LEVEL_DIR"]
+first = int(os.environ["SCAN_FIRST_BIT"])
+tech = Tech()
+design = Design(tech)
+design.readDb(f"{out}/place_stitched.odb")
+block = design.getBlock()
+
+
+def source_port(net):
+    # the input port that drives a net through buffers and inverters, or None
+    for _ in range(8):
+        if net is None:
+            return None
+        ports = [port for port in net.getBTerms() if port.getIoType() == "INPUT"]
+        if ports:
+            return ports[0].getName()
+        drivers = [pin for pin in net.getITerms() if pin.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith(("BUF", "INV", "HB")):
+            return None
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return None
+
+
+heads = []
+for inst in block.getInsts():
+    if not inst.getMaster().getName().startswith("SDFH"):
+        continue
+    data = inst.findITerm("D").getNet()
+    match = re.match(r"^scan_in\[(\d+)\]$", source_port(data) or "")
+    if match and int(match.group(1)) < first:
+        heads.append((int(match.group(1)), inst))
+
+lines = []
+for bit, inst in sorted(heads, key=lambda item: item[0]):
+    scan_in = inst.findITerm("SI")
+    before = scan_in.getNet()
+    after = inst.findITerm("QN").getNet()
+    if before is None or after is None:
+        raise SystemExit(f"scan_heads: {inst.getName()} is in no chain")
+    # the next element of the chain: the one scan input or scan output port on the output net
+    nexts = [pin for pin in after.getITerms() if pin.getMTerm().getName() == "SI"
+             and pin.getInst().getMaster().getName().startswith("SDFH")]
+    ports = [port for port in after.getBTerms() if re.match(r"^scan_out\[\d+\]$", port.getName())]
+    if len(nexts) + len(ports) != 1:
+        raise SystemExit(f"scan_heads: {inst.getName()} drives {len(nexts)} scan inputs and {len(ports)} scan outputs")
+    if nexts:
+        nexts[0].connect(before)
+        successor = nexts[0].getInst().getName()
+    else:
+        ports[0].disconnect()
+        ports[0].connect(before)
+        successor = ports[0].getName()
+    scan_in.connect(inst.findITerm("D").getNet())
+    lines.append(f"head of scan_in[{bit}]: {inst.getName()}, out of the chain between {before.getName()} and {successor}")
+
+expected = sorted(range(first)) if first else []
+found = sorted(bit for bit, _ in heads)
+if found != expected:
+    raise SystemExit(f"scan_heads: head registers on scan_in bits {found}, expected {expected}")
+with open(f"{out}/reports/scan_chains.txt", "a") as report:
+    for line in lines:
+        report.write(line + "\n")
+        print("scan_heads:", line)
+design.writeDb(f"{out}/place_stitched.odb")
