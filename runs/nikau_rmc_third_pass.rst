@@ -1,0 +1,55 @@
+Top third pass: registered scan inputs
+=====================================
+
+The top's RTL of commit 054836c registers ``scan_in[15:0]`` next to their pins before they reach the slices' scan
+pins, and ``flow/scan_heads.py`` takes each of these 16 registers out of the top chain that stitching gave it and
+makes it the head of its slice's chain. The reason was the top's sign-off after its first ECO: setup -48.6 ps at SS
+from ``scan_in[4]`` into ``u_slice1/scan_in[0]`` (19 endpoints) and flat timing -108.2 ps on the same kind of path
+(runs/signoff.rst).
+
+Trial on early slice views
+--------------------------
+
+While the slice was in its ECO rounds, the top was placed and given its tree in a build folder of its own
+(``BUILD=/var/cache/nikau/trial``), on views of the slice written from the slice's global route of the same rebuild
+(``VIEW_STAGE=route_global``, one corner a session), with the committed scripts run one at a time by
+``make run-nikau_rmc`` at 4 threads: ``flow/floorplan.py``, ``flow/grid.tcl``, ``flow/global_place.tcl``,
+``flow/stitch.py``, ``flow/scan_heads.py``, ``flow/detail_place.tcl``, ``flow/cts.tcl`` and ``flow/cts_hold.tcl``.
+Its figures are not those of the top that the slice's final views give; they were read to find faults in the new
+step before the real run.
+
+``flow/scan_heads.py`` found one register for each of bits 0 to 15 and took it out of its chain; its lines in
+``reports/scan_chains.txt``:
+
+.. code-block:: text
+
+   head of scan_in[0]: slice_scan_in\[0\]$_DFF_P_, out of the chain between _05511_ and u_result_merge.g_queue\[1\].u_queue.entry\[238\]$_DFF_P_
+   head of scan_in[4]: slice_scan_in\[4\]$_DFF_P_, out of the chain between _12007_ and g_dispatch\[1\].u_dispatch.req_data\[33\]$_DFF_P_
+   head of scan_in[14]: slice_scan_in\[14\]$_DFF_P_, out of the chain between _03758_ and scan_out[21]
+
+Stitching had made the seven top chains 2,309 to 2,310 flops long before the heads left them. Placement ended at
+53% utilization with setup -11.0 ps on ideal clocks.
+
+On the tree (``cts_setup.odb``, slow corner, functional mode, placement parasitics) the paths that had failed now
+have room: the worst path from a head register into a slice's scan pin has 428.0 ps of slack (``u_slice2``), and the
+worst path from a ``scan_in`` port into its head register 720.9 ps. The head registers are not next to their pins:
+the placer put them toward the slices that they drive, and ``scan_in[0]`` crosses 126.3 ps of wire buffer to reach
+its register. With the port's budget this is far from failing, but the plan's rule that every port is registered
+next to its pin is met only in the netlist.
+
+The tree stage's summary (``reports/cts_summary.txt``, after the hold step, in the flow mode):
+
+.. code-block:: text
+
+   wns -215.1 ps
+   tns -19933.4 ps
+   hold -210.9 ps
+   clock slow: 16061 sinks, insertion 402.7 to 642.1 ps, skew 239.4 ps
+   clock slow: 4 block clock pins at 227.3 to 228.0 ps, their flops at 451.5 to 579.3 ps by the views; both levels 402.7 to 642.1 ps, skew 239.4 ps
+   clock fast: 16061 sinks, insertion 265.5 to 423.2 ps, skew 157.6 ps
+
+The worst setup path is the list fetch's ``beat_slot_read[0]`` into ``mrsp_data[310]`` (-215.1 ps): the register
+(SDFHx1) drives a chain of placement buffers that ends in a BUFx2 with 45 loads, then the beat mux and 100 ps of
+wire buffers. The second pass had the same path at -75.5 ps at this stage (runs/nikau_rmc_second_pass.rst). The
+tree is later than the second pass's (377.1 to 615.2 ps) by 25 ps at both ends. 36 clock gates took 67 delay
+cells for their enables' setup, the DMA gate two of them (enable slack -84.0 ps before).

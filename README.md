@@ -30,14 +30,14 @@ The RTL is frozen at the RTL of commit 7bf555e (doc/plan.rst gives the reasons a
 | Scan chains | within 10% of each other | slice 2,476 each, top 2,307 to 2,308, all 23 chains 7.3% apart | `scripts/check_targets.py` on the third-pass slice and second-pass top |
 | Clock insertion and skew | 590 ps and 100 ps across both levels | second pass after the ECO up to 647.6 ps, skew 243.5 ps (missed); before the ECO 378.4 to 613.2 ps, skew 234.8 ps; first pass 582 to 1,233 ps, skew 651 ps | `scripts/clock_tree.tcl` on each build (runs/signoff.rst) |
 | Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.52%, top 1.55% after the ECO (first pass 5.95%), sum 2.08% on VDD and 2.02% on VSS | whole runs of both levels, `scripts/ir_sum.py` (runs/signoff.rst) |
-| Line and branch coverage | 90% | 99.1% of lines (1,599 of 1,613), 98.7% of branches (601 of 609) | `signoff run --only coverage` in CI at commit a234056 |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (2 more proved equivalent), 19 of 20 | `signoff run --only mutants` in CI at commit a234056 |
+| Line and branch coverage | 90% | 99.1% of lines (1,599 of 1,613), 98.7% of branches (601 of 609) | `signoff run --only coverage` in CI at commit a234056; 99.1% and 98.7% again at commit 054836c (1,601 of 1,615 lines, 601 of 609 branches) |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (2 more proved equivalent), 19 of 20 | `signoff run --only mutants` in CI at commits a234056 and 054836c |
 
 ## Test
 
     make check
 
-`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets, each of which is also shown refusing a bad input. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder, `.ci/run` passed 17 of 17 steps in 30 minutes at commits 01ec939 and a234056, and in 39 minutes at commit 8b7837c, beside two sign-off runs. With the stream's check of short wire ends on a good input and its refusal of a bad one added (19 steps), it passed 19 of 19 in 37 minutes at commit 7fc03c5, beside the top's whole sign-off run. It passed 19 of 19 again at commit 6fac3e8, beside the slice's rebuild.
+`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets, each of which is also shown refusing a bad input. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder, `.ci/run` passed 17 of 17 steps in 30 minutes at commits 01ec939 and a234056, and in 39 minutes at commit 8b7837c, beside two sign-off runs. With the stream's check of short wire ends on a good input and its refusal of a bad one added (19 steps), it passed 19 of 19 in 37 minutes at commit 7fc03c5, beside the top's whole sign-off run. It passed 19 of 19 again at commit 6fac3e8, beside the slice's rebuild, and at commit 054836c (the registered scan inputs) in 35 minutes, beside the next rebuild of the slice.
 
 Other targets:
 
@@ -45,7 +45,7 @@ Other targets:
 |---|---|
 | `make place-rmc_slice`, `make place-nikau_rmc` | synthesis, floorplan and placement of a level |
 | `make views-rmc_slice` | the slice's LEF and Liberty for the top |
-| `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | clock tree, routing, the post-route ECO of a level whose settings have `ECO=1` (both levels; `LEVEL_ECO_ROUNDS` rounds, two for the slice), and fill, netlist and GDS of a level |
+| `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | clock tree, routing, the post-route ECO of a level whose settings have `ECO=1` (both levels; `LEVEL_ECO_ROUNDS` rounds, three for the slice, its last with a hold margin of 10 ps, set in `flow/eco_rounds.mk`), and fill, netlist and GDS of a level |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on both levels and the project's scripts (outside CI). It stops at the slice's setup gate before detailed routing unless given `ROUTE_SETUP_WAIVED=1`, and has not been run as one command; the first pass ran its steps one at a time (runs/signoff.rst) |
 | `make model` | the Murphi models of the message protocol and of the slice pipeline (outside CI) |
 | `make test-model` | the Python reference model's tests |
@@ -95,4 +95,4 @@ Other targets:
 - The testbench's reference decides whether a posting is refused when the posting is accepted. The interface specification leaves open whether hits on other keys of the set that complete while the posting waits behind a fetch or spill count first; the RTL counts up to seven of them. With eight such hits a correct engine that places the posting would fail the bench. No run is known to reach that case.
 - Memory: the top's whole `signoff run` grows to about 19 GB in its own process, and an ECO route takes 14 GB. Beside it, give other jobs the out-of-memory killer's first choice (`/proc/PID/oom_score_adj` 1000): in this way the killer twice ended the second ECO's sign-off runs and left the whole run alone.
 - ECO stage. The route stage of the ECO writes its database before any extraction; the top's second ECO routed again in this way was clean and streamed, but its sign-off runs had not reported when its machine was replaced, and the build was lost (runs/nikau_rmc_eco.rst), so the top's pending rows still give the first ECO's whole run. The slice now takes the ECO too: rebuilt from commit 6fac3e8, its first round took the flow's three-corner figures from setup -40.0 ps, hold -11.1 ps and 51 slew violators to setup -10.8 ps on 2 endpoints, hold +0.2 ps and none, and its second round to setup +3.2 ps, hold -3.1 ps on 3 endpoints and no slew violator (runs/rmc_slice_eco.rst); no `signoff run` has judged it yet, so the slice's pending rows still give the third pass's whole run. A session in shift mode cannot see functional setup, so endpoints within 250 ps of functional setup at SS keep their shift-mode hold misses (the collar observation inputs from `m_axi_rdata` among them). The clock-driver step still moves two `lite_clk` tree buffers, which made those registers the latest of both levels (647.6 ps).
-- Scan inputs into the slices. In the functional mode the top's scan inputs reach the slices' scan pins through 300 ps of buffers and long wires, against a budget that counts from the register mean, and the slice's own 462 ps hold buffer sits behind each pin; setup misses by 48.6 ps at SS. Routing these nets on upper layers, or a smaller hold buffer inside the slice, is the next step.
+- Scan inputs into the slices. In the functional mode the top's scan inputs reached the slices' scan pins through 300 ps of buffers and long wires, against a budget that counts from the register mean, and the slice's own 462 ps hold buffer sits behind each pin; setup missed by 48.6 ps at SS in the top's sign-off after its first ECO. From commit 054836c the top registers `scan_in[15:0]` before the slices, and `flow/scan_heads.py` makes each of these registers the head of its slice's chain. In a trial on early slice views the worst of these paths had 428.0 ps of slack at the tree stage, but the placer put the registers toward the slices rather than next to their pins (runs/nikau_rmc_third_pass.rst). The slices' `scan_out` pins still reach the top's `scan_out[15:0]` without a register.
