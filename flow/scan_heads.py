@@ -63,6 +63,58 @@ for bit, inst in sorted(heads, key=lambda item: item[0]):
     scan_in.connect(inst.findITerm("D").getNet())
     lines.append(f"head of scan_in[{bit}]: {inst.getName()}, out of the chain between {before.getName()} and {successor}")
 
+
+# each head register goes next to its port, as every port's register does: the buffers that global placement put on
+# the way from the port's buffer to the register are removed, and the register is moved to the core's edge beside the
+# pin; detailed placement legalizes it and buffers the register's output to the slice
+dbu = block.getDbUnitsPerMicron()
+core = block.getCoreArea()
+
+
+def port_of(bit):
+    port = block.findBTerm(f"scan_in[{bit}]")
+    if port is None or not port.getBPins():
+        raise SystemExit(f"scan_heads: port scan_in[{bit}] has no pin")
+    return port
+
+
+def strip_buffers(inst):
+    # walk back from the register's data input over single-load buffers that the placer added, keeping the port's
+    # own buffer, whose input net holds the port
+    removed = 0
+    while True:
+        net = inst.findITerm("D").getNet()
+        loads = [pin for pin in net.getITerms() if pin.isInputSignal()]
+        drivers = [pin for pin in net.getITerms() if pin.isOutputSignal()]
+        if net.getBTerms() or len(drivers) != 1 or any(pin.getInst() != inst for pin in loads):
+            return removed
+        buffer = drivers[0].getInst()
+        if not buffer.getMaster().getName().startswith("BUF"):
+            return removed
+        upstream = buffer.findITerm("A").getNet()
+        if upstream is None or upstream.getBTerms():
+            return removed
+        for pin in loads:
+            pin.connect(upstream)
+        odb.dbInst_destroy(buffer)
+        odb.dbNet_destroy(net)
+        removed += 1
+
+
+for bit, inst in sorted(heads, key=lambda item: item[0]):
+    removed = strip_buffers(inst)
+    pin = port_of(bit).getBPins()[0].getBBox()
+    master = inst.getMaster()
+    x = (pin.xMin() + pin.xMax()) // 2 - master.getWidth() // 2
+    y = (pin.yMin() + pin.yMax()) // 2 - master.getHeight() // 2
+    x = min(max(x, core.xMin()), core.xMax() - master.getWidth())
+    y = min(max(y, core.yMin()), core.yMax() - master.getHeight())
+    box = inst.getBBox()
+    moved = (abs(box.xMin() - x) + abs(box.yMin() - y)) / dbu
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("PLACED")
+    lines.append(f"head of scan_in[{bit}]: {inst.getName()} moved {moved:.1f} um to its pin, buffers removed: {removed}")
+
 expected = sorted(range(first)) if first else []
 found = sorted(bit for bit, _ in heads)
 if found != expected:

@@ -35,7 +35,16 @@ have room: the worst path from a head register into a slice's scan pin has 428.0
 worst path from a ``scan_in`` port into its head register 720.9 ps. The head registers are not next to their pins:
 the placer put them toward the slices that they drive, and ``scan_in[0]`` crosses 126.3 ps of wire buffer to reach
 its register. With the port's budget this is far from failing, but the plan's rule that every port is registered
-next to its pin is met only in the netlist.
+next to its pin was met only in the netlist.
+
+``flow/scan_heads.py`` now also moves each head register to the core's edge beside its pin, after removing the
+buffers that global placement had put between the port's own buffer and the register (one or two on each bit); the
+detailed placement's electrical repair then buffers the register's output to the slice. Run again on the trial
+(``flow/stitch.py``, ``flow/scan_heads.py``, ``flow/detail_place.tcl``), it moved the 16 registers by 154.0 to
+292.7 um. On the placement with ideal clocks the worst path from a ``scan_in`` port into its register then arrives
+at 463.7 ps against 939.7 ps (476.0 ps of slack, of which 400 ps are the port's budget), and the worst path from a
+head register to a slice's scan pin has 379.2 ps (``u_slice0/scan_in[0]``, six wire buffers and the inverter of the
+register's inverted output). Setup on the placement stayed at -11.0 ps.
 
 The tree stage's summary (``reports/cts_summary.txt``, after the hold step, in the flow mode):
 

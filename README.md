@@ -95,4 +95,4 @@ Other targets:
 - The testbench's reference decides whether a posting is refused when the posting is accepted. The interface specification leaves open whether hits on other keys of the set that complete while the posting waits behind a fetch or spill count first; the RTL counts up to seven of them. With eight such hits a correct engine that places the posting would fail the bench. No run is known to reach that case.
 - Memory: the top's whole `signoff run` grows to about 19 GB in its own process, and an ECO route takes 14 GB. Beside it, give other jobs the out-of-memory killer's first choice (`/proc/PID/oom_score_adj` 1000): in this way the killer twice ended the second ECO's sign-off runs and left the whole run alone.
 - ECO stage. The route stage of the ECO writes its database before any extraction; the top's second ECO routed again in this way was clean and streamed, but its sign-off runs had not reported when its machine was replaced, and the build was lost (runs/nikau_rmc_eco.rst), so the top's pending rows still give the first ECO's whole run. The slice now takes the ECO too: rebuilt from commit 6fac3e8, its first round took the flow's three-corner figures from setup -40.0 ps, hold -11.1 ps and 51 slew violators to setup -10.8 ps on 2 endpoints, hold +0.2 ps and none, and its second round to setup +3.2 ps, hold -3.1 ps on 3 endpoints and no slew violator (runs/rmc_slice_eco.rst); no `signoff run` has judged it yet, so the slice's pending rows still give the third pass's whole run. A session in shift mode cannot see functional setup, so endpoints within 250 ps of functional setup at SS keep their shift-mode hold misses (the collar observation inputs from `m_axi_rdata` among them). The clock-driver step still moves two `lite_clk` tree buffers, which made those registers the latest of both levels (647.6 ps).
-- Scan inputs into the slices. In the functional mode the top's scan inputs reached the slices' scan pins through 300 ps of buffers and long wires, against a budget that counts from the register mean, and the slice's own 462 ps hold buffer sits behind each pin; setup missed by 48.6 ps at SS in the top's sign-off after its first ECO. From commit 054836c the top registers `scan_in[15:0]` before the slices, and `flow/scan_heads.py` makes each of these registers the head of its slice's chain. In a trial on early slice views the worst of these paths had 428.0 ps of slack at the tree stage, but the placer put the registers toward the slices rather than next to their pins (runs/nikau_rmc_third_pass.rst). The slices' `scan_out` pins still reach the top's `scan_out[15:0]` without a register.
+- Scan inputs into the slices. In the functional mode the top's scan inputs reached the slices' scan pins through 300 ps of buffers and long wires, against a budget that counts from the register mean, and the slice's own 462 ps hold buffer sits behind each pin; setup missed by 48.6 ps at SS in the top's sign-off after its first ECO. From commit 054836c the top registers `scan_in[15:0]` before the slices, and `flow/scan_heads.py` makes each of these registers the head of its slice's chain. In a trial on early slice views the worst of these paths had 428.0 ps of slack at the tree stage, and the placer had put the registers toward the slices, so the script now also moves each register beside its pin (runs/nikau_rmc_third_pass.rst). The slices' `scan_out` pins still reach the top's `scan_out[15:0]` without a register.
