@@ -3,8 +3,8 @@
 # change of rounds redoes the eco stage alone. this file is read after the levels' settings and overrides their
 # ECO_ROUNDS.
 
-# the slice's second round left hold at +3.5 ps in its session at slow and fast, and its route of the changed nets
-# moved three endpoints to -3.1 ps (a swing of 6.6 ps). a third round holds 10 ps, which also covers the 4 to 6 ps by
-# which hold inside a block reads worse in flat timing of the assembled design than in the block alone
-rmc_slice_ECO_ROUNDS := 3
-rmc_slice_ECO_LAST_HOLD_MARGIN_PS := 10
+# the slice takes two rounds. a third round with a hold margin of 10 ps was tried, since an earlier rebuild's second
+# round had left hold at -3.1 ps; on the rebuild of commit 6d001bc the second round met setup (+11.3 ps) and hold
+# (+1.5 ps) with no slew violator, and the third round's setup repair ended OpenROAD on signal 11 (a threshold swap's
+# change of master called the global router's dirty-net hook, GlobalRouter::addDirtyNet), so it is left off
+rmc_slice_ECO_ROUNDS := 2

@@ -57,3 +57,31 @@ route moved them, and no ECO round follows the last route. The final stage then 
 (skew 99.2 ps; 152.1 to 234.1 ps, skew 82.0 ps, at FF). Picture: rmc_slice_final_eco.png (flops blue, logic green,
 buffers orange, clock gates and pins red). The views and the slice's whole ``signoff run`` on this
 database had not run when this record was written; they are the next step.
+
+Rebuilt from commit 054836c (two rounds kept, third round stopped)
+-------------------------------------------------------------------
+
+``make THREADS=10 final-rmc_slice views-rmc_slice`` in an empty build folder on a new machine, with the slice's RTL
+and flow unchanged since commit 6fac3e8 apart from the ECO rounds. This rebuild did not give the earlier figures
+again: the global route ended at setup -19.9 ps after its hold step (repair had reached +30.0 ps before it), and the
+routed database (detailed route clean in 32 minutes on 10 threads) read setup -19.7 ps on 16 endpoints, hold -3.3 ps
+on 2, 54 slew violators, one capacitance violator and 26 clock pins over 55 ps at TT (worst 63.2 ps), against
+-40.0 ps, -11.1 ps, 51, 1 and 41 in the rebuild above. The cause of the difference was not traced.
+
+Round 1 (from ``route.odb``): 5 clock drivers changed, 19 signal drivers grown on the extracted wires, 12 nets split
+by a buffer, setup repair resized 62 instances (52 by threshold) and swapped pins on 16; hold at slow and fast in
+the functional mode went from -3.3 to +3.1 ps with 33 cells, and no other session added one. The ECO route was clean
+in 35 minutes. After it, on extracted wires with the three corners in one session: setup +9.2 ps, hold -3.6 ps on
+one endpoint, no slew, capacitance or fanout violator, no clock pin over 55 ps at TT.
+
+Round 2 (from round 1's ``eco.odb``): no clock driver changed, one net split, 13 instances resized and 3 pin swaps;
+hold at slow and fast in the functional mode from -3.6 to +3.2 ps with 5 cells. Its route was clean in 31 minutes.
+After it: setup +11.3 ps, hold +1.5 ps, no slew, capacitance or fanout violator and no clock pin over 55 ps at TT.
+
+A third round with a hold margin of 10 ps was in the committed settings (commit 054836c). Its setup repair ended
+OpenROAD on signal 11, in ``GlobalRouter::addDirtyNet`` called from a threshold swap's change of master
+(``VTSwapSpeedMove``), and make deleted ``eco.odb``, which the third round had been about to replace. Since the second
+round had met every figure of the flow's report, the slice is set back to two rounds (``flow/eco_rounds.mk``), and
+the second round's route was run again from its own ``eco_placed.odb`` with the same script, settings and thread
+count (``make run-rmc_slice CMD="env ECO_BASE=eco ECO_ROUND=2 ... flow/eco_route.tcl"``), after the stage's stamp
+had been brought up to the new settings, so that ``make`` then went on from that database.

@@ -45,7 +45,7 @@ Other targets:
 |---|---|
 | `make place-rmc_slice`, `make place-nikau_rmc` | synthesis, floorplan and placement of a level |
 | `make views-rmc_slice` | the slice's LEF and Liberty for the top |
-| `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | clock tree, routing, the post-route ECO of a level whose settings have `ECO=1` (both levels; `LEVEL_ECO_ROUNDS` rounds, three for the slice, its last with a hold margin of 10 ps, set in `flow/eco_rounds.mk`), and fill, netlist and GDS of a level |
+| `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | clock tree, routing, the post-route ECO of a level whose settings have `ECO=1` (both levels; `LEVEL_ECO_ROUNDS` rounds, two for the slice, set in `flow/eco_rounds.mk`), and fill, netlist and GDS of a level |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on both levels and the project's scripts (outside CI). It stops at the slice's setup gate before detailed routing unless given `ROUTE_SETUP_WAIVED=1`, and has not been run as one command; the first pass ran its steps one at a time (runs/signoff.rst) |
 | `make model` | the Murphi models of the message protocol and of the slice pipeline (outside CI) |
 | `make test-model` | the Python reference model's tests |
