@@ -85,3 +85,11 @@ round had met every figure of the flow's report, the slice is set back to two ro
 the second round's route was run again from its own ``eco_placed.odb`` with the same script, settings and thread
 count (``make run-rmc_slice CMD="env ECO_BASE=eco ECO_ROUND=2 ... flow/eco_route.tcl"``), after the stage's stamp
 had been brought up to the new settings, so that ``make`` then went on from that database.
+
+The route run again gave the second round's figures exactly (clean, setup +11.3 ps, hold +1.5 ps, no slew,
+capacitance or fanout violator). The final stage then streamed the GDS (no short wire end to mend, 197 cells), and
+its report gives setup +11.3 ps and hold +1.5 ps with the three corners in one session, 15,492 um2 at 59%
+utilization, LVT 28.7%, RVT 58.9%, SLVT 12.4% of the cells, and the slice's own clock at SS reaching 9,909 sinks in
+261.5 to 351.6 ps (skew 90.2 ps; 156.9 to 227.8 ps, skew 70.8 ps, at FF). Picture: rmc_slice_final_eco2.png
+(flops blue, logic green, buffers orange, clock gates and pins red). The views were written one corner a session
+from this database, and the slice's whole ``signoff run`` followed (runs/signoff.rst).

@@ -44,6 +44,11 @@ rmc_slice  final      46,357   -40.0       -310.7       -11.1   0         0     
 rmc_slice  route      46,357   -40.0       -310.7       -11.1   0         n/m    n/m               rmc_slice_eco.rst
 rmc_slice  eco        46,357   -10.8       -14.3        +0.2    0         n/m    n/m               rmc_slice_eco.rst
 rmc_slice  eco        46,357   +3.2        0.0          -3.1    0         n/m    n/m               rmc_slice_eco.rst
+rmc_slice  placement  46,357   +38.7       0.0          n/m     n/m       n/m    14,750 um2, 56%   rmc_slice_eco.rst
+rmc_slice  route      46,357   -19.7       -88.5        -3.3    0         n/m    n/m               rmc_slice_eco.rst
+rmc_slice  eco        46,357   +9.2        0.0          -3.6    0         n/m    n/m               rmc_slice_eco.rst
+rmc_slice  eco        46,357   +11.3       0.0          +1.5    0         n/m    n/m               rmc_slice_eco.rst
+rmc_slice  final      46,357   +11.3       0.0          +1.5    0         0      15,492 um2, 59%   rmc_slice_eco.rst
 nikau_rmc  synthesis  36,584                                                                        nikau_rmc_synthesis.rst
 nikau_rmc  synthesis  37,078                                                                        nikau_rmc_synthesis.rst
 nikau_rmc  placement  36,584   stopped     stopped      n/m     n/m       n/m    n/a               nikau_rmc_placement.rst
@@ -66,6 +71,8 @@ nikau_rmc  eco        43,388   -54.0       -3,043.1     -69.4   0         0     
 nikau_rmc  final      43,388   -54.0       -3,063.0     -69.4   0         0      127,151 um2, 53%  nikau_rmc_eco.rst
 nikau_rmc  eco        43,388   -76.7       -4,512.2     -104.1  0         0      n/m               nikau_rmc_eco.rst
 nikau_rmc  final      43,388   -76.7       -4,520.2     -104.1  0         0      127,064 um2, 53%  nikau_rmc_eco.rst
+nikau_rmc  placement  43,362   -11.0       -15.8        n/m     n/m       n/m    125,457 um2, 53%  nikau_rmc_third_pass.rst
+nikau_rmc  tree       43,362   -215.1      -19,933.4    -210.9  n/m       n/m    126,875 um2, 53%  nikau_rmc_third_pass.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the
@@ -100,3 +107,8 @@ and mode); its figures too come from the three-corner report of the flow, whose 
 
 The two rows of rmc_slice_eco.rst are the slice rebuilt from commit 6fac3e8: its route row is the routed database
 before the ECO and its eco rows are after the first and second ECO rounds' routes, all from the flow's three-corner report.
+
+The next five slice rows are its rebuild from commit 054836c: placement, the routed database before the ECO, the
+routes of its two ECO rounds and its final stage, from the flow's three-corner report. The two top rows of nikau_rmc_third_pass.rst are
+the trial on views of that slice's global route; the tree row is in the flow mode with both corners loaded, and its
+hold figure (-210.9 ps) was not traced to a path: the tree stage's hold report at the fast corner gives +1.1 ps.
