@@ -62,3 +62,22 @@ The worst setup path is the list fetch's ``beat_slot_read[0]`` into ``mrsp_data[
 wire buffers. The second pass had the same path at -75.5 ps at this stage (runs/nikau_rmc_second_pass.rst). The
 tree is later than the second pass's (377.1 to 615.2 ps) by 25 ps at both ends. 36 clock gates took 67 delay
 cells for their enables' setup, the DMA gate two of them (enable slack -84.0 ps before).
+
+Build on the slice's final views
+--------------------------------
+
+``make THREADS=8 ROUTE_SETUP_WAIVED=1 route-nikau_rmc`` in the build folder that sign-off reads, on the views of the
+slice rebuilt from commit 054836c after its two ECO rounds (runs/rmc_slice_eco.rst), with the top's scripts of
+commit 6d001bc. Synthesis gave 43,362 cells (SLVT 8.0%) with 16,167 flops. ``flow/scan_heads.py`` moved the 16 head
+registers by 156.2 to 312.2 um to their pins and removed one or two buffers before each; the seven top chains are
+2,309 to 2,310 flops long before the heads leave them, so 2,307 to 2,310 after.
+
+Placement ended at 125,519 um2 (53%) with setup -71.2 ps on ideal clocks. The worst paths are no longer the scan
+inputs but the scan outputs: ``u_slice0/scan_out[0]`` to the top's ``scan_out[0]`` arrives at 641.2 ps against
+570.0 ps. The slice's view gives that output a slew of 120.1 ps, since its ``scan_out`` ports meet the last flop of
+their chains with no buffer (the slice's ``port_buffers`` item, runs/signoff.rst), and the path then crosses two
+long wires of 107.7 and 108.6 ps to the pin. The slices' ``scan_out`` pins reach the top's ports without a register,
+as before.
+
+At the tree stage the register mean is 537.1 ps at SS and the trunk reaches the slices' clock pins at 279 ps; the
+views place the slices' flops 211.6 to 311.9 ps behind their pins.

@@ -508,3 +508,37 @@ version of the stream's mend (the GDS streamed again from the same DEF has M2 at
 of the earlier run, read with KLayout), which no sign-off LVS has judged yet: the second ECO's LVS run was ended by
 the out-of-memory killer.
 
+
+Slice after two ECO rounds
+--------------------------
+
+``signoff run signoff/rmc_slice.toml -j 4`` (output in the default folder, which the top's ``levels`` check reads) on
+the slice rebuilt from commit 054836c with two ECO rounds (runs/rmc_slice_eco.rst), in 51 minutes:
+
+.. code-block:: text
+
+   OPEN  electrical   18 of 19 items passed, 1224 s
+           fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+   FAIL  slack        54 of 55 items passed, 1233 s
+           fail pending/*: nothing fails under the pending row rmc_slice:slack: remove the row
+   FAIL  clocks       15 of 16 items passed, 2406 s
+           fail pending/*: nothing fails under the pending row rmc_slice:clocks: remove the row
+   FAIL  record       16 of 17 items passed, 0 s
+           fail setup_slack_ns: 0.011292, recorded as -0.040023 (within 0.02)
+   SIGNOFF FAIL rmc_slice (not signed off): 24 passed; failed: slack, clocks, record; open: electrical; not
+   applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Every timing item passed in every mode at every corner: setup +11.3 ps at SS (``stage_c[166]`` to data RAM 0's
+``wd_in[96]``), hold +1.5 ps at FF (``u_trackers.fp[112]`` into ``fp[184]``'s scan input), +9.9 ps at SS; clock slew
+54.4 ps at TT against 60 ps on 9,904 pins; port register skew 17.8 ps at SS against 50 ps. IR drop 0.517% on VDD and
+0.514% on VSS (limit 1%), power 44.6 mW on the workload at TT. DRC, routing, LVS, equiv, gate simulation (24 runs),
+bench, coverage and mutants passed; the mutants' survivors are those listed in the README.
+
+The three failures are the project's own records, not the design: the rows ``rmc_slice:slack`` and
+``rmc_slice:clocks`` in ``signoff/pending`` still described the third pass, and runs/signoff.csv still held the third
+pass's setup slack. The two rows are removed and ``rmc_slice:electrical`` now gives the one open item. The
+records of the third pass's run name only its slew and capacitance items, so whether ``port_buffers`` failed there
+too is not known. Its cause: the stitch joins each ``scan_out`` port to its chain's last flop after the flow's port
+buffers are placed, and no later step puts a buffer there. The top's placement shows the effect: the slices' views
+give ``scan_out`` a slew of 120 ps, and the path from ``u_slice0``'s ``scan_out[0]`` to the top's ``scan_out[0]`` is the
+top's worst at placement (-71.2 ps, runs/nikau_rmc_third_pass.rst). A second whole run with ``--record`` was started on the same build to renew the figures.
