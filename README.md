@@ -10,7 +10,7 @@ The picture is the routed top of the second pass (runs/nikau_rmc_second_pass.rst
 
 The design is **not signed off**. Both levels have been through a first pass to GDS and a whole `signoff run`: the slice ended SIGNOFF FAIL with 9 checks open, the top SIGNOFF FAIL with 13 checks passed (runs/signoff.rst). The first pass's slice router left 9,227 violations in one corner, where 148 of the 256 per-set clock gates had piled up, and setup on the extracted slice missed by 267 ps at the slow corner (runs/rmc_slice_first_pass.rst). The top's IR drop is 5.95% against 2%, its LVS shorts come from routing on the slice's tree-stage LEF, and its clock tree reached the top's sinks at up to 829 ps (runs/nikau_rmc_first_pass.rst).
 
-The slice has had two more passes. With one clock gate for each group of 16 sets in its set state (commit d3e1d8f) it routed clean; with its paths into and out of the data RAMs shortened as well (commit 7bf555e, the current RTL) its whole `signoff run` ends SIGNOFF OPEN: 24 checks pass, and slack (setup -40.0 ps, hold -11.1 ps), clock slew and signal slew stay open (runs/rmc_slice_second_pass.rst, runs/signoff.rst). The top's second pass was built on this slice, rebuilt from the committed files, with a trunk to the slice pins and a denser grid over the slices (runs/nikau_rmc_second_pass.rst). It routed clean. A post-route ECO stage (`flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_place.tcl`, `flow/eco_route.tcl`) repairs it. The whole `signoff run` of the top on the first ECO's build ended SIGNOFF FAIL after 5 hours 11 minutes: 21 checks pass, among them IR drop (VDD 1.55%, VSS 1.50% against 2%), grid, power, equiv and every function check; routing, DRC and LVS fail, and slack, clocks, electrical, levels and the `rtl` check's `tool:` row stay open (runs/signoff.rst). Routing and DRC fail because the ECO's route wrote its database after the extraction, which drops the detailed router's patches (4,682 corner-spacing markers in the router's checker, 46,958 V1 enclosure markers in the deck among others); LVS fails on 5 M2 wires that the stream's first mend of short wire ends cut short. Both scripts are fixed; the ECO's route has not been run again with them. Timing on that build: setup -48.6 ps at SS on the scan inputs into the slices, hold -13.9 ps at FF, shift-mode hold -101.5 ps on the AXI4-Lite inputs, port register skew 120.5 ps against 50 ps, and 26 slew pins at SS. A second ECO repairs hold in sessions of their own corners and mode; on its build, flat timing's functional hold at FF went from -37.3 to -15.1 ps and at SS from -11.4 to +5.1 ps, but its sign-off runs were ended by the out-of-memory killer and it carries the same DRC fault (runs/nikau_rmc_eco.rst). Every check that fails stands in `signoff/pending` with its figure.
+The slice has had three more passes. With one clock gate for each group of 16 sets in its set state (commit d3e1d8f) it routed clean; with its paths into and out of the data RAMs shortened as well (commit 7bf555e, the current RTL) its whole `signoff run` ends SIGNOFF OPEN: 24 checks pass, and slack (setup -40.0 ps, hold -11.1 ps), clock slew and signal slew stay open (runs/rmc_slice_second_pass.rst, runs/signoff.rst). The top's second pass was built on this slice, rebuilt from the committed files, with a trunk to the slice pins and a denser grid over the slices (runs/nikau_rmc_second_pass.rst). It routed clean. A post-route ECO stage (`flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_place.tcl`, `flow/eco_route.tcl`) repairs it. The whole `signoff run` of the top on the first ECO's build ended SIGNOFF FAIL after 5 hours 11 minutes: 21 checks pass, among them IR drop (VDD 1.55%, VSS 1.50% against 2%), grid, power, equiv and every function check; routing, DRC and LVS fail, and slack, clocks, electrical, levels and the `rtl` check's `tool:` row stay open (runs/signoff.rst). Routing and DRC fail because the ECO's route wrote its database after the extraction, which drops the detailed router's patches (4,682 corner-spacing markers in the router's checker, 46,958 V1 enclosure markers in the deck among others); LVS fails on 5 M2 wires that the stream's first mend of short wire ends cut short. Both scripts are fixed; the ECO's route has not been run again with them. Timing on that build: setup -48.6 ps at SS on the scan inputs into the slices, hold -13.9 ps at FF, shift-mode hold -101.5 ps on the AXI4-Lite inputs, port register skew 120.5 ps against 50 ps, and 26 slew pins at SS. A second ECO repairs hold in sessions of their own corners and mode; on its build, flat timing's functional hold at FF went from -37.3 to -15.1 ps and at SS from -11.4 to +5.1 ps, but its sign-off runs were ended by the out-of-memory killer and it carries the same DRC fault (runs/nikau_rmc_eco.rst). The slice was then rebuilt from commit 054836c with a post-route ECO of two rounds: its whole `signoff run` passes every timing item in every mode and corner (setup +11.3 ps at SS, hold +1.5 ps at FF, clock slew 54.4 ps against 60 ps, port register skew 17.8 ps), DRC, routing, LVS, IR (0.52%) and the 24 gate-level runs, and ends SIGNOFF FAIL only on the project's own stale records (two pending rows that still described the third pass, since removed, and the recorded setup figure), with `electrical` open: its four `scan_out` ports meet the last flop of their chains with no buffer (runs/rmc_slice_eco.rst, runs/signoff.rst). The top is being built again on this slice with registered scan inputs (runs/nikau_rmc_third_pass.rst); its pending rows still give the first ECO's whole run. Every check that fails stands in `signoff/pending` with its figure.
 
 The RTL is frozen at the RTL of commit 7bf555e (doc/plan.rst gives the reasons and the risk). Figures marked RTL come from the testbench in Verilator.
 
@@ -19,17 +19,17 @@ The RTL is frozen at the RTL of commit 7bf555e (doc/plan.rst gives the reasons a
 | Hit latency | at most 12 cycles | 11 cycles | bench `+test=latency`, RTL, whole slice run (runs/signoff.rst) |
 | Headers per 1,000 cycles | 1,000 | 1,000 (999 with seeds 2 and 5) | bench `+test=workload +seed=1`, RTL, whole slice run |
 | BIST of 24 RAMs | at most 40,000 cycles | 5,139 cycles | bench `+test=bist`, RTL, whole slice run |
-| Slice setup slack, SS | not negative | third pass: placed +38.7 ps, sign-off -40.0 ps, hold -11.1 ps at FF (missed); second pass -72.8 ps, first pass -267.2 ps | whole slice run of the third pass at commit 3ddd3b3, runs/signoff.rst |
+| Slice setup slack, SS | not negative | after two ECO rounds: sign-off +11.3 ps, hold +1.5 ps at FF (met); third pass without ECO -40.0 ps, hold -11.1 ps; second pass -72.8 ps, first pass -267.2 ps | whole slice run of the rebuild of commit 054836c (runs/signoff.rst) |
 | Top setup slack, SS | not negative | first ECO: sign-off -48.6 ps, hold -13.9 ps at FF, shift-mode hold -101.5 ps (missed); second ECO, flat timing on the flow's parasitics: -109.3 ps, hold -15.1 ps at FF; before the ECO -75.0 ps, hold -36.2 ps; first pass -181.8 ps | top's whole run after the first ECO (runs/signoff.rst); runs/nikau_rmc_eco.rst |
 | Slice routing | no violation | second and third passes clean in 8 and 7 detailed-route iterations; sign-off's routing, DRC and LVS pass | runs/rmc_slice_second_pass.rst, runs/signoff.rst |
 | Top routing | no violation | first and second passes clean after seven iterations | runs/nikau_rmc_first_pass.rst, runs/nikau_rmc_second_pass.rst |
 | Slice cells | planned 24,000, ceiling 48,000 | 46,357 (1.9 times the plan) | synthesis at commit 7bf555e, runs/rmc_slice_second_pass.rst |
 | Top cells | planned 16,000, ceiling 32,000 | 43,388 (missed: over the ceiling) | synthesis, `MISS_TRACKERS` 8 |
-| SLVT share | at most 25% | slice 12.2% (third pass), top 8.2% (second pass after the ECO; 8.4% before) of the routed cells | `scripts/vt_mix.py` and the final stage's count |
-| Utilization | slice 54%, top 52% at the start | slice 54%, placed 56%, final 58% (third pass); top 52%, placed and final 53% | floorplan and runs table |
+| SLVT share | at most 25% | slice 12.4% (rebuild of commit 054836c after its ECO; 12.2% on the third pass), top 8.2% (second pass after the ECO; 8.4% before) of the routed cells | `scripts/vt_mix.py` and the final stage's count |
+| Utilization | slice 54%, top 52% at the start | slice 54%, placed 56%, final 59% (rebuild of commit 054836c; 58% on the third pass); top 52%, placed and final 53% | floorplan and runs table |
 | Scan chains | within 10% of each other | slice 2,476 each, top 2,307 to 2,308, all 23 chains 7.3% apart | `scripts/check_targets.py` on the third-pass slice and second-pass top |
 | Clock insertion and skew | 590 ps and 100 ps across both levels | second pass after the ECO up to 647.6 ps, skew 243.5 ps (missed); before the ECO 378.4 to 613.2 ps, skew 234.8 ps; first pass 582 to 1,233 ps, skew 651 ps | `scripts/clock_tree.tcl` on each build (runs/signoff.rst) |
-| Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.52%, top 1.55% after the ECO (first pass 5.95%), sum 2.08% on VDD and 2.02% on VSS | whole runs of both levels, `scripts/ir_sum.py` (runs/signoff.rst) |
+| Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.52% (0.517% on the rebuild after its ECO), top 1.55% after the ECO (first pass 5.95%), sum 2.08% on VDD and 2.02% on VSS | whole runs of both levels, `scripts/ir_sum.py` (runs/signoff.rst) |
 | Line and branch coverage | 90% | 99.1% of lines (1,599 of 1,613), 98.7% of branches (601 of 609) | `signoff run --only coverage` in CI at commit a234056; 99.1% and 98.7% again at commit 054836c (1,601 of 1,615 lines, 601 of 609 branches) |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (2 more proved equivalent), 19 of 20 | `signoff run --only mutants` in CI at commits a234056 and 054836c |
 
@@ -75,7 +75,7 @@ Other targets:
 ## Open items and known weaknesses
 
 - Slice routing. In the first pass detailed routing left 9,227 violations in a 60 x 40 um box where placement had put 148 of the 256 per-set clock gates beside their decoder. Gates moved to the middle of their registers piled up in the array's middle, and gathering each gate's registers took away the bit lanes of the set state, whose global route then stopped with 8,765 overflows (runs/rmc_slice_second_pass.rst). The RTL now has one gate for each group of 16 sets; with it the second pass's global route has no overflow after 4 extra iterations and detailed routing is clean after 8.
-- Slice timing. On the third pass's extracted layout (RTL of commit 7bf555e) setup misses by 40.0 ps at the slow corner on 34 endpoints, from `stage_b_fp` and stage C registers to the data RAMs' enables, and hold by 11.1 ps at FF on 45 endpoints; setup fell by 64 ps between the global route (+23.6 ps) and the extracted layout. Clock slew (68.0 ps against 60 ps at TT on 25 pins) and signal slew (50 pins, worst 427 ps) stay open. The second pass missed by 72.8 ps and the first by 267 ps (runs/rmc_slice_second_pass.rst, runs/signoff.rst).
+- Slice timing. On the third pass's extracted layout (RTL of commit 7bf555e) setup missed by 40.0 ps at the slow corner and hold by 11.1 ps at FF, with clock slew (68.0 ps against 60 ps) and signal slew (50 pins) open. The post-route ECO closes all of them: on the rebuild of commit 054836c its two rounds took the flow's figures from setup -19.7 ps, hold -3.3 ps and 54 slew violators to +11.3 ps, +1.5 ps and none, and the slice's whole run passes every timing and clock item (runs/rmc_slice_eco.rst, runs/signoff.rst). The rebuild's routed database did not give the third pass's figures again (setup -19.7 against -40.0 ps before the ECO), and the cause was not traced. Hold stands only 1.5 ps above zero at FF, and flat timing of the assembled design has read hold inside the slice 4 to 6 ps worse than the slice alone; a third ECO round with a 10 ps hold margin ended OpenROAD on signal 11 in its setup repair and is left off. The slice's `scan_out` ports meet the last flop of their chains with no buffer (sign-off's `port_buffers` item, open).
 - Top clock tree. The first tree reached the top's sinks at up to 829 ps and read hold misses of 737 ps from a real `lite_clk` imbalance (the builder found no arrival at the divider's registers). The second pass's tree puts the slices on a trunk of their own and, on extracted wires, reaches every sink of both levels at 355.3 to 570.4 ps at the slow corner, under 590 ps, but with a skew of 215.0 ps against 100 ps. Without latency balancing, the registers outside clock gates arrive 110 to 150 ps ahead of the gated ones, and the slice's own flops span about 107 ps by its views. The early ungated registers at the east edge also give the worst setup paths of the tree stage, from `rst_n` (input budget counted from the register mean) to the port handshake registers, -120.5 ps (runs/nikau_rmc_second_pass.rst). A delay on the early leaf nets was tried at the tree stage and left off: with every early leaf delayed the clock gates on those leaves moved too, and with only the leaves that clock no gate the earliest register stayed at 376 ps while the latest rose to 638 ps (runs/nikau_rmc_eco.rst). The ECO on the second pass moved and resized `lite_clk` tree buffers for clock slew, and the latest pins, the AXI4-Lite registers, then reached 647.6 ps.
 - Top IR drop. The first pass measured 5.95% on VDD and 5.63% on VSS against 2%, worst inside the slices. With the second pass's grid (M7 every 5.4 um over the slices, M8 every 6.25 um at 2 um width) the top's whole run after the ECO measured 1.55% and 1.50%, and `scripts/ir_sum.py` sums the levels to 2.08% and 2.02% against 3%.
 - The top of the first pass was placed and given its tree on the slice's views from its tree stage, and its global route, detailed route and final stage were run by hand after the route stage's repair was stopped. In the second pass the same repair stalled again (a wire buffer with no legal site, DPL-0036), so the flow routes the top without repair at the global route (`ROUTE_REPAIR=0`), and the second pass's global route, detailed route and final stage were run by hand with the committed scripts (`make do-nikau_rmc`, `make run-nikau_rmc`), since `make` would first have routed the slice again for the changed global route script. Without that repair 198 pins of the top broke the slew limit at SS (worst 596.8 ps). The top now has a post-route ECO stage instead (`ECO=1`, runs/nikau_rmc_eco.rst), which leaves 26 pins over at SS. Its run on the second pass was made by hand with the committed scripts (`make do-nikau_rmc STEP=flow/eco.tcl`, then `flow/eco_route.tcl`, at 3 and 8 threads), and its final stage and checks in a build folder of their own, so that the second pass's files stayed in place for its sign-off run. The ECO times and repairs with three corners in one session, so its hold repair sees `lite_clk` with the slow corner's latency at the fast corner: it inserted 2,001 hold buffers where sign-off finds tens of misses. It repairs the functional mode only, so the shift mode's AXI4-Lite input hold (-101.5 ps) stays, and its second setup pass, with buffers, ended worse than it began (runs/nikau_rmc_eco.rst).
