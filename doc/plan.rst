@@ -741,3 +741,10 @@ The layout makes each of these registers the first element of its slice chain, w
 net (``flow/scan_heads.py``), so each slice chain grows by one flop. The change is made in the RTL itself and not as an
 ECO patch, as said above for later changes, because every build folder was lost with its machine and the top is built
 again from the RTL in any case; the slice's RTL is unchanged.
+
+The freeze's named risk, the slice's setup at the data RAMs' enables, was closed by layout: the slice's post-route ECO
+of two rounds, on the RTL of commit 7bf555e, ends its whole ``signoff run`` with every timing item met (setup
++11.3 ps at SS, hold +1.5 ps at FF; runs/signoff.rst). The next report lines that could call for an RTL change are the
+top's: its ``scan_out[15:0]`` still reach the pins from the slices without a register (the worst path at the top's
+third placement, -71.2 ps, runs/nikau_rmc_third_pass.rst), and the list fetch's ``beat_slot_read`` drives the
+``mrsp_data`` beat mux with a fanout that the tree stage of a trial left at -215.1 ps. Neither has been changed.
