@@ -81,3 +81,21 @@ as before.
 
 At the tree stage the register mean is 537.1 ps at SS and the trunk reaches the slices' clock pins at 279 ps; the
 views place the slices' flops 211.6 to 311.9 ps behind their pins.
+
+The tree stage's summary (after its hold step, flow mode, both corners loaded):
+
+.. code-block:: text
+
+   wns -138.1 ps
+   tns -2647.3 ps
+   hold -226.4 ps
+   clock slow: 16061 sinks, insertion 424.6 to 665.3 ps, skew 240.7 ps
+   clock slow: 4 block clock pins at 277.7 to 278.3 ps, their flops at 489.3 to 590.2 ps by the views; both levels 424.6 to 665.3 ps, skew 240.7 ps
+   clock fast: 16061 sinks, insertion 280.0 to 432.4 ps, skew 152.5 ps
+
+The worst setup paths are those of the second pass's tree: ``rst_n`` into the ungated port handshake registers
+(``rx_ready`` -138.1 ps, ``post_ready`` -86.5 ps, ``m_axi_arvalid`` -61.9 ps), then ``u_slice0``'s ``scan_out[0]`` to
+its port. The tree is 47 to 50 ps later at both ends than the second pass's (377.1 to 615.2 ps), so insertion at SS
+is over 590 ps at this stage already; the cause of the later tree was not traced. The global route followed; its
+detailed route, ECO and final stage had not run when this record was written.
+
