@@ -541,4 +541,17 @@ records of the third pass's run name only its slew and capacitance items, so whe
 too is not known. Its cause: the stitch joins each ``scan_out`` port to its chain's last flop after the flow's port
 buffers are placed, and no later step puts a buffer there. The top's placement shows the effect: the slices' views
 give ``scan_out`` a slew of 120 ps, and the path from ``u_slice0``'s ``scan_out[0]`` to the top's ``scan_out[0]`` is the
-top's worst at placement (-71.2 ps, runs/nikau_rmc_third_pass.rst). A second whole run with ``--record`` was started on the same build to renew the figures.
+top's worst at placement (-71.2 ps, runs/nikau_rmc_third_pass.rst). A second whole run, ``signoff run signoff/rmc_slice.toml -j 4 --record``, on the same build and in the same folder
+after the two rows were removed, took 61 minutes beside the top's flow and wrote the slice's rows of
+runs/signoff.csv (setup 0.011292 ns, hold 0.001546 ns, 538,021 um of wire):
+
+.. code-block:: text
+
+   OPEN  electrical   18 of 19 items passed
+           fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN rmc_slice (not signed off): 26 passed; open: electrical; not applicable: frozen, antenna, rebuilt,
+   levels, goals, faults, record
+
+The slice is therefore judged open on the one electrical item, with every other check passed; this run is the one
+that the top's ``levels`` check reads.

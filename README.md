@@ -10,7 +10,7 @@ The picture is the routed top of the second pass (runs/nikau_rmc_second_pass.rst
 
 The design is **not signed off**. Both levels have been through a first pass to GDS and a whole `signoff run`: the slice ended SIGNOFF FAIL with 9 checks open, the top SIGNOFF FAIL with 13 checks passed (runs/signoff.rst). The first pass's slice router left 9,227 violations in one corner, where 148 of the 256 per-set clock gates had piled up, and setup on the extracted slice missed by 267 ps at the slow corner (runs/rmc_slice_first_pass.rst). The top's IR drop is 5.95% against 2%, its LVS shorts come from routing on the slice's tree-stage LEF, and its clock tree reached the top's sinks at up to 829 ps (runs/nikau_rmc_first_pass.rst).
 
-The slice has had three more passes. With one clock gate for each group of 16 sets in its set state (commit d3e1d8f) it routed clean; with its paths into and out of the data RAMs shortened as well (commit 7bf555e, the current RTL) its whole `signoff run` ends SIGNOFF OPEN: 24 checks pass, and slack (setup -40.0 ps, hold -11.1 ps), clock slew and signal slew stay open (runs/rmc_slice_second_pass.rst, runs/signoff.rst). The top's second pass was built on this slice, rebuilt from the committed files, with a trunk to the slice pins and a denser grid over the slices (runs/nikau_rmc_second_pass.rst). It routed clean. A post-route ECO stage (`flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_place.tcl`, `flow/eco_route.tcl`) repairs it. The whole `signoff run` of the top on the first ECO's build ended SIGNOFF FAIL after 5 hours 11 minutes: 21 checks pass, among them IR drop (VDD 1.55%, VSS 1.50% against 2%), grid, power, equiv and every function check; routing, DRC and LVS fail, and slack, clocks, electrical, levels and the `rtl` check's `tool:` row stay open (runs/signoff.rst). Routing and DRC fail because the ECO's route wrote its database after the extraction, which drops the detailed router's patches (4,682 corner-spacing markers in the router's checker, 46,958 V1 enclosure markers in the deck among others); LVS fails on 5 M2 wires that the stream's first mend of short wire ends cut short. Both scripts are fixed; the ECO's route has not been run again with them. Timing on that build: setup -48.6 ps at SS on the scan inputs into the slices, hold -13.9 ps at FF, shift-mode hold -101.5 ps on the AXI4-Lite inputs, port register skew 120.5 ps against 50 ps, and 26 slew pins at SS. A second ECO repairs hold in sessions of their own corners and mode; on its build, flat timing's functional hold at FF went from -37.3 to -15.1 ps and at SS from -11.4 to +5.1 ps, but its sign-off runs were ended by the out-of-memory killer and it carries the same DRC fault (runs/nikau_rmc_eco.rst). The slice was then rebuilt from commit 054836c with a post-route ECO of two rounds: its whole `signoff run` passes every timing item in every mode and corner (setup +11.3 ps at SS, hold +1.5 ps at FF, clock slew 54.4 ps against 60 ps, port register skew 17.8 ps), DRC, routing, LVS, IR (0.52%) and the 24 gate-level runs, and ends SIGNOFF FAIL only on the project's own stale records (two pending rows that still described the third pass, since removed, and the recorded setup figure), with `electrical` open: its four `scan_out` ports meet the last flop of their chains with no buffer (runs/rmc_slice_eco.rst, runs/signoff.rst). The top is being built again on this slice with registered scan inputs (runs/nikau_rmc_third_pass.rst); its pending rows still give the first ECO's whole run. Every check that fails stands in `signoff/pending` with its figure.
+The slice has had three more passes. With one clock gate for each group of 16 sets in its set state (commit d3e1d8f) it routed clean; with its paths into and out of the data RAMs shortened as well (commit 7bf555e, the current RTL) its whole `signoff run` ends SIGNOFF OPEN: 24 checks pass, and slack (setup -40.0 ps, hold -11.1 ps), clock slew and signal slew stay open (runs/rmc_slice_second_pass.rst, runs/signoff.rst). The top's second pass was built on this slice, rebuilt from the committed files, with a trunk to the slice pins and a denser grid over the slices (runs/nikau_rmc_second_pass.rst). It routed clean. A post-route ECO stage (`flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_place.tcl`, `flow/eco_route.tcl`) repairs it. The whole `signoff run` of the top on the first ECO's build ended SIGNOFF FAIL after 5 hours 11 minutes: 21 checks pass, among them IR drop (VDD 1.55%, VSS 1.50% against 2%), grid, power, equiv and every function check; routing, DRC and LVS fail, and slack, clocks, electrical, levels and the `rtl` check's `tool:` row stay open (runs/signoff.rst). Routing and DRC fail because the ECO's route wrote its database after the extraction, which drops the detailed router's patches (4,682 corner-spacing markers in the router's checker, 46,958 V1 enclosure markers in the deck among others); LVS fails on 5 M2 wires that the stream's first mend of short wire ends cut short. Both scripts are fixed; the ECO's route has not been run again with them. Timing on that build: setup -48.6 ps at SS on the scan inputs into the slices, hold -13.9 ps at FF, shift-mode hold -101.5 ps on the AXI4-Lite inputs, port register skew 120.5 ps against 50 ps, and 26 slew pins at SS. A second ECO repairs hold in sessions of their own corners and mode; on its build, flat timing's functional hold at FF went from -37.3 to -15.1 ps and at SS from -11.4 to +5.1 ps, but its sign-off runs were ended by the out-of-memory killer and it carries the same DRC fault (runs/nikau_rmc_eco.rst). The slice was then rebuilt from commit 054836c with a post-route ECO of two rounds: its whole `signoff run` passes every timing item in every mode and corner (setup +11.3 ps at SS, hold +1.5 ps at FF, clock slew 54.4 ps against 60 ps, port register skew 17.8 ps), DRC, routing, LVS, IR (0.52%) and the 24 gate-level runs, and, after two stale pending rows of the third pass were removed and its figures recorded, ends SIGNOFF OPEN with 26 checks passed and `electrical` open: its four `scan_out` ports meet the last flop of their chains with no buffer (runs/rmc_slice_eco.rst, runs/signoff.rst). The top is being built again on this slice with registered scan inputs (runs/nikau_rmc_third_pass.rst); its pending rows still give the first ECO's whole run. Every check that fails stands in `signoff/pending` with its figure.
 
 The RTL is frozen at the RTL of commit 7bf555e (doc/plan.rst gives the reasons and the risk). Figures marked RTL come from the testbench in Verilator.
 
@@ -37,7 +37,7 @@ The RTL is frozen at the RTL of commit 7bf555e (doc/plan.rst gives the reasons a
 
     make check
 
-`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets, each of which is also shown refusing a bad input. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder, `.ci/run` passed 17 of 17 steps in 30 minutes at commits 01ec939 and a234056, and in 39 minutes at commit 8b7837c, beside two sign-off runs. With the stream's check of short wire ends on a good input and its refusal of a bad one added (19 steps), it passed 19 of 19 in 37 minutes at commit 7fc03c5, beside the top's whole sign-off run. It passed 19 of 19 again at commit 6fac3e8, beside the slice's rebuild, and at commit 054836c (the registered scan inputs) in 35 minutes, beside the next rebuild of the slice.
+`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets, each of which is also shown refusing a bad input. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder, `.ci/run` passed 17 of 17 steps in 30 minutes at commits 01ec939 and a234056, and in 39 minutes at commit 8b7837c, beside two sign-off runs. With the stream's check of short wire ends on a good input and its refusal of a bad one added (19 steps), it passed 19 of 19 in 37 minutes at commit 7fc03c5, beside the top's whole sign-off run. It passed 19 of 19 again at commit 6fac3e8, beside the slice's rebuild, and at commit 054836c (the registered scan inputs) in 35 minutes, beside the next rebuild of the slice. It passed 19 of 19 at commit 55901c0 as well, at three cores beside the slice's sign-off and the top's flow.
 
 Other targets:
 
