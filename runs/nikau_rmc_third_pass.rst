@@ -96,6 +96,9 @@ The tree stage's summary (after its hold step, flow mode, both corners loaded):
 The worst setup paths are those of the second pass's tree: ``rst_n`` into the ungated port handshake registers
 (``rx_ready`` -138.1 ps, ``post_ready`` -86.5 ps, ``m_axi_arvalid`` -61.9 ps), then ``u_slice0``'s ``scan_out[0]`` to
 its port. The tree is 47 to 50 ps later at both ends than the second pass's (377.1 to 615.2 ps), so insertion at SS
-is over 590 ps at this stage already; the cause of the later tree was not traced. The global route followed; its
-detailed route, ECO and final stage had not run when this record was written.
+is over 590 ps at this stage already; the cause of the later tree was not traced. The global route had no overflow on
+any layer (997,031 um) and ended at setup -140.5 ps, hold -240.2 ps, past the waived gate. The detailed route was
+clean after seven iterations (17,476, 2,044, 1,180, 16, 1, 1, 0 violations; no antenna violation), about 68 minutes
+on 8 threads beside the slice's sign-off. The ECO, final stage and the top's whole ``signoff run`` on this build
+have not run.
 

@@ -75,6 +75,7 @@ nikau_rmc  placement  43,362   -11.0       -15.8        n/m     n/m       n/m   
 nikau_rmc  tree       43,362   -215.1      -19,933.4    -210.9  n/m       n/m    126,875 um2, 53%  nikau_rmc_third_pass.rst
 nikau_rmc  placement  43,362   -71.2       -90.3        n/m     n/m       n/m    125,519 um2, 53%  nikau_rmc_third_pass.rst
 nikau_rmc  tree       43,362   -138.1      -2,647.3     -226.4  n/m       n/m    126,992 um2, 53%  nikau_rmc_third_pass.rst
+nikau_rmc  route      43,362   -140.5      -7,467.5     -240.2  0         0      n/m               nikau_rmc_third_pass.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the
@@ -114,4 +115,5 @@ The next five slice rows are its rebuild from commit 054836c: placement, the rou
 routes of its two ECO rounds and its final stage, from the flow's three-corner report. The two top rows of nikau_rmc_third_pass.rst are
 the trial on views of that slice's global route; the tree row is in the flow mode with both corners loaded, and its
 hold figure (-210.9 ps) was not traced to a path: the tree stage's hold report at the fast corner gives +1.1 ps.
-The last two top rows are the build on the slice's final views, tree row likewise.
+The last three top rows are the build on the slice's final views: tree row likewise, route row the global route's
+figures with the detailed route's violations left.
