@@ -41,6 +41,20 @@ foreach net [$block getNets] {
 est::set_parasitics_src placement
 set_dont_use $::env(DONT_USE_CELLS)
 
+# a buffer at each output port that meets a register or a gate (flow/eco_common.tcl); a later round finds them in place
+set port_changes [buffer_bare_ports $::env(ECO_PORT_BUFFER)]
+set channel [open $reports/eco_ports.txt w]
+puts $channel "[llength $port_changes] output ports buffered"
+foreach line $port_changes {
+  puts $channel $line
+}
+close $channel
+puts [exec cat $reports/eco_ports.txt]
+if {[llength $port_changes]} {
+  estimate_changed_nets $nets_before $out/eco_route.spef
+  est::set_parasitics_src placement
+}
+
 # slow clock pins: a driver whose own edge is slow grows one size at a time while that helps, and one whose pins are
 # slow at the end of a long wire moves to the middle of its registers; the tree keeps its buffers and their order
 proc larger_cell {master} {

@@ -311,3 +311,47 @@ proc grow_loaded_drivers {report} {
   }
   return $changes
 }
+
+# an output port driven by a register or a gate, with no buffer or inverter between (sign-off's electrical check,
+# port_buffers): the scan stitch joins each scan_out port to its chain's last flop after placement, so no buffer of
+# the flow's stands there. a buffer beside the port takes the port alone; the flop's other loads stay on its net
+proc buffer_bare_ports {buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 44 "no master $buffer_cell for the port buffers"
+  }
+  set core [$block getCoreArea]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set changes {}
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "OUTPUT" || [$port getSigType] ne "SIGNAL"} continue
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    set drivers {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        lappend drivers $pin
+      }
+    }
+    if {[llength $drivers] != 1} continue
+    set driver [lindex $drivers 0]
+    set driver_master [[$driver getInst] getMaster]
+    if {[$driver_master isBlock] || [regexp {^(BUF|INV|HB)} [$driver_master getName]]} continue
+    set name eco_port_buffer_[llength $changes]
+    set inst [odb::dbInst_create $block $master $name]
+    set port_net [odb::dbNet_create $block ${name}_net]
+    $port connect $port_net
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $port_net
+    set box [$port getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend changes "[$port getName]: [[$driver getInst] getName] ([$driver_master getName]) behind $name at\
+      [format %.2f [$block dbuToMicrons $x]] [format %.2f [$block dbuToMicrons $y]] um"
+  }
+  return $changes
+}

@@ -1,4 +1,4 @@
-# rounds of the post-route eco by level, and the hold margin of a level's last round. every stage's stamp hashes the
+# rounds of the post-route eco by level, the hold margin of a level's last round, and the eco's port buffer. every stage's stamp hashes the
 # level's whole settings file (flow/LEVEL.mk), so these are kept here, where only the eco stage reads them, and a
 # change of rounds redoes the eco stage alone. this file is read after the levels' settings and overrides their
 # ECO_ROUNDS.
@@ -8,3 +8,8 @@
 # (+1.5 ps) with no slew violator, and the third round's setup repair ended OpenROAD on signal 11 (a threshold swap's
 # change of master called the global router's dirty-net hook, GlobalRouter::addDirtyNet), so it is left off
 rmc_slice_ECO_ROUNDS := 2
+
+# the buffer that the eco's first round puts at an output port that meets a register or a gate (flow/eco.tcl): the
+# slice's four scan_out ports are joined to their chains' last flops by the stitch, after placement. a 4x buffer, as
+# the slice's view gives the top a slew of 120 ps at scan_out from the bare flop at the end of up to 90 um of wire
+export ECO_PORT_BUFFER := BUFx4f_ASAP7_75t_R
