@@ -41,7 +41,9 @@ foreach net [$block getNets] {
 est::set_parasitics_src placement
 set_dont_use $::env(DONT_USE_CELLS)
 
-# a buffer at each output port that meets a register or a gate (flow/eco_common.tcl); a later round finds them in place
+# a buffer at each output port that meets a register or a gate (flow/eco_common.tcl); a later round finds them in place.
+# their nets keep the extracted wires until the changed nets are estimated below: estimating here, before
+# repair_design, stops it with EST-0104 (inconsistent parasitics state)
 set port_changes [buffer_bare_ports $::env(ECO_PORT_BUFFER)]
 set channel [open $reports/eco_ports.txt w]
 puts $channel "[llength $port_changes] output ports buffered"
@@ -50,10 +52,6 @@ foreach line $port_changes {
 }
 close $channel
 puts [exec cat $reports/eco_ports.txt]
-if {[llength $port_changes]} {
-  estimate_changed_nets $nets_before $out/eco_route.spef
-  est::set_parasitics_src placement
-}
 
 # slow clock pins: a driver whose own edge is slow grows one size at a time while that helps, and one whose pins are
 # slow at the end of a long wire moves to the middle of its registers; the tree keeps its buffers and their order
@@ -186,8 +184,16 @@ puts $channel "$estimated changed nets on placement estimates"
 close $channel
 puts [exec cat $reports/eco_slew.txt]
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -skip_gate_cloning -skip_last_gasp \
-  -skip_buffer_removal
+# a later round that finds setup met leaves it to the hold sessions: in such a round the setup repair's first
+# threshold-voltage swap ended OpenROAD on signal 11 (GlobalRouter::addDirtyNet from dbInst::swapMaster) on two
+# rebuilds of the slice, the second time at +5.7 ps before the repair
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) > 1 && $setup_before >= 0} {
+  puts "eco: setup met at [format %.1f $setup_before] ps in round $::env(ECO_ROUND), no setup repair"
+} else {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -skip_gate_cloning -skip_last_gasp \
+    -skip_buffer_removal
+}
 
 # hold is repaired afterwards one corner and one mode a session (flow/eco_hold.tcl): with three corners here the
 # divided clock takes the slow latency up to its divider at the fast corner too, and the port budgets count from a
