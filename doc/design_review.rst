@@ -74,7 +74,7 @@ The tests are the testbench's runs, named by their plusargs. The scripts are the
      - serious
      - The RAM clock is at most 25 ps early, one delay cell on each RAM input covers the rest of the 55 ps hold, and the 100 ps skew budget is written as a sum of terms.
      - clock insertion and skew script, both levels flat
-     - second pass after the first ECO, slow corner: 55,793 clock pins from the top's ``clk`` port up to 647.6 ps, skew 243.5 ps, both missed (first pass 582.2 to 1,232.9 ps, skew 650.7 ps); the latest are the AXI4-Lite registers behind the clock divider, the earliest the list fetch's ungated registers (runs/signoff.rst). The skew is not yet given as a sum of measured terms.
+     - second pass after the first ECO, slow corner: 55,793 clock pins from the top's ``clk`` port up to 647.6 ps, skew 243.5 ps, both missed (first pass 582.2 to 1,232.9 ps, skew 650.7 ps); the latest are the AXI4-Lite registers behind the clock divider, the earliest the list fetch's ungated registers (runs/signoff.rst). The terms measured on the top's third build at the slow corner: RAM clock pins -11.8 to -3.9 ps from the register mean at the tree stage (budget 25 ps early), so 7.9 ps between the top's RAMs (budget 15 ps); flop spread within the top 387.5 to 648.6 ps after the final stage (261.0 ps, budget 30 ps), of which 107 ps lie between the means of the ungated and the gated registers at the tree stage; flop spread within the slice 261.5 to 351.6 ps (90.2 ps, budget 30 ps); the slices' flops centred 3.7 ps after the top's register mean at the tree stage (budget 20 ps); the slices' RAMs against their flops and OCV on unshared branches not measured apart (runs/nikau_rmc_third_pass.rst, runs/nikau_rmc_clock_trials.rst, runs/rmc_slice_eco.rst). The two flop spreads alone exceed the 100 ps budget.
    * - S1
      - After a RELEASE, a later posting on key K was placed in the cache while the host still held an earlier refused posting on K, and the next header on K matched the later posting.
      - serious

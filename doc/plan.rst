@@ -616,7 +616,9 @@ Clock plan
 
 The clock enters at the middle of the north edge, runs down the central channel to the middle of the spine and branches there as a balanced tree. One branch runs along the spine to the four slice clock pins at the middle of each port edge, and two run to the west and east columns. The top's tree is balanced against each slice's own insertion from its timing view. Clock buffers are LVT.
 
-The insertion is estimated as the top's longest branch plus a slice's own tree. The longest top branch runs about 570 um from the root to a far corner of a column. In stages of about 100 um on M7, each about 40 ps for a strong LVT buffer at SS, it takes about 250 ps with its leaf level. A slice's tree runs from its pin about 200 um to the far corners of the RAM row, through the clock gates, in about 200 ps. The sum of 450 ps is below the cap of 590 ps and bounds the balanced figure from above, because the spine branches to the slice pins are shorter than the longest top branch. The measured figure is to be measured.
+The insertion is estimated as the top's longest branch plus a slice's own tree. The longest top branch runs about 570 um from the root to a far corner of a column. In stages of about 100 um on M7, each about 40 ps for a strong LVT buffer at SS, it takes about 250 ps with its leaf level. A slice's tree runs from its pin about 200 um to the far corners of the RAM row, through the clock gates, in about 200 ps. The sum of 450 ps is below the cap of 590 ps and bounds the balanced figure from above, because the spine branches to the slice pins are shorter than the longest top branch.
+
+Measured, the estimate does not hold (runs/nikau_rmc_clock_trials.rst, the top's third build at SS). The path from the north-edge pin to the tree's root in the middle takes about 190 ps with the tree's buffers, whether the builder's clock-net repair or a stem of the flow's own buffers carries it; the builder's H-tree over the whole die adds five levels of 46 to 50 ps; the registers behind clock gates come 107 ps after the ungated ones, since the builder hangs each gate as late as the registers beside it, and the delay cells in front of gates whose enables miss setup add up to 45 ps more. The top's registers reach 387.5 to 648.6 ps after the final stage, and a slice's own tree spans 261.5 to 351.6 ps behind its pin, so the flop spreads of the two levels alone are larger than the 100 ps budget. The balanced tree of this plan, with the gates' sub-trees counted in the taps of a trunk of the flow's own, is not built yet.
 
 The RAMs need 55 ps of hold (derated) at their inputs. Their clock pins may be clocked up to 25 ps early against their flops, and the rest is met with one delay cell on each RAM input, 3,448 inputs in all (20 x 138, 2 x 80 and 2 x 264). The paths into the RAMs are one register deep and can afford it in setup.
 
@@ -638,7 +640,7 @@ The RAMs need 55 ps of hold (derated) at their inputs. Their clock pins may be c
    * - total, the limit
      - 100
 
-The insertion and skew script measures both across the two levels on the routed designs (to be measured).
+The insertion and skew script measures both across the two levels on the routed designs: after the second pass's ECO, up to 647.6 ps with a skew of 243.5 ps (runs/signoff.rst).
 
 Power grid and IR drop
 ----------------------
@@ -722,7 +724,7 @@ Verification and sign-off
 
 The specification and a Python reference model come before the RTL. Two small Murphi models (``make model``) check the per-set ordering of postings, headers, trackers, refills, diversion and release, with AXI errors, at two keys, two ways and two overflow slots, and the slice pipeline's tag write buffer, forwarding and chaining cycle by cycle. The self-checking testbench at the top is written from the specification by an engineer other than the RTL's author. It models host memory as an AXI4 slave with variable latency and error injection, and its runs are listed in :doc:`design_review`.
 
-The sign-off configurations are ``signoff/rmc_slice.toml`` and ``signoff/nikau_rmc.toml``. Project scripts measure flat timing across both levels, clock insertion and skew, utilization, the Vt mix, chain lengths and a scan flush, a four-state reset check, the IR sum across the levels, and the BIST run on the routed netlists. The testbench runs on the RTL, and none of the scripts has run on a routed level yet.
+The sign-off configurations are ``signoff/rmc_slice.toml`` and ``signoff/nikau_rmc.toml``. Project scripts measure flat timing across both levels, clock insertion and skew, utilization, the Vt mix, chain lengths and a scan flush, a four-state reset check, the IR sum across the levels, and the BIST run on the routed netlists. The testbench runs on the RTL and, through sign-off's gate-level runs, on each level's netlists; the scripts' runs on the routed levels are in runs/signoff.rst.
 
 Status
 ------

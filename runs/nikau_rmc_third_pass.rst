@@ -102,3 +102,69 @@ clean after seven iterations (17,476, 2,044, 1,180, 16, 1, 1, 0 violations; no a
 on 8 threads beside the slice's sign-off. The ECO, final stage and the top's whole ``signoff run`` on this build
 have not run.
 
+
+ECO and final stage
+-------------------
+
+``make THREADS=8 ROUTE_SETUP_WAIVED=1 final-nikau_rmc`` on the detailed route above, with the scripts of commit
+05a0ea5 (one ECO round, ``flow/eco_rounds.mk``), beside the slice's ECO at 6 threads. The ECO's first session, on
+the routed database's extracted wires in the functional mode with three corners loaded (``reports/eco_before_summary.txt``):
+
+.. code-block:: text
+
+   wns -54.9 ps
+   tns -1535.5 ps
+   setup endpoints failing 100
+   hold -234.1 ps
+   slew violators 207
+   clock pins over 55 ps at typical 63, worst 162.5 ps
+
+The session changed 13 clock drivers (``clkbuf_4_10__f_clk`` from BUFx12 to BUFx16f and moved, 168.3 ps at its pins
+before), grew 108 signal drivers, split 45 long nets with a buffer and sized for setup. The hold sessions, each in
+its own corners and mode (``reports/eco_hold_*.txt``):
+
+=======================  ========================================  ========================================  ======
+Session                  Before                                    After                                     Cells
+=======================  ========================================  ========================================  ======
+slow and fast, func      hold -47.5 ps, 736 endpoints; setup -48.3  hold +3.0 ps, 0 endpoints; setup -48.3    512
+slow and typical, func   hold -16.2 ps, 1 endpoint                 hold +7.8 ps                              0
+fast, lite               hold -39.3 ps, 6 endpoints                hold +5.6 ps                              14
+typical, lite            hold +15.7 ps                             hold +15.7 ps                             0
+fast, shift              hold -161.4 ps, 209 endpoints             hold -25.0 ps, 1 endpoint                 427
+typical, shift           hold -11.7 ps, 1 endpoint                 hold +7.8 ps                              0
+slow, shift              hold +9.4 ps                              hold +9.4 ps                              0
+=======================  ========================================  ========================================  ======
+
+The legalization changed or added 1,281 cells (947 of them HB4xp67 hold buffers), took 138 off the macros and routed
+2,441 nets again. The detailed route was clean after seven iterations (17,944, 2,001, 1,192, 33, 3, 3, 0
+violations; 56 min 51 s on 8 threads, 13.9 GB at its peak). The database was written before the extraction
+(``flow/eco_route.tcl``).
+
+The final stage's summary (functional mode, both corners loaded; ``reports/final_summary.txt``):
+
+.. code-block:: text
+
+   wns -135.0 ps
+   tns -2862.4 ps
+   hold -236.0 ps
+   clock slow: 16061 sinks, insertion 387.5 to 648.6 ps, skew 261.0 ps
+   clock slow: 4 block clock pins at 249.5 to 256.2 ps, their flops at 461.1 to 568.1 ps by the views; both levels 387.5 to 648.6 ps, skew 261.0 ps
+   clock fast: 16061 sinks, insertion 263.0 to 433.8 ps, skew 170.7 ps
+   Design area 127131 um^2 53% utilization.
+
+SLVT 7.2% of 62,259 standard cells (LVT 36.6%, RVT 56.2%). The worst setup paths after the ECO are the posting
+link's inputs into the dispatch queue's ``posting_data`` registers (-129.0 ps at SS on ``post_data[100]``): the
+fast-corner shift session put four HB4xp67 hold buffers on each of them (104.7, 111.1, 108.4 and 188.5 ps at the
+slow corner), which the functional timing cannot afford. The shift sessions leave out endpoints whose functional
+setup at the slow corner is under 250 ps (``ECO_SHIFT_SETUP_GUARD_PS``); these had more than that before the
+repair and lost over 400 ps to it. The worst hold path of the final stage's fast-corner report is -30.7 ps into
+the east staging RAM (``final_hold.txt``); the summary's -236.0 ps, with two corners loaded, was not traced to a
+path. Why the fast-corner shift session found 209 hold misses on the link inputs where the functional sessions had
+repaired the same endpoints was not traced; the input budgets count from the register mean, and the gated registers
+that capture these inputs are clocked up to about 110 ps after it (runs/nikau_rmc_clock_trials.rst), which may be
+part of it.
+
+.. image:: nikau_rmc_final_eco3.png
+
+The picture is the final stage's (``flow/images.py``): slices and RAMs grey, registers blue, buffers orange, logic
+green.

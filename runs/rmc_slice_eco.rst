@@ -93,3 +93,47 @@ utilization, LVT 28.7%, RVT 58.9%, SLVT 12.4% of the cells, and the slice's own 
 261.5 to 351.6 ps (skew 90.2 ps; 156.9 to 227.8 ps, skew 70.8 ps, at FF). Picture: rmc_slice_final_eco2.png
 (flops blue, logic green, buffers orange, clock gates and pins red). The views were written one corner a session
 from this database, and the slice's whole ``signoff run`` followed (runs/signoff.rst).
+
+ECO with buffered scan outputs (commits ba24962 and f69ed37)
+--------------------------------------------------------------
+
+The slice's whole run after the rebuild above left one item open, ``port_buffers``: the four ``scan_out`` ports meet
+the last flop of their chains with no buffer, because the stitch joins them after placement. The ECO's first round
+now puts a buffer (``ECO_PORT_BUFFER``, BUFx4f, ``flow/eco_rounds.mk``) beside each output port whose driver is
+neither a buffer nor an inverter, on a net of its own, so that the flop's other loads stay where they are
+(``buffer_bare_ports`` in ``flow/eco_common.tcl``). The stage was run again from the same ``route.odb`` in a build
+folder of its own (a copy of the rebuild's, so that the top's sign-off kept reading the slice it was built on), with
+``make THREADS=6 final-rmc_slice views-rmc_slice``.
+
+- The first attempt estimated the new nets right after inserting the buffers; ``repair_design`` then stopped with
+  EST-0104 (inconsistent parasitics state). The nets now keep the wires of the routed database until the changed
+  nets are estimated after the slew steps, as the other changes are.
+- Round 1 (``reports/round1``): the four buffers went in at 96.3 to 97.4 um by 2.16 um, beside the ports on the
+  south edge, 12 to 87 um from the flops (``eco_ports.txt``). The round began from setup -19.7 ps on 16 endpoints
+  and hold -3.3 ps, as the rebuild's; it changed 5 clock drivers, grew 19 signal drivers, split 12 nets and resized
+  62 instances (52 by threshold). The hold session at slow and fast in the functional mode took hold from -3.3 to
+  +3.1 ps with 33 cells. The legalization changed or added 140 cells and routed 369 nets again; the route was clean.
+  After it: setup +5.7 ps, hold -3.9 ps on one endpoint, no slew, capacitance or fanout violator, no clock pin over
+  55 ps at TT.
+- Round 2's setup repair, which started from +5.7 ps with the 25 ps margin (33 endpoints under it), ended OpenROAD on
+  signal 11 at its first threshold swap, in ``GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``: the crash of
+  the third round in the rebuild above, this time in the second round. make deleted round 1's ``eco.odb``. A later
+  round that finds setup met now leaves setup to the hold sessions (``flow/eco.tcl``). Round 1's route was run again
+  from its own ``eco_placed.odb`` at the same 6 threads (``make run-rmc_slice CMD="... flow/eco_route.tcl"``) and gave
+  its figures exactly (clean, +5.7 ps, -3.9 ps); the stage's stamp had been brought up to the new scripts before, and
+  round 2 was then run by hand as the stage runs it (``ECO_BASE=eco ECO_ROUND=2 flow/eco_round.sh``), so that make went
+  on from its database. Round 2 reported ``eco: setup met at 5.7 ps in round 2, no setup repair``.
+- Round 2 (from round 1's ``eco.odb``): 4 signal drivers grown, no clock driver changed, no net split, no setup
+  repair; the hold session at slow and fast in the functional mode took hold from -3.9 to +3.0 ps with 6 cells, and
+  no other session added one. The legalization changed or added 10 cells and routed 22 nets again; the route was
+  clean (45 min 34 s on 6 threads, 11.3 GB at its peak). After it: setup +7.0 ps, hold +1.6 ps, no slew, capacitance
+  or fanout violator, no clock pin over 55 ps at TT (``reports/eco_after_summary.txt``).
+
+make then went on to the final stage and the views from round 2's database (``make THREADS=6 final-rmc_slice
+views-rmc_slice``), and the slice's whole ``signoff run`` with ``--record`` followed (runs/signoff.rst).
+
+The final stage streamed the GDS (no short wire end to mend, 196 cells); its report gives setup +7.0 ps and hold
++1.6 ps with the three corners in one session, 15,492 um2 at 59% utilization, LVT 28.7%, RVT 58.9%, SLVT 12.4% of
+53,070 cells, and the slice's clock at SS reaching 9,909 sinks in 260.4 to 352.1 ps (skew 91.8 ps; 156.1 to
+227.6 ps, skew 71.5 ps, at FF). Picture: rmc_slice_final_eco3.png (flops blue, logic green, buffers orange, clock
+gates and pins red). The views were written one corner a session from this database.

@@ -49,6 +49,9 @@ rmc_slice  route      46,357   -19.7       -88.5        -3.3    0         n/m   
 rmc_slice  eco        46,357   +9.2        0.0          -3.6    0         n/m    n/m               rmc_slice_eco.rst
 rmc_slice  eco        46,357   +11.3       0.0          +1.5    0         n/m    n/m               rmc_slice_eco.rst
 rmc_slice  final      46,357   +11.3       0.0          +1.5    0         0      15,492 um2, 59%   rmc_slice_eco.rst
+rmc_slice  eco        46,357   +5.7        0.0          -3.9    0         n/m    n/m               rmc_slice_eco.rst
+rmc_slice  eco        46,357   +7.0        0.0          +1.6    0         n/m    n/m               rmc_slice_eco.rst
+rmc_slice  final      46,357   +7.0        0.0          +1.6    0         0      15,492 um2, 59%   rmc_slice_eco.rst
 nikau_rmc  synthesis  36,584                                                                        nikau_rmc_synthesis.rst
 nikau_rmc  synthesis  37,078                                                                        nikau_rmc_synthesis.rst
 nikau_rmc  placement  36,584   stopped     stopped      n/m     n/m       n/m    n/a               nikau_rmc_placement.rst
@@ -76,6 +79,12 @@ nikau_rmc  tree       43,362   -215.1      -19,933.4    -210.9  n/m       n/m   
 nikau_rmc  placement  43,362   -71.2       -90.3        n/m     n/m       n/m    125,519 um2, 53%  nikau_rmc_third_pass.rst
 nikau_rmc  tree       43,362   -138.1      -2,647.3     -226.4  n/m       n/m    126,992 um2, 53%  nikau_rmc_third_pass.rst
 nikau_rmc  route      43,362   -140.5      -7,467.5     -240.2  0         0      n/m               nikau_rmc_third_pass.rst
+nikau_rmc  tree       43,362   stopped     stopped      n/m     n/m       n/m    n/m               nikau_rmc_clock_trials.rst
+nikau_rmc  tree       43,362   -129.3      -1,352.6     n/m     n/m       n/m    n/m               nikau_rmc_clock_trials.rst
+nikau_rmc  tree       43,362   -138.2      -1,267.9     n/m     n/m       n/m    n/m               nikau_rmc_clock_trials.rst
+nikau_rmc  tree       43,362   stopped     stopped      n/m     n/m       n/m    n/m               nikau_rmc_clock_trials.rst
+nikau_rmc  eco        43,362   -139.7      -3,055.0     -236.0  0         n/m    n/m               nikau_rmc_third_pass.rst
+nikau_rmc  final      43,362   -135.0      -2,862.4     -236.0  0         0      127,131 um2, 53%  nikau_rmc_third_pass.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the
@@ -117,3 +126,10 @@ the trial on views of that slice's global route; the tree row is in the flow mod
 hold figure (-210.9 ps) was not traced to a path: the tree stage's hold report at the fast corner gives +1.1 ps.
 The last three top rows are the build on the slice's final views: tree row likewise, route row the global route's
 figures with the detailed route's violations left.
+
+The last three slice rows are the ECO with buffered scan outputs (commits ba24962 and f69ed37) run again from the same
+routed database: its two rounds' routes and its final stage, from the flow's three-corner report. The four top tree rows
+after the route row are the tree trials of nikau_rmc_clock_trials.rst on the third build's placement (trials 1 to 4;
+setup at the end of the tree stage's repair, placement estimates, before its hold step; trials 1 and 4 were stopped after
+the tree). The top's eco and final rows are the third build after its ECO, from the flow's report with both corners
+loaded; sign-off's figures are in signoff.rst (setup -130.4 ps, hold -30.7 ps at FF).
