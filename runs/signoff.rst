@@ -555,3 +555,78 @@ runs/signoff.csv (setup 0.011292 ns, hold 0.001546 ns, 538,021 um of wire):
 
 The slice is therefore judged open on the one electrical item, with every other check passed; this run is the one
 that the top's ``levels`` check reads.
+
+Top, third build after its ECO
+------------------------------
+
+The top's third build (runs/nikau_rmc_third_pass.rst: registered scan inputs, on the slice rebuilt from commit
+054836c after two ECO rounds, whose whole run above ends OPEN) after its ECO and final stage, judged by two runs
+side by side from a checkout at commit e7158d6 (whose flow is that of the build, 05a0ea5), since the router's checker alone took over five hours of the last
+whole run: ``signoff run signoff/nikau_rmc.toml --only`` with every check but ``routing`` (``-j 6``, default
+folder), and ``signoff run signoff/nikau_rmc.toml --only routing`` in a folder of its own. Together they make every
+check of a whole run; neither is a sign-off, and neither wrote runs/signoff.csv.
+
+The first run's checks:
+
+=============  ======  ===========================================================================================
+Check          Result  Items that failed
+=============  ======  ===========================================================================================
+lock           pass
+size           pass
+structure      pass    40 constant outputs listed
+design         pass
+equiv          pass
+bench          pass    15 of 15
+coverage       pass
+gatesim        pass    24 of 24
+mutants        pass    survivors 5, 12 and 107, as before (tb/README.rst)
+rtl            open    the ``tool:`` row, tried again: 31 of 621 outputs, 11,971 of 15,864 registers and 719 of
+                       2,126 slice inputs differ; 702 registers of the RTL and 365 of the netlist found no partner
+lvs            fail    every item passes; the check fails only on the pending row of the last run, which is now
+                       removed: the stream's second mend of short wire ends is judged
+crossings      pass
+placement      pass
+grid           pass
+macros         pass
+parasitics     pass
+electrical     open    slew over 320 ps on 28 pins at SS (worst ``_57122_/A2``, 572.3 ps; ``hold33810/Y``, a hold
+                       buffer of the ECO, 556.6 ps), 12 at TT and 8 at FF (``output1190/A``, 390.6 ps);
+                       capacitance over 23.04 fF on one pin (``hold33810/Y``, 23.12 to 23.22 fF), in every mode
+slack          open    setup -130.4 ps at SS in func and bist (``post_data[100]`` into ``g_dispatch[0]``'s
+                       ``posting_data[100]``; 33 endpoints), output setup -1.7 ps (``u_slice0/scan_out[0]`` to
+                       ``scan_out[0]``, 2 of 604); hold -30.7 ps at FF and -7.7 ps at TT in func and bist (the east
+                       staging RAM's ``wd_in[47]`` from the collar's ``observe_next[47]``; 263 endpoints at FF);
+                       shift-mode hold -109.4 ps at SS, -97.0 at TT, -88.8 at FF (``s_axil_awvalid`` into
+                       ``awvalid_pin``; 4, 17 and 278 endpoints)
+corners        pass
+power          pass    each slice counts with the 44.59 mW of its own run
+drc            open    42 ``M4.S.2`` markers (M4 horizontal spacing) at 204.6 66.4 to 68.7 um and nearby, in the top
+                       cell, in the 490 windows read; the V1 enclosure and corner-spacing markers of the last run are
+                       gone with the ECO route that writes its database before the extraction
+=============  ======  ===========================================================================================
+
+``clocks``, ``ir``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals``, ``faults`` and ``record`` had not
+reported when this record was written (the shift-mode audit at SS had run for over an hour).
+
+The second run, ``--only routing``, was ended by the out-of-memory killer twice (``openroad exited with -9``), first
+at ``tile21-1`` with ``-j 2`` beside the slice's ECO route, then at ``tile17-3`` with ``-j 1``: a tile of the top takes
+about 11 GB. Its other items pass: no signal net wholly or partly outside the die, 0 of 62,980 signal nets open, no
+short, no net above M7, no supply net above M9. The sub-tiles that it finished (``tile17-1``, ``tile17-2``) hold 25
+markers on M2 and M3 (15 end-of-line keep-out, 5 metal spacing, 4 corner spacing, 1 end-of-line spacing) on 9 nets,
+among them ``clknet_leaf_53_clk`` at 93.3 206.0 um, in the west half of the spine. The rule item is not judged.
+
+The slack figures, against the flow's own reports:
+
+- The setup misses are the 33 posting-link inputs into ``g_dispatch[0]``'s ``posting_data``; each carries four
+  HB4xp67 hold buffers that the ECO's fast-corner shift session added (104.7 to 188.5 ps each at SS,
+  runs/nikau_rmc_third_pass.rst). The shift sessions leave out endpoints whose functional setup is under 250 ps; these
+  had more before the repair.
+- ``u_slice0/scan_out[0]`` to the top's ``scan_out[0]`` misses by 1.7 ps: the slice's view gives that output the slew
+  of a bare flop (the slice's ``port_buffers`` item).
+- The functional hold misses are the east staging RAM's write data from its collar's observation flops (263
+  endpoints at FF), where the ECO's hold session at slow and fast read +3.0 ps. Sign-off notes that paths touching
+  the RAMs are estimates, since the RAMs' views are typical only.
+- The shift-mode hold misses are the AXI4-Lite inputs into their port registers (``s_axil_awvalid`` into
+  ``awvalid_pin``, -109.4 ps at SS), where the ECO's slow shift session read +9.4 ps; its shift sessions hold the scan
+  enable at 1 on the scan flops' select pins and leave the clock gates' test enables free, and sign-off holds the
+  port, which may be why the two differ here; the cause was not traced.
