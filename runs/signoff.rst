@@ -630,3 +630,28 @@ The slack figures, against the flow's own reports:
   ``awvalid_pin``, -109.4 ps at SS), where the ECO's slow shift session read +9.4 ps; its shift sessions hold the scan
   enable at 1 on the scan flops' select pins and leave the clock gates' test enables free, and sign-off holds the
   port, which may be why the two differ here; the cause was not traced.
+
+Slice with buffered scan outputs: signed off
+--------------------------------------------
+
+``signoff run signoff/rmc_slice.toml -j 4 --record`` on the slice rebuilt with the ECO that buffers its scan
+outputs (runs/rmc_slice_eco.rst, commits ba24962 and f69ed37), from a checkout of that flow in a build folder of its
+own, started at 08:15 UTC beside the top's runs, in 52 minutes:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 1749 s
+   PASS  slack        54 of 54 items passed, 1752 s
+   PASS  clocks       15 of 15 items passed, 2710 s
+   PASS  mutants      2 of 2 items passed, 3088 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_headers_per_kcycle=1000 bench_hit_latency_cycles=11 bench_bist_cycles=5139 synth_cells=46352
+   die_area_um2=27923 core_area_um2=26470 cell_area_um2=8339.3 wire_length_um=5.3794e+05 power_mw=44.59 period_ns=1
+   setup_slack_ns=0.006985 hold_slack_ns=0.001635 timed_endpoints=62274 ...
+   SIGNOFF PASS rmc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every check passed: lock, size, placement, structure, grid, design, equiv, LVS, crossings, macros, bench (15 of 15),
+coverage, routing, power (44.59 mW), parasitics, electrical (``port_buffers`` among its 19 items), slack (setup
++7.0 ps at SS, hold +1.6 ps), corners, IR, gatesim (24 of 24), exceptions, constrained, clocks, sdc, rtl, DRC and mutants.
+The run wrote the slice's rows of runs/signoff.csv. This is the slice that the top must now be built on; the top's
+third build above stands on the slice before it, whose run ended OPEN.
