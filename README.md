@@ -19,7 +19,7 @@ The RTL is frozen at the RTL of commit 7bf555e (doc/plan.rst gives the reasons a
 | Hit latency | at most 12 cycles | 11 cycles | bench `+test=latency`, RTL, whole slice run (runs/signoff.rst) |
 | Headers per 1,000 cycles | 1,000 | 1,000 (999 with seeds 2 and 5) | bench `+test=workload +seed=1`, RTL, whole slice run |
 | BIST of 24 RAMs | at most 40,000 cycles | 5,139 cycles | bench `+test=bist`, RTL, whole slice run |
-| Slice setup slack, SS | not negative | ECO with buffered scan outputs: sign-off +7.0 ps, hold +1.6 ps, SIGNOFF PASS (met); after two ECO rounds before it: sign-off +11.3 ps, hold +1.5 ps at FF; third pass without ECO -40.0 ps, hold -11.1 ps; second pass -72.8 ps, first pass -267.2 ps | whole slice run of the rebuild of commit 054836c (runs/signoff.rst) |
+| Slice setup slack, SS | not negative | ECO with buffered scan outputs: sign-off +7.0 ps, hold +1.6 ps, SIGNOFF PASS (met); after two ECO rounds before it: sign-off +11.3 ps, hold +1.5 ps at FF; third pass without ECO -40.0 ps, hold -11.1 ps; second pass -72.8 ps, first pass -267.2 ps | whole slice runs of the ECO with buffered scan outputs (commit f69ed37) and of the rebuild of commit 054836c before it (runs/signoff.rst) |
 | Top setup slack, SS | not negative | third build after its ECO: sign-off -130.4 ps, hold -30.7 ps at FF, shift-mode hold -109.4 ps (missed); second pass, first ECO: sign-off -48.6 ps, hold -13.9 ps at FF, shift-mode hold -101.5 ps (missed); second ECO, flat timing on the flow's parasitics: -109.3 ps, hold -15.1 ps at FF; before the ECO -75.0 ps, hold -36.2 ps; first pass -181.8 ps | top's sign-off of the third build after its ECO and whole run after the first ECO (runs/signoff.rst); runs/nikau_rmc_eco.rst |
 | Slice routing | no violation | second and third passes clean in 8 and 7 detailed-route iterations; sign-off's routing, DRC and LVS pass | runs/rmc_slice_second_pass.rst, runs/signoff.rst |
 | Top routing | no violation | first, second and third passes clean after seven iterations, the third's ECO route too; on the third build sign-off finds no open or short, and its rule check was ended twice by the out-of-memory killer (not judged) | runs/nikau_rmc_first_pass.rst, runs/nikau_rmc_second_pass.rst, runs/nikau_rmc_third_pass.rst, runs/signoff.rst |
