@@ -605,8 +605,12 @@ drc            open    42 ``M4.S.2`` markers (M4 horizontal spacing) at 204.6 66
                        gone with the ECO route that writes its database before the extraction
 =============  ======  ===========================================================================================
 
-``clocks``, ``ir``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals``, ``faults`` and ``record`` had not
-reported when this record was written (the shift-mode audit at SS had run for over an hour).
+Later in the same run, after a shift-mode audit at SS of over an hour: ``sdc`` (29 of 29), ``constrained`` (26 of 26)
+and ``exceptions`` pass; ``clocks`` stays open, 12 of 21 items passed: port register skew 160.0 ps at SS, 122.8 ps at
+TT, 101.3 ps at FF against 50 ps in func and bist (416 of 1,070 port registers over at SS; earliest the east staging
+collar's ``observe_next[89]`` at 387.5 ps against a mean of 547.6 ps), and clock slew 94.9 ps at TT against 60 ps on 2
+of 16,167 pins (``g_dispatch[2]``'s ``tail[2]``). ``ir``, ``levels``, ``goals``, ``faults`` and ``record`` had not
+reported when this record was written.
 
 The second run, ``--only routing``, was ended by the out-of-memory killer twice (``openroad exited with -9``), first
 at ``tile21-1`` with ``-j 2`` beside the slice's ECO route, then at ``tile17-3`` with ``-j 1``: a tile of the top takes

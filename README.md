@@ -10,7 +10,7 @@ The picture is the routed top of the second pass (runs/nikau_rmc_second_pass.rst
 
 The design is **not signed off**: the slice `rmc_slice` is (SIGNOFF PASS, 27 checks, on its rebuild whose ECO buffers its scan outputs, runs/signoff.rst), the top is not. Both levels have been through a first pass to GDS and a whole `signoff run`: the slice ended SIGNOFF FAIL with 9 checks open, the top SIGNOFF FAIL with 13 checks passed (runs/signoff.rst). The first pass's slice router left 9,227 violations in one corner, where 148 of the 256 per-set clock gates had piled up, and setup on the extracted slice missed by 267 ps at the slow corner (runs/rmc_slice_first_pass.rst). The top's IR drop is 5.95% against 2%, its LVS shorts come from routing on the slice's tree-stage LEF, and its clock tree reached the top's sinks at up to 829 ps (runs/nikau_rmc_first_pass.rst).
 
-The slice has had three more passes. With one clock gate for each group of 16 sets in its set state (commit d3e1d8f) it routed clean; with its paths into and out of the data RAMs shortened as well (commit 7bf555e, the current RTL) its whole `signoff run` ends SIGNOFF OPEN: 24 checks pass, and slack (setup -40.0 ps, hold -11.1 ps), clock slew and signal slew stay open (runs/rmc_slice_second_pass.rst, runs/signoff.rst). The top's second pass was built on this slice, rebuilt from the committed files, with a trunk to the slice pins and a denser grid over the slices (runs/nikau_rmc_second_pass.rst). It routed clean. A post-route ECO stage (`flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_place.tcl`, `flow/eco_route.tcl`) repairs it. The whole `signoff run` of the top on the first ECO's build ended SIGNOFF FAIL after 5 hours 11 minutes: 21 checks pass, among them IR drop (VDD 1.55%, VSS 1.50% against 2%), grid, power, equiv and every function check; routing, DRC and LVS fail, and slack, clocks, electrical, levels and the `rtl` check's `tool:` row stay open (runs/signoff.rst). Routing and DRC fail because the ECO's route wrote its database after the extraction, which drops the detailed router's patches (4,682 corner-spacing markers in the router's checker, 46,958 V1 enclosure markers in the deck among others); LVS fails on 5 M2 wires that the stream's first mend of short wire ends cut short. Both scripts are fixed; the ECO's route has not been run again with them. Timing on that build: setup -48.6 ps at SS on the scan inputs into the slices, hold -13.9 ps at FF, shift-mode hold -101.5 ps on the AXI4-Lite inputs, port register skew 120.5 ps against 50 ps, and 26 slew pins at SS. A second ECO repairs hold in sessions of their own corners and mode; on its build, flat timing's functional hold at FF went from -37.3 to -15.1 ps and at SS from -11.4 to +5.1 ps, but its sign-off runs were ended by the out-of-memory killer and it carries the same DRC fault (runs/nikau_rmc_eco.rst). The slice was then rebuilt from commit 054836c with a post-route ECO of two rounds: its whole `signoff run` passes every timing item in every mode and corner (setup +11.3 ps at SS, hold +1.5 ps at FF, clock slew 54.4 ps against 60 ps, port register skew 17.8 ps), DRC, routing, LVS, IR (0.52%) and the 24 gate-level runs, and, after two stale pending rows of the third pass were removed and its figures recorded, ends SIGNOFF OPEN with 26 checks passed and `electrical` open: its four `scan_out` ports meet the last flop of their chains with no buffer (runs/rmc_slice_eco.rst, runs/signoff.rst). The top's third build, on that slice and with registered scan inputs, routed clean before and after its ECO (runs/nikau_rmc_third_pass.rst). Its sign-off, in two runs that together make every check, passes LVS now (the stream's second mend), equiv, gatesim, grid, power and every function check; slack stays open (setup -130.4 ps at SS on the posting link's inputs, which the ECO's shift-mode hold session loaded with four hold buffers each; hold -30.7 ps at FF into the east staging RAM; shift-mode hold -109.4 ps on `s_axil_awvalid`), as do electrical (28 slew pins at SS) and the `rtl` check's `tool:` row, and the router's checker was ended twice by the out-of-memory killer before it had read the whole die (runs/signoff.rst). Four trials of the top's tree on that build's placement showed where its insertion goes: about 190 ps from the north-edge pin to the tree's root, five H-tree levels of 46 to 50 ps, and 107 ps more behind the clock gates (runs/nikau_rmc_clock_trials.rst); none came within 590 ps. The slice's ECO now also buffers its four `scan_out` ports; the slice was rebuilt with it from its routed database (setup +7.0 ps, hold +1.6 ps in the flow's report, runs/rmc_slice_eco.rst) and its whole `signoff run` ends SIGNOFF PASS with 27 checks passed (setup +7.0 ps at SS, hold +1.6 ps, runs/signoff.rst); it is not yet under the top. Every check that fails stands in `signoff/pending` with its figure.
+The slice has had three more passes. With one clock gate for each group of 16 sets in its set state (commit d3e1d8f) it routed clean; with its paths into and out of the data RAMs shortened as well (commit 7bf555e, the current RTL) its whole `signoff run` ends SIGNOFF OPEN: 24 checks pass, and slack (setup -40.0 ps, hold -11.1 ps), clock slew and signal slew stay open (runs/rmc_slice_second_pass.rst, runs/signoff.rst). The top's second pass was built on this slice, rebuilt from the committed files, with a trunk to the slice pins and a denser grid over the slices (runs/nikau_rmc_second_pass.rst). It routed clean. A post-route ECO stage (`flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_place.tcl`, `flow/eco_route.tcl`) repairs it. The whole `signoff run` of the top on the first ECO's build ended SIGNOFF FAIL after 5 hours 11 minutes: 21 checks pass, among them IR drop (VDD 1.55%, VSS 1.50% against 2%), grid, power, equiv and every function check; routing, DRC and LVS fail, and slack, clocks, electrical, levels and the `rtl` check's `tool:` row stay open (runs/signoff.rst). Routing and DRC fail because the ECO's route wrote its database after the extraction, which drops the detailed router's patches (4,682 corner-spacing markers in the router's checker, 46,958 V1 enclosure markers in the deck among others); LVS fails on 5 M2 wires that the stream's first mend of short wire ends cut short. Both scripts are fixed; the ECO's route has not been run again with them. Timing on that build: setup -48.6 ps at SS on the scan inputs into the slices, hold -13.9 ps at FF, shift-mode hold -101.5 ps on the AXI4-Lite inputs, port register skew 120.5 ps against 50 ps, and 26 slew pins at SS. A second ECO repairs hold in sessions of their own corners and mode; on its build, flat timing's functional hold at FF went from -37.3 to -15.1 ps and at SS from -11.4 to +5.1 ps, but its sign-off runs were ended by the out-of-memory killer and it carries the same DRC fault (runs/nikau_rmc_eco.rst). The slice was then rebuilt from commit 054836c with a post-route ECO of two rounds: its whole `signoff run` passes every timing item in every mode and corner (setup +11.3 ps at SS, hold +1.5 ps at FF, clock slew 54.4 ps against 60 ps, port register skew 17.8 ps), DRC, routing, LVS, IR (0.52%) and the 24 gate-level runs, and, after two stale pending rows of the third pass were removed and its figures recorded, ends SIGNOFF OPEN with 26 checks passed and `electrical` open: its four `scan_out` ports meet the last flop of their chains with no buffer (runs/rmc_slice_eco.rst, runs/signoff.rst). The top's third build, on that slice and with registered scan inputs, routed clean before and after its ECO (runs/nikau_rmc_third_pass.rst). Its sign-off, in two runs that together make every check, passes LVS now (the stream's second mend), equiv, gatesim, grid, power and every function check; slack stays open (setup -130.4 ps at SS on the posting link's inputs, which the ECO's shift-mode hold session loaded with four hold buffers each; hold -30.7 ps at FF into the east staging RAM; shift-mode hold -109.4 ps on `s_axil_awvalid`), as do electrical (28 slew pins at SS), clocks (port register skew 160.0 ps at SS against 50 ps), DRC (42 M4 spacing markers in the top cell) and the `rtl` check's `tool:` row, and the router's checker was ended twice by the out-of-memory killer before it had read the whole die (runs/signoff.rst). Four trials of the top's tree on that build's placement showed where its insertion goes: about 190 ps from the north-edge pin to the tree's root, five H-tree levels of 46 to 50 ps, and 107 ps more behind the clock gates (runs/nikau_rmc_clock_trials.rst); none came within 590 ps. The slice's ECO now also buffers its four `scan_out` ports; the slice was rebuilt with it from its routed database (setup +7.0 ps, hold +1.6 ps in the flow's report, runs/rmc_slice_eco.rst) and its whole `signoff run` ends SIGNOFF PASS with 27 checks passed (setup +7.0 ps at SS, hold +1.6 ps, runs/signoff.rst); it is not yet under the top. Every check that fails stands in `signoff/pending` with its figure.
 
 The RTL is frozen at the RTL of commit 7bf555e (doc/plan.rst gives the reasons and the risk). Figures marked RTL come from the testbench in Verilator.
 
