@@ -30,14 +30,14 @@ The RTL is frozen at the RTL of commit 7bf555e (doc/plan.rst gives the reasons a
 | Scan chains | within 10% of each other | slice 2,476 each, top 2,307 to 2,308, all 23 chains 7.3% apart | `scripts/check_targets.py` on the third-pass slice and second-pass top |
 | Clock insertion and skew | 590 ps and 100 ps across both levels | third build after its ECO, the final stage's report: the top's registers 387.5 to 648.6 ps at SS, the slices' flops 461.1 to 568.1 ps by their views, skew 261.0 ps (missed; `scripts/clock_tree.tcl` not run on it); second pass after the ECO up to 647.6 ps, skew 243.5 ps (missed); before the ECO 378.4 to 613.2 ps, skew 234.8 ps; first pass 582 to 1,233 ps, skew 651 ps | `scripts/clock_tree.tcl` on each build (runs/signoff.rst) |
 | Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.52% (0.517% on the rebuild after its ECO), top 1.55% after the ECO (first pass 5.95%), sum 2.08% on VDD and 2.02% on VSS | whole runs of both levels, `scripts/ir_sum.py` (runs/signoff.rst) |
-| Line and branch coverage | 90% | 99.1% of lines (1,599 of 1,613), 98.7% of branches (601 of 609) | `signoff run --only coverage` in CI at commit a234056; 99.1% and 98.7% again at commit 054836c (1,601 of 1,615 lines, 601 of 609 branches) |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (2 more proved equivalent), 19 of 20 | `signoff run --only mutants` in CI at commits a234056 and 054836c |
+| Line and branch coverage | 90% | 99.1% of lines (1,599 of 1,613), 98.7% of branches (601 of 609) | `signoff run --only coverage` in CI at commit a234056; 99.1% and 98.7% again at commits 054836c and 3130c9d (1,601 of 1,615 lines, 601 of 609 branches) |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (2 more proved equivalent), 19 of 20 | `signoff run --only mutants` in CI at commits a234056, 054836c and 3130c9d (28 of 30, 19 of 20) |
 
 ## Test
 
     make check
 
-`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets, each of which is also shown refusing a bad input. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder, `.ci/run` passed 17 of 17 steps in 30 minutes at commits 01ec939 and a234056, and in 39 minutes at commit 8b7837c, beside two sign-off runs. With the stream's check of short wire ends on a good input and its refusal of a bad one added (19 steps), it passed 19 of 19 in 37 minutes at commit 7fc03c5, beside the top's whole sign-off run. It passed 19 of 19 again at commit 6fac3e8, beside the slice's rebuild, and at commit 054836c (the registered scan inputs) in 35 minutes, beside the next rebuild of the slice. It passed 19 of 19 at commit 55901c0 as well, at three cores beside the slice's sign-off and the top's flow.
+`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets, each of which is also shown refusing a bad input. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder, `.ci/run` passed 17 of 17 steps in 30 minutes at commits 01ec939 and a234056, and in 39 minutes at commit 8b7837c, beside two sign-off runs. With the stream's check of short wire ends on a good input and its refusal of a bad one added (19 steps), it passed 19 of 19 in 37 minutes at commit 7fc03c5, beside the top's whole sign-off run. It passed 19 of 19 again at commit 6fac3e8, beside the slice's rebuild, and at commit 054836c (the registered scan inputs) in 35 minutes, beside the next rebuild of the slice. It passed 19 of 19 at commit 55901c0 as well, at three cores beside the slice's sign-off and the top's flow. It passed 19 of 19 at commit 3130c9d, at three cores beside the slice's and the top's sign-off runs, in about 35 minutes.
 
 Other targets:
 
