@@ -609,15 +609,29 @@ Later in the same run, after a shift-mode audit at SS of over an hour: ``sdc`` (
 and ``exceptions`` pass; ``clocks`` stays open, 12 of 21 items passed: port register skew 160.0 ps at SS, 122.8 ps at
 TT, 101.3 ps at FF against 50 ps in func and bist (416 of 1,070 port registers over at SS; earliest the east staging
 collar's ``observe_next[89]`` at 387.5 ps against a mean of 547.6 ps), and clock slew 94.9 ps at TT against 60 ps on 2
-of 16,167 pins (``g_dispatch[2]``'s ``tail[2]``). ``ir``, ``levels``, ``goals``, ``faults`` and ``record`` had not
-reported when this record was written.
+of 16,167 pins (``g_dispatch[2]``'s ``tail[2]``). Then ``ir`` passes (VDD 1.556%, 10.9 mV at the
+reorder buffer's completion RAM; VSS 1.501%; against 2%), ``goals`` passes (3 of 3), ``levels`` stays open (the
+slice's run that this build stands on says OPEN), and ``record`` fails: the setup figure, -130.4 ps, against the
+-48.6 ps that runs/signoff.csv holds from the second pass's whole run, since this split run could not record. The
+run ended after 4 hours 7 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL nikau_rmc (not signed off): 21 passed; failed: lvs, record; open: rtl, drc, slack, clocks,
+   electrical, levels; not applicable: frozen, antenna, rebuilt, faults; not run: routing
+   figures: ... synth_cells=43354 die_area_um2=2.4291e+05 cell_area_um2=11314 power_mw=227.67 period_ns=1
+   setup_slack_ns=-0.13043 hold_slack_ns=-0.1094
+
+``scripts/ir_sum.py`` on the two levels' reports passes: VDD 0.517% + 1.556% = 2.074%, VSS 0.514% + 1.501% = 2.015%
+against 3% a rail (with the signed-off slice's run, 2.072% and 2.014%).
 
 The second run, ``--only routing``, was ended by the out-of-memory killer twice (``openroad exited with -9``), first
 at ``tile21-1`` with ``-j 2`` beside the slice's ECO route, then at ``tile17-3`` with ``-j 1``: a tile of the top takes
-about 11 GB. Its other items pass: no signal net wholly or partly outside the die, 0 of 62,980 signal nets open, no
-short, no net above M7, no supply net above M9. The sub-tiles that it finished (``tile17-1``, ``tile17-2``) hold 25
-markers on M2 and M3 (15 end-of-line keep-out, 5 metal spacing, 4 corner spacing, 1 end-of-line spacing) on 9 nets,
-among them ``clknet_leaf_53_clk`` at 93.3 206.0 um, in the west half of the spine. The rule item is not judged.
+about 11 GB. The two sub-tiles that the second attempt finished (``tile17-1``, ``tile17-2``) had written 25 markers on
+M2 and M3 on 9 nets in the west half of the spine. A third attempt, ``-j 2`` with the machine nearly free after the
+first run and the slice's run had ended, passed every item in 57 minutes: no signal net outside the die, 0 of
+62,980 signal nets open, 0 rule violations, no short, no net above M7, no supply net above M9; it failed only on the
+pending row of the last run, now removed. The 25 markers of the ended attempt were not traced.
 
 The slack figures, against the flow's own reports:
 
