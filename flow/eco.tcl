@@ -165,7 +165,7 @@ set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
 set slew_changes [grow_slow_drivers $reports/eco_slew_before.txt]
 set cap_changes [grow_loaded_drivers $reports/eco_capacitance_before.txt]
 set split_changes [split_slow_nets $reports/eco_slew_split.txt $::env(ECO_SLEW_BUFFER)]
-set estimated [estimate_changed_nets $nets_before $out/eco_route.spef]
+set estimated [estimate_changed_nets $nets_before $cells_before $out/eco_route.spef]
 est::set_parasitics_src placement
 set channel [open $reports/eco_slew.txt w]
 puts $channel "[llength $slew_changes] signal drivers grown on the extracted wires"

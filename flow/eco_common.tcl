@@ -261,22 +261,43 @@ proc split_slow_nets {report buffer_cell} {
   return $changes
 }
 
-# a placement estimate for each net whose pins changed since the routed database, the others on their extracted wires
-proc estimate_changed_nets {nets_before spef} {
+# a placement estimate for each net whose pins changed since the routed database, and for each net of a cell that
+# moved since (its extracted wires end where the cell was: the third build's ECO moved six clock buffers, its hold
+# sessions timed their nets on the old wires, and the east staging RAMs' clock came 92 ps later once routed, leaving
+# their inputs at -30.7 ps of hold at the fast corner); the others on their extracted wires. corners: those loaded,
+# or none for a session of one corner
+proc estimate_changed_nets {nets_before cells_before spef {corners {slow typical fast}}} {
   estimate_parasitics -placement
-  foreach corner {slow typical fast} {
-    read_spef -corner $corner $spef
+  if {[llength $corners]} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
   }
-  set estimated 0
+  set changed {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set net_name [$net getName]
     if {![dict exists $nets_before $net_name] || [dict get $nets_before $net_name] ne [net_pins $net]} {
-      est::estimate_parasitic_net [sta::find_net $net_name]
-      incr estimated
+      dict set changed $net_name 1
     }
   }
-  return $estimated
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    if {[lrange [dict get $cells_before $name] 1 2] eq [lrange [cell_state $inst] 1 2]} continue
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  foreach net_name [dict keys $changed] {
+    est::estimate_parasitic_net [sta::find_net $net_name]
+  }
+  return [dict size $changed]
 }
 
 # drivers over their capacitance limit grow to the next size of their family, in up to four rounds

@@ -24,6 +24,19 @@ if {[llength $corners] > 1} {
 read_db $out/$::env(ECO_HOLD_IN).odb
 source $::env(SET_RC)
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+# the routed database's extracted wires, with a placement estimate for each net that changed since (flow/eco_common.tcl).
+# every net on an estimate put the clock tree on Steiner trees too, and shift-mode hold at the fast corner then failed
+# at 520 endpoints where sign-off finds 55. they are in place before the constraints, whose port budgets count from
+# the register nearest the clock's mean arrival when they are read, as in sign-off: read with no wires (a mean of
+# 192 ps against 421 ps with them, slow corner, shift mode, the third build's routed database) they chose another
+# register, and the shift-mode hold of s_axil_awvalid read +9.4 ps here where sign-off found -109.4 ps
+suppress_message STA 1650
+suppress_message STA 1651
+suppress_message STA 1652
+suppress_message STA 1653
+source $out/eco_before.tcl
+set spef_corners [expr {[llength $corners] > 1 ? $corners : {}}]
+set estimated [estimate_changed_nets $nets_before $cells_before $out/eco_route.spef $spef_corners]
 set ::clock_tree_built 1
 # the constraints set a variable of their own named mode
 read_constraints [expr {$session_mode eq "lite" ? "func" : $session_mode}]
@@ -66,27 +79,9 @@ if {$session_mode eq "shift"} {
   }
 }
 
-# the routed database's extracted wires, and a placement estimate for each net whose pins changed since (its old
-# wires no longer fit it); the repair then estimates what it changes. every net on an estimate put the clock tree on
-# Steiner trees too, and shift-mode hold at the fast corner then failed at 520 endpoints where sign-off finds 55
-suppress_message STA 1650
-suppress_message STA 1651
-suppress_message STA 1652
-suppress_message STA 1653
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $out/eco_route.spef
-}
-source $out/eco_before.tcl
-set estimated 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set net_name [$net getName]
-  if {![dict exists $nets_before $net_name] || [dict get $nets_before $net_name] ne [net_pins $net]} {
-    est::estimate_parasitic_net [sta::find_net $net_name]
-    incr estimated
-  }
-}
+
+# a load set after the parasitics is timed wrongly until they are read again
+estimate_changed_nets $nets_before $cells_before $out/eco_route.spef $spef_corners
 puts "eco hold: $estimated nets estimated, the others on their extracted wires"
 
 proc hold_line {when} {

@@ -94,6 +94,9 @@ close $channel
 
 
 # timing on placement estimates, in the functional mode (a global route of this session covers only the changed nets)
+# (the estimate comes first, since the constraints' port budgets count from the register nearest the clock's mean
+# arrival when they are read; flow/eco_hold.tcl)
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement

@@ -42,9 +42,14 @@ write_db $out/eco.odb
 
 # extracted timing of the new wires
 define_process_corner -ext_model_index 0 X
+extract_wires $out/eco.spef
+# the constraints after the wires, since their port budgets count from the register nearest the clock's mean arrival
+# when they are read (flow/eco_hold.tcl); a load set after the parasitics is timed wrongly until they are read again
 set ::clock_tree_built 1
 read_constraints func
-extract_wires $out/eco.spef
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $out/eco.spef
+}
 summary eco_after
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 \
   > $reports/eco_setup.txt
