@@ -184,6 +184,15 @@ puts $channel "$estimated changed nets on placement estimates"
 close $channel
 puts [exec cat $reports/eco_slew.txt]
 
+# port registers whose clock comes early against the clock's mean get delay cells in front of their clock pins
+# (flow/eco_common.tcl), on the levels that ECO_PORT_CLOCK_LEVELS names; sign-off holds every register on a port path
+# within 50 ps of the mean, and the top's third build had its registers of m_axi_rdata 160 ps ahead of it. a probe on
+# that build's repaired database brought 297 registers more than 30 ps early to none with 104 delay cells
+if {[info exists ::env(ECO_PORT_CLOCK_LEVELS)] && $level in $::env(ECO_PORT_CLOCK_LEVELS)} {
+  delay_early_port_registers clk $::env(ECO_PORT_CLOCK_CELL) $::env(ECO_PORT_CLOCK_EARLY_PS) 8 $reports/eco_port_clocks.txt
+  puts [exec cat $reports/eco_port_clocks.txt]
+}
+
 # a later round that finds setup met leaves it to the hold sessions: in such a round the setup repair's first
 # threshold-voltage swap ended OpenROAD on signal 11 (GlobalRouter::addDirtyNet from dbInst::swapMaster) on two
 # rebuilds of the slice, the second time at +5.7 ps before the repair

@@ -376,3 +376,123 @@ proc buffer_bare_ports {buffer_cell} {
   }
   return $changes
 }
+
+# registers on port paths: the first register behind each input port other than a clock's, and the last register in
+# front of each output port; standard-cell flops only, clock gates and blocks left out. pins are their clock pins
+proc port_register_clock_pins {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend inputs $port
+    }
+  }
+  set cells {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    dict set cells [get_full_name $cell] $cell
+  }
+  set pins {}
+  dict for {name cell} $cells {
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    if {[llength $clock_pin] == 1} {
+      lappend pins $clock_pin
+    }
+  }
+  return $pins
+}
+
+# the clock's registers' mean arrival at a corner, and each port register's arrival there in ps, keyed by its clock
+# pin: the latencies of the register clock pins as the constraints' port budgets measure them (::clock_arrival, which
+# the constraints read)
+proc port_register_arrivals {clock corner pins} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $all $clock]} {
+    utl::error FLW 46 "no register latencies of $clock"
+  }
+  set sum 0.0
+  set count 0
+  dict for {pin corners} [dict get $all $clock] {
+    if {[dict exists $corners $corner]} {
+      set sum [expr {$sum + [dict get $corners $corner]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    utl::error FLW 47 "no latencies of $clock at the $corner corner"
+  }
+  set arrivals {}
+  foreach pin $pins {
+    if {[dict exists $all $clock $pin $corner]} {
+      dict set arrivals $pin [expr {[dict get $all $clock $pin $corner] * 1e12}]
+    }
+  }
+  return [list [expr {$sum / $count * 1e12}] $arrivals]
+}
+
+# port registers whose clock comes more than early_ps ahead of the clock's mean at the slow corner get a delay cell in
+# front of their clock pins, one cell for the early registers of each clock net, a step at a time until none is that
+# early; the nets that the steps make are estimated from placement. registers later than the mean by as much are
+# listed, since no step here makes a clock earlier
+proc delay_early_port_registers {clock cell early_ps most_steps report} {
+  set block [ord::get_db_block]
+  set pins [port_register_clock_pins]
+  lassign [port_register_arrivals $clock slow $pins] mean arrivals
+  set channel [open $report w]
+  puts $channel "[llength $pins] port registers, [dict size $arrivals] on $clock; register mean [format %.1f $mean] ps at the slow corner"
+  set first_early [dict size [dict filter $arrivals script {pin time} {expr {$time < $mean - $early_ps}}]]
+  set added 0
+  for {set step 1} {$step <= $most_steps} {incr step} {
+    set groups {}
+    dict for {pin time} $arrivals {
+      if {$time < $mean - $early_ps} {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        dict lappend groups [$net getName] $pin
+      }
+    }
+    if {![dict size $groups]} break
+    set count 0
+    dict for {net_name group} $groups {
+      set xs {}
+      set ys {}
+      foreach pin $group {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set x [$block dbuToMicrons [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]]
+      set y [$block dbuToMicrons [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+      set net [get_nets -of_objects [lindex $group 0]]
+      insert_buffer -buffer_cell $cell -net $net -load_pins $group -location [list $x $y] \
+        -buffer_name eco_port_clock_${step}_$count -net_name eco_port_clock_net_${step}_$count
+      est::estimate_parasitic_net [get_nets -of_objects [lindex $group 0]]
+      est::estimate_parasitic_net [sta::find_net $net_name]
+      incr count
+    }
+    incr added $count
+    lassign [port_register_arrivals $clock slow $pins] mean arrivals
+    puts $channel "step $step: $count delay cells on the nets of the early registers; register mean [format %.1f $mean] ps"
+  }
+  set early [dict filter $arrivals script {pin time} {expr {$time < $mean - $early_ps}}]
+  set late [dict filter $arrivals script {pin time} {expr {$time > $mean + $early_ps}}]
+  set times [lsort -real [dict values $arrivals]]
+  puts $channel "$first_early port registers more than $early_ps ps early before, [dict size $early] after, with $added delay cells"
+  puts $channel "[dict size $late] port registers more than $early_ps ps late, which no step here makes earlier"
+  puts $channel "port registers at [format %.1f [lindex $times 0]] to [format %.1f [lindex $times end]] ps at the slow corner"
+  set listed 0
+  foreach {pin time} [lsort -stride 2 -index 1 -real -decreasing $late] {
+    puts $channel "late: [get_full_name $pin] [format %.1f $time] ps"
+    if {[incr listed] == 10} break
+  }
+  close $channel
+  return $added
+}

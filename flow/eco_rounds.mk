@@ -13,3 +13,10 @@ rmc_slice_ECO_ROUNDS := 2
 # slice's four scan_out ports are joined to their chains' last flops by the stitch, after placement. a 4x buffer, as
 # the slice's view gives the top a slew of 120 ps at scan_out from the bare flop at the end of up to 90 um of wire
 export ECO_PORT_BUFFER := BUFx4f_ASAP7_75t_R
+
+# the levels whose port registers get delay cells in front of their clock pins when their clock comes more than
+# ECO_PORT_CLOCK_EARLY_PS ahead of the clock's mean at the slow corner (flow/eco.tcl), and the cell: the gate delay
+# cell of the tree stage, about 25 ps a step at the slow corner. sign-off allows 50 ps from the mean
+export ECO_PORT_CLOCK_LEVELS := nikau_rmc
+export ECO_PORT_CLOCK_EARLY_PS := 30
+export ECO_PORT_CLOCK_CELL := BUFx4_ASAP7_75t_L
