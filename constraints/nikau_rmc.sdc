@@ -79,11 +79,11 @@ if {!([info exists ::writing_views] && $::writing_views)} {
 }
 set_load 5 [all_outputs]
 
-proc port_budget {clock budget names {earliest 0}} {
+proc port_budget {clock budget names} {
   set ins [get_ports -filter "direction == input" $names]
   set outs [get_ports -filter "direction == output" $names]
   set_input_delay {*}$clock -max $budget $ins
-  set_input_delay {*}$clock -min $earliest $ins
+  set_input_delay {*}$clock -min 0 $ins
   set_output_delay {*}$clock -max $budget $outs
   set_output_delay {*}$clock -min 0 $outs
 }
@@ -95,14 +95,8 @@ set host {m_axi_*}
 set registers {s_axil_*}
 set others {rst_n lite_phase scan_en scan_mode scan_in* scan_out*}
 
-# scan shift at 100 MHz: the tester changes every input between 1.0 and 4.0 ns after the shift clock's edge at the
-# pins (the interface description, section Scan shift timing). with inputs that could change at the edge itself,
-# sign-off's shift mode found the AXI4-Lite registers, whose tree runs through the divider's gate about 150 ps after
-# the mean of clk, short of hold by up to 109.4 ps at the slow corner (third build), and the flow's shift-mode hold
-# repair at the fast corner found 1,433 endpoints failing; the hold buffers of that repair took up to 0.4 ns of the
-# posting link's functional setup at the slow corner
 if {$mode eq "shift"} {
-  port_budget $core 4000 [concat $links $dma $host $registers $others] 1000
+  port_budget $core 4000 [concat $links $dma $host $registers $others]
 } else {
   # receive and posting links
   port_budget $core 400 $links

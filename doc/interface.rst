@@ -410,11 +410,6 @@ A BIST run tests all 24 RAMs at once with March C- (up w0; up r0 w1; up r1 w0; d
      - 1
      - ``clk`` 10 ns, every clock gate open
 
-Scan shift timing
-~~~~~~~~~~~~~~~~~
-
-In scan shift the tester changes every input, ``scan_in[15:0]`` and ``scan_en`` among them, between 1.0 ns and 4.0 ns after the rising edge of ``clk`` at the pins, and needs every output settled 4.0 ns before the next rising edge, with no hold after it. The constraints of the shift mode give these as input delays (minimum 1.0 ns, maximum 4.0 ns) and output delays (maximum 4.0 ns, minimum 0) against the register nearest the mean clock arrival, as in the functional mode. An input that may change at the clock edge itself is not supported in shift: the registers of the AXI4-Lite slave are clocked through the divider's clock gate, about 150 ps after the mean.
-
 Each reset alone
 ~~~~~~~~~~~~~~~~
 
