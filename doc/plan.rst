@@ -620,6 +620,8 @@ The insertion is estimated as the top's longest branch plus a slice's own tree. 
 
 Measured, the estimate does not hold (runs/nikau_rmc_clock_trials.rst, the top's third build at SS). The path from the north-edge pin to the tree's root in the middle takes about 190 ps with the tree's buffers, whether the builder's clock-net repair or a stem of the flow's own buffers carries it; the builder's H-tree over the whole die adds five levels of 46 to 50 ps; the registers behind clock gates come 107 ps after the ungated ones, since the builder hangs each gate as late as the registers beside it, and the delay cells in front of gates whose enables miss setup add up to 45 ps more. The top's registers reach 387.5 to 648.6 ps after the final stage, and a slice's own tree spans 261.5 to 351.6 ps behind its pin, so the flop spreads of the two levels alone are larger than the 100 ps budget. The balanced tree of this plan, with the gates' sub-trees counted in the taps of a trunk of the flow's own, is not built yet.
 
+The registers on port paths must lie within 50 ps of the clock's mean at each corner (sign-off's clocks check). On the top's third build 416 of the 1,070 ``clk`` port registers were outside it at SS, on both sides (runs/nikau_rmc_eco.rst): the east staging collars' registers of ``m_axi_rdata`` on the ungated tree up to 160 ps early, and the registers behind six clock gates with deep sub-trees up to about 110 ps late (the DMA output registers behind ``u_result_merge.u_dma_gate``, the AXI4 write data and address registers behind four gates of the list fetch, the posting link's inputs behind ``u_ingress.u_post_gate``). The ECO delays the early ones (commit 400fa35); the late ones need their gates hung higher in the tree or shallower sub-trees, which the tree stage does not do yet. The AXI4-Lite registers, behind the divider's gate, come about 150 ps after the mean of ``clk``; in scan shift, where they run on ``clk`` and their inputs are budgeted against that mean with a minimum delay of 0, their input paths miss hold (109.4 ps at SS on the third build), and the same branch is the fix.
+
 The RAMs need 55 ps of hold (derated) at their inputs. Their clock pins may be clocked up to 25 ps early against their flops, and the rest is met with one delay cell on each RAM input, 3,448 inputs in all (20 x 138, 2 x 80 and 2 x 264). The paths into the RAMs are one register deep and can afford it in setup.
 
 .. list-table:: Skew budget

@@ -219,3 +219,37 @@ went with it, so whether the kept patches clear the routing and DRC markers of t
 the pending rows of the top still give that run's figures. Rebuilding the top to this point takes the slice's whole
 flow, the top's flow and both ECOs (more than the hours left in the session that found the loss), so it was not
 rebuilt.
+
+Port register clock delays: probe on the third build's repaired database
+------------------------------------------------------------------------
+
+Sign-off's clocks check holds every register on a port path within 50 ps of the clock's mean arrival at each
+corner. On the third build after its ECO 416 of the 1,070 ``clk`` port registers were over at SS, the earliest the
+east staging collar's ``observe_next[89]`` at 387.5 ps against a mean of 547.6 ps. ``delay_early_port_registers``
+(``flow/eco_common.tcl``, commit 400fa35) was run alone on a copy of that build's ``eco_repaired.odb`` (extracted
+wires, changed nets on placement estimates, functional mode, three corners, 2 threads). It found 1,180 port
+registers (1,070 on ``clk``, as sign-off counts them in func) and gave the early ones of each clock net one
+BUFx4 (L) a step:
+
+.. code-block:: text
+
+   1180 port registers, 1070 on clk; register mean 531.3 ps at the slow corner
+   step 1: 36 delay cells on the nets of the early registers; register mean 531.9 ps
+   step 2: 32 delay cells on the nets of the early registers; register mean 532.2 ps
+   step 3: 23 delay cells on the nets of the early registers; register mean 532.5 ps
+   step 4: 10 delay cells on the nets of the early registers; register mean 532.5 ps
+   step 5: 3 delay cells on the nets of the early registers; register mean 532.5 ps
+   297 port registers more than 30 ps early before, 0 after, with 104 delay cells
+   567 port registers more than 30 ps late, which no step here makes earlier
+   port registers at 502.7 to 640.5 ps at the slow corner
+
+The late ones sit behind six clock gates with deep sub-trees: the DMA output registers behind
+``u_result_merge.u_dma_gate`` (126 late, median 95.3 ps after the mean, up to 640.5 ps), the AXI4 write data behind
+``u_list_fetch.u_low_gate`` and ``u_high_gate`` (128 each, medians 89.4 and 87.6 ps), the AXI4 address registers
+behind ``u_read_address_gate`` and ``u_write_address_gate`` (medians 75.4 and 78.1 ps) and the posting link's input
+registers behind ``u_ingress.u_post_gate`` (median 35.4 ps). A second probe moved each of these gates' clock input
+to a net of the ungated tree that arrived earlier by the median, within 150 um: the count of late registers went to
+514 in one try and 628 in another (the gates' new nets' wires and loads were not what the choice assumed), and the
+delay step after it stopped on EST-0104 (inconsistent parasitics state) once the pins had been moved. That step was
+not kept. The early step is in the ECO from commit 400fa35; the top's fourth build (runs/nikau_rmc_fourth_build.rst)
+started its ECO before it and does not have it.

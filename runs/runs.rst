@@ -85,6 +85,8 @@ nikau_rmc  tree       43,362   -138.2      -1,267.9     n/m     n/m       n/m   
 nikau_rmc  tree       43,362   stopped     stopped      n/m     n/m       n/m    n/m               nikau_rmc_clock_trials.rst
 nikau_rmc  eco        43,362   -139.7      -3,055.0     -236.0  0         n/m    n/m               nikau_rmc_third_pass.rst
 nikau_rmc  final      43,362   -135.0      -2,862.4     -236.0  0         0      127,131 um2, 53%  nikau_rmc_third_pass.rst
+nikau_rmc  eco        43,362   -69.9       -1,033.9     -194.9  0         n/m    n/m               nikau_rmc_fourth_build.rst
+nikau_rmc  final      43,362   -69.9       -1,035.6     -194.9  0         0      127,122 um2, 53%  nikau_rmc_fourth_build.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the
@@ -133,3 +135,8 @@ after the route row are the tree trials of nikau_rmc_clock_trials.rst on the thi
 setup at the end of the tree stage's repair, placement estimates, before its hold step; trials 1 and 4 were stopped after
 the tree). The top's eco and final rows are the third build after its ECO, from the flow's report with both corners
 loaded; sign-off's figures are in signoff.rst (setup -130.4 ps, hold -30.7 ps at FF).
+
+The last two top rows are the fourth build: the third build's routed database, the signed-off slice's views and GDS,
+and the ECO run again with the hold sessions reading the wires before the constraints (commit df717ee), from the
+flow's report with three corners loaded (its hold figure includes the divided clock's crossings timed with the slow
+corner's latency).
