@@ -137,3 +137,39 @@ The final stage streamed the GDS (no short wire end to mend, 196 cells); its rep
 53,070 cells, and the slice's clock at SS reaching 9,909 sinks in 260.4 to 352.1 ps (skew 91.8 ps; 156.1 to
 227.6 ps, skew 71.5 ps, at FF). Picture: rmc_slice_final_eco3.png (flops blue, logic green, buffers orange, clock
 gates and pins red). The views were written one corner a session from this database.
+
+Rebuild with the grid's strap offset (commit 8e2b4cd)
+------------------------------------------------------
+
+The top's DRC markers of its third and fourth builds (42 ``M4.S.2``) lie inside the slices: the slice grid's VIA45
+between a core M5 strap and the tag RAM's M4 supply bar stood 37 nm from the router's M4 wire ends at 33 of the RAM's
+pins, where the deck needs 40 nm (runs/nikau_rmc_fourth_build.rst). The slice grid now places its M5 straps so that
+none comes within 0.3 um of a RAM's signal pin edge (``m5_strap_offset`` in ``flow/pdn_rmc_slice.tcl``, offset
+0.828 um). The slice was rebuilt from its floorplan with ``make THREADS=6 final-rmc_slice views-rmc_slice`` in a
+build folder of its own, from a checkout at commit 8e2b4cd (the synthesized netlist of the earlier rebuild kept, as its
+stamp was unchanged). The commits after it up to 8c05e06 change the ECO only at the top (``ECO_PORT_CLOCK_LEVELS``)
+and the top's constraints, so the slice's result is the one the later scripts give; its ECO stamp, which hashes those
+scripts, is older than theirs.
+
+- Floorplan to detailed route (12:55 to 14:56 UTC): placement +38.7 ps, 14,750 um2 at 56%; tree +25.3 ps, hold
+  +6.3 ps, the clock at SS 264.2 to 346.0 ps; global route +14.8 ps, hold +10.0 ps; detailed route clean.
+- The routed database before the ECO, three corners extracted: setup -28.8 ps (15 endpoints, TNS -146.0 ps), hold
+  -1.4 ps (2 endpoints), 93 slew violators, 1 capacitance violator, 17 clock pins over 55 ps at TT (worst 64.0 ps).
+- Round 1 (``reports/round1``): 134 cells changed or added; the hold sessions added 8 cells (slow and fast, func:
+  -1.4 to +3.2 ps) and 13 (fast, shift: -2.0 to +3.0 ps). After its route: setup -14.2 ps on one endpoint, hold
+  +1.0 ps, no slew, capacitance or fanout violator, 2 clock pins over 55 ps at TT (56.5 ps).
+- Round 2 reported ``eco: setup met at 3.0 ps in round 2, no setup repair`` (its own extraction, after the clock
+  and slew steps); its hold sessions added 1 cell in func and 1 in shift. After its route: setup +4.6 ps, hold
+  +4.0 ps, no slew, capacitance or fanout violator, no clock pin over 55 ps at TT (``reports/eco_after_summary.txt``).
+- Final stage (17:46): setup +4.6 ps and hold +4.0 ps with three corners in one session; 15,501 um2 at 59%; LVT
+  28.6%, RVT 58.7%, SLVT 12.7% of 53,133 cells; the clock at SS reaching 9,909 sinks in 256.1 to 362.7 ps (skew
+  106.6 ps; 153.1 to 241.8 ps, skew 88.8 ps, at FF). The stream mended no short wire end (198 cells). Picture:
+  rmc_slice_final_eco4.png (flops blue, logic green, buffers orange, clock gates and pins red).
+- The views were written one corner a session. The LEF is the same as the earlier slice's, line for line, apart
+  from its header.
+- A diagnostic read of the final DEF (M4 signal wire ends within 40 nm of a grid VIA45 pad on the same track, a
+  script outside the repository) finds none on this build and 33 on the earlier slice (gaps of 37 nm at x 94.488 um),
+  the places of the top's markers.
+
+The slice's own skew at SS, 106.6 ps, is wider than the earlier rebuild's 91.8 ps. The project's
+``scripts/clock_tree.tcl`` judges skew from the top's ``clk`` port across both levels (at most 100 ps).

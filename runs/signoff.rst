@@ -673,3 +673,34 @@ coverage, routing, power (44.59 mW), parasitics, electrical (``port_buffers`` am
 +7.0 ps at SS, hold +1.6 ps), corners, IR, gatesim (24 of 24), exceptions, constrained, clocks, sdc, rtl, DRC and mutants.
 The run wrote the slice's rows of runs/signoff.csv. This is the slice that the top must now be built on; the top's
 third build above stands on the slice before it, whose run ended OPEN.
+
+Slice rebuilt with the grid's strap offset: signed off
+------------------------------------------------------
+
+``signoff run signoff/rmc_slice.toml -j 4 --record`` on the slice rebuilt from its floorplan with the grid's M5
+strap offset (commit 8e2b4cd, runs/rmc_slice_eco.rst), from a checkout of commit 8c05e06 whose build folder held that
+slice, started at 18:50 UTC beside the top's ECO, in 49 minutes:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 338 s
+   PASS  electrical   19 of 19 items passed, 1170 s
+   PASS  slack        54 of 54 items passed, 1176 s
+   PASS  routing      6 of 6 items passed, 2097 s
+   PASS  clocks       15 of 15 items passed, 2111 s
+   PASS  ir           2 of 2 items passed, 2293 s
+   PASS  rtl          6 of 6 items passed, 2499 s
+   PASS  gatesim      24 of 24 items passed, 2544 s
+   PASS  drc          3 of 3 items passed, 2745 s
+           note: the deck ran on 59 of the die's 294 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2940 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_headers_per_kcycle=1000 bench_hit_latency_cycles=11 bench_bist_cycles=5139 synth_cells=46352
+   die_area_um2=27923 core_area_um2=26470 cell_area_um2=8348.4 wire_length_um=5.3664e+05 power_mw=44.627 period_ns=1
+   setup_slack_ns=0.004599 hold_slack_ns=0.003973 timed_endpoints=62274 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS rmc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every check passed, as on the slice before it: setup +4.6 ps at SS and hold +4.0 ps, power 44.63 mW. The run wrote
+the slice's rows of runs/signoff.csv. Its DRC read 59 of the 294 windows of the die, which is why neither this run
+nor the one before saw the grid's via beside the tag RAM's pins; the top's DRC, which read other windows, did. This
+slice replaces the one before it under the top (runs/nikau_rmc_fifth_build.rst).
