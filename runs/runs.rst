@@ -52,6 +52,12 @@ rmc_slice  final      46,357   +11.3       0.0          +1.5    0         0     
 rmc_slice  eco        46,357   +5.7        0.0          -3.9    0         n/m    n/m               rmc_slice_eco.rst
 rmc_slice  eco        46,357   +7.0        0.0          +1.6    0         n/m    n/m               rmc_slice_eco.rst
 rmc_slice  final      46,357   +7.0        0.0          +1.6    0         0      15,492 um2, 59%   rmc_slice_eco.rst
+rmc_slice  placement  46,357   +38.7       0.0          n/m     n/m       n/m    14,750 um2, 56%   rmc_slice_eco.rst
+rmc_slice  tree       46,357   +25.3       0.0          +6.3    n/m       n/m    15,432 um2, 58%   rmc_slice_eco.rst
+rmc_slice  route      46,357   -28.8       -146.0       -1.4    0         n/m    n/m               rmc_slice_eco.rst
+rmc_slice  eco        46,357   -14.2       -14.2        +1.0    0         n/m    n/m               rmc_slice_eco.rst
+rmc_slice  eco        46,357   +4.6        0.0          +4.0    0         n/m    n/m               rmc_slice_eco.rst
+rmc_slice  final      46,357   +4.6        0.0          +4.0    0         0      15,501 um2, 59%   rmc_slice_eco.rst
 nikau_rmc  synthesis  36,584                                                                        nikau_rmc_synthesis.rst
 nikau_rmc  synthesis  37,078                                                                        nikau_rmc_synthesis.rst
 nikau_rmc  placement  36,584   stopped     stopped      n/m     n/m       n/m    n/a               nikau_rmc_placement.rst
@@ -140,3 +146,7 @@ The last two top rows are the fourth build: the third build's routed database, t
 and the ECO run again with the hold sessions reading the wires before the constraints (commit df717ee), from the
 flow's report with three corners loaded (its hold figure includes the divided clock's crossings timed with the slow
 corner's latency).
+
+The last six slice rows are its rebuild from the floorplan with the grid's M5 strap offset (commit 8e2b4cd):
+placement, tree, the routed database before the ECO, the routes of its two ECO rounds and its final stage, the last
+four from the flow's three-corner report. Its whole sign-off passed (runs/signoff.rst).

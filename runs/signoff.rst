@@ -701,6 +701,7 @@ slice, started at 18:50 UTC beside the top's ECO, in 49 minutes:
    SIGNOFF PASS rmc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Every check passed, as on the slice before it: setup +4.6 ps at SS and hold +4.0 ps, power 44.63 mW. The run wrote
-the slice's rows of runs/signoff.csv. Its DRC read 59 of the 294 windows of the die, which is why neither this run
-nor the one before saw the grid's via beside the tag RAM's pins; the top's DRC, which read other windows, did. This
+the slice's rows of runs/signoff.csv. Its DRC read 59 of the 294 windows of the die. The run before read a sample as
+well and did not report the grid's vias beside the tag RAM's pins, which the top's DRC found; which windows it read
+was not looked up. This
 slice replaces the one before it under the top (runs/nikau_rmc_fifth_build.rst).
