@@ -8,7 +8,7 @@ The picture is the routed top of the second pass (runs/nikau_rmc_second_pass.rst
 
 ## Status
 
-The design is **not signed off**: the slice `rmc_slice` is (SIGNOFF PASS, 27 checks, on its rebuild whose ECO buffers its scan outputs, runs/signoff.rst), the top is not. Both levels have been through a first pass to GDS and a whole `signoff run`: the slice ended SIGNOFF FAIL with 9 checks open, the top SIGNOFF FAIL with 13 checks passed (runs/signoff.rst). The first pass's slice router left 9,227 violations in one corner, where 148 of the 256 per-set clock gates had piled up, and setup on the extracted slice missed by 267 ps at the slow corner (runs/rmc_slice_first_pass.rst). The top's IR drop is 5.95% against 2%, its LVS shorts come from routing on the slice's tree-stage LEF, and its clock tree reached the top's sinks at up to 829 ps (runs/nikau_rmc_first_pass.rst).
+The design is **not signed off**: the slice `rmc_slice` is (SIGNOFF PASS, 27 checks, on its rebuild with the grid's M5 strap offset of commit 8e2b4cd, and before that on its rebuild whose ECO buffers its scan outputs, runs/signoff.rst), the top is not. Both levels have been through a first pass to GDS and a whole `signoff run`: the slice ended SIGNOFF FAIL with 9 checks open, the top SIGNOFF FAIL with 13 checks passed (runs/signoff.rst). The first pass's slice router left 9,227 violations in one corner, where 148 of the 256 per-set clock gates had piled up, and setup on the extracted slice missed by 267 ps at the slow corner (runs/rmc_slice_first_pass.rst). The top's IR drop is 5.95% against 2%, its LVS shorts come from routing on the slice's tree-stage LEF, and its clock tree reached the top's sinks at up to 829 ps (runs/nikau_rmc_first_pass.rst).
 
 The slice has had three more passes. With one clock gate for each group of 16 sets in its set state (commit d3e1d8f) it routed clean; with its paths into and out of the data RAMs shortened as well (commit 7bf555e, the current RTL) its whole `signoff run` ends SIGNOFF OPEN: 24 checks pass, and slack (setup -40.0 ps, hold -11.1 ps), clock slew and signal slew stay open (runs/rmc_slice_second_pass.rst, runs/signoff.rst). The top's second pass was built on this slice, rebuilt from the committed files, with a trunk to the slice pins and a denser grid over the slices (runs/nikau_rmc_second_pass.rst). It routed clean. A post-route ECO stage (`flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_place.tcl`, `flow/eco_route.tcl`) repairs it. The whole `signoff run` of the top on the first ECO's build ended SIGNOFF FAIL after 5 hours 11 minutes: 21 checks pass, among them IR drop (VDD 1.55%, VSS 1.50% against 2%), grid, power, equiv and every function check; routing, DRC and LVS fail, and slack, clocks, electrical, levels and the `rtl` check's `tool:` row stay open (runs/signoff.rst). Routing and DRC fail because the ECO's route wrote its database after the extraction, which drops the detailed router's patches (4,682 corner-spacing markers in the router's checker, 46,958 V1 enclosure markers in the deck among others); LVS fails on 5 M2 wires that the stream's first mend of short wire ends cut short. Both scripts are fixed; the ECO's route has not been run again with them. Timing on that build: setup -48.6 ps at SS on the scan inputs into the slices, hold -13.9 ps at FF, shift-mode hold -101.5 ps on the AXI4-Lite inputs, port register skew 120.5 ps against 50 ps, and 26 slew pins at SS. A second ECO repairs hold in sessions of their own corners and mode; on its build, flat timing's functional hold at FF went from -37.3 to -15.1 ps and at SS from -11.4 to +5.1 ps, but its sign-off runs were ended by the out-of-memory killer and it carries the same DRC fault (runs/nikau_rmc_eco.rst). The slice was then rebuilt from commit 054836c with a post-route ECO of two rounds: its whole `signoff run` passes every timing item in every mode and corner (setup +11.3 ps at SS, hold +1.5 ps at FF, clock slew 54.4 ps against 60 ps, port register skew 17.8 ps), DRC, routing, LVS, IR (0.52%) and the 24 gate-level runs, and, after two stale pending rows of the third pass were removed and its figures recorded, ends SIGNOFF OPEN with 26 checks passed and `electrical` open: its four `scan_out` ports meet the last flop of their chains with no buffer (runs/rmc_slice_eco.rst, runs/signoff.rst). The top's third build, on that slice and with registered scan inputs, routed clean before and after its ECO (runs/nikau_rmc_third_pass.rst). Its sign-off, in two runs that together make every check, passes LVS now (the stream's second mend), equiv, gatesim, grid, power and every function check; slack stays open (setup -130.4 ps at SS on the posting link's inputs, which the ECO's shift-mode hold session loaded with four hold buffers each; hold -30.7 ps at FF into the east staging RAM; shift-mode hold -109.4 ps on `s_axil_awvalid`), as do electrical (28 slew pins at SS), clocks (port register skew 160.0 ps at SS against 50 ps), DRC (42 M4 spacing markers in the top cell) and the `rtl` check's `tool:` row, and the router's checker, ended twice by the out-of-memory killer, passed on its third run with memory to spare: no rule violation, open or short (runs/signoff.rst). Static IR passes at 1.56% (VDD) and 1.50% (VSS) against 2%, 2.07% and 2.01% summed with the slice against 3%. Four trials of the top's tree on that build's placement showed where its insertion goes: about 190 ps from the north-edge pin to the tree's root, five H-tree levels of 46 to 50 ps, and 107 ps more behind the clock gates (runs/nikau_rmc_clock_trials.rst); none came within 590 ps. The slice's ECO now also buffers its four `scan_out` ports; the slice was rebuilt with it from its routed database (setup +7.0 ps, hold +1.6 ps in the flow's report, runs/rmc_slice_eco.rst) and its whole `signoff run` ends SIGNOFF PASS with 27 checks passed (setup +7.0 ps at SS, hold +1.6 ps, runs/signoff.rst); The top's fourth build puts it under the top: the third build's routed database with the signed-off slice's views and GDS (same pins and size), and the ECO run again after two faults were found in it (its hold sessions chose the port budgets' reference register before reading any wires, and they timed moved clock buffers on their old wires). The flow's report after its route: setup -69.9 ps at SS (third build -139.7 ps), 8 slew violators (28), hold -26.3 ps at FF into the east staging RAM (runs/nikau_rmc_fourth_build.rst). Flat timing improves to -52.3 ps of setup and -40.0 ps of hold at FF, and the clock tree stays over its targets (690.9 ps insertion, 273.4 ps skew at SS). The 42 DRC markers of the third build lie inside the slices, at vias of the slice grid 37 nm from wire ends at the tag RAM's pins; the slice grid is fixed (commit 8e2b4cd) and a slice rebuild with it was still in its ECO when this was written. Every check that fails stands in `signoff/pending` with its figure.
 
@@ -19,17 +19,17 @@ The RTL is frozen at the RTL of commit 7bf555e (doc/plan.rst gives the reasons a
 | Hit latency | at most 12 cycles | 11 cycles | bench `+test=latency`, RTL, whole slice run (runs/signoff.rst) |
 | Headers per 1,000 cycles | 1,000 | 1,000 (999 with seeds 2 and 5) | bench `+test=workload +seed=1`, RTL, whole slice run |
 | BIST of 24 RAMs | at most 40,000 cycles | 5,139 cycles | bench `+test=bist`, RTL, whole slice run |
-| Slice setup slack, SS | not negative | ECO with buffered scan outputs: sign-off +7.0 ps, hold +1.6 ps, SIGNOFF PASS (met); after two ECO rounds before it: sign-off +11.3 ps, hold +1.5 ps at FF; third pass without ECO -40.0 ps, hold -11.1 ps; second pass -72.8 ps, first pass -267.2 ps | whole slice runs of the ECO with buffered scan outputs (commit f69ed37) and of the rebuild of commit 054836c before it (runs/signoff.rst) |
+| Slice setup slack, SS | not negative | rebuild with the grid's strap offset: sign-off +4.6 ps, hold +4.0 ps, SIGNOFF PASS (met); ECO with buffered scan outputs: sign-off +7.0 ps, hold +1.6 ps, SIGNOFF PASS; after two ECO rounds before it: sign-off +11.3 ps, hold +1.5 ps at FF; third pass without ECO -40.0 ps, hold -11.1 ps; second pass -72.8 ps, first pass -267.2 ps | whole slice runs of the rebuild of commit 8e2b4cd, of the ECO with buffered scan outputs (commit f69ed37) and of the rebuild of commit 054836c before it (runs/signoff.rst) |
 | Top setup slack, SS | not negative | fourth build after its ECO, the flow's report: -69.9 ps, hold -26.3 ps at FF; flat timing -52.3 ps, hold -40.0 ps at FF (missed; runs/nikau_rmc_fourth_build.rst); third build after its ECO: sign-off -130.4 ps, hold -30.7 ps at FF, shift-mode hold -109.4 ps (missed); second pass, first ECO: sign-off -48.6 ps, hold -13.9 ps at FF, shift-mode hold -101.5 ps (missed); second ECO, flat timing on the flow's parasitics: -109.3 ps, hold -15.1 ps at FF; before the ECO -75.0 ps, hold -36.2 ps; first pass -181.8 ps | top's sign-off of the third build after its ECO and whole run after the first ECO (runs/signoff.rst); runs/nikau_rmc_eco.rst |
 | Slice routing | no violation | second and third passes clean in 8 and 7 detailed-route iterations; sign-off's routing, DRC and LVS pass | runs/rmc_slice_second_pass.rst, runs/signoff.rst |
 | Top routing | no violation | first, second and third passes clean after seven iterations, the third's ECO route too; sign-off's routing check passes on the third build after its ECO (0 rule violations, no open or short; its third attempt, the first two ended by the out-of-memory killer) | runs/nikau_rmc_first_pass.rst, runs/nikau_rmc_second_pass.rst, runs/nikau_rmc_third_pass.rst, runs/signoff.rst |
 | Slice cells | planned 24,000, ceiling 48,000 | 46,357 (1.9 times the plan) | synthesis at commit 7bf555e, runs/rmc_slice_second_pass.rst |
 | Top cells | planned 16,000, ceiling 32,000 | 43,388 (missed: over the ceiling) | synthesis, `MISS_TRACKERS` 8 |
-| SLVT share | at most 25% | slice 12.4% (rebuild of commit 054836c after its ECO; 12.2% on the third pass), top 7.3% (fourth build), 7.2% (third build after its ECO; 8.2% on the second pass after its ECO) of the routed cells | `scripts/vt_mix.py` and the final stage's count |
-| Utilization | slice 54%, top 52% at the start | slice 54%, placed 56%, final 59% (rebuild of commit 054836c; 58% on the third pass); top 52%, placed and final 53% | floorplan and runs table |
+| SLVT share | at most 25% | slice 12.7% (rebuild of commit 8e2b4cd; 12.4% on the rebuild of commit 054836c after its ECO), top 7.3% (fourth build), 7.2% (third build after its ECO; 8.2% on the second pass after its ECO) of the routed cells | `scripts/vt_mix.py` and the final stage's count |
+| Utilization | slice 54%, top 52% at the start | slice 54%, placed 56%, final 59% (rebuilds of commits 054836c and 8e2b4cd; 58% on the third pass); top 52%, placed and final 53% | floorplan and runs table |
 | Scan chains | within 10% of each other | slice 2,476 each, top 2,307 to 2,308, all 23 chains 7.3% apart | `scripts/check_targets.py` on the third-pass slice and second-pass top |
 | Clock insertion and skew | 590 ps and 100 ps across both levels | fourth build, `scripts/clock_tree.tcl`: 690.9 ps and skew 273.4 ps at SS, skew 185.5 ps at FF over 55,809 clock pins (missed); third build after its ECO, the final stage's report: the top's registers 387.5 to 648.6 ps at SS, the slices' flops 461.1 to 568.1 ps by their views, skew 261.0 ps (missed; `scripts/clock_tree.tcl` not run on it); second pass after the ECO up to 647.6 ps, skew 243.5 ps (missed); before the ECO 378.4 to 613.2 ps, skew 234.8 ps; first pass 582 to 1,233 ps, skew 651 ps | `scripts/clock_tree.tcl` on each build (runs/signoff.rst) |
-| Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.516% on the signed-off rebuild (0.517% before), top 1.556% on the third build after its ECO (1.55% on the second pass, first pass 5.95%), sum 2.07% on VDD and 2.01% on VSS | whole runs of both levels, `scripts/ir_sum.py` (runs/signoff.rst) |
+| Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.629% on the rebuild of commit 8e2b4cd (0.516% on the rebuild before it), top 1.556% on the third build after its ECO (1.55% on the second pass, first pass 5.95%), sum 2.07% on VDD and 2.01% on VSS | whole runs of both levels, `scripts/ir_sum.py` (runs/signoff.rst) |
 | Line and branch coverage | 90% | 99.1% of lines (1,599 of 1,613), 98.7% of branches (601 of 609) | `signoff run --only coverage` in CI at commit a234056; 99.1% and 98.7% again at commits 054836c and 3130c9d (1,601 of 1,615 lines, 601 of 609 branches) |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (2 more proved equivalent), 19 of 20 | `signoff run --only mutants` in CI at commits a234056, 054836c and 3130c9d (28 of 30, 19 of 20) |
 
