@@ -93,6 +93,8 @@ nikau_rmc  eco        43,362   -139.7      -3,055.0     -236.0  0         n/m   
 nikau_rmc  final      43,362   -135.0      -2,862.4     -236.0  0         0      127,131 um2, 53%  nikau_rmc_third_pass.rst
 nikau_rmc  eco        43,362   -69.9       -1,033.9     -194.9  0         n/m    n/m               nikau_rmc_fourth_build.rst
 nikau_rmc  final      43,362   -69.9       -1,035.6     -194.9  0         0      127,122 um2, 53%  nikau_rmc_fourth_build.rst
+nikau_rmc  eco        43,362   -60.6       -1,215.9     -196.3  0         n/m    n/m               nikau_rmc_fifth_build.rst
+nikau_rmc  final      43,362   -60.7       -1,217.7     -196.3  0         0      127,169 um2, 53%  nikau_rmc_fifth_build.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the
@@ -150,3 +152,7 @@ corner's latency).
 The last six slice rows are its rebuild from the floorplan with the grid's M5 strap offset (commit 8e2b4cd):
 placement, tree, the routed database before the ECO, the routes of its two ECO rounds and its final stage, the last
 four from the flow's three-corner report. Its whole sign-off passed (runs/signoff.rst).
+
+The last two top rows are the fifth build: the third build's routed database, the views and GDS of the slice rebuilt
+with the grid's strap offset, and the ECO run again with the port register delay step (commit 400fa35) and the
+committed shift-mode constraints, from the flow's report with three corners loaded.
