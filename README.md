@@ -18,7 +18,7 @@ The top's misses, by class, on that build and on the two builds after it (runs/n
 | Hold, FF | -30.7 ps in sign-off, 263 endpoints (third build) | the east staging RAM's write data from its collar's observation flops |
 | Hold, shift | -109.4 ps at SS (third build) | the AXI4-Lite port registers, clocked about 150 ps after the mean through the divider's gate, against a minimum input delay of 0 |
 | Electrical | 28 pins over 320 ps at SS (third build); 23 in the flow's report (fifth build) | hold buffers (HB4xp67) and input buffers on long wires; the ECO's slew step runs before its hold sessions |
-| Clocks | port register skew 160.0 ps against 50 ps; insertion 690.9 ps against 590 ps and skew 273.4 ps against 100 ps across both levels (`scripts/clock_tree.tcl`, fourth build) | the clock port at the middle of the north edge of a 693 by 347 um die, an H-tree over the whole die, and gated sub-trees about 107 ps deeper than the ungated branches |
+| Clocks | port register skew 160.0 ps against 50 ps; insertion 690.9 ps against 590 ps and skew 273.4 ps against 100 ps across both levels (`scripts/clock_tree.tcl`, fourth build) | the clock port at the middle of the north edge of a 695 by 350 um die, an H-tree over the whole die, and gated sub-trees about 107 ps deeper than the ungated branches |
 | DRC | 42 `M4.S.2` markers inside the slices (third build) | the slice grid's VIA45 37 nm from M4 wire ends at the tag RAM's pins; fixed in the slice (commit 8e2b4cd), not yet judged at the top |
 | Antenna | not applicable | the kit has no antenna rules |
 | IR | passes: 1.556% at the top, 2.074% summed with the slice against 3% | |
