@@ -173,3 +173,32 @@ scripts, is older than theirs.
 
 The slice's own skew at SS, 106.6 ps, is wider than the earlier rebuild's 91.8 ps. The project's
 ``scripts/clock_tree.tcl`` judges skew from the top's ``clk`` port across both levels (at most 100 ps).
+
+Rebuild on a new machine
+------------------------
+
+The machine was replaced, and its build folder with the signed-off slice above. The slice was rebuilt from the
+committed files in an empty build folder, ``make THREADS=6 final-rmc_slice views-rmc_slice`` from a checkout of
+commit cd2d646 (the floorplan stage ran at 12 threads before the make was restarted at 6; synthesis and the floorplan
+do not depend on the thread count). Synthesis gave 46,357 cells again.
+
+- Placement and tree gave the figures of the rebuild above to the tenth of a ps: +38.7 ps, 14,750 um2 at 56%; tree
+  +25.3 ps, hold +6.3 ps, the clock at SS 264.2 to 346.0 ps.
+- The global route did not: +26.1 ps and hold +10.0 ps, where the rebuild above read +14.8 ps. The cause was not
+  traced. Detailed routing was clean after seven iterations (19,888, 2,860, 2,114, 40, 3, 3, 0), 25 minutes on 6
+  threads.
+- The routed database before the ECO, three corners extracted: setup -23.4 ps (12 endpoints, TNS -90.4 ps), hold -1.4
+  ps (2 endpoints), 98 slew violators, 1 capacitance violator, 15 clock pins over 55 ps at TT (worst 61.3 ps).
+- Round 1: 142 cells changed or added. After its route: setup +10.1 ps, hold +3.5 ps, no slew, capacitance or fanout
+  violator, no clock pin over 55 ps at TT.
+- Round 2 reported ``eco: setup met at 10.3 ps in round 2, no setup repair``; it changed 10 cells, its hold sessions
+  added one (fast, shift). After its route, which routes every net again on its guides: setup -2.9 ps on one endpoint
+  (stage C into data RAM 0's ``wd_in[109]``), hold +3.2 ps, no slew, capacitance or fanout violator, 2 clock pins
+  over 55 ps at TT (56.4 ps). The route alone took 13 ps from the one path.
+- Final stage: 15,506 um2 at 59%; LVT 28.7%, RVT 58.8%, SLVT 12.5%; the clock at SS reaching 9,909 sinks in 255.8 to
+  364.9 ps (skew 109.1 ps; 152.9 to 243.7 ps, skew 90.8 ps, at FF). The stream mended no short wire end (199 cells).
+
+Its whole sign-off failed on that one endpoint alone, by 2.9 ps (runs/signoff.rst). The second round's own repair
+left setup alone because it found it met, and the route that follows every round moved the path by more than the
+margin it had.
+
