@@ -604,7 +604,7 @@ The two columns take what the slice array leaves, (568 - 2 x 170 - 12) / 2 = 108
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out`` around the central channel
      - 42, M5
 
-Every top port is registered next to its pin. The AXI4-Lite wires cross the north slices on M7.
+Every top port is registered next to its pin. The AXI4-Lite wires cross the north slices on M7. On the west edge the receive, posting and DMA links follow each other from north to south, each bus in bit order, and ``rst_n`` sits between the receive and posting links, about 232 um from the south edge, nearest the AXI4-Lite handshake registers and the divider in the middle of the spine (runs/nikau_rmc_tree_stage.rst).
 
 Layers
 ~~~~~~

@@ -111,7 +111,9 @@ def place(design, block, core):
     ports = [p.getName() for p in block.getBTerms() if p.getSigType() not in ("POWER", "GROUND")]
     centre_x = (core[0] + core[2]) / 2
     die = (core[2] + core[0], core[3] + core[1])
-    west_pins = pick(ports, ["rx_", "post_", "rst_n", "dma_"])
+    # rst_n between the receive and posting links, nearest the registers and the divider in the middle of the spine:
+    # at the mouth of the spine its paths ran 540 um to the AXI4-Lite handshake registers
+    west_pins = pick(ports, ["rx_", "rst_n", "post_", "dma_"])
     edge(design, west_pins, "west", core[1] + 2, core[3] - 2, die, ["M4", "M6"])
     east_pins = pick(ports, ["m_axi_aw", "m_axi_w", "m_axi_b", "m_axi_ar", "m_axi_r"])
     edge(design, east_pins, "east", core[1] + 2, core[3] - 2, die, ["M4", "M6"])

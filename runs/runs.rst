@@ -58,6 +58,12 @@ rmc_slice  route      46,357   -28.8       -146.0       -1.4    0         n/m   
 rmc_slice  eco        46,357   -14.2       -14.2        +1.0    0         n/m    n/m               rmc_slice_eco.rst
 rmc_slice  eco        46,357   +4.6        0.0          +4.0    0         n/m    n/m               rmc_slice_eco.rst
 rmc_slice  final      46,357   +4.6        0.0          +4.0    0         0      15,501 um2, 59%   rmc_slice_eco.rst
+rmc_slice  placement  46,357   +38.7       0.0          n/m     n/m       n/m    14,750 um2, 56%   rmc_slice_eco.rst
+rmc_slice  tree       46,357   +25.3       0.0          +6.3    n/m       n/m    15,432 um2, 58%   rmc_slice_eco.rst
+rmc_slice  route      46,357   -23.4       -90.4        -1.4    0         n/m    n/m               rmc_slice_eco.rst
+rmc_slice  eco        46,357   +10.1       0.0          +3.5    0         n/m    n/m               rmc_slice_eco.rst
+rmc_slice  eco        46,357   -2.9        -2.9         +3.2    0         n/m    n/m               rmc_slice_eco.rst
+rmc_slice  final      46,357   -2.9        -2.9         +3.2    0         0      15,506 um2, 59%   rmc_slice_eco.rst
 nikau_rmc  synthesis  36,584                                                                        nikau_rmc_synthesis.rst
 nikau_rmc  synthesis  37,078                                                                        nikau_rmc_synthesis.rst
 nikau_rmc  placement  36,584   stopped     stopped      n/m     n/m       n/m    n/a               nikau_rmc_placement.rst
@@ -95,6 +101,15 @@ nikau_rmc  eco        43,362   -69.9       -1,033.9     -194.9  0         n/m   
 nikau_rmc  final      43,362   -69.9       -1,035.6     -194.9  0         0      127,122 um2, 53%  nikau_rmc_fourth_build.rst
 nikau_rmc  eco        43,362   -60.6       -1,215.9     -196.3  0         n/m    n/m               nikau_rmc_fifth_build.rst
 nikau_rmc  final      43,362   -60.7       -1,217.7     -196.3  0         0      127,169 um2, 53%  nikau_rmc_fifth_build.rst
+nikau_rmc  placement  43,362   -23.5       -23.5        n/m     n/m       n/m    125,480 um2, 53%  nikau_rmc_tree_stage.rst
+nikau_rmc  tree       43,362   -167.1      -3,422.3     -27.5   n/m       n/m    126,832 um2, 53%  nikau_rmc_tree_stage.rst
+nikau_rmc  placement  43,362   -62.5       -287.3       n/m     n/m       n/m    125,544 um2, 53%  nikau_rmc_tree_stage.rst
+nikau_rmc  tree       43,362   -188.1      -14,849.9    -86.5   n/m       n/m    126,856 um2, 53%  nikau_rmc_tree_stage.rst
+nikau_rmc  placement  43,362   -21.7       -40.8        n/m     n/m       n/m    125,516 um2, 53%  nikau_rmc_tree_stage.rst
+nikau_rmc  tree       43,362   -97.1       -2,451.3     -301.6  n/m       n/m    126,970 um2, 53%  nikau_rmc_tree_stage.rst
+nikau_rmc  route      43,362   -139.3      -7,336.6     -310.1  0         n/m    n/m               nikau_rmc_tree_stage.rst
+nikau_rmc  placement  43,362   -62.3       -82.6        n/m     n/m       n/m    125,491 um2, 53%  nikau_rmc_tree_stage.rst
+nikau_rmc  tree       43,362   -102.8      -2,517.6     -236.7  n/m       n/m    126,977 um2, 53%  nikau_rmc_tree_stage.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the
@@ -156,3 +171,12 @@ four from the flow's three-corner report. Its whole sign-off passed (runs/signof
 The last two top rows are the fifth build: the third build's routed database, the views and GDS of the slice rebuilt
 with the grid's strap offset, and the ECO run again with the port register delay step (commit 400fa35) and the
 committed shift-mode constraints, from the flow's report with three corners loaded.
+
+The last six slice rows are its rebuild from the committed files on a new machine (commit cd2d646): placement, tree,
+the routed database before the ECO, the routes of its two ECO rounds and its final stage, the last four from the
+flow's three-corner report. Its whole sign-off failed on one endpoint (runs/signoff.rst).
+
+The last nine top rows are the tree-stage runs of nikau_rmc_tree_stage.rst on the slice's tree-stage views: the
+baseline's placement and tree, then trials A, B (with its global route, stopped at the flow's setup gate) and C. Their
+tree rows are from the tree stage's summary after its hold step, in the flow mode with both corners loaded.
+
