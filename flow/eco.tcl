@@ -195,16 +195,15 @@ if {[info exists ::env(ECO_PORT_CLOCK_LEVELS)] && $level in $::env(ECO_PORT_CLOC
 
 # a later round that finds setup met leaves it to the hold sessions: in such a round the setup repair's first
 # threshold-voltage swap ended OpenROAD on signal 11 (GlobalRouter::addDirtyNet from dbInst::swapMaster) on two
-# rebuilds of the slice, the second time at +5.7 ps before the repair. a later round that finds setup missed met the
-# same crash in a third round of the slice at -2.9 ps, so later rounds repair by sizing alone
+# rebuilds of the slice, the second time at +5.7 ps before the repair. a third round of the slice that found setup
+# missed (-2.9 ps) ended the same way, at a threshold swap and, with those skipped, at a size move, so what the last
+# round leaves goes to the threshold step after the rounds (flow/eco_vt.tcl)
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set later_round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) > 1}]
-if {$later_round && $setup_before >= 0} {
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) > 1 && $setup_before >= 0} {
   puts "eco: setup met at [format %.1f $setup_before] ps in round $::env(ECO_ROUND), no setup repair"
 } else {
-  set threshold_swaps [expr {$later_round ? {-skip_vt_swap -skip_crit_vt_swap} : {}}]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -skip_gate_cloning -skip_last_gasp \
-    -skip_buffer_removal {*}$threshold_swaps
+    -skip_buffer_removal
 }
 
 # hold is repaired afterwards one corner and one mode a session (flow/eco_hold.tcl): with three corners here the

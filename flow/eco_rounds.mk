@@ -3,11 +3,13 @@
 # change of rounds redoes the eco stage alone. this file is read after the levels' settings and overrides their
 # ECO_ROUNDS.
 
-# the slice takes three rounds. the route that ends every round routes every net again, and on the rebuild of commit
-# cd2d646 the second round, which found setup met at +10.3 ps and left it alone, ended at -2.9 ps on one endpoint after
-# its route. a third round repairs what the second round's route took; a later round repairs setup by sizing alone,
-# since its threshold swaps ended OpenROAD on signal 11 (flow/eco.tcl)
-rmc_slice_ECO_ROUNDS := 3
+# the slice takes two rounds. a third round with a hold margin of 10 ps was tried, since an earlier rebuild's second
+# round had left hold at -3.1 ps; on the rebuild of commit 6d001bc the second round met setup (+11.3 ps) and hold
+# (+1.5 ps) with no slew violator, and the third round's setup repair ended OpenROAD on signal 11 (a threshold swap's
+# change of master called the global router's dirty-net hook, GlobalRouter::addDirtyNet), so it is left off. the
+# route that ends every round routes every net again: on the rebuild of commit cd2d646 the second round found setup
+# met at +10.3 ps and ended at -2.9 ps after its route, which the threshold step after the rounds repairs
+rmc_slice_ECO_ROUNDS := 2
 
 # the buffer that the eco's first round puts at an output port that meets a register or a gate (flow/eco.tcl): the
 # slice's four scan_out ports are joined to their chains' last flops by the stitch, after placement. a 4x buffer, as
@@ -20,3 +22,7 @@ export ECO_PORT_BUFFER := BUFx4f_ASAP7_75t_R
 export ECO_PORT_CLOCK_LEVELS := nikau_rmc
 export ECO_PORT_CLOCK_EARLY_PS := 30
 export ECO_PORT_CLOCK_CELL := BUFx4_ASAP7_75t_L
+
+# setup slack at the slow corner under which the threshold step after the rounds moves the cells of a path to a faster
+# flavour of the same footprint (flow/eco_vt.tcl), on the extracted wires and without routing again
+export ECO_VT_MARGIN_PS := 5

@@ -1,0 +1,73 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
+
+# setup endpoints still short after the last round: the cells on their worst paths take the same cell in a faster
+# threshold flavour (L to R, R to SL). the flavours share footprint and pins, so the routed wires stay as they are and
+# nothing is placed or routed again. repair_timing is not used here: on the routed database of a later round its
+# size and threshold moves ended OpenROAD on signal 11 (GlobalRouter::addDirtyNet from dbInst::swapMaster)
+load_eco_corners eco
+set reports $out/reports
+define_process_corner -ext_model_index 0 X
+extract_wires $out/eco_vt.spef
+set ::clock_tree_built 1
+read_constraints func
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $out/eco_vt.spef
+}
+
+proc faster_flavour {master} {
+  foreach {from to} {_ASAP7_75t_L _ASAP7_75t_R _ASAP7_75t_R _ASAP7_75t_SL} {
+    if {[string match *$from $master]} {
+      return [string range $master 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc barred {master} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc slack_line {when} {
+  return "$when: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+    [sta::endpoint_violation_count max] endpoints failing, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+}
+
+set margin $::env(ECO_VT_MARGIN_PS)
+set before [slack_line before]
+set changes {}
+for {set pass 0} {$pass < 20} {incr pass} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [get_cells -of_objects $pin]
+      set master [get_property $inst ref_name]
+      set faster [faster_flavour $master]
+      if {$faster eq "" || [barred $faster] || [catch {replace_cell $inst $faster}]} continue
+      lappend changes "[get_full_name $inst]: $master to $faster"
+      incr swapped
+      break
+    }
+  }
+  if {!$swapped} break
+}
+
+set channel [open $reports/eco_vt.txt w]
+puts $channel "setup paths under $margin ps at the slow corner, on the extracted wires"
+puts $channel $before
+puts $channel [slack_line after]
+puts $channel "[llength $changes] cells moved to a faster threshold flavour"
+foreach line $changes {
+  puts $channel $line
+}
+close $channel
+puts [exec cat $reports/eco_vt.txt]
+write_db $out/eco.odb
