@@ -123,7 +123,7 @@ $(1)_ROUTED = $$(if $$(filter ECO=1,$$($(1)_SETTINGS)),eco,route)
 
 $(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/route.odb FORCE
 	@$(stamp) $$@ $(BUILD)/$(1)/route.odb $$($(1)_SDC) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_TYPICAL_LIBS) \
-	  $$($(1)_MACRO_FAST_LIBS) $$($(1)_BLOCK_CONSTANTS) flow/eco.tcl flow/eco_hold.tcl flow/eco_place.tcl flow/eco_route.tcl flow/eco_round.sh flow/eco_vt.tcl \
+	  $$($(1)_MACRO_FAST_LIBS) $$($(1)_BLOCK_CONSTANTS) flow/eco.tcl flow/eco_hold.tcl flow/eco_place.tcl flow/eco_route.tcl flow/eco_round.sh flow/eco_vt.tcl flow/extract.tcl \
 	  flow/eco_common.tcl flow/load.tcl flow/checks.tcl \
 	  flow/asap7.mk flow/stages.mk flow/$(1).mk flow/eco_rounds.mk -- "$$($(1)_SETTINGS)"
 
@@ -137,6 +137,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/stamps/eco
 	    ECO_HOLD_SESSIONS="$$(or $$($(1)_ECO_HOLD_SESSIONS),$(ECO_HOLD_SESSIONS))" flow/eco_round.sh; \
 	  base=eco; \
 	done
+	$$($(1)_ENV) EXTRACT_STAGE=eco EXTRACT_SPEF=eco_vt.spef $(openroad) -exit flow/extract.tcl 2>&1 | tee $(BUILD)/$(1)/logs/eco_vt_extract.log
 	$$($(1)_ENV) $(openroad) -exit flow/eco_vt.tcl 2>&1 | tee $(BUILD)/$(1)/logs/eco_vt.log
 
 # fill, hand-off files, extracted timing at both corners, picture

@@ -4,11 +4,14 @@ source $::env(FLOW_DIR)/eco_common.tcl
 # setup endpoints still short after the last round: the cells on their worst paths take the same cell in a faster
 # threshold flavour (L to R, R to SL). the flavours share footprint and pins, so the routed wires stay as they are and
 # nothing is placed or routed again. repair_timing is not used here: on the routed database of a later round its
-# size and threshold moves ended OpenROAD on signal 11 (GlobalRouter::addDirtyNet from dbInst::swapMaster)
+# size and threshold moves ended OpenROAD on signal 11 (GlobalRouter::addDirtyNet from dbInst::swapMaster). the wires
+# are read from the extraction of a session of their own (flow/extract.tcl), since extracting here would drop the
+# detailed router's patches from the database that this step writes
 load_eco_corners eco
 set reports $out/reports
-define_process_corner -ext_model_index 0 X
-extract_wires $out/eco_vt.spef
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $out/eco_vt.spef
+}
 set ::clock_tree_built 1
 read_constraints func
 foreach corner {slow typical fast} {

@@ -45,6 +45,11 @@ early (``m_axi_arvalid`` at 378 ps, the AXI4-Lite registers at 394 ps), against 
 result merge's enables at about 81 183 um is 180 um of wire, and the gate of the DMA output registers came 96.2 ps
 short before its two delay cells.
 
+The placement (``runs/nikau_rmc_place3.png``, trial C's, whose floorplan is the one committed: flops blue, logic
+green, buffers orange, the slices and RAMs grey) packs the top's logic into the spine between the slice rows and
+leaves the west and east columns nearly empty, so the port paths cross 100 to 270 um of empty column between the
+edge pins and the logic that drives or reads them.
+
 Trials
 ------
 

@@ -202,3 +202,28 @@ Its whole sign-off failed on that one endpoint alone, by 2.9 ps (runs/signoff.rs
 left setup alone because it found it met, and the route that follows every round moved the path by more than the
 margin it had.
 
+A third round was run by hand from the second round's database with the same script and settings
+(``ECO_BASE=eco ECO_ROUND=3``). Its setup repair found 26 endpoints under the 10 ps margin and ended OpenROAD on
+signal 11 at its first threshold swap (``GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``, as in the two
+rebuilds before); run again with threshold swaps skipped, it ended the same way at a size move
+(``rsz::SizeUpMove::doMove``). Neither wrote a database.
+
+The ECO now ends with a threshold step (``flow/eco_vt.tcl``, commit 2fd7498): on the extracted wires, the cells of
+each setup path under 5 ps at SS take the same cell in a faster threshold flavour, whose footprint and pins are the
+same, so nothing is placed or routed again and no resizer move runs. On the second round's database:
+
+.. code-block:: text
+
+   setup paths under 5 ps at the slow corner, on the extracted wires
+   before: setup -2.9 ps, 1 endpoints failing, hold 3.2 ps
+   after: setup 9.3 ps, 0 endpoints failing, hold 3.2 ps
+   2 cells moved to a faster threshold flavour
+   _76632_: AO21x1_ASAP7_75t_R to AO21x1_ASAP7_75t_SL
+   place15124: BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R
+
+The final stage and the views were run again on it by hand with the committed scripts (the stage's commands, as
+``make`` runs them): setup +9.3 ps and hold +3.2 ps with three corners in one session, 15,506 um2 at 59%, LVT 28.7%,
+RVT 58.8%, SLVT 12.5% (6,673 cells), the clock as above, 199 cells streamed with no mend. Picture:
+rmc_slice_final_eco5.png. This build is the committed flow's result only if the first two rounds repeat: the ECO's
+stamp predates commit 2fd7498, so ``make`` would run the whole ECO again.
+

@@ -25,7 +25,7 @@ rmc_slice,exceptions,4
 rmc_slice,hold_slack_ns,0.003198
 rmc_slice,period_ns,1
 rmc_slice,power_mw,44.6252
-rmc_slice,setup_slack_ns,-0.002928
+rmc_slice,setup_slack_ns,0.009342
 rmc_slice,synth_cells,46352
 rmc_slice,timed_endpoints,62274
 rmc_slice,wire_length_um,536919

@@ -50,7 +50,7 @@ The RTL is frozen at the RTL of commit 7bf555e (doc/plan.rst gives the reasons a
 
     make check
 
-`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets, each of which is also shown refusing a bad input. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder `.ci/run` passed 19 of 19 steps at commit cd2d646 in 22 minutes with `CI_CORES=3`, on a new machine beside the slice's rebuild. At commit 400fa35 it failed 1 of 19 (the top's early sign-off refused a shift-mode input window of 1.0 to 4.0 ns, `sdc`, minimum at most 0); with the window taken back it passed at commit 6b6f037.
+`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets, each of which is also shown refusing a bad input. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder `.ci/run` passed 19 of 19 steps at commit cd2d646 in 22 minutes with `CI_CORES=3`, on a new machine beside the slice's rebuild, and again at commit 46c5e1b (the top's `rst_n` pin moved) in 21 minutes; the commits after it change the ECO stage, which CI does not run, and documents. At commit 400fa35 it failed 1 of 19 (the top's early sign-off refused a shift-mode input window of 1.0 to 4.0 ns, `sdc`, minimum at most 0); with the window taken back it passed at commit 6b6f037.
 
 Other targets:
 
@@ -87,16 +87,16 @@ Other targets:
 
 ## Open items and known weaknesses
 
-- Top clock tree. The specification caps insertion at 590 ps from the `clk` port to every flop and RAM clock pin, with 100 ps of skew across both levels. The plan's estimate of 250 ps at the top does not hold on this die: the port sits at the middle of the north edge, about 190 ps reach the builder's root at the die's middle, an H-tree of five levels spans the whole die, and the registers behind clock gates come one gated sub-tree (about 107 ps) after the ungated ones. Four tree trials (latency balancing, larger buffers, gated branches moved up the tree, a stem from the port) and five builds have missed both figures; the best is the fifth build's 395.3 to 647.2 ps on the top's registers at SS (runs/nikau_rmc_clock_trials.rst, runs/nikau_rmc_fifth_build.rst). The plan's own trunk, down the central channel with local trees at taps, has not been tried.
+- Top clock tree. The specification caps insertion at 590 ps from the `clk` port to every flop and RAM clock pin, with 100 ps of skew across both levels. The plan's estimate of 250 ps at the top does not hold on this die: the port sits at the middle of the north edge, about 190 ps reach the builder's root at the die's middle, an H-tree of five levels spans the whole die, and the registers behind clock gates come one gated sub-tree (about 107 ps) after the ungated ones. Four tree trials (latency balancing, larger buffers, gated branches moved up the tree, a stem from the port) and five builds have missed both figures; the best is the fifth build's 395.3 to 647.2 ps on the top's registers at SS (runs/nikau_rmc_clock_trials.rst, runs/nikau_rmc_fifth_build.rst). On the committed flow from the floorplan (early slice views) the tree stage reaches 389.9 to 639.7 ps with 249.8 ps of skew; a step that fed late clock gates from earlier tree nets put the registers of 9 gates on the mean on one placement but left insertion and skew where they were in two flow runs, and was not kept (runs/nikau_rmc_tree_stage.rst). The plan's own trunk, down the central channel with local trees at taps, has not been tried.
 - Port register skew. Sign-off holds every port register within 50 ps of the clock's mean. The ECO delays the port registers that come early (297 registers to none with 104 cells on the fifth build), but 567 come more than 30 ps late, behind clock gates with deep sub-trees. The latest are the DMA output registers: the tree stage puts two delay cells in front of their gate, since its enable depends on `dma_ready` in the same cycle and misses setup by 59.1 ps even with them. The AXI4 write data gates have no enable slack either; the address gates and the posting gate have about 0.5 ns and could hang higher in the tree, which no build has done.
 - ECO order. The ECO's slew step runs before its hold sessions, so nothing repairs the slew that hold buffers make (23 violators in the fifth build's flow report, among them HB4xp67 strings on the AXI4-Lite inputs). A session in shift mode cannot see functional setup, so endpoints within 250 ps of functional setup at SS keep their shift-mode hold misses, and on the third build the fast-corner shift session still took the posting-link inputs' functional setup to -130.4 ps.
-- `rst_n` enters at the west edge and resets the handshake registers of every port at the first edge, so that no port accepts a transfer while the logic behind it is in reset; the paths to the AXI4-Lite and AXI4 handshake registers, up to about 680 um away, miss setup by up to 60.6 ps (fifth build). A registered copy would change the reset behaviour that the specification and the bench require, so it is not applied.
+- `rst_n` enters at the west edge and resets the handshake registers of every port at the first edge, so that no port accepts a transfer while the logic behind it is in reset. At the mouth of the spine its paths to the AXI4-Lite handshake registers ran about 540 um and missed setup by up to 60.6 ps (fifth build). The pin now sits between the receive and posting links (commit 46c5e1b), which took the tree stage's setup from -167.1 ps to about -100 ps in two trials on early slice views (runs/nikau_rmc_tree_stage.rst); `rst_n` to `rx_ready`, whose conditions are combined in the spine, stays the worst path. A registered copy would change the reset behaviour that the specification and the bench require, so it is not applied. No routed top has this pin yet.
 - The top's fourth and fifth builds were made by hand on the third build's routed database (the ECO and final stages run with the committed scripts, with the re-signed slice's views and GDS), so `make` would rebuild the top from its floorplan. `make signoff` has not been run as one command; each level's stages and checks have been run one at a time.
 - The slices' `scan_out` pins reach the top's `scan_out[15:0]` without a register, and the chains are stitched by location without lockup latches.
 - Both levels are far above the planned cell counts: the slice has 46,357 cells at the smallest tracker count (8), against 24,000 planned, and the top 43,362, with the dispatch queues of 12 that the throughput needs, against a ceiling of 32,000.
 - Memory: the top's whole `signoff run` grows to about 19 GB, an ECO route of the top to 14 GB, and one tile of sign-off's router checker to about 11 GB. Beside such a run, give other jobs the out-of-memory killer's first choice (`/proc/PID/oom_score_adj` 1000).
 - Sign-off's `rtl` check at the top reports as different the registers that only register a slice output, so it does not give the hardened slices' outputs the same free value on both sides; its row in `signoff/pending` starts with `tool:`. The top's final netlist is proved equal to its synthesized netlist by sign-off's `equiv`, and `scripts/rtl_equiv.sh` compares the synthesized netlist with the RTL, the slices black boxes on both sides.
-- OpenROAD's setup repair ends on signal 11 in `GlobalRouter::addDirtyNet` at a threshold swap in a later ECO round of the slice (twice, once in a third round and once in a second). A later round that finds setup met now leaves setup to the hold sessions (`flow/eco.tcl`); a later round that starts with setup missed would still meet the crash.
+- OpenROAD's setup repair ends on signal 11 in `GlobalRouter::addDirtyNet`, called from `dbInst::swapMaster`, in a later ECO round of the slice: three times at a threshold swap and once, with threshold swaps skipped, at a size move (the third round of the rebuild on a new machine). A later round that finds setup met leaves setup to the hold sessions, and what the last round leaves goes to a threshold step that changes no footprint and routes nothing again (`flow/eco_vt.tcl`, commit 2fd7498). A path that a faster flavour cannot close would need a round that the crash stops.
 - The workload reaches 1,000 headers per 1,000 cycles with seed 1, and 999 with seeds 2 and 5, where bursts to one slice fill its dispatch queue (runs/bench_throughput.rst).
 - Surviving mutants of the top's draw: a collar observation flop, seen only in scan mode, and the header RAM's read enable, which changes no result (tb/README.rst). With the RTL of commit 7bf555e the draw changed, and a third survives: the clock of one result queue entry's clock gate inverted (`rmc_clock_gate.sv` line 8, at `u_result_merge.g_queue[3].u_queue.g_entry[5]`), which no test at the ports can see without cell delays: a queue entry is never written in the cycle in which it is read, so taking the record half a cycle early changes no result (tb/README.rst). The bench now checks that the records of one set leave in posting order and holds the DMA link while refusals wait, and the mutant still survives. At the slice's own draw four survive: a BIST clear compare in a collar, a stuck key match in the trackers, and two constant bits of the trackers' credit and error memories. The BIST run now has a second faulty run on a bit that March C- reads as one just before a write, which fails on a hand-made copy of the inverted clear compare (seeds 3 and 20 to 23); the two constant bits cannot be seen at the ports (tb/README.rst). Three control mutants of the slice's draw survive as well (the slice's whole run of this session): a tracker's error event match stuck at 1 (`rmc_slice_trackers.sv` line 386), the stage C error inverted in the release of a base segment (`rmc_slice_match.sv` line 510), and `clear_q` stuck at 0 in `stat_clearing` (`rmc_slice.sv` line 574). The mutant limits pass. The bench now has tests that fail on hand-made copies of the stuck key match and of the inverted stage C error (a read error on the second of two segments in the AXI4 error run, and timed hits beside a spill and during a refill in the overflow run); a sign-off draw has not yet confirmed them. The tracker's error event match and `clear_q` cannot be seen at the ports (tb/README.rst gives the reasons), and a sign-off draw has not yet confirmed the test of the collar's clear compare.
 - No run reaches the slice's append path for a posting that finds a free way beside a full overflow list (`rmc_slice_match.sv` lines 465 to 492 and the append completion at lines 506 and 511 are not covered, CI run at commit a234056); it may be unreachable, which has not been shown.
