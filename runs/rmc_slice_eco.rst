@@ -227,3 +227,7 @@ RVT 58.8%, SLVT 12.5% (6,673 cells), the clock as above, 199 cells streamed with
 rmc_slice_final_eco5.png. This build is the committed flow's result only if the first two rounds repeat: the ECO's
 stamp predates commit 2fd7498, so ``make`` would run the whole ECO again.
 
+The step's first version extracted the wires in the session that wrote the database, which dropped the detailed
+router's patches, and sign-off failed routing and DRC on it. With the extraction in a session of its own (commit
+bb195e0) the step, run again from the second round's database, moved the same two cells, and the slice's whole
+sign-off passed (SIGNOFF PASS, 27 checks, setup +9.3 ps, hold +3.2 ps, runs/signoff.rst).

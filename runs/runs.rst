@@ -64,6 +64,7 @@ rmc_slice  route      46,357   -23.4       -90.4        -1.4    0         n/m   
 rmc_slice  eco        46,357   +10.1       0.0          +3.5    0         n/m    n/m               rmc_slice_eco.rst
 rmc_slice  eco        46,357   -2.9        -2.9         +3.2    0         n/m    n/m               rmc_slice_eco.rst
 rmc_slice  final      46,357   -2.9        -2.9         +3.2    0         0      15,506 um2, 59%   rmc_slice_eco.rst
+rmc_slice  final      46,357   +9.3        0.0          +3.2    0         0      15,506 um2, 59%   rmc_slice_eco.rst
 nikau_rmc  synthesis  36,584                                                                        nikau_rmc_synthesis.rst
 nikau_rmc  synthesis  37,078                                                                        nikau_rmc_synthesis.rst
 nikau_rmc  placement  36,584   stopped     stopped      n/m     n/m       n/m    n/a               nikau_rmc_placement.rst
@@ -172,9 +173,10 @@ The last two top rows are the fifth build: the third build's routed database, th
 with the grid's strap offset, and the ECO run again with the port register delay step (commit 400fa35) and the
 committed shift-mode constraints, from the flow's report with three corners loaded.
 
-The last six slice rows are its rebuild from the committed files on a new machine (commit cd2d646): placement, tree,
-the routed database before the ECO, the routes of its two ECO rounds and its final stage, the last four from the
-flow's three-corner report. Its whole sign-off failed on one endpoint (runs/signoff.rst).
+The last seven slice rows are its rebuild from the committed files on a new machine (commit cd2d646): placement, tree,
+the routed database before the ECO, the routes of its two ECO rounds, its final stage, and the final stage again after
+the ECO's threshold step (commit bb195e0), the last five from the flow's three-corner report. Its whole sign-off
+failed on one endpoint before the step and passed after it (runs/signoff.rst).
 
 The last nine top rows are the tree-stage runs of nikau_rmc_tree_stage.rst on the slice's tree-stage views: the
 baseline's placement and tree, then trials A, B (with its global route, stopped at the flow's setup gate) and C. Their

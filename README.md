@@ -8,7 +8,7 @@ The picture is the routed top of its fifth build (runs/nikau_rmc_fifth_build.rst
 
 ## Status
 
-The design is **not signed off**. The slice `rmc_slice` is signed off: its whole `signoff run` ends SIGNOFF PASS with 27 checks passed, on its rebuild with the grid's M5 strap offset (commit 8e2b4cd; setup +4.6 ps at SS, hold +4.0 ps at FF, IR drop 0.629%), and before that on its rebuild with buffered scan outputs (runs/signoff.rst). The top `nikau_rmc` is not. Its last judgement by `signoff run` is of its third build, in two runs that together make every check (runs/signoff.rst): 21 checks pass, among them LVS, equivalence, the 24 gate-level runs, IR drop (1.556% against 2%) and the router's checker; open are slack, clocks, electrical, DRC, levels and the `rtl` check's `tool:` row.
+The design is **not signed off**. The slice `rmc_slice` is signed off: rebuilt from the committed files on a new machine, with the ECO's threshold step (commit bb195e0), its whole `signoff run` ends SIGNOFF PASS with 27 checks passed (setup +9.3 ps at SS, hold +3.2 ps at FF, IR drop 0.632%, runs/signoff.rst). Without the step it failed on one endpoint by 2.9 ps, which the second ECO round's route had taken; a third round's setup repair crashes OpenROAD. Earlier slices were signed off as well, on machines since replaced. The top `nikau_rmc` is not. Its last judgement by `signoff run` is of its third build, in two runs that together make every check (runs/signoff.rst): 21 checks pass, among them LVS, equivalence, the 24 gate-level runs, IR drop (1.556% against 2%) and the router's checker; open are slack, clocks, electrical, DRC, levels and the `rtl` check's `tool:` row.
 
 The top's misses, by class, on that build and on the two builds after it (runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst):
 
@@ -32,17 +32,17 @@ The RTL is frozen at the RTL of commit 7bf555e (doc/plan.rst gives the reasons a
 | Hit latency | at most 12 cycles | 11 cycles | bench `+test=latency`, RTL, whole slice run (runs/signoff.rst) |
 | Headers per 1,000 cycles | 1,000 | 1,000 (999 with seeds 2 and 5) | bench `+test=workload +seed=1`, RTL, whole slice run |
 | BIST of 24 RAMs | at most 40,000 cycles | 5,139 cycles | bench `+test=bist`, RTL, whole slice run |
-| Slice setup slack, SS | not negative | +4.6 ps, hold +4.0 ps at FF, SIGNOFF PASS (met); before the post-route ECO -40.0 ps, first pass -267.2 ps | whole slice run of the rebuild of commit 8e2b4cd (runs/signoff.rst) |
+| Slice setup slack, SS | not negative | +9.3 ps, hold +3.2 ps at FF, SIGNOFF PASS (met); -2.9 ps before the ECO's threshold step; earlier rebuilds +4.6 and +7.0 ps, signed off; first pass -267.2 ps | whole slice runs of the rebuild on a new machine (commit bb195e0) and of earlier rebuilds (runs/signoff.rst) |
 | Top setup slack, SS | not negative | third build: sign-off -130.4 ps, hold -30.7 ps at FF, shift-mode hold -109.4 ps (missed); fifth build, the flow's report after its ECO: -60.6 ps (missed) | runs/signoff.rst, runs/nikau_rmc_fifth_build.rst |
 | Slice routing | no violation | second and third passes clean in 8 and 7 detailed-route iterations; sign-off's routing, DRC and LVS pass | runs/rmc_slice_second_pass.rst, runs/signoff.rst |
 | Top routing | no violation | every build clean after detailed routing and after its ECO route; sign-off's routing check passes on the third build (0 rule violations, no open or short) | runs/nikau_rmc_third_pass.rst, runs/signoff.rst |
 | Slice cells | planned 24,000, ceiling 48,000 | 46,357 (1.9 times the plan) | synthesis at commit 7bf555e, runs/rmc_slice_second_pass.rst |
 | Top cells | planned 16,000, ceiling 32,000 | 43,362 (missed: over the ceiling) | synthesis at commit 7bf555e and later, `MISS_TRACKERS` 8 |
-| SLVT share | at most 25% | slice 12.7% of 53,133 cells (rebuild of commit 8e2b4cd), top 7.2% of 62,626 (fifth build) | `flow/vt_mix.py` at the final stage |
+| SLVT share | at most 25% | slice 12.5% of 53,182 cells (rebuild on a new machine), top 7.2% of 62,626 (fifth build) | `flow/vt_mix.py` at the final stage |
 | Utilization | slice 54%, top 52% at the start | slice 54%, placed 56%, final 59% (rebuilds of commits 054836c and 8e2b4cd; 58% on the third pass); top 52%, placed and final 53% | floorplan and runs table |
 | Scan chains | within 10% of each other | slice 2,476 each, top 2,307 to 2,308, all 23 chains 7.3% apart | `scripts/check_targets.py` on the third-pass slice and second-pass top |
 | Clock insertion and skew | 590 ps and 100 ps across both levels | fourth build, `scripts/clock_tree.tcl`: 690.9 ps and skew 273.4 ps at SS over 55,809 clock pins (missed); fifth build, the final stage's report: the top's registers 395.3 to 647.2 ps at SS, skew 251.9 ps with the slices' flops by their views (missed) | runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst |
-| Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.629% (rebuild of commit 8e2b4cd), top 1.556% on VDD and 1.501% on VSS (third build); `scripts/ir_sum.py` on the third build's run and the slice's run before the rebuild: 2.074% and 2.015% | whole runs of both levels (runs/signoff.rst) |
+| Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.632% (rebuild on a new machine), top 1.556% on VDD and 1.501% on VSS (third build); `scripts/ir_sum.py` on the third build's run and the slice's run of commit 054836c: 2.074% and 2.015% | whole runs of both levels (runs/signoff.rst) |
 | Line and branch coverage | 90% | 99.1% of lines (1,599 of 1,613), 98.7% of branches (601 of 609) | `signoff run --only coverage` in CI at commit a234056; 99.1% and 98.7% again at commits 054836c and 3130c9d (1,601 of 1,615 lines, 601 of 609 branches) |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (2 more proved equivalent), 19 of 20 | `signoff run --only mutants` in CI at commits a234056, 054836c and 3130c9d (28 of 30, 19 of 20) |
 
