@@ -91,7 +91,8 @@ Other targets:
 - Port register skew. Sign-off holds every port register within 50 ps of the clock's mean. The ECO delays the port registers that come early (297 registers to none with 104 cells on the fifth build), but 567 come more than 30 ps late, behind clock gates with deep sub-trees. The latest are the DMA output registers: the tree stage puts two delay cells in front of their gate, since its enable depends on `dma_ready` in the same cycle and misses setup by 59.1 ps even with them. The AXI4 write data gates have no enable slack either; the address gates and the posting gate have about 0.5 ns and could hang higher in the tree, which no build has done.
 - ECO order. The ECO's slew step runs before its hold sessions, so nothing repairs the slew that hold buffers make (23 violators in the fifth build's flow report, among them HB4xp67 strings on the AXI4-Lite inputs). A session in shift mode cannot see functional setup, so endpoints within 250 ps of functional setup at SS keep their shift-mode hold misses, and on the third build the fast-corner shift session still took the posting-link inputs' functional setup to -130.4 ps.
 - `rst_n` enters at the west edge and resets the handshake registers of every port at the first edge, so that no port accepts a transfer while the logic behind it is in reset. At the mouth of the spine its paths to the AXI4-Lite handshake registers ran about 540 um and missed setup by up to 60.6 ps (fifth build). The pin now sits between the receive and posting links (commit 46c5e1b), which took the tree stage's setup from -167.1 ps to about -100 ps in two trials on early slice views (runs/nikau_rmc_tree_stage.rst); `rst_n` to `rx_ready`, whose conditions are combined in the spine, stays the worst path. A registered copy would change the reset behaviour that the specification and the bench require, so it is not applied. No routed top has this pin yet.
-- The top's fourth and fifth builds were made by hand on the third build's routed database (the ECO and final stages run with the committed scripts, with the re-signed slice's views and GDS), so `make` would rebuild the top from its floorplan. `make signoff` has not been run as one command; each level's stages and checks have been run one at a time.
+- The top's fourth and fifth builds were made by hand on the third build's routed database (the ECO and final stages run with the committed scripts, with the re-signed slice's views and GDS), and all three were lost with their machine, so no top build stands. `make signoff` has not been run as one command; each level's stages and checks have been run one at a time.
+- The slice's routed result does not repeat from one machine to the next at a fixed thread count: its rebuild on a new machine gave the earlier rebuild's placement and tree figures exactly, but +26.1 ps after the global route where the earlier one read +14.8 ps, and -2.9 ps after its ECO rounds where the earlier one read +4.6 ps (runs/rmc_slice_eco.rst). The cause was not traced. The slice build that is signed off now had its ECO's threshold step run by hand after the committed rounds, so its ECO stamp predates the step's commit and `make` would run the ECO again.
 - The slices' `scan_out` pins reach the top's `scan_out[15:0]` without a register, and the chains are stitched by location without lockup latches.
 - Both levels are far above the planned cell counts: the slice has 46,357 cells at the smallest tracker count (8), against 24,000 planned, and the top 43,362, with the dispatch queues of 12 that the throughput needs, against a ceiling of 32,000.
 - Memory: the top's whole `signoff run` grows to about 19 GB, an ECO route of the top to 14 GB, and one tile of sign-off's router checker to about 11 GB. Beside such a run, give other jobs the out-of-memory killer's first choice (`/proc/PID/oom_score_adj` 1000).
