@@ -113,3 +113,33 @@ did what it was built for on one placement, but in the flow the latest registers
 delay cells for enables that miss setup (22 to 30 gates), so it leaves insertion and skew where they were; it is not
 kept. No change here brings the top's clock within 590 ps or 100 ps of skew; the tree-stage figures remain those of
 the baseline (389.9 to 639.7 ps at SS, skew 249.8 ps).
+
+On the signed-off slice's final views
+-------------------------------------
+
+Once the slice was signed off (runs/signoff.rst), the top was placed and given its tree on that slice's final views
+with the committed flow of commit 7f54ce1 (``rst_n`` moved, no gate feed), by hand with the stages' commands at 8
+threads, since ``make`` would first have run the slice's ECO again (its stamp predates the threshold step). The
+picture is runs/nikau_rmc_place4.png.
+
+.. code-block:: text
+
+   placement    wns -54.5 ps, tns -109.9 ps, 125,518 um2, 53%
+   tree stage   wns -140.9 ps, tns -2,149.8 ps, hold -237.5 ps (73 hold buffers)
+   clock slow   16,061 sinks, insertion 415.3 to 677.1 ps, skew 261.7 ps; slices' flops 485.7 to 603.0 ps
+   clock fast   insertion 276.5 to 448.0 ps, skew 171.5 ps
+   gates        13 gates delayed with 26 cells
+
+   -140.9 rst_n rx_ready$_SDFF_PN0_
+   -130.3 rst_n post_ready$_SDFF_PN0_
+    -97.5 u_slice0 scan_out[2]
+    -85.2 rst_n m_axi_arvalid$_SDFF_PN0_
+    -84.8 rst_n m_axi_awvalid$_SDFF_PN0_
+    -69.3 rst_n u_registers.awready_sampled$_SDFF_PP0_
+
+On these views the move gained less than in trials B and C: setup went from the baseline's -167.1 ps to -140.9 ps,
+and ``rst_n`` still starts five of the six worst paths, now to the receive and posting links' ready registers and the
+AXI4 valid registers at the east edge, which the move took further away. The hold figure is again the two-corner
+session's ``lite_clk`` crossing into the AXI4-Lite registers. The tree is 26 to 37 ps later than the baseline's at
+both ends. The ``rst_n`` paths need the handshake registers' reset at the register, not only a nearer pin; the move
+stays committed, with this run as its latest figure. The top was not routed in this session.

@@ -111,6 +111,8 @@ nikau_rmc  tree       43,362   -97.1       -2,451.3     -301.6  n/m       n/m   
 nikau_rmc  route      43,362   -139.3      -7,336.6     -310.1  0         n/m    n/m               nikau_rmc_tree_stage.rst
 nikau_rmc  placement  43,362   -62.3       -82.6        n/m     n/m       n/m    125,491 um2, 53%  nikau_rmc_tree_stage.rst
 nikau_rmc  tree       43,362   -102.8      -2,517.6     -236.7  n/m       n/m    126,977 um2, 53%  nikau_rmc_tree_stage.rst
+nikau_rmc  placement  43,362   -54.5       -109.9       n/m     n/m       n/m    125,518 um2, 53%  nikau_rmc_tree_stage.rst
+nikau_rmc  tree       43,362   -140.9      -2,149.8     -237.5  n/m       n/m    126,946 um2, 53%  nikau_rmc_tree_stage.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the
@@ -181,4 +183,7 @@ failed on one endpoint before the step and passed after it (runs/signoff.rst).
 The last nine top rows are the tree-stage runs of nikau_rmc_tree_stage.rst on the slice's tree-stage views: the
 baseline's placement and tree, then trials A, B (with its global route, stopped at the flow's setup gate) and C. Their
 tree rows are from the tree stage's summary after its hold step, in the flow mode with both corners loaded.
+
+The last two top rows are the top's placement and tree on the signed-off slice's final views with the committed flow
+of commit 7f54ce1 (nikau_rmc_tree_stage.rst).
 
