@@ -1,0 +1,54 @@
+Top sixth build: routed on the signed-off slice, with and without the ECO
+=========================================================================
+
+The top's placement and tree on the signed-off slice's final views (runs/nikau_rmc_tree_stage.rst, ``rst_n``
+between the receive and posting links, commit 46c5e1b) were routed with the committed flow. The stages were run by
+hand with make's level settings (``make run-nikau_rmc THREADS=12 ROUTED=... CMD='openroad ... flow/STAGE.tcl'``),
+since the signed-off slice's ECO stamp predates the ECO's threshold step and ``make`` would run the slice's ECO
+again before the top. The checkout was commit d9f3a2d, whose flow files are those of the build.
+
+Routing
+-------
+
+``flow/global_route.tcl`` at 12 threads, 4 minutes 34 seconds: no overflow on any layer (M2 12.4%, M3 9.8%, M4
+10.6% of resources), 993,655 um of wire on 61,479 nets. Setup at SS after global route, with the flow's estimates:
+-167.0 ps (TNS -6,558 ps), worst ``u_slice0``'s ``scan_out[2]`` to the top's ``scan_out[2]``, then ``rst_n`` into
+``rx_ready`` (-159.4 ps), ``post_ready`` (-151.5 ps), ``m_axi_awvalid`` and ``m_axi_arvalid`` (-140.5 and -140.3 ps),
+and the list fetch's write count into a clone of its high gate (-122.7 ps). The flow's gate of 30 ps before detailed
+routing was waived with ``ROUTE_SETUP_WAIVED=1`` for this pass, which is to be judged whole.
+
+``flow/detail_route.tcl`` at 12 threads, 19 minutes (16 minutes 27 seconds in the router): clean after seven
+iterations (17,190, 1,965, 996, 43, 6, 6 and 0 violations), no antenna violation, 870,387 um of wire.
+
+Final stage without the ECO
+---------------------------
+
+``flow/final.tcl`` and the final stage's reports on ``route.odb`` (``ROUTED=route``), 8 threads, 20 minutes. The
+flow's summary on the extracted wires, with both corners loaded (``reports/final_summary.txt``):
+
+.. code-block:: text
+
+   wns -46.7 ps
+   tns -1543.3 ps
+   hold -221.9 ps
+   hold tns -6605.7 ps
+   clock slow: 16061 sinks, insertion 375.6 to 639.5 ps, skew 263.9 ps
+   clock slow: 4 block clock pins at 244.1 to 244.8 ps, their flops at 451.6 to 569.2 ps by the views; both levels 375.6 to 639.5 ps, skew 263.9 ps
+   clock fast: 16061 sinks, insertion 257.6 to 429.6 ps, skew 172.0 ps
+   clock fast: 4 block clock pins at 155.3 to 155.7 ps, their flops at 288.8 to 385.1 ps by the views; both levels 257.6 to 429.6 ps, skew 172.0 ps
+   Design area 126946 um^2 53% utilization.
+
+On the extracted wires setup is 120 ps better than the global route's estimate: 21 endpoints fail, the worst
+``rst_n`` into ``rx_ready`` (-46.7 ps) and ``post_ready`` (-37.0 ps), and the AXI4-Lite ``request_write`` register
+into the ``base`` registers (-38.8 ps and seven more within 10 ps of it). The listed hold misses are the east staging
+collar's observation flop into ``mrsp_data[255]`` (-37.3 ps) and the posting-link inputs into ``g_dispatch[0]``'s
+``posting_data`` (-33.6 ps); the summary's -221.9 ps is the flow's two-corner session, in which a divided clock gets
+the slow latency up to its divider at the fast corner too (the ``lite_clk`` registers). The electrical report lists
+239 violations at the corners loaded, the worst the input buffers of the east edge (``input587/A`` 625.9 ps of slew
+against 320 ps). Cells: 60,779 standard cells, 7.3% SLVT (``reports/final_vt.txt``). Picture:
+runs/nikau_rmc_final6.png.
+
+The slow input pins are the AXI4-Lite write data inputs (``s_axil_wdata[0]`` to ``[31]``), whose pins sit at the
+north edge in the channel between ``u_slice0`` and ``u_slice1`` (x about 356 to 364 um): their input buffers were
+placed in the spine, about 146 um below the pins (``input587`` at 360.5, 202.5 um for the pin at 359.9, 349.1 um,
+read from ``route.odb``), so the port's driving cell drives the whole channel wire.
