@@ -52,3 +52,55 @@ The slow input pins are the AXI4-Lite write data inputs (``s_axil_wdata[0]`` to 
 north edge in the channel between ``u_slice0`` and ``u_slice1`` (x about 356 to 364 um): their input buffers were
 placed in the spine, about 146 um below the pins (``input587`` at 360.5, 202.5 um for the pin at 359.9, 349.1 um,
 read from ``route.odb``), so the port's driving cell drives the whole channel wire.
+
+The ECO
+-------
+
+A copy of the routed build folder was taken through one ECO round, the ECO's threshold step and the final stage, as
+the ECO stage's recipe runs them (``flow/eco_round.sh`` with ``ECO_BASE=route ECO_ROUND=1 ECO_HOLD_MARGIN_PS=3`` and
+the hold sessions of ``flow/stages.mk``, then ``flow/extract.tcl`` and ``flow/eco_vt.tcl``), at 5 threads beside the
+whole sign-off of the build without it, from a checkout of commit d9f3a2d. It took 1 hour 15 minutes to
+``eco.odb``.
+
+On the extracted wires at the start (three corners loaded): setup -46.7 ps on 79 endpoints, 239 slew violators, 68
+clock pins over 55 ps at TT. The electrical steps grew 122 drivers and split 46 long nets with a buffer (among them
+the AXI4-Lite write data wires above). The port register step put 113 BUFx4 (L) delay cells in front of the clock
+pins of 315 port registers that came more than 30 ps ahead of the register mean (546.2 ps at SS), leaving none early;
+134 port registers stay more than 30 ps late (518.3 to 660.4 ps at SS in all). The setup repair began at -92.7 ps
+(``dma_data[4]``, after the delay cells) and ended at -26.9 ps on ``rx_ready`` (100 cells resized, 63 of them to a
+faster threshold flavour, 22 pin swaps). The hold sessions:
+
+.. code-block:: text
+
+   session              before                                   after
+   slow+fast, func      -61.9 ps, 1,598 failing, setup -5.6 ps    -7.8 ps, 4 failing, 1,944 cells
+   slow+typical, func   -4.5 ps, 3 failing                        -4.5 ps, 3 failing, 0 cells
+   fast, lite           -28.0 ps, 14 failing                      +3.1 ps, 23 cells
+   typical, lite        +11.7 ps                                  no change
+   fast, shift          -168.8 ps, 255 failing                    +3.0 ps, 410 cells
+   typical, shift       +6.6 ps                                   no change
+   slow, shift          +9.2 ps                                   no change
+
+The ECO route routed every net again: clean after five iterations (18,283, 1,888, 973, 24 and 0 violations), 39
+minutes 34 seconds at 5 threads. The flow's summary on its extracted wires (``reports/eco_after_summary.txt``):
+setup +2.8 ps with no endpoint failing, hold -178.0 ps on 281 endpoints (the two-corner session), 32 slew violators,
+no capacitance or fanout violator, 32 clock pins over 55 ps at TT (worst 130.4 ps). The threshold step moved three
+cells (``input4`` R to SL, ``rebuffer24969`` L to SL) and took setup to +5.6 ps.
+
+The final stage on ``eco.odb`` (``ROUTED=eco``, 5 threads, 21 minutes), the flow's summary:
+
+.. code-block:: text
+
+   wns 5.6 ps
+   tns 0.0 ps
+   hold -178.0 ps
+   hold tns -5769.7 ps
+   clock slow: 16061 sinks, insertion 394.2 to 642.6 ps, skew 248.4 ps
+   clock slow: 4 block clock pins at 252.6 to 256.1 ps, their flops at 460.1 to 580.6 ps by the views; both levels 394.2 to 642.6 ps, skew 248.4 ps
+   clock fast: 16061 sinks, insertion 261.1 to 439.3 ps, skew 178.1 ps
+   clock fast: 4 block clock pins at 157.4 to 160.8 ps, their flops at 290.8 to 390.1 ps by the views; both levels 261.1 to 439.3 ps, skew 178.1 ps
+   Design area 127244 um^2 53% utilization.
+
+63,431 standard cells, 7.1% SLVT. The listed hold misses are the east staging collar's ``observe_next[218]`` from
+``m_axi_rdata[218]`` (-16.5 ps) and dispatch queue 1's entries (-12.2 ps). This is the first top on the signed-off
+slice whose setup is met in the flow's report. Picture: runs/nikau_rmc_final_eco6.png.
