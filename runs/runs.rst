@@ -113,6 +113,10 @@ nikau_rmc  placement  43,362   -62.3       -82.6        n/m     n/m       n/m   
 nikau_rmc  tree       43,362   -102.8      -2,517.6     -236.7  n/m       n/m    126,977 um2, 53%  nikau_rmc_tree_stage.rst
 nikau_rmc  placement  43,362   -54.5       -109.9       n/m     n/m       n/m    125,518 um2, 53%  nikau_rmc_tree_stage.rst
 nikau_rmc  tree       43,362   -140.9      -2,149.8     -237.5  n/m       n/m    126,946 um2, 53%  nikau_rmc_tree_stage.rst
+nikau_rmc  route      43,362   -167.0      -6,558.0     -254.6  0         0      n/m               nikau_rmc_sixth_build.rst
+nikau_rmc  final      43,362   -46.7       -1,543.3     -221.9  0         0      126,946 um2, 53%  nikau_rmc_sixth_build.rst
+nikau_rmc  eco        43,362   +5.6        0.0          -178.0  0         0      n/m               nikau_rmc_sixth_build.rst
+nikau_rmc  final      43,362   +5.6        0.0          -178.0  0         0      127,244 um2, 53%  nikau_rmc_sixth_build.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the
@@ -187,3 +191,7 @@ tree rows are from the tree stage's summary after its hold step, in the flow mod
 The last two top rows are the top's placement and tree on the signed-off slice's final views with the committed flow
 of commit 7f54ce1 (nikau_rmc_tree_stage.rst).
 
+The last four top rows are the sixth build (nikau_rmc_sixth_build.rst): the routing and final stage of the last
+two rows above, and its ECO and final stage in a copy of the build folder; setup and hold are the flow's
+summaries on the extracted wires with the corners loaded together (the route row on the global route's
+estimates), and DRC is the detailed router's count.
