@@ -188,10 +188,10 @@ The last nine top rows are the tree-stage runs of nikau_rmc_tree_stage.rst on th
 baseline's placement and tree, then trials A, B (with its global route, stopped at the flow's setup gate) and C. Their
 tree rows are from the tree stage's summary after its hold step, in the flow mode with both corners loaded.
 
-The last two top rows are the top's placement and tree on the signed-off slice's final views with the committed flow
+The two top rows before the last four are the top's placement and tree on the signed-off slice's final views with the committed flow
 of commit 7f54ce1 (nikau_rmc_tree_stage.rst).
 
-The last four top rows are the sixth build (nikau_rmc_sixth_build.rst): the routing and final stage of the last
-two rows above, and its ECO and final stage in a copy of the build folder; setup and hold are the flow's
+The last four top rows are the sixth build (nikau_rmc_sixth_build.rst): the routing and final stage of the
+placement and tree of those two rows, and its ECO and final stage in a copy of the build folder; setup and hold are the flow's
 summaries on the extracted wires with the corners loaded together (the route row on the global route's
 estimates), and DRC is the detailed router's count.
