@@ -104,3 +104,57 @@ The final stage on ``eco.odb`` (``ROUTED=eco``, 5 threads, 21 minutes), the flow
 63,431 standard cells, 7.1% SLVT. The listed hold misses are the east staging collar's ``observe_next[218]`` from
 ``m_axi_rdata[218]`` (-16.5 ps) and dispatch queue 1's entries (-12.2 ps). This is the first top on the signed-off
 slice whose setup is met in the flow's report. Picture: runs/nikau_rmc_final_eco6.png.
+
+Sign-off of the build without the ECO (unfinished)
+--------------------------------------------------
+
+``signoff run signoff/nikau_rmc.toml -j 8 --record`` from a checkout of commit 0303ca6 (the flow of d9f3a2d), on the
+routed build without the ECO, started at 04:01 UTC. The machine was replaced about 2 hours 25 minutes in, which ended
+the run: it gave no verdict and wrote no row of runs/signoff.csv. The checks it had reported by then:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, equiv, bench (15 of 15), coverage, gatesim (24 of 24), placement, mutants,
+         crossings, power, grid, parasitics, corners, ir, lvs (7 of 7)
+   PASS  drc          3 of 3; the deck ran on 490 of the die's 2,450 windows, and 513,794 markers in 17 rules of
+                      the kit's stock blocks were not judged
+   OPEN  rtl          the tool: row's figures again: 31 of 621 outputs, 11,970 of 15,900 registers and 719 of
+                      2,126 macro inputs differ; 664 registers of the RTL and 327 of the netlist find no partner
+   OPEN  electrical   slew over 320 ps on 231 pins at SS, 120 at TT, 112 at FF; worst input587/A, 625.9 ps (SS);
+                      worst at FF place17914/A, 504.3 ps
+   OPEN  slack        setup -48.4 ps at SS in func and bist (rst_n into rx_ready, 48 endpoints); hold in func
+                      -34.5 ps at SS (post_data[119] into g_dispatch[0]'s posting_data, 37 endpoints), -33.5 ps at
+                      TT (69), -37.3 ps at FF (the east staging collar's observe[1] into mrsp_data[255], 447);
+                      hold in shift -128.1 ps at SS (78), -113.0 ps at TT (109), -108.4 ps at FF (498), worst
+                      s_axil_arvalid into arvalid_pin
+
+Not reported when the run ended: routing (its checker had begun tile 17), clocks, sdc, constrained, exceptions,
+levels, goals, faults and record. The mutant survivors are those of the earlier runs (tb/README.rst). The DRC passed
+on the same sample rule set whose ``M4.S.2`` markers the third build had; the slice under this build has the grid's
+strap offset.
+
+The shift-mode hold misses are the AXI4-Lite inputs into their port registers, which the ECO's shift session repairs
+(-168.8 to +3.0 ps in the flow's fast session above); the functional hold misses at FF are those the ECO's
+slow+fast session works on. The setup miss is the flow's ``rst_n`` path, 1.7 ps worse in sign-off than in the flow.
+
+The project's scripts on the same build (from the same checkout):
+
+- ``scripts/check_targets.py nikau_rmc``: 52 passed, 0 failed; the 23 chains of the assembled design hold 2,301 to
+  2,477 flops, 7.6% apart.
+- ``scripts/vt_mix.py`` on the final database: 4,421 SLVT cells of 60,779, 7.3% (at most 25%), PASS.
+- ``scripts/scan_flush.py``: PASS, every one of the 23 chains flushed and checked at its scan output, 10 minutes.
+- ``scripts/four_state.sh``: PASS on the RTL and on the routed netlists, 400 cycles, no control output unknown after
+  reset.
+- ``scripts/bist_netlist.sh``: PASS on the synthesized and the routed netlists; the faulty run names
+  ``u_slice1.g_data_ram[1]`` bit 7.
+- ``scripts/rtl_equiv.sh`` was started and its result was not read before the machine was replaced.
+- ``scripts/clock_tree.tcl``, ``scripts/flat_timing.tcl`` and ``scripts/ir_sum.py`` were not run on this build.
+
+Sign-off of the build after the ECO (not obtained)
+--------------------------------------------------
+
+``signoff run --only parasitics,slack,clocks,electrical,corners`` on the ECO's build, beside the whole run above:
+at ``-j 5`` the kernel's out-of-memory killer ended OpenROAD (signal 9) in the bist mode's timing at SS, 45 minutes
+in; at ``-j 2`` the run was ended with the machine. No sign-off figure exists for the top after the ECO; its figures
+are the flow's (setup +5.6 ps above). The top's timing sessions in sign-off took 7 to 10 GB each, and the whole run
+beside them reached 20 to 23 GB.
