@@ -231,3 +231,33 @@ The step's first version extracted the wires in the session that wrote the datab
 router's patches, and sign-off failed routing and DRC on it. With the extraction in a session of its own (commit
 bb195e0) the step, run again from the second round's database, moved the same two cells, and the slice's whole
 sign-off passed (SIGNOFF PASS, 27 checks, setup +9.3 ps, hold +3.2 ps, runs/signoff.rst).
+
+Rebuild on a second new machine
+-------------------------------
+
+The machine was replaced again, and its build folders with it. The slice was rebuilt from the committed files in an
+empty build folder, ``make THREADS=8 final-rmc_slice views-rmc_slice`` from a checkout of commit 5c13469 (the flow of
+bb195e0; later commits change documents and pending rows), 06:24 to 10:58 UTC, beside the top's build (8 threads
+and 6). Synthesis gave 46,357 cells again.
+
+- Placement and tree gave the earlier rebuilds' figures to the tenth of a ps: +38.7 ps, 14,750 um2 at 56%; tree
+  +25.3 ps, hold +6.3 ps, the clock at SS 264.2 to 346.0 ps (skew 81.8 ps).
+- The global route did not: +19.7 ps, hold +10.0 ps, where the two earlier rebuilds read +14.8 and +26.1 ps (at 6
+  threads; this one ran at 8). Detailed routing was clean after six iterations (19,167, 2,857, 1,873, 35, 2, 0),
+  32 minutes at 8 threads, 11.2 GB at its peak, 535,134 um of wire.
+- The routed database before the ECO, three corners extracted: setup -15.7 ps (19 endpoints, TNS -120.3 ps), hold
+  +2.6 ps, 12 slew violators, no capacitance violator, 20 clock pins over 55 ps at TT (worst 65.7 ps).
+- Round 1: 4 clock drivers changed, 12 signal drivers grown, 10 nets split, 98 cells changed or added. After its
+  route: setup -2.8 ps on one endpoint, hold +2.7 ps, no slew, capacitance or fanout violator, no clock pin over
+  55 ps at TT.
+- Round 2 reported ``eco: setup met at 0.3 ps in round 2, no setup repair``; it changed or added 10 cells. Its route
+  (every net again on its guides) was clean after seven iterations. After it: setup +2.0 ps, hold +3.7 ps, no slew,
+  capacitance or fanout violator, no clock pin over 55 ps at TT.
+- The threshold step moved one cell to a faster flavour: setup +6.8 ps, hold +3.7 ps.
+- Final stage: 15,489 um2 at 59%; LVT 28.7%, RVT 58.9%, SLVT 12.5% of 53,054 cells; the clock at SS reaching 9,909
+  sinks in 255.6 to 359.0 ps (skew 103.4 ps; 153.1 to 243.0 ps, skew 89.9 ps, at FF). The stream mended no short
+  wire end (193 cells). The views were written one corner a session. Picture: rmc_slice_final_eco6.png (flops blue,
+  logic green, buffers orange, clock gates and pins red).
+
+The result differs from the earlier rebuild's from the global route on, as before; its stamps are those of the
+committed flow, so ``make`` on this build folder runs nothing again.
