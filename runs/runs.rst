@@ -65,6 +65,12 @@ rmc_slice  eco        46,357   +10.1       0.0          +3.5    0         n/m   
 rmc_slice  eco        46,357   -2.9        -2.9         +3.2    0         n/m    n/m               rmc_slice_eco.rst
 rmc_slice  final      46,357   -2.9        -2.9         +3.2    0         0      15,506 um2, 59%   rmc_slice_eco.rst
 rmc_slice  final      46,357   +9.3        0.0          +3.2    0         0      15,506 um2, 59%   rmc_slice_eco.rst
+rmc_slice  placement  46,357   +38.7       0.0          n/m     n/m       n/m    14,750 um2, 56%   rmc_slice_eco.rst
+rmc_slice  tree       46,357   +25.3       0.0          +6.3    n/m       n/m    15,432 um2, 58%   rmc_slice_eco.rst
+rmc_slice  route      46,357   -15.7       -120.3       +2.6    0         n/m    n/m               rmc_slice_eco.rst
+rmc_slice  eco        46,357   -2.8        -2.8         +2.7    0         n/m    n/m               rmc_slice_eco.rst
+rmc_slice  eco        46,357   +2.0        0.0          +3.7    0         n/m    n/m               rmc_slice_eco.rst
+rmc_slice  final      46,357   +6.8        0.0          +3.7    0         0      15,489 um2, 59%   rmc_slice_eco.rst
 nikau_rmc  synthesis  36,584                                                                        nikau_rmc_synthesis.rst
 nikau_rmc  synthesis  37,078                                                                        nikau_rmc_synthesis.rst
 nikau_rmc  placement  36,584   stopped     stopped      n/m     n/m       n/m    n/a               nikau_rmc_placement.rst
@@ -117,6 +123,9 @@ nikau_rmc  route      43,362   -167.0      -6,558.0     -254.6  0         0     
 nikau_rmc  final      43,362   -46.7       -1,543.3     -221.9  0         0      126,946 um2, 53%  nikau_rmc_sixth_build.rst
 nikau_rmc  eco        43,362   +5.6        0.0          -178.0  0         0      n/m               nikau_rmc_sixth_build.rst
 nikau_rmc  final      43,362   +5.6        0.0          -178.0  0         0      127,244 um2, 53%  nikau_rmc_sixth_build.rst
+nikau_rmc  placement  43,362   -62.3       -82.6        n/m     n/m       n/m    125,491 um2, 53%  nikau_rmc_seventh_build.rst
+nikau_rmc  tree       43,362   -136.3      -2,758.0     -86.7   n/m       n/m    126,866 um2, 53%  nikau_rmc_seventh_build.rst
+nikau_rmc  route      43,362   -229.4      -6,243.7     -101.3  0         0      n/m               nikau_rmc_seventh_build.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the
@@ -195,3 +204,11 @@ The last four top rows are the sixth build (nikau_rmc_sixth_build.rst): the rout
 placement and tree of those two rows, and its ECO and final stage in a copy of the build folder; setup and hold are the flow's
 summaries on the extracted wires with the corners loaded together (the route row on the global route's
 estimates), and DRC is the detailed router's count.
+
+The last six slice rows are its rebuild from the committed files on a second new machine (commit 5c13469, the flow of
+bb195e0): placement, tree, the routed database before the ECO, the routes of its two ECO rounds and its final stage
+after the threshold step, the last four from the flow's three-corner report.
+
+The last three top rows are the seventh build (nikau_rmc_seventh_build.rst), on that slice: placement and tree on
+the slice's tree-stage views, and the global route's figures on estimates with the detailed route's violations
+left; the tree row is in the flow mode with both corners loaded.
