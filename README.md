@@ -8,7 +8,7 @@ The picture is the routed top of its fifth build (runs/nikau_rmc_fifth_build.rst
 
 ## Status
 
-The design is **not signed off**. The slice `rmc_slice` is signed off: rebuilt from the committed files on a new machine, with the ECO's threshold step (commit bb195e0), its whole `signoff run` ends SIGNOFF PASS with 27 checks passed (setup +9.3 ps at SS, hold +3.2 ps at FF, IR drop 0.632%, runs/signoff.rst). Without the step it failed on one endpoint by 2.9 ps, which the second ECO round's route had taken; a third round's setup repair crashes OpenROAD. Earlier slices were signed off as well, on machines since replaced. The top `nikau_rmc` is not. Its last judgement by `signoff run` is of its third build, in two runs that together make every check (runs/signoff.rst): 21 checks pass, among them LVS, equivalence, the 24 gate-level runs, IR drop (1.556% against 2%) and the router's checker; open are slack, clocks, electrical, DRC, levels and the `rtl` check's `tool:` row.
+The design is **not signed off**. The slice `rmc_slice` is signed off: rebuilt from the committed files on a second new machine (commit 5c13469, the flow of bb195e0), its whole `signoff run` ends SIGNOFF PASS with 27 checks passed (setup +6.8 ps at SS, hold +3.7 ps, runs/signoff.rst); the rebuild before it passed with +9.3 ps and IR drop 0.632%. Without the step it failed on one endpoint by 2.9 ps, which the second ECO round's route had taken; a third round's setup repair crashes OpenROAD. Earlier slices were signed off as well, on machines since replaced. The top `nikau_rmc` is not. Its last judgement by `signoff run` is of its third build, in two runs that together make every check (runs/signoff.rst): 21 checks pass, among them LVS, equivalence, the 24 gate-level runs, IR drop (1.556% against 2%) and the router's checker; open are slack, clocks, electrical, DRC, levels and the `rtl` check's `tool:` row.
 
 The top's misses, by class, on that build and on the two builds after it (runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst):
 
@@ -91,6 +91,7 @@ Other targets:
 - Port register skew. Sign-off holds every port register within 50 ps of the clock's mean. The ECO delays the port registers that come early (297 registers to none with 104 cells on the fifth build), but 567 come more than 30 ps late, behind clock gates with deep sub-trees. The latest are the DMA output registers: the tree stage puts two delay cells in front of their gate, since its enable depends on `dma_ready` in the same cycle and misses setup by 59.1 ps even with them. The AXI4 write data gates have no enable slack either; the address gates and the posting gate have about 0.5 ns and could hang higher in the tree, which no build has done.
 - ECO order. The ECO's slew step runs before its hold sessions, so nothing repairs the slew that hold buffers make (23 violators in the fifth build's flow report, among them HB4xp67 strings on the AXI4-Lite inputs). A session in shift mode cannot see functional setup, so endpoints within 250 ps of functional setup at SS keep their shift-mode hold misses, and on the third build the fast-corner shift session still took the posting-link inputs' functional setup to -130.4 ps.
 - `rst_n` enters at the west edge and resets the handshake registers of every port at the first edge, so that no port accepts a transfer while the logic behind it is in reset. At the mouth of the spine its paths to the AXI4-Lite handshake registers ran about 540 um and missed setup by up to 60.6 ps (fifth build). The pin now sits between the receive and posting links (commit 46c5e1b), which took the tree stage's setup from -167.1 ps to about -100 ps in two trials on early slice views and to -140.9 ps on the signed-off slice's final views (runs/nikau_rmc_tree_stage.rst); `rst_n` to `rx_ready`, whose conditions are combined in the spine, stays the worst path. A registered copy would change the reset behaviour that the specification and the bench require, so it is not applied. No routed top has this pin yet.
+- The top's sixth build (routed on the signed-off slice, `rst_n` between the receive and posting links) had a whole `signoff run` that was ended with its machine after 2 hours 25 minutes: 17 checks, LVS and DRC on its sample passed, slack (setup -48.4 ps at SS, shift hold -128.1 ps), electrical (231 pins) and the `rtl` check's `tool:` row were open, and clocks, routing, sdc and the rest had not reported (runs/nikau_rmc_sixth_build.rst). Its ECO reached setup +5.6 ps in the flow's report, with no sign-off figure. The seventh build, on the slice rebuilt on the next machine, was routed clean; its ECO was unfinished at the session's end (runs/nikau_rmc_seventh_build.rst). A build of both levels and the top's whole run take longer than one working session, so `make signoff` cannot end inside one.
 - The top's fourth and fifth builds were made by hand on the third build's routed database (the ECO and final stages run with the committed scripts, with the re-signed slice's views and GDS), and all three were lost with their machine, so no top build stands. `make signoff` has not been run as one command; each level's stages and checks have been run one at a time.
 - The slice's routed result does not repeat from one machine to the next at a fixed thread count: its rebuild on a new machine gave the earlier rebuild's placement and tree figures exactly, but +26.1 ps after the global route where the earlier one read +14.8 ps, and -2.9 ps after its ECO rounds where the earlier one read +4.6 ps (runs/rmc_slice_eco.rst). The cause was not traced. The slice build that is signed off now had its ECO's threshold step run by hand after the committed rounds, so its ECO stamp predates the step's commit and `make` would run the ECO again.
 - The slices' `scan_out` pins reach the top's `scan_out[15:0]` without a register, and the chains are stitched by location without lockup latches.
