@@ -50,7 +50,7 @@ The RTL is frozen at the RTL of commit 7bf555e (doc/plan.rst gives the reasons a
 
     make check
 
-`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets, each of which is also shown refusing a bad input. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder `.ci/run` passed 19 of 19 steps at commit cd2d646 in 22 minutes with `CI_CORES=3`, on a new machine beside the slice's rebuild, and again at commit 46c5e1b (the top's `rst_n` pin moved) in 21 minutes; the commits after it change the ECO stage, which CI does not run, and documents. At commit 400fa35 it failed 1 of 19 (the top's early sign-off refused a shift-mode input window of 1.0 to 4.0 ns, `sdc`, minimum at most 0); with the window taken back it passed at commit 6b6f037.
+`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets, each of which is also shown refusing a bad input. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder `.ci/run` passed 19 of 19 steps at commit cd2d646 in 22 minutes with `CI_CORES=3`, on a new machine beside the slice's rebuild, and again at commit 46c5e1b (the top's `rst_n` pin moved) in 21 minutes; the commits after it change the ECO stage, which CI does not run, and documents. At commit 400fa35 it failed 1 of 19 (the top's early sign-off refused a shift-mode input window of 1.0 to 4.0 ns, `sdc`, minimum at most 0); with the window taken back it passed at commit 6b6f037. On a second new machine it passed 19 of 19 at commit 938ba8c in 41 minutes with `CI_CORES=3`, in a fresh clone with an empty HOME, beside the builds of both levels.
 
 Other targets:
 
