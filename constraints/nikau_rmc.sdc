@@ -47,10 +47,19 @@ if {$mode in {func bist}} {
   set_case_analysis 0 [get_ports scan_mode]
 }
 
-# outputs that every slice ties low: eight trackers need three of the five tracker bits, no result kind sets bit 3,
-# and bits 63:60 of a record are zero by its format; the slice's timing view has no arc for them, so without this
-# the registers that take them are timed in no mode
-foreach pin {mreq_tracker[3] mreq_tracker[4] rsp_data[3] rsp_data[60] rsp_data[61] rsp_data[62] rsp_data[63]} {
+# outputs that every slice ties low: the tracker bits above $clog2(MISS_TRACKERS) of the slice's default, result
+# kind bit 3, and bits 63:60 of a record, which are zero by its format. the slice's timing view has no arc for them,
+# so without this the registers that take them are timed in no mode
+set slice_rtl [read [set channel [open rtl/rmc_slice.sv]]]
+close $channel
+if {![regexp {parameter\s+int\s+MISS_TRACKERS\s*=\s*(\d+)} $slice_rtl -> trackers]} {
+  error "no MISS_TRACKERS default in rtl/rmc_slice.sv"
+}
+set tied {rsp_data[3] rsp_data[60] rsp_data[61] rsp_data[62] rsp_data[63]}
+for {set bit [expr {int(ceil(log($trackers) / log(2)))}]} {$bit < 5} {incr bit} {
+  lappend tied "mreq_tracker\[$bit\]"
+}
+foreach pin $tied {
   # tied low inside every slice
   set_case_analysis 0 [get_pins u_slice*/$pin]
 }

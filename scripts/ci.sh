@@ -91,6 +91,9 @@ refusal_group() {
   local tech_lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7_tech_1x_201209.lef
   step def_wires 5 python3 flow/def_wires.py tests/cases/short_wire_straight.def "$tech_lef"
   refused bad_def_wires "def_wires" python3 flow/def_wires.py tests/cases/short_wire_bend.def "$tech_lef"
+  step tied_outputs 2 python3 scripts/tied_outputs.py --check
+  sed 's/parameter int MISS_TRACKERS = [0-9]*/parameter int MISS_TRACKERS = 16/' rtl/rmc_slice.sv >"$out/slice_16_trackers.sv"
+  refused bad_tied_outputs "tied_outputs" python3 scripts/tied_outputs.py --check --rtl "$out/slice_16_trackers.sv"
 }
 
 # a step of another group is done when its result is written
@@ -116,7 +119,7 @@ for result in "$out"/*.result; do
     *) failed=$((failed + 1)) ;;
   esac
 done
-expected=19
+expected=21
 if ((passed + failed != expected)); then
   echo "FAIL ci: $((passed + failed)) results of $expected steps"
   failed=$((failed + 1))

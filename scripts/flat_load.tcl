@@ -116,5 +116,16 @@ if {$top_spef eq "none" || $slice_spef eq "none"} {
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc constraints/nikau_rmc.sdc
+
+# the top's constraints derate only its own typical-only rams, so the slices' tag and data rams get the slice's
+set slice_rams [get_cells -hierarchical -filter "ref_name == fakeram_256x128" *]
+if {[llength $slice_rams] != 20} {
+  puts "FAIL $mode $corner: [llength $slice_rams] instances of fakeram_256x128, 20 expected"
+  exit 1
+}
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 set_propagated_clock [all_clocks]
 

@@ -1,4 +1,4 @@
-include = ["signoff/nikau_rmc.limits.toml", "signoff/nikau_rmc.power.toml"]
+include = ["signoff/nikau_rmc.limits.toml", "signoff/nikau_rmc.power.toml", "signoff/nikau_rmc.tied.toml"]
 design = "design.json"
 
 # four slices and 24 RAMs
@@ -65,10 +65,5 @@ names = ["dma_data[14]", "dma_data[15]",
   "m_axi_awlen[7]",
   "m_axi_awsize[0]", "m_axi_awsize[1]", "m_axi_awsize[2]",
   "s_axil_bresp[0]", "s_axil_rresp[0]"]
-reason = "reads are INCR bursts of two 32-byte beats from 64-byte aligned segments, writes one or two beats from 32-byte aligned halves, AXI4-Lite answers OKAY or SLVERR, and bits 15:14 of a record are zero by its format (doc/interface.rst)"
+reason = "reads are INCR bursts of two 32-byte beats from 64-byte aligned segments, writes one or two beats from 32-byte aligned halves, AXI4-Lite answers OKAY or SLVERR, and bits 15:14 of a record are zero by its format (interface specification, Formats)"
 
-# the slices' tied outputs have no timing arc in the slice's views, so they read as unclocked sources
-[[crossing]]
-scheme = "static"
-from = ["u_slice*.mreq_tracker[3]", "u_slice*.mreq_tracker[4]", "u_slice*.rsp_data[3]"]
-reason = "constants inside the slice: eight trackers need three of the five tracker bits, and no result kind a slice returns sets bit 3"

@@ -1,4 +1,4 @@
-include = "signoff/rmc_slice.limits.toml"
+include = ["signoff/rmc_slice.limits.toml", "signoff/rmc_slice.tied.toml"]
 design = "designs/rmc_slice.json"
 
 [files]
@@ -55,8 +55,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement, and the RTL ties scan_out low"
 
-# tied outputs of the slice, which the timing views list as constants for the top
-[[allow]]
-what = "constant_output"
-names = ["mreq_tracker[3]", "mreq_tracker[4]", "rsp_data[3]", "rsp_data[60]", "rsp_data[61]", "rsp_data[62]", "rsp_data[63]"]
-reason = "eight trackers need three of the five tracker bits, the kinds a slice returns are 1 to 6, and bits 63:60 of the completion record are zero by its format"
