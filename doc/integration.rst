@@ -6,7 +6,7 @@ Nikau-RMC is the NIC's match engine, one hard block ``nikau_rmc`` of about 572 x
 Port timing
 -----------
 
-Every top port is registered next to its pin. Budgets count from the mean clock arrival at the port registers. Minimum delays are 0 ns, every input is driven as by ``BUFx2_ASAP7_75t_R``, and every output carries 5 fF.
+Every top port is registered next to its pin, except ``scan_out[15:0]``, which the slices' last scan flops drive without a register. Budgets count from the mean clock arrival at the ``clk`` port registers. The clock tree puts the ``lite_clk`` registers on that mean as well, so the ``s_axil_*`` budgets count from the same edge as those of the other ports. Minimum delays are 0 ns, every input is driven as by ``BUFx2_ASAP7_75t_R``, and every output carries 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +87,6 @@ The host keeps the rules given under Host rules in :doc:`interface`. In practice
 - It does not write the overflow region while ENABLE is 1.
 - When STATUS.HOLD stays at 1, some set has 32 records that have not been returned. Matching on that slice resumes once they are.
 
-The interaction of the RELEASE rule with the hold at 32 is listed under Open points in :doc:`interface`.
-
 BIST
 ----
 
@@ -157,7 +155,7 @@ The block has full scan with clock gating. Every flop is a scan flop whose outpu
      - 1
      - 100 MHz
 
-The 20 chains are within 10% of each other in length. The chain lengths and the inversion parity of each chain are given in the scan description of the hand-off (to be measured).
+The 23 chains, four in each slice and seven in the top, are within 10% of each other in length. The chain lengths and the inversion parity of each chain are given in the scan description of the hand-off (to be measured).
 
 Hand-off views
 --------------

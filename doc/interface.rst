@@ -250,7 +250,7 @@ A header on key K in set S:
 2. Otherwise, when the list of S holds a posting on K, the oldest such posting is removed from the list, and the result is a hit or an overflow hit that carries its posting sequence and buffer handle. The kind is hit when the posting was in the cache and overflow hit when it was fetched from host memory. On an engine that has been idle, the first four postings of the list are in the cache.
 3. Otherwise the result is unexpected, and the diversion count of S rises by one.
 
-The kind of a match follows from the position of the matched posting in its list when the header takes effect. A posting at position 5 to 8 is in host memory, and the result is an overflow hit. A posting at position 1 to 4 gives a hit, except while a fetch of S is under way, when it may give either kind. A fetch of S is under way from the header that starts it (a miss while the overflow holds postings, or a hit that frees a way while it does) until the fetched postings are in the cache and the segment has been written back.
+The kind of a match follows from the position of the matched posting in its list when the header takes effect. A posting at position 5 to 8 is in host memory, and the result is an overflow hit. A posting at position 1 to 4 gives a hit, except while a fetch of S is under way, when it may give either kind. A fetch of S is under way from the header that starts it (a miss while the overflow holds postings, or a hit that frees a way while it does) until the fetched postings are in the cache and the segment, where it changed, has been written back.
 
 A posting on S that is accepted while a fetch or a spill of S is under way waits until it has finished, which for a fetch is when the postings that it moves have been written into their ways. The waiting posting is checked against the diversion count and the list length when it takes effect, not when it is accepted. A RELEASE of S, or a hit on another key of S, that completes while the posting waits can therefore decide whether it is refused (order free). A posting that finds a free way while the overflow of S holds postings, because a hit freed the way while the posting waited, first fetches the segment. The oldest overflow postings move into the free ways, and the posting is then appended at the end of the list, in a way that is still free or else in the overflow through the write-back. Later headers on its key match it in list order.
 
@@ -309,7 +309,7 @@ After a non-OKAY response on any read or write, STATUS.FATAL is set. The engine 
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. A write honours its byte strobes. A write that is not allowed at that time returns SLVERR and changes nothing. An access to any other address returns SLVERR, and a read of it returns zero.
+Registers are 32 bits wide at word addresses. A write honours its byte strobes. Bits that the table does not name read as zero, and writes to them have no effect. A write that is not allowed at that time returns SLVERR and changes nothing. An access to any other address returns SLVERR, and a read of it returns zero.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +328,7 @@ Registers are 32 bits wide at word addresses. A write honours its byte strobes. 
      - STATUS
      - RO
      - 0
-     - bit 0 ENABLE, bit 1 IDLE (no operation accepted and unfinished, no memory request outstanding), bit 2 CLEARING, bit 3 BIST_BUSY, bit 4 BIST_DONE, bit 5 BIST_PASS, bit 6 FATAL, bit 7 HOLD (some slice has stopped for its diversion counts)
+     - bit 0 ENABLE, bit 1 IDLE (no operation accepted and unfinished, no memory request outstanding; a clear keeps the engine busy), bit 2 CLEARING, bit 3 BIST_BUSY, bit 4 BIST_DONE, bit 5 BIST_PASS, bit 6 FATAL, bit 7 HOLD (some slice has stopped for its diversion counts)
    * - 0x08
      - BIST_CONTROL
      - WO
@@ -373,11 +373,11 @@ Registers are 32 bits wide at word addresses. A write honours its byte strobes. 
      - BIST_CYCLES
      - RO
      - 0
-     - ``clk`` cycles of the last BIST run, from the START write to BIST_DONE
+     - ``clk`` cycles of the last BIST run, from the START write to BIST_DONE. It counts up during a run
 
 An address whose bits 1:0 are not zero is not a register address. A write to a read-only register returns SLVERR, and a read of a write-only register returns zero with OKAY. In a write of BIST_CONTROL or RELEASE, a byte whose strobe is low is taken as zero. An allowed write of SEEDS, OVF_BASE_LO or OVF_BASE_HI starts a clear whatever its strobes. The slave serves one write and one read at a time, and takes the write address and write data in either order.
 
-The reset column gives the value while ``rst_n`` is low. STATUS.CLEARING reads 1 during the clear that follows the reset. STATUS.IDLE is 1 when every accepted header's result and every record has been transferred on the DMA link, no operation waits in the engine, and no memory request is outstanding. STATUS.FATAL is cleared only by ``rst_n``.
+The reset column gives the value while ``rst_n`` is low. STATUS.CLEARING reads 1 during the clear that follows the reset. STATUS.IDLE is 1 when every accepted header's result and every record has been transferred on the DMA link, no operation waits in the engine, and no memory request is outstanding. A clear keeps the engine busy: IDLE can read 0 while CLEARING is 1 and for up to 4 cycles after it falls. A RELEASE keeps the engine busy until its slice has applied it, at most 12 cycles after its write response. IDLE can read 0 in that time, and a write that needs an idle engine can return SLVERR. STATUS.FATAL is cleared only by ``rst_n``.
 
 A write of START clears BIST_DONE, BIST_PASS, BIST_FAIL and BIST_CYCLES, and BIST_PASS is meaningful only while BIST_DONE is 1. POSTINGS_ACCEPTED and POSTINGS_DONE are reset only by ``rst_n`` and keep counting across clears. A posting is counted in POSTINGS_DONE once it has been checked against its set's diversion count and placed in the cache, appended to the overflow, refused or returned as an error. A read returns the value of a register at some cycle between the read's acceptance and its response.
 
@@ -446,7 +446,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - A header and a posting accepted in one cycle
      - The posting takes effect first. On one key the header can match that posting
    * - Operations on one set
-     - They take effect one at a time in acceptance order, at up to one a cycle, and their results are those of the list rules above. A posting that waits for a fetch or a spill of its set takes effect when that has finished, and a hit on a cached key does not wait, so it can take effect before the waiting posting (order free). The kind of a match and the waiting posting are given under Matching
+     - They take effect one at a time in acceptance order, at up to one a cycle, and their results are those of the list rules above. A posting that waits for a fetch or a spill of its set takes effect when that has finished, and a hit on a cached key does not wait, so it can take effect before a posting or a header that waits for a fetch or spill (order free). The kind of a match and the waiting posting are given under Matching
    * - Operations on different sets or slices
      - Their order changes no result. Header results leave in arrival order and the posting records of one slice in the slice's order. The order between header results and posting records is free
    * - ``dma_ready`` held low
@@ -478,7 +478,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - Two memory requests on one segment
      - The later one waits until every earlier write to the segment has had its response. Requests on different segments go out in any order
    * - A non-OKAY response on AXI4
-     - STATUS.FATAL is set. Each header accepted and not yet given a result completes exactly once, with its normal result or with kind error (free for each header). Each posting accepted and not yet counted in POSTINGS_DONE takes effect normally or returns as a posting error record (free for each posting). Every transfer accepted after the response completes as an error. No AXI4 request is presented for the first time more than one cycle after the edge at which the response is transferred. A request already presented is held until it is accepted, and its burst completes. ``m_axi_bready`` and ``m_axi_rready`` stay high, so every outstanding response is taken. A later error response has no further effect
+     - STATUS.FATAL is set. Each header accepted and not yet given a result completes exactly once, with its normal result or with kind error (free for each header). Each posting accepted and not yet counted in POSTINGS_DONE takes effect normally or returns as a posting error record (free for each posting). Every transfer accepted after the response completes as an error. No AXI4 request is presented for the first time more than one cycle after the edge at which the response is transferred. A request already presented is held until it is accepted, and its burst completes. ``m_axi_bready`` and ``m_axi_rready`` stay high, so every outstanding response is taken. A later error response has no further effect. A slice that is held at a count of 32 finishes its queued operations, as errors, once RELEASE has brought its counts below 32
    * - A clear or a BIST run and traffic
      - Neither meets an operation, because both start only on an idle engine with ENABLE at 0 (or after ``rst_n``). The links accept nothing until ENABLE is written 1 after the clear
 

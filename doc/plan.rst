@@ -322,7 +322,7 @@ The top's dispatch queues have 12 entries and take operations while at most 8 ar
    * - ``rsp_data``
      - out
      - 64
-     - completion record. A placed or spilled posting produces none
+     - completion record, whose kind uses the DMA link's codes. A placed or spilled posting produces none
    * - ``mreq_valid``, ``mreq_ready``
      - out, in
      - 1, 1
@@ -330,7 +330,7 @@ The top's dispatch queues have 12 entries and take operations while at most 8 ar
    * - ``mreq_op``
      - out
      - 2
-     - ``MREQ_READ``, ``MREQ_SPILL`` or ``MREQ_WRITE_BACK``
+     - 0 ``MREQ_READ``, 1 ``MREQ_SPILL``, 2 ``MREQ_WRITE_BACK``
    * - ``mreq_set``, ``mreq_tracker``
      - out
      - 8, 5
@@ -350,7 +350,7 @@ The top's dispatch queues have 12 entries and take operations while at most 8 ar
    * - ``mrsp_kind``
      - in
      - 2
-     - ``MRSP_DATA``, ``MRSP_DONE`` or ``MRSP_ERROR``
+     - 0 ``MRSP_DATA``, 1 ``MRSP_DONE``, 2 ``MRSP_ERROR``. ``MRSP_DONE`` and ``MRSP_ERROR`` carry ``mrsp_last`` 1 and ``mrsp_slot`` 0
    * - ``mrsp_tracker``, ``mrsp_slot``, ``mrsp_last``
      - in
      - 5, 2, 1
@@ -362,7 +362,7 @@ The top's dispatch queues have 12 entries and take operations while at most 8 ar
    * - ``bist_run``, ``bist_op``, ``bist_address``
      - in
      - 1, 2, 8
-     - BIST broadcast (``BIST_IDLE``, ``BIST_WRITE``, ``BIST_READ``, ``BIST_CLEAR``)
+     - BIST broadcast (0 ``BIST_IDLE``, 1 ``BIST_WRITE``, 2 ``BIST_READ``, 3 ``BIST_CLEAR``)
    * - ``bist_background``, ``bist_compare``
      - in
      - 1, 1
@@ -386,7 +386,7 @@ The top's dispatch queues have 12 entries and take operations while at most 8 ar
    * - ``rel_valid``, ``rel_set``, ``rel_count``
      - in
      - 1, 8, 6
-     - subtract from a set's diversion count with a floor of 0, ignored during a clear
+     - subtract from a set's diversion count with a floor of 0, ignored during a clear. A release takes effect before every operation that arrives on ``req`` at a later edge. An operation that arrives at the same edge or earlier may see either count
    * - ``stat_idle``, ``stat_clearing``
      - out
      - 1, 1
@@ -481,7 +481,7 @@ The budget of 0.45 ns on each side covers the top's share of either path (0.20 n
      - 4.00
      - -0.03
 
-The flat timing script measures the real cross-boundary paths on the assembled design (to be measured).
+The flat timing script measures the real cross-boundary paths on the assembled design. It has not been run on the delivered layout. On the top's fourth build, without the typical-only derate on the slices' RAMs, it gave setup -52.3 ps and hold -21.2 ps at SS in func and bist, and hold -40.0 ps at FF (runs/nikau_rmc_fourth_build.rst).
 
 Floorplan
 ---------
@@ -604,7 +604,7 @@ The two columns take what the slice array leaves, (568 - 2 x 170 - 12) / 2 = 108
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out`` around the central channel
      - 42, M5
 
-Every top port is registered next to its pin. The AXI4-Lite wires cross the north slices on M7. On the west edge the receive, posting and DMA links follow each other from north to south, each bus in bit order, and ``rst_n`` sits between the receive and posting links, about 232 um from the south edge, nearest the AXI4-Lite handshake registers and the divider in the middle of the spine (runs/nikau_rmc_tree_stage.rst).
+Every top port is registered next to its pin, except ``scan_out[15:0]``, which the slices' last scan flops drive without a register. The AXI4-Lite wires cross the north slices on M7. On the west edge the receive, posting and DMA links follow each other from north to south, each bus in bit order, and ``rst_n`` sits between the receive and posting links, about 232 um from the south edge, nearest the AXI4-Lite handshake registers and the divider in the middle of the spine (runs/nikau_rmc_tree_stage.rst).
 
 Layers
 ~~~~~~
@@ -647,7 +647,7 @@ The insertion and skew script measures both across the two levels on the routed 
 Power grid and IR drop
 ----------------------
 
-The limit of 3% static IR drop on each rail is shared as 2.0% for the top and 1.0% for a slice, because their drops add. Each RAM is assumed at 3 mW at full load, 15 mW a slice and 12 mW for the top's RAMs. The top is fed at points every 50 um along its M9 straps, which stand for the NIC's bumps. A slice's drop is measured from its M6 supply pins, and the top's from the feed points to the slice pins. The IR sum script adds the worst drops of the two levels (to be measured). The top's share depends on logic power that is not yet known and is judged at the first power run.
+The limit of 3% static IR drop on each rail is shared as 2.0% for the top and 1.0% for a slice, because their drops add. Each RAM is assumed at 3 mW at full load, 15 mW a slice and 12 mW for the top's RAMs. The top is fed at points every 50 um along its M9 straps, which stand for the NIC's bumps. A slice's drop is measured from its M6 supply pins, and the top's from the feed points to the slice pins. The IR sum script adds the worst drops of the two levels: 2.074% on VDD and 2.015% on VSS for the top's third build with the slice of commit 054836c (runs/signoff.rst). It has not been run on the delivered layout. The top's share depends on logic power that is not yet known and is judged at the first power run.
 
 DFT
 ---
@@ -719,7 +719,7 @@ Budgets
      - top 2.0%, slice 1.0%
      - 3% in all
 
-Synthesis maps to RVT and LVT cells. SLVT cells are used only where repair needs them, and they may be at most 25% of the cells at each level and in the assembled design. LVT is unrestricted. A project script counts the mix (to be measured).
+Synthesis maps to RVT and LVT cells. SLVT cells are used only where repair needs them, and they may be at most 25% of the cells at each level and in the assembled design. LVT is unrestricted. A project script counts the mix: 12.5% SLVT of 53,054 cells in the slice rebuilt at commit 5c13469 and 7.2% of 62,626 in the top's fifth build (runs/rmc_slice_eco.rst, runs/nikau_rmc_fifth_build.rst). The assembled design has not been counted on the delivered layout.
 
 Verification and sign-off
 -------------------------

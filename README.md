@@ -104,6 +104,5 @@ Other targets:
 - No run reaches the slice's append path for a posting that finds a free way beside a full overflow list (`rmc_slice_match.sv` lines 465 to 492 and the append completion at lines 506 and 511 are not covered, CI run at commit a234056); it may be unreachable, which has not been shown.
 - The key register `key_q` of the slice's input, which the key's byte fold reads, could have its load enable stuck at 1 without any effect that a test sees, since it equals the port register whenever a transfer is present; a mutant drawn there would survive.
 - The testbench's reference decides whether a posting is refused when the posting is accepted. The interface specification leaves open whether hits on other keys of the set that complete while the posting waits behind a fetch or spill count first; the RTL counts up to seven of them. With eight such hits a correct engine that places the posting would fail the bench. No run is known to reach that case.
-- The specification does not say whether a RELEASE counts as an operation for the idle rule: a write of SEEDS just after a RELEASE can be refused with SLVERR while the engine is briefly busy.
 - The slice's floorplan failed once with PSM-0069 (VDD unconnected at the row ends beside the tag channel) at a die of 200.934 x 135.540 um, from an RTL state between commits d3e1d8f and 7bf555e; the current die passes. A later change of area can meet it again.
 - `make model` runs the two Murphi models and twelve counterexample variants outside CI; the message model took 187 s (8,784,867 states) and the pipeline model 187 s (2,577,127 states), both without error, at commit e398c6f. The models leave out a second set with per-set counts and fingerprint collisions (model/README.rst).
