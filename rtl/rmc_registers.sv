@@ -87,6 +87,8 @@ module rmc_registers (
   logic        request_write;
   logic        request_read;
   logic        write_next;
+  logic        write_taken;
+  logic        response_lost;
 
   logic        act;
   logic        act_write;
@@ -153,8 +155,12 @@ module rmc_registers (
   // ready is raised for one cycle at a time, so a transfer is seen before ready rises again
   assign write_next = address_held && data_held && !s_axil_bvalid && !request_write && !request_read;
 
+  // a write with address and data taken outlives s_axil_aresetn and acts without a response; ready stays low until
+  // it has acted, so its pin registers keep their values
+  assign write_taken = (address_held || address_take) && (data_held || data_take) && !request_write;
+
   always_ff @(posedge lite_clk) begin
-    if (channel_reset) begin
+    if (!port_rst_n) begin
       s_axil_awready <= 1'b0;
       s_axil_wready <= 1'b0;
       s_axil_arready <= 1'b0;
@@ -163,6 +169,19 @@ module rmc_registers (
       read_held <= 1'b0;
       request_write <= 1'b0;
       request_read <= 1'b0;
+      response_lost <= 1'b0;
+      s_axil_bvalid <= 1'b0;
+      s_axil_rvalid <= 1'b0;
+    end else if (!s_axil_aresetn) begin
+      s_axil_awready <= 1'b0;
+      s_axil_wready <= 1'b0;
+      s_axil_arready <= 1'b0;
+      address_held <= write_taken;
+      data_held <= write_taken;
+      read_held <= 1'b0;
+      request_write <= write_next;
+      request_read <= 1'b0;
+      response_lost <= write_taken;
       s_axil_bvalid <= 1'b0;
       s_axil_rvalid <= 1'b0;
     end else begin
@@ -186,7 +205,8 @@ module rmc_registers (
       if (request_write) begin
         address_held <= 1'b0;
         data_held <= 1'b0;
-        s_axil_bvalid <= 1'b1;
+        response_lost <= 1'b0;
+        s_axil_bvalid <= !response_lost;
       end else if (s_axil_bready) begin
         s_axil_bvalid <= 1'b0;
       end
