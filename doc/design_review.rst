@@ -121,7 +121,7 @@ The tests are the testbench's runs, named by their plusargs. The scripts are the
      - The workload run gave 920 headers per 1,000 cycles. Each posting took a second, empty stage A slot for its data write, the two-entry tag write buffer stalled stage A, and the response and dispatch queues dropped ready before they were full.
      - serious
      - A posting writes its data RAM in stage B into a free way, and stage C places it there. The tag write buffer has four entries with at most one a set. The queues are sized as in C1.
-     - ``+test=workload`` (1,000 with seed 1, 999 with seeds 2 and 5), ``make model`` (pipeline model)
+     - ``+test=workload`` (1,000 with seeds 1 to 10), ``make model`` (pipeline model)
      - yes
    * - C3
      - A posting in stage B found every way live because a header in stage C was consuming one. Stage C then placed it in the freed way, and its data write met the data read of the operation in stage B.

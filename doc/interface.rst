@@ -254,7 +254,7 @@ The kind of a match follows from the position of the matched posting in its list
 
 A posting on S that is accepted while a fetch or a spill of S is under way waits until it has finished, which for a fetch is when the postings that it moves have been written into their ways. The waiting posting is checked against the diversion count and the list length when it takes effect, not when it is accepted. A RELEASE of S, or a hit on another key of S, that completes while the posting waits can therefore decide whether it is refused (order free). A posting that finds a free way while the overflow of S holds postings, because a hit freed the way while the posting waited, first fetches the segment. The oldest overflow postings move into the free ways, and the posting is then appended at the end of the list, in a way that is still free or else in the overflow through the write-back. Later headers on its key match it in list order.
 
-A set is diverted while its count is not zero. Headers on a diverted set still match its postings. The host takes each unexpected and refused record into its own lists and then writes the set's count back to RELEASE, which subtracts it. A count never falls below zero. When any set of a slice reaches a count of 32, that slice stops taking operations from its dispatch queue until every count of the slice is below 32 again, so that no count can wrap. Operations for the other slices go on until the slice's dispatch queue is full.
+A set is diverted while its count is not zero. Headers on a diverted set still match its postings. The host takes each unexpected and refused record into its own lists and then writes the set's count back to RELEASE, which subtracts it. A count never falls below zero. When any set of a slice reaches a count of 32, that slice stops taking operations from its dispatch queue until every count of the slice is below 32 again, so that no count can wrap. Operations for the other slices go on. Once the slice's dispatch queue is full, a link stops accepting when its next operation is for that slice.
 
 Host rules
 ~~~~~~~~~~
@@ -460,7 +460,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - A RELEASE during a clear or a BIST run
      - The write returns OKAY and has no lasting effect, because every count is 0 after the clear
    * - The hold at 32
-     - When a record brings a count of a slice to 32, the slice stops taking operations and STATUS.HOLD reads 1. The operations inside the slice finish normally and can raise counts further, never to 63. Operations for the other slices go on until the held slice's dispatch queue is full, and then the links stop accepting. Once RELEASE has brought every count of the slice below 32, HOLD falls and the slice resumes. No operation is lost, repeated or reordered
+     - When a record brings a count of a slice to 32, the slice stops taking operations and STATUS.HOLD reads 1. The operations inside the slice finish normally and can raise counts further, never to 63. Operations for the other slices go on. Once the held slice's dispatch queue is full, each link stops accepting when its next operation is for the held slice. Once RELEASE has brought every count of the slice below 32, HOLD falls and the slice resumes. No operation is lost, repeated or reordered
    * - A CONTROL write that clears ENABLE during traffic
      - From the write response on, ``rx_ready`` and ``post_ready`` are low. Operations accepted before finish normally, and STATUS.IDLE reads 1 when they have
    * - A CONTROL write that sets ENABLE

@@ -166,12 +166,10 @@ A header and a posting each take one stage A slot, and a posting's tag write tak
 
    * - Seed
      - Headers per 1,000 cycles
-   * - 1
+   * - 1 to 10
      - 1,000
-   * - 2, 5
-     - 999
 
-With seeds 2 and 5, bursts of operations for one slice fill its dispatch queue, and the ingress then stops for a cycle. Before the present slice pipeline and flow control the run gave 920.
+A burst of operations for one slice can still fill its dispatch queue. Only the link whose next operation is for that slice then stops, and it resumes as soon as the queue has room. Before the present slice pipeline and flow control the run gave 920.
 
 Memories and collars
 --------------------
@@ -282,7 +280,7 @@ A transfer is every cycle in which valid is high at the receiver's input registe
      - slice skid buffer, 4 entries
      - ready only while the buffer is empty
 
-The top's dispatch queues have 12 entries and take operations while at most 8 are held, which covers a header and a posting at each of the two edges before the ingress sees the queue full.
+The top's dispatch queues have 12 entries and can fill completely. Each link of the ingress has its pin register and one held entry. An operation enters its slice's dispatch queue when the queue has room for it and no older operation for the same slice waits on the other link, so the operations of one slice enter in arrival order, a posting ahead of a header of the same cycle. An operation that cannot enter waits in the held entry, and its link's ready is low from the next edge. Ready is high only while the link holds no operation after the edge, because one more transfer can arrive after it falls, and that transfer waits in the pin register. Operations for other slices go on meanwhile on the other link.
 
 .. list-table::
    :header-rows: 1
@@ -710,7 +708,7 @@ Budgets
      - edge 11, 11 cycles measured
      - 12 cycles
    * - Throughput
-     - 1,000 headers per 1,000 cycles, 1,000 measured (seed 1)
+     - 1,000 headers per 1,000 cycles, 1,000 measured (seeds 1 to 10)
      - 1,000
    * - Clock insertion, skew
      - 450 ps, 100 ps as the sum of its terms

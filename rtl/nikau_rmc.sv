@@ -86,7 +86,9 @@ module nikau_rmc (
   logic [127:0]           posting_data;
   logic                   ingress_empty;
   logic                   links_open;
-  logic [3:0]             dispatch_room;
+  logic [3:0]             room_for_one;
+  logic [3:0]             room_for_two;
+  logic                   posting_accepted;
   logic [3:0]             dispatch_empty;
   logic [6:0]             alloc_index;
   logic                   rob_room;
@@ -200,7 +202,8 @@ module nikau_rmc (
     .post_ready(post_ready),
     .post_data(post_data),
     .links_open(links_open),
-    .dispatch_room(dispatch_room == 4'hf),
+    .room_for_one(room_for_one),
+    .room_for_two(room_for_two),
     .rob_room(rob_room),
     .header_valid(header_valid),
     .header_slice(header_slice),
@@ -208,6 +211,7 @@ module nikau_rmc (
     .posting_valid(posting_valid),
     .posting_slice(posting_slice),
     .posting_data(posting_data),
+    .posting_accepted(posting_accepted),
     .empty(ingress_empty)
   );
 
@@ -221,7 +225,8 @@ module nikau_rmc (
       .header_push(header_valid && (header_slice == 2'(s))),
       .header_rob(alloc_index),
       .header_data(header_data),
-      .room(dispatch_room[s]),
+      .room_for_one(room_for_one[s]),
+      .room_for_two(room_for_two[s]),
       .empty(dispatch_empty[s]),
       .req_valid(req_valid[s]),
       .req_ready(req_ready[s]),
@@ -400,7 +405,7 @@ module nikau_rmc (
     .fatal(fatal),
     .hold(hold_sampled != 4'd0),
     .slices_clearing(clearing_sampled != 4'd0),
-    .posting_accepted(posting_valid),
+    .posting_accepted(posting_accepted),
     .posting_done(post_done_sampled),
     .bist_busy(bist_busy),
     .bist_finish(bist_finish),

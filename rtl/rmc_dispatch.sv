@@ -9,7 +9,8 @@ module rmc_dispatch (
   input  logic         header_push,
   input  logic [6:0]   header_rob,
   input  logic [127:0] header_data,
-  output logic         room,
+  output logic         room_for_one,
+  output logic         room_for_two,
   output logic         empty,
 
   // spine stage in front of the slice
@@ -108,8 +109,16 @@ module rmc_dispatch (
     end
   end
 
-  // a header and a posting can be taken at each of the next two edges before ready falls
-  assign room = count_next <= COUNT_BITS'(DEPTH - 4);
+  // room in the next cycle, before its pop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_for_one <= 1'b1;
+      room_for_two <= 1'b1;
+    end else begin
+      room_for_one <= count_next <= COUNT_BITS'(DEPTH - 1);
+      room_for_two <= count_next <= COUNT_BITS'(DEPTH - 2);
+    end
+  end
 
   always_comb begin
     head_entry = '0;

@@ -29,4 +29,24 @@ slice input buffer of 8 with 8 credits                              1,000
 slice input buffer of 10 (not kept)                                 1,000
 ==================================================================  ==========
 
-With the kept design, seeds 2 and 5 of the workload run give 999, seeds 1, 3 and 4 give 1,000. The remaining stalls come from bursts in which a header and a posting for one slice arrive in the same cycles until its dispatch queue is full. The deeper dispatch queues cost about 2,200 flops at the top, which is part of why the top is over its planned size. Hit latency stayed at 11 cycles and BIST at 5,139 cycles, and all twelve runs pass.
+With that design, seeds 2 and 5 of the workload run gave 999, seeds 1, 3 and 4 gave 1,000. The remaining stalls came from bursts in which a header and a posting for one slice arrive in the same cycles until its dispatch queue is full. The deeper dispatch queues cost about 2,200 flops at the top, which is part of why the top is over its planned size. Hit latency stayed at 11 cycles and BIST at 5,139 cycles, and all twelve runs pass.
+
+Ready per operation
+-------------------
+
+Both ready outputs fell whenever any one dispatch queue held more than eight entries, so a burst for one slice stopped both links for every slice. The ingress now holds an operation that cannot enter its own slice's queue in a held entry behind the pin register and stops only that link, and the queues fill to their 12 entries. Operations of one slice keep their arrival order across the two links.
+
+The same workload was run at seeds 1 to 10, and a second generator (built outside the repository) presented one header and one posting every cycle for 10,000 cycles with uniform random keys, each header on the key of a posting accepted 64 postings earlier and ``dma_ready`` high, at 40 seeds.
+
+=======================================  ===========================  ===========================
+Run                                      before                       after
+=======================================  ===========================  ===========================
+``+test=workload``, seeds 1 to 10        9,991 to 10,000, 5 under     10,000 at every seed
+uniform generator, 40 seeds              9,990 to 10,000, 12 under    9,995 to 10,000, 1 under
+=======================================  ===========================  ===========================
+
+.. code-block:: text
+
+   bench: workload accepted 10000 headers in 10000 cycles from cycle 1359, 10029 hits, 173 unexpected
+
+The seed of the uniform generator that stays under loses five cycles when slice 3 holds 12 operations in its dispatch queue and eight in its input buffer. A slice takes at most one operation a cycle and a posting's tag write needs a free tag RAM cycle, so a long enough burst for one slice still fills its queue. That seed was not met with 12 entries, and the queue depth was left as it is.
