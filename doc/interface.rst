@@ -429,7 +429,7 @@ Edge E is the first rising edge of ``clk`` at which ``rst_n`` is sampled low, an
    * - ``s_axil_aresetn`` asserted in mid-traffic
      - From the first rising edge of ``lite_clk`` at which it is sampled low, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low. A transfer at that edge is discarded, and an access in flight is abandoned without a response. The registers keep their values, and the links, the AXI4 master, a BIST run and a clear go on
    * - first cycles after ``s_axil_aresetn``
-     - The channel is idle at the first rising edge of ``lite_clk`` at which ``s_axil_aresetn`` is sampled high, and an access presented from then on is served normally
+     - The channel is idle at the first rising edge of ``lite_clk`` at which ``s_axil_aresetn`` is sampled high, and an access presented from then on is served normally. A write whose address and data were both accepted before the reset acts before the second such edge, and ``s_axil_awready`` and ``s_axil_wready`` stay low until it has acted
    * - both resets together
      - as ``rst_n`` alone
 
