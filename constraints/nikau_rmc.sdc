@@ -116,7 +116,8 @@ if {$mode eq "shift"} {
   # host memory master
   port_budget $core 550 $host
 
-  # register slave, half of the lite_clk period
+  # register slave, half of the lite_clk period. the tree puts the lite_clk registers on the mean of the clk ones, so
+  # these budgets count from the same edge as the NIC's master
   port_budget [at_mean_arrival lite_clk] 1000 $registers
 
   # reset, phase and test

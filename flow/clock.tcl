@@ -564,6 +564,8 @@ proc delay_late_gates {cell step_ps most_ps report} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match {ICG*} [[$inst getMaster] getName]]} continue
     set name [$inst getName]
+    # the divider's gate keeps the lite_clk registers on the mean; its enable is repaired on the data side
+    if {[info exists ::env(DIVIDER_GATE)] && $name eq $::env(DIVIDER_GATE)} continue
     set slack [get_property [get_pins $name/ENA] slack_max]
     if {$slack >= 0} continue
     set steps [expr {min(int(ceil((10.0 - $slack) / $step_ps)), int($most_ps / $step_ps))}]
@@ -641,4 +643,100 @@ proc delay_early_leaves {cell below_ps step_ps most_ps report} {
   puts $channel "$delayed leaves delayed with $index cells of $cell"
   close $channel
   puts "clock: $delayed early leaves clocked later by $index delay cells"
+}
+
+# the divider's gate is fed from the tree net whose arrival puts the lite_clk registers on the register mean, as the
+# port budgets of the register port count from the clk registers' mean and not from the lite_clk ones. a buffer beside
+# the gate takes the chosen net, and the choice is measured and corrected a few times (slow corner)
+proc hang_divider_gate {gate reach_um report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $gate]
+  if {$inst eq "NULL"} {
+    utl::error FLW 22 "no divider gate $gate"
+  }
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+
+  # registers behind the gate
+  set sinks {}
+  foreach net [tree_nets [[$inst findITerm GCLK] getNet]] {
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal] && [[[$pin getInst] getMaster] isSequential]} {
+        lappend sinks [$pin getName]
+      }
+    }
+  }
+  if {![llength $sinks]} {
+    utl::error FLW 23 "no registers behind $gate"
+  }
+
+  # tree nets of clk, the gate's own branch aside
+  set root [[$block findBTerm clk] getNet]
+  set candidates {}
+  foreach net [tree_nets $root] {
+    lassign [net_driver $net] driver location is_port
+    if {$driver eq ""} continue
+    set arrival [expr {$is_port ? 0.0 : [clock_arrival $driver slow]}]
+    if {$arrival eq ""} continue
+    lappend candidates [list $net $arrival {*}$location]
+  }
+
+  # buffer beside the gate
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  lassign [pin_location $clock_pin] x y
+  set master [[ord::get_db] findMaster $::env(RAM_CLOCK_BUFFER)]
+  set buffer [odb::dbInst_create $block $master divider_clock_buffer]
+  set net [odb::dbNet_create $block divider_clock]
+  $net setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$x - [$master getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $old_net
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+
+  set ::wire_ps_per_um 0.3
+  set channel [open $report w]
+  for {set round 0} {$round < 6} {incr round} {
+    set mean [mean_clock_arrival clk slow]
+    set arrivals [lmap pin $sinks { clock_arrival $pin slow }]
+    set lite [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set miss [expr {$lite - $mean}]
+    set source_net [[$buffer findITerm A] getNet]
+    lassign [net_driver $source_net] driver location is_port
+    set source [expr {$is_port ? 0.0 : [clock_arrival $driver slow]}]
+    puts $channel "round $round: register mean [format %.1f $mean] ps, [llength $sinks] lite_clk registers at\
+      [format %.1f $lite] ps ([format %+.1f $miss]), gate fed from [$source_net getName] at [format %.1f $source] ps"
+    if {abs($miss) <= 5.0} break
+    set target [expr {$source - $miss}]
+    set best ""
+    set best_cost 1e30
+    foreach candidate $candidates {
+      lassign $candidate candidate_net arrival net_x net_y
+      set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+      if {$distance > $reach_um} continue
+      set cost [expr {abs($arrival + $::wire_ps_per_um * $distance - $target) + 0.02 * $distance}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $candidate_net
+      }
+    }
+    if {$best eq "" || $best eq $source_net} break
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+  set mean [mean_clock_arrival clk slow]
+  set arrivals [lmap pin $sinks { clock_arrival $pin slow }]
+  set miss [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $mean}]
+  puts $channel "lite_clk registers [format %+.1f $miss] ps from the register mean, fed from\
+    [[[$buffer findITerm A] getNet] getName]"
+  close $channel
+  puts "clock: divider gate fed for the lite_clk registers at [format %+.1f $miss] ps against the register mean"
 }

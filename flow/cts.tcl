@@ -35,6 +35,12 @@ if {[info exists ::env(LEAF_DELAY_BELOW_MEAN_PS)]} {
   detailed_placement
 }
 
+# lite_clk registers on the register mean
+if {[info exists ::env(DIVIDER_GATE)]} {
+  hang_divider_gate $::env(DIVIDER_GATE) $::env(DIVIDER_GATE_REACH_UM) $reports/cts_divider_gate.txt
+  detailed_placement
+}
+
 # rams on the register tree, a little ahead of the registers
 hang_ram_clocks $detached $::env(RAM_CLOCK_EARLY_PS) $::env(RAM_CLOCK_REACH_UM) $reports/cts_ram_clocks.txt
 detailed_placement

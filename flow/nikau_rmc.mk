@@ -43,6 +43,10 @@ nikau_rmc_SETTINGS += CLOCK_TRUNK_BLOCKS=rmc_slice CLOCK_TRUNK_STEP_UM=120 CLOCK
 # clock gates further than this from the middle of their registers are moved there before the tree is built
 nikau_rmc_SETTINGS += CLOCK_GATE_REACH_UM=20
 
+# the divider's gate is fed early enough to put the lite_clk registers on the register mean, from which the register
+# port's budgets count; behind an ordinary gate they came about 150 ps late
+nikau_rmc_SETTINGS += DIVIDER_GATE=u_clock_divider.u_gate.u_icg DIVIDER_GATE_REACH_UM=200
+
 # the tree builder's latency balancing padded every branch to its latest register, with 69 delay buffers that put the
 # register mean at 560 ps (slow) against 476 without them, and the slices' flops behind their trunk would have had to
 # follow. without it the registers outside clock gates arrive about 110 ps ahead of the gated ones.
