@@ -70,6 +70,11 @@ module rmc_slice #(
 
   localparam int TRACKER_BITS = $clog2(MISS_TRACKERS);
 
+  // tracker numbers are five bits at the ports, and the hold at 32 is sized for 24 trackers
+  if (MISS_TRACKERS < 8 || MISS_TRACKERS > 24) begin : g_tracker_range
+    $error("MISS_TRACKERS must be 8 to 24");
+  end
+
   // port registers
   logic         reset_n;
   logic         rsp_unused;
@@ -407,6 +412,7 @@ module rmc_slice #(
     .key_match(key_match),
     .tail_freeing(tail_freeing),
     .room(tracker_room),
+    .admit(request_take),
     .alloc_store(alloc_store),
     .alloc_valid(alloc_valid),
     .alloc_job(alloc_job),
@@ -518,7 +524,7 @@ module rmc_slice #(
   // bits that the slice never sets leave as constants, not from registers that start at any value: tracker
   // numbers run to MISS_TRACKERS - 1, result kinds are 1 to 6 (bit 3 clear), and bits 63:60 of a completion
   // record are zero by its format
-  assign mreq_tracker = {(5 - TRACKER_BITS)'(0), output_tracker[TRACKER_BITS-1:0]};
+  assign mreq_tracker = output_tracker & 5'((1 << TRACKER_BITS) - 1);
   assign rsp_data = {4'd0, output_data[59:4], 1'b0, output_data[2:0]};
 
   // RAMs

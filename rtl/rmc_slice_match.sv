@@ -87,6 +87,8 @@ module rmc_slice_match
   logic [3:0]  select;
   logic        hit;
   logic [47:0] hit_posting;
+  logic [3:0]  fetched_ways;
+  logic        hit_fetched;
 
   // placement of postings into free ways
   logic [3:0]  free_ways;
@@ -196,6 +198,12 @@ module rmc_slice_match
       hit_posting = hit_posting | ({48{select[w]}} & data_rdata[w][127:80]);
     end
   end
+
+  // a header that hit at arrival found its posting in the cache. One that waited and missed there can match a
+  // posting that a fetch has since moved in, which stood in host memory when the header took effect, or one
+  // that a posting has since placed
+  assign fetched_ways = (stage_c.replay && !stage_c.cached) ? word[FETCHED_LSB +: 4] : 4'd0;
+  assign hit_fetched = |(select & fetched_ways);
 
   // free ways, oldest overflow postings first
   assign free_ways = ~state.live;
@@ -348,6 +356,7 @@ module rmc_slice_match
         tag_push_word[27*i +: 24] = new_fp[i];
         tag_push_word[27*i+24] = 1'b1;
         tag_push_word[27*i+25 +: 2] = rank[1:0];
+        tag_push_word[FETCHED_LSB+i] = new_source[i] != 3'd4;
       end else if (keep_ways[i]) begin
         rank = 3'd0;
         for (int j = 0; j < 4; j++) begin
@@ -589,9 +598,7 @@ module rmc_slice_match
       state_write_data.live = state.live & ~select;
       state_write_data.divert = state.divert;
       response_valid = 1'b1;
-      // a chained header that missed the cache at arrival matches a posting that a fetch has moved in,
-      // which stood in the overflow when the header took effect
-      response_data[3:0] = (stage_c.replay && !stage_c.cached) ? KIND_OVERFLOW_HIT : KIND_HIT;
+      response_data[3:0] = hit_fetched ? KIND_OVERFLOW_HIT : KIND_HIT;
       response_data[59:12] = hit_posting;
       alloc_valid = hit_alloc_valid;
       alloc_job = JOB_REFILL;

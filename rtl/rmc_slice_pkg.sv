@@ -24,8 +24,10 @@ package rmc_slice_pkg;
   localparam logic [2:0] TRK_PIPE = 3'd6;
   localparam logic [2:0] TRK_DONE = 3'd7;
 
-  // tag word, way w at [27w+26:27w] with rank, valid bit and fingerprint from the top
-  localparam int TAG_BITS = 108;
+  // tag word, way w at [27w+26:27w] with rank, valid bit and fingerprint from the top, and bit 108 + w set while
+  // the way holds a posting that a fetch brought from host memory
+  localparam int FETCHED_LSB = 108;
+  localparam int TAG_BITS = 112;
 
   // header payload keeps the reorder index above the key
   localparam int ROB_LSB = 80;

@@ -159,6 +159,8 @@ module rmc_slice_tag_pipe
 
   assign take_release = common_go && release_valid;
   assign take_inject = front_go && !release_valid && inject.valid;
+  // once a count reaches 32, at most MISS_TRACKERS + 4 operations can still add records: one in each tracker, the
+  // two in stages A and B and two taken before hold rises. That is 28 at 24 trackers, so no count reaches 63
   assign take_request = front_go && !release_valid && !inject.valid && tracker_room && !hold && request_valid;
 
   assign release_take = take_release;
@@ -221,7 +223,7 @@ module rmc_slice_tag_pipe
       tag_ce = 1'b1;
       tag_we = 1'b1;
       tag_address = pop_set;
-      tag_wdata = {20'd0, pop_word};
+      tag_wdata = 128'(pop_word);
     end
   end
 

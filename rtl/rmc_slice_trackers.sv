@@ -16,6 +16,9 @@ module rmc_slice_trackers
   output logic         tail_freeing,
   output logic         room,
 
+  // operation taken into stage A
+  input  logic         admit,
+
   // allocation for a new operation in stage C
   input  logic         alloc_store,
   input  logic         alloc_valid,
@@ -115,6 +118,9 @@ module rmc_slice_trackers
   operation_t   inject_q;
   logic [127:0] inject_payload;
   logic [5:0]   free_total;
+  logic         admitted_b;
+  logic         admitted_c;
+  logic [5:0]   needed;
 
   // each tracker's set is compared with the next stage C set a cycle ahead, because the compare and the
   // ownership that follows from it feed the tag write that stage B forwards in the same cycle. A tracker whose
@@ -185,12 +191,25 @@ module rmc_slice_trackers
     end
   end
 
-  // one new operation a cycle may still allocate after room falls
+  // admission a cycle ahead. Every operation taken and not yet past stage C may still allocate, so room for the
+  // next one needs a free tracker beyond all of them, and a free at this edge is left for the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      admitted_b <= 1'b0;
+      admitted_c <= 1'b0;
+    end else begin
+      admitted_b <= admit;
+      admitted_c <= admitted_b;
+    end
+  end
+
+  assign needed = 6'd1 + {5'd0, admitted_b} + {5'd0, admitted_c};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       room <= 1'b0;
     end else begin
-      room <= free_total >= 6'd4;
+      room <= admit ? free_total > needed : free_total >= needed;
     end
   end
 
