@@ -729,24 +729,8 @@ The sign-off configurations are ``signoff/rmc_slice.toml`` and ``signoff/nikau_r
 Status
 ------
 
-``MISS_TRACKERS`` is 8, the low end of the range, because the statement of work lets it be set within 8 to 24 to bring a slice nearest its estimate of 24,000 cells. With eight trackers the slice synthesizes to about 39,000 cells (41,237 with sixteen, see the run table), so it stays far above the plan even at the low end. The flops of the per-set state (13 bits for each of 256 sets), the trackers and the segment buffer alone exceed the plan's cell estimate. The measured throughput, hit latency and BIST length come from the testbench on the RTL in Verilator, not from a netlist.
+``MISS_TRACKERS`` is 8, the low end of the range, because the statement of work lets it be set within 8 to 24 to bring a slice nearest its estimate of 24,000 cells. With eight trackers the slice synthesizes to 46,967 cells (commit c6b1b5f), so it stays far above the plan even at the low end. The flops of the per-set state (13 bits for each of 256 sets), the trackers and the segment buffer alone exceed the plan's cell estimate. The measured throughput, hit latency and BIST length come from the testbench on the RTL in Verilator, not from a netlist.
 
-The RTL is frozen at the RTL of commit 7bf555e, declared in the commit that adds this paragraph. The first pass to GDS (runs/rmc_slice_first_pass.rst, runs/nikau_rmc_first_pass.rst) called for RTL changes: the 256 per-set clock gates of the set state crowded one corner of the slice until the router failed there, and the slice's paths from the data RAMs through the key compare to the trackers and ``rsp_data`` missed setup by 267 ps on the extracted layout. The set state now has one clock gate for each group of 16 sets (commit d3e1d8f), and the slice's paths into the data RAMs' enables and from their read data were shortened without a change at the ports (commit 7bf555e). With both, the slice meets setup after its global route (+23.6 ps) and misses by 40.0 ps on the extracted layout (runs/rmc_slice_second_pass.rst), a loss between global route and extraction that is left to the slice's layout and an ECO. Coverage is met in CI (99.1% of lines, 98.7% of branches). The runs since then call for no RTL change: the top's misses come from its clock tree (registers outside clock gates clocked 110 to 150 ps ahead of the gated ones), its port paths to the slices' pins and the routed layout (runs/nikau_rmc_second_pass.rst, runs/nikau_rmc_eco.rst), and the ``rtl`` check's open row is a fault of the check at the slice boundary, not of the RTL. A later RTL change needs a reason from a report, a review finding or a failing test, and is then made as a patch that an ECO applies, with the frozen RTL and scripts kept as they are. The risk of the freeze is the slice's 40 ps at the data RAMs' enables: should layout work not close it, the stage C registers ahead of the RAMs are the place for an RTL change.
+The layouts of both levels were built from the RTL of commit 7bf555e, with one later change for a report line: the top registers the scan inputs of the slices' chains (``slice_scan_in`` in ``rtl/nikau_rmc.sv``), because the 0.40 ns input budget, the wire to the slices and the slice's own input path did not fit in one cycle. Five faults against the specification were then mended in the RTL itself, each with a test of its own in the testbench (tb/README.rst): a register write taken before ``s_axil_aresetn`` was lost, a slice kept fewer segment fetches in flight than it has trackers, a burst to one slice stopped both links, a replayed header was given kind 2 for a posting that never left the cache, and ``MISS_TRACKERS`` above 16 did not elaborate. The present layout is built from that RTL (commit c6b1b5f, runs/rtl_mends_layout.rst).
 
-One RTL change has been made since the freeze, for a report line. The top's whole ``signoff run`` after its first ECO
-found setup at SS missing by 48.6 ps from ``scan_in[4]`` to ``u_slice1/scan_in[0]`` (19 endpoints, all from the scan
-inputs into the slices), and flat timing of that build by 108.2 ps from ``scan_in[13]`` into ``u_slice3``: the 0.40 ns
-input budget, the top's wire from the south pins to the slices' pins and the slice's own input path do not fit in one
-cycle in the functional mode. The scan inputs of the slices' chains were the only top ports without a register next to
-the pin, against the floorplan's rule above, so the top now registers them (``slice_scan_in`` in ``rtl/nikau_rmc.sv``).
-The layout makes each of these registers the first element of its slice chain, with its scan input on its data input's
-net (``flow/scan_heads.py``), so each slice chain grows by one flop. The change is made in the RTL itself and not as an
-ECO patch, as said above for later changes, because every build folder was lost with its machine and the top is built
-again from the RTL in any case; the slice's RTL is unchanged.
-
-The freeze's named risk, the slice's setup at the data RAMs' enables, was closed by layout: the slice's post-route ECO
-of two rounds, on the RTL of commit 7bf555e, ends its whole ``signoff run`` with every timing item met (setup
-+11.3 ps at SS, hold +1.5 ps at FF; runs/signoff.rst). The next report lines that could call for an RTL change are the
-top's: its ``scan_out[15:0]`` still reach the pins from the slices without a register (the worst path at the top's
-third placement, -71.2 ps, runs/nikau_rmc_third_pass.rst), and the list fetch's ``beat_slot_read`` drives the
-``mrsp_data`` beat mux with a fanout that the tree stage of a trial left at -215.1 ps. Neither has been changed.
+The next report lines that could call for an RTL change are the top's: its ``scan_out[15:0]`` reach the pins from the slices without a register (the worst path at the top's third placement, -71.2 ps, runs/nikau_rmc_third_pass.rst), and the list fetch's ``beat_slot_read`` drives the ``mrsp_data`` beat mux with a fanout that the tree stage of a trial left at -215.1 ps.

@@ -712,17 +712,19 @@ proc hang_divider_gate {gate reach_um report} {
     set source [expr {$is_port ? 0.0 : [clock_arrival $driver slow]}]
     puts $channel "round $round: register mean [format %.1f $mean] ps, [llength $sinks] lite_clk registers at\
       [format %.1f $lite] ps ([format %+.1f $miss]), gate fed from [$source_net getName] at [format %.1f $source] ps"
-    if {abs($miss) <= 5.0} break
+    if {$miss <= 5.0 && $miss > -10.0} break
+    # the latest net that is not expected late; delay cells make up the rest
     set target [expr {$source - $miss}]
     set best ""
-    set best_cost 1e30
+    set best_arrival -1e30
     foreach candidate $candidates {
       lassign $candidate candidate_net arrival net_x net_y
       set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
       if {$distance > $reach_um} continue
-      set cost [expr {abs($arrival + $::wire_ps_per_um * $distance - $target) + 0.02 * $distance}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
+      set expected [expr {$arrival + $::wire_ps_per_um * $distance}]
+      if {$expected > $target + 5.0} continue
+      if {$expected > $best_arrival} {
+        set best_arrival $expected
         set best $candidate_net
       }
     }
@@ -732,11 +734,26 @@ proc hang_divider_gate {gate reach_um report} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
   }
+
+  # the tree's levels stand about 70 ps apart, so an early feed is brought up to the mean with delay cells
+  set delays 0
+  for {set step 0} {$step < 6} {incr step} {
+    set mean [mean_clock_arrival clk slow]
+    set arrivals [lmap pin $sinks { clock_arrival $pin slow }]
+    set miss [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $mean}]
+    if {$miss > -10.0} break
+    insert_buffer -buffer_cell $::env(RAM_CLOCK_DELAY) -load_pins [get_pins [$buffer getName]/A] \
+      -buffer_name divider_clock_delay_$step -net_name divider_clock_delay_net_$step \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr delays
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
   set mean [mean_clock_arrival clk slow]
   set arrivals [lmap pin $sinks { clock_arrival $pin slow }]
   set miss [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $mean}]
   puts $channel "lite_clk registers [format %+.1f $miss] ps from the register mean, fed from\
-    [[[$buffer findITerm A] getNet] getName]"
+    [[[$buffer findITerm A] getNet] getName] through $delays delay cells"
   close $channel
   puts "clock: divider gate fed for the lite_clk registers at [format %+.1f $miss] ps against the register mean"
 }
