@@ -143,7 +143,11 @@ module nikau_tb;
 
   // workload generator
   bit           workload_active;
+  bit           workload_burst;
   logic [79:0]  workload_keys [$];
+
+  // kinds of the matches of chosen postings, by handle
+  logic [3:0]   kind_of [int unsigned];
 
   // random traffic generator
   bit           random_active;
@@ -291,6 +295,13 @@ module nikau_tb;
       dma_waiting = dma_valid && !dma_ready;
       dma_held = dma_data;
       if (dma_fire) begin
+        if (dma_data[3:0] == KIND_OVERFLOW_HIT && !memory_handles.exists(dma_data[127:96])) begin
+          fail($sformatf("dma: overflow hit on posting %08h, which was never written to host memory: %s",
+                         dma_data[127:96], record_text(dma_data)));
+        end
+        if ((dma_data[3:0] == KIND_HIT || dma_data[3:0] == KIND_OVERFLOW_HIT) && kind_of.exists(dma_data[127:96])) begin
+          kind_of[dma_data[127:96]] = dma_data[3:0];
+        end
         latency = reference.record(dma_data, bench_cycle, failure);
         if (failure != "") begin
           fail({"dma: ", failure});
@@ -450,6 +461,14 @@ module nikau_tb;
     item.gap = gap;
     post_queue.push_back(item);
   endtask
+
+  // the handle of the posting queued last, whose match kind is then kept
+  function automatic int unsigned watch_last_posting();
+    int unsigned handle;
+    handle = post_queue[post_queue.size() - 1].posting.handle;
+    kind_of[handle] = 4'd0;
+    return handle;
+  endfunction
 
   task automatic send_header(logic [79:0] key, int gap = 0, bit timed = 1'b0);
     header_item_t item;
@@ -941,6 +960,18 @@ module nikau_tb;
     logic [79:0] key;
     int index;
     int planned;
+
+    // burst: keys uniform over every slice and set, each header on the posting accepted 64 postings before it
+    if (workload_burst) begin
+      while (post_queue.size() < 2) begin
+        post(random_key());
+      end
+      while (rx_queue.size() < 2 && workload_keys.size() > 64) begin
+        send_header(workload_keys.pop_front());
+      end
+      return;
+    end
+
     while (post_queue.size() < 2 && !postings_paused) begin
       forever begin
         if ($urandom_range(7, 0) == 0 && workload_keys.size() > 0) begin
@@ -1147,12 +1178,13 @@ module nikau_tb;
   endtask
 
   // tests
-  task automatic test_workload();
+  // headers accepted in 10,000 cycles of one key sequence
+  task automatic workload_window(bit burst, output int unsigned counted);
     longint start;
-    int unsigned counted;
     bring_up($urandom(), random_base());
     dma_ready_percent = 100;
     memory_ready_percent = 100;
+    workload_burst = burst;
     workload_active = 1'b1;
     while (headers_accepted == 0) begin
       cycles(1);
@@ -1166,9 +1198,32 @@ module nikau_tb;
     workload_keys.delete();
     wait_drained();
     check_counters();
-    $display("bench: workload accepted %0d headers in 10000 cycles from cycle %0d, %0d hits, %0d unexpected",
-             counted, start, reference.kinds_seen[KIND_HIT], reference.kinds_seen[KIND_UNEXPECTED]);
-    $display("FIGURE headers_per_kcycle %0d", counted / 10);
+    $display("bench: %s accepted %0d headers in 10000 cycles from cycle %0d, %0d hits, %0d unexpected",
+             burst ? "burst" : "workload", counted, start, reference.kinds_seen[KIND_HIT],
+             reference.kinds_seen[KIND_UNEXPECTED]);
+  endtask
+
+  // the figure is the worst of every seed's workload and of the bursts
+  task automatic test_workload();
+    int unsigned counted;
+    int unsigned worst;
+    int seeds;
+    int bursts;
+    seeds = 5;
+    bursts = 4;
+    void'($value$plusargs("workload_seeds=%d", seeds));
+    void'($value$plusargs("bursts=%d", bursts));
+    worst = 10000;
+    for (int i = 0; i < seeds + bursts; i++) begin
+      void'($urandom(seed + i));
+      workload_window(i >= seeds, counted);
+      $display("bench: %s seed %0d: %0d headers per 1,000 cycles", i >= seeds ? "burst" : "workload", seed + i,
+               counted / 10);
+      if (counted < worst) begin
+        worst = counted;
+      end
+    end
+    $display("FIGURE headers_per_kcycle %0d", worst / 10);
   endtask
 
   task automatic timed_hit(logic [79:0] key);
@@ -1540,6 +1595,153 @@ module nikau_tb;
     random_fresh_percent = 10;
     random_traffic(8000, 800);
     wait_idle("after random traffic");
+    check_counters();
+  endtask
+
+  // segment reads in flight: every busy slice must keep one for each tracker
+  task automatic test_fetches();
+    logic [79:0] key;
+    logic [79:0] seventh [$];
+    int trackers;
+    int sets;
+    int first_set;
+    int least;
+    int expected;
+    trackers = 8;
+    void'($value$plusargs("trackers=%d", trackers));
+    sets = 2 * trackers;
+    least = trackers;
+    first_set = 0;
+    bring_up($urandom(), random_base());
+    for (int slices = 1; slices <= 4; slices++) begin
+
+      // eight postings on each set, four of them spilled; the sets take turns
+      memory_latency_min = 2;
+      memory_latency_max = 8;
+      seventh.delete();
+      for (int i = 0; i < 8; i++) begin
+        for (int s = 0; s < sets; s++) begin
+          for (int l = 0; l < slices; l++) begin
+            key = fresh_key_in(2'(l), 8'(first_set + s));
+            post(key);
+            if (i == 6) begin
+              seventh.push_back(key);
+            end
+          end
+        end
+      end
+      wait_drained(20000);
+      wait_idle("before the reads in flight");
+
+      // one header a cycle over the busy slices, each a miss on its set's seventh posting
+      memory_reads_peak = '{default: 0};
+      memory_reads_answered = '{default: 0};
+      memory_read_delay = 1500;
+      foreach (seventh[i]) begin
+        send_header(seventh[i]);
+      end
+      wait_drained(1600 * (sets / 4 + 1));
+      wait_memory();
+      memory_read_delay = -1;
+      for (int l = 0; l < 4; l++) begin
+        expected = (l < slices) ? trackers : 0;
+        $display("bench: %0d slice(s) busy: slice %0d held %0d segment reads in flight before its first answer",
+                 slices, l, memory_reads_peak[l]);
+        if (memory_reads_peak[l] != expected) begin
+          fail($sformatf("%0d slice(s) busy with %0d misses each: slice %0d held %0d segment reads in flight before its first answer, expected %0d",
+                         slices, sets, l, memory_reads_peak[l], expected));
+        end
+        if (l < slices && memory_reads_peak[l] < least) begin
+          least = memory_reads_peak[l];
+        end
+      end
+      first_set += sets;
+    end
+    wait_idle("after the reads in flight");
+    check_counters();
+    $display("FIGURE segment_reads_in_flight %0d", least);
+  endtask
+
+  // postings that were never in host memory match as hits, also when the header was chained behind a fetch
+  task automatic kind_case(int delay, logic [1:0] slice, logic [7:0] set);
+    logic [79:0] first [5];
+    logic [79:0] extra [8];
+    logic [79:0] late;
+    logic [79:0] spilled [2];
+    int unsigned late_handle;
+    int unsigned fifth_handle;
+    int unsigned spilled_handle;
+    for (int i = 0; i < 5; i++) begin
+      first[i] = fresh_key_in(slice, set);
+      post(first[i]);
+    end
+    fifth_handle = watch_last_posting();
+    for (int i = 0; i < 8; i++) begin
+      extra[i] = fresh_key_in(slice, set);
+    end
+    late = fresh_key_in(slice, set);
+    wait_drained();
+    wait_idle("before a kind case");
+
+    // two hits that free ways while the fifth posting is in host memory, then postings and hits while it is fetched
+    memory_read_delay = 100;
+    for (int offset = 0; offset <= delay; offset++) begin
+      if (offset <= 1) begin
+        send_header(first[offset]);
+      end
+      if (offset >= 20 && offset <= 62 && offset % 6 == 2) begin
+        post(extra[(offset - 20) / 6]);
+      end
+      if (offset >= 22 && offset <= 64 && offset % 6 == 4) begin
+        send_header(extra[(offset - 22) / 6]);
+      end
+      if (offset == 80) begin
+        post(late);
+        late_handle = watch_last_posting();
+      end
+      if (offset == delay) begin
+        send_header(late);
+      end
+      cycles(1);
+    end
+    wait_drained();
+    wait_memory();
+    memory_read_delay = -1;
+    wait_idle("after a kind case");
+    if (kind_of[late_handle] != KIND_HIT) begin
+      fail($sformatf("slice %0d set %0d: a posting placed 80 cycles after two refilling hits, matched %0d cycles after them, gave %s",
+                     slice, set, delay, kind_name(kind_of[late_handle])));
+    end
+
+    // the opposite: a fifth posting matched from host memory, then a fetched one held in the cache on an idle engine
+    spilled[0] = fresh_key_in(slice, set);
+    spilled[1] = fresh_key_in(slice, set);
+    post(spilled[0]);
+    post(spilled[1]);
+    spilled_handle = watch_last_posting();
+    wait_drained();
+    wait_idle("before a fifth posting is matched");
+    send_header(spilled[1]);
+    wait_drained();
+    wait_idle("after a fifth posting was matched");
+    send_header(first[4]);
+    wait_drained();
+    if (kind_of[spilled_handle] != KIND_OVERFLOW_HIT) begin
+      fail($sformatf("slice %0d set %0d: the fifth posting of an idle set gave %s", slice, set,
+                     kind_name(kind_of[spilled_handle])));
+    end
+    if (kind_of[fifth_handle] != KIND_HIT) begin
+      fail($sformatf("slice %0d set %0d: a refilled posting at position 3 of an idle set gave %s", slice, set,
+                     kind_name(kind_of[fifth_handle])));
+    end
+  endtask
+
+  task automatic test_kinds();
+    int delays [7] = '{200, 250, 300, 340, 356, 380, 420};
+    bring_up($urandom(), random_base());
+    foreach (delays[i]) begin
+      kind_case(delays[i], 2'(i), 8'(8'h20 + 8'(i)));
+    end
     check_counters();
   endtask
 
@@ -2099,9 +2301,102 @@ module nikau_tb;
     s_axil_aresetn = 1'b1;
   endtask
 
+  // order 0 takes address and data at one edge, 1 the address first, 2 the data first; the reset is sampled low at
+  // the delay-th edge after the later one, with BREADY low throughout
+  task automatic write_cut_by_lite_reset(logic [11:0] address, logic [31:0] data, int order, int delay);
+    int address_edge;
+    int data_edge;
+    int edges;
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_bready = 1'b0;
+    s_axil_awvalid = (order != 2);
+    s_axil_wvalid = (order != 1);
+    address_edge = -1;
+    data_edge = -1;
+    edges = 0;
+    while ((address_edge < 0 || data_edge < 0) && edges < 100) begin
+      lite_edge();
+      edges++;
+      if (s_axil_awvalid && lite_awready_seen) begin
+        s_axil_awvalid = 1'b0;
+        address_edge = edges;
+      end
+      if (s_axil_wvalid && lite_wready_seen) begin
+        s_axil_wvalid = 1'b0;
+        data_edge = edges;
+      end
+      if (order == 1 && address_edge >= 0 && data_edge < 0) begin
+        s_axil_wvalid = 1'b1;
+      end
+      if (order == 2 && data_edge >= 0 && address_edge < 0) begin
+        s_axil_awvalid = 1'b1;
+      end
+    end
+    if (address_edge < 0 || data_edge < 0 || (order == 0 && address_edge != data_edge)
+        || (order == 1 && address_edge >= data_edge) || (order == 2 && data_edge >= address_edge)) begin
+      fail($sformatf("bench: write of %03h in order %0d: address taken at edge %0d, data at edge %0d", address, order,
+                     address_edge, data_edge));
+    end
+    repeat (delay - 1) lite_edge();
+    lite_reset_pulse(2);
+  endtask
+
+  task automatic writes_cut_by_lite_reset();
+    string orders [3] = '{"address and data together", "address first", "data first"};
+    string what;
+    logic [31:0] control;
+    logic [79:0] key;
+    int index;
+    int number;
+    read_register(REG_CONTROL, control);
+
+    // CONTROL with ENABLE inverted, on a quiet engine
+    for (int order = 0; order < 3; order++) begin
+      for (int delay = 1; delay <= 3; delay++) begin
+        what = $sformatf("CONTROL written with %s, lite reset sampled low %0d edge(s) later", orders[order], delay);
+        if (!control[0]) begin
+          links_closed_since = -1;
+        end
+        write_cut_by_lite_reset(REG_CONTROL, {31'd0, !control[0]}, order, delay);
+        read_expect(REG_CONTROL, {31'd0, !control[0]}, '1, what);
+        read_register(REG_CONTROL, control);
+        if (!control[0] && links_closed_since < 0) begin
+          links_closed_since = bench_cycle;
+        end
+      end
+    end
+    set_enable(1'b1);
+
+    // RELEASE of the only record of a set; a posting on it 100 cycles later must be placed and then hit
+    for (int order = 0; order < 3; order++) begin
+      for (int delay = 1; delay <= 3; delay++) begin
+        number = 3 * order + delay;
+        key = fresh_key_in(2'(number), 8'(8'hF0 + number));
+        index = key_index(key);
+        send_header(key);
+        wait_drained();
+        if (reference.taken[index] != 1) begin
+          fail($sformatf("bench: slice %0d set %0d holds %0d records before its release", index / 256, index % 256,
+                         reference.taken[index]));
+        end
+        write_cut_by_lite_reset(REG_RELEASE, {10'd0, 6'd1, 6'd0, 2'(index / 256), 8'(index % 256)}, order, delay);
+        reference.release_count(index, 1);
+        cycles(100);
+        key = fresh_key_in(2'(index / 256), 8'(index % 256));
+        post(key);
+        send_header(key, 8);
+        wait_drained();
+      end
+    end
+    wait_idle("after the writes cut by lite resets");
+  endtask
+
   task automatic test_reset_lite();
     logic [31:0] data;
     bring_up($urandom(), random_base());
+    writes_cut_by_lite_reset();
     dma_ready_percent = 80;
     make_pool(8, 4);
     random_rx_gap = 1;
@@ -2488,38 +2783,38 @@ module nikau_tb;
     check_counters();
   endtask
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    trace = $test$plusargs("trace");
-
-    // the watchdogs add up to 270,000 cycles, so twelve runs stay inside the time budget even if all of them stop
-    case (test_name)
-      "workload": watchdog_cycles = 25000;
-      "latency": watchdog_cycles = 10000;
-      "bist": watchdog_cycles = 30000;
-      "overflow": watchdog_cycles = 30000;
-      "diversion": watchdog_cycles = 15000;
-      "axi_error": watchdog_cycles = 20000;
-      "random": watchdog_cycles = 30000;
-      "reset_core": watchdog_cycles = 20000;
-      "reset_lite": watchdog_cycles = 15000;
-      "clears": watchdog_cycles = 30000;
-      "registers": watchdog_cycles = 15000;
-      default: watchdog_cycles = 10000;
+  function automatic longint test_watchdog(string name);
+    int trackers;
+    case (name)
+      "workload": return 130000;
+      "latency": return 10000;
+      "bist": return 30000;
+      "overflow": return 30000;
+      "kinds": return 20000;
+      "diversion": return 15000;
+      "axi_error": return 20000;
+      "random": return 30000;
+      "reset_core": return 20000;
+      "reset_lite": return 20000;
+      "clears": return 30000;
+      "registers": return 15000;
+      "fetches": begin
+        trackers = 8;
+        void'($value$plusargs("trackers=%d", trackers));
+        return 4000 * longint'(trackers);
+      end
+      default: return 10000;
     endcase
-    void'($value$plusargs("watchdog=%d", watchdog_cycles));
-    void'($urandom(seed));
-    handle_salt = 8'($urandom());
-    reset_seen = 1'b0;
-    reset_held = 1'b0;
-    lite_write_cycle = -1;
-    $display("bench: test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
-    case (test_name)
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "bist": test_bist();
       "overflow": test_overflow();
+      "kinds": test_kinds();
+      "fetches": test_fetches();
       "diversion": test_diversion();
       "axi_error": test_axi_error();
       "random": test_random();
@@ -2527,8 +2822,39 @@ module nikau_tb;
       "reset_lite": test_reset_lite();
       "clears": test_clears();
       "registers": test_registers();
-      default: fail($sformatf("no test named %s", test_name));
+      default: fail($sformatf("no test named %s", name));
     endcase
+  endtask
+
+  initial begin
+    string tests [$];
+    int start;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+
+    // a run may name several tests, separated by commas, each with its own watchdog
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    watchdog_cycles = 0;
+    foreach (tests[i]) begin
+      watchdog_cycles += test_watchdog(tests[i]);
+    end
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($urandom(seed));
+    handle_salt = 8'($urandom());
+    reset_seen = 1'b0;
+    reset_held = 1'b0;
+    lite_write_cycle = -1;
+    $display("bench: test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    foreach (tests[i]) begin
+      run_test(tests[i]);
+    end
     cycles(20);
     if (!reference.drained() || reference.headers.size() != 0) begin
       fail("results outstanding at the end");

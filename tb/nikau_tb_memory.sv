@@ -92,6 +92,14 @@ module nikau_tb_memory (
     return int'(offset >> 6);
   endfunction
 
+  // the slice of a segment, or -1 outside the area, which issue_check reports
+  function automatic int read_slice(logic [63:0] address);
+    if (address < memory_base || address - memory_base >= 64'd65536) begin
+      return -1;
+    end
+    return int'((address - memory_base) >> 14);
+  endfunction
+
   function automatic int latency();
     return memory_latency_min + int'($urandom_range(memory_latency_max - memory_latency_min, 0));
   endfunction
@@ -123,6 +131,7 @@ module nikau_tb_memory (
       fail($sformatf("host memory: %s to segment %0d holds key %020h of slice %0d set %0d", what, number,
                      slot[79:0], slice, set));
     end
+    memory_handles[slot[127:96]] = 1'b1;
   endfunction
 
   function automatic void finish_write();
@@ -219,6 +228,7 @@ module nikau_tb_memory (
     next_rlast = 1'b0;
     memory_error_cycle = -1;
     memory_outstanding = 0;
+    memory_reads_open = '{default: 0};
   endfunction
 
   initial begin
@@ -345,7 +355,14 @@ module nikau_tb_memory (
       end
       request.address = m_axi_araddr;
       request.length = m_axi_arlen;
-      request.due = bench_cycle + longint'(latency());
+      request.due = bench_cycle + longint'(memory_read_delay >= 0 ? memory_read_delay : latency());
+      number = read_slice(m_axi_araddr);
+      if (number >= 0) begin
+        memory_reads_open[number]++;
+        if (memory_reads_answered[number] == 0 && memory_reads_open[number] > memory_reads_peak[number]) begin
+          memory_reads_peak[number] = memory_reads_open[number];
+        end
+      end
       request.response = RESP_OKAY;
       if (memory_error_kind == MEMORY_ERROR_READ && memory_error_skip > 0) begin
         memory_error_skip--;
@@ -360,7 +377,12 @@ module nikau_tb_memory (
         memory_error_cycle = bench_cycle;
       end
       if (m_axi_rlast) begin
-        void'(reads.pop_front());
+        request = reads.pop_front();
+        number = read_slice(request.address);
+        if (number >= 0) begin
+          memory_reads_open[number]--;
+          memory_reads_answered[number]++;
+        end
         read_beat = 0;
       end else begin
         read_beat++;

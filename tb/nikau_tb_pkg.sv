@@ -54,6 +54,17 @@ package nikau_tb_pkg;
   int memory_write_backs = 0;
   int memory_outstanding = 0;
 
+  // a fixed read latency when not negative, else the range above
+  int memory_read_delay = -1;
+
+  // segment reads taken and not yet answered in full, by slice, and their most before the slice's first answer
+  int memory_reads_open [4];
+  int memory_reads_peak [4];
+  int memory_reads_answered [4];
+
+  // handles of every posting that host memory has been given
+  bit memory_handles [int unsigned];
+
   localparam int MEMORY_ERROR_WRITE_BACK = 1;
   localparam int MEMORY_ERROR_SPILL = 2;
   localparam int MEMORY_ERROR_READ = 3;
