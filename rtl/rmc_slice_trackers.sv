@@ -121,6 +121,8 @@ module rmc_slice_trackers
   logic         admitted_b;
   logic         admitted_c;
   logic [5:0]   needed;
+  logic         room_one;
+  logic         room_two;
 
   // each tracker's set is compared with the next stage C set a cycle ahead, because the compare and the
   // ownership that follows from it feed the tag write that stage B forwards in the same cycle. A tracker whose
@@ -191,8 +193,9 @@ module rmc_slice_trackers
     end
   end
 
-  // admission a cycle ahead. Every operation taken and not yet past stage C may still allocate, so room for the
-  // next one needs a free tracker beyond all of them, and a free at this edge is left for the next cycle
+  // admission: every operation taken and not yet past stage C may still allocate, so room for the next one needs
+  // a free tracker beyond all of them. The compare is registered, room_two standing for a take in its cycle, and
+  // a tracker freed at the same edge is counted a cycle later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       admitted_b <= 1'b0;
@@ -207,11 +210,15 @@ module rmc_slice_trackers
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      room <= 1'b0;
+      room_one <= 1'b0;
+      room_two <= 1'b0;
     end else begin
-      room <= admit ? free_total > needed : free_total >= needed;
+      room_one <= free_total >= needed;
+      room_two <= free_total > needed;
     end
   end
+
+  assign room = admitted_b ? room_two : room_one;
 
   // one replay, completion or memory request a cycle. The lowest candidate of each kind is chosen a cycle
   // ahead, so that the storage read starts from flops
