@@ -85,6 +85,7 @@ refusal_group() {
     --floorplan "$out/bad_slice/floorplan.odb" --placed "$out/bad_slice/place.odb"
   refused bad_vt_mix "vt_mix" python3 scripts/vt_mix.py tests/cases/slvt_heavy.v
   step collar_scan 10 bash scripts/collar_scan.sh
+  step miss_trackers 40 env TRACKER_JOBS=3 bash tests/miss_trackers.sh
   sed 's/assign rdata = scan_mode ? observe : ram_rdata;/assign rdata = ram_rdata;/' rtl/rmc_collar_1rw.sv \
     >"$out/collar_without_bypass.sv"
   refused bad_collar_scan "collar_scan" bash scripts/collar_scan.sh "$out/collar_without_bypass.sv"
@@ -116,7 +117,7 @@ for result in "$out"/*.result; do
     *) failed=$((failed + 1)) ;;
   esac
 done
-expected=19
+expected=20
 if ((passed + failed != expected)); then
   echo "FAIL ci: $((passed + failed)) results of $expected steps"
   failed=$((failed + 1))

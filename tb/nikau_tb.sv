@@ -1181,6 +1181,8 @@ module nikau_tb;
   // headers accepted in 10,000 cycles of one key sequence
   task automatic workload_window(bit burst, output int unsigned counted);
     longint start;
+    string what;
+    what = burst ? "burst" : "workload";
     bring_up($urandom(), random_base());
     dma_ready_percent = 100;
     memory_ready_percent = 100;
@@ -1198,9 +1200,8 @@ module nikau_tb;
     workload_keys.delete();
     wait_drained();
     check_counters();
-    $display("bench: %s accepted %0d headers in 10000 cycles from cycle %0d, %0d hits, %0d unexpected",
-             burst ? "burst" : "workload", counted, start, reference.kinds_seen[KIND_HIT],
-             reference.kinds_seen[KIND_UNEXPECTED]);
+    $display("bench: %s accepted %0d headers in 10000 cycles from cycle %0d, %0d hits, %0d unexpected", what,
+             counted, start, reference.kinds_seen[KIND_HIT], reference.kinds_seen[KIND_UNEXPECTED]);
   endtask
 
   // the figure is the worst of every seed's workload and of the bursts
@@ -1209,6 +1210,7 @@ module nikau_tb;
     int unsigned worst;
     int seeds;
     int bursts;
+    string what;
     seeds = 5;
     bursts = 4;
     void'($value$plusargs("workload_seeds=%d", seeds));
@@ -1216,9 +1218,9 @@ module nikau_tb;
     worst = 10000;
     for (int i = 0; i < seeds + bursts; i++) begin
       void'($urandom(seed + i));
+      what = (i >= seeds) ? "burst" : "workload";
       workload_window(i >= seeds, counted);
-      $display("bench: %s seed %0d: %0d headers per 1,000 cycles", i >= seeds ? "burst" : "workload", seed + i,
-               counted / 10);
+      $display("bench: %s seed %0d: %0d headers per 1,000 cycles", what, seed + i, counted / 10);
       if (counted < worst) begin
         worst = counted;
       end
@@ -2360,6 +2362,7 @@ module nikau_tb;
           links_closed_since = -1;
         end
         write_cut_by_lite_reset(REG_CONTROL, {31'd0, !control[0]}, order, delay);
+        repeat (2) lite_edge();
         read_expect(REG_CONTROL, {31'd0, !control[0]}, '1, what);
         read_register(REG_CONTROL, control);
         if (!control[0] && links_closed_since < 0) begin
