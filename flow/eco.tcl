@@ -45,9 +45,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 # their nets keep the extracted wires until the changed nets are estimated below: estimating here, before
 # repair_design, stops it with EST-0104 (inconsistent parasitics state)
 set port_changes [buffer_bare_ports $::env(ECO_PORT_BUFFER)]
+set input_changes [buffer_bare_inputs $::env(ECO_PORT_BUFFER)]
 set channel [open $reports/eco_ports.txt w]
 puts $channel "[llength $port_changes] output ports buffered"
 foreach line $port_changes {
+  puts $channel $line
+}
+puts $channel "[llength $input_changes] input ports buffered"
+foreach line $input_changes {
   puts $channel $line
 }
 close $channel

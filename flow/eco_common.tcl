@@ -377,6 +377,50 @@ proc buffer_bare_ports {buffer_cell} {
   return $changes
 }
 
+# a buffer behind each input port whose loads are all logic or registers. the slice buffers no port at placement, and
+# its inputs had buffers only where hold repair happened to put one (four bist inputs had none on the build of commit
+# c6b1b5f, which sign-off's port_buffers item refused)
+proc buffer_bare_inputs {buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 45 "no master $buffer_cell for the port buffers"
+  }
+  set core [$block getCoreArea]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set changes {}
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    set buffered 0
+    foreach pin $loads {
+      set load_master [[$pin getInst] getMaster]
+      if {[$load_master isBlock] || [regexp {^(BUF|INV|HB)} [$load_master getName]]} {
+        set buffered 1
+      }
+    }
+    if {$buffered} continue
+    set name eco_input_buffer_[llength $changes]
+    set inst [odb::dbInst_create $block $master $name]
+    set port_net [odb::dbNet_create $block ${name}_net]
+    $port connect $port_net
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm Y] connect $net
+    set box [$port getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend changes "[$port getName]: [llength $loads] loads behind $name at\
+      [format %.2f [$block dbuToMicrons $x]] [format %.2f [$block dbuToMicrons $y]] um"
+  }
+  return $changes
+}
+
 # registers on port paths: the first register behind each input port other than a clock's, and the last register in
 # front of each output port; standard-cell flops only, clock gates and blocks left out. pins are their clock pins
 proc port_register_clock_pins {} {
