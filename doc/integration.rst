@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Nikau-RMC is the NIC's match engine, one hard block ``nikau_rmc`` of about 572 x 288 um in ASAP7 that contains four hardened ``rmc_slice`` partitions. It takes headers from the receive pipeline and postings from the host on two 128-bit links, returns one result for each header to the DMA engine, keeps overflow lists in host memory through an AXI4 master, and is controlled through an AXI4-Lite slave. Ports, formats, registers and behaviour are specified in :doc:`interface`, and the floorplan and clocking in :doc:`plan`.
+Nikau-RMC is the NIC's match engine, one hard block ``nikau_rmc`` of 696.3 x 350.5 um in ASAP7 that contains four hardened ``rmc_slice`` partitions. It takes headers from the receive pipeline and postings from the host on two 128-bit links, returns one result for each header to the DMA engine, keeps overflow lists in host memory through an AXI4 master, and is controlled through an AXI4-Lite slave. Ports, formats, registers and behaviour are specified in :doc:`interface`, and the floorplan and clocking in :doc:`plan`.
 
 Port timing
 -----------
@@ -40,7 +40,7 @@ Every top port is registered next to its pin, except ``scan_out[15:0]``, which t
      - ``clk`` at 10 ns
      - 4.0 ns
 
-The clock enters at the middle of the north edge. Its insertion delay from the ``clk`` pin to every flop and RAM clock pin is at most 590 ps, with skew within 100 ps, so the receive pipeline and host interface can be balanced to that figure. The measured insertion is to be measured.
+The clock enters at the middle of the north edge. Its insertion delay from the ``clk`` pin to every flop and RAM clock pin is at most 590 ps, with skew within 100 ps, so the receive pipeline and host interface can be balanced to that figure. The present layout, which is not signed off, misses both: at its tree stage the insertion is 392.2 to 612.6 ps at SS, 22.6 ps over 590 ps, and the skew 220.3 ps against 100 ps, with the slices' flops at 456.3 to 587.2 ps inside that range (runs/rtl_mends_layout.rst). The NIC balances to that measured insertion.
 
 Clocks
 ------

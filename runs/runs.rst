@@ -126,6 +126,15 @@ nikau_rmc  final      43,362   +5.6        0.0          -178.0  0         0     
 nikau_rmc  placement  43,362   -62.3       -82.6        n/m     n/m       n/m    125,491 um2, 53%  nikau_rmc_seventh_build.rst
 nikau_rmc  tree       43,362   -136.3      -2,758.0     -86.7   n/m       n/m    126,866 um2, 53%  nikau_rmc_seventh_build.rst
 nikau_rmc  route      43,362   -229.4      -6,243.7     -101.3  0         0      n/m               nikau_rmc_seventh_build.rst
+rmc_slice  synthesis  46,967                                                                        rtl_mends_layout.rst
+rmc_slice  placement  46,967   +31.2       0.0          n/m     n/m       n/m    14,812 um2, 56%   rtl_mends_layout.rst
+rmc_slice  tree       46,967   +30.5       0.0          +1.1    n/m       n/m    15,528 um2, 58%   rtl_mends_layout.rst
+rmc_slice  route      46,967   -25.5       -142.7       -6.2    0         0      n/m               rtl_mends_layout.rst
+rmc_slice  eco        46,967   -14.4       -48.3        +3.3    0         0      n/m               rtl_mends_layout.rst
+rmc_slice  final      46,967   +12.8       0.0          +3.3    0         0      15,655 um2, 59%   rtl_mends_layout.rst
+nikau_rmc  placement  44,445   +4.7        0.0          n/m     n/m       n/m    125,498 um2, 53%  rtl_mends_layout.rst
+nikau_rmc  tree       44,445   -147.6      -12,484.0    -189.2  n/m       n/m    127,675 um2, 53%  rtl_mends_layout.rst
+nikau_rmc  route      44,445   -224.8      -9,520.0     -206.0  0         0      n/m               rtl_mends_layout.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the
@@ -212,3 +221,8 @@ after the threshold step, the last four from the flow's three-corner report.
 The last three top rows are the seventh build (nikau_rmc_seventh_build.rst), on that slice: placement and tree on
 the slice's tree-stage views, and the global route's figures on estimates with the detailed route's violations
 left; the tree row is in the flow mode with both corners loaded.
+
+The last nine rows are the layout of the RTL of commit c6b1b5f (rtl_mends_layout.rst): the slice's synthesis,
+placement, tree, the extracted routed database before its ECO, the route of its second ECO round and its final stage
+after the threshold step, and the top's placement and tree on the slice's tree-stage views with its global route on
+estimates and the detailed route's violations left; the top's tree row is in the flow mode with both corners loaded.

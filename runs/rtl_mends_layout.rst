@@ -1,0 +1,97 @@
+Layout of the mended RTL
+========================
+
+Five faults against the specification were mended in the RTL, and two checks that had been eased were restored.
+Both levels were laid out again from the result (commit c6b1b5f, the slice's RTL of commit 0989fb8), on a machine
+whose build folders had been lost, at 8 threads for the slice and 6 for the top.
+
+The mends
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause
+     - Mend
+     - Test
+   * - A register write taken before ``s_axil_aresetn`` was lost in 6 of 9 cases
+     - the channel reset cleared the held address and data and the write request before the core side acted
+     - the channel reset clears ready, valid and read state only; a write with both halves taken acts and its response is dropped (commit 9c55d08)
+     - ``+test=reset_lite``, every order of address and data, reset at t+1 to t+3
+   * - A slice kept 8, 6, 6 and 5 segment reads in flight with 1 to 4 slices busy
+     - admission took a new operation only while four trackers were free
+     - admission counts the operations in stages A to C that can still take a tracker (commit 0989fb8); at most ``MISS_TRACKERS`` + 4 operations pass the hold at 32
+     - ``+test=fetches``, 1,500-cycle reads
+   * - A burst to one slice stopped both links for every slice
+     - the ingress stopped while any dispatch queue lacked room
+     - each link has a held entry and stops only when its own next operation cannot enter its slice's queue (commit debec29)
+     - ``+test=workload`` over seeds 1 to 5 and a burst
+   * - A replayed header matched a posting that had never left the cache as kind 2
+     - the kind followed whether the header had missed at arrival
+     - a bit a way in the tag word marks a posting moved in from the segment (commit 0989fb8)
+     - ``+test=kinds``, the posting C of the problem sequence at 200 to 420 cycles
+   * - ``MISS_TRACKERS`` 17 to 24 did not elaborate
+     - a cast to 5 - ``$clog2(MISS_TRACKERS)`` bits
+     - a constant mask of the tracker number, and a range check (commit 0989fb8); the top's case analysis and both sign-off lists of tied outputs follow the slice's default (commit 4303ac0)
+     - ``tests/miss_trackers.sh`` at 9, 12, 16, 17 and 24
+
+The eased checks: the top's tree now feeds the divider's gate from the tree net that puts the ``lite_clk``
+registers on the ``clk`` registers' mean, so the register port's budgets count from the edge of the NIC's master
+(commits 319d93e and 58f60e8), and the flat timing derates the slices' 20 ``fakeram_256x128`` instances as the slice
+does (commit 4303ac0). Neither has been judged on a routed top.
+
+A registered variant of the slice's admission flag (the same decision, 46,669 cells) was written after the slice's
+layout had started and is not in the RTL.
+
+Slice
+-----
+
+- Synthesis: 46,967 cells (46,357 before the mends), 9,935 clock sinks.
+- Placement: setup +31.2 ps, 14,812 um2 at 56%.
+- Tree: setup +30.5 ps, hold +1.1 ps; the clock at SS 266.6 to 335.3 ps (skew 68.8 ps), at FF 160.4 to 218.1 ps.
+- Global route: no overflow, 728,024 um; setup -151.3 ps on the route's estimates before repair and +19.8 ps after it,
+  hold +10.0 ps.
+- Detailed route: clean after eight iterations (22,341, 3,761, 2,579, 98, 26, 22, 22, 0), 21 minutes 47 seconds.
+- ECO: at the start, three corners extracted, setup -25.5 ps (23 endpoints), hold -6.2 ps (25), 155 slew violators, 43
+  clock pins over 55 ps at TT (worst 79.8 ps). After the first round's route setup +3.8 ps, hold +3.5 ps, 2 slew
+  violators, 6 clock pins over 55 ps (66.0 ps). The second round found setup met at +3.8 ps and repaired hold alone;
+  after its route setup read -14.4 ps (9 endpoints), hold +3.3 ps. The threshold step moved 19 cells to a faster flavour:
+  setup +12.8 ps, hold +3.3 ps.
+- Final stage: 15,655 um2 at 59%; 54,469 cells, LVT 28.0%, RVT 58.5%, SLVT 13.5%; the clock at SS 256.2 to 334.7 ps
+  (skew 78.5 ps), at FF 157.2 to 223.8 ps; four chains of 2,482 and 2,483 flops. Picture: rmc_slice_final_mends.png.
+
+Its whole ``signoff run`` (``-j 6 --record``) was stopped after 11 minutes, once ``electrical`` had failed on
+``port_buffers``: four BIST inputs (``bist_address[0]``, ``bist_compare``, ``bist_op[0]``, ``bist_op[1]``) met a flop
+or a gate with no buffer. The slice buffers no port at placement, and on earlier builds hold repair had put a buffer
+on each of these. Before it stopped, 15 checks had passed, among them slack (54 of 54), equiv, LVS, grid, crossings and
+corners. The ECO's first round now buffers such inputs (commit ac1f7e0), and ``flow/eco_inputs.tcl`` applied the same
+step to this build's ECO database as a scripted stage, followed by the ECO's legalization and route, the threshold
+step, the final stage and the views.
+
+Top
+---
+
+The top was built in a build folder of its own on the slice's tree-stage views (``make VIEW_STAGE=cts
+ROUTE_SETUP_WAIVED=1 views-rmc_slice route-nikau_rmc``), to start before the slice's final views.
+
+- Synthesis: 44,445 cells. Die 696.3 x 350.5 um.
+- Placement: setup +4.7 ps, 125,498 um2 at 53%. Picture: nikau_rmc_place_mends.png.
+- Tree: the divider's gate fed from ``clknet_3_2_0_clk`` left the 111 ``lite_clk`` registers 36.2 ps ahead of the
+  register mean (515.7 ps at SS), since the tree's levels stand about 70 ps apart there; a trial of the stage with the
+  delay cells of commit 58f60e8 put them at +4.8 ps with two cells. Setup -147.6 ps (TNS -12,484.0 ps), hold -189.2 ps
+  in the flow mode with both corners loaded; the clock at SS 392.2 to 612.6 ps (skew 220.3 ps), at FF 262.5 to 415.6 ps.
+  The worst paths are ``rst_n`` into ``m_axi_awvalid`` (-147.6 ps) and into the divider's gate enable (-108.7 ps, since
+  the gate is now clocked about 220 ps ahead of the mean), and the list fetch's ``beat_slot_read`` into ``mrsp_data``
+  (-134.3 ps). 54 clock gates got 106 delay cells for their enables.
+- Global route: no overflow, 1,001,907 um; setup -224.8 ps (TNS -9,520.0 ps), hold -206.0 ps on estimates, the gate of
+  30 ps waived.
+- Detailed route: clean after five iterations (17,795, 2,151, 1,106, 16, 0), 34 minutes 46 seconds.
+- ECO on the slice's final views (before the input buffers): at the start setup -104.1 ps (95 endpoints), hold
+  -164.3 ps (430), 462 slew violators, 59 clock pins over 55 ps at TT (worst 127.4 ps).
+
+Not run
+-------
+
+The top's tree with the delay cells of commit 58f60e8 has been run only as a trial of the stage, not in this build.
+No sign-off of the top on this RTL exists, and the flat timing with the slices' RAM derate has not been run.

@@ -25,20 +25,20 @@ The top's misses, by class, on that build and on the two builds after it (runs/n
 
 The fourth and fifth builds put the re-signed slices under the third build's routed top and ran its ECO again by hand; their stages before the ECO keep stale stamps, so `make` rebuilds the top from its floorplan, and neither build was judged by `signoff run` (the fifth build's run was ended with its machine). The clock targets have been missed by four tree trials (runs/nikau_rmc_clock_trials.rst) and five builds; the best insertion is 647.2 ps at SS on the top's registers (fifth build). Every check that fails stands in `signoff/pending` with its figure.
 
-The RTL is frozen at the RTL of commit 7bf555e (doc/plan.rst gives the reasons and the risk). Figures marked RTL come from the testbench in Verilator.
+The layouts of this README's current figures are built from the RTL of commit c6b1b5f, which mends five faults against the specification (runs/rtl_mends_layout.rst); the earlier builds named below are of the RTL of commit 7bf555e. Figures marked RTL come from the testbench in Verilator.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Hit latency | at most 12 cycles | 11 cycles | bench `+test=latency`, RTL, whole slice run (runs/signoff.rst) |
-| Headers per 1,000 cycles | 1,000 | 1,000 (seeds 1 to 10) | bench `+test=workload +seed=1`, RTL, whole slice run |
+| Headers per 1,000 cycles | 1,000 | 999 (missed): the worst of nine windows, a burst with keys uniform over every slice and set (seed 7, 9,997 headers in 10,000 cycles); the five workload seeds give 1,000 | bench `+test=workload +seed=1`, RTL, commit 1859cf8 |
 | BIST of 24 RAMs | at most 40,000 cycles | 5,139 cycles | bench `+test=bist`, RTL, whole slice run |
 | Slice setup slack, SS | not negative | +9.3 ps, hold +3.2 ps at FF, SIGNOFF PASS (met); -2.9 ps before the ECO's threshold step; earlier rebuilds +4.6 and +7.0 ps, signed off; first pass -267.2 ps | whole slice runs of the rebuild on a new machine (commit bb195e0) and of earlier rebuilds (runs/signoff.rst) |
 | Top setup slack, SS | not negative | third build: sign-off -130.4 ps, hold -30.7 ps at FF, shift-mode hold -109.4 ps (missed); fifth build, the flow's report after its ECO: -60.6 ps (missed) | runs/signoff.rst, runs/nikau_rmc_fifth_build.rst |
 | Slice routing | no violation | second and third passes clean in 8 and 7 detailed-route iterations; sign-off's routing, DRC and LVS pass | runs/rmc_slice_second_pass.rst, runs/signoff.rst |
 | Top routing | no violation | every build clean after detailed routing and after its ECO route; sign-off's routing check passes on the third build (0 rule violations, no open or short) | runs/nikau_rmc_third_pass.rst, runs/signoff.rst |
-| Slice cells | planned 24,000, ceiling 48,000 | 46,357 (1.9 times the plan) | synthesis at commit 7bf555e, runs/rmc_slice_second_pass.rst |
-| Top cells | planned 16,000, ceiling 32,000 | 44,445 (missed: over the ceiling) | synthesis with the ingress's held entries, `MISS_TRACKERS` 8 |
-| SLVT share | at most 25% | slice 12.5% of 53,182 cells (rebuild on a new machine), top 7.2% of 62,626 (fifth build) | `flow/vt_mix.py` at the final stage |
+| Slice cells | planned 24,000, ceiling 48,000 | 46,967 (2.0 times the plan) | synthesis at commit c6b1b5f, runs/rtl_mends_layout.rst |
+| Top cells | planned 16,000, ceiling 32,000 | 44,445 (missed: over the ceiling) | synthesis at commit c6b1b5f, `MISS_TRACKERS` 8 |
+| SLVT share | at most 25% | slice 13.5% of 54,469 cells (commit c6b1b5f, before its input buffers), top 7.2% of 62,626 (fifth build) | `flow/vt_mix.py` at the final stage |
 | Utilization | slice 54%, top 52% at the start | slice 54%, placed 56%, final 59% (rebuilds of commits 054836c and 8e2b4cd; 58% on the third pass); top 52%, placed and final 53% | floorplan and runs table |
 | Scan chains | within 10% of each other | slice 2,476 each, top 2,307 to 2,308, all 23 chains 7.3% apart | `scripts/check_targets.py` on the third-pass slice and second-pass top |
 | Clock insertion and skew | 590 ps and 100 ps across both levels | fourth build, `scripts/clock_tree.tcl`: 690.9 ps and skew 273.4 ps at SS over 55,809 clock pins (missed); fifth build, the final stage's report: the top's registers 395.3 to 647.2 ps at SS, skew 251.9 ps with the slices' flops by their views (missed) | runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst |
@@ -95,11 +95,14 @@ Other targets:
 - The top's fourth and fifth builds were made by hand on the third build's routed database (the ECO and final stages run with the committed scripts, with the re-signed slice's views and GDS), and all three were lost with their machine, so no top build stands. `make signoff` has not been run as one command; each level's stages and checks have been run one at a time.
 - The slice's routed result does not repeat from one machine to the next at a fixed thread count: its rebuild on a new machine gave the earlier rebuild's placement and tree figures exactly, but +26.1 ps after the global route where the earlier one read +14.8 ps, and -2.9 ps after its ECO rounds where the earlier one read +4.6 ps (runs/rmc_slice_eco.rst). The cause was not traced. The slice build that is signed off now had its ECO's threshold step run by hand after the committed rounds, so its ECO stamp predates the step's commit and `make` would run the ECO again.
 - The slices' `scan_out` pins reach the top's `scan_out[15:0]` without a register, and the chains are stitched by location without lockup latches.
-- Both levels are far above the planned cell counts: the slice has 46,357 cells at the smallest tracker count (8), against 24,000 planned, and the top 44,445, with the dispatch queues of 12 that the throughput needs, against a ceiling of 32,000.
+- Both levels are far above the planned cell counts: the slice has 46,967 cells at the smallest tracker count (8), against 24,000 planned, and the top 44,445, with the dispatch queues of 12 that the throughput needs, against a ceiling of 32,000.
 - Memory: the top's whole `signoff run` grows to about 19 GB, an ECO route of the top to 14 GB, and one tile of sign-off's router checker to about 11 GB. Beside such a run, give other jobs the out-of-memory killer's first choice (`/proc/PID/oom_score_adj` 1000).
 - Sign-off's `rtl` check at the top reports as different the registers that only register a slice output, so it does not give the hardened slices' outputs the same free value on both sides; its row in `signoff/pending` starts with `tool:`. The top's final netlist is proved equal to its synthesized netlist by sign-off's `equiv`, and `scripts/rtl_equiv.sh` compares the synthesized netlist with the RTL, the slices black boxes on both sides.
 - OpenROAD's setup repair ends on signal 11 in `GlobalRouter::addDirtyNet`, called from `dbInst::swapMaster`, in a later ECO round of the slice: three times at a threshold swap and once, with threshold swaps skipped, at a size move (the third round of the rebuild on a new machine). A later round that finds setup met leaves setup to the hold sessions, and what the last round leaves goes to a threshold step that changes no footprint and routes nothing again (`flow/eco_vt.tcl`, commit 2fd7498). A path that a faster flavour cannot close would need a round that the crash stops.
-- The workload reaches 1,000 headers per 1,000 cycles with seeds 1 to 10. A burst to one slice can still fill its dispatch queue and stop the link that carries the next operation for it (runs/bench_throughput.rst).
+- The workload reaches 1,000 headers per 1,000 cycles with its seeds 1 to 5, but a burst of keys uniform over every slice and set (seed 7) accepts 9,997 headers in 10,000 cycles, so the figure that sign-off reads, the worst of the nine windows, is 999 against 1,000 (`signoff/pending`). A burst to one slice can still fill its dispatch queue and stop the link that carries the next operation for it (runs/bench_throughput.rst).
+- With host memory answering writes as slowly as reads (1,500 cycles), three or four slices each fetching eight segments deadlock, on the RTL before and after the mends (a directed run outside the testbench): the list fetch's write count stays at its cap of 16, every busy slice's segment buffer waits to send its write-back, and the write responses wait behind read data that the slices do not take. The committed testbench answers writes sooner and does not reach it. It is not mended.
+- The top keeps a ring of 16 segment requests a slice, so above 16 trackers the further reads wait in the top.
+- The slice's build of commit c6b1b5f got its input port buffers from `flow/eco_inputs.tcl` on its finished ECO database (commit ac1f7e0); its ECO stamp predates the ECO's input step, so `make` would run its ECO again.
 - Surviving mutants of the top's draw: a collar observation flop, seen only in scan mode, and the header RAM's read enable, which changes no result (tb/README.rst). With the RTL of commit 7bf555e the draw changed, and a third survives: the clock of one result queue entry's clock gate inverted (`rmc_clock_gate.sv` line 8, at `u_result_merge.g_queue[3].u_queue.g_entry[5]`), which no test at the ports can see without cell delays: a queue entry is never written in the cycle in which it is read, so taking the record half a cycle early changes no result (tb/README.rst). The bench now checks that the records of one set leave in posting order and holds the DMA link while refusals wait, and the mutant still survives. At the slice's own draw four survive: a BIST clear compare in a collar, a stuck key match in the trackers, and two constant bits of the trackers' credit and error memories. The BIST run now has a second faulty run on a bit that March C- reads as one just before a write, which fails on a hand-made copy of the inverted clear compare (seeds 3 and 20 to 23); the two constant bits cannot be seen at the ports (tb/README.rst). Three control mutants of the slice's draw survive as well (the slice's whole run of this session): a tracker's error event match stuck at 1 (`rmc_slice_trackers.sv` line 386), the stage C error inverted in the release of a base segment (`rmc_slice_match.sv` line 510), and `clear_q` stuck at 0 in `stat_clearing` (`rmc_slice.sv` line 574). The mutant limits pass. The bench now has tests that fail on hand-made copies of the stuck key match and of the inverted stage C error (a read error on the second of two segments in the AXI4 error run, and timed hits beside a spill and during a refill in the overflow run); a sign-off draw has not yet confirmed them. The tracker's error event match and `clear_q` cannot be seen at the ports (tb/README.rst gives the reasons), and a sign-off draw has not yet confirmed the test of the collar's clear compare.
 - No run reaches the slice's append path for a posting that finds a free way beside a full overflow list (`rmc_slice_match.sv` lines 465 to 492 and the append completion at lines 506 and 511 are not covered, CI run at commit a234056); it may be unreachable, which has not been shown.
 - The key register `key_q` of the slice's input, which the key's byte fold reads, could have its load enable stuck at 1 without any effect that a test sees, since it equals the port register whenever a transfer is present; a mutant drawn there would survive.
