@@ -40,10 +40,12 @@ for count in "${counts[@]}"; do
     [[ $file == tb/nikau_tb_fault.sv || $file == tb/nikau_tb_pkg.sv ]] || sources+=("$file")
   done
 
-  # the options of the sign-off bench build; an elaboration error stops verilator with a non-zero exit
+  # the options of the sign-off bench build, without optimisation of the generated code, because gcc takes about
+  # half an hour over the bench's one long test process at -O1 on a loaded machine and about a minute at -O0; an
+  # elaboration error stops verilator with a non-zero exit
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
       -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-groups "$jobs" \
-      --output-split-cfuncs 1000 -j "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir "$dir/obj" --prefix Vbench --top-module nikau_tb -o bench \
+      --output-split-cfuncs 1000 -j "$jobs" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --Mdir "$dir/obj" --prefix Vbench --top-module nikau_tb -o bench \
       -Itb "-I$dir/rtl" "${sources[@]}" >"$dir/build.log" 2>&1; then
     grep -m 5 -E '%Error' "$dir/build.log"
     fail "$count: verilator stopped (log $dir/build.log)"
