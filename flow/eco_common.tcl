@@ -404,12 +404,16 @@ proc buffer_bare_inputs {buffer_cell} {
       }
     }
     if {$buffered} continue
+    # the port keeps its net, whose name the netlist gives the port, and the loads move to the buffer's
     set name eco_input_buffer_[llength $changes]
     set inst [odb::dbInst_create $block $master $name]
-    set port_net [odb::dbNet_create $block ${name}_net]
-    $port connect $port_net
-    [$inst findITerm A] connect $port_net
-    [$inst findITerm Y] connect $net
+    set load_net [odb::dbNet_create $block ${name}_net]
+    foreach pin $loads {
+      $pin disconnect
+      $pin connect $load_net
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $load_net
     set box [$port getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
