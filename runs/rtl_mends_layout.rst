@@ -65,9 +65,14 @@ Its whole ``signoff run`` (``-j 6 --record``) was stopped after 11 minutes, once
 ``port_buffers``: four BIST inputs (``bist_address[0]``, ``bist_compare``, ``bist_op[0]``, ``bist_op[1]``) met a flop
 or a gate with no buffer. The slice buffers no port at placement, and on earlier builds hold repair had put a buffer
 on each of these. Before it stopped, 15 checks had passed, among them slack (54 of 54), equiv, LVS, grid, crossings and
-corners. The ECO's first round now buffers such inputs (commit ac1f7e0), and ``flow/eco_inputs.tcl`` applied the same
+corners. The ECO's first round now buffers such inputs (commit ac1f7e0), and ``flow/eco_inputs.tcl`` applies the same
 step to this build's ECO database as a scripted stage, followed by the ECO's legalization and route, the threshold
-step, the final stage and the views.
+step, the final stage and the views (the commands are those of the Makefile's recipes, run in order). The first
+version moved each port to a new net and left its loads on the net that bears the port's name; after its route
+(setup +11.7 ps, hold +3.5 ps, the threshold step moving nothing) a second whole run passed 15 checks, electrical among
+them, and failed ``structure``: the netlist names that net after the port, so the port and the buffer read as two
+drivers of one net and the buffer's input as undriven. The port now keeps its net (commit e25beb4), and the stage
+was run again from the ECO database without the buffers.
 
 Top
 ---
@@ -87,11 +92,19 @@ ROUTE_SETUP_WAIVED=1 views-rmc_slice route-nikau_rmc``), to start before the sli
 - Global route: no overflow, 1,001,907 um; setup -224.8 ps (TNS -9,520.0 ps), hold -206.0 ps on estimates, the gate of
   30 ps waived.
 - Detailed route: clean after five iterations (17,795, 2,151, 1,106, 16, 0), 34 minutes 46 seconds.
-- ECO on the slice's final views (before the input buffers): at the start setup -104.1 ps (95 endpoints), hold
-  -164.3 ps (430), 462 slew violators, 59 clock pins over 55 ps at TT (worst 127.4 ps).
+- ECO, one round, on the slice's final views before its input buffers, run by hand with the ECO and final recipes'
+  commands: at the start setup -104.1 ps (95 endpoints), hold -164.3 ps (430), 462 slew violators, 59 clock pins over
+  55 ps at TT (worst 127.4 ps). After its route setup -102.8 ps (53 endpoints), hold -117.8 ps (107), 86 slew
+  violators, 65 clock pins over 55 ps (87.7 ps). The threshold step moved 52 cells: setup -78.0 ps (26 endpoints).
+- Final stage: setup -78.9 ps (TNS -1,086.7 ps), worst ``u_slice2`` into ``scan_out[11]``, the slices' unregistered
+  scan outputs, then -59.1 and -48.8 ps, among them ``rst_n`` into the divider's gate enable; hold -117.8 ps in the
+  flow's three-corner summary. 127,877 um2 at 53%; 64,604 cells, LVT 35.4%, RVT 55.4%, SLVT 9.3%. The clock at SS
+  373.0 to 614.6 ps (skew 241.6 ps) with the slices' flops at 427.3 to 521.5 ps by their views, at FF 249.7 to
+  424.9 ps. Streamed without a mend message. Picture: nikau_rmc_final_mends.png.
 
 Not run
 -------
 
 The top's tree with the delay cells of commit 58f60e8 has been run only as a trial of the stage, not in this build.
-No sign-off of the top on this RTL exists, and the flat timing with the slices' RAM derate has not been run.
+No sign-off of the top on this RTL exists, and the flat timing with the slices' RAM derate has not been run. The top's
+build folder is a trial folder outside ``make``'s stamps, and it is lost with the machine.

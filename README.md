@@ -8,7 +8,7 @@ The picture is the routed top of its fifth build (runs/nikau_rmc_fifth_build.rst
 
 ## Status
 
-The design is **not signed off**. The slice `rmc_slice` is signed off: rebuilt from the committed files on a second new machine (commit 5c13469, the flow of bb195e0), its whole `signoff run` ends SIGNOFF PASS with 27 checks passed (setup +6.8 ps at SS, hold +3.7 ps, runs/signoff.rst); the rebuild before it passed with +9.3 ps and IR drop 0.632%. Without the step it failed on one endpoint by 2.9 ps, which the second ECO round's route had taken; a third round's setup repair crashes OpenROAD. Earlier slices were signed off as well, on machines since replaced. The top `nikau_rmc` is not. Its last judgement by `signoff run` is of its third build, in two runs that together make every check (runs/signoff.rst): 21 checks pass, among them LVS, equivalence, the 24 gate-level runs, IR drop (1.556% against 2%) and the router's checker; open are slack, clocks, electrical, DRC, levels and the `rtl` check's `tool:` row.
+The design is **not signed off**. Five faults against the specification were mended in the RTL, and both levels were laid out again from the result (commit c6b1b5f, runs/rtl_mends_layout.rst). The slice `rmc_slice` of that RTL reached setup +11.7 ps and hold +3.5 ps in the flow's report after its ECO; its whole `signoff run` is recorded in runs/signoff.rst (SLICE_VERDICT). The top `nikau_rmc` of that RTL was routed clean on the slice's tree-stage views and given one ECO round on the slice's final views, which left setup at -78.9 ps (the slices' unregistered scan outputs, then `rst_n` into the divider's gate) and hold at -117.8 ps in the flow's report; it has not been judged by `signoff run`. Earlier slices were signed off on machines since replaced, the last with SIGNOFF PASS at commit 5c13469 on the RTL before the mends. The last judgement of a top by `signoff run` is of its third build, on the earlier RTL, in two runs that together make every check (runs/signoff.rst): 21 checks pass, among them LVS, equivalence, the 24 gate-level runs, IR drop (1.556% against 2%) and the router's checker; open are slack, clocks, electrical, DRC, levels and the `rtl` check's `tool:` row.
 
 The top's misses, by class, on that build and on the two builds after it (runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst):
 
@@ -43,14 +43,14 @@ The layouts of this README's current figures are built from the RTL of commit c6
 | Scan chains | within 10% of each other | slice 2,476 each, top 2,307 to 2,308, all 23 chains 7.3% apart | `scripts/check_targets.py` on the third-pass slice and second-pass top |
 | Clock insertion and skew | 590 ps and 100 ps across both levels | fourth build, `scripts/clock_tree.tcl`: 690.9 ps and skew 273.4 ps at SS over 55,809 clock pins (missed); fifth build, the final stage's report: the top's registers 395.3 to 647.2 ps at SS, skew 251.9 ps with the slices' flops by their views (missed) | runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst |
 | Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.632% (rebuild on a new machine), top 1.556% on VDD and 1.501% on VSS (third build); `scripts/ir_sum.py` on the third build's run and the slice's run of commit 054836c: 2.074% and 2.015% | whole runs of both levels (runs/signoff.rst) |
-| Line and branch coverage | 90% | 99.1% of lines (1,599 of 1,613), 98.7% of branches (601 of 609) | `signoff run --only coverage` in CI at commit a234056; 99.1% and 98.7% again at commits 054836c and 3130c9d (1,601 of 1,615 lines, 601 of 609 branches) |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (2 more proved equivalent), 19 of 20 | `signoff run --only mutants` in CI at commits a234056, 054836c and 3130c9d (28 of 30, 19 of 20) |
+| Line and branch coverage | 90% | 99.2% of lines, 98.8% of branches | `signoff run --only coverage` in CI at commit 68158b5 |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | `signoff run --only mutants` in CI at commit 68158b5 |
 
 ## Test
 
     make check
 
-`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets, each of which is also shown refusing a bad input. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder `.ci/run` passed 19 of 19 steps at commit cd2d646 in 22 minutes with `CI_CORES=3`, on a new machine beside the slice's rebuild, and again at commit 46c5e1b (the top's `rst_n` pin moved) in 21 minutes; the commits after it change the ECO stage, which CI does not run, and documents. At commit 400fa35 it failed 1 of 19 (the top's early sign-off refused a shift-mode input window of 1.0 to 4.0 ns, `sdc`, minimum at most 0); with the window taken back it passed at commit 6b6f037. On a second new machine it passed 19 of 19 at commit 938ba8c in 41 minutes with `CI_CORES=3`, in a fresh clone with an empty HOME, beside the builds of both levels.
+`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets and of the slice's tied-output lists, `tests/miss_trackers.sh` (the testbench at 9, 12, 16, 17 and 24 trackers), each of which is also shown refusing a bad input. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder `.ci/run` gave 21 passed and 1 failed at commit 68158b5 in about 37 minutes with `CI_CORES=3`, beside the builds of both levels. The failed step is `miss_trackers`, a listed miss (`signoff/pending`): at 24 trackers a fetch run and a stress run do not finish. The commits after it change the ECO stage, which CI does not run, and documents.
 
 Other targets:
 
