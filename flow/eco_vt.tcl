@@ -63,8 +63,38 @@ for {set pass 0} {$pass < 20} {incr pass} {
   if {!$swapped} break
 }
 
+# drivers of pins still over the slew limit at any corner take a faster flavour too: the rounds' slew repair grows
+# drivers by the slow corner's slew, and the route that ends a round can leave a pin a few ps over at the fast corner
+set slew_changes {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set report [sta::redirect_string_begin]
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      set pin [sta::find_pin $pin_name]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      foreach driver [driver_of [get_full_name $pin]] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
+      }
+    }
+  }
+  set swapped 0
+  dict for {name inst} $drivers {
+    set master [get_property $inst ref_name]
+    if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
+    set faster [faster_flavour $master]
+    if {$faster eq "" || [barred $faster] || [catch {replace_cell $inst $faster}]} continue
+    lappend slew_changes "$name: $master to $faster (slew)"
+    incr swapped
+  }
+  if {!$swapped} break
+}
+set changes [concat $changes $slew_changes]
+
 set channel [open $reports/eco_vt.txt w]
-puts $channel "setup paths under $margin ps at the slow corner, on the extracted wires"
+puts $channel "setup paths under $margin ps at the slow corner, on the extracted wires, and drivers of pins over the slew limit"
 puts $channel $before
 puts $channel [slack_line after]
 puts $channel "[llength $changes] cells moved to a faster threshold flavour"
