@@ -72,7 +72,20 @@ version moved each port to a new net and left its loads on the net that bears th
 (setup +11.7 ps, hold +3.5 ps, the threshold step moving nothing) a second whole run passed 15 checks, electrical among
 them, and failed ``structure``: the netlist names that net after the port, so the port and the buffer read as two
 drivers of one net and the buffer's input as undriven. The port now keeps its net (commit e25beb4), and the stage
-was run again from the ECO database without the buffers.
+was run again from the ECO database without the buffers: clean after its route, setup +8.9 ps, hold +2.6 ps (the
+route of every net again gave 2.8 ps less than the first time), the threshold step moving nothing; 54,473 cells,
+SLVT 13.5%, 15,655 um2; the clock at SS 254.3 to 333.0 ps (skew 78.8 ps), at FF 156.1 to 222.4 ps.
+
+The third whole run passed structure and slack (54 of 54) and failed ``electrical`` on slew at FF: 6 pins over
+320 ps in every mode, worst ``place14443/A`` at 327.2 ps and ``_67512_/A2`` at 326.5 ps. The ECO's slew repair
+grows drivers by the slow corner's slew, and the route of every net again had left these pins a few ps over at the
+fast corner. The threshold step now also gives the drivers of pins over the slew limit at any corner a faster flavour
+of the same footprint (commit 8f2ae6d). Run on this build's ECO database, it moved ``place15084`` from BUFx10 L to SL
+in two passes, with setup +8.9 ps and hold +2.6 ps unchanged; the final stage, the stream and the views followed. A
+fourth whole run (``-j 10 --record``) again passed structure, equiv, LVS, bench, coverage, crossings, macros, slack and
+corners, and failed ``electrical`` on the same pins: ``place14443/A`` still reads 327.2 ps at FF and ``_67512_/A2``
+324.3 ps. The faster flavour of the one driver it found did not reach these loads, whose slew comes from the wire. A
+buffer that splits the net, with a route of its own, is the repair that remains; it was not run in this session.
 
 Top
 ---

@@ -8,7 +8,7 @@ The picture is the routed top of its fifth build (runs/nikau_rmc_fifth_build.rst
 
 ## Status
 
-The design is **not signed off**. Five faults against the specification were mended in the RTL, and both levels were laid out again from the result (commit c6b1b5f, runs/rtl_mends_layout.rst). The slice `rmc_slice` of that RTL reached setup +11.7 ps and hold +3.5 ps in the flow's report after its ECO; its whole `signoff run` is recorded in runs/signoff.rst (SLICE_VERDICT). The top `nikau_rmc` of that RTL was routed clean on the slice's tree-stage views and given one ECO round on the slice's final views, which left setup at -78.9 ps (the slices' unregistered scan outputs, then `rst_n` into the divider's gate) and hold at -117.8 ps in the flow's report; it has not been judged by `signoff run`. Earlier slices were signed off on machines since replaced, the last with SIGNOFF PASS at commit 5c13469 on the RTL before the mends. The last judgement of a top by `signoff run` is of its third build, on the earlier RTL, in two runs that together make every check (runs/signoff.rst): 21 checks pass, among them LVS, equivalence, the 24 gate-level runs, IR drop (1.556% against 2%) and the router's checker; open are slack, clocks, electrical, DRC, levels and the `rtl` check's `tool:` row.
+The design is **not signed off**. Five faults against the specification were mended in the RTL, and both levels were laid out again from the result (commit c6b1b5f, runs/rtl_mends_layout.rst). The slice `rmc_slice` of that RTL reached setup +8.9 ps and hold +2.6 ps in the flow's report after its ECO and its input port buffers; its whole `signoff run` fails on one item: slew at FF on 6 pins over 320 ps, worst 327.2 ps at `place14443/A`, which the route of every net after the input buffers left (runs/rtl_mends_layout.rst, runs/signoff.rst). Every other check that had reported passed, slack among them. The top `nikau_rmc` of that RTL was routed clean on the slice's tree-stage views and given one ECO round on the slice's final views, which left setup at -78.9 ps (the slices' unregistered scan outputs, then `rst_n` into the divider's gate) and hold at -117.8 ps in the flow's report; it has not been judged by `signoff run`. Earlier slices were signed off on machines since replaced, the last with SIGNOFF PASS at commit 5c13469 on the RTL before the mends. The last judgement of a top by `signoff run` is of its third build, on the earlier RTL, in two runs that together make every check (runs/signoff.rst): 21 checks pass, among them LVS, equivalence, the 24 gate-level runs, IR drop (1.556% against 2%) and the router's checker; open are slack, clocks, electrical, DRC, levels and the `rtl` check's `tool:` row.
 
 The top's misses, by class, on that build and on the two builds after it (runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst):
 
@@ -32,13 +32,13 @@ The layouts of this README's current figures are built from the RTL of commit c6
 | Hit latency | at most 12 cycles | 11 cycles | bench `+test=latency`, RTL, whole slice run (runs/signoff.rst) |
 | Headers per 1,000 cycles | 1,000 | 999 (missed): the worst of nine windows, a burst with keys uniform over every slice and set (seed 7, 9,997 headers in 10,000 cycles); the five workload seeds give 1,000 | bench `+test=workload +seed=1`, RTL, commit 1859cf8 |
 | BIST of 24 RAMs | at most 40,000 cycles | 5,139 cycles | bench `+test=bist`, RTL, whole slice run |
-| Slice setup slack, SS | not negative | +9.3 ps, hold +3.2 ps at FF, SIGNOFF PASS (met); -2.9 ps before the ECO's threshold step; earlier rebuilds +4.6 and +7.0 ps, signed off; first pass -267.2 ps | whole slice runs of the rebuild on a new machine (commit bb195e0) and of earlier rebuilds (runs/signoff.rst) |
+| Slice setup slack, SS | not negative | +8.9 ps, hold +2.6 ps in the flow's report and sign-off's slack check passed, but the run fails on slew at FF (commit c6b1b5f); the earlier RTL's rebuilds +6.8 and +9.3 ps, SIGNOFF PASS | runs/rtl_mends_layout.rst, runs/signoff.rst |
 | Top setup slack, SS | not negative | third build: sign-off -130.4 ps, hold -30.7 ps at FF, shift-mode hold -109.4 ps (missed); fifth build, the flow's report after its ECO: -60.6 ps (missed) | runs/signoff.rst, runs/nikau_rmc_fifth_build.rst |
 | Slice routing | no violation | second and third passes clean in 8 and 7 detailed-route iterations; sign-off's routing, DRC and LVS pass | runs/rmc_slice_second_pass.rst, runs/signoff.rst |
 | Top routing | no violation | every build clean after detailed routing and after its ECO route; sign-off's routing check passes on the third build (0 rule violations, no open or short) | runs/nikau_rmc_third_pass.rst, runs/signoff.rst |
 | Slice cells | planned 24,000, ceiling 48,000 | 46,967 (2.0 times the plan) | synthesis at commit c6b1b5f, runs/rtl_mends_layout.rst |
 | Top cells | planned 16,000, ceiling 32,000 | 44,445 (missed: over the ceiling) | synthesis at commit c6b1b5f, `MISS_TRACKERS` 8 |
-| SLVT share | at most 25% | slice 13.5% of 54,469 cells (commit c6b1b5f, before its input buffers), top 7.2% of 62,626 (fifth build) | `flow/vt_mix.py` at the final stage |
+| SLVT share | at most 25% | slice 13.5% of 54,473 cells (commit c6b1b5f), top 7.2% of 62,626 (fifth build) | `flow/vt_mix.py` at the final stage |
 | Utilization | slice 54%, top 52% at the start | slice 54%, placed 56%, final 59% (rebuilds of commits 054836c and 8e2b4cd; 58% on the third pass); top 52%, placed and final 53% | floorplan and runs table |
 | Scan chains | within 10% of each other | slice 2,476 each, top 2,307 to 2,308, all 23 chains 7.3% apart | `scripts/check_targets.py` on the third-pass slice and second-pass top |
 | Clock insertion and skew | 590 ps and 100 ps across both levels | fourth build, `scripts/clock_tree.tcl`: 690.9 ps and skew 273.4 ps at SS over 55,809 clock pins (missed); fifth build, the final stage's report: the top's registers 395.3 to 647.2 ps at SS, skew 251.9 ps with the slices' flops by their views (missed) | runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst |
