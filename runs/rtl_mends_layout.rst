@@ -85,7 +85,9 @@ in two passes, with setup +8.9 ps and hold +2.6 ps unchanged; the final stage, t
 fourth whole run (``-j 10 --record``) again passed structure, equiv, LVS, bench, coverage, crossings, macros, slack and
 corners, and failed ``electrical`` on the same pins: ``place14443/A`` still reads 327.2 ps at FF and ``_67512_/A2``
 324.3 ps. The faster flavour of the one driver it found did not reach these loads, whose slew comes from the wire. A
-buffer that splits the net, with a route of its own, is the repair that remains; it was not run in this session.
+buffer that splits the net, with a route of its own, is the repair that remains; it was not run. The fourth run also
+failed ``clocks``: 6 clock pins over 60 ps at TT, worst 66.1 ps at ``u_tag_ram.u_collar.observe[68]``, the six that
+the ECO's report had over 55 ps. It ended SIGNOFF FAIL with 25 checks passed.
 
 Top
 ---

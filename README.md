@@ -8,7 +8,7 @@ The picture is the routed top of its fifth build (runs/nikau_rmc_fifth_build.rst
 
 ## Status
 
-The design is **not signed off**. Five faults against the specification were mended in the RTL, and both levels were laid out again from the result (commit c6b1b5f, runs/rtl_mends_layout.rst). The slice `rmc_slice` of that RTL reached setup +8.9 ps and hold +2.6 ps in the flow's report after its ECO and its input port buffers; its whole `signoff run` fails on one item: slew at FF on 6 pins over 320 ps, worst 327.2 ps at `place14443/A`, which the route of every net after the input buffers left (runs/rtl_mends_layout.rst, runs/signoff.rst). Every other check that had reported passed, slack among them. The top `nikau_rmc` of that RTL was routed clean on the slice's tree-stage views and given one ECO round on the slice's final views, which left setup at -78.9 ps (the slices' unregistered scan outputs, then `rst_n` into the divider's gate) and hold at -117.8 ps in the flow's report; it has not been judged by `signoff run`. Earlier slices were signed off on machines since replaced, the last with SIGNOFF PASS at commit 5c13469 on the RTL before the mends. The last judgement of a top by `signoff run` is of its third build, on the earlier RTL, in two runs that together make every check (runs/signoff.rst): 21 checks pass, among them LVS, equivalence, the 24 gate-level runs, IR drop (1.556% against 2%) and the router's checker; open are slack, clocks, electrical, DRC, levels and the `rtl` check's `tool:` row.
+The design is **not signed off**. Five faults against the specification were mended in the RTL, and both levels were laid out again from the result (commit c6b1b5f, runs/rtl_mends_layout.rst). The slice `rmc_slice` of that RTL reached setup +8.9 ps and hold +2.6 ps in the flow's report after its ECO and its input port buffers; its whole `signoff run` ends SIGNOFF FAIL with 25 checks passed (slack, routing, DRC, LVS, equivalence and the gate-level runs among them) and two failed: slew at FF on 6 pins over 320 ps, worst 327.2 ps at `place14443/A`, which the route of every net after the input buffers left, and clock pin slew at TT on 6 pins, 66.1 ps against 60 ps (runs/rtl_mends_layout.rst, runs/signoff.rst). The top `nikau_rmc` of that RTL was routed clean on the slice's tree-stage views and given one ECO round on the slice's final views, which left setup at -78.9 ps (the slices' unregistered scan outputs, then `rst_n` into the divider's gate) and hold at -117.8 ps in the flow's report; it has not been judged by `signoff run`. Earlier slices were signed off on machines since replaced, the last with SIGNOFF PASS at commit 5c13469 on the RTL before the mends. The last judgement of a top by `signoff run` is of its third build, on the earlier RTL, in two runs that together make every check (runs/signoff.rst): 21 checks pass, among them LVS, equivalence, the 24 gate-level runs, IR drop (1.556% against 2%) and the router's checker; open are slack, clocks, electrical, DRC, levels and the `rtl` check's `tool:` row.
 
 The top's misses, by class, on that build and on the two builds after it (runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst):
 
