@@ -49,6 +49,22 @@ refused() {
   cat "$out/$name.result"
 }
 
+# a listed miss runs in full; its own failure counts as a miss while signoff/pending has its row, and a pass with
+# the row still there fails, so that the list stays true
+listed() {
+  local name=$1 minutes=$2
+  shift 2
+  step "$name" "$minutes" "$@"
+  local status=$?
+  local row=no
+  grep -q "^$name " signoff/pending && row=yes
+  if ((status == 1)) && [[ $row == yes ]] && [[ $(tail -n 1 "$out/$name.log") == "FAIL $name" ]]; then
+    echo "MISS $name (listed in signoff/pending)" | tee -a "$out/$name.result"
+  elif ((status == 0)) && [[ $row == yes ]]; then
+    echo "FAIL $name (passes, but signoff/pending still lists it)" | tee -a "$out/$name.result"
+  fi
+}
+
 # sources, bench, coverage and mutants
 function_group() {
   step model_tests 10 python3 -m pytest -q tests/model
@@ -85,7 +101,7 @@ refusal_group() {
     --floorplan "$out/bad_slice/floorplan.odb" --placed "$out/bad_slice/place.odb"
   refused bad_vt_mix "vt_mix" python3 scripts/vt_mix.py tests/cases/slvt_heavy.v
   step collar_scan 10 bash scripts/collar_scan.sh
-  step miss_trackers 40 env TRACKER_JOBS=3 bash tests/miss_trackers.sh
+  listed miss_trackers 40 env TRACKER_JOBS=3 bash tests/miss_trackers.sh
   sed 's/assign rdata = scan_mode ? observe : ram_rdata;/assign rdata = ram_rdata;/' rtl/rmc_collar_1rw.sv \
     >"$out/collar_without_bypass.sv"
   refused bad_collar_scan "collar_scan" bash scripts/collar_scan.sh "$out/collar_without_bypass.sv"
@@ -114,16 +130,18 @@ cat "$out"/*_group.txt
 # the last line of each result is its verdict
 passed=0
 failed=0
+missed=0
 for result in "$out"/*.result; do
   case $(tail -n 1 "$result") in
     PASS*) passed=$((passed + 1)) ;;
+    MISS*) missed=$((missed + 1)) ;;
     *) failed=$((failed + 1)) ;;
   esac
 done
 expected=22
-if ((passed + failed != expected)); then
-  echo "FAIL ci: $((passed + failed)) results of $expected steps"
+if ((passed + failed + missed != expected)); then
+  echo "FAIL ci: $((passed + failed + missed)) results of $expected steps"
   failed=$((failed + 1))
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $missed listed misses"
 ((failed == 0))

@@ -50,7 +50,7 @@ The layouts of this README's current figures are built from the RTL of commit c6
 
     make check
 
-`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets and of the slice's tied-output lists, `tests/miss_trackers.sh` (the testbench at 9, 12, 16, 17 and 24 trackers), each of which is also shown refusing a bad input. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder `.ci/run` gave 21 passed and 1 failed at commit 68158b5 in about 37 minutes with `CI_CORES=3`, beside the builds of both levels. The failed step is `miss_trackers`, a listed miss (`signoff/pending`): at 24 trackers a fetch run and a stress run do not finish. The commits after it change the ECO stage, which CI does not run, and documents.
+`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets and of the slice's tied-output lists, `tests/miss_trackers.sh` (the testbench at 9, 12, 16, 17 and 24 trackers), each of which is also shown refusing a bad input. It ends with a line `N passed, N failed, N listed misses` and fails if any step failed. A step with a row of its own in `signoff/pending` is a listed miss: it runs in full, its failure is counted as a miss and not as a pass, and a pass while the row is still there fails the run, so the row must go with the mend. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder `.ci/run` gave 21 passed and 1 failed at commit 68158b5 in about 37 minutes with `CI_CORES=3`, beside the builds of both levels. The failed step was `miss_trackers`, which is now the one listed miss: at 24 trackers a fetch run and a stress run do not finish.
 
 Other targets:
 
