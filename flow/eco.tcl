@@ -117,6 +117,7 @@ foreach item [slow_clock_pins typical $::env(ECO_CLOCK_SLEW_PS)] {
   }
 }
 set clock_changes {}
+set still_slow {}
 dict for {name cell} $drivers {
   set master [get_property $cell ref_name]
   set current $master
@@ -142,8 +143,12 @@ dict for {name cell} $drivers {
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
     lappend clock_changes "$name ($current) moved to [format %.2f [$block dbuToMicrons $x]] [format %.2f [$block dbuToMicrons $y]] um,\
       [format %.1f $worst] ps before"
+    lappend still_slow $inst
   }
 }
+# a move left six register pins of the slice of commit c6b1b5f at 66.0 ps through both rounds, so a leaf that the
+# steps above leave over the limit is split in two as well
+set clock_changes [concat $clock_changes [split_clock_leaves $still_slow eco_clock_split]]
 set channel [open $reports/eco_clock.txt w]
 puts $channel "[llength $clock_changes] clock drivers changed"
 foreach line $clock_changes {

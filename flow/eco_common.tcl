@@ -141,6 +141,82 @@ proc evict_from_macros {cells_before halo_um} {
   return $moved
 }
 
+# a leaf buffer that can neither grow nor move under the clock slew drives a row of registers too long for one wire: a
+# second buffer of the same cell, on the same input net, takes the half of the registers on one side of the row's
+# middle, and each buffer stands at the middle of its own half, so both halves keep the leaf's depth and nearly its
+# insertion. buffers with fewer than four loads, and cells that are not buffers, are left as they are
+proc split_clock_leaves {insts prefix} {
+  set block [ord::get_db_block]
+  set changes {}
+  set index 0
+  foreach inst $insts {
+    set name [$inst getName]
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+      lappend changes "$name ([[$inst getMaster] getName]): not a buffer, left as it is"
+      continue
+    }
+    set sinks {}
+    foreach pin [[$output getNet] getITerms] {
+      if {$pin ne $output} {
+        lappend sinks $pin
+      }
+    }
+    if {[llength $sinks] < 4} {
+      lappend changes "$name: [llength $sinks] loads, left as it is"
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach pin $sinks {
+      lassign [$pin getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$span_x >= $span_y ? 1 : 2}]
+    set ordered {}
+    foreach pin $sinks x $xs y $ys {
+      lappend ordered [list $pin [expr {$axis == 1 ? $x : $y}]]
+    }
+    set ordered [lsort -integer -index 1 $ordered]
+    set half [expr {[llength $ordered] / 2}]
+    set kept [lmap pair [lrange $ordered 0 [expr {$half - 1}]] {lindex $pair 0}]
+    set taken [lmap pair [lrange $ordered $half end] {lindex $pair 0}]
+    while {[$block findInst ${prefix}_$index] ne "NULL"} {
+      incr index
+    }
+    set clone [odb::dbInst_create $block [$inst getMaster] ${prefix}_$index]
+    set clone_net [odb::dbNet_create $block ${prefix}_net_$index]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [$input getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach pin $taken {
+      $pin disconnect
+      $pin connect $clone_net
+    }
+    foreach {cell pins} [list $inst $kept $clone $taken] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {round($sum_x / [llength $pins]) - [[$cell getMaster] getWidth] / 2}]
+      set y [expr {round($sum_y / [llength $pins]) - [[$cell getMaster] getHeight] / 2}]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+    lappend changes "$name ([[$inst getMaster] getName]): [llength $taken] of [llength $sinks] loads to ${prefix}_$index,\
+      split across [expr {$axis == 1 ? "x" : "y"}] over [format %.1f [$block dbuToMicrons [expr {max($span_x, $span_y)}]]] um"
+    incr index
+  }
+  return $changes
+}
+
 # signal drivers of the pins over the slew limit, grown within their cells' equivalents on the extracted wires
 proc allowed_cell {lib_cell} {
   foreach pattern $::env(DONT_USE_CELLS) {
