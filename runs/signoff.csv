@@ -17,15 +17,15 @@ nikau_rmc,wire_length_um,872628
 rmc_slice,bench_bist_cycles,5139
 rmc_slice,bench_headers_per_kcycle,999
 rmc_slice,bench_hit_latency_cycles,11
-rmc_slice,cell_area_um2,8502.43
+rmc_slice,cell_area_um2,8503.36
 rmc_slice,core_area_um2,26573.8
 rmc_slice,die_area_um2,28029.9
 rmc_slice,excepted_endpoints,0
 rmc_slice,exceptions,4
-rmc_slice,hold_slack_ns,0.002565
+rmc_slice,hold_slack_ns,0.002131
 rmc_slice,period_ns,1
-rmc_slice,power_mw,45.4077
-rmc_slice,setup_slack_ns,0.008921
+rmc_slice,power_mw,45.4144
+rmc_slice,setup_slack_ns,0.012134
 rmc_slice,synth_cells,46962
 rmc_slice,timed_endpoints,62430
-rmc_slice,wire_length_um,606885
+rmc_slice,wire_length_um,606759
