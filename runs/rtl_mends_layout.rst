@@ -89,6 +89,44 @@ buffer that splits the net, with a route of its own, is the repair that remains;
 failed ``clocks``: 6 clock pins over 60 ps at TT, worst 66.1 ps at ``u_tag_ram.u_collar.observe[68]``, the six that
 the ECO's report had over 55 ps. It ended SIGNOFF FAIL with 25 checks passed.
 
+A scripted slew stage (``flow/eco_slew.tcl``, run by ``flow/eco_stage.sh slew`` at commit 1802931) then worked on
+the same ECO database. The six signal pins sit on two long nets whose drivers were already SLVT buffers with edges of
+9.5 and 16.7 ps (``wire22947``, BUFx16f, 44 loads; ``place15084``, BUFx10, 42 loads), so their slew came from the wire
+and no flavour or size of the driver could mend it. The six clock pins hang on one leaf (``clkbuf_leaf_39_clk_regs``,
+BUFx16f, 20 registers of the tag RAM collar over 28.4 um), which the clock step had grown and moved in both rounds.
+The stage extracted the database, split the leaf in two with a second BUFx16f on the same input net (10 registers
+each), and, with the slew aim of 290 ps at every corner, grew three drivers and put a BUFx4f in front of the far loads
+of three nets (26 pins had been over 290 ps). Eight cells changed, 13 nets lost their wires, and the route of every
+net was clean after five iterations (21,228, 3,358, 2,473, 110, 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, flow's report
+     - Fourth run's layout
+     - After the slew stage
+   * - Setup at SS
+     - +8.9 ps
+     - -8.9 ps after the route, +12.1 ps after the threshold step (7 cells to SL)
+   * - Hold
+     - +2.6 ps
+     - +2.1 ps
+   * - Slew over 320 ps (sign-off, FF)
+     - 6 pins, 327.2 ps
+     - none, worst 289.2 ps
+   * - Clock pins over 60 ps at TT (sign-off)
+     - 6, 66.1 ps
+     - none, worst 56.2 ps
+   * - Cells, SLVT
+     - 54,473, 13.5%
+     - 54,477, 13.5%
+
+The clock at SS reads 254.2 to 330.4 ps (skew 76.2 ps), at FF 155.7 to 220.2 ps. The final stage, the stream and the
+views followed. The fifth whole run failed only on the two pending rows of these misses, since nothing failed under
+them, and the sixth, with the rows removed, ended SIGNOFF PASS (runs/signoff.rst). Picture: rmc_slice_final_slew.png.
+The rounds' clock step now also splits a leaf that growing and moving leave over the limit (commit 1802931), which
+no round has run yet.
+
 Top
 ---
 

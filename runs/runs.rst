@@ -135,6 +135,8 @@ rmc_slice  final      46,967   +12.8       0.0          +3.3    0         0     
 nikau_rmc  placement  44,445   +4.7        0.0          n/m     n/m       n/m    125,498 um2, 53%  rtl_mends_layout.rst
 nikau_rmc  tree       44,445   -147.6      -12,484.0    -189.2  n/m       n/m    127,675 um2, 53%  rtl_mends_layout.rst
 nikau_rmc  route      44,445   -224.8      -9,520.0     -206.0  0         0      n/m               rtl_mends_layout.rst
+rmc_slice  eco        46,967   -8.9        -14.7        +2.1    0         0      n/m               rtl_mends_layout.rst
+rmc_slice  final      46,967   +12.1       0.0          +2.1    0         0      15,656 um2, 59%   rtl_mends_layout.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the
@@ -222,7 +224,11 @@ The last three top rows are the seventh build (nikau_rmc_seventh_build.rst), on 
 the slice's tree-stage views, and the global route's figures on estimates with the detailed route's violations
 left; the tree row is in the flow mode with both corners loaded.
 
-The last nine rows are the layout of the RTL of commit c6b1b5f (rtl_mends_layout.rst): the slice's synthesis,
+The nine rows before the last two are the layout of the RTL of commit c6b1b5f (rtl_mends_layout.rst): the slice's synthesis,
 placement, tree, the extracted routed database before its ECO, the route of its second ECO round and its final stage
 after the threshold step, and the top's placement and tree on the slice's tree-stage views with its global route on
 estimates and the detailed route's violations left; the top's tree row is in the flow mode with both corners loaded.
+
+The last two rows are the slice's slew stage on that layout's ECO database (commit 1802931): the route of every net
+after it and its final stage after the threshold step, from the flow's three-corner report. That slice is signed off
+(runs/signoff.rst).

@@ -8,7 +8,7 @@ The picture is the routed top of its fifth build (runs/nikau_rmc_fifth_build.rst
 
 ## Status
 
-The design is **not signed off**. Five faults against the specification were mended in the RTL, and both levels were laid out again from the result (commit c6b1b5f, runs/rtl_mends_layout.rst). The slice `rmc_slice` of that RTL reached setup +8.9 ps and hold +2.6 ps in the flow's report after its ECO and its input port buffers; its whole `signoff run` ends SIGNOFF FAIL with 25 checks passed (slack, routing, DRC, LVS, equivalence and the gate-level runs among them) and two failed: slew at FF on 6 pins over 320 ps, worst 327.2 ps at `place14443/A`, which the route of every net after the input buffers left, and clock pin slew at TT on 6 pins, 66.1 ps against 60 ps (runs/rtl_mends_layout.rst, runs/signoff.rst). The top `nikau_rmc` of that RTL was routed clean on the slice's tree-stage views and given one ECO round on the slice's final views, which left setup at -78.9 ps (the slices' unregistered scan outputs, then `rst_n` into the divider's gate) and hold at -117.8 ps in the flow's report; it has not been judged by `signoff run`. Earlier slices were signed off on machines since replaced, the last with SIGNOFF PASS at commit 5c13469 on the RTL before the mends. The last judgement of a top by `signoff run` is of its third build, on the earlier RTL, in two runs that together make every check (runs/signoff.rst): 21 checks pass, among them LVS, equivalence, the 24 gate-level runs, IR drop (1.556% against 2%) and the router's checker; open are slack, clocks, electrical, DRC, levels and the `rtl` check's `tool:` row.
+The design is **not signed off**. Five faults against the specification were mended in the RTL, and both levels were laid out again from the result (commit c6b1b5f, runs/rtl_mends_layout.rst). The slice `rmc_slice` of that RTL is **signed off**: after its ECO, its input port buffers and a slew stage that split one clock leaf and three long nets, its whole `signoff run` ends SIGNOFF PASS with 27 checks passed, setup +12.1 ps at SS and hold +2.1 ps (runs/rtl_mends_layout.rst, runs/signoff.rst). The top `nikau_rmc` of that RTL was routed clean on the slice's tree-stage views and given one ECO round on the slice's final views, which left setup at -78.9 ps (the slices' unregistered scan outputs, then `rst_n` into the divider's gate) and hold at -117.8 ps in the flow's report; it has not been judged by `signoff run`. Earlier slices were signed off on machines since replaced, the last at commit 5c13469 on the RTL before the mends. The last judgement of a top by `signoff run` is of its third build, on the earlier RTL, in two runs that together make every check (runs/signoff.rst): 21 checks pass, among them LVS, equivalence, the 24 gate-level runs, IR drop (1.556% against 2%) and the router's checker; open are slack, clocks, electrical, DRC, levels and the `rtl` check's `tool:` row.
 
 The top's misses, by class, on that build and on the two builds after it (runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst):
 
@@ -32,13 +32,13 @@ The layouts of this README's current figures are built from the RTL of commit c6
 | Hit latency | at most 12 cycles | 11 cycles | bench `+test=latency`, RTL, whole slice run (runs/signoff.rst) |
 | Headers per 1,000 cycles | 1,000 | 999 (missed): the worst of nine windows, a burst with keys uniform over every slice and set (seed 7, 9,997 headers in 10,000 cycles); the five workload seeds give 1,000 | bench `+test=workload +seed=1`, RTL, commit 1859cf8 |
 | BIST of 24 RAMs | at most 40,000 cycles | 5,139 cycles | bench `+test=bist`, RTL, whole slice run |
-| Slice setup slack, SS | not negative | +8.9 ps, hold +2.6 ps in the flow's report and sign-off's slack check passed, but the run fails on slew at FF (commit c6b1b5f); the earlier RTL's rebuilds +6.8 and +9.3 ps, SIGNOFF PASS | runs/rtl_mends_layout.rst, runs/signoff.rst |
+| Slice setup slack, SS | not negative | +12.1 ps, hold +2.1 ps, SIGNOFF PASS (commit c6b1b5f with the slew stage of commit 1802931) | sign-off's sixth run on that layout, runs/signoff.rst |
 | Top setup slack, SS | not negative | third build: sign-off -130.4 ps, hold -30.7 ps at FF, shift-mode hold -109.4 ps (missed); fifth build, the flow's report after its ECO: -60.6 ps (missed) | runs/signoff.rst, runs/nikau_rmc_fifth_build.rst |
 | Slice routing | no violation | second and third passes clean in 8 and 7 detailed-route iterations; sign-off's routing, DRC and LVS pass | runs/rmc_slice_second_pass.rst, runs/signoff.rst |
 | Top routing | no violation | every build clean after detailed routing and after its ECO route; sign-off's routing check passes on the third build (0 rule violations, no open or short) | runs/nikau_rmc_third_pass.rst, runs/signoff.rst |
 | Slice cells | planned 24,000, ceiling 48,000 | 46,967 (2.0 times the plan) | synthesis at commit c6b1b5f, runs/rtl_mends_layout.rst |
 | Top cells | planned 16,000, ceiling 32,000 | 44,445 (missed: over the ceiling) | synthesis at commit c6b1b5f, `MISS_TRACKERS` 8 |
-| SLVT share | at most 25% | slice 13.5% of 54,473 cells (commit c6b1b5f), top 7.2% of 62,626 (fifth build) | `flow/vt_mix.py` at the final stage |
+| SLVT share | at most 25% | slice 13.5% of 54,477 cells (commit c6b1b5f after its slew stage), top 7.2% of 62,626 (fifth build) | `flow/vt_mix.py` at the final stage |
 | Utilization | slice 54%, top 52% at the start | slice 54%, placed 56%, final 59% (rebuilds of commits 054836c and 8e2b4cd; 58% on the third pass); top 52%, placed and final 53% | floorplan and runs table |
 | Scan chains | within 10% of each other | slice 2,476 each, top 2,307 to 2,308, all 23 chains 7.3% apart | `scripts/check_targets.py` on the third-pass slice and second-pass top |
 | Clock insertion and skew | 590 ps and 100 ps across both levels | fourth build, `scripts/clock_tree.tcl`: 690.9 ps and skew 273.4 ps at SS over 55,809 clock pins (missed); fifth build, the final stage's report: the top's registers 395.3 to 647.2 ps at SS, skew 251.9 ps with the slices' flops by their views (missed) | runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst |
@@ -93,7 +93,7 @@ Other targets:
 - `rst_n` enters at the west edge and resets the handshake registers of every port at the first edge, so that no port accepts a transfer while the logic behind it is in reset. At the mouth of the spine its paths to the AXI4-Lite handshake registers ran about 540 um and missed setup by up to 60.6 ps (fifth build). The pin now sits between the receive and posting links (commit 46c5e1b), which took the tree stage's setup from -167.1 ps to about -100 ps in two trials on early slice views and to -140.9 ps on the signed-off slice's final views (runs/nikau_rmc_tree_stage.rst); `rst_n` to `rx_ready`, whose conditions are combined in the spine, stays the worst path. A registered copy would change the reset behaviour that the specification and the bench require, so it is not applied. No routed top has this pin yet.
 - The top's sixth build (routed on the signed-off slice, `rst_n` between the receive and posting links) had a whole `signoff run` that was ended with its machine after 2 hours 25 minutes: 17 checks, LVS and DRC on its sample passed, slack (setup -48.4 ps at SS, shift hold -128.1 ps), electrical (231 pins) and the `rtl` check's `tool:` row were open, and clocks, routing, sdc and the rest had not reported (runs/nikau_rmc_sixth_build.rst). Its ECO reached setup +5.6 ps in the flow's report, with no sign-off figure. The seventh build, on the slice rebuilt on the next machine, was routed clean; its ECO was unfinished at the session's end (runs/nikau_rmc_seventh_build.rst). A build of both levels and the top's whole run take longer than one working session, so `make signoff` cannot end inside one.
 - The top's fourth and fifth builds were made by hand on the third build's routed database (the ECO and final stages run with the committed scripts, with the re-signed slice's views and GDS), and all three were lost with their machine, so no top build stands. `make signoff` has not been run as one command; each level's stages and checks have been run one at a time.
-- The slice's routed result does not repeat from one machine to the next at a fixed thread count: its rebuild on a new machine gave the earlier rebuild's placement and tree figures exactly, but +26.1 ps after the global route where the earlier one read +14.8 ps, and -2.9 ps after its ECO rounds where the earlier one read +4.6 ps (runs/rmc_slice_eco.rst). The cause was not traced. The slice build that is signed off now had its ECO's threshold step run by hand after the committed rounds, so its ECO stamp predates the step's commit and `make` would run the ECO again.
+- The slice's routed result does not repeat from one machine to the next at a fixed thread count: its rebuild on a new machine gave the earlier rebuild's placement and tree figures exactly, but +26.1 ps after the global route where the earlier one read +14.8 ps, and -2.9 ps after its ECO rounds where the earlier one read +4.6 ps (runs/rmc_slice_eco.rst). The cause was not traced.
 - The slices' `scan_out` pins reach the top's `scan_out[15:0]` without a register, and the chains are stitched by location without lockup latches.
 - Both levels are far above the planned cell counts: the slice has 46,967 cells at the smallest tracker count (8), against 24,000 planned, and the top 44,445, with the dispatch queues of 12 that the throughput needs, against a ceiling of 32,000.
 - Memory: the top's whole `signoff run` grows to about 19 GB, an ECO route of the top to 14 GB, and one tile of sign-off's router checker to about 11 GB. Beside such a run, give other jobs the out-of-memory killer's first choice (`/proc/PID/oom_score_adj` 1000).
@@ -102,7 +102,7 @@ Other targets:
 - The workload reaches 1,000 headers per 1,000 cycles with its seeds 1 to 5, but a burst of keys uniform over every slice and set (seed 7) accepts 9,997 headers in 10,000 cycles, so the figure that sign-off reads, the worst of the nine windows, is 999 against 1,000 (`signoff/pending`). A burst to one slice can still fill its dispatch queue and stop the link that carries the next operation for it (runs/bench_throughput.rst).
 - With host memory answering writes as slowly as reads (1,500 cycles), three or four slices each fetching eight segments deadlock, on the RTL before and after the mends (a directed run outside the testbench): the list fetch's write count stays at its cap of 16, every busy slice's segment buffer waits to send its write-back, and the write responses wait behind read data that the slices do not take. The committed testbench answers writes sooner and does not reach it. It is not mended.
 - The top keeps a ring of 16 segment requests a slice, so above 16 trackers the further reads wait in the top.
-- The slice's build of commit c6b1b5f got its input port buffers from `flow/eco_inputs.tcl` on its finished ECO database (commit ac1f7e0); its ECO stamp predates the ECO's input step, so `make` would run its ECO again.
+- The signed-off slice of commit c6b1b5f got two scripted stages on its finished ECO database, each followed by the ECO's legalization, a route of every net and the threshold step (the sequence of `flow/eco_stage.sh`): its input port buffers (`flow/eco_inputs.tcl`, commit e25beb4) and a slew stage (`flow/eco_slew.tcl`, commit 1802931) that split the one clock leaf and the two long nets that the route after the buffers had left over the limits. Its ECO stamp predates both, and the ECO rounds have since gained the input buffers and the leaf split, so `make` would run the slice's ECO again. A rebuild from the rounds alone has not been run, so whether it would need either stage is not known.
 - Surviving mutants of the top's draw: a collar observation flop, seen only in scan mode, and the header RAM's read enable, which changes no result (tb/README.rst). With the RTL of commit 7bf555e the draw changed, and a third survives: the clock of one result queue entry's clock gate inverted (`rmc_clock_gate.sv` line 8, at `u_result_merge.g_queue[3].u_queue.g_entry[5]`), which no test at the ports can see without cell delays: a queue entry is never written in the cycle in which it is read, so taking the record half a cycle early changes no result (tb/README.rst). The bench now checks that the records of one set leave in posting order and holds the DMA link while refusals wait, and the mutant still survives. At the slice's own draw four survive: a BIST clear compare in a collar, a stuck key match in the trackers, and two constant bits of the trackers' credit and error memories. The BIST run now has a second faulty run on a bit that March C- reads as one just before a write, which fails on a hand-made copy of the inverted clear compare (seeds 3 and 20 to 23); the two constant bits cannot be seen at the ports (tb/README.rst). Three control mutants of the slice's draw survive as well (the slice's whole run of this session): a tracker's error event match stuck at 1 (`rmc_slice_trackers.sv` line 386), the stage C error inverted in the release of a base segment (`rmc_slice_match.sv` line 510), and `clear_q` stuck at 0 in `stat_clearing` (`rmc_slice.sv` line 574). The mutant limits pass. The bench now has tests that fail on hand-made copies of the stuck key match and of the inverted stage C error (a read error on the second of two segments in the AXI4 error run, and timed hits beside a spill and during a refill in the overflow run); a sign-off draw has not yet confirmed them. The tracker's error event match and `clear_q` cannot be seen at the ports (tb/README.rst gives the reasons), and a sign-off draw has not yet confirmed the test of the collar's clear compare.
 - No run reaches the slice's append path for a posting that finds a free way beside a full overflow list (`rmc_slice_match.sv` lines 465 to 492 and the append completion at lines 506 and 511 are not covered, CI run at commit a234056); it may be unreachable, which has not been shown.
 - The key register `key_q` of the slice's input, which the key's byte fold reads, could have its load enable stuck at 1 without any effect that a test sees, since it equals the port register whenever a transfer is present; a mutant drawn there would survive.
