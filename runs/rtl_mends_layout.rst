@@ -155,9 +155,40 @@ ROUTE_SETUP_WAIVED=1 views-rmc_slice route-nikau_rmc``), to start before the sli
   373.0 to 614.6 ps (skew 241.6 ps) with the slices' flops at 427.3 to 521.5 ps by their views, at FF 249.7 to
   424.9 ps. Streamed without a mend message. Picture: nikau_rmc_final_mends.png.
 
+Flat timing and the clock across both levels
+--------------------------------------------
+
+``scripts/flat_timing.tcl`` and ``scripts/clock_tree.tcl`` were run on this top's final stage with the signed-off
+slice's netlist and its sign-off parasitics (commit 191ff88, the six flat runs side by side), the slices' 20
+``fakeram_256x128`` derated as the slice derates them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS (TNS)
+     - Hold WNS (TNS)
+     - Worst path
+   * - func, bist slow
+     - -122.3 ps (-363.9)
+     - -34.3 ps (-401.6)
+     - ``u_slice2`` into ``scan_out[11]``; hold ``m_axi_rdata`` into the east staging collar's ``observe_next``
+   * - func, bist fast
+     - +31.3 ps
+     - -31.7 ps (-4,054.4)
+     - hold as at slow
+   * - shift slow, fast
+     - +5,251.5, +5,419.1 ps
+     - -48.9, -40.2 ps
+     - hold as at slow
+
+The clock reaches 56,190 pins at 397.8 to 657.7 ps at the slow corner (skew 260.0 ps), earliest the list fetch's
+``ring_tracker`` registers and latest the ingress's ``header_held_data``, and at 265.7 to 454.0 ps at the fast corner
+(skew 188.3 ps), against 590 ps and 100 ps. Both scripts fail, as listed in ``signoff/pending``.
+
 Not run
 -------
 
 The top's tree with the delay cells of commit 58f60e8 has been run only as a trial of the stage, not in this build.
-No sign-off of the top on this RTL exists, and the flat timing with the slices' RAM derate has not been run. The top's
-build folder is a trial folder outside ``make``'s stamps, and it is lost with the machine.
+No sign-off of the top on this RTL exists. The top's build folder is a trial folder outside ``make``'s stamps, and it
+is lost with the machine.
