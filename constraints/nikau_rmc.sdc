@@ -50,10 +50,10 @@ if {$mode in {func bist}} {
 # outputs that every slice ties low: the tracker bits above $clog2(MISS_TRACKERS) of the slice's default, result
 # kind bit 3, and bits 63:60 of a record, which are zero by its format. the slice's timing view has no arc for them,
 # so without this the registers that take them are timed in no mode
-set slice_rtl [read [set channel [open rtl/rmc_slice.sv]]]
+set slice_rtl [read [set channel [open rtl/rmc_slice_pkg.sv]]]
 close $channel
-if {![regexp {parameter\s+int\s+MISS_TRACKERS\s*=\s*(\d+)} $slice_rtl -> trackers]} {
-  error "no MISS_TRACKERS default in rtl/rmc_slice.sv"
+if {![regexp {localparam\s+int\s+MISS_TRACKERS\s*=\s*(\d+)} $slice_rtl -> trackers]} {
+  error "no MISS_TRACKERS in rtl/rmc_slice_pkg.sv"
 }
 set tied {rsp_data[3] rsp_data[60] rsp_data[61] rsp_data[62] rsp_data[63]}
 for {set bit [expr {int(ceil(log($trackers) / log(2)))}]} {$bit < 5} {incr bit} {

@@ -1,5 +1,5 @@
 module rmc_slice #(
-  parameter int MISS_TRACKERS = 8
+  parameter int MISS_TRACKERS = rmc_slice_pkg::MISS_TRACKERS
 ) (
   input  logic         clk,
   input  logic         rst_n,

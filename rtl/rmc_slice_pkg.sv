@@ -1,5 +1,8 @@
 package rmc_slice_pkg;
 
+  // miss trackers of every slice, 8 to 24; the list fetch at the top sizes its read rings from it
+  localparam int MISS_TRACKERS = 8;
+
   // pipeline operations
   localparam logic [1:0] OP_HEADER = 2'd0;
   localparam logic [1:0] OP_POSTING = 2'd1;

@@ -93,7 +93,7 @@ refusal_group() {
   step def_wires 5 python3 flow/def_wires.py tests/cases/short_wire_straight.def "$tech_lef"
   refused bad_def_wires "def_wires" python3 flow/def_wires.py tests/cases/short_wire_bend.def "$tech_lef"
   step tied_outputs 2 python3 scripts/tied_outputs.py --check
-  sed 's/parameter int MISS_TRACKERS = [0-9]*/parameter int MISS_TRACKERS = 16/' rtl/rmc_slice.sv >"$out/slice_16_trackers.sv"
+  sed 's/localparam int MISS_TRACKERS = [0-9]*/localparam int MISS_TRACKERS = 16/' rtl/rmc_slice_pkg.sv >"$out/slice_16_trackers.sv"
   refused bad_tied_outputs "tied_outputs" python3 scripts/tied_outputs.py --check --rtl "$out/slice_16_trackers.sv"
 }
 

@@ -25,9 +25,9 @@ for count in "${counts[@]}"; do
   rm -rf "$dir"
   mkdir -p "$dir/rtl"
   cp "${design[@]}" "$dir/rtl/"
-  sed -i -E "s/(parameter int MISS_TRACKERS = )8\b/\1$count/" "$dir/rtl/rmc_slice.sv"
-  if ! grep -q "parameter int MISS_TRACKERS = $count\b" "$dir/rtl/rmc_slice.sv"; then
-    fail "$count: no default of 8 for MISS_TRACKERS in rtl/rmc_slice.sv"
+  sed -i -E "s/(localparam int MISS_TRACKERS = )8\b/\1$count/" "$dir/rtl/rmc_slice_pkg.sv"
+  if ! grep -q "localparam int MISS_TRACKERS = $count\b" "$dir/rtl/rmc_slice_pkg.sv"; then
+    fail "$count: no MISS_TRACKERS of 8 in rtl/rmc_slice_pkg.sv"
     continue
   fi
 
