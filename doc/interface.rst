@@ -74,6 +74,8 @@ Host memory master (AXI4)
 
 The master has no ID signals, so every channel is in order. Addresses are 64 bits and data 256 bits. Only the signals below exist. AxPROT, AxCACHE, AxLOCK, AxQOS and user signals are not driven.
 
+``m_axi_bready`` is high outside a core reset. So is ``m_axi_rready`` when every slice has at most 16 miss trackers (``MISS_TRACKERS``, 8 to 24, default 8). With more than 16, a slice can have more segment reads outstanding than the engine can stage for it, which is 16 segments. ``m_axi_rready`` is then low in each cycle in which one of the next two read data beats could belong to a slice whose 16 staged segments have not yet been taken by it, and high again once that slice has taken one.
+
 .. list-table::
    :header-rows: 1
 
@@ -272,6 +274,7 @@ The host also keeps these rules of operation, which the engine does not check:
 - OVF_BASE points to 65,536 bytes of host memory (4 slices x 256 sets x 64 bytes), aligned to 64 bytes, that nothing else writes while the engine is enabled. The region needs no initial contents, because the engine reads a segment only after it has written it since the last clear.
 - After a clear the host treats every posting that it sent before as discarded and every diversion count as zero, and it returns no record taken before the clear.
 - After STATUS.FATAL is set the host asserts ``rst_n`` before it uses the engine again.
+- With ``MISS_TRACKERS`` above 16, host memory accepts read addresses, write addresses and write data, and returns write responses, without waiting for read data to be taken. A slice takes its next staged segment only once the segment before it has been written back where it needed to be, so host memory that held these back while ``m_axi_rready`` is low could stop the engine.
 
 Results
 ~~~~~~~
@@ -478,7 +481,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - Two memory requests on one segment
      - The later one waits until every earlier write to the segment has had its response. Requests on different segments go out in any order
    * - A non-OKAY response on AXI4
-     - STATUS.FATAL is set. Each header accepted and not yet given a result completes exactly once, with its normal result or with kind error (free for each header). Each posting accepted and not yet counted in POSTINGS_DONE takes effect normally or returns as a posting error record (free for each posting). Every transfer accepted after the response completes as an error. No AXI4 request is presented for the first time more than one cycle after the edge at which the response is transferred. A request already presented is held until it is accepted, and its burst completes. ``m_axi_bready`` and ``m_axi_rready`` stay high, so every outstanding response is taken. A later error response has no further effect. A slice that is held at a count of 32 finishes its queued operations, as errors, once RELEASE has brought its counts below 32
+     - STATUS.FATAL is set. Each header accepted and not yet given a result completes exactly once, with its normal result or with kind error (free for each header). Each posting accepted and not yet counted in POSTINGS_DONE takes effect normally or returns as a posting error record (free for each posting). Every transfer accepted after the response completes as an error. No AXI4 request is presented for the first time more than one cycle after the edge at which the response is transferred. A request already presented is held until it is accepted, and its burst completes. ``m_axi_bready`` stays high, and ``m_axi_rready`` is high from the second edge after the response at the latest, so every outstanding response is taken. A later error response has no further effect. A slice that is held at a count of 32 finishes its queued operations, as errors, once RELEASE has brought its counts below 32
    * - A clear or a BIST run and traffic
      - Neither meets an operation, because both start only on an idle engine with ENABLE at 0 (or after ``rst_n``). The links accept nothing until ENABLE is written 1 after the clear
 

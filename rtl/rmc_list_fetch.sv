@@ -67,6 +67,16 @@ module rmc_list_fetch (
   localparam int REQUEST_BITS = 2 + 8 + 5 + 2 + 4 + 128;
   localparam int WRITES = 16;
 
+  // each slice stages at most 16 segments. Above 16 trackers its read ring is twice as long, and rready holds
+  // back the data of a segment whose slice has all 16 staging slots full
+  localparam int STAGED = 16;
+  localparam bit LONG_RING = rmc_slice_pkg::MISS_TRACKERS > STAGED;
+  localparam int RING = LONG_RING ? 2 * STAGED : STAGED;
+  localparam int RING_BITS = $clog2(RING);
+  localparam int FILL_BITS = LONG_RING ? RING_BITS + 1 : RING_BITS;
+  localparam int ORDER = 4 * RING;
+  localparam int ORDER_BITS = $clog2(ORDER);
+
   // request intake
   logic [3:0]                    queue_valid;
   logic [3:0]                    queue_empty;
@@ -97,7 +107,7 @@ module rmc_list_fetch (
   logic [7:0]                    stage_set;
   logic [4:0]                    stage_tracker;
   logic [1:0]                    stage_slot;
-  logic [3:0]                    stage_index;
+  logic [RING_BITS-1:0]          stage_index;
   logic                          stage_read;
   logic                          stage_address_write;
   logic                          stage_data_write;
@@ -137,21 +147,26 @@ module rmc_list_fetch (
   logic                          write_response_take;
   logic                          read_beat;
 
-  // segment rings in the staging RAMs, sixteen segments a slice
-  logic [3:0][4:0]               alloc_pointer;
-  logic [3:0][4:0]               read_pointer;
-  logic [3:0][3:0]               fill_pointer;
-  logic [3:0][3:0]               alloc_index;
-  logic [3:0][3:0]               read_index;
+  // read rings, one entry a segment read, and sixteen staging slots a slice
+  logic [3:0][RING_BITS:0]       alloc_pointer;
+  logic [3:0][RING_BITS:0]       read_pointer;
+  logic [3:0][FILL_BITS-1:0]     fill_pointer;
+  logic [3:0][RING_BITS-1:0]     alloc_index;
+  logic [3:0][RING_BITS-1:0]     read_index;
+  logic [3:0][3:0]               read_slot;
   logic [63:0]                   filled;
-  logic [4:0]                    ring_tracker [4][16];
+  logic [3:0]                    head_unstaged;
+  logic [4:0]                    ring_tracker [4][RING];
   logic [3:0]                    ring_space;
   logic [3:0]                    ring_empty;
-  logic [1:0]                    read_order [64];
-  logic [5:0]                    order_head;
-  logic [5:0]                    order_tail;
+  logic [1:0]                    read_order [ORDER];
+  logic [ORDER_BITS-1:0]         order_head;
+  logic [ORDER_BITS-1:0]         order_tail;
   logic [1:0]                    fill_slice;
-  logic [3:0]                    fill_index;
+  logic [FILL_BITS-1:0]          fill_index;
+  logic [3:0]                    fill_slot;
+  logic                          segment_end;
+  logic                          read_room;
 
   // outstanding writes in AXI order
   logic [1:0]                    write_slice [WRITES];
@@ -241,7 +256,7 @@ module rmc_list_fetch (
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      ring_space[s] = (alloc_pointer[s] - read_pointer[s]) != 5'd16;
+      ring_space[s] = (alloc_pointer[s] - read_pointer[s]) != (RING_BITS + 1)'(RING);
       ring_empty[s] = alloc_pointer[s] == read_pointer[s];
       case (head_op[s])
         MREQ_READ: begin
@@ -372,7 +387,7 @@ module rmc_list_fetch (
       m_axi_arvalid <= read_load || (m_axi_arvalid && !m_axi_arready);
       m_axi_awvalid <= address_load || (m_axi_awvalid && !m_axi_awready);
       m_axi_wvalid <= data_load || (m_axi_wvalid && !m_axi_wready);
-      m_axi_rready <= 1'b1;
+      m_axi_rready <= read_room;
       m_axi_bready <= 1'b1;
     end
   end
@@ -455,14 +470,17 @@ module rmc_list_fetch (
     end
   end
 
-  // read order and segment rings
+  // read order and read rings, entry i of a ring staged in slot i mod 16 of its slice
   for (genvar s = 0; s < 4; s++) begin : g_ring
-    assign alloc_index[s] = alloc_pointer[s][3:0];
-    assign read_index[s] = read_pointer[s][3:0];
+    assign alloc_index[s] = alloc_pointer[s][RING_BITS-1:0];
+    assign read_index[s] = read_pointer[s][RING_BITS-1:0];
+    assign read_slot[s] = read_pointer[s][3:0];
   end
 
   assign fill_slice = read_order[order_head];
   assign fill_index = fill_pointer[fill_slice];
+  assign fill_slot = fill_index[3:0];
+  assign segment_end = read_take && rlast_pin;
 
   always_ff @(posedge clk) begin
     if (read_load) begin
@@ -485,31 +503,95 @@ module rmc_list_fetch (
       filled <= '0;
     end else begin
       if (read_load) begin
-        order_tail <= order_tail + 6'd1;
+        order_tail <= order_tail + 1'b1;
       end
       for (int s = 0; s < 4; s++) begin
         if (grant[s] && (head_op[s] == MREQ_READ)) begin
-          alloc_pointer[s] <= alloc_pointer[s] + 5'd1;
+          alloc_pointer[s] <= alloc_pointer[s] + 1'b1;
         end
       end
 
       // a read that meets the fatal flag is answered from the ring without a burst
-      if (stage_valid && stage_read && fatal) begin
-        filled[{stage_slice, stage_index}] <= 1'b1;
+      if (stage_valid && stage_read && fatal && !LONG_RING) begin
+        filled[{stage_slice, 4'(stage_index)}] <= 1'b1;
       end
-      if (read_take && rlast_pin) begin
-        filled[{fill_slice, fill_index}] <= 1'b1;
-        fill_pointer[fill_slice] <= fill_index + 4'd1;
-        order_head <= order_head + 6'd1;
+      if (segment_end && !(fatal && LONG_RING)) begin
+        filled[{fill_slice, fill_slot}] <= 1'b1;
+      end
+      if (segment_end) begin
+        fill_pointer[fill_slice] <= fill_index + 1'b1;
+        order_head <= order_head + 1'b1;
       end
 
       for (int s = 0; s < 4; s++) begin
         if ((emit_data[s] && (beat_slot_read == 2'd3)) || emit_error[s]) begin
-          filled[{2'(s), read_index[s]}] <= 1'b0;
-          read_pointer[s] <= read_pointer[s] + 5'd1;
+          filled[{2'(s), read_slot[s]}] <= 1'b0;
+          read_pointer[s] <= read_pointer[s] + 1'b1;
         end
       end
     end
+  end
+
+  if (LONG_RING) begin : g_long_ring
+    logic [3:0][RING-1:0]    unstaged;
+    logic [ORDER_BITS-1:0]   order_next;
+    logic [ORDER_BITS-1:0]   order_after;
+    logic [3:0][RING_BITS:0] fill_next;
+    logic [1:0]              first_slice;
+    logic [1:0]              second_slice;
+    logic [RING_BITS:0]      first_position;
+    logic [RING_BITS:0]      second_position;
+    logic                    first_room;
+    logic                    second_room;
+
+    // once the fatal flag is set, a read is answered in its ring entry without staged data, because its slot
+    // may still hold the segment of the entry 16 before it
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        unstaged <= '0;
+      end else begin
+        if (stage_valid && stage_read && fatal) begin
+          unstaged[stage_slice][stage_index] <= 1'b1;
+        end
+        if (segment_end && fatal) begin
+          unstaged[fill_slice][fill_index[RING_BITS-1:0]] <= 1'b1;
+        end
+        for (int s = 0; s < 4; s++) begin
+          if ((emit_data[s] && (beat_slot_read == 2'd3)) || emit_error[s]) begin
+            unstaged[s][read_index[s]] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    for (genvar s = 0; s < 4; s++) begin : g_head
+      assign head_unstaged[s] = unstaged[s][read_index[s]];
+    end
+
+    // rready is a register and a beat may already be at the port, so it rises only while the segments of the
+    // next two beats in read order have free slots. An empty read order needs none
+    assign order_next = order_head + ORDER_BITS'(segment_end);
+    assign order_after = order_next + 1'b1;
+
+    always_comb begin
+      for (int s = 0; s < 4; s++) begin
+        fill_next[s] = fill_pointer[s] + (RING_BITS + 1)'(segment_end && (fill_slice == 2'(s)));
+      end
+      first_slice = read_order[order_next];
+      second_slice = read_order[order_after];
+      first_position = fill_next[first_slice];
+      second_position = fill_next[second_slice] + (RING_BITS + 1)'(second_slice == first_slice);
+      first_room = (order_next == order_tail)
+                   || ((first_position - read_pointer[first_slice]) < (RING_BITS + 1)'(STAGED));
+      second_room = (order_next == order_tail) || (order_after == order_tail)
+                    || ((second_position - read_pointer[second_slice]) < (RING_BITS + 1)'(STAGED));
+    end
+
+    // after an error response every beat is taken and none is staged
+    assign read_room = fatal || (first_room && second_room);
+  end else begin : g_short_ring
+    assign head_unstaged = '0;
+    assign read_room = 1'b1;
   end
 
   // outstanding writes
@@ -553,7 +635,7 @@ module rmc_list_fetch (
       slot_now = active[s] ? beat_slot[s] : 2'd0;
       next_slot[s] = slot_now;
       next_ram[s] = slot_now[1];
-      head_filled[s] = filled[{2'(s), read_index[s]}];
+      head_filled[s] = filled[{2'(s), read_slot[s]}] || head_unstaged[s];
       stream_want[s] = ready_sampled[s] && !inflight[s] && (active[s] || (head_filled[s] && !fatal))
                        && !(read_take && (read_beat == slot_now[1]));
       send_allowed[s] = ready_sampled[s] && !(mrsp_valid[s] && sent_once[s] && sent_twice[s]);
@@ -607,12 +689,12 @@ module rmc_list_fetch (
   end
 
   // staging RAMs: beat 0 of a segment in RAM 0, beat 1 in RAM 1; R writes take precedence
-  assign write_address = {fill_slice, fill_index};
-  assign read_address = {pick_index, read_index[pick_index]};
+  assign write_address = {fill_slice, fill_slot};
+  assign read_address = {pick_index, read_slot[pick_index]};
   assign pick_ram = next_ram[pick_index];
 
   for (genvar i = 0; i < 2; i++) begin : g_staging
-    assign ram_write[i] = read_take && (read_beat == 1'(i));
+    assign ram_write[i] = read_take && !(fatal && LONG_RING) && (read_beat == 1'(i));
     assign ram_read[i] = pick && (pick_ram == 1'(i));
 
     rmc_sram_64x256 u_ram (
