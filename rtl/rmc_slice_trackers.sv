@@ -205,11 +205,40 @@ module rmc_slice_trackers
 
   assign needed = 6'd1 + {5'd0, admitted_b} + {5'd0, admitted_c};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      room <= 1'b0;
-    end else begin
-      room <= admit ? free_total > needed : free_total >= needed;
+  // above 16 trackers no more operations wait behind others than 16 trackers can hold. The operations of one
+  // set take their turns one host memory access at a time, so a longer chain only delays the slice's later
+  // operations, and the trackers beyond 16 are left for fetches on other sets
+  if (N > 16) begin : g_park_limit
+    localparam int PARKED = 15;
+
+    logic [5:0] parked_total;
+    logic       free_room;
+    logic       park_room;
+
+    always_comb begin
+      parked_total = 6'd0;
+      for (int i = 0; i < N; i++) begin
+        parked_total = parked_total + {5'd0, state[i] == TRK_WAIT};
+      end
+    end
+
+    assign free_room = admit ? free_total > needed : free_total >= needed;
+    assign park_room = admit ? parked_total + needed < 6'(PARKED) : parked_total + needed <= 6'(PARKED);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        room <= 1'b0;
+      end else begin
+        room <= free_room && park_room;
+      end
+    end
+  end else begin : g_room
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        room <= 1'b0;
+      end else begin
+        room <= admit ? free_total > needed : free_total >= needed;
+      end
     end
   end
 
