@@ -66,6 +66,11 @@ Resets
 
 ``s_axil_aresetn`` resets only the AXI4-Lite channel. Matching, the AXI4 master, a BIST run and a clear go on, and the registers keep their values. It may be asserted with the NIC's AXI4-Lite master reset alone.
 
+Host memory path
+----------------
+
+With at most 16 miss trackers a slice (8 in this build), ``m_axi_rready`` and ``m_axi_bready`` are high outside a core reset, and a segment read is issued only when its data can be staged. A build with more than 16 trackers can have up to 96 segment reads outstanding, and it lowers ``m_axi_rready`` while the next read data would find its slice's staging full. The interconnect and host memory behind ``m_axi_*`` must then take read and write requests and return write responses while read data waits, as :doc:`interface` states under Host rules.
+
 Bring-up
 --------
 

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 out=build/miss_trackers
 jobs=${TRACKER_JOBS:-3}
 counts=("$@")
-((${#counts[@]} > 0)) || counts=(9 12 16 17 24)
+((${#counts[@]} > 0)) || counts=(9 12 16 17 20 22 24)
 status=0
 
 fail() {
