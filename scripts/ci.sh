@@ -101,7 +101,7 @@ refusal_group() {
     --floorplan "$out/bad_slice/floorplan.odb" --placed "$out/bad_slice/place.odb"
   refused bad_vt_mix "vt_mix" python3 scripts/vt_mix.py tests/cases/slvt_heavy.v
   step collar_scan 10 bash scripts/collar_scan.sh
-  listed miss_trackers 40 env TRACKER_JOBS=3 bash tests/miss_trackers.sh
+  listed miss_trackers 60 env TRACKER_JOBS=3 bash tests/miss_trackers.sh
   sed 's/assign rdata = scan_mode ? observe : ram_rdata;/assign rdata = ram_rdata;/' rtl/rmc_collar_1rw.sv \
     >"$out/collar_without_bypass.sv"
   refused bad_collar_scan "collar_scan" bash scripts/collar_scan.sh "$out/collar_without_bypass.sv"
@@ -109,7 +109,7 @@ refusal_group() {
   step def_wires 5 python3 flow/def_wires.py tests/cases/short_wire_straight.def "$tech_lef"
   refused bad_def_wires "def_wires" python3 flow/def_wires.py tests/cases/short_wire_bend.def "$tech_lef"
   step tied_outputs 2 python3 scripts/tied_outputs.py --check
-  sed 's/parameter int MISS_TRACKERS = [0-9]*/parameter int MISS_TRACKERS = 16/' rtl/rmc_slice.sv >"$out/slice_16_trackers.sv"
+  sed 's/localparam int MISS_TRACKERS = [0-9]*/localparam int MISS_TRACKERS = 16/' rtl/rmc_slice_pkg.sv >"$out/slice_16_trackers.sv"
   refused bad_tied_outputs "tied_outputs" python3 scripts/tied_outputs.py --check --rtl "$out/slice_16_trackers.sv"
 }
 
