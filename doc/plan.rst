@@ -596,13 +596,13 @@ The two columns take what the slice array leaves, (568 - 2 x 170 - 12) / 2 = 108
      - ``m_axi_*``
      - 714 on 284 um, M4 and M6
    * - north
-     - ``s_axil_*``, ``lite_phase`` around the central channel, ``clk`` at the middle
-     - 109, M5 and M7
+     - ``s_axil_*``, ``lite_phase`` over the central channel, ``clk`` at the middle
+     - 109 on 21.6 um, M5 and M7
    * - south
-     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out`` around the central channel
-     - 42, M5
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out`` over the central channel
+     - 48 on 9.4 um, M5 and M7
 
-Every top port is registered next to its pin, except ``scan_out[15:0]``, which the slices' last scan flops drive without a register. The AXI4-Lite wires cross the north slices on M7. On the west edge the receive, posting and DMA links follow each other from north to south, each bus in bit order, and ``rst_n`` sits between the receive and posting links, about 232 um from the south edge, nearest the AXI4-Lite handshake registers and the divider in the middle of the spine (runs/nikau_rmc_tree_stage.rst).
+Every top port is registered next to its pin, except ``scan_out[15:0]``, which the slices' last scan flops drive without a register. The north and south groups stand at a pitch of 0.2 um centred on the central channel, so that their buffers and registers sit in the channel's mouth. Centred on the die, 28 um east of the channel, they lay over ``u_slice1`` and ``u_slice3``, and the slices' scan outputs missed their 0.40 ns budget by up to 73.0 ps at the tree stage (runs/nikau_rmc_top_timing.rst). The AXI4-Lite wires cross the north slices on M7. On the west edge the receive, posting and DMA links follow each other from north to south, each bus in bit order, and ``rst_n`` sits between the receive and posting links, about 232 um from the south edge, nearest the AXI4-Lite handshake registers and the divider in the middle of the spine (runs/nikau_rmc_tree_stage.rst).
 
 Layers
 ~~~~~~

@@ -6,6 +6,7 @@ SLICE = "rmc_slice"
 REORDER_RAM = "fakeregfile_128x64"
 STAGING_RAM = "fakeram7_64x256"
 MACRO_GRID = 0.048
+CHANNEL_PIN_PITCH = 0.2
 
 
 def size(inst):
@@ -109,7 +110,6 @@ def place(design, block, core):
 
     # pins
     ports = [p.getName() for p in block.getBTerms() if p.getSigType() not in ("POWER", "GROUND")]
-    centre_x = (core[0] + core[2]) / 2
     die = (core[2] + core[0], core[3] + core[1])
     # rst_n between the receive and posting links, nearest the registers and the divider in the middle of the spine:
     # at the mouth of the spine its paths ran 540 um to the AXI4-Lite handshake registers
@@ -117,13 +117,17 @@ def place(design, block, core):
     edge(design, west_pins, "west", core[1] + 2, core[3] - 2, die, ["M4", "M6"])
     east_pins = pick(ports, ["m_axi_aw", "m_axi_w", "m_axi_b", "m_axi_ar", "m_axi_r"])
     edge(design, east_pins, "east", core[1] + 2, core[3] - 2, die, ["M4", "M6"])
+    # north and south pins close together over the central channel, where their buffers and registers can stand:
+    # centred on the die they sat over u_slice1 and u_slice3, and the output buffer of scan_out[11] drove 209 ps of
+    # wire over the slice from the channel's mouth
+    channel_x = (slices[0].getBBox().xMax() + slices[1].getBBox().xMin()) / 2 / dbu
     north_pins = pick(ports, ["s_axil_", "lite_phase"])
     north_pins.insert(len(north_pins) // 2, "clk")
-    span = 0.5 * len(north_pins)
-    edge(design, north_pins, "north", centre_x - span / 2, centre_x + span / 2, die, ["M5", "M7"])
+    span = CHANNEL_PIN_PITCH * (len(north_pins) - 1)
+    edge(design, north_pins, "north", channel_x - span / 2, channel_x + span / 2, die, ["M5", "M7"])
     south_pins = pick(ports, ["scan_"])
-    span = 0.5 * len(south_pins)
-    edge(design, south_pins, "south", centre_x - span / 2, centre_x + span / 2, die, ["M5", "M7"])
+    span = CHANNEL_PIN_PITCH * (len(south_pins) - 1)
+    edge(design, south_pins, "south", channel_x - span / 2, channel_x + span / 2, die, ["M5", "M7"])
     placed = set(west_pins + east_pins + north_pins + south_pins)
     missing = set(ports) - placed
     if missing:
