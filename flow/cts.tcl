@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/clock.tcl
 
-load_stage_corners place
+load_stage_corners place slow
 read_constraints flow
 set_dont_use $::env(DONT_USE_CELLS)
 set reports $out/reports

@@ -2,7 +2,10 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/clock.tcl
 
-load_stage_corners cts
+# repair needs both corners; a stage that repairs nothing judges setup and its gate on the slow corner alone, since
+# with both loaded lite_clk took the fast corner's latency up to the divider (flow/load.tcl)
+set repair [expr {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)}]
+load_stage_corners cts [expr {$repair ? {slow fast} : {slow}}]
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -16,7 +19,7 @@ pin_access
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # repair on the routed wires, unless ROUTE_REPAIR is 0
-if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
+if {$repair} {
   estimate_parasitics -global_routing
   repair_design
   global_route -start_incremental
@@ -44,14 +47,15 @@ if {[check_antennas -report_file $reports/route_global_antennas.txt]} {
 estimate_parasitics -global_routing
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 \
   > $reports/route_global_setup.txt
-report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/route_global_hold.txt
 set summary [open $reports/route_global_summary.txt w]
 puts $summary "wns [format %.1f $wns] ps"
 puts $summary "tns [format %.1f $tns] ps"
-puts $summary "hold [format %.1f $hold] ps"
+if {$repair} {
+  report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/route_global_hold.txt
+  puts $summary "hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+}
 close $summary
 puts [exec cat $reports/route_global_summary.txt]
 

@@ -26,11 +26,14 @@ proc load_stage {name {corner slow}} {
   set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 }
 
-# slow and fast in one session, for repair after the tree
-proc load_stage_corners {name} {
+# slow and fast in one session, for repair after the tree. with both loaded, OpenSTA takes a generated clock's latency
+# up to its source pin from the other corner, so lite_clk came 123 ps early at the slow corner in the top's tree stage
+# (s_axil_rvalid setup -129.7 ps against -7.6 ps with the slow corner alone): a stage that judges setup alone loads
+# only the slow corner
+proc load_stage_corners {name {corners {slow fast}}} {
   suppress_message STA 1212
-  define_corners slow fast
-  foreach corner {slow fast} {
+  define_corners {*}$corners
+  foreach corner $corners {
     foreach lib [corner_libraries $corner] {
       read_liberty -corner $corner $lib
     }
