@@ -135,6 +135,9 @@ rmc_slice  final      46,967   +12.8       0.0          +3.3    0         0     
 nikau_rmc  placement  44,445   +4.7        0.0          n/m     n/m       n/m    125,498 um2, 53%  rtl_mends_layout.rst
 nikau_rmc  tree       44,445   -147.6      -12,484.0    -189.2  n/m       n/m    127,675 um2, 53%  rtl_mends_layout.rst
 nikau_rmc  route      44,445   -224.8      -9,520.0     -206.0  0         0      n/m               rtl_mends_layout.rst
+nikau_rmc  placement  44,445   -134.1      -8,297.2     n/m     n/m       n/m    126,055 um2, 53%  nikau_rmc_top_timing.rst
+nikau_rmc  tree       44,445   -188.8      -1,399.9     -123.6  n/m       n/m    127,658 um2, 53%  nikau_rmc_top_timing.rst
+nikau_rmc  route      44,445   -225.5      -4,377.3     n/m     0         n/m    n/m               nikau_rmc_top_timing.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the
@@ -226,3 +229,9 @@ The last nine rows are the layout of the RTL of commit c6b1b5f (rtl_mends_layout
 placement, tree, the extracted routed database before its ECO, the route of its second ECO round and its final stage
 after the threshold step, and the top's placement and tree on the slice's tree-stage views with its global route on
 estimates and the detailed route's violations left; the top's tree row is in the flow mode with both corners loaded.
+
+The last three top rows are the top with its north and south pins over the central channel (commit da20b66) and
+its tree stage and global route timed on the slow corner alone (commit d1d57f1), on the trial's netlist and the
+slice's final views (nikau_rmc_top_timing.rst): placement, the tree stage after its hold step and the global route on
+its estimates. The tree row's setup is the slow corner alone and its hold the fast corner alone, each in a session of
+its own; the route stage no longer reports hold.

@@ -94,6 +94,8 @@ Other targets:
 - The top's sixth build (routed on the signed-off slice, `rst_n` between the receive and posting links) had a whole `signoff run` that was ended with its machine after 2 hours 25 minutes: 17 checks, LVS and DRC on its sample passed, slack (setup -48.4 ps at SS, shift hold -128.1 ps), electrical (231 pins) and the `rtl` check's `tool:` row were open, and clocks, routing, sdc and the rest had not reported (runs/nikau_rmc_sixth_build.rst). Its ECO reached setup +5.6 ps in the flow's report, with no sign-off figure. The seventh build, on the slice rebuilt on the next machine, was routed clean; its ECO was unfinished at the session's end (runs/nikau_rmc_seventh_build.rst). A build of both levels and the top's whole run take longer than one working session, so `make signoff` cannot end inside one.
 - The top's fourth and fifth builds were made by hand on the third build's routed database (the ECO and final stages run with the committed scripts, with the re-signed slice's views and GDS), and all three were lost with their machine, so no top build stands. `make signoff` has not been run as one command; each level's stages and checks have been run one at a time.
 - The slice's routed result does not repeat from one machine to the next at a fixed thread count: its rebuild on a new machine gave the earlier rebuild's placement and tree figures exactly, but +26.1 ps after the global route where the earlier one read +14.8 ps, and -2.9 ps after its ECO rounds where the earlier one read +4.6 ps (runs/rmc_slice_eco.rst). The cause was not traced. The slice build that is signed off now had its ECO's threshold step run by hand after the committed rounds, so its ECO stamp predates the step's commit and `make` would run the ECO again.
+- Corners loaded together. With the slow and fast corners in one OpenSTA session, `lite_clk` takes its latency up to the divider's gate from the other corner, 123 ps off at the top's tree stage (`rst_n` into `s_axil_rvalid` -129.7 ps with both corners, -7.6 ps with the slow corner alone). The tree stage's setup repair and the global route now time the slow corner alone (commit d1d57f1). The tree stage's hold repair, the ECO's setup repair and the final report still load corners together, so the last layout's -65 ps into the AXI4-Lite handshake registers and its hold of -117.8 ps are such readings (runs/nikau_rmc_top_timing.rst).
+- Top clock skew at the tree stage. Only 7,504 of the top's 16,333 registers lie within 50 ps of the mean at SS on the last trial. Ungated port registers capture about 130 ps early (`rst_n` into `m_axi_awvalid`, -225.5 ps at the global route of the kept flow) and the registers behind the list fetch's and result merge's delayed gates come late (385 port registers more than 50 ps late). SLVT clock gates, the ECO's port register step moved to the tree stage and the tree builder's latency balancing were judged and not kept (runs/nikau_rmc_top_timing.rst).
 - The slices' `scan_out` pins reach the top's `scan_out[15:0]` without a register, and the chains are stitched by location without lockup latches.
 - Both levels are far above the planned cell counts: the slice has 46,967 cells at the smallest tracker count (8), against 24,000 planned, and the top 44,445, with the dispatch queues of 12 that the throughput needs, against a ceiling of 32,000.
 - Memory: the top's whole `signoff run` grows to about 19 GB, an ECO route of the top to 14 GB, and one tile of sign-off's router checker to about 11 GB. Beside such a run, give other jobs the out-of-memory killer's first choice (`/proc/PID/oom_score_adj` 1000).
