@@ -135,6 +135,9 @@ rmc_slice  final      46,967   +12.8       0.0          +3.3    0         0     
 nikau_rmc  placement  44,445   +4.7        0.0          n/m     n/m       n/m    125,498 um2, 53%  rtl_mends_layout.rst
 nikau_rmc  tree       44,445   -147.6      -12,484.0    -189.2  n/m       n/m    127,675 um2, 53%  rtl_mends_layout.rst
 nikau_rmc  route      44,445   -224.8      -9,520.0     -206.0  0         0      n/m               rtl_mends_layout.rst
+nikau_rmc  placement  44,445   -134.1      -8,297.2     n/m     n/m       n/m    126,055 um2, 53%  nikau_rmc_top_timing.rst
+nikau_rmc  tree       44,445   -188.8      -1,399.9     -123.6  n/m       n/m    127,658 um2, 53%  nikau_rmc_top_timing.rst
+nikau_rmc  route      44,445   -225.5      -4,377.3     n/m     0         n/m    n/m               nikau_rmc_top_timing.rst
 rmc_slice  eco        46,967   -8.9        -14.7        +2.1    0         0      n/m               rtl_mends_layout.rst
 rmc_slice  final      46,967   +12.1       0.0          +2.1    0         0      15,656 um2, 59%   rtl_mends_layout.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
@@ -224,10 +227,16 @@ The last three top rows are the seventh build (nikau_rmc_seventh_build.rst), on 
 the slice's tree-stage views, and the global route's figures on estimates with the detailed route's violations
 left; the tree row is in the flow mode with both corners loaded.
 
-The nine rows before the last two are the layout of the RTL of commit c6b1b5f (rtl_mends_layout.rst): the slice's synthesis,
+The nine rows before the last five are the layout of the RTL of commit c6b1b5f (rtl_mends_layout.rst): the slice's synthesis,
 placement, tree, the extracted routed database before its ECO, the route of its second ECO round and its final stage
 after the threshold step, and the top's placement and tree on the slice's tree-stage views with its global route on
 estimates and the detailed route's violations left; the top's tree row is in the flow mode with both corners loaded.
+
+The three top rows before the last two are the top with its north and south pins over the central channel (commit da20b66) and
+its tree stage and global route timed on the slow corner alone (commit d1d57f1), on the trial's netlist and the
+slice's final views (nikau_rmc_top_timing.rst): placement, the tree stage after its hold step and the global route on
+its estimates. The tree row's setup is the slow corner alone and its hold the fast corner alone, each in a session of
+its own; the route stage no longer reports hold.
 
 The last two rows are the slice's slew stage on that layout's ECO database (commit 1802931): the route of every net
 after it and its final stage after the threshold step, from the flow's three-corner report. That slice is signed off

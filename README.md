@@ -94,6 +94,8 @@ Other targets:
 - The top's sixth build (routed on the signed-off slice, `rst_n` between the receive and posting links) had a whole `signoff run` that was ended with its machine after 2 hours 25 minutes: 17 checks, LVS and DRC on its sample passed, slack (setup -48.4 ps at SS, shift hold -128.1 ps), electrical (231 pins) and the `rtl` check's `tool:` row were open, and clocks, routing, sdc and the rest had not reported (runs/nikau_rmc_sixth_build.rst). Its ECO reached setup +5.6 ps in the flow's report, with no sign-off figure. The seventh build, on the slice rebuilt on the next machine, was routed clean; its ECO was unfinished at the session's end (runs/nikau_rmc_seventh_build.rst). A build of both levels and the top's whole run take longer than one working session, so `make signoff` cannot end inside one.
 - The top's fourth and fifth builds were made by hand on the third build's routed database (the ECO and final stages run with the committed scripts, with the re-signed slice's views and GDS), and all three were lost with their machine, so no top build stands. `make signoff` has not been run as one command; each level's stages and checks have been run one at a time.
 - The slice's routed result does not repeat from one machine to the next at a fixed thread count: its rebuild on a new machine gave the earlier rebuild's placement and tree figures exactly, but +26.1 ps after the global route where the earlier one read +14.8 ps, and -2.9 ps after its ECO rounds where the earlier one read +4.6 ps (runs/rmc_slice_eco.rst). The cause was not traced.
+- Corners loaded together. With the slow and fast corners in one OpenSTA session, `lite_clk` takes its latency up to the divider's gate from the other corner, 123 ps off at the top's tree stage (`rst_n` into `s_axil_rvalid` -129.7 ps with both corners, -7.6 ps with the slow corner alone). The tree stage's setup repair and the global route now time the slow corner alone (commit d1d57f1). The tree stage's hold repair, the ECO's setup repair and the final report still load corners together, so the last layout's -65 ps into the AXI4-Lite handshake registers and its hold of -117.8 ps are such readings (runs/nikau_rmc_top_timing.rst).
+- Top clock skew at the tree stage. Only 7,504 of the top's 16,333 registers lie within 50 ps of the mean at SS on the last trial. Ungated port registers capture about 130 ps early (`rst_n` into `m_axi_awvalid`, -225.5 ps at the global route of the kept flow) and the registers behind the list fetch's and result merge's delayed gates come late (385 port registers more than 50 ps late). SLVT clock gates, the ECO's port register step moved to the tree stage and the tree builder's latency balancing were judged and not kept (runs/nikau_rmc_top_timing.rst).
 - The slices' `scan_out` pins reach the top's `scan_out[15:0]` without a register, and the chains are stitched by location without lockup latches.
 - Both levels are far above the planned cell counts: the slice has 46,967 cells at the smallest tracker count (8), against 24,000 planned, and the top 44,560, with the dispatch queues of 12 that the throughput needs, against a ceiling of 32,000.
 - Memory: the top's whole `signoff run` grows to about 19 GB, an ECO route of the top to 14 GB, and one tile of sign-off's router checker to about 11 GB. Beside such a run, give other jobs the out-of-memory killer's first choice (`/proc/PID/oom_score_adj` 1000).
@@ -103,7 +105,7 @@ Other targets:
 - With host memory answering writes as slowly as reads (1,500 cycles), three or four slices each fetching eight segments deadlock, on the RTL before and after the mends (a directed run outside the testbench): the list fetch's write count stays at its cap of 16, every busy slice's segment buffer waits to send its write-back, and the write responses wait behind read data that the slices do not take. The committed testbench answers writes sooner and does not reach it. It is not mended.
 - Above 16 trackers a slice can have more segment reads outstanding than the staging RAMs hold for it. Four slices with 24 fetches each need 96 segments and the two RAMs hold 64, 16 for each slice, so `m_axi_rready` falls while the next read data would find its slice's 16 slots full, and the interface specification asks host memory to take requests and return write responses without waiting for read data. No run gives an error response while read data waits on `m_axi_rready`.
 - Above 16 trackers the slice takes no operation while 15 trackers wait behind others, the most that 16 trackers can hold. Without that limit a set's chain grew with the count, and at 20 to 24 trackers the stress and core reset runs left a posting inside for over 6,000 cycles while the chain was served one host memory access at a time. With it, the longest pause for POSTINGS_DONE in the stress run over seeds 1 to 8 is 5,632 cycles at 17 to 24 trackers and 5,844 at 16, against the bench's wait of 6,000 cycles (4,556 at 8 trackers), so the counts from 16 up have little margin there.
-- The signed-off slice of commit c6b1b5f got two scripted stages on its finished ECO database, each followed by the ECO's legalization, a route of every net and the threshold step (the sequence of `flow/eco_stage.sh`): its input port buffers (`flow/eco_inputs.tcl`, commit e25beb4) and a slew stage (`flow/eco_slew.tcl`, commit 1802931) that split the one clock leaf and the two long nets that the route after the buffers had left over the limits. Its ECO stamp predates both, and the ECO rounds have since gained the input buffers and the leaf split, so `make` would run the slice's ECO again. A rebuild from the rounds alone has not been run, so whether it would need either stage is not known.
+- The signed-off slice of commit c6b1b5f got two scripted stages on its finished ECO database, each followed by the ECO's legalization, a route of every net and the threshold step (the sequence of `flow/eco_stage.sh`): its input port buffers (`flow/eco_inputs.tcl`, commit e25beb4) and a slew stage (`flow/eco_slew.tcl`, commit 1802931) that split the one clock leaf and the two long nets that the route after the buffers had left over the limits. Its ECO stamp predates both, the ECO rounds have since gained the input buffers and the leaf split, and the tree and route stages' scripts changed after it (commit d1d57f1), so `make` would run the slice's tree, route and ECO stages again. A rebuild from the rounds alone has not been run, so whether it would need either stage is not known.
 - Surviving mutants of the top's draw: a collar observation flop, seen only in scan mode, and the header RAM's read enable, which changes no result (tb/README.rst). With the RTL of commit 7bf555e the draw changed, and a third survives: the clock of one result queue entry's clock gate inverted (`rmc_clock_gate.sv` line 8, at `u_result_merge.g_queue[3].u_queue.g_entry[5]`), which no test at the ports can see without cell delays: a queue entry is never written in the cycle in which it is read, so taking the record half a cycle early changes no result (tb/README.rst). The bench now checks that the records of one set leave in posting order and holds the DMA link while refusals wait, and the mutant still survives. At the slice's own draw four survive: a BIST clear compare in a collar, a stuck key match in the trackers, and two constant bits of the trackers' credit and error memories. The BIST run now has a second faulty run on a bit that March C- reads as one just before a write, which fails on a hand-made copy of the inverted clear compare (seeds 3 and 20 to 23); the two constant bits cannot be seen at the ports (tb/README.rst). Three control mutants of the slice's draw survive as well (the slice's whole run of this session): a tracker's error event match stuck at 1 (`rmc_slice_trackers.sv` line 386), the stage C error inverted in the release of a base segment (`rmc_slice_match.sv` line 510), and `clear_q` stuck at 0 in `stat_clearing` (`rmc_slice.sv` line 574). The mutant limits pass. The bench now has tests that fail on hand-made copies of the stuck key match and of the inverted stage C error (a read error on the second of two segments in the AXI4 error run, and timed hits beside a spill and during a refill in the overflow run); a sign-off draw has not yet confirmed them. The tracker's error event match and `clear_q` cannot be seen at the ports (tb/README.rst gives the reasons), and a sign-off draw has not yet confirmed the test of the collar's clear compare.
 - No run reaches the slice's append path for a posting that finds a free way beside a full overflow list (`rmc_slice_match.sv` lines 465 to 492 and the append completion at lines 506 and 511 are not covered, CI run at commit a234056); it may be unreachable, which has not been shown.
 - The key register `key_q` of the slice's input, which the key's byte fold reads, could have its load enable stuck at 1 without any effect that a test sees, since it equals the port register whenever a transfer is present; a mutant drawn there would survive.
