@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Findings R1 to R10 come from that review. Findings S1 to S5 come from a second review of the plan as fixed. Finding M1 was shown by the message model of the ordering protocol. Findings C1 to C4 record later changes of the architecture, each with the failing case that led to it. Every finding below was shown with a failing case, and the plan and :doc:`interface` carry the fixes.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Findings R1 to R10 come from that review. Findings S1 to S5 come from a second review of the plan as fixed. Finding M1 was shown by the message model of the ordering protocol. Findings C1 to C4 record later changes of the architecture, each with the failing case that led to it. Findings C5 to C10 come from a review of the change that lets ``MISS_TRACKERS`` run from 17 to 24, made from the documents alone, without the RTL. Every finding below was shown with a failing case. The plan, :doc:`interface` and :doc:`integration` carry the fixes, except where a row says that a finding is not mended or is left to the NIC.
 
 The tests are the testbench's runs, named by their plusargs. The scripts are the project's own scripts on the routed levels. The testbench runs on the RTL in Verilator, where all twelve runs pass, and the message and pipeline models pass in ``make model``. On the gate-level netlists of the first pass (runs/signoff.rst), every run that tests R1 to R9 passed on the slice's synthesized and routed netlists in sign-off's gate simulation, with the top as RTL; only the BIST run with an injected fault failed there, because the bench's fault hook did not recognise the renamed RAM instances. With the hook fixed, all 24 gate-level runs pass in the slice's whole run of its second pass, the faulted BIST run among them, and all 24 pass in the top's whole run on the first pass's top netlist, with the slices as RTL. The flat timing and the clock insertion and skew scripts ran on the first pass and failed (runs/signoff.rst).
 
@@ -135,7 +135,45 @@ The tests are the testbench's runs, named by their plusargs. The scripts are the
      - ``MISS_TRACKERS`` is 8, the low end of the range. The slice is about 39,000 cells and stays far above the plan, because the per-set state, trackers and segment buffer alone exceed it. No fix within the statement of work brings it to 24,000.
      - slice synthesis in the run table
      - yes
+   * - C5
+     - With 24 trackers the interconnect allows this master 32 transactions, reads and writes together. Slice 0 issues reads 0 to 23 and slice 1 reads 0 to 7. Slice 0 stages reads 0 to 15, and ``m_axi_rready`` falls for its read 16. Each segment that slice 0 takes lets read 16 in and a new read take the freed place, so the limit is reached again, and the write-back that slice 0 must send before it takes its next segment is never accepted. The engine stops. The host rule gave no figures, so no part could be checked against it.
+     - serious
+     - Not mended in the design. The host rules of :doc:`interface` give the figures for builds above 16 trackers (4 x ``MISS_TRACKERS`` reads and 15 writes accepted, and write responses returned, while read data waits), and :doc:`integration` names the interconnect behaviours that break them. They are conditions on the NIC.
+     - none yet. The testbench's host memory takes requests with no limit, and no run holds it to exactly these figures
+     - no run
+   * - C6
+     - With 24 trackers slice 0 has 16 segments staged and not taken, and the next beat is its own. ``dma_ready`` is low and the record queue is full, so the result merge takes no response and slice 0's response queue has no room. Stage A takes no tracker completion, the write-back is not sent, no staged segment is taken, and ``m_axi_rready`` stays low. A DMA engine that reads host memory through the same path and waits for that read before it raises ``dma_ready`` waits for ever. At 16 trackers or fewer ``m_axi_rready`` is always high.
+     - serious
+     - Not mended in the design. :doc:`interface` states that ``m_axi_rready`` can wait on ``dma_ready`` above 16 trackers, and :doc:`integration` asks the NIC to buffer this master's read data or to keep masters that ``dma_ready`` waits for off its read path. Response queue room reserved for tracker completions would remove the dependency, and is an open item.
+     - none yet
+     - no run
+   * - C7
+     - Host memory that keeps every host rule but answers writes as late as reads (1,500 cycles) stops the engine. The list fetch's write count reaches its cap of 15, busy slices wait to send their write-backs, and the write responses wait behind read data that those slices do not take. At 8 trackers three or four busy slices reach it. The cap is shared by the four slices while a slice can want a write-back from each tracker, so above 16 trackers one or two busy slices reach it.
+     - serious
+     - Not mended, an open item. Releasing the write count at the write response, with ``MRSP_DONE`` sent apart from staged data, would remove it.
+     - a directed run outside the testbench at 8 trackers deadlocks. No run at 17 to 24 trackers answers writes slowly
+     - fails at 8 trackers, not run at 17 to 24
+   * - C8
+     - The rule for ``m_axi_rready`` was not exact. Read literally, with reads t to t + 14 of slice 0 staged and beat 0 of read t + 15 transferred, read t + 15 was not yet staged, so the next two beats could be taken, and beat 0 of read t + 16 would go into the slot of read t, which had not been taken. The word "taken" was not defined.
+     - minor
+     - :doc:`interface` gives the exact rule under Host memory master, by read number and slot, with the edges at which ``m_axi_rready`` falls and rises, and defines the take as the fourth slot transfer to the slice. The RTL already followed it.
+     - ``+test=fetches`` at 17, 20, 22 and 24 trackers (read data waits at the port in 405 cycles with four busy slices at 24, and every result is checked). No check at the ports holds ``m_axi_rready`` to the rule itself
+     - RTL, all counts pass
+   * - C9
+     - The plan said that stage A takes nothing while the trackers have no room, and only the hold was limited to new operations. Read so, above 16 trackers a refill tracker with 15 parked behind it could never inject its completion, and the slice would stop.
+     - minor
+     - The plan states that only new operations wait for tracker room and the hold, that releases, replays and completions go on, and that new operations in stages A to C count as parked against the limit of 15. The RTL already did this.
+     - ``+test=random +stress=1`` and ``+test=overflow`` at 17, 20, 22 and 24 trackers
+     - RTL, all counts pass
+   * - C10
+     - Figures were given at one tracker count only. The integration notes gave 96 segment reads, which holds only at 24 trackers, and the open point on operations past the hold gave 12, which holds only at 8. At 24 trackers it is 28, so a count can reach 60 against 63.
+     - minor
+     - :doc:`integration` and :doc:`interface` give both as functions of ``MISS_TRACKERS`` (4 x ``MISS_TRACKERS`` reads, ``MISS_TRACKERS`` + 4 operations) with their values at 24.
+     - none yet. ``+test=diversion``, which drives a count to 32, runs at 8 trackers only
+     - no run
 
 The slice input ``cfg_enable`` was removed, because the top closes the links while ENABLE is 0, so it had no effect.
+
+The review of the change for more than 16 trackers also worked these cases through without showing a fault: the AXI4 rule for RREADY, reads without IDs, a non-OKAY response while read data waits, either reset while read data waits, the hold at 32 with parked trackers, each slice keeping as many fetches in flight as it has trackers, and the counts 17, 20 and 24.
 
 Two risks were noted without a failing case. About 1,050 wires cross the middle of the spine, on 58% of its M4 and M6 tracks, and the flat timing script and the first global route judge it. The top's IR share of 2.0% depends on logic power that is not yet known, and the IR sum script judges it at the first power run.

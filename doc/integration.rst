@@ -69,7 +69,14 @@ Resets
 Host memory path
 ----------------
 
-With at most 16 miss trackers a slice (8 in this build), ``m_axi_rready`` and ``m_axi_bready`` are high outside a core reset, and a segment read is issued only when its data can be staged. A build with more than 16 trackers can have up to 96 segment reads outstanding, and it lowers ``m_axi_rready`` while the next read data would find its slice's staging full. The interconnect and host memory behind ``m_axi_*`` must then take read and write requests and return write responses while read data waits, as :doc:`interface` states under Host rules.
+With at most 16 miss trackers a slice (8 in this build), ``m_axi_rready`` and ``m_axi_bready`` are high outside a core reset, and a segment read is issued only when its data can be staged.
+
+A build with more than 16 trackers stages 16 segments for each slice but can have 4 x ``MISS_TRACKERS`` segment reads outstanding (68 at 17 trackers, 96 at 24) and up to 15 writes. It lowers ``m_axi_rready`` while the next read data would find its slice's staging full, by the rule that :doc:`interface` gives under Host memory master, and a slice takes its next staged segment only as host memory accepts its write-backs and its results drain toward the DMA link. Such a build places two conditions on the NIC, given as host rules in :doc:`interface`, and no test of the block checks them:
+
+- The interconnect and host memory keep accepting read addresses up to 4 x ``MISS_TRACKERS`` reads outstanding and write addresses and write data up to 15 writes, and keep returning write responses, while read data waits on ``m_axi_rready``. A transaction limit shared by reads and writes, a write address held back while a read limit is reached, a read limit below 4 x ``MISS_TRACKERS``, or a memory port that serves requests one at a time in arrival order breaks this, and the engine then stops.
+- ``m_axi_rready`` can wait on ``dma_ready``. The interconnect therefore buffers the read data of every read that it accepts from this master, up to 4 x ``MISS_TRACKERS`` bursts of two beats, so that no other master's read data waits behind it. Otherwise no master that ``dma_ready`` waits for, such as a DMA engine that reads host memory before it takes results, may share the read path with this master.
+
+Even with both conditions met, host memory that answers writes as late as reads (1,500 cycles) can stop the engine while several slices fetch, in this build as well. This is an open weakness of the design.
 
 Bring-up
 --------

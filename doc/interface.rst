@@ -74,7 +74,11 @@ Host memory master (AXI4)
 
 The master has no ID signals, so every channel is in order. Addresses are 64 bits and data 256 bits. Only the signals below exist. AxPROT, AxCACHE, AxLOCK, AxQOS and user signals are not driven.
 
-``m_axi_bready`` is high outside a core reset. So is ``m_axi_rready`` when every slice has at most 16 miss trackers (``MISS_TRACKERS``, 8 to 24, default 8). With more than 16, a slice can have more segment reads outstanding than the engine can stage for it, which is 16 segments. ``m_axi_rready`` is then low in each cycle in which one of the next two read data beats could belong to a slice whose 16 staged segments have not yet been taken by it, and high again once that slice has taken one.
+``m_axi_bready`` is high outside a core reset. So is ``m_axi_rready`` when every slice has at most 16 miss trackers (``MISS_TRACKERS``, 8 to 24, default 8), because a segment read is then issued only when its data can be staged.
+
+With more than 16 trackers a slice can have up to ``MISS_TRACKERS`` segment reads outstanding, and the engine stages 16 segments for each slice. The reads of a slice are numbered in the order in which their read addresses are presented, and read i is staged in slot i mod 16 of its slice. The slice takes read i at the edge at which the engine sends it the fourth and last slot transfer of that segment, and slot i mod 16 is then free for read i + 16. The read order is the order in which read addresses are presented, over all slices, and the next read is the first in that order whose last beat has not been transferred.
+
+``m_axi_rready`` is a register. It is low after edge n when the next read or the read after it, counting the beats transferred and the reads taken up to edge n - 1, is read i of a slice that had not taken read i - 16 by edge n - 1. Only reads whose address was presented by edge n - 1 count, and with no such read ``m_axi_rready`` is high. It rises at the edge after the one at which the slice takes the read that held the slot, unless the other of the two reads still waits for its own slot. The rule looks two reads ahead, because one more beat can be transferred after ``m_axi_rready`` falls. From the second edge after a non-OKAY response on, ``m_axi_rready`` is high, as given under Where requests meet.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +278,10 @@ The host also keeps these rules of operation, which the engine does not check:
 - OVF_BASE points to 65,536 bytes of host memory (4 slices x 256 sets x 64 bytes), aligned to 64 bytes, that nothing else writes while the engine is enabled. The region needs no initial contents, because the engine reads a segment only after it has written it since the last clear.
 - After a clear the host treats every posting that it sent before as discarded and every diversion count as zero, and it returns no record taken before the clear.
 - After STATUS.FATAL is set the host asserts ``rst_n`` before it uses the engine again.
-- With ``MISS_TRACKERS`` above 16, host memory accepts read addresses, write addresses and write data, and returns write responses, without waiting for read data to be taken. A slice takes its next staged segment only once the segment before it has been written back where it needed to be, so host memory that held these back while ``m_axi_rready`` is low could stop the engine.
+- With ``MISS_TRACKERS`` above 16, host memory goes on while read data waits on ``m_axi_rready``. It accepts read addresses until this master has 4 x ``MISS_TRACKERS`` reads outstanding (68 at 17 trackers, 80 at 20 and 96 at 24), accepts write addresses and write data until it has 15 writes outstanding, and returns write responses. The engine never has more outstanding, because each miss tracker has at most one read and the list fetch holds at most 15 writes.
+- With ``MISS_TRACKERS`` above 16, ``dma_ready`` never waits for read data that can queue behind this master's read data in the host memory path.
+
+Both rules follow from the way a slice takes its staged segments. A slice takes its next segment only after the completion of the segment before it has passed the slice's pipeline. Where that segment is written back, the engine must first take the write-back, which waits for a place under the cap of 15 writes and for host memory to accept the write address and write data ahead of it. The completion enters the slice's pipeline only while the slice's response queue has room. That queue drains into the result merge, which takes no response from any slice while its queue of posting records is full, and that queue waits on ``dma_ready``. Above 16 trackers ``m_axi_rready`` can therefore wait on write acceptance and on ``dma_ready``. These rules are conditions on the NIC for builds above 16 trackers, and :doc:`integration` gives what they ask of the interconnect.
 
 Results
 ~~~~~~~
@@ -490,5 +497,5 @@ Open points
 
 These points are not yet decided.
 
-- The largest number of operations that can be inside a slice past its hold, with ``MISS_TRACKERS`` at 8, must be below 32, so that no count reaches 63. It is estimated at 12 (the pipeline stages, the operations taken while the hold is registered, and one for each tracker) and not yet shown by a test.
+- The largest number of operations that can still add a record once a count of their slice has reached 32 must be below 32, so that no count reaches 63. It is estimated at ``MISS_TRACKERS`` + 4 (one operation in each tracker, two in stages A and B, and two taken before the hold is registered), which is 12 at 8 trackers and 28 at 24, so a count can rise to 60 at 24 trackers. The limit of parked trackers above 16 does not change it, because a tracker holds one operation at a time. It is not yet shown by a test, and the run that drives a count to 32 (``+test=diversion``) is made at 8 trackers only.
 - The number of cycles between a non-OKAY response and the fall of ``rx_ready`` and ``post_ready`` is not fixed.

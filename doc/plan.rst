@@ -154,7 +154,9 @@ Slice pipeline
 
 Stage A takes one operation a cycle, in the order release, tracker injection (replay or completion), new operation from the input buffer. It reads the tag word of the operation's set and selects the set's per-set state (live valid bits, overflow count, diversion count). The write of stage C in the previous cycle is still on its way into the per-set flops, so it is forwarded into the selection, and the write of stage C in the current cycle is forwarded into the register of stage B. Stage B compares the fingerprints against the newest tag word of the set, which is the word that stage C writes in the same cycle, else the set's word in the write buffer, else the RAM word. The ways that stage C places in the same cycle count as live. A header reads the data RAMs of its candidate ways. A posting writes its data into the first free way. The data of a free way is never read, so this write is safe when stage C then refuses, spills or chains the posting. Stage C takes every decision from its registered per-set state, places a posting into the way that stage B wrote, and pushes the rewritten tag word into the write buffer.
 
-A completion of a tracker writes its moved postings into the data RAMs in stage C, and so does a posting that found every way of its set live in stage B (a header ahead of it freed one). Stage B stays empty behind either, which costs one cycle. Stage A takes nothing while the tag write buffer is full, during a clear or a BIST run, while the response queue or the trackers have no room, or, for new operations only, while the slice holds (a diversion count at 32). The hold stops the slice taking operations from its input buffer, and credits then stop the dispatch queue. Above 16 trackers the trackers also have no room while 15 of them wait behind an operation of their set. The operations of one set are served one host memory access at a time, so a longer chain would only delay the operations behind it, and the trackers beyond 16 are left for fetches on other sets.
+A completion of a tracker writes its moved postings into the data RAMs in stage C, and so does a posting that found every way of its set live in stage B (a header ahead of it freed one). Stage B stays empty behind either, which costs one cycle. Stage A takes nothing during a clear or a BIST run. A release reads no tag word and is taken in any other cycle in which one waits. A replay or a completion is taken only while the tag write buffer has a free entry and the response queue has room, and not in the empty slot behind a completion or a full-set posting. A new operation from the input buffer waits for the same and, in addition, while the trackers have no room or the slice holds (a diversion count at 32). Releases, replays and completions therefore go on while new operations wait, so a tracker with others parked behind it can always complete. The hold stops the slice taking operations from its input buffer, and credits then stop the dispatch queue.
+
+The trackers have room for a new operation while more trackers are free than there are new operations in stages A to C, because each of these may still take one. Above 16 trackers they also need the parked trackers (those that wait behind an earlier operation of their set) and the new operations in stages A to C, each counted as parked, to number at most 15 with the new operation. A replay never parks again. The room flag is registered from the trackers' state one cycle ahead, and a tracker freed at that edge counts only from the next cycle. The operations of one set are served one host memory access at a time, so a longer chain would only delay the operations behind it, and the trackers beyond 16 are left for fetches on other sets.
 
 Throughput
 ----------
@@ -398,9 +400,9 @@ The top's dispatch queues have 12 entries and can fill completely. Each link of 
      - 1, 1, 4, 4
      - scan. ``scan_out`` is tied low in RTL and the chains are stitched in layout
 
-A read is one ``mreq`` transfer, answered by four ``MRSP_DATA`` transfers for slots 0 to 3 in order, the last on slot 3. The beats may have gaps but are never interleaved with another response of the same slice. A spill is one transfer, answered by one ``MRSP_DONE`` after the write response. A write-back is four transfers for slots 0 to 3 in order with the same ``keep``, answered by one ``MRSP_DONE``. After a fatal AXI error the top answers each outstanding and each later request of the slice with one ``MRSP_ERROR`` (last high) and issues no AXI request. The top serves each slice's requests in order for each type. A slice never sends a request for a segment that has an earlier write outstanding.
+A read is one ``mreq`` transfer, answered by four ``MRSP_DATA`` transfers for slots 0 to 3 in order, the last on slot 3. The beats may have gaps but are never interleaved with another response of the same slice. A spill is one transfer, answered by one ``MRSP_DONE`` after the write response. A write-back is four transfers for slots 0 to 3 in order with the same ``keep``, answered by one ``MRSP_DONE``. After a fatal AXI error the top answers each outstanding and each later request of the slice with one ``MRSP_ERROR`` (last high) and issues no AXI request. A segment that is already streaming to the slice is sent in full first. Read data transferred after the error response reaches no slice, and above 16 trackers it is dropped at the port without a write to the staging RAMs, because its slot may still hold the segment of the read 16 before it while that segment streams. The top serves each slice's requests in order for each type. A slice never sends a request for a segment that has an earlier write outstanding.
 
-The staging RAMs hold 16 segments for each slice, beat 0 of a segment in RAM 0 and beat 1 at the same address of RAM 1. The list fetch keeps a read ring for each slice, one entry for each segment read in issue order, and the order of the reads across slices on AXI4. With at most 16 trackers a ring has 16 entries, each with its own staging slot, so a read is issued only with a free slot and ``m_axi_rready`` stays high. Above 16 trackers a ring has 32 entries, entry i stages its segment in slot i mod 16, and ``m_axi_rready`` falls while one of the next two beats in read order belongs to a slice whose 16 slots hold segments that it has not taken. Four slices with 24 fetches each have 96 segments outstanding, and the two RAMs hold 64.
+The staging RAMs hold 16 segments for each slice, beat 0 of a segment in RAM 0 and beat 1 at the same address of RAM 1. The list fetch keeps a read ring for each slice, one entry for each segment read in issue order, and the order of the reads across slices on AXI4. With at most 16 trackers a ring has 16 entries, each with its own staging slot, so a read is issued only with a free slot and ``m_axi_rready`` stays high. Above 16 trackers a ring has 32 entries and the read order 128, entry i stages its segment in slot i mod 16, and ``m_axi_rready`` follows the rule of :doc:`interface` under Host memory master, which looks at the slots of the next two reads in read order. A slice has at most one read for each tracker, so four busy slices have up to 4 x ``MISS_TRACKERS`` segment reads outstanding (96 at 24), and neither the rings nor the read order fill. The two RAMs hold 64 segments.
 
 Slice port budgets
 ------------------

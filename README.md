@@ -100,8 +100,10 @@ Other targets:
 - Sign-off's `rtl` check at the top reports as different the registers that only register a slice output, so it does not give the hardened slices' outputs the same free value on both sides; its row in `signoff/pending` starts with `tool:`. The top's final netlist is proved equal to its synthesized netlist by sign-off's `equiv`, and `scripts/rtl_equiv.sh` compares the synthesized netlist with the RTL, the slices black boxes on both sides.
 - OpenROAD's setup repair ends on signal 11 in `GlobalRouter::addDirtyNet`, called from `dbInst::swapMaster`, in a later ECO round of the slice: three times at a threshold swap and once, with threshold swaps skipped, at a size move (the third round of the rebuild on a new machine). A later round that finds setup met leaves setup to the hold sessions, and what the last round leaves goes to a threshold step that changes no footprint and routes nothing again (`flow/eco_vt.tcl`, commit 2fd7498). A path that a faster flavour cannot close would need a round that the crash stops.
 - The workload reaches 1,000 headers per 1,000 cycles with its seeds 1 to 5, but a burst of keys uniform over every slice and set (seed 7) accepts 9,997 headers in 10,000 cycles, so the figure that sign-off reads, the worst of the nine windows, is 999 against 1,000 (`signoff/pending`). A burst to one slice can still fill its dispatch queue and stop the link that carries the next operation for it (runs/bench_throughput.rst).
-- With host memory answering writes as slowly as reads (1,500 cycles), three or four slices each fetching eight segments deadlock, on the RTL before and after the mends (a directed run outside the testbench): the list fetch's write count stays at its cap of 16, every busy slice's segment buffer waits to send its write-back, and the write responses wait behind read data that the slices do not take. The committed testbench answers writes sooner and does not reach it. It is not mended.
-- Above 16 trackers a slice can have more segment reads outstanding than the staging RAMs hold for it. Four slices with 24 fetches each need 96 segments and the two RAMs hold 64, 16 for each slice, so `m_axi_rready` falls while the next read data would find its slice's 16 slots full, and the interface specification asks host memory to take requests and return write responses without waiting for read data. No run gives an error response while read data waits on `m_axi_rready`.
+- With host memory answering writes as slowly as reads (1,500 cycles), three or four slices each fetching eight segments deadlock, on the RTL before and after the mends (a directed run outside the testbench): the list fetch's write count stays at its cap of 15 writes, every busy slice's segment buffer waits to send its write-back, and the write responses wait behind read data that the slices do not take. The committed testbench answers writes sooner and does not reach it. It is not mended. The cap is shared by the four slices, and a slice can want a write-back from each of its trackers, so above 16 trackers one or two busy slices reach it. No run at 17 to 24 trackers answers writes slowly.
+- The list fetch releases a write's place under its cap when `MRSP_DONE` is sent to the slice, not at the write response. The places are released in write order, and `MRSP_DONE` waits while segment data for its slice streams or waits in the slice's input. A write whose response has arrived therefore keeps its place, and holds the places of later writes, while its slice does not take segment data, which the deadlock above needs. Releasing the place at the write response, with `MRSP_DONE` sent apart from staged data, is open.
+- Above 16 trackers a slice can have more segment reads outstanding than the staging RAMs hold for it. Four busy slices can have 4 x `MISS_TRACKERS` segment reads outstanding (96 at 24) and the two RAMs hold 64, 16 for each slice, so `m_axi_rready` falls while the next read data would find its slice's 16 slots full. The interface specification's host rules then ask host memory to accept up to 4 x `MISS_TRACKERS` reads and 15 writes and to return write responses while read data waits, which is a condition on the NIC for these builds. The testbench's host memory takes requests with no limit, so no run holds it to exactly these figures, and no run gives an error response while read data waits on `m_axi_rready`.
+- Above 16 trackers `m_axi_rready` can wait on `dma_ready`. With a slice's 16 slots full and its next beat at the head of the read order, `dma_ready` low and the record queue full, the result merge takes no response, the slice's response queue has no room, and a tracker completion cannot enter stage A. The write-back is not sent, no staged segment is taken, and `m_axi_rready` stays low until `dma_ready` rises. A DMA engine that waits for its own read behind this master's read data would then wait for ever, so the integration notes require the NIC to buffer this master's read data or to keep such masters off its read path. Reserving room in the response queue for tracker completions would remove the dependency, and is open.
 - Above 16 trackers the slice takes no operation while 15 trackers wait behind others, the most that 16 trackers can hold. Without that limit a set's chain grew with the count, and at 20 to 24 trackers the stress and core reset runs left a posting inside for over 6,000 cycles while the chain was served one host memory access at a time. With it, the longest pause for POSTINGS_DONE in the stress run over seeds 1 to 8 is 5,632 cycles at 17 to 24 trackers and 5,844 at 16, against the bench's wait of 6,000 cycles (4,556 at 8 trackers), so the counts from 16 up have little margin there.
 - The signed-off slice of commit c6b1b5f got two scripted stages on its finished ECO database, each followed by the ECO's legalization, a route of every net and the threshold step (the sequence of `flow/eco_stage.sh`): its input port buffers (`flow/eco_inputs.tcl`, commit e25beb4) and a slew stage (`flow/eco_slew.tcl`, commit 1802931) that split the one clock leaf and the two long nets that the route after the buffers had left over the limits. Its ECO stamp predates both, and the ECO rounds have since gained the input buffers and the leaf split, so `make` would run the slice's ECO again. A rebuild from the rounds alone has not been run, so whether it would need either stage is not known.
 - Surviving mutants of the top's draw: a collar observation flop, seen only in scan mode, and the header RAM's read enable, which changes no result (tb/README.rst). With the RTL of commit 7bf555e the draw changed, and a third survives: the clock of one result queue entry's clock gate inverted (`rmc_clock_gate.sv` line 8, at `u_result_merge.g_queue[3].u_queue.g_entry[5]`), which no test at the ports can see without cell delays: a queue entry is never written in the cycle in which it is read, so taking the record half a cycle early changes no result (tb/README.rst). The bench now checks that the records of one set leave in posting order and holds the DMA link while refusals wait, and the mutant still survives. At the slice's own draw four survive: a BIST clear compare in a collar, a stuck key match in the trackers, and two constant bits of the trackers' credit and error memories. The BIST run now has a second faulty run on a bit that March C- reads as one just before a write, which fails on a hand-made copy of the inverted clear compare (seeds 3 and 20 to 23); the two constant bits cannot be seen at the ports (tb/README.rst). Three control mutants of the slice's draw survive as well (the slice's whole run of this session): a tracker's error event match stuck at 1 (`rmc_slice_trackers.sv` line 386), the stage C error inverted in the release of a base segment (`rmc_slice_match.sv` line 510), and `clear_q` stuck at 0 in `stat_clearing` (`rmc_slice.sv` line 574). The mutant limits pass. The bench now has tests that fail on hand-made copies of the stuck key match and of the inverted stage C error (a read error on the second of two segments in the AXI4 error run, and timed hits beside a spill and during a refill in the overflow run); a sign-off draw has not yet confirmed them. The tracker's error event match and `clear_q` cannot be seen at the ports (tb/README.rst gives the reasons), and a sign-off draw has not yet confirmed the test of the collar's clear compare.
