@@ -52,12 +52,12 @@ The NIC clocks its AXI4-Lite master in one of two ways:
 - on ``clk``, with every register of the master that drives or samples ``s_axil_*`` enabled by ``lite_phase``
 - on its own 500 MHz clock divided from ``clk``, whose rising edges are aligned to those at which ``lite_phase`` is sampled high
 
-While ``rst_n`` is low, ``lite_phase`` stays high and ``lite_clk`` equals ``clk``. The first edge at which ``rst_n`` is sampled high is a ``lite_clk`` edge. There are no asynchronous crossings inside the block, and none is needed at its boundary.
+In a core reset ``lite_phase`` is high from the first edge that samples ``rst_n`` low to the first that samples it high, and ``lite_clk`` rises at every edge in between and at the last. The first edge is a ``lite_clk`` edge only when ``lite_phase`` was high before it, so a master enabled by ``lite_phase`` sees the same edges as the slave, in a reset too. There are no asynchronous crossings inside the block, and none is needed at its boundary.
 
 Resets
 ------
 
-``rst_n`` is the core reset, active low and synchronous to ``clk``. It resets the whole block, including the AXI4-Lite channel, and it is held low for at least two ``clk`` cycles, because the AXI4-Lite channel sees it at the first or the second edge. An AXI4 or AXI4-Lite access in flight is abandoned without a response, so the NIC resets these with ``rst_n``:
+``rst_n`` is the core reset, active low and synchronous to ``clk``. It resets the whole block, including the AXI4-Lite channel, and it is held low for at least two ``clk`` cycles, because the AXI4-Lite channel sees it at the first edge when ``lite_phase`` was high before it and at the second otherwise. An AXI4 or AXI4-Lite access in flight is abandoned without a response, so the NIC resets these with ``rst_n``:
 
 - the AXI4-Lite master and the interconnect between it and ``s_axil_*``
 - the AXI4 interconnect and slave path behind ``m_axi_*``, with every transaction of this master outstanding there

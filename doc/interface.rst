@@ -95,7 +95,7 @@ The master has no ID signals, so every channel is in order. Addresses are 64 bit
 Register slave (AXI4-Lite)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_awaddr[11:0]``, ``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_bvalid``, ``s_axil_bready``, ``s_axil_bresp[1:0]``, ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_araddr[11:0]``, ``s_axil_rvalid``, ``s_axil_rready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]`` and the channel reset ``s_axil_aresetn`` (active low). Every one of them is sampled and driven at rising edges of ``lite_clk``. ``lite_clk`` rises at every rising edge of ``clk`` at which ``lite_phase`` is sampled high. While ``rst_n`` is low, ``lite_phase`` is held high and ``lite_clk`` equals ``clk``.
+``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_awaddr[11:0]``, ``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_bvalid``, ``s_axil_bready``, ``s_axil_bresp[1:0]``, ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_araddr[11:0]``, ``s_axil_rvalid``, ``s_axil_rready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]`` and the channel reset ``s_axil_aresetn`` (active low). Every one of them is sampled and driven at rising edges of ``lite_clk``. Outside scan shift, ``lite_clk`` rises at every rising edge of ``clk`` at which ``lite_phase`` is sampled high, and at no other. In a core reset ``lite_phase`` is high in every ``clk`` cycle from E to E0 (under Each reset alone), so every edge after E up to and including E0 is a rising edge of ``lite_clk``. Edge E is one only when ``lite_phase`` was high in the cycle before it.
 
 Register port clock
 ~~~~~~~~~~~~~~~~~~~
@@ -387,7 +387,7 @@ A write of START clears BIST_DONE, BIST_PASS, BIST_FAIL and BIST_CYCLES, and BIS
 Resets, clears and modes
 ------------------------
 
-``rst_n`` resets the whole design, including the AXI4-Lite channel logic, and starts a clear. An AXI4-Lite or AXI4 access in flight is abandoned without a response, so the NIC resets the masters and the interconnect behind these ports whenever it asserts ``rst_n``. ``s_axil_aresetn`` alone resets only the AXI4-Lite channel logic: an access in flight is abandoned, the reset itself changes no register, and the next access after its release is served normally. A write whose address and data were both accepted before the reset has taken effect, though its response is lost.
+``rst_n`` resets the whole design, including the AXI4-Lite channel logic, and starts a clear. It is held low for at least two rising edges of ``clk``, because the AXI4-Lite channel logic can take it at the second. An AXI4-Lite or AXI4 access in flight is abandoned without a response, so the NIC resets the masters and the interconnect behind these ports whenever it asserts ``rst_n``. ``s_axil_aresetn`` alone resets only the AXI4-Lite channel logic: an access in flight is abandoned, the reset itself changes no register, and the next access after its release is served normally. A write whose address and data were both accepted before the reset has taken effect, though its response is lost.
 
 A clear takes 256 cycles. It empties every set (valid bits, overflow counts and diversion counts), so every posting is discarded. It follows the core reset, every BIST run, and every write of SEEDS, OVF_BASE_LO or OVF_BASE_HI. While ``rst_n`` is low, during a clear, during a BIST run, while ENABLE is 0, and after a fatal error, ``rx_ready`` and ``post_ready`` are low.
 
@@ -424,9 +424,9 @@ Edge E is the first rising edge of ``clk`` at which ``rst_n`` is sampled low, an
    * - Event
      - Outcome
    * - ``rst_n`` asserted in mid-traffic
-     - From E, ``rx_ready``, ``post_ready``, ``dma_valid``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``, ``m_axi_bready`` and ``m_axi_rready`` are low. ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low from the first rising edge of ``lite_clk`` at which ``rst_n`` is sampled low, which is E or the edge after it. A transfer at that edge on the receive or posting link, on AXI4 or on AXI4-Lite is discarded, and a DMA transfer at E counts as delivered. A header accepted before E whose result has not been transferred gets no result, every posting is discarded, and a BIST run stops with its registers at 0
+     - From E, ``rx_ready``, ``post_ready``, ``dma_valid``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``, ``m_axi_bready`` and ``m_axi_rready`` are low. ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low from the first rising edge of ``lite_clk`` at which ``rst_n`` is sampled low. That edge is E when ``lite_phase`` was high in the cycle before E, and the edge after E otherwise. A transfer at that edge on the receive or posting link, on AXI4 or on AXI4-Lite is discarded, and a DMA transfer at E counts as delivered. A header accepted before E whose result has not been transferred gets no result, every posting is discarded, and a BIST run stops with its registers at 0
    * - ``rst_n`` low
-     - No port accepts a transfer, and ``lite_phase`` is high
+     - No port accepts a transfer, and ``lite_phase`` is high in every cycle from E to E0
    * - first cycles after ``rst_n``
      - A clear starts at E0 and STATUS.CLEARING reads 1 for its 256 cycles. ENABLE is 0, so the links accept nothing until ENABLE is written 1 after the clear. The AXI4-Lite slave serves every access presented from E0 on. A write of CONTROL during the clear returns SLVERR and a RELEASE has no effect. No AXI4 request is issued before an operation needs one
    * - ``s_axil_aresetn`` asserted in mid-traffic

@@ -230,7 +230,7 @@ Clocks, resets and modes
      - generated at the output of the divider's clock gate, edges 1, 2 and 5 of ``clk``
      - 2.0 ns in func and bist, a high pulse of 0.5 ns
 
-The divider is a toggle flop that drives the enable of an ``rmc_clock_gate``. The toggle flop resets to 1 and the gate is held open while ``rst_n`` is low, so the lite flops see the reset, and in shift, where the gate's test enable is ``scan_en``. ``lite_phase`` is the toggle flop. It is high in the ``clk`` cycle that ends with a rising edge of ``lite_clk``. The two clocks are synchronous and every path between them is timed.
+The divider is a toggle flop that drives the enable of an ``rmc_clock_gate``. The toggle flop is set to 1 at every edge that samples ``rst_n`` low, so the gate opens at every edge of a core reset after the first, and the lite flops take the reset at the first edge when the phase was already high and at the second otherwise. The enable is the toggle flop alone, because ``rst_n`` from its pin, with its input delay of 0.40 ns, misses the gate's enable setup, which comes early since the gate is clocked about 130 ps ahead of the lite flops. In shift the gate's test enable, ``scan_en``, holds it open. ``lite_phase`` is the toggle flop. It is high in the ``clk`` cycle that ends with a rising edge of ``lite_clk``. The two clocks are synchronous and every path between them is timed.
 
 ``rst_n`` is synchronous and active low for the whole design, including the AXI4-Lite channel logic. ``s_axil_aresetn`` is synchronous to ``lite_clk`` and resets the AXI4-Lite channel logic only. Every flop has a synchronous reset or none (datapath), because the ASAP7 scan flops have no asynchronous reset. There is no asynchronous domain. The behaviour of each reset is specified in :doc:`interface`.
 

@@ -6,19 +6,16 @@ module rmc_clock_divider (
   output logic lite_phase
 );
 
-  logic open;
-
   // the raw reset pin holds the phase high, so the first edge that samples rst_n high is a lite_clk edge
   always_ff @(posedge clk) begin
     lite_phase <= !lite_phase || !rst_n;
   end
 
-  // the reset pin also opens the gate at once, so the lite channel is reset at the first edge that samples it
-  assign open = lite_phase || !rst_n;
-
+  // the gate takes the registered phase alone, because rst_n from its pin misses the gate's enable setup. the lite
+  // channel then takes a core reset at the first or the second edge that samples it
   rmc_clock_gate u_gate (
     .clk(clk),
-    .enable(open),
+    .enable(lite_phase),
     .test_enable(scan_en),
     .gated_clk(lite_clk)
   );

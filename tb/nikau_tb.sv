@@ -118,6 +118,8 @@ module nikau_tb;
   // bench state
   bit           reset_seen;
   bit           reset_held;
+  bit           reset_lite_edge_seen;
+  bit           reset_ended;
   bit           lite_reset_held;
   longint       links_closed_since = 0;
   bit           record_results;
@@ -213,6 +215,15 @@ module nikau_tb;
     post_fire = 1'b0;
     dma_fire = 1'b0;
 
+    // the AXI4-Lite outputs change only at rising edges of lite_clk, which are the edges that sample lite_phase high
+    if (bench_cycle > 2 && !lite_edge_seen
+        && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_bresp, s_axil_rvalid, s_axil_rdata,
+            s_axil_rresp} != {lite_awready_seen, lite_wready_seen, lite_arready_seen, lite_bvalid_seen, lite_bresp_seen,
+                              lite_rvalid_seen, lite_rdata_seen, lite_rresp_seen}) begin
+      fail($sformatf("lite: an output changed at an edge that sampled lite_phase low (rst_n %0d): awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
+                     rst_n, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+    end
+
     lite_edge_seen = lite_phase;
     lite_awready_seen = s_axil_awready;
     lite_wready_seen = s_axil_wready;
@@ -224,7 +235,8 @@ module nikau_tb;
     lite_rresp_seen = s_axil_rresp;
 
     if (!rst_n) begin
-      // ports are quiet from the second edge of a core reset
+      // ports are quiet from the second edge of a core reset, the AXI4-Lite slave from the edge after its first
+      // lite_clk edge in the reset
       if (reset_held) begin
         if (rx_ready || post_ready || dma_valid) begin
           fail($sformatf("core reset: rx_ready %0d post_ready %0d dma_valid %0d", rx_ready, post_ready, dma_valid));
@@ -233,7 +245,8 @@ module nikau_tb;
           fail($sformatf("core reset: AXI4 awvalid %0d wvalid %0d arvalid %0d bready %0d rready %0d", m_axi_awvalid,
                          m_axi_wvalid, m_axi_arvalid, m_axi_bready, m_axi_rready));
         end
-        if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid) begin
+        if (reset_lite_edge_seen && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid
+                                     || s_axil_rvalid)) begin
           fail($sformatf("core reset: AXI4-Lite awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
                          s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
         end
@@ -241,6 +254,8 @@ module nikau_tb;
           fail("core reset: lite_phase is low");
         end
       end
+      reset_lite_edge_seen = reset_lite_edge_seen || lite_phase;
+      reset_ended = 1'b0;
       reset_held = 1'b1;
       reset_seen = 1'b1;
       dma_waiting = 1'b0;
@@ -249,7 +264,18 @@ module nikau_tb;
       lite_writes_open = 0;
       lite_reads_open = 0;
     end else if (reset_seen) begin
+      // the first edge that samples rst_n high is a lite_clk edge with the slave still quiet, and the next is not
+      if (reset_held && (!lite_phase || s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid
+                         || s_axil_rvalid)) begin
+        fail($sformatf("core reset: at the first edge after it lite_phase %0d, awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
+                       lite_phase, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+      end
+      if (reset_ended && lite_phase) begin
+        fail("core reset: lite_phase high at the second edge after it");
+      end
+      reset_ended = reset_held;
       reset_held = 1'b0;
+      reset_lite_edge_seen = 1'b0;
       rx_fire = rx_valid && rx_ready;
       post_fire = post_valid && post_ready;
       dma_fire = dma_valid && dma_ready;
@@ -2226,6 +2252,21 @@ module nikau_tb;
     end
   endtask
 
+  // the core reset comes at a lite_clk edge, or at an edge between two with s_axil_awready high before it
+  task automatic reset_edge(bit on_lite_edge);
+    int edges;
+    edges = 0;
+    do begin
+      lite_edge();
+      edges++;
+    end while (!on_lite_edge && !s_axil_awready && edges < 8);
+    if (on_lite_edge) begin
+      cycles(1);
+    end else if (!s_axil_awready) begin
+      fail("core reset: s_axil_awready not high after any of 8 lite_clk edges");
+    end
+  endtask
+
   task automatic test_reset_core();
     logic [79:0] old_key;
     logic [31:0] data;
@@ -2259,7 +2300,7 @@ module nikau_tb;
           responded = !lite_abort;
         end
         begin
-          cycles(2 + round);
+          reset_edge(round == 1);
           if (memory_outstanding == 0) begin
             $display("bench: no AXI4 request in flight when the core reset came");
           end

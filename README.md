@@ -90,7 +90,7 @@ Other targets:
 - Top clock tree. The specification caps insertion at 590 ps from the `clk` port to every flop and RAM clock pin, with 100 ps of skew across both levels. The plan's estimate of 250 ps at the top does not hold on this die: the port sits at the middle of the north edge, about 190 ps reach the builder's root at the die's middle, an H-tree of five levels spans the whole die, and the registers behind clock gates come one gated sub-tree (about 107 ps) after the ungated ones. Four tree trials (latency balancing, larger buffers, gated branches moved up the tree, a stem from the port) and five builds have missed both figures; the best is the fifth build's 395.3 to 647.2 ps on the top's registers at SS (runs/nikau_rmc_clock_trials.rst, runs/nikau_rmc_fifth_build.rst). On the committed flow from the floorplan (early slice views) the tree stage reaches 389.9 to 639.7 ps with 249.8 ps of skew; a step that fed late clock gates from earlier tree nets put the registers of 9 gates on the mean on one placement but left insertion and skew where they were in two flow runs, and was not kept (runs/nikau_rmc_tree_stage.rst). The plan's own trunk, down the central channel with local trees at taps, has not been tried.
 - Port register skew. Sign-off holds every port register within 50 ps of the clock's mean. The ECO delays the port registers that come early (297 registers to none with 104 cells on the fifth build), but 567 come more than 30 ps late, behind clock gates with deep sub-trees. The latest are the DMA output registers: the tree stage puts two delay cells in front of their gate, since its enable depends on `dma_ready` in the same cycle and misses setup by 59.1 ps even with them. The AXI4 write data gates have no enable slack either; the address gates and the posting gate have about 0.5 ns and could hang higher in the tree, which no build has done.
 - ECO order. The ECO's slew step runs before its hold sessions, so nothing repairs the slew that hold buffers make (23 violators in the fifth build's flow report, among them HB4xp67 strings on the AXI4-Lite inputs). A session in shift mode cannot see functional setup, so endpoints within 250 ps of functional setup at SS keep their shift-mode hold misses, and on the third build the fast-corner shift session still took the posting-link inputs' functional setup to -130.4 ps.
-- `rst_n` enters at the west edge and resets the handshake registers of every port at the first edge, so that no port accepts a transfer while the logic behind it is in reset. At the mouth of the spine its paths to the AXI4-Lite handshake registers ran about 540 um and missed setup by up to 60.6 ps (fifth build). The pin now sits between the receive and posting links (commit 46c5e1b), which took the tree stage's setup from -167.1 ps to about -100 ps in two trials on early slice views and to -140.9 ps on the signed-off slice's final views (runs/nikau_rmc_tree_stage.rst); `rst_n` to `rx_ready`, whose conditions are combined in the spine, stays the worst path. A registered copy would change the reset behaviour that the specification and the bench require, so it is not applied. No routed top has this pin yet.
+- `rst_n` enters at the west edge and resets the handshake registers of every port at the first edge (those of the AXI4-Lite slave at the first or the second, since the divider's gate takes the registered phase alone), so that no port accepts a transfer while the logic behind it is in reset. At the mouth of the spine its paths to the AXI4-Lite handshake registers ran about 540 um and missed setup by up to 60.6 ps (fifth build). The pin now sits between the receive and posting links (commit 46c5e1b), which took the tree stage's setup from -167.1 ps to about -100 ps in two trials on early slice views and to -140.9 ps on the signed-off slice's final views (runs/nikau_rmc_tree_stage.rst); `rst_n` to `rx_ready`, whose conditions are combined in the spine, stays the worst path. A registered copy would change the reset behaviour that the specification and the bench require, so it is not applied. No routed top has this pin yet.
 - The top's sixth build (routed on the signed-off slice, `rst_n` between the receive and posting links) had a whole `signoff run` that was ended with its machine after 2 hours 25 minutes: 17 checks, LVS and DRC on its sample passed, slack (setup -48.4 ps at SS, shift hold -128.1 ps), electrical (231 pins) and the `rtl` check's `tool:` row were open, and clocks, routing, sdc and the rest had not reported (runs/nikau_rmc_sixth_build.rst). Its ECO reached setup +5.6 ps in the flow's report, with no sign-off figure. The seventh build, on the slice rebuilt on the next machine, was routed clean; its ECO was unfinished at the session's end (runs/nikau_rmc_seventh_build.rst). A build of both levels and the top's whole run take longer than one working session, so `make signoff` cannot end inside one.
 - The top's fourth and fifth builds were made by hand on the third build's routed database (the ECO and final stages run with the committed scripts, with the re-signed slice's views and GDS), and all three were lost with their machine, so no top build stands. `make signoff` has not been run as one command; each level's stages and checks have been run one at a time.
 - The slice's routed result does not repeat from one machine to the next at a fixed thread count: its rebuild on a new machine gave the earlier rebuild's placement and tree figures exactly, but +26.1 ps after the global route where the earlier one read +14.8 ps, and -2.9 ps after its ECO rounds where the earlier one read +4.6 ps (runs/rmc_slice_eco.rst). The cause was not traced.
