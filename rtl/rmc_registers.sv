@@ -105,6 +105,7 @@ module rmc_registers (
   logic [31:0] read_value;
   logic        response_error;
   logic [31:0] response_data;
+  logic        posting_counted;
   logic [31:0] postings_accepted;
   logic [31:0] postings_done;
   logic [2:0]  done_pulses;
@@ -376,12 +377,16 @@ module rmc_registers (
   // posting counters, reset only by rst_n
   assign done_pulses = 3'(posting_done[0]) + 3'(posting_done[1]) + 3'(posting_done[2]) + 3'(posting_done[3]);
 
+  // the accepted pulse is registered here first, because it comes from the west column and the carry chain took the
+  // rest of its cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      posting_counted <= 1'b0;
       postings_accepted <= '0;
       postings_done <= '0;
     end else begin
-      postings_accepted <= postings_accepted + 32'(posting_accepted);
+      posting_counted <= posting_accepted;
+      postings_accepted <= postings_accepted + 32'(posting_counted);
       postings_done <= postings_done + 32'(done_pulses);
     end
   end
@@ -407,7 +412,7 @@ module rmc_registers (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_cycles <= '0;
-    end else if (!engine_idle || (postings_accepted != postings_done)) begin
+    end else if (!engine_idle || posting_counted || (postings_accepted != postings_done)) begin
       idle_cycles <= '0;
     end else if (idle_cycles != 2'd3) begin
       idle_cycles <= idle_cycles + 2'd1;

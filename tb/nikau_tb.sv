@@ -114,6 +114,9 @@ module nikau_tb;
   longint       lite_write_cycle;
   int           lite_writes_open;
   int           lite_reads_open;
+  bit           counter_read_open;
+  logic [11:0]  counter_read_address;
+  int unsigned  counter_read_floor;
 
   // bench state
   bit           reset_seen;
@@ -258,6 +261,7 @@ module nikau_tb;
       reset_ended = 1'b0;
       reset_held = 1'b1;
       reset_seen = 1'b1;
+      counter_read_open = 1'b0;
       dma_waiting = 1'b0;
       lite_b_waiting = 1'b0;
       lite_r_waiting = 1'b0;
@@ -353,6 +357,7 @@ module nikau_tb;
           lite_r_waiting = 1'b0;
           lite_writes_open = 0;
           lite_reads_open = 0;
+          counter_read_open = 1'b0;
         end else begin
           lite_reset_held = 1'b0;
           if (lite_b_waiting && (!s_axil_bvalid || s_axil_bresp != lite_b_held)) begin
@@ -388,6 +393,25 @@ module nikau_tb;
               fail("lite: read response with no read outstanding");
             end
             lite_reads_open--;
+          end
+
+          // a counter read returns the count of some cycle between its acceptance and its response
+          if (s_axil_rvalid && s_axil_rready && counter_read_open) begin
+            if (counter_read_address == REG_POSTINGS_ACCEPTED
+                && (s_axil_rdata < counter_read_floor || s_axil_rdata > 32'(postings_accepted))) begin
+              fail($sformatf("lite: POSTINGS_ACCEPTED read %0d, %0d postings accepted before the read and %0d by its response",
+                             s_axil_rdata, counter_read_floor, postings_accepted));
+            end
+            if (counter_read_address == REG_POSTINGS_DONE && s_axil_rdata > 32'(postings_accepted)) begin
+              fail($sformatf("lite: POSTINGS_DONE read %0d, above the %0d postings accepted by its response",
+                             s_axil_rdata, postings_accepted));
+            end
+            counter_read_open = 1'b0;
+          end
+          if (s_axil_arvalid && s_axil_arready) begin
+            counter_read_open = (s_axil_araddr == REG_POSTINGS_ACCEPTED) || (s_axil_araddr == REG_POSTINGS_DONE);
+            counter_read_address = s_axil_araddr;
+            counter_read_floor = postings_accepted - 32'(post_fire);
           end
         end
       end
@@ -1175,6 +1199,7 @@ module nikau_tb;
   task automatic random_traffic(int length, int release_period);
     longint finish;
     logic [31:0] status;
+    logic [31:0] count;
     finish = bench_cycle + length;
     random_active = 1'b1;
     while (bench_cycle < finish) begin
@@ -1184,6 +1209,7 @@ module nikau_tb;
         if (status[STATUS_FATAL]) begin
           fail("STATUS.FATAL set with no error response");
         end
+        read_register((t % 2 == 0) ? REG_POSTINGS_ACCEPTED : REG_POSTINGS_DONE, count);
         if (t % 5 == 4) begin
           return_partial();
         end
@@ -1208,6 +1234,7 @@ module nikau_tb;
   task automatic workload_window(bit burst, output int unsigned counted);
     longint start;
     string what;
+    logic [31:0] count;
     what = burst ? "burst" : "workload";
     bring_up($urandom(), random_base());
     dma_ready_percent = 100;
@@ -1217,6 +1244,10 @@ module nikau_tb;
     while (headers_accepted == 0) begin
       cycles(1);
     end
+
+    // counters read while a posting is accepted in every cycle
+    read_register(REG_POSTINGS_ACCEPTED, count);
+    read_register(REG_POSTINGS_DONE, count);
     cycles(200);
     counted = headers_accepted;
     start = bench_cycle;
