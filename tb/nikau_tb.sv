@@ -114,10 +114,15 @@ module nikau_tb;
   longint       lite_write_cycle;
   int           lite_writes_open;
   int           lite_reads_open;
+  bit           counter_read_open;
+  logic [11:0]  counter_read_address;
+  int unsigned  counter_read_floor;
 
   // bench state
   bit           reset_seen;
   bit           reset_held;
+  bit           reset_lite_edge_seen;
+  bit           reset_ended;
   bit           lite_reset_held;
   longint       links_closed_since = 0;
   bit           record_results;
@@ -213,6 +218,15 @@ module nikau_tb;
     post_fire = 1'b0;
     dma_fire = 1'b0;
 
+    // the AXI4-Lite outputs change only at rising edges of lite_clk, which are the edges that sample lite_phase high
+    if (bench_cycle > 2 && !lite_edge_seen
+        && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_bresp, s_axil_rvalid, s_axil_rdata,
+            s_axil_rresp} != {lite_awready_seen, lite_wready_seen, lite_arready_seen, lite_bvalid_seen, lite_bresp_seen,
+                              lite_rvalid_seen, lite_rdata_seen, lite_rresp_seen}) begin
+      fail($sformatf("lite: an output changed at an edge that sampled lite_phase low (rst_n %0d): awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
+                     rst_n, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+    end
+
     lite_edge_seen = lite_phase;
     lite_awready_seen = s_axil_awready;
     lite_wready_seen = s_axil_wready;
@@ -224,7 +238,8 @@ module nikau_tb;
     lite_rresp_seen = s_axil_rresp;
 
     if (!rst_n) begin
-      // ports are quiet from the second edge of a core reset
+      // ports are quiet from the second edge of a core reset, the AXI4-Lite slave from the edge after its first
+      // lite_clk edge in the reset
       if (reset_held) begin
         if (rx_ready || post_ready || dma_valid) begin
           fail($sformatf("core reset: rx_ready %0d post_ready %0d dma_valid %0d", rx_ready, post_ready, dma_valid));
@@ -233,7 +248,8 @@ module nikau_tb;
           fail($sformatf("core reset: AXI4 awvalid %0d wvalid %0d arvalid %0d bready %0d rready %0d", m_axi_awvalid,
                          m_axi_wvalid, m_axi_arvalid, m_axi_bready, m_axi_rready));
         end
-        if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid) begin
+        if (reset_lite_edge_seen && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid
+                                     || s_axil_rvalid)) begin
           fail($sformatf("core reset: AXI4-Lite awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
                          s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
         end
@@ -241,15 +257,29 @@ module nikau_tb;
           fail("core reset: lite_phase is low");
         end
       end
+      reset_lite_edge_seen = reset_lite_edge_seen || lite_phase;
+      reset_ended = 1'b0;
       reset_held = 1'b1;
       reset_seen = 1'b1;
+      counter_read_open = 1'b0;
       dma_waiting = 1'b0;
       lite_b_waiting = 1'b0;
       lite_r_waiting = 1'b0;
       lite_writes_open = 0;
       lite_reads_open = 0;
     end else if (reset_seen) begin
+      // the first edge that samples rst_n high is a lite_clk edge with the slave still quiet, and the next is not
+      if (reset_held && (!lite_phase || s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid
+                         || s_axil_rvalid)) begin
+        fail($sformatf("core reset: at the first edge after it lite_phase %0d, awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
+                       lite_phase, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+      end
+      if (reset_ended && lite_phase) begin
+        fail("core reset: lite_phase high at the second edge after it");
+      end
+      reset_ended = reset_held;
       reset_held = 1'b0;
+      reset_lite_edge_seen = 1'b0;
       rx_fire = rx_valid && rx_ready;
       post_fire = post_valid && post_ready;
       dma_fire = dma_valid && dma_ready;
@@ -327,6 +357,7 @@ module nikau_tb;
           lite_r_waiting = 1'b0;
           lite_writes_open = 0;
           lite_reads_open = 0;
+          counter_read_open = 1'b0;
         end else begin
           lite_reset_held = 1'b0;
           if (lite_b_waiting && (!s_axil_bvalid || s_axil_bresp != lite_b_held)) begin
@@ -362,6 +393,25 @@ module nikau_tb;
               fail("lite: read response with no read outstanding");
             end
             lite_reads_open--;
+          end
+
+          // a counter read returns the count of some cycle between its acceptance and its response
+          if (s_axil_rvalid && s_axil_rready && counter_read_open) begin
+            if (counter_read_address == REG_POSTINGS_ACCEPTED
+                && (s_axil_rdata < counter_read_floor || s_axil_rdata > 32'(postings_accepted))) begin
+              fail($sformatf("lite: POSTINGS_ACCEPTED read %0d, %0d postings accepted before the read and %0d by its response",
+                             s_axil_rdata, counter_read_floor, postings_accepted));
+            end
+            if (counter_read_address == REG_POSTINGS_DONE && s_axil_rdata > 32'(postings_accepted)) begin
+              fail($sformatf("lite: POSTINGS_DONE read %0d, above the %0d postings accepted by its response",
+                             s_axil_rdata, postings_accepted));
+            end
+            counter_read_open = 1'b0;
+          end
+          if (s_axil_arvalid && s_axil_arready) begin
+            counter_read_open = (s_axil_araddr == REG_POSTINGS_ACCEPTED) || (s_axil_araddr == REG_POSTINGS_DONE);
+            counter_read_address = s_axil_araddr;
+            counter_read_floor = postings_accepted - 32'(post_fire);
           end
         end
       end
@@ -1149,6 +1199,7 @@ module nikau_tb;
   task automatic random_traffic(int length, int release_period);
     longint finish;
     logic [31:0] status;
+    logic [31:0] count;
     finish = bench_cycle + length;
     random_active = 1'b1;
     while (bench_cycle < finish) begin
@@ -1158,6 +1209,7 @@ module nikau_tb;
         if (status[STATUS_FATAL]) begin
           fail("STATUS.FATAL set with no error response");
         end
+        read_register((t % 2 == 0) ? REG_POSTINGS_ACCEPTED : REG_POSTINGS_DONE, count);
         if (t % 5 == 4) begin
           return_partial();
         end
@@ -1182,6 +1234,7 @@ module nikau_tb;
   task automatic workload_window(bit burst, output int unsigned counted);
     longint start;
     string what;
+    logic [31:0] count;
     what = burst ? "burst" : "workload";
     bring_up($urandom(), random_base());
     dma_ready_percent = 100;
@@ -1191,6 +1244,10 @@ module nikau_tb;
     while (headers_accepted == 0) begin
       cycles(1);
     end
+
+    // counters read while a posting is accepted in every cycle
+    read_register(REG_POSTINGS_ACCEPTED, count);
+    read_register(REG_POSTINGS_DONE, count);
     cycles(200);
     counted = headers_accepted;
     start = bench_cycle;
@@ -2226,6 +2283,21 @@ module nikau_tb;
     end
   endtask
 
+  // the core reset comes at a lite_clk edge, or at an edge between two with s_axil_awready high before it
+  task automatic reset_edge(bit on_lite_edge);
+    int edges;
+    edges = 0;
+    do begin
+      lite_edge();
+      edges++;
+    end while (!on_lite_edge && !s_axil_awready && edges < 8);
+    if (on_lite_edge) begin
+      cycles(1);
+    end else if (!s_axil_awready) begin
+      fail("core reset: s_axil_awready not high after any of 8 lite_clk edges");
+    end
+  endtask
+
   task automatic test_reset_core();
     logic [79:0] old_key;
     logic [31:0] data;
@@ -2259,7 +2331,7 @@ module nikau_tb;
           responded = !lite_abort;
         end
         begin
-          cycles(2 + round);
+          reset_edge(round == 1);
           if (memory_outstanding == 0) begin
             $display("bench: no AXI4 request in flight when the core reset came");
           end
