@@ -37,7 +37,7 @@ The layouts of this README's current figures are built from the RTL of commit c6
 | Slice routing | no violation | second and third passes clean in 8 and 7 detailed-route iterations; sign-off's routing, DRC and LVS pass | runs/rmc_slice_second_pass.rst, runs/signoff.rst |
 | Top routing | no violation | every build clean after detailed routing and after its ECO route; sign-off's routing check passes on the third build (0 rule violations, no open or short) | runs/nikau_rmc_third_pass.rst, runs/signoff.rst |
 | Slice cells | planned 24,000, ceiling 48,000 | 46,967 (2.0 times the plan) | synthesis at commit c6b1b5f, runs/rtl_mends_layout.rst |
-| Top cells | planned 16,000, ceiling 32,000 | 44,560 (missed: over the ceiling), 44,445 at commit c6b1b5f for the same logic (`scripts/rtl_equiv.sh` passes on the new netlist against the earlier RTL); 49,414 with 24 trackers | synthesis at commit 6bf6c9b, `MISS_TRACKERS` 8 |
+| Top cells | planned 16,000, ceiling 32,000 | 44,485 (missed: over the ceiling); 49,414 with 24 trackers at commit 6bf6c9b | synthesis at commit a651ac1, `MISS_TRACKERS` 8 |
 | SLVT share | at most 25% | slice 13.5% of 54,477 cells (commit c6b1b5f after its slew stage), top 7.2% of 62,626 (fifth build) | `flow/vt_mix.py` at the final stage |
 | Utilization | slice 54%, top 52% at the start | slice 54%, placed 56%, final 59% (rebuilds of commits 054836c and 8e2b4cd; 58% on the third pass); top 52%, placed and final 53% | floorplan and runs table |
 | Scan chains | within 10% of each other | slice 2,476 each, top 2,307 to 2,308, all 23 chains 7.3% apart | `scripts/check_targets.py` on the third-pass slice and second-pass top |
@@ -97,7 +97,7 @@ Other targets:
 - Corners loaded together. With the slow and fast corners in one OpenSTA session, `lite_clk` takes its latency up to the divider's gate from the other corner, 123 ps off at the top's tree stage (`rst_n` into `s_axil_rvalid` -129.7 ps with both corners, -7.6 ps with the slow corner alone). The tree stage's setup repair and the global route now time the slow corner alone (commit d1d57f1). The tree stage's hold repair, the ECO's setup repair and the final report still load corners together, so the last layout's -65 ps into the AXI4-Lite handshake registers and its hold of -117.8 ps are such readings (runs/nikau_rmc_top_timing.rst).
 - Top clock skew at the tree stage. Only 7,504 of the top's 16,333 registers lie within 50 ps of the mean at SS on the last trial. Ungated port registers capture about 130 ps early (`rst_n` into `m_axi_awvalid`, -225.5 ps at the global route of the kept flow) and the registers behind the list fetch's and result merge's delayed gates come late (385 port registers more than 50 ps late). SLVT clock gates, the ECO's port register step moved to the tree stage and the tree builder's latency balancing were judged and not kept (runs/nikau_rmc_top_timing.rst).
 - The slices' `scan_out` pins reach the top's `scan_out[15:0]` without a register, and the chains are stitched by location without lockup latches.
-- Both levels are far above the planned cell counts: the slice has 46,967 cells at the smallest tracker count (8), against 24,000 planned, and the top 44,560, with the dispatch queues of 12 that the throughput needs, against a ceiling of 32,000.
+- Both levels are far above the planned cell counts: the slice has 46,967 cells at the smallest tracker count (8), against 24,000 planned, and the top 44,485, with the dispatch queues of 12 that the throughput needs, against a ceiling of 32,000.
 - Memory: the top's whole `signoff run` grows to about 19 GB, an ECO route of the top to 14 GB, and one tile of sign-off's router checker to about 11 GB. Beside such a run, give other jobs the out-of-memory killer's first choice (`/proc/PID/oom_score_adj` 1000).
 - Sign-off's `rtl` check at the top reports as different the registers that only register a slice output, so it does not give the hardened slices' outputs the same free value on both sides; its row in `signoff/pending` starts with `tool:`. The top's final netlist is proved equal to its synthesized netlist by sign-off's `equiv`, and `scripts/rtl_equiv.sh` compares the synthesized netlist with the RTL, the slices black boxes on both sides.
 - OpenROAD's setup repair ends on signal 11 in `GlobalRouter::addDirtyNet`, called from `dbInst::swapMaster`, in a later ECO round of the slice: three times at a threshold swap and once, with threshold swaps skipped, at a size move (the third round of the rebuild on a new machine). A later round that finds setup met leaves setup to the hold sessions, and what the last round leaves goes to a threshold step that changes no footprint and routes nothing again (`flow/eco_vt.tcl`, commit 2fd7498). A path that a faster flavour cannot close would need a round that the crash stops.
