@@ -43,14 +43,14 @@ The layouts of this README's current figures are built from the RTL of commit c6
 | Scan chains | within 10% of each other | slice 2,476 each, top 2,307 to 2,308, all 23 chains 7.3% apart | `scripts/check_targets.py` on the third-pass slice and second-pass top |
 | Clock insertion and skew | 590 ps and 100 ps across both levels | fourth build, `scripts/clock_tree.tcl`: 690.9 ps and skew 273.4 ps at SS over 55,809 clock pins (missed); fifth build, the final stage's report: the top's registers 395.3 to 647.2 ps at SS, skew 251.9 ps with the slices' flops by their views (missed) | runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst |
 | Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.632% (rebuild on a new machine), top 1.556% on VDD and 1.501% on VSS (third build); `scripts/ir_sum.py` on the third build's run and the slice's run of commit 054836c: 2.074% and 2.015% | whole runs of both levels (runs/signoff.rst) |
-| Line and branch coverage | 90% | 99.2% of lines, 98.8% of branches | `signoff run --only coverage` in CI at commit 3062bb8 |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | `signoff run --only mutants` in CI at commit 3062bb8 |
+| Line and branch coverage | 90% | 99.2% of lines, 98.8% of branches | `signoff run --only coverage` in CI at commits 3062bb8 and a651ac1 |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | `signoff run --only mutants` in CI at commits 3062bb8 and a651ac1 |
 
 ## Test
 
     make check
 
-`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets and of the slice's tied-output lists, `tests/miss_trackers.sh` (the testbench at 9, 12, 16, 17, 20, 22 and 24 trackers), each of which is also shown refusing a bad input. It ends with a line `N passed, N failed, N listed misses` and fails if any step failed. A step with a row of its own in `signoff/pending` is a listed miss: it runs in full, its failure is counted as a miss and not as a pass, and a pass while the row is still there fails the run, so the row must go with the mend. No step has such a row now. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder `.ci/run` gave 22 passed, 0 failed and 0 listed misses at commit 3062bb8 in about 17 minutes with `CI_CORES=3`, beside sign-off runs of both levels. The commits after it change documents and run records.
+`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets and of the slice's tied-output lists, `tests/miss_trackers.sh` (the testbench at 9, 12, 16, 17, 20, 22 and 24 trackers), each of which is also shown refusing a bad input. It ends with a line `N passed, N failed, N listed misses` and fails if any step failed. A step with a row of its own in `signoff/pending` is a listed miss: it runs in full, its failure is counted as a miss and not as a pass, and a pass while the row is still there fails the run, so the row must go with the mend. No step has such a row now. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder `.ci/run` gave 22 passed, 0 failed and 0 listed misses at commit 3062bb8 in about 17 minutes and again at commit a651ac1, after the divider and posting counter mends, in about 25 minutes, with `CI_CORES=3` beside other runs. The commits after it change documents and run records.
 
 Other targets:
 
