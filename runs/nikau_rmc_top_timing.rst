@@ -102,6 +102,44 @@ The placement of the new floorplan is worse than the trial's on paths that do no
 into ``m_axi_awvalid`` -134.1 ps with ideal clocks, the trial's not in its worst list), so its tree stage trails the
 trial's; one placement of each kind does not separate the move from the placement's own variation.
 
+The divider and posting counter mends
+-------------------------------------
+
+Two of the causes above were mended in the RTL (commit a651ac1): the divider's gate opens on the registered
+``lite_phase`` alone, so ``rst_n`` no longer reaches its enable, and the accepted-posting pulse is registered beside
+the posting counter before the increment. The top of that RTL (44,485 cells) was taken from the floorplan through
+the global route with the kept flow at 6 threads, on the signed-off slice's final views (commit a651ac1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Kept flow, RTL of commit c6b1b5f
+     - RTL of commit a651ac1
+   * - Placement, setup (ideal clocks)
+     - -134.1 ps, TNS -8,297.2 ps
+     - +1.4 ps, 125,991 um2 at 53%
+   * - Tree stage, setup after its repair, slow corner alone
+     - -188.8 ps (after hold repair)
+     - -62.7 ps, TNS -350.7 ps (before hold repair)
+   * - Tree stage, the flow's summary after hold repair
+     - (-189.6 ps, TNS -5,847.0 ps)
+     - -114.1 ps, TNS -8,843.6 ps, hold -169.7 ps
+   * - Clock at SS
+     - 397.9 to 673.3 ps
+     - 362.0 to 618.1 ps, skew 256.1 ps; slices' flops 439.4 to 527.5 ps by their views
+   * - Global route, slow corner alone
+     - -225.5 ps, TNS -4,377.3 ps
+     - -127.5 ps, TNS -4,590.0 ps, no overflow, 998,734 um
+
+Neither mended path is among the global route's worst any more. The worst are now ``m_axi_rvalid`` into
+``u_list_fetch.rvalid_pin`` (-127.5 ps) and ``m_axi_rlast`` into ``rlast_pin`` (-104.1 ps), port registers that
+capture early, the east staging RAM into ``mrsp_data`` (-97.1 ps), and ``rst_n`` into ``post_ready``,
+``m_axi_arvalid``, ``rx_ready``, ``m_axi_wvalid`` and ``lite_phase`` (-94.9 to -75.5 ps). The tree stage's hold repair
+put in 8,452 buffers and stopped short of its margin, as on the kept flow. The flow's gate of 30 ps stopped the run
+before detailed routing. How much of the gain comes from the two mends and how much from this placement alone is
+not separated, since each RTL was placed once. Picture of the placement: nikau_rmc_place_rtl_timing.png.
+
 Not run
 -------
 

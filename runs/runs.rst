@@ -138,6 +138,9 @@ nikau_rmc  route      44,445   -224.8      -9,520.0     -206.0  0         0     
 nikau_rmc  placement  44,445   -134.1      -8,297.2     n/m     n/m       n/m    126,055 um2, 53%  nikau_rmc_top_timing.rst
 nikau_rmc  tree       44,445   -188.8      -1,399.9     -123.6  n/m       n/m    127,658 um2, 53%  nikau_rmc_top_timing.rst
 nikau_rmc  route      44,445   -225.5      -4,377.3     n/m     0         n/m    n/m               nikau_rmc_top_timing.rst
+nikau_rmc  placement  44,485   +1.4        0.0          n/m     n/m       n/m    125,991 um2, 53%  nikau_rmc_top_timing.rst
+nikau_rmc  tree       44,485   -114.1      -8,843.6     -169.7  n/m       n/m    127,545 um2, 53%  nikau_rmc_top_timing.rst
+nikau_rmc  route      44,485   -127.5      -4,590.0     n/m     0         n/m    n/m               nikau_rmc_top_timing.rst
 rmc_slice  eco        46,967   -8.9        -14.7        +2.1    0         0      n/m               rtl_mends_layout.rst
 rmc_slice  final      46,967   +12.1       0.0          +2.1    0         0      15,656 um2, 59%   rtl_mends_layout.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
@@ -232,11 +235,12 @@ placement, tree, the extracted routed database before its ECO, the route of its 
 after the threshold step, and the top's placement and tree on the slice's tree-stage views with its global route on
 estimates and the detailed route's violations left; the top's tree row is in the flow mode with both corners loaded.
 
-The three top rows before the last two are the top with its north and south pins over the central channel (commit da20b66) and
+The six top rows before the last two are, first, the top with its north and south pins over the central channel (commit da20b66) and
 its tree stage and global route timed on the slow corner alone (commit d1d57f1), on the trial's netlist and the
 slice's final views (nikau_rmc_top_timing.rst): placement, the tree stage after its hold step and the global route on
 its estimates. The tree row's setup is the slow corner alone and its hold the fast corner alone, each in a session of
-its own; the route stage no longer reports hold.
+its own; the route stage no longer reports hold. The next three are the same flow on the RTL of commit a651ac1, with
+the divider and posting counter mends, its tree row the flow's summary after hold repair.
 
 The last two rows are the slice's slew stage on that layout's ECO database (commit 1802931): the route of every net
 after it and its final stage after the threshold step, from the flow's three-corner report. That slice is signed off
