@@ -8,7 +8,7 @@ The picture is the routed top of its fifth build (runs/nikau_rmc_fifth_build.rst
 
 ## Status
 
-The design is **not signed off**. Five faults against the specification were mended in the RTL, and both levels were laid out again from the result (commit c6b1b5f, runs/rtl_mends_layout.rst). The slice `rmc_slice` of that RTL is **signed off**: after its ECO, its input port buffers and a slew stage that split one clock leaf and three long nets, its whole `signoff run` ends SIGNOFF PASS with 27 checks passed, setup +12.1 ps at SS and hold +2.1 ps (runs/rtl_mends_layout.rst, runs/signoff.rst). The top `nikau_rmc` of that RTL was routed clean as a trial on the slice's tree-stage views and given one ECO round on the slice's final views. Its whole `signoff run` ends SIGNOFF FAIL with 20 checks passed (LVS's and DRC's own items, routing, IR drop at 1.546%, equivalence and the 24 gate-level runs among them): setup -77.1 ps at `scan_out[11]` and -59.1 ps at the posting counter, hold -21.6 ps at FF, port register skew 70.0 ps, clock pin slew 87.7 ps and 60 to 77 pins over the slew limit are open, and the GDS, LEF and levels items fail because the trial was made on the slice's earlier views (runs/signoff.rst). The north and south pins now sit over the central channel, the tree stage times setup on the slow corner alone, and the RTL of commit a651ac1 opens the divider's gate on the registered phase and registers the posting pulse; that top reaches -127.5 ps at the global route, against -225.5 ps before, and has not been routed (runs/nikau_rmc_top_timing.rst). Earlier slices were signed off on machines since replaced, the last at commit 5c13469 on the RTL before the mends. The last judgement of a top by `signoff run` is of its third build, on the earlier RTL, in two runs that together make every check (runs/signoff.rst): 21 checks pass, among them LVS, equivalence, the 24 gate-level runs, IR drop (1.556% against 2%) and the router's checker; open are slack, clocks, electrical, DRC, levels and the `rtl` check's `tool:` row.
+The design is **not signed off**. Five faults against the specification were mended in the RTL, and both levels were laid out again from the result (commit c6b1b5f, runs/rtl_mends_layout.rst). The slice `rmc_slice` of that RTL is **signed off**: after its ECO, its input port buffers and a slew stage that split one clock leaf and three long nets, its whole `signoff run` ends SIGNOFF PASS with 27 checks passed, setup +12.1 ps at SS and hold +2.1 ps (runs/rtl_mends_layout.rst, runs/signoff.rst). The top `nikau_rmc` of that RTL was routed clean as a trial on the slice's tree-stage views and given one ECO round on the slice's final views. Its whole `signoff run` ends SIGNOFF FAIL with 20 checks passed (LVS's and DRC's own items, routing, IR drop at 1.546%, equivalence and the 24 gate-level runs among them): setup -77.1 ps at `scan_out[11]` and -59.1 ps at the posting counter, hold -21.6 ps at FF, port register skew 70.0 ps, clock pin slew 87.7 ps and 60 to 77 pins over the slew limit are open, and the GDS, LEF and levels items fail because the trial was made on the slice's earlier views (runs/signoff.rst). The north and south pins now sit over the central channel, the tree stage times setup on the slow corner alone, and the RTL of commit a651ac1 opens the divider's gate on the registered phase and registers the posting pulse; that top reaches -127.5 ps at the global route, against -225.5 ps before, and has not been routed (runs/nikau_rmc_top_timing.rst). Earlier slices were signed off on machines since replaced, the last at commit 5c13469 on the RTL before the mends. On the earlier RTL the last top judged by `signoff run` was its third build (runs/signoff.rst).
 
 The top's misses, by class, on that build and on the two builds after it (runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst):
 
@@ -33,7 +33,7 @@ The layouts of this README's current figures are built from the RTL of commit c6
 | Headers per 1,000 cycles | 1,000 | 999 (missed): the worst of nine windows, a burst with keys uniform over every slice and set (seed 7, 9,997 headers in 10,000 cycles); the five workload seeds give 1,000 | bench `+test=workload +seed=1`, RTL, commit 1859cf8 |
 | BIST of 24 RAMs | at most 40,000 cycles | 5,139 cycles | bench `+test=bist`, RTL, whole slice run |
 | Slice setup slack, SS | not negative | +12.1 ps, hold +2.1 ps, SIGNOFF PASS (commit c6b1b5f with the slew stage of commit 1802931) | sign-off's sixth run on that layout, runs/signoff.rst |
-| Top setup slack, SS | not negative | third build: sign-off -130.4 ps, hold -30.7 ps at FF, shift-mode hold -109.4 ps (missed); fifth build, the flow's report after its ECO: -60.6 ps (missed) | runs/signoff.rst, runs/nikau_rmc_fifth_build.rst |
+| Top setup slack, SS | not negative | trial top of commit c6b1b5f after its ECO: sign-off -77.1 ps, hold -21.6 ps at FF (missed); top of commit a651ac1 at its global route: -127.5 ps (missed) | runs/signoff.rst, runs/nikau_rmc_top_timing.rst |
 | Slice routing | no violation | second and third passes clean in 8 and 7 detailed-route iterations; sign-off's routing, DRC and LVS pass | runs/rmc_slice_second_pass.rst, runs/signoff.rst |
 | Top routing | no violation | every build clean after detailed routing and after its ECO route; sign-off's routing check passes on the third build (0 rule violations, no open or short) | runs/nikau_rmc_third_pass.rst, runs/signoff.rst |
 | Slice cells | planned 24,000, ceiling 48,000 | 46,967 (2.0 times the plan) | synthesis at commit c6b1b5f, runs/rtl_mends_layout.rst |
