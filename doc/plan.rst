@@ -483,7 +483,7 @@ The budget of 0.45 ns on each side covers the top's share of either path (0.20 n
      - 4.00
      - -0.03
 
-The flat timing script measures the real cross-boundary paths on the assembled design. It has not been run on the delivered layout. On the top's fourth build, without the typical-only derate on the slices' RAMs, it gave setup -52.3 ps and hold -21.2 ps at SS in func and bist, and hold -40.0 ps at FF (runs/nikau_rmc_fourth_build.rst).
+The flat timing script measures the real cross-boundary paths on the assembled design. On the trial top of the mended RTL with the signed-off slice and the slices' RAM derate it gives setup -122.3 ps at SS (the slices' scan outputs) and hold -34.3 ps at SS, -31.7 ps at FF and -48.9 ps in shift (runs/rtl_mends_layout.rst). No top that passes sign-off has been measured.
 
 Floorplan
 ---------
@@ -649,7 +649,7 @@ The insertion and skew script measures both across the two levels on the routed 
 Power grid and IR drop
 ----------------------
 
-The limit of 3% static IR drop on each rail is shared as 2.0% for the top and 1.0% for a slice, because their drops add. Each RAM is assumed at 3 mW at full load, 15 mW a slice and 12 mW for the top's RAMs. The top is fed at points every 50 um along its M9 straps, which stand for the NIC's bumps. A slice's drop is measured from its M6 supply pins, and the top's from the feed points to the slice pins. The IR sum script adds the worst drops of the two levels: 2.074% on VDD and 2.015% on VSS for the top's third build with the slice of commit 054836c (runs/signoff.rst). It has not been run on the delivered layout. The top's share depends on logic power that is not yet known and is judged at the first power run.
+The limit of 3% static IR drop on each rail is shared as 2.0% for the top and 1.0% for a slice, because their drops add. Each RAM is assumed at 3 mW at full load, 15 mW a slice and 12 mW for the top's RAMs. The top is fed at points every 50 um along its M9 straps, which stand for the NIC's bumps. A slice's drop is measured from its M6 supply pins, and the top's from the feed points to the slice pins. The IR sum script adds the worst drops of the two levels: 2.232% on VDD and 2.036% on VSS for the signed-off slice with the trial top of the mended RTL (runs/signoff.rst), against 3%.
 
 DFT
 ---
@@ -721,7 +721,7 @@ Budgets
      - top 2.0%, slice 1.0%
      - 3% in all
 
-Synthesis maps to RVT and LVT cells. SLVT cells are used only where repair needs them, and they may be at most 25% of the cells at each level and in the assembled design. LVT is unrestricted. A project script counts the mix: 12.5% SLVT of 53,054 cells in the slice rebuilt at commit 5c13469 and 7.2% of 62,626 in the top's fifth build (runs/rmc_slice_eco.rst, runs/nikau_rmc_fifth_build.rst). The assembled design has not been counted on the delivered layout.
+Synthesis maps to RVT and LVT cells. SLVT cells are used only where repair needs them, and they may be at most 25% of the cells at each level and in the assembled design. LVT is unrestricted. A project script counts the mix: 13.5% SLVT of 54,477 cells in the signed-off slice of the mended RTL and 9.3% of 64,604 in the trial top (runs/rtl_mends_layout.rst). The assembled design has not been counted.
 
 Verification and sign-off
 -------------------------
