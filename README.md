@@ -38,11 +38,11 @@ The layouts of this README's current figures are built from the RTL of commit c6
 | Top routing | no violation | every build clean after detailed routing and after its ECO route; sign-off's routing check passes on the third build (0 rule violations, no open or short) | runs/nikau_rmc_third_pass.rst, runs/signoff.rst |
 | Slice cells | planned 24,000, ceiling 48,000 | 46,967 (2.0 times the plan) | synthesis at commit c6b1b5f, runs/rtl_mends_layout.rst |
 | Top cells | planned 16,000, ceiling 32,000 | 44,485 (missed: over the ceiling); 49,414 with 24 trackers at commit 6bf6c9b | synthesis at commit a651ac1, `MISS_TRACKERS` 8 |
-| SLVT share | at most 25% | slice 13.5% of 54,477 cells (commit c6b1b5f after its slew stage), top 7.2% of 62,626 (fifth build) | `flow/vt_mix.py` at the final stage |
+| SLVT share | at most 25% | slice 13.5% of 54,477 cells (commit c6b1b5f after its slew stage), top 9.3% of 64,604 (trial top of commit c6b1b5f) | `flow/vt_mix.py` at the final stage |
 | Utilization | slice 54%, top 52% at the start | slice 54%, placed 56%, final 59% (rebuilds of commits 054836c and 8e2b4cd; 58% on the third pass); top 52%, placed and final 53% | floorplan and runs table |
 | Scan chains | within 10% of each other | slice 2,476 each, top 2,307 to 2,308, all 23 chains 7.3% apart | `scripts/check_targets.py` on the third-pass slice and second-pass top |
 | Clock insertion and skew | 590 ps and 100 ps across both levels | fourth build, `scripts/clock_tree.tcl`: 690.9 ps and skew 273.4 ps at SS over 55,809 clock pins (missed); fifth build, the final stage's report: the top's registers 395.3 to 647.2 ps at SS, skew 251.9 ps with the slices' flops by their views (missed) | runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst |
-| Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.632% (rebuild on a new machine), top 1.556% on VDD and 1.501% on VSS (third build); `scripts/ir_sum.py` on the third build's run and the slice's run of commit 054836c: 2.074% and 2.015% | whole runs of both levels (runs/signoff.rst) |
+| Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.686% on VDD and 0.551% on VSS (signed-off slice of commit c6b1b5f), top 1.546% and 1.484% (trial top of that RTL); `scripts/ir_sum.py` on the two runs: 2.232% and 2.036% | whole runs of both levels (runs/signoff.rst) |
 | Line and branch coverage | 90% | 99.2% of lines, 98.8% of branches | `signoff run --only coverage` in CI at commits 3062bb8 and a651ac1 |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | `signoff run --only mutants` in CI at commits 3062bb8 and a651ac1 |
 
