@@ -40,7 +40,7 @@ Every top port is registered next to its pin, except ``scan_out[15:0]``, which t
      - ``clk`` at 10 ns
      - 4.0 ns
 
-The clock enters at the middle of the north edge. Its insertion delay from the ``clk`` pin to every flop and RAM clock pin is at most 590 ps, with skew within 100 ps, so the receive pipeline and host interface can be balanced to that figure. The present layout, which is not signed off, misses both: after its ECO the insertion is 373.0 to 614.6 ps at SS, 24.6 ps over 590 ps, and the skew 241.6 ps against 100 ps, with the slices' flops at 427.3 to 521.5 ps inside that range (runs/rtl_mends_layout.rst). The NIC balances to that measured insertion.
+The clock enters at the middle of the north edge. Its insertion delay from the ``clk`` pin to every flop and RAM clock pin is at most 590 ps, with skew within 100 ps, so the receive pipeline and host interface can be balanced to that figure. The present layout, which is not signed off, misses both. Traced through both levels with the signed-off slice, its 56,190 clock pins see 397.8 to 657.7 ps at SS, 67.7 ps over 590 ps, with a skew of 260.0 ps against 100 ps, and 265.7 to 454.0 ps at FF (runs/rtl_mends_layout.rst). The NIC balances to that measured insertion.
 
 Clocks
 ------
