@@ -107,6 +107,7 @@ Other targets:
 - Above 16 trackers a slice can have more segment reads outstanding than the staging RAMs hold for it. Four busy slices can have 4 x `MISS_TRACKERS` segment reads outstanding (96 at 24) and the two RAMs hold 64, 16 for each slice, so `m_axi_rready` falls while the next read data would find its slice's 16 slots full. The interface specification's host rules then ask host memory to accept up to 4 x `MISS_TRACKERS` reads and 15 writes and to return write responses while read data waits, which is a condition on the NIC for these builds. The testbench's host memory takes requests with no limit, so no run holds it to exactly these figures, and no run gives an error response while read data waits on `m_axi_rready`.
 - Above 16 trackers `m_axi_rready` can wait on `dma_ready`. With a slice's 16 slots full and its next beat at the head of the read order, `dma_ready` low and the record queue full, the result merge takes no response, the slice's response queue has no room, and a tracker completion cannot enter stage A. The write-back is not sent, no staged segment is taken, and `m_axi_rready` stays low until `dma_ready` rises. A DMA engine that waits for its own read behind this master's read data would then wait for ever, so the integration notes require the NIC to buffer this master's read data or to keep such masters off its read path. Reserving room in the response queue for tracker completions would remove the dependency, and is open.
 - Above 16 trackers the slice takes no operation while 15 trackers wait behind others, the most that 16 trackers can hold. Without that limit a set's chain grew with the count, and at 20 to 24 trackers the stress and core reset runs left a posting inside for over 6,000 cycles while the chain was served one host memory access at a time. With it, the longest pause for POSTINGS_DONE in the stress run over seeds 1 to 8 is 5,632 cycles at 17 to 24 trackers and 5,844 at 16, against the bench's wait of 6,000 cycles (4,556 at 8 trackers), so the counts from 16 up have little margin there.
+- The logic that is generated only above 16 trackers has been simulated but never timed or laid out, and the slice of 24 trackers synthesizes to 56,352 cells, over its 48,000 ceiling.
 - The signed-off slice of commit c6b1b5f got two scripted stages on its finished ECO database, each followed by the ECO's legalization, a route of every net and the threshold step (the sequence of `flow/eco_stage.sh`): its input port buffers (`flow/eco_inputs.tcl`, commit e25beb4) and a slew stage (`flow/eco_slew.tcl`, commit 1802931) that split the one clock leaf and the two long nets that the route after the buffers had left over the limits. Its ECO stamp predates both, the ECO rounds have since gained the input buffers and the leaf split, and the tree and route stages' scripts changed after it (commit d1d57f1), so `make` would run the slice's tree, route and ECO stages again. A rebuild from the rounds alone has not been run, so whether it would need either stage is not known.
 - Surviving mutants of the top's draw: a collar observation flop, seen only in scan mode, and the header RAM's read enable, which changes no result (tb/README.rst). With the RTL of commit 7bf555e the draw changed, and a third survives: the clock of one result queue entry's clock gate inverted (`rmc_clock_gate.sv` line 8, at `u_result_merge.g_queue[3].u_queue.g_entry[5]`), which no test at the ports can see without cell delays: a queue entry is never written in the cycle in which it is read, so taking the record half a cycle early changes no result (tb/README.rst). The bench now checks that the records of one set leave in posting order and holds the DMA link while refusals wait, and the mutant still survives. At the slice's own draw four survive: a BIST clear compare in a collar, a stuck key match in the trackers, and two constant bits of the trackers' credit and error memories. The BIST run now has a second faulty run on a bit that March C- reads as one just before a write, which fails on a hand-made copy of the inverted clear compare (seeds 3 and 20 to 23); the two constant bits cannot be seen at the ports (tb/README.rst). Three control mutants of the slice's draw survive as well (the slice's whole run of this session): a tracker's error event match stuck at 1 (`rmc_slice_trackers.sv` line 386), the stage C error inverted in the release of a base segment (`rmc_slice_match.sv` line 510), and `clear_q` stuck at 0 in `stat_clearing` (`rmc_slice.sv` line 574). The mutant limits pass. The bench now has tests that fail on hand-made copies of the stuck key match and of the inverted stage C error (a read error on the second of two segments in the AXI4 error run, and timed hits beside a spill and during a refill in the overflow run); a sign-off draw has not yet confirmed them. The tracker's error event match and `clear_q` cannot be seen at the ports (tb/README.rst gives the reasons), and a sign-off draw has not yet confirmed the test of the collar's clear compare.
 - No run reaches the slice's append path for a posting that finds a free way beside a full overflow list (`rmc_slice_match.sv` lines 465 to 492 and the append completion at lines 506 and 511 are not covered, CI run at commit a234056); it may be unreachable, which has not been shown.
