@@ -65,6 +65,8 @@ module rmc_ingress (
   // arrival order across the links: header entry i (0 held, 1 pin) came after posting entry j, or with it
   logic [1:0][1:0] header_after;
   logic [1:0][1:0] header_after_next;
+  logic [1:0]      posting_head_order;
+  logic [1:0]      header_head_order;
   logic [1:0]   header_entry_valid;
   logic [1:0][1:0] header_entry_slice;
   logic [1:0]   posting_entry_valid;
@@ -139,16 +141,20 @@ module rmc_ingress (
 
   // an operation waits for every older one of its slice on the other link; a posting leaving with an older header of
   // its slice would enter the queue ahead of it, so it waits even when the header leaves in the same cycle
+  // the order bits of the posting at the head and of the header at the head, one per entry of the other link
+  assign posting_head_order = {header_after[1][posting_head], header_after[0][posting_head]};
+  assign header_head_order = header_after[header_head];
+
   always_comb begin
     posting_blocked = 1'b0;
     header_blocked = 1'b0;
     for (int i = 0; i < 2; i++) begin
-      if (header_entry_valid[i] && (header_entry_slice[i] == posting_slice) && !header_after[i][posting_head]) begin
+      if (header_entry_valid[i] && (header_entry_slice[i] == posting_slice) && !posting_head_order[i]) begin
         posting_blocked = 1'b1;
       end
     end
     for (int j = 0; j < 2; j++) begin
-      if (posting_entry_valid[j] && (posting_entry_slice[j] == header_slice) && header_after[header_head][j]
+      if (posting_entry_valid[j] && (posting_entry_slice[j] == header_slice) && header_head_order[j]
           && !(posting_valid && (j == int'(posting_head)))) begin
         header_blocked = 1'b1;
       end
