@@ -186,6 +186,16 @@ The clock reaches 56,190 pins at 397.8 to 657.7 ps at the slow corner (skew 260.
 ``ring_tracker`` registers and latest the ingress's ``header_held_data``, and at 265.7 to 454.0 ps at the fast corner
 (skew 188.3 ps), against 590 ps and 100 ps. Both scripts fail, as listed in ``signoff/pending``.
 
+Four-state check and the RTL comparison
+---------------------------------------
+
+``scripts/four_state.sh`` had stopped at elaboration since the ingress's held entries (commit debec29): Icarus does
+not take a variable index into both dimensions of ``header_after`` inside the blocking loops
+(``rmc_ingress.sv`` lines 146 and 151). Commit 08933c3 selects the two order vectors first, the same logic, and the
+script passes on the RTL (16 reset cycles and 400 after, no unknown output). The build folder held no synthesized
+top, so the netlist half was not run. ``scripts/rtl_equiv.sh`` proves the RTL of commit 08933c3 equal to the top's
+netlist synthesized from commit a651ac1 (15 minutes, PASS), so the change alters no logic.
+
 Not run
 -------
 
