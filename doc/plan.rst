@@ -171,7 +171,7 @@ A header and a posting each take one stage A slot, and a posting's tag write tak
    * - 1 to 10
      - 1,000
 
-A burst of operations for one slice can still fill its dispatch queue. Only the link whose next operation is for that slice then stops, and it resumes as soon as the queue has room. Before the present slice pipeline and flow control the run gave 920.
+A burst of operations for one slice can still fill its dispatch queue. Only the link whose next operation is for that slice then stops, and it resumes as soon as the queue has room. The queues have 14 entries, the smallest even depth (two writes of a cycle take entries of opposite parity) with which each of the workload run's nine windows accepts a header in every cycle, bursts with keys uniform over every slice and set included. Before the present slice pipeline and flow control the run gave 920.
 
 Memories and collars
 --------------------
@@ -282,7 +282,7 @@ A transfer is every cycle in which valid is high at the receiver's input registe
      - slice skid buffer, 4 entries
      - ready only while the buffer is empty
 
-The top's dispatch queues have 12 entries and can fill completely. Each link of the ingress has its pin register and one held entry. An operation enters its slice's dispatch queue when the queue has room for it and no older operation for the same slice waits on the other link, so the operations of one slice enter in arrival order, a posting ahead of a header of the same cycle. An operation that cannot enter waits in the held entry, and its link's ready is low from the next edge. Ready is high only while the link holds no operation after the edge, because one more transfer can arrive after it falls, and that transfer waits in the pin register. Operations for other slices go on meanwhile on the other link.
+The top's dispatch queues have 14 entries and can fill completely. Each link of the ingress has its pin register and one held entry. An operation enters its slice's dispatch queue when the queue has room for it and no older operation for the same slice waits on the other link, so the operations of one slice enter in arrival order, a posting ahead of a header of the same cycle. An operation that cannot enter waits in the held entry, and its link's ready is low from the next edge. Ready is high only while the link holds no operation after the edge, because one more transfer can arrive after it falls, and that transfer waits in the pin register. Operations for other slices go on meanwhile on the other link.
 
 .. list-table::
    :header-rows: 1

@@ -22,7 +22,7 @@ module rmc_dispatch (
 );
   import rmc_pkg::*;
 
-  localparam int DEPTH = 12;
+  localparam int DEPTH = 14;
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int SLICE_ENTRIES = 8;
