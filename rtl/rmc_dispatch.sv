@@ -29,7 +29,7 @@ module rmc_dispatch (
   localparam int ENTRY_BITS = 1 + 7 + 128;
 
   logic [DEPTH-1:0][ENTRY_BITS-1:0] entry;
-  logic [DEPTH-1:0]                 entry_write;
+  logic [DEPTH-1:0]                 entry_window;
   logic [DEPTH-1:0]                 entry_clk;
   logic [DEPTH-1:0]                 head_select;
   logic [ENTRY_BITS-1:0]            posting_entry;
@@ -38,6 +38,7 @@ module rmc_dispatch (
   logic [ENTRY_BITS-1:0]            head_entry;
   logic [INDEX_BITS-1:0]            tail;
   logic [INDEX_BITS-1:0]            tail_next;
+  logic [INDEX_BITS-1:0]            tail_after_next;
   logic [INDEX_BITS-1:0]            header_slot;
   logic [COUNT_BITS-1:0]            count;
   logic [COUNT_BITS-1:0]            count_next;
@@ -58,9 +59,18 @@ module rmc_dispatch (
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      entry_write[i] = (posting_push && (tail == INDEX_BITS'(i))) || (header_push && (header_slot == INDEX_BITS'(i)));
+  // the two entries at the tail are clocked whenever they are free, from registers, since the pushes come from the
+  // ingress too late for a gate's enable. the ingress pushes only into room, and an entry clocked without a push is free
+  assign tail_after_next = (tail_next == INDEX_BITS'(DEPTH - 1)) ? '0 : tail_next + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_window <= DEPTH'(3);
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        entry_window[i] <= ((tail_next == INDEX_BITS'(i)) && (count_next <= COUNT_BITS'(DEPTH - 1)))
+                        || ((tail_after_next == INDEX_BITS'(i)) && (count_next <= COUNT_BITS'(DEPTH - 2)));
+      end
     end
   end
 
@@ -75,7 +85,7 @@ module rmc_dispatch (
 
     rmc_clock_gate u_gate (
       .clk(clk),
-      .enable(entry_write[i]),
+      .enable(entry_window[i]),
       .test_enable(scan_en),
       .gated_clk(entry_clk[i])
     );
