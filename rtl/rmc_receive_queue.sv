@@ -28,6 +28,7 @@ module rmc_receive_queue #(
   logic [WIDTH-1:0]            in_data;
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [DEPTH-1:0]            entry_clk;
+  logic [DEPTH-1:0]            entry_enable;
   logic [DEPTH-1:0]            head;
   logic [DEPTH-1:0]            tail;
   logic [COUNT_BITS-1:0]       count;
@@ -58,7 +59,7 @@ module rmc_receive_queue #(
 
     rmc_clock_gate u_gate (
       .clk(clk),
-      .enable(push && tail[i]),
+      .enable(entry_enable[i]),
       .test_enable(scan_en),
       .gated_clk(entry_clk[i])
     );
@@ -91,6 +92,28 @@ module rmc_receive_queue #(
 
   assign pop = stored && out_ready;
   assign empty = !stored && !in_valid;
+
+  // entry enables
+  if (BYPASS) begin : g_window
+    logic [DEPTH-1:0] window;
+
+    // the bypassed push waits for out_ready, too late for a gate's enable, so the tail entry is clocked from a
+    // register in every cycle in which it is free. the transfers that can follow a ready fit in the room that the
+    // ready needs, so an arrival always finds the tail entry free
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        window <= DEPTH'(1);
+      end else if (push) begin
+        window <= {tail[DEPTH-2:0], tail[DEPTH-1]} & {DEPTH{count_next != COUNT_BITS'(DEPTH)}};
+      end else begin
+        window <= tail & {DEPTH{count_next != COUNT_BITS'(DEPTH)}};
+      end
+    end
+
+    assign entry_enable = window;
+  end else begin : g_arrival
+    assign entry_enable = tail & {DEPTH{push}};
+  end
 
   // without the bypass, the top bits of the head entry are also kept in a register, so that the consumer
   // can decide without waiting for the read multiplexer
