@@ -64,16 +64,18 @@ module rmc_result_merge (
   logic [HEADER_DEPTH-1:0][127:0] header_entry;
   logic                           header_head;
   logic                           header_tail;
+  logic                           header_tail_next;
   logic [1:0]                     header_count;
+  logic [1:0]                     header_count_next;
   logic                           header_push;
   logic                           header_pop;
   logic [HEADER_DEPTH-1:0]        header_clk;
+  logic [HEADER_DEPTH-1:0]        header_window;
   logic                           header_waiting;
   logic                           record_waiting;
   logic                           take_header;
   logic                           last_header;
   logic                           load;
-  logic                           dma_clk;
   logic [127:0]                   load_data;
 
   // spine input registers and queues
@@ -168,11 +170,26 @@ module rmc_result_merge (
   assign header_push = result_valid && !(load && take_header && (header_count == 2'd0));
   assign record_pop = load && !take_header;
   assign result_credit = (2'(header_count) + 2'(result_valid)) < 2'(HEADER_DEPTH);
+  assign header_tail_next = header_tail ^ header_push;
+  assign header_count_next = header_count + 2'(header_push) - 2'(header_pop);
+
+  // header_push waits for dma_ready, too late for a gate's enable, so the tail entry is clocked from a register in
+  // every cycle in which it is free. a result comes only with the credit of the cycle before, so it always finds the
+  // tail entry free
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_window <= 2'b01;
+    end else begin
+      for (int i = 0; i < HEADER_DEPTH; i++) begin
+        header_window[i] <= (header_tail_next == 1'(i)) && (header_count_next != 2'(HEADER_DEPTH));
+      end
+    end
+  end
 
   for (genvar i = 0; i < HEADER_DEPTH; i++) begin : g_header
     rmc_clock_gate u_gate (
       .clk(clk),
-      .enable(header_push && (header_tail == 1'(i))),
+      .enable(header_window[i]),
       .test_enable(scan_en),
       .gated_clk(header_clk[i])
     );
@@ -203,13 +220,11 @@ module rmc_result_merge (
         record_head <= record_head + 2'd1;
       end
       record_count <= record_count + 3'(record_push) - 3'(record_pop);
-      if (header_push) begin
-        header_tail <= !header_tail;
-      end
+      header_tail <= header_tail_next;
       if (header_pop) begin
         header_head <= !header_head;
       end
-      header_count <= header_count + 2'(header_push) - 2'(header_pop);
+      header_count <= header_count_next;
       if (load) begin
         last_header <= take_header;
       end
@@ -239,15 +254,11 @@ module rmc_result_merge (
     end
   end
 
-  rmc_clock_gate u_dma_gate (
-    .clk(clk),
-    .enable(load),
-    .test_enable(scan_en),
-    .gated_clk(dma_clk)
-  );
-
-  always_ff @(posedge dma_clk) begin
-    dma_data <= load_data;
+  // a data enable rather than a clock gate, because load follows dma_ready from its pin in the same cycle
+  always_ff @(posedge clk) begin
+    if (load) begin
+      dma_data <= load_data;
+    end
   end
 
   assign empty = (queue_empty == 4'hf) && !merged_valid && !record_waiting
