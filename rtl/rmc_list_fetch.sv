@@ -119,8 +119,6 @@ module rmc_list_fetch (
   logic                          write_back_lock;
   logic [1:0]                    write_back_slice;
   logic                          write_back_real;
-  logic                          low_clk;
-  logic                          high_clk;
   logic [127:0]                  write_low;
   logic [127:0]                  write_high;
 
@@ -330,33 +328,25 @@ module rmc_list_fetch (
   end
 
   // write data register: a write-back assembles each beat in it, even slot low and odd slot high,
-  // and the beat is raised a cycle after its odd slot, with its address
-  rmc_clock_gate u_low_gate (
-    .clk(clk),
-    .enable(take_spill || (take_write_back && !take_slot[0])),
-    .test_enable(scan_en),
-    .gated_clk(low_clk)
-  );
-
-  always_ff @(posedge low_clk) begin
-    write_low <= take_data;
+  // and the beat is raised a cycle after its odd slot, with its address. the halves take data enables, because
+  // the grant comes too late for a clock gate's enable
+  always_ff @(posedge clk) begin
+    if (take_spill || (take_write_back && !take_slot[0])) begin
+      write_low <= take_data;
+    end
   end
 
-  rmc_clock_gate u_high_gate (
-    .clk(clk),
-    .enable(take_beat),
-    .test_enable(scan_en),
-    .gated_clk(high_clk)
-  );
-
-  always_ff @(posedge high_clk) begin
-    write_high <= take_data;
-    if (take_spill) begin
-      m_axi_wstrb <= take_slot[0] ? {{16{1'b1}}, {16{1'b0}}} : {{16{1'b0}}, {16{1'b1}}};
-      m_axi_wlast <= 1'b1;
-    end else begin
-      m_axi_wstrb <= take_slot[1] ? {{16{take_keep[3]}}, {16{take_keep[2]}}} : {{16{take_keep[1]}}, {16{take_keep[0]}}};
-      m_axi_wlast <= take_slot[1];
+  always_ff @(posedge clk) begin
+    if (take_beat) begin
+      write_high <= take_data;
+      if (take_spill) begin
+        m_axi_wstrb <= take_slot[0] ? {{16{1'b1}}, {16{1'b0}}} : {{16{1'b0}}, {16{1'b1}}};
+        m_axi_wlast <= 1'b1;
+      end else begin
+        m_axi_wstrb <= take_slot[1] ? {{16{take_keep[3]}}, {16{take_keep[2]}}}
+                                    : {{16{take_keep[1]}}, {16{take_keep[0]}}};
+        m_axi_wlast <= take_slot[1];
+      end
     end
   end
 
