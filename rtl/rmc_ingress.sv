@@ -203,16 +203,18 @@ module rmc_ingress (
     end
   end
 
+  // the held entries are clocked with their link's ready, because a move waits for the late valid decisions. ready
+  // is high only while the held entry is empty, and a move needs ready, so no move is missed
   rmc_clock_gate u_header_held_gate (
     .clk(clk),
-    .enable(header_move),
+    .enable(rx_ready),
     .test_enable(scan_en),
     .gated_clk(header_held_clk)
   );
 
   rmc_clock_gate u_posting_held_gate (
     .clk(clk),
-    .enable(posting_move),
+    .enable(post_ready),
     .test_enable(scan_en),
     .gated_clk(posting_held_clk)
   );
