@@ -622,7 +622,49 @@ The insertion is estimated as the top's longest branch plus a slice's own tree. 
 
 Measured, the estimate does not hold (runs/nikau_rmc_clock_trials.rst, the top's third build at SS). The path from the north-edge pin to the tree's root in the middle takes about 190 ps with the tree's buffers, whether the builder's clock-net repair or a stem of the flow's own buffers carries it; the builder's H-tree over the whole die adds five levels of 46 to 50 ps; the registers behind clock gates come 107 ps after the ungated ones, since the builder hangs each gate as late as the registers beside it, and the delay cells in front of gates whose enables miss setup add up to 45 ps more. The top's registers reach 387.5 to 648.6 ps after the final stage, and a slice's own tree spans 261.5 to 351.6 ps behind its pin, so the flop spreads of the two levels alone are larger than the 100 ps budget. The balanced tree of this plan, with the gates' sub-trees counted in the taps of a trunk of the flow's own, is not built yet.
 
-The registers on port paths must lie within 50 ps of the clock's mean at each corner (sign-off's clocks check). On the top's third build 416 of the 1,070 ``clk`` port registers were outside it at SS, on both sides (runs/nikau_rmc_eco.rst): the east staging collars' registers of ``m_axi_rdata`` on the ungated tree up to 160 ps early, and the registers behind six clock gates with deep sub-trees up to about 110 ps late (the DMA output registers behind ``u_result_merge.u_dma_gate``, the AXI4 write data and address registers behind four gates of the list fetch, the posting link's inputs behind ``u_ingress.u_post_gate``). The ECO delays the early ones (commit 400fa35); the late ones need their gates hung higher in the tree or shallower sub-trees, which the tree stage does not do yet. The AXI4-Lite registers, behind the divider's gate, come about 150 ps after the mean of ``clk``; in scan shift, where they run on ``clk`` and their inputs are budgeted against that mean with a minimum delay of 0, their input paths miss hold (109.4 ps at SS on the third build), and the same branch is the fix.
+The registers on port paths must lie within 50 ps of the clock's mean at each corner (sign-off's clocks check). On the top's third build 416 of the 1,070 ``clk`` port registers were outside it at SS, on both sides (runs/nikau_rmc_eco.rst): the east staging collars' registers of ``m_axi_rdata`` on the ungated tree up to 160 ps early, and the registers behind six clock gates with deep sub-trees up to about 110 ps late (the DMA output registers, the AXI4 write data and address registers of the list fetch and the posting link's inputs). The ECO delays the early ones (commit 400fa35). The DMA output and AXI4 write data registers have since lost their gates and sit on the ungated tree with a data enable. The address registers and the posting link's inputs still need their gates hung higher in the tree or shallower sub-trees, which the tree stage does not do yet. The AXI4-Lite registers, behind the divider's gate, come about 150 ps after the mean of ``clk``; in scan shift, where they run on ``clk`` and their inputs are budgeted against that mean with a minimum delay of 0, their input paths miss hold (109.4 ps at SS on the third build), and the same branch is the fix.
+
+A balanced tree clocks each clock gate well ahead of the registers behind it, so a top gate takes its enable from a register or from a few gates behind registers, never from a handshake input or an arbiter's grant. Where a write is decided late, the entry that the next write can take is clocked from a window register in every cycle in which it is free, and a free entry clocked without a write holds nothing. A write lands only in a free entry, because the ingress pushes only into room, a response queue's ready leaves room for every transfer in flight, and a header result comes only with the merge's credit of the cycle before. Registers at the DMA and AXI4 write data pins are not free between writes, so they take a data enable instead of a gate.
+
+.. list-table:: Clock gates of the top
+   :header-rows: 1
+
+   * - Gates
+     - Registers
+     - Enable
+   * - ``u_ingress.u_rx_gate``, ``u_ingress.u_post_gate``
+     - link pin registers
+     - ``rx_ready``, ``post_ready``
+   * - ``u_ingress.u_header_held_gate``, ``u_ingress.u_posting_held_gate``
+     - held entries
+     - ``rx_ready``, ``post_ready``, which are high only while the held entry is empty
+   * - 14 in each ``u_dispatch``
+     - dispatch queue entries
+     - window register, the two free entries at the tail
+   * - ``u_dispatch.u_spine_gate``, one a queue
+     - spine stage
+     - pop, from the count and credit registers
+   * - 8 in each result merge response queue
+     - response queue entries
+     - window register, the free entry at the tail
+   * - ``u_result_merge.g_record``, 4
+     - posting record queue
+     - push and tail, from the merged response registers
+   * - ``u_result_merge.g_header``, 2
+     - header result queue
+     - window register, the free entry at the tail
+   * - 3 in each list fetch request queue
+     - request queue entries
+     - input valid and tail registers
+   * - ``u_list_fetch.u_read_address_gate``, ``u_list_fetch.u_write_address_gate``
+     - ``m_axi_araddr``, ``m_axi_awaddr``, ``m_axi_awlen``
+     - request stage registers and ``fatal``
+   * - ``u_list_fetch.g_response``, 4
+     - ``mrsp_data``
+     - beat registers and the sampled ``mrsp_ready``
+   * - ``u_clock_divider.u_gate``
+     - ``lite_clk`` registers
+     - ``lite_phase``
 
 The RAMs need 55 ps of hold (derated) at their inputs. Their clock pins may be clocked up to 25 ps early against their flops, and the rest is met with one delay cell on each RAM input, 3,448 inputs in all (20 x 138, 2 x 80 and 2 x 264). The paths into the RAMs are one register deep and can afford it in setup.
 
