@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Findings R1 to R10 come from that review. Findings S1 to S5 come from a second review of the plan as fixed. Finding M1 was shown by the message model of the ordering protocol. Findings C1 to C4 record later changes of the architecture, each with the failing case that led to it. Findings C5 to C10 come from a review of the change that lets ``MISS_TRACKERS`` run from 17 to 24, made from the documents alone, without the RTL. Every finding below was shown with a failing case. The plan, :doc:`interface` and :doc:`integration` carry the fixes, except where a row says that a finding is not mended or is left to the NIC.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Findings R1 to R10 come from that review. Findings S1 to S5 come from a second review of the plan as fixed. Finding M1 was shown by the message model of the ordering protocol. Findings C1 to C4 record later changes of the architecture, each with the failing case that led to it. Findings C5 to C10 come from a review of the change that lets ``MISS_TRACKERS`` run from 17 to 24, made from the documents alone, without the RTL. Findings C11 to C15 come from a review, from the documents alone, of the change that gives every clock gate of the top an enable from registers and the dispatch queues 14 entries. Every finding below was shown with a failing case. The plan, :doc:`interface` and :doc:`integration` carry the fixes, except where a row says that a finding is not mended or is left to the NIC.
 
 The tests are the testbench's runs, named by their plusargs. The scripts are the project's own scripts on the routed levels. The testbench runs on the RTL in Verilator, where all twelve runs pass, and the message and pipeline models pass in ``make model``. On the gate-level netlists of the first pass (runs/signoff.rst), every run that tests R1 to R9 passed on the slice's synthesized and routed netlists in sign-off's gate simulation, with the top as RTL; only the BIST run with an injected fault failed there, because the bench's fault hook did not recognise the renamed RAM instances. With the hook fixed, all 24 gate-level runs pass in the slice's whole run of its second pass, the faulted BIST run among them, and all 24 pass in the top's whole run on the first pass's top netlist, with the slices as RTL. The flat timing and the clock insertion and skew scripts ran on the first pass and failed (runs/signoff.rst).
 
@@ -171,6 +171,36 @@ The tests are the testbench's runs, named by their plusargs. The scripts are the
      - :doc:`integration` and :doc:`interface` give both as functions of ``MISS_TRACKERS`` (4 x ``MISS_TRACKERS`` reads, ``MISS_TRACKERS`` + 4 operations) with their values at 24.
      - none yet. ``+test=diversion``, which drives a count to 32, runs at 8 trackers only
      - no run
+   * - C11
+     - The plan put the whole link pin registers and held entries behind gates enabled by ``rx_ready`` and ``post_ready``. With ``rx_ready`` low through a core reset, the clear and ENABLE at 0, no reset would reach their valid flags, and an operation taken as ENABLE fell would be pushed again in every cycle.
+     - serious
+     - A wording fault. The valid, occupancy and pointer registers sit on the ungated clock with their resets, and only data and slice registers sit behind these gates. The plan's table of the top's clock gates now names the data registers only.
+     - ``+test=reset_core`` (core reset in traffic). No run clears ENABLE while operations wait in the held entries
+     - partly
+   * - C12
+     - The plan said that an operation enters its dispatch queue when the queue has room. If room counted the pop of the same cycle, a push into a full queue would land in the entry being emptied, whose gate the window register had closed, and the operation would be lost while the popped one was sent twice.
+     - serious
+     - A wording fault. Room is counted after the last edge, and a pop in the same cycle adds none, which the plan now says. The window registers follow the same count, and each dispatch queue checks in simulation that every push lands in an open entry.
+     - every testbench run, with the RTL's checks on
+     - yes
+   * - C13
+     - The plan said that the two free entries at the tail are clocked. With 13 entries held, the entry after the tail is the head, and clocking it with the second write's data would overwrite the oldest operation.
+     - minor
+     - A wording fault. Only those of the two entries that are free after the last edge are clocked, and at 14 held none is.
+     - every testbench run, with the RTL's checks on
+     - yes
+   * - C14
+     - The plan put the spine stage behind the gate enabled by the pop. A transfer is every cycle with valid high, so ``req_valid`` behind that gate would stay high and repeat one header.
+     - minor
+     - A wording fault. ``req_valid`` sits on the ungated clock with its reset, and the gate clocks the stage's data registers only.
+     - ``+test=latency``, ``+test=workload``
+     - yes
+   * - C15
+     - The plan's units table still gave twelve-entry dispatch queues, and the throughput section did not say what a window of the workload run is.
+     - minor
+     - The units table gives fourteen entries, and the throughput section names the nine windows of 10,000 cycles.
+     - ``+test=workload``
+     - yes
 
 The slice input ``cfg_enable`` was removed, because the top closes the links while ENABLE is 0, so it had no effect.
 

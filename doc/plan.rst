@@ -71,7 +71,7 @@ Units
    * - Reorder buffer
      - 128 entries in two 128x64 RAMs. The header RAM is written at acceptance, the completion RAM when the slice's completion record arrives. Retirement reads both at the head, one entry a cycle
    * - Dispatch
-     - one twelve-entry queue for each slice (bypassed when empty) with eight credits for the slice's input buffer, and a spine stage in front of each slice
+     - one fourteen-entry queue for each slice (bypassed when empty) with eight credits for the slice's input buffer, and a spine stage in front of each slice
    * - Result merge
      - takes one slice response a cycle (round robin, with backpressure) and alternates header results and posting records on the DMA link when both wait
    * - List fetch unit
@@ -171,7 +171,7 @@ A header and a posting each take one stage A slot, and a posting's tag write tak
    * - 1 to 10
      - 1,000
 
-A burst of operations for one slice can still fill its dispatch queue. Only the link whose next operation is for that slice then stops, and it resumes as soon as the queue has room. The queues have 14 entries, the smallest even depth (two writes of a cycle take entries of opposite parity) with which each of the workload run's nine windows accepts a header in every cycle, bursts with keys uniform over every slice and set included. Before the present slice pipeline and flow control the run gave 920.
+A burst of operations for one slice can still fill its dispatch queue. Only the link whose next operation is for that slice then stops, and it resumes as soon as the queue has room. The queues have 14 entries, the smallest even depth (two writes of a cycle take entries of opposite parity) with which each of the workload run's nine windows of 10,000 cycles (five seeds of the workload and four bursts with keys uniform over every slice and set) accepts a header in every cycle. Before the present slice pipeline and flow control the run gave 920.
 
 Memories and collars
 --------------------
@@ -282,7 +282,7 @@ A transfer is every cycle in which valid is high at the receiver's input registe
      - slice skid buffer, 4 entries
      - ready only while the buffer is empty
 
-The top's dispatch queues have 14 entries and can fill completely. Each link of the ingress has its pin register and one held entry. An operation enters its slice's dispatch queue when the queue has room for it and no older operation for the same slice waits on the other link, so the operations of one slice enter in arrival order, a posting ahead of a header of the same cycle. An operation that cannot enter waits in the held entry, and its link's ready is low from the next edge. Ready is high only while the link holds no operation after the edge, because one more transfer can arrive after it falls, and that transfer waits in the pin register. Operations for other slices go on meanwhile on the other link.
+The top's dispatch queues have 14 entries and can fill completely. Each link of the ingress has its pin register and one held entry. An operation enters its slice's dispatch queue when the queue has room for it after the last edge and no older operation for the same slice waits on the other link, so the operations of one slice enter in arrival order, a posting ahead of a header of the same cycle. An operation that cannot enter waits in the held entry, and its link's ready is low from the next edge. Ready is high only while the link holds no operation after the edge, because one more transfer can arrive after it falls, and that transfer waits in the pin register. Operations for other slices go on meanwhile on the other link.
 
 .. list-table::
    :header-rows: 1
@@ -624,7 +624,7 @@ Measured, the estimate does not hold (runs/nikau_rmc_clock_trials.rst, the top's
 
 The registers on port paths must lie within 50 ps of the clock's mean at each corner (sign-off's clocks check). On the top's third build 416 of the 1,070 ``clk`` port registers were outside it at SS, on both sides (runs/nikau_rmc_eco.rst): the east staging collars' registers of ``m_axi_rdata`` on the ungated tree up to 160 ps early, and the registers behind six clock gates with deep sub-trees up to about 110 ps late (the DMA output registers, the AXI4 write data and address registers of the list fetch and the posting link's inputs). The ECO delays the early ones (commit 400fa35). The DMA output and AXI4 write data registers have since lost their gates and sit on the ungated tree with a data enable. The address registers and the posting link's inputs still need their gates hung higher in the tree or shallower sub-trees, which the tree stage does not do yet. The AXI4-Lite registers, behind the divider's gate, come about 150 ps after the mean of ``clk``; in scan shift, where they run on ``clk`` and their inputs are budgeted against that mean with a minimum delay of 0, their input paths miss hold (109.4 ps at SS on the third build), and the same branch is the fix.
 
-A balanced tree clocks each clock gate well ahead of the registers behind it, so a top gate takes its enable from a register or from a few gates behind registers, never from a handshake input or an arbiter's grant. Where a write is decided late, the entry that the next write can take is clocked from a window register in every cycle in which it is free, and a free entry clocked without a write holds nothing. A write lands only in a free entry, because the ingress pushes only into room, a response queue's ready leaves room for every transfer in flight, and a header result comes only with the merge's credit of the cycle before. Registers at the DMA and AXI4 write data pins are not free between writes, so they take a data enable instead of a gate.
+A balanced tree clocks each clock gate well ahead of the registers behind it, so a top gate takes its enable from a register or from a few gates behind registers, never from a handshake input or an arbiter's grant. Where a write is decided late, the entry that the next write can take is clocked from a window register in every cycle in which it is free, and a free entry clocked without a write holds nothing. Every valid, occupancy and pointer register sits on the ungated clock with its reset, and only data registers sit behind these gates. A write lands only in a free entry, because the ingress pushes only into room counted after the last edge (a pop in the same cycle adds none), a response queue's ready leaves room for every transfer in flight, and a header result comes only with the merge's credit of the cycle before. Simulation checks each of these in the RTL. Registers at the DMA and AXI4 write data pins are not free between writes, so they take a data enable instead of a gate.
 
 .. list-table:: Clock gates of the top
    :header-rows: 1
@@ -633,16 +633,16 @@ A balanced tree clocks each clock gate well ahead of the registers behind it, so
      - Registers
      - Enable
    * - ``u_ingress.u_rx_gate``, ``u_ingress.u_post_gate``
-     - link pin registers
+     - link pin data registers
      - ``rx_ready``, ``post_ready``
    * - ``u_ingress.u_header_held_gate``, ``u_ingress.u_posting_held_gate``
-     - held entries
+     - held entries' data and slice registers
      - ``rx_ready``, ``post_ready``, which are high only while the held entry is empty
    * - 14 in each ``u_dispatch``
      - dispatch queue entries
-     - window register, the two free entries at the tail
+     - window register, those of the tail entry and the next that are free after the last edge
    * - ``u_dispatch.u_spine_gate``, one a queue
-     - spine stage
+     - spine stage data registers
      - pop, from the count and credit registers
    * - 8 in each result merge response queue
      - response queue entries

@@ -159,4 +159,20 @@ module rmc_dispatch (
 
   assign empty = (count == '0) && !req_valid;
 
+  // checks wait for a reset, because gate simulation starts every flop at any value
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
+      assert (!(posting_push && !entry_window[tail])) else $error("dispatch posting outside its window");
+      assert (!(header_push && !entry_window[header_slot])) else $error("dispatch header outside its window");
+    end
+  end
+
 endmodule

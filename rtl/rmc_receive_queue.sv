@@ -179,4 +179,19 @@ module rmc_receive_queue #(
     end
   end
 
+  // checks wait for a reset, because gate simulation starts every flop at any value
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
+      assert (!(push && !(|(tail & entry_enable)))) else $error("result queue write outside its window");
+    end
+  end
+
 endmodule

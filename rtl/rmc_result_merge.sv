@@ -264,4 +264,19 @@ module rmc_result_merge (
   assign empty = (queue_empty == 4'hf) && !merged_valid && !record_waiting
                  && (header_count == 2'd0) && !dma_valid;
 
+  // checks wait for a reset, because gate simulation starts every flop at any value
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
+      assert (!(header_push && !header_window[header_tail])) else $error("header entry write outside its window");
+    end
+  end
+
 endmodule

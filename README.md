@@ -30,14 +30,14 @@ The layouts of this README's current figures are built from the RTL of commit c6
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Hit latency | at most 12 cycles | 11 cycles | bench `+test=latency`, RTL, whole slice run (runs/signoff.rst) |
-| Headers per 1,000 cycles | 1,000 | 999 (missed): the worst of nine windows, a burst with keys uniform over every slice and set (seed 7, 9,997 headers in 10,000 cycles); the five workload seeds give 1,000 | bench `+test=workload +seed=1`, RTL, commit 1859cf8 |
+| Headers per 1,000 cycles | 1,000 | 1,000: each of the nine windows accepts 10,000 headers in 10,000 cycles, the bursts with keys uniform over every slice and set included | bench `+test=workload +seed=1`, RTL, commit cd38d03 |
 | BIST of 24 RAMs | at most 40,000 cycles | 5,139 cycles | bench `+test=bist`, RTL, whole slice run |
 | Slice setup slack, SS | not negative | +12.1 ps, hold +2.1 ps, SIGNOFF PASS (commit c6b1b5f with the slew stage of commit 1802931) | sign-off's sixth run on that layout, runs/signoff.rst |
 | Top setup slack, SS | not negative | trial top of commit c6b1b5f after its ECO: sign-off -77.1 ps, hold -21.6 ps at FF (missed); top of commit a651ac1 at its global route: -127.5 ps (missed) | runs/signoff.rst, runs/nikau_rmc_top_timing.rst |
 | Slice routing | no violation | second and third passes clean in 8 and 7 detailed-route iterations; sign-off's routing, DRC and LVS pass | runs/rmc_slice_second_pass.rst, runs/signoff.rst |
 | Top routing | no violation | every build clean after detailed routing and after its ECO route; sign-off's routing check passes on the third build (0 rule violations, no open or short) | runs/nikau_rmc_third_pass.rst, runs/signoff.rst |
 | Slice cells | planned 24,000, ceiling 48,000 | 46,967 (2.0 times the plan) | synthesis at commit c6b1b5f, runs/rtl_mends_layout.rst |
-| Top cells | planned 16,000, ceiling 32,000 | 44,485 (missed: over the ceiling); 49,414 with 24 trackers at commit 6bf6c9b | synthesis at commit a651ac1, `MISS_TRACKERS` 8 |
+| Top cells | planned 16,000, ceiling 32,000 | 47,276 (missed: over the ceiling); 49,414 with 24 trackers at commit 6bf6c9b | synthesis at commit cd38d03, `MISS_TRACKERS` 8 |
 | SLVT share | at most 25% | slice 13.5% of 54,477 cells (commit c6b1b5f after its slew stage), top 9.3% of 64,604 (trial top of commit c6b1b5f) | `flow/vt_mix.py` at the final stage |
 | Utilization | slice 54%, top 52% at the start | slice 54%, placed 56%, final 59% (rebuilds of commits 054836c and 8e2b4cd; 58% on the third pass); top 52%, placed and final 53% | floorplan and runs table |
 | Scan chains | within 10% of each other | slice 2,476 each, top 2,307 to 2,308, all 23 chains 7.3% apart | `scripts/check_targets.py` on the third-pass slice and second-pass top |
@@ -97,11 +97,12 @@ Other targets:
 - Corners loaded together. With the slow and fast corners in one OpenSTA session, `lite_clk` takes its latency up to the divider's gate from the other corner, 123 ps off at the top's tree stage (`rst_n` into `s_axil_rvalid` -129.7 ps with both corners, -7.6 ps with the slow corner alone). The tree stage's setup repair and the global route now time the slow corner alone (commit d1d57f1). The tree stage's hold repair, the ECO's setup repair and the final report still load corners together, so the last layout's -65 ps into the AXI4-Lite handshake registers and its hold of -117.8 ps are such readings (runs/nikau_rmc_top_timing.rst).
 - Top clock skew at the tree stage. Only 7,504 of the top's 16,333 registers lie within 50 ps of the mean at SS on the last trial. Ungated port registers capture about 130 ps early (`rst_n` into `m_axi_awvalid`, -225.5 ps at the global route of the kept flow) and the registers behind the list fetch's and result merge's delayed gates come late (385 port registers more than 50 ps late). SLVT clock gates, the ECO's port register step moved to the tree stage and the tree builder's latency balancing were judged and not kept (runs/nikau_rmc_top_timing.rst).
 - The slices' `scan_out` pins reach the top's `scan_out[15:0]` without a register, and the chains are stitched by location without lockup latches.
-- Both levels are far above the planned cell counts: the slice has 46,967 cells at the smallest tracker count (8), against 24,000 planned, and the top 44,485, with the dispatch queues of 12 that the throughput needs, against a ceiling of 32,000.
+- Both levels are far above the planned cell counts: the slice has 46,967 cells at the smallest tracker count (8), against 24,000 planned, and the top 47,276, with the dispatch queues of 14 that the throughput needs, against a ceiling of 32,000.
+- So that no clock gate of the top takes its enable from late logic, the tail entries of the dispatch and result queues, the result merge's header entries and the ingress's held entries are clocked in every cycle in which they are free, and the DMA and AXI4 write data registers have data enables on the ungated clock. The power that this costs has not been measured. The result queues' window holds because the slice's response link registers its ready once and its valid once, and no assertion checks it in simulation.
+- LVS traces the top's nets to the slices' pins and not inside `rmc_slice`, so a top wire laid over slice nets that reach no slice port goes unreported (runs/signoff.rst).
 - Memory: the top's whole `signoff run` grows to about 19 GB, an ECO route of the top to 14 GB, and one tile of sign-off's router checker to about 11 GB. Beside such a run, give other jobs the out-of-memory killer's first choice (`/proc/PID/oom_score_adj` 1000).
 - Sign-off's `rtl` check at the top reports as different the registers that only register a slice output, so it does not give the hardened slices' outputs the same free value on both sides; its row in `signoff/pending` starts with `tool:`. The top's final netlist is proved equal to its synthesized netlist by sign-off's `equiv`, and `scripts/rtl_equiv.sh` compares the synthesized netlist with the RTL, the slices black boxes on both sides.
 - OpenROAD's setup repair ends on signal 11 in `GlobalRouter::addDirtyNet`, called from `dbInst::swapMaster`, in a later ECO round of the slice: three times at a threshold swap and once, with threshold swaps skipped, at a size move (the third round of the rebuild on a new machine). A later round that finds setup met leaves setup to the hold sessions, and what the last round leaves goes to a threshold step that changes no footprint and routes nothing again (`flow/eco_vt.tcl`, commit 2fd7498). A path that a faster flavour cannot close would need a round that the crash stops.
-- The workload reaches 1,000 headers per 1,000 cycles with its seeds 1 to 5, but a burst of keys uniform over every slice and set (seed 7) accepts 9,997 headers in 10,000 cycles, so the figure that sign-off reads, the worst of the nine windows, is 999 against 1,000 (`signoff/pending`). A burst to one slice can still fill its dispatch queue and stop the link that carries the next operation for it (runs/bench_throughput.rst).
 - With host memory answering writes as slowly as reads (1,500 cycles), three or four slices each fetching eight segments deadlock, on the RTL before and after the mends (a directed run outside the testbench): the list fetch's write count stays at its cap of 15 writes, every busy slice's segment buffer waits to send its write-back, and the write responses wait behind read data that the slices do not take. The committed testbench answers writes sooner and does not reach it. It is not mended. The cap is shared by the four slices, and a slice can want a write-back from each of its trackers, so above 16 trackers one or two busy slices reach it. No run at 17 to 24 trackers answers writes slowly.
 - The list fetch releases a write's place under its cap when `MRSP_DONE` is sent to the slice, not at the write response. The places are released in write order, and `MRSP_DONE` waits while segment data for its slice streams or waits in the slice's input. A write whose response has arrived therefore keeps its place, and holds the places of later writes, while its slice does not take segment data, which the deadlock above needs. Releasing the place at the write response, with `MRSP_DONE` sent apart from staged data, is open.
 - Above 16 trackers a slice can have more segment reads outstanding than the staging RAMs hold for it. Four busy slices can have 4 x `MISS_TRACKERS` segment reads outstanding (96 at 24) and the two RAMs hold 64, 16 for each slice, so `m_axi_rready` falls while the next read data would find its slice's 16 slots full. The interface specification's host rules then ask host memory to accept up to 4 x `MISS_TRACKERS` reads and 15 writes and to return write responses while read data waits, which is a condition on the NIC for these builds. The testbench's host memory takes requests with no limit, so no run holds it to exactly these figures, and no run gives an error response while read data waits on `m_axi_rready`.
