@@ -620,7 +620,7 @@ The clock enters at the middle of the north edge, runs down the central channel 
 
 The insertion is estimated as the top's longest branch plus a slice's own tree. The longest top branch runs about 570 um from the root to a far corner of a column. In stages of about 100 um on M7, each about 40 ps for a strong LVT buffer at SS, it takes about 250 ps with its leaf level. A slice's tree runs from its pin about 200 um to the far corners of the RAM row, through the clock gates, in about 200 ps. The sum of 450 ps is below the cap of 590 ps and bounds the balanced figure from above, because the spine branches to the slice pins are shorter than the longest top branch.
 
-Measured, the estimate does not hold (runs/nikau_rmc_clock_trials.rst, the top's third build at SS). The path from the north-edge pin to the tree's root in the middle takes about 190 ps with the tree's buffers, whether the builder's clock-net repair or a stem of the flow's own buffers carries it; the builder's H-tree over the whole die adds five levels of 46 to 50 ps; the registers behind clock gates come 107 ps after the ungated ones, since the builder hangs each gate as late as the registers beside it, and the delay cells in front of gates whose enables miss setup add up to 45 ps more. The top's registers reach 387.5 to 648.6 ps after the final stage, and a slice's own tree spans 261.5 to 351.6 ps behind its pin, so the flop spreads of the two levels alone are larger than the 100 ps budget. The balanced tree of this plan, with the gates' sub-trees counted in the taps of a trunk of the flow's own, is not built yet.
+Measured, the estimate does not hold (runs/nikau_rmc_clock_trials.rst, the top's third build at SS). The path from the north-edge pin to the tree's root in the middle takes about 190 ps with the tree's buffers, whether the builder's clock-net repair or a stem of the flow's own buffers carries it; the builder's H-tree over the whole die adds five levels of 46 to 50 ps; the registers behind clock gates come 107 ps after the ungated ones, since the builder hangs each gate as late as the registers beside it, and the delay cells in front of gates whose enables miss setup add up to 45 ps more. The top's registers reach 387.5 to 648.6 ps after the final stage, and a slice's own tree spans 261.5 to 351.6 ps behind its pin, so the flop spreads of the two levels alone are larger than the 100 ps budget. The tree builder now balances latency, which is possible because every gate of the top takes its enable from registers. At the tree stage of the top of commit cd38d03 the top's registers come within 385.6 to 528.3 ps at SS (skew 142.7 ps) and the slices' flops within 414.1 to 502.1 ps by their views (runs/nikau_rmc_gate_enables.rst), so the insertion is within its cap and the skew is not.
 
 The registers on port paths must lie within 50 ps of the clock's mean at each corner (sign-off's clocks check). On the top's third build 416 of the 1,070 ``clk`` port registers were outside it at SS, on both sides (runs/nikau_rmc_eco.rst): the east staging collars' registers of ``m_axi_rdata`` on the ungated tree up to 160 ps early, and the registers behind six clock gates with deep sub-trees up to about 110 ps late (the DMA output registers, the AXI4 write data and address registers of the list fetch and the posting link's inputs). The ECO delays the early ones (commit 400fa35). The DMA output and AXI4 write data registers have since lost their gates and sit on the ungated tree with a data enable. The address registers and the posting link's inputs still need their gates hung higher in the tree or shallower sub-trees, which the tree stage does not do yet. The AXI4-Lite registers, behind the divider's gate, come about 150 ps after the mean of ``clk``; in scan shift, where they run on ``clk`` and their inputs are budgeted against that mean with a minimum delay of 0, their input paths miss hold (109.4 ps at SS on the third build), and the same branch is the fix.
 

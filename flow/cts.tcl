@@ -18,11 +18,7 @@ if {[info exists ::env(CLOCK_GATE_REACH_UM)]} {
 
 # tree: lvt buffers, wires estimated on m5, where the tree is routed
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-set balance {}
-if {[info exists ::env(CTS_NO_INSERTION_DELAY)]} {
-  set balance -no_insertion_delay
-}
-clock_tree_synthesis {*}$balance -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -repair_clock_nets -apply_ndr none

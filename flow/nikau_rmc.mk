@@ -47,11 +47,6 @@ nikau_rmc_SETTINGS += CLOCK_GATE_REACH_UM=20
 # port's budgets count; behind an ordinary gate they came about 150 ps late
 nikau_rmc_SETTINGS += DIVIDER_GATE=u_clock_divider.u_gate.u_icg DIVIDER_GATE_REACH_UM=200
 
-# the tree builder's latency balancing padded every branch to its latest register, with 69 delay buffers that put the
-# register mean at 560 ps (slow) against 476 without them, and the slices' flops behind their trunk would have had to
-# follow. without it the registers outside clock gates arrive about 110 ps ahead of the gated ones.
-nikau_rmc_SETTINGS += CTS_NO_INSERTION_DELAY=1
-
 # routing
 nikau_rmc_SETTINGS += ROUTE_ADJUSTMENT=0.25 ROUTE_SETUP_LIMIT_PS=30 ROUTE_ITERATIONS=64
 

@@ -143,6 +143,9 @@ nikau_rmc  tree       44,485   -114.1      -8,843.6     -169.7  n/m       n/m   
 nikau_rmc  route      44,485   -127.5      -4,590.0     n/m     0         n/m    n/m               nikau_rmc_top_timing.rst
 rmc_slice  eco        46,967   -8.9        -14.7        +2.1    0         0      n/m               rtl_mends_layout.rst
 rmc_slice  final      46,967   +12.1       0.0          +2.1    0         0      15,656 um2, 59%   rtl_mends_layout.rst
+nikau_rmc  placement  47,276   -113.2      -45,993.5    n/m     n/m       n/m    126,751 um2, 53%  nikau_rmc_gate_enables.rst
+nikau_rmc  tree       47,276   -225.6      -60,059.7    +2.5    n/m       n/m    128,272 um2, 53%  nikau_rmc_gate_enables.rst
+nikau_rmc  route      47,276   -268.2      -95,892.1    n/m     0         n/m    n/m               nikau_rmc_gate_enables.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the
