@@ -8,7 +8,7 @@ The picture is the routed top of its fifth build (runs/nikau_rmc_fifth_build.rst
 
 ## Status
 
-The design is **not signed off**. Five faults against the specification were mended in the RTL, and both levels were laid out again from the result (commit c6b1b5f, runs/rtl_mends_layout.rst). The slice `rmc_slice` of that RTL is **signed off**: after its ECO, its input port buffers and a slew stage that split one clock leaf and three long nets, its whole `signoff run` ends SIGNOFF PASS with 27 checks passed, setup +12.1 ps at SS and hold +2.1 ps (runs/rtl_mends_layout.rst, runs/signoff.rst). The top `nikau_rmc` of that RTL was routed clean as a trial on the slice's tree-stage views and given one ECO round on the slice's final views. Its whole `signoff run` ends SIGNOFF FAIL with 20 checks passed (LVS's and DRC's own items, routing, IR drop at 1.546%, equivalence and the 24 gate-level runs among them): setup -77.1 ps at `scan_out[11]` and -59.1 ps at the posting counter, hold -21.6 ps at FF, port register skew 70.0 ps, clock pin slew 87.7 ps and 60 to 77 pins over the slew limit are open, and the GDS, LEF and levels items fail because the trial was made on the slice's earlier views (runs/signoff.rst). The north and south pins now sit over the central channel, the tree stage times setup on the slow corner alone, and the RTL of commit a651ac1 opens the divider's gate on the registered phase and registers the posting pulse; that top reaches -127.5 ps at the global route, against -225.5 ps before, and has not been routed (runs/nikau_rmc_top_timing.rst). The top's RTL has changed since (commits 98e25ab to c4ff165). Dispatch queues of 14 entries meet the throughput goal, and every clock gate of the top takes its enable from registers or has given way to a data enable, so that the tree builder can balance latency. On that top (47,276 cells) the tree puts the top's registers within 385.6 to 528.3 ps at SS (skew 142.7 ps), the hold repair converges and `rst_n` no longer limits setup, but the global route reads -268.2 ps, led by the list fetch's arbitration into the AXI4 write data registers (runs/nikau_rmc_gate_enables.rst). No top of the present RTL has been routed or judged by `signoff run`. Earlier slices were signed off on machines since replaced, the last at commit 5c13469 on the RTL before the mends. On the earlier RTL the last top judged by `signoff run` was its third build (runs/signoff.rst).
+The design is **not signed off**. Five faults against the specification were mended in the RTL, and both levels were laid out again from the result (commit c6b1b5f, runs/rtl_mends_layout.rst). The slice `rmc_slice` of that RTL is **signed off**: after its ECO, its input port buffers and a slew stage that split one clock leaf and three long nets, its whole `signoff run` ends SIGNOFF PASS with 27 checks passed, setup +12.1 ps at SS and hold +2.1 ps (runs/rtl_mends_layout.rst, runs/signoff.rst). The top `nikau_rmc` of that RTL was routed clean as a trial on the slice's tree-stage views and given one ECO round on the slice's final views. Its whole `signoff run` ends SIGNOFF FAIL with 20 checks passed (LVS's and DRC's own items, routing, IR drop at 1.546%, equivalence and the 24 gate-level runs among them): setup -77.1 ps at `scan_out[11]` and -59.1 ps at the posting counter, hold -21.6 ps at FF, port register skew 70.0 ps, clock pin slew 87.7 ps and 60 to 77 pins over the slew limit are open, and the GDS, LEF and levels items fail because the trial was made on the slice's earlier views (runs/signoff.rst). The north and south pins now sit over the central channel, the tree stage times setup on the slow corner alone, and the RTL of commit a651ac1 opens the divider's gate on the registered phase and registers the posting pulse; that top reaches -127.5 ps at the global route, against -225.5 ps before, and has not been routed (runs/nikau_rmc_top_timing.rst). The top's RTL has changed since (commits 98e25ab to c4ff165). Dispatch queues of 14 entries meet the throughput goal, and every clock gate of the top takes its enable from registers or has given way to a data enable, so that the tree builder can balance latency. On the top of commit cd38d03 (47,276 cells) the tree puts the top's registers within 385.6 to 528.3 ps at SS (skew 142.7 ps), the hold repair converges and `rst_n` no longer limits setup, but the global route reads -268.2 ps, led by the list fetch's arbitration into the AXI4 write data registers (runs/nikau_rmc_gate_enables.rst). No top of the present RTL has been routed or judged by `signoff run`. Earlier slices were signed off on machines since replaced, the last at commit 5c13469 on the RTL before the mends. On the earlier RTL the last top judged by `signoff run` was its third build (runs/signoff.rst).
 
 The top's misses, by class, on that build and on the two builds after it (runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst):
 
@@ -37,7 +37,7 @@ The layouts of this README's current figures are built from the RTL of commit c6
 | Slice routing | no violation | second and third passes clean in 8 and 7 detailed-route iterations; sign-off's routing, DRC and LVS pass | runs/rmc_slice_second_pass.rst, runs/signoff.rst |
 | Top routing | no violation | every build clean after detailed routing and after its ECO route; sign-off's routing check passes on the third build (0 rule violations, no open or short) | runs/nikau_rmc_third_pass.rst, runs/signoff.rst |
 | Slice cells | planned 24,000, ceiling 48,000 | 46,967 (2.0 times the plan) | synthesis at commit c6b1b5f, runs/rtl_mends_layout.rst |
-| Top cells | planned 16,000, ceiling 32,000 | 47,276 (missed: over the ceiling); 49,414 with 24 trackers at commit 6bf6c9b | synthesis at commit cd38d03, `MISS_TRACKERS` 8 |
+| Top cells | planned 16,000, ceiling 32,000 | 47,222 (missed: over the ceiling); 49,414 with 24 trackers at commit 6bf6c9b | synthesis at commit c4ff165, `MISS_TRACKERS` 8 (47,276 at commit cd38d03, the RTL of the last layout runs) |
 | SLVT share | at most 25% | slice 13.5% of 54,477 cells (commit c6b1b5f after its slew stage), top 9.3% of 64,604 (trial top of commit c6b1b5f) | `flow/vt_mix.py` at the final stage |
 | Utilization | slice 54%, top 52% at the start | slice 54%, placed 56%, final 59% (rebuilds of commits 054836c and 8e2b4cd; 58% on the third pass); top 52%, placed and final 53% | floorplan and runs table |
 | Scan chains | within 10% of each other | slice 2,476 each, top 2,307 to 2,308, all 23 chains 7.3% apart | `scripts/check_targets.py` on the third-pass slice and second-pass top |
@@ -97,7 +97,7 @@ Other targets:
 - Corners loaded together. With the slow and fast corners in one OpenSTA session, `lite_clk` takes its latency up to the divider's gate from the other corner, 123 ps off at the top's tree stage (`rst_n` into `s_axil_rvalid` -129.7 ps with both corners, -7.6 ps with the slow corner alone). The tree stage's setup repair and the global route now time the slow corner alone (commit d1d57f1). The tree stage's hold repair, the ECO's setup repair and the final report still load corners together, so the last layout's -65 ps into the AXI4-Lite handshake registers and its hold of -117.8 ps are such readings (runs/nikau_rmc_top_timing.rst).
 - Top clock skew and setup at the tree stage. With latency balancing and every gate's enable from registers, 17,248 of the top's 17,641 clock pins lie within 50 ps of the mean at SS (352 early, 41 late) on the top of commit cd38d03, against 7,504 of 16,333 registers on the last trial without balancing. Its hold repair still puts in 8,168 buffers. Of the hold misses at the fast corner alone before the repair, 3,632 are scan inputs, whose chain neighbours are clocked apart because the chains are stitched by location before the tree, and 736 are data pins. After the repair setup reads -225.6 ps against -124.9 ps before it. The worst paths at its global route are the list fetch's arbitration from `m_axi_awvalid` into the AXI4 write data registers' data enables (-268.2 ps) and the staging RAM's slot select into `mrsp_data`, a net of over 200 loads (runs/nikau_rmc_gate_enables.rst).
 - The slices' `scan_out` pins reach the top's `scan_out[15:0]` without a register, and the chains are stitched by location without lockup latches.
-- Both levels are far above the planned cell counts: the slice has 46,967 cells at the smallest tracker count (8), against 24,000 planned, and the top 47,276, with the dispatch queues of 14 that the throughput needs, against a ceiling of 32,000.
+- Both levels are far above the planned cell counts: the slice has 46,967 cells at the smallest tracker count (8), against 24,000 planned, and the top 47,222, with the dispatch queues of 14 that the throughput needs, against a ceiling of 32,000.
 - So that no clock gate of the top takes its enable from late logic, the tail entries of the dispatch and result queues, the result merge's header entries and the ingress's held entries are clocked in every cycle in which they are free, and the DMA and AXI4 write data registers have data enables on the ungated clock. The power that this costs has not been measured. The result queues' window holds because the slice's response link registers its ready once and its valid once, and no assertion checks it in simulation.
 - LVS traces the top's nets to the slices' pins and not inside `rmc_slice`, so a top wire laid over slice nets that reach no slice port goes unreported (runs/signoff.rst).
 - Memory: the top's whole `signoff run` grows to about 19 GB, an ECO route of the top to 14 GB, and one tile of sign-off's router checker to about 11 GB. Beside such a run, give other jobs the out-of-memory killer's first choice (`/proc/PID/oom_score_adj` 1000).
