@@ -50,7 +50,7 @@ The layouts of this README's current figures are built from the RTL of commit c6
 
     make check
 
-`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets and of the slice's tied-output lists, `tests/miss_trackers.sh` (the testbench at 9, 12, 16, 17, 20, 22 and 24 trackers), each of which is also shown refusing a bad input. It ends with a line `N passed, N failed, N listed misses` and fails if any step failed. A step with a row of its own in `signoff/pending` is a listed miss: it runs in full, its failure is counted as a miss and not as a pass, and a pass while the row is still there fails the run, so the row must go with the mend. No step has such a row now. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder `.ci/run` gave 22 passed, 0 failed and 0 listed misses at commit 3062bb8 in about 17 minutes and again at commits a651ac1 (the divider and posting counter mends) and 08933c3 (the ingress's order bits in a form that Icarus elaborates), in about 25 minutes each, with `CI_CORES=3` beside other runs, and again at commit c4ff165 (14-entry dispatch queues, clock gate windows and their checks) in 26 minutes.
+`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets and of the slice's tied-output lists, `tests/miss_trackers.sh` (the testbench at 9, 12, 16, 17, 20, 22 and 24 trackers), each of which is also shown refusing a bad input. It ends with a line `N passed, N failed, N listed misses` and fails if any step failed. A step with a row of its own in `signoff/pending` is a listed miss: it runs in full, its failure is counted as a miss and not as a pass, and a pass while the row is still there fails the run, so the row must go with the mend. No step has such a row now. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder `.ci/run` gave 22 passed, 0 failed and 0 listed misses at commit 3062bb8 in about 17 minutes and again at commits a651ac1 (the divider and posting counter mends) and 08933c3 (the ingress's order bits in a form that Icarus elaborates), in about 25 minutes each, with `CI_CORES=3` beside other runs, and again at commits c4ff165 (14-entry dispatch queues, clock gate windows and their checks) and adb5ae9 (latency balancing in the tree stage), in about 26 minutes each. The commits after it change documents and run records.
 
 Other targets:
 
