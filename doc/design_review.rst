@@ -114,7 +114,7 @@ The tests are the testbench's runs, named by their plusargs. The scripts are the
    * - C1
      - The three-entry skid buffers of R5 assumed a round trip of three transfers. A ready decided at one edge governs the sender's valid two edges later, which is pushed two edges after that, so with ready high in four consecutive cycles four transfers still arrive after it falls, and the fourth overflowed the buffer.
      - serious
-     - Buffers that use a ready rule keep four entries free. The request port uses credits instead (``req_ready`` is one credit for each operation taken from the slice's eight-entry input buffer), the top's response queues have 8 entries and are ready while at most 4 are held, and the dispatch queues have 12 entries.
+     - Buffers that use a ready rule keep four entries free. The request port uses credits instead (``req_ready`` is one credit for each operation taken from the slice's eight-entry input buffer), the top's response queues have 8 entries and are ready while at most 4 are held, and the dispatch queues have 14 entries.
      - ``+test=random +stress=1`` (overflow assertions of every buffer), ``+test=workload``
      - yes
    * - C2
