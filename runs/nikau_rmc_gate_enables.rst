@@ -6,7 +6,7 @@ The top's tree stage missed setup, hold and its clock targets on every build, an
 ungated ones, the gates whose enables missed setup got delay cells that made them later still, and hold repair put
 in over 8,000 buffers. The runs below were made on the signed-off slice's final views, from the floorplan or the
 placement through the tree stage and the global route, at 4 to 6 threads a run. Setup is the slow corner alone as
-the flow's global route reports it. Clock figures are the top's registers at the slow corner in the tree stage's
+the flow's global route reports it, and the functional mode unless the text says otherwise. Clock figures are the top's registers at the slow corner in the tree stage's
 summary, after hold repair, unless the table says otherwise.
 
 Causes
@@ -74,15 +74,20 @@ the same placement the tree stage read -124.9 ps against -211.9 ps before hold r
 -276.4 ps. After the tree, 17,248 of the top's 17,641 clock pins lie within 50 ps of the mean at SS (352 early, 41
 late).
 
-Both mended runs meet hold after the tree stage's repair, but its 8,092 to 8,168 buffers cost about 100 ps of setup.
-Before the repair, at the fast corner alone, 3,632 of the misses are scan inputs and 736 data pins: the chains are
-stitched by location before the tree, so neighbours in a chain can be clocked far apart. ``rst_n`` into the
+Both mended runs meet hold after the tree stage's repair, with 8,092 to 8,168 buffers. The figures in parentheses
+are the tree stage's summary, which is timed in the flow mode, with ``scan_en`` free, and so reads setup worse than
+the functional mode: the same repair run in the functional mode on the balanced run's tree put in 8,163 buffers and
+left -149.4 ps in its summary in that mode (TNS -27,154 ps, hold +2.5 ps, both corners loaded) and -120.0 ps in its report of the slow corner, and its global route read the same -268.2 ps. Before the
+repair, at the fast corner alone, 3,632 of the misses are scan inputs and 736 data pins, and the counts are the same
+in the functional mode, since the scan flops' hold checks at SI do not depend on SE. The chains are stitched by
+location before the tree, so neighbours in a chain can be clocked far apart. ``rst_n`` into the
 handshake registers, -242.9 ps without balancing on the first run, reads -22.2 ps on the balanced one, since the port
-registers now sit at the mean. The worst paths left are the list fetch's arbitration from ``m_axi_awvalid`` through
-the grant into the AXI4 write data registers' data enables and data (-268.2 ps), the staging RAM's slot select
-``beat_slot_read`` into ``mrsp_data`` through buffers that drive 115, 37 and 84 loads at 145 to 163 ps of slew
-(-225.6 ps after hold repair), and the dispatch windows from the header and posting pin registers (about -100 ps at
-placement). In the picture of the balanced run's placement (nikau_rmc_place_gates.png) the list fetch's logic lies
+registers now sit at the mean. The worst paths left in the functional mode are the list fetch's arbitration from ``m_axi_awvalid`` through the grant
+into the AXI4 write data registers' data enables and data (-268.2 ps at the global route), ``rst_n`` into the
+handshake registers, and the dispatch windows from the header and posting pin registers (about -100 ps at
+placement). The flow mode adds the staging RAM's slot select ``beat_slot_read`` into ``mrsp_data`` through buffers
+that drive 115, 37 and 84 loads at 145 to 163 ps of slew (-225.6 ps in the tree stage's summary), a path that the
+functional mode's reports do not show. In the picture of the balanced run's placement (nikau_rmc_place_gates.png) the list fetch's logic lies
 in two groups, at the east end of the spine by the request queues and along the east edge by the AXI4 pins, about
 250 um apart, and the arbitration and its 128-bit data multiplexer cross that distance within the cycle.
 
