@@ -98,7 +98,6 @@ module rmc_list_fetch (
   logic [127:0]                  take_data;
   logic                          take_spill;
   logic                          take_write_back;
-  logic                          take_beat;
 
   // request stage
   logic                          stage_valid;
@@ -111,6 +110,8 @@ module rmc_list_fetch (
   logic                          stage_read;
   logic                          stage_address_write;
   logic                          stage_data_write;
+  logic [3:0]                    stage_keep;
+  logic [127:0]                  stage_data;
   logic                          read_busy;
   logic                          address_busy;
   logic                          data_busy;
@@ -121,8 +122,15 @@ module rmc_list_fetch (
   logic                          write_back_real;
   logic [127:0]                  write_low;
   logic [127:0]                  write_high;
+  logic                          low_load;
+  logic                          beat_load;
+  logic                          write_low_clk;
+  logic                          write_beat_clk;
 
   // segment address
+  logic [63:6]                   base_q;
+  logic                          base_carry;
+  logic [23:0]                   base_middle_next;
   logic [47:0]                   base_high_next;
   logic [10:0]                   segment_low;
   logic [63:0]                   segment_address;
@@ -293,7 +301,6 @@ module rmc_list_fetch (
   assign take_data = head_data[grant_index];
   assign take_spill = take && (take_op == MREQ_SPILL);
   assign take_write_back = take && (take_op == MREQ_WRITE_BACK);
-  assign take_beat = take_spill || (take_write_back && take_slot[0]);
 
   // request stage
   always_ff @(posedge clk) begin
@@ -322,43 +329,68 @@ module rmc_list_fetch (
     stage_read <= take_op == MREQ_READ;
     stage_address_write <= (take_op == MREQ_SPILL) || ((take_op == MREQ_WRITE_BACK) && (take_slot == 2'd0));
     stage_data_write <= (take_op == MREQ_SPILL) || ((take_op == MREQ_WRITE_BACK) && take_slot[0]);
+    stage_keep <= take_keep;
+    stage_data <= take_data;
     if (take_write_back && (take_slot == 2'd0)) begin
       write_back_slice <= grant_index;
     end
   end
 
-  // write data register: a write-back assembles each beat in it, even slot low and odd slot high,
-  // and the beat is raised a cycle after its odd slot, with its address. the halves take data enables, because
-  // the grant comes too late for a clock gate's enable
-  always_ff @(posedge clk) begin
-    if (take_spill || (take_write_back && !take_slot[0])) begin
-      write_low <= take_data;
-    end
+  // write data register: a write-back assembles each beat in it, even slot low and odd slot high, and the beat
+  // is raised a cycle after its odd slot, with its address. the halves load from the request stage, a cycle after
+  // the grant, so that the grant's arbitration and data select end in the stage registers beside the queues, and the
+  // write data registers take their clock gates' enables from registers. m_axi_wvalid rises in the same cycle as
+  // the beat's data: the beat's stage loads both
+  assign low_load = stage_valid
+                 && ((stage_op == MREQ_SPILL) || ((stage_op == MREQ_WRITE_BACK) && !stage_slot[0]));
+  assign beat_load = stage_valid && stage_data_write;
+
+  rmc_clock_gate u_write_low_gate (
+    .clk(clk),
+    .enable(low_load),
+    .test_enable(scan_en),
+    .gated_clk(write_low_clk)
+  );
+
+  rmc_clock_gate u_write_beat_gate (
+    .clk(clk),
+    .enable(beat_load),
+    .test_enable(scan_en),
+    .gated_clk(write_beat_clk)
+  );
+
+  always_ff @(posedge write_low_clk) begin
+    write_low <= stage_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (take_beat) begin
-      write_high <= take_data;
-      if (take_spill) begin
-        m_axi_wstrb <= take_slot[0] ? {{16{1'b1}}, {16{1'b0}}} : {{16{1'b0}}, {16{1'b1}}};
-        m_axi_wlast <= 1'b1;
-      end else begin
-        m_axi_wstrb <= take_slot[1] ? {{16{take_keep[3]}}, {16{take_keep[2]}}}
-                                    : {{16{take_keep[1]}}, {16{take_keep[0]}}};
-        m_axi_wlast <= take_slot[1];
-      end
+  always_ff @(posedge write_beat_clk) begin
+    write_high <= stage_data;
+    if (stage_op == MREQ_SPILL) begin
+      m_axi_wstrb <= stage_slot[0] ? {{16{1'b1}}, {16{1'b0}}} : {{16{1'b0}}, {16{1'b1}}};
+      m_axi_wlast <= 1'b1;
+    end else begin
+      m_axi_wstrb <= stage_slot[1] ? {{16{stage_keep[3]}}, {16{stage_keep[2]}}}
+                                   : {{16{stage_keep[1]}}, {16{stage_keep[0]}}};
+      m_axi_wlast <= stage_slot[1];
     end
   end
 
   assign m_axi_wdata = {write_high, write_low};
 
   // segment address: OVF_BASE + (slice x 256 + set) x 64
+  // OVF_BASE is written only while the engine is disabled and idle, and each write starts a clear of 256 cycles in
+  // which no request is made (Register map). The list fetch takes it into a register of its own, beside its
+  // address logic, and forms the carry into bit 16 over two further cycles: base_high_next is base_q[63:16] + 1
+  // from the third cycle after a write. The check below holds every request to a base that has stood for 3 cycles
   always_ff @(posedge clk) begin
-    base_high_next <= base[63:16] + 48'd1;
+    base_q <= base;
+    base_carry <= &base_q[39:16];
+    base_middle_next <= base_q[39:16] + 24'd1;
+    base_high_next <= {base_q[63:40] + 24'(base_carry), base_middle_next};
   end
 
-  assign segment_low = {1'b0, base[15:6]} + {1'b0, stage_slice, stage_set};
-  assign segment_address = {segment_low[10] ? base_high_next : base[63:16], segment_low[9:0], 6'd0};
+  assign segment_low = {1'b0, base_q[15:6]} + {1'b0, stage_slice, stage_set};
+  assign segment_address = {segment_low[10] ? base_high_next : base_q[63:16], segment_low[9:0], 6'd0};
 
   // AXI request registers; a new request waits until the previous one has gone
   assign read_load = stage_valid && stage_read && !fatal;
@@ -759,5 +791,22 @@ module rmc_list_fetch (
   assign empty = (queue_empty == 4'hf) && !stage_valid && !m_axi_arvalid
                  && !m_axi_awvalid && !m_axi_wvalid && (ring_empty == 4'hf) && (write_count == 5'd0)
                  && !write_back_lock && !beat_valid && (mrsp_valid == 4'd0);
+
+  // checks wait for a reset, because gate simulation starts every flop at any value
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // a request's address is formed from a base that has stood long enough for both base registers
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on && stage_valid && (stage_read || stage_address_write)) begin
+      assert ((base_q == base) && (base_high_next == base_q[63:16] + 48'd1))
+        else $error("list fetch address from a base that has not settled");
+    end
+  end
 
 endmodule
