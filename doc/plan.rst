@@ -622,9 +622,9 @@ The insertion is estimated as the top's longest branch plus a slice's own tree. 
 
 Measured, the estimate does not hold (runs/nikau_rmc_clock_trials.rst, the top's third build at SS). The path from the north-edge pin to the tree's root in the middle takes about 190 ps with the tree's buffers, whether the builder's clock-net repair or a stem of the flow's own buffers carries it; the builder's H-tree over the whole die adds five levels of 46 to 50 ps; the registers behind clock gates come 107 ps after the ungated ones, since the builder hangs each gate as late as the registers beside it, and the delay cells in front of gates whose enables miss setup add up to 45 ps more. The top's registers reach 387.5 to 648.6 ps after the final stage, and a slice's own tree spans 261.5 to 351.6 ps behind its pin, so the flop spreads of the two levels alone are larger than the 100 ps budget. The tree builder now balances latency, which is possible because every gate of the top takes its enable from registers. At the tree stage of the top of commit cd38d03 the top's registers come within 385.6 to 528.3 ps at SS (skew 142.7 ps) and the slices' flops within 414.1 to 502.1 ps by their views (runs/nikau_rmc_gate_enables.rst), so the insertion is within its cap and the skew is not.
 
-The registers on port paths must lie within 50 ps of the clock's mean at each corner (sign-off's clocks check). On the top's third build 416 of the 1,070 ``clk`` port registers were outside it at SS, on both sides (runs/nikau_rmc_eco.rst): the east staging collars' registers of ``m_axi_rdata`` on the ungated tree up to 160 ps early, and the registers behind six clock gates with deep sub-trees up to about 110 ps late (the DMA output registers, the AXI4 write data and address registers of the list fetch and the posting link's inputs). The ECO delays the early ones (commit 400fa35). The DMA output and AXI4 write data registers have since lost their gates and sit on the ungated tree with a data enable. The address registers and the posting link's inputs still need their gates hung higher in the tree or shallower sub-trees, which the tree stage does not do yet. The AXI4-Lite registers, behind the divider's gate, come about 150 ps after the mean of ``clk``; in scan shift, where they run on ``clk`` and their inputs are budgeted against that mean with a minimum delay of 0, their input paths miss hold (109.4 ps at SS on the third build), and the same branch is the fix.
+The registers on port paths must lie within 50 ps of the clock's mean at each corner (sign-off's clocks check). On the top's third build 416 of the 1,070 ``clk`` port registers were outside it at SS, on both sides (runs/nikau_rmc_eco.rst): the east staging collars' registers of ``m_axi_rdata`` on the ungated tree up to 160 ps early, and the registers behind six clock gates with deep sub-trees up to about 110 ps late (the DMA output registers, the AXI4 write data and address registers of the list fetch and the posting link's inputs). The ECO delays the early ones (commit 400fa35). The DMA output registers have since lost their gate and sit on the ungated tree with a data enable; the AXI4 write data registers lost theirs too and have them back, with enables from the list fetch's request stage registers. The address registers and the posting link's inputs still need their gates hung higher in the tree or shallower sub-trees, which the tree stage does not do yet. The AXI4-Lite registers, behind the divider's gate, come about 150 ps after the mean of ``clk``; in scan shift, where they run on ``clk`` and their inputs are budgeted against that mean with a minimum delay of 0, their input paths miss hold (109.4 ps at SS on the third build), and the same branch is the fix.
 
-A balanced tree clocks each clock gate well ahead of the registers behind it, so a top gate takes its enable from a register or from a few gates behind registers, never from a handshake input or an arbiter's grant. Where a write is decided late, the entry that the next write can take is clocked from a window register in every cycle in which it is free, and a free entry clocked without a write holds nothing. Every valid, occupancy and pointer register sits on the ungated clock with its reset, and only data registers sit behind these gates. A write lands only in a free entry, because the ingress pushes only into room counted after the last edge (a pop in the same cycle adds none), a response queue's ready leaves room for every transfer in flight, and a header result comes only with the merge's credit of the cycle before. Simulation checks each of these in the RTL. Registers at the DMA and AXI4 write data pins are not free between writes, so they take a data enable instead of a gate.
+A balanced tree clocks each clock gate well ahead of the registers behind it, so a top gate takes its enable from a register or from a few gates behind registers, never from a handshake input or an arbiter's grant. Where a write is decided late, the entry that the next write can take is clocked from a window register in every cycle in which it is free, and a free entry clocked without a write holds nothing. Every valid, occupancy and pointer register sits on the ungated clock with its reset, and only data registers sit behind these gates. A write lands only in a free entry, because the ingress pushes only into room counted after the last edge (a pop in the same cycle adds none), a response queue's ready leaves room for every transfer in flight, and a header result comes only with the merge's credit of the cycle before. Simulation checks each of these in the RTL. Registers at the DMA pins are not free between writes, so they take a data enable instead of a gate. The AXI4 write data registers load from the list fetch's request stage a cycle after the grant, so their two gates take enables from the stage registers; the grant's arbitration and its data select end in the stage registers beside the request queues, and the stage to the pins has a cycle of its own.
 
 .. list-table:: Clock gates of the top
    :header-rows: 1
@@ -659,6 +659,9 @@ A balanced tree clocks each clock gate well ahead of the registers behind it, so
    * - ``u_list_fetch.u_read_address_gate``, ``u_list_fetch.u_write_address_gate``
      - ``m_axi_araddr``, ``m_axi_awaddr``, ``m_axi_awlen``
      - request stage registers and ``fatal``
+   * - ``u_list_fetch.u_write_low_gate``, ``u_list_fetch.u_write_beat_gate``
+     - ``m_axi_wdata`` low and high halves, ``m_axi_wstrb``, ``m_axi_wlast``
+     - request stage registers
    * - ``u_list_fetch.g_response``, 4
      - ``mrsp_data``
      - beat registers and the sampled ``mrsp_ready``
