@@ -6,7 +6,7 @@ Nikau-RMC is the NIC's match engine, one hard block ``nikau_rmc`` of 696.3 x 350
 Port timing
 -----------
 
-Every top port is registered next to its pin, except ``scan_out[15:0]``, which the slices' last scan flops drive without a register. Budgets count from the mean clock arrival at the ``clk`` port registers. The clock tree puts the ``lite_clk`` registers on that mean as well, so the ``s_axil_*`` budgets count from the same edge as those of the other ports. Minimum delays are 0 ns, every input is driven as by ``BUFx2_ASAP7_75t_R``, and every output carries 5 fF.
+Every top port is registered next to its pin, ``scan_out[15:0]`` too: a register beside each pin takes a slice's scan output and is the last element of that slice's chain. Budgets count from the mean clock arrival at the ``clk`` port registers. The clock tree puts the ``lite_clk`` registers on that mean as well, so the ``s_axil_*`` budgets count from the same edge as those of the other ports. Minimum delays are 0 ns, every input is driven as by ``BUFx2_ASAP7_75t_R``, and every output carries 5 fF.
 
 .. list-table::
    :header-rows: 1

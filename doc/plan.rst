@@ -398,7 +398,7 @@ The top's dispatch queues have 14 entries and can fill completely. Each link of 
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 4, 4
-     - scan. ``scan_out`` is tied low in RTL and the chains are stitched in layout
+     - scan. ``scan_out[22:16]`` is tied low in RTL and ``scan_out[15:0]`` registers the slices' scan outputs; the chains are stitched in layout
 
 A read is one ``mreq`` transfer, answered by four ``MRSP_DATA`` transfers for slots 0 to 3 in order, the last on slot 3. The beats may have gaps but are never interleaved with another response of the same slice. A spill is one transfer, answered by one ``MRSP_DONE`` after the write response. A write-back is four transfers for slots 0 to 3 in order with the same ``keep``, answered by one ``MRSP_DONE``. After a fatal AXI error the top answers each outstanding and each later request of the slice with one ``MRSP_ERROR`` (last high) and issues no AXI request. A segment that is already streaming to the slice is sent in full first. Read data transferred after the error response reaches no slice, and above 16 trackers it is dropped at the port without a write to the staging RAMs, because its slot may still hold the segment of the read 16 before it while that segment streams. The top serves each slice's requests in order for each type. A slice never sends a request for a segment that has an earlier write outstanding.
 
@@ -606,7 +606,7 @@ The two columns take what the slice array leaves, (568 - 2 x 170 - 12) / 2 = 108
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out`` over the central channel
      - 48 on 9.4 um, M5 and M7
 
-Every top port is registered next to its pin, except ``scan_out[15:0]``, which the slices' last scan flops drive without a register. The north and south groups stand at a pitch of 0.2 um centred on the central channel, so that their buffers and registers sit in the channel's mouth. Centred on the die, 28 um east of the channel, they lay over ``u_slice1`` and ``u_slice3``, and the slices' scan outputs missed their 0.40 ns budget by up to 73.0 ps at the tree stage (runs/nikau_rmc_top_timing.rst). The AXI4-Lite wires cross the north slices on M7. On the west edge the receive, posting and DMA links follow each other from north to south, each bus in bit order, and ``rst_n`` sits between the receive and posting links, about 232 um from the south edge, nearest the AXI4-Lite handshake registers and the divider in the middle of the spine (runs/nikau_rmc_tree_stage.rst).
+Every top port is registered next to its pin. The registers of ``scan_in[15:0]`` and ``scan_out[15:0]`` are the first and last elements of the slices' chains, their scan input on their data input's net, so each slice chain is two flops longer at the top. The north and south groups stand at a pitch of 0.2 um centred on the central channel, so that their buffers and registers sit in the channel's mouth. Centred on the die, 28 um east of the channel, they lay over ``u_slice1`` and ``u_slice3``, and the slices' scan outputs missed their 0.40 ns budget by up to 73.0 ps at the tree stage (runs/nikau_rmc_top_timing.rst). The AXI4-Lite wires cross the north slices on M7. On the west edge the receive, posting and DMA links follow each other from north to south, each bus in bit order, and ``rst_n`` sits between the receive and posting links, about 232 um from the south edge, nearest the AXI4-Lite handshake registers and the divider in the middle of the spine (runs/nikau_rmc_tree_stage.rst).
 
 Layers
 ~~~~~~
@@ -782,4 +782,4 @@ Status
 
 The layouts of both levels were built from the RTL of commit 7bf555e, with one later change for a report line: the top registers the scan inputs of the slices' chains (``slice_scan_in`` in ``rtl/nikau_rmc.sv``), because the 0.40 ns input budget, the wire to the slices and the slice's own input path did not fit in one cycle. Five faults against the specification were then mended in the RTL itself, each with a test of its own in the testbench (tb/README.rst): a register write taken before ``s_axil_aresetn`` was lost, a slice kept fewer segment fetches in flight than it has trackers, a burst to one slice stopped both links, a replayed header was given kind 2 for a posting that never left the cache, and ``MISS_TRACKERS`` above 16 did not elaborate. The present layout is built from that RTL (commit c6b1b5f, runs/rtl_mends_layout.rst).
 
-The next report lines that could call for an RTL change are the top's: its ``scan_out[15:0]`` reach the pins from the slices without a register (the worst path at the top's third placement, -71.2 ps, runs/nikau_rmc_third_pass.rst), and the list fetch's ``beat_slot_read`` drives the ``mrsp_data`` beat mux with a fanout that the tree stage of a trial left at -215.1 ps.
+Two report lines of the top have since called for RTL changes. Its ``scan_out[15:0]`` reached the pins from the slices without a register (the worst path at the top's third placement, -71.2 ps, runs/nikau_rmc_third_pass.rst, and -75.8 ps at the placement of commit 5a98c81): the top now registers them beside the pins. The list fetch's arbitration drove the AXI4 write data registers' enables across the east column (-268.2 ps at the global route of commit cd38d03): those registers now load from the request stage. The list fetch's ``beat_slot_read`` drives the ``mrsp_data`` beat mux with a fanout that the tree stage of a trial left at -215.1 ps.

@@ -8,6 +8,8 @@ from openroad import Design, Tech
 # first element of that chain: the stitch by location (flow/stitch.py) has put them into the level's own chains, so
 # each is taken out of its chain, whose neighbours are joined, and its scan input joins its data input. the chain it
 # leaves is one flop shorter, and the lower level's chain one longer.
+# registers whose output is a scan output port below SCAN_FIRST_BIT, and whose data input comes from a lower level's
+# scan output, become the last element of that chain in the same way.
 out = os.environ["LEVEL_DIR"]
 first = int(os.environ["SCAN_FIRST_BIT"])
 tech = Tech()
@@ -64,6 +66,77 @@ for bit, inst in sorted(heads, key=lambda item: item[0]):
     lines.append(f"head of scan_in[{bit}]: {inst.getName()}, out of the chain between {before.getName()} and {successor}")
 
 
+def sink_port(net):
+    # the output port that a net drives through buffers and inverters, or None
+    for _ in range(8):
+        if net is None:
+            return None
+        ports = [port for port in net.getBTerms() if port.getIoType() == "OUTPUT"]
+        if ports:
+            return ports[0].getName()
+        loads = [pin for pin in net.getITerms() if pin.isInputSignal()
+                 and pin.getInst().getMaster().getName().startswith(("BUF", "INV", "HB"))]
+        if len(loads) != 1:
+            return None
+        net = loads[0].getInst().findITerm("Y").getNet()
+    return None
+
+
+def source_block_pin(net):
+    # the hardened block's output pin that drives a net through buffers and inverters, or None
+    blocks = os.environ["BLACKBOXES"].split()
+    for _ in range(8):
+        if net is None:
+            return None
+        drivers = [pin for pin in net.getITerms() if pin.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        cell = drivers[0].getInst()
+        if cell.getMaster().getName() in blocks:
+            return f"{cell.getName()}/{drivers[0].getMTerm().getName()}"
+        if not cell.getMaster().getName().startswith(("BUF", "INV", "HB")):
+            return None
+        net = cell.findITerm("A").getNet()
+    return None
+
+
+tails = []
+for inst in block.getInsts():
+    if not inst.getMaster().getName().startswith("SDFH"):
+        continue
+    match = re.match(r"^scan_out\[(\d+)\]$", sink_port(inst.findITerm("QN").getNet()) or "")
+    if match and int(match.group(1)) < first:
+        source = source_block_pin(inst.findITerm("D").getNet())
+        if source is None or not re.search(r"/scan_out\[\d+\]$", source):
+            raise SystemExit(f"scan_heads: {inst.getName()} drives scan_out[{match.group(1)}] but its data comes from "
+                             f"{source}, not a block's scan output")
+        tails.append((int(match.group(1)), inst, source))
+
+for bit, inst, source in sorted(tails, key=lambda item: item[0]):
+    scan_in = inst.findITerm("SI")
+    before = scan_in.getNet()
+    after = inst.findITerm("QN").getNet()
+    if before is None or after is None:
+        raise SystemExit(f"scan_heads: {inst.getName()} is in no chain")
+    # the next element of the level's chain: one scan input, or the chain's own scan output port (a bit from first up)
+    nexts = [pin for pin in after.getITerms() if pin.getMTerm().getName() == "SI"
+             and pin.getInst().getMaster().getName().startswith("SDFH")]
+    ports = [port for port in after.getBTerms()
+             if re.match(r"^scan_out\[(\d+)\]$", port.getName()) and int(port.getName()[9:-1]) >= first]
+    if len(nexts) + len(ports) != 1:
+        raise SystemExit(f"scan_heads: {inst.getName()} drives {len(nexts)} scan inputs and {len(ports)} chain ends")
+    if nexts:
+        nexts[0].connect(before)
+        successor = nexts[0].getInst().getName()
+    else:
+        ports[0].disconnect()
+        ports[0].connect(before)
+        successor = ports[0].getName()
+    scan_in.connect(inst.findITerm("D").getNet())
+    lines.append(f"tail of scan_out[{bit}]: {inst.getName()} after {source}, out of the chain between "
+                 f"{before.getName()} and {successor}")
+
+
 # each head register goes next to its port, as every port's register does: the buffers that global placement put on
 # the way from the port's buffer to the register are removed, and the register is moved to the core's edge beside the
 # pin; detailed placement legalizes it and buffers the register's output to the slice
@@ -114,6 +187,54 @@ for bit, inst in sorted(heads, key=lambda item: item[0]):
     inst.setLocation(x, y)
     inst.setPlacementStatus("PLACED")
     lines.append(f"head of scan_in[{bit}]: {inst.getName()} moved {moved:.1f} um to its pin, buffers removed: {removed}")
+
+def strip_output_buffers(inst):
+    # walk on from the register's output over single-load buffers that the placer added, keeping the port's own
+    # buffer, whose output net holds the port
+    removed = 0
+    while True:
+        net = inst.findITerm("QN").getNet()
+        loads = [pin for pin in net.getITerms() if pin.isInputSignal()]
+        if net.getBTerms() or len(loads) != 1:
+            return removed
+        buffer = loads[0].getInst()
+        if not buffer.getMaster().getName().startswith("BUF"):
+            return removed
+        downstream = buffer.findITerm("Y").getNet()
+        if downstream is None or downstream.getBTerms():
+            return removed
+        moved = [pin for pin in downstream.getITerms() if pin.isInputSignal()]
+        odb.dbInst_destroy(buffer)
+        for pin in moved:
+            pin.connect(net)
+        odb.dbNet_destroy(downstream)
+        removed += 1
+
+
+def out_port_of(bit):
+    port = block.findBTerm(f"scan_out[{bit}]")
+    if port is None or not port.getBPins():
+        raise SystemExit(f"scan_heads: port scan_out[{bit}] has no pin")
+    return port
+
+
+for bit, inst, _ in sorted(tails, key=lambda item: item[0]):
+    removed = strip_output_buffers(inst)
+    pin = out_port_of(bit).getBPins()[0].getBBox()
+    master = inst.getMaster()
+    x = (pin.xMin() + pin.xMax()) // 2 - master.getWidth() // 2
+    y = (pin.yMin() + pin.yMax()) // 2 - master.getHeight() // 2
+    x = min(max(x, core.xMin()), core.xMax() - master.getWidth())
+    y = min(max(y, core.yMin()), core.yMax() - master.getHeight())
+    box = inst.getBBox()
+    moved = (abs(box.xMin() - x) + abs(box.yMin() - y)) / dbu
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("PLACED")
+    lines.append(f"tail of scan_out[{bit}]: {inst.getName()} moved {moved:.1f} um to its pin, buffers removed: {removed}")
+
+found_tails = sorted(bit for bit, _, _ in tails)
+if found_tails != (sorted(range(first)) if first else []):
+    raise SystemExit(f"scan_heads: tail registers on scan_out bits {found_tails}, expected {sorted(range(first))}")
 
 expected = sorted(range(first)) if first else []
 found = sorted(bit for bit, _ in heads)

@@ -167,6 +167,8 @@ module nikau_rmc (
   logic                   bist_compare;
   logic [23:0]            bist_fail;
   logic [15:0]            slice_scan_in;
+  logic [15:0]            slice_scan_out;
+  logic [15:0]            scan_out_pin;
   logic [1:0]             rob_fail;
   logic [1:0]             staging_fail;
 
@@ -180,6 +182,13 @@ module nikau_rmc (
   // layout makes each register the first element of its slice chain (scan input and data input on one net)
   always_ff @(posedge clk) begin
     slice_scan_in <= scan_in[15:0];
+  end
+
+  // and their scan outputs, registered next to the pins on the way out: from a slice's pin straight to the port, the
+  // wire along the channel to the south edge left no time in the output budget of the functional mode. layout makes
+  // each register the last element of its slice chain (scan input and data input on one net)
+  always_ff @(posedge clk) begin
+    scan_out_pin <= slice_scan_out;
   end
 
   rmc_clock_divider u_clock_divider (
@@ -430,7 +439,7 @@ module nikau_rmc (
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(slice_scan_in[0+:4]),
-    .scan_out(scan_out[0+:4]),
+    .scan_out(slice_scan_out[0+:4]),
     .req_valid(req_valid[0]),
     .req_ready(req_ready[0]),
     .req_op(req_op[0]),
@@ -479,7 +488,7 @@ module nikau_rmc (
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(slice_scan_in[4+:4]),
-    .scan_out(scan_out[4+:4]),
+    .scan_out(slice_scan_out[4+:4]),
     .req_valid(req_valid[1]),
     .req_ready(req_ready[1]),
     .req_op(req_op[1]),
@@ -528,7 +537,7 @@ module nikau_rmc (
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(slice_scan_in[8+:4]),
-    .scan_out(scan_out[8+:4]),
+    .scan_out(slice_scan_out[8+:4]),
     .req_valid(req_valid[2]),
     .req_ready(req_ready[2]),
     .req_op(req_op[2]),
@@ -577,7 +586,7 @@ module nikau_rmc (
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(slice_scan_in[12+:4]),
-    .scan_out(scan_out[12+:4]),
+    .scan_out(slice_scan_out[12+:4]),
     .req_valid(req_valid[3]),
     .req_ready(req_ready[3]),
     .req_op(req_op[3]),
@@ -620,6 +629,6 @@ module nikau_rmc (
     .stat_post_done(stat_post_done[3])
   );
 
-  assign scan_out[22:16] = 7'd0;
+  assign scan_out = {7'd0, scan_out_pin};
 
 endmodule

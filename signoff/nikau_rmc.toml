@@ -47,7 +47,7 @@ model = ["macros/fakeram7_64x256.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched by location after global placement, and the RTL ties scan_out low"
+reason = "the chains are stitched by location after global placement; the RTL ties scan_out[22:16] low and registers the slices' scan outputs onto scan_out[15:0]"
 
 # outputs that the design drives as constants: fixed burst shape, aligned addresses, responses that are OKAY or
 # SLVERR, and the record's zero field

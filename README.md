@@ -96,7 +96,7 @@ Other targets:
 - The slice's routed result does not repeat from one machine to the next at a fixed thread count: its rebuild on a new machine gave the earlier rebuild's placement and tree figures exactly, but +26.1 ps after the global route where the earlier one read +14.8 ps, and -2.9 ps after its ECO rounds where the earlier one read +4.6 ps (runs/rmc_slice_eco.rst). The cause was not traced.
 - Corners loaded together. With the slow and fast corners in one OpenSTA session, `lite_clk` takes its latency up to the divider's gate from the other corner, 123 ps off at the top's tree stage (`rst_n` into `s_axil_rvalid` -129.7 ps with both corners, -7.6 ps with the slow corner alone). The tree stage's setup repair and the global route now time the slow corner alone (commit d1d57f1). The tree stage's hold repair, the ECO's setup repair and the final report still load corners together, so the last layout's -65 ps into the AXI4-Lite handshake registers and its hold of -117.8 ps are such readings (runs/nikau_rmc_top_timing.rst).
 - Top clock skew and setup at the tree stage. With latency balancing and every gate's enable from registers, 17,248 of the top's 17,641 clock pins lie within 50 ps of the mean at SS (352 early, 41 late) on the top of commit cd38d03, against 7,504 of 16,333 registers on the last trial without balancing. Its hold repair still puts in 8,168 buffers. Of the hold misses at the fast corner alone before the repair, 3,632 are scan inputs, whose chain neighbours are clocked apart because the chains are stitched by location before the tree, and 736 are data pins. After the repair the functional mode reads -149.4 ps with both corners loaded (-120.0 ps at the slow corner alone) against -124.9 ps before it. The worst path at its global route is the list fetch's arbitration from `m_axi_awvalid` into the AXI4 write data registers' data enables (-268.2 ps) (runs/nikau_rmc_gate_enables.rst).
-- The slices' `scan_out` pins reach the top's `scan_out[15:0]` without a register, and the chains are stitched by location without lockup latches.
+- The chains are stitched by location without lockup latches.
 - Both levels are far above the planned cell counts: the slice has 46,967 cells at the smallest tracker count (8), against 24,000 planned, and the top 47,222, with the dispatch queues of 14 that the throughput needs, against a ceiling of 32,000.
 - So that no clock gate of the top takes its enable from late logic, the tail entries of the dispatch and result queues, the result merge's header entries and the ingress's held entries are clocked in every cycle in which they are free, and the DMA and AXI4 write data registers have data enables on the ungated clock. The power that this costs has not been measured. The result queues' window holds because the slice's response link registers its ready once and its valid once, and no assertion checks it in simulation.
 - LVS traces the top's nets to the slices' pins and not inside `rmc_slice`, so a top wire laid over slice nets that reach no slice port goes unreported (runs/signoff.rst).
