@@ -17,7 +17,10 @@ unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 ram_delay_cells $::env(RAM_DELAY_CELL) $::env(RAM_DELAY_PS) [ram_setup_slack] $reports/cts_ram_delay.txt
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -skip_last_gasp
+# the repair leaves paths within HOLD_SETUP_MARGIN_PS of setup alone: on the top of commit 5a98c81 it put a 127 ps
+# delay cell on a link pin register's output, shared by a short path and the dispatch window logic, which then missed
+# setup by 109 ps at the global route; such misses go to the global route's and the ECO's repairs on routed wires
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_MARGIN_PS) -skip_last_gasp
 set_dont_use $::env(DONT_USE_CELLS)
 
 repair_design

@@ -32,7 +32,7 @@ nikau_rmc_SETTINGS := \
 # clock tree and hold; the rams look for a tree net as far as 200 um, since the tree has none within 120 um of the
 # east staging rams that is not behind a clock gate
 nikau_rmc_SETTINGS += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=50 CTS_BUFFER_DISTANCE=80 \
-  RAM_CLOCK_EARLY_PS=12 RAM_CLOCK_REACH_UM=200 HOLD_MARGIN_PS=5
+  RAM_CLOCK_EARLY_PS=12 RAM_CLOCK_REACH_UM=200 HOLD_MARGIN_PS=5 HOLD_SETUP_MARGIN_PS=100
 
 # the slices' clock pins are left out of the tree builder, which gave them and the clock gates a macro tree of their own
 # and padded the registers behind it to the slices' insertion; a trunk down the central channel and along the spine

@@ -38,6 +38,7 @@ export ECO_SLEW_LIMIT_PS := 290
 # before wrote. a margin of 10 ps took 3,566 hold buffers at the fast corner in the functional mode alone, nearly all
 # on scan inputs that sign-off passes with a few ps to spare
 export ECO_HOLD_MARGIN_PS := 3
+export HOLD_SETUP_MARGIN_PS ?= 0
 # functional setup slack at the slow corner under which an endpoint's shift-mode hold is not repaired: a hold buffer
 # sized at the fast corner takes about twice its delay at the slow one
 export ECO_SHIFT_SETUP_GUARD_PS := 250
