@@ -66,12 +66,18 @@ for bit, inst in sorted(heads, key=lambda item: item[0]):
     lines.append(f"head of scan_in[{bit}]: {inst.getName()}, out of the chain between {before.getName()} and {successor}")
 
 
+def chain_end(port):
+    # a scan output port of the level's own chains, which the stitch joins to the last flop of a chain
+    match = re.match(r"^scan_out\[(\d+)\]$", port.getName())
+    return match is not None and int(match.group(1)) >= first
+
+
 def sink_port(net):
-    # the output port that a net drives through buffers and inverters, or None
+    # the output port that a net drives through buffers and inverters, or None; a chain's own end is not one
     for _ in range(8):
         if net is None:
             return None
-        ports = [port for port in net.getBTerms() if port.getIoType() == "OUTPUT"]
+        ports = [port for port in net.getBTerms() if port.getIoType() == "OUTPUT" and not chain_end(port)]
         if ports:
             return ports[0].getName()
         loads = [pin for pin in net.getITerms() if pin.isInputSignal()
@@ -121,8 +127,7 @@ for bit, inst, source in sorted(tails, key=lambda item: item[0]):
     # the next element of the level's chain: one scan input, or the chain's own scan output port (a bit from first up)
     nexts = [pin for pin in after.getITerms() if pin.getMTerm().getName() == "SI"
              and pin.getInst().getMaster().getName().startswith("SDFH")]
-    ports = [port for port in after.getBTerms()
-             if re.match(r"^scan_out\[(\d+)\]$", port.getName()) and int(port.getName()[9:-1]) >= first]
+    ports = [port for port in after.getBTerms() if chain_end(port)]
     if len(nexts) + len(ports) != 1:
         raise SystemExit(f"scan_heads: {inst.getName()} drives {len(nexts)} scan inputs and {len(ports)} chain ends")
     if nexts:

@@ -108,12 +108,18 @@ module rmc_ingress (
     .gated_clk(post_clk)
   );
 
+  // the slice of each link's operation is selected from the link's data on its way into the pin registers, and
+  // registered with it: selected behind the pin registers, the key's fold began each path into the dispatch windows
+  // and the entry gates' enables, which missed setup by up to 125 ps at the top's global route (commit 5a98c81). the
+  // fold takes ten bits for each select bit, within the 0.60 ns that the links' input budget leaves
   always_ff @(posedge rx_clk) begin
     header_pin_data <= rx_data;
+    header_pin_slice <= slice_select(rx_data[KEY_BITS-1:0]);
   end
 
   always_ff @(posedge post_clk) begin
     posting_pin_data <= post_data;
+    posting_pin_slice <= slice_select(post_data[KEY_BITS-1:0]);
   end
 
   // a transfer is valid with the ready that was driven in the same cycle
@@ -121,8 +127,6 @@ module rmc_ingress (
   assign posting_arrived = post_valid_pin && post_ready_sampled;
   assign header_pin_valid = header_arrived || header_waiting;
   assign posting_pin_valid = posting_arrived || posting_waiting;
-  assign header_pin_slice = slice_select(header_pin_data[KEY_BITS-1:0]);
-  assign posting_pin_slice = slice_select(posting_pin_data[KEY_BITS-1:0]);
   assign posting_accepted = posting_arrived;
 
   // entries and heads
