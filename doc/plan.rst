@@ -282,7 +282,7 @@ A transfer is every cycle in which valid is high at the receiver's input registe
      - slice skid buffer, 4 entries
      - ready only while the buffer is empty
 
-The top's dispatch queues have 14 entries and can fill completely. Each link of the ingress has its pin register and one held entry. An operation enters its slice's dispatch queue when the queue has room for it after the last edge and no older operation for the same slice waits on the other link, so the operations of one slice enter in arrival order, a posting ahead of a header of the same cycle. An operation that cannot enter waits in the held entry, and its link's ready is low from the next edge. Ready is high only while the link holds no operation after the edge, because one more transfer can arrive after it falls, and that transfer waits in the pin register. Operations for other slices go on meanwhile on the other link.
+The top's dispatch queues have 14 entries and can fill completely. Each link of the ingress has its pin register and one held entry. The slice select is computed from the link's data on its way into the pin register and registered beside it, so that the paths into the dispatch windows start from a register rather than from the fold. An operation enters its slice's dispatch queue when the queue has room for it after the last edge and no older operation for the same slice waits on the other link, so the operations of one slice enter in arrival order, a posting ahead of a header of the same cycle. An operation that cannot enter waits in the held entry, and its link's ready is low from the next edge. Ready is high only while the link holds no operation after the edge, because one more transfer can arrive after it falls, and that transfer waits in the pin register. Operations for other slices go on meanwhile on the other link.
 
 .. list-table::
    :header-rows: 1
