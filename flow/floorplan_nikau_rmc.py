@@ -115,7 +115,9 @@ def place(design, block, core):
     # at the mouth of the spine its paths ran 540 um to the AXI4-Lite handshake registers
     west_pins = pick(ports, ["rx_", "rst_n", "post_", "dma_"])
     edge(design, west_pins, "west", core[1] + 2, core[3] - 2, die, ["M4", "M6"])
-    east_pins = pick(ports, ["m_axi_aw", "m_axi_w", "m_axi_b", "m_axi_ar", "m_axi_r"])
+    # m_axi_rready beside m_axi_bready: with at most 16 trackers both are high outside a core reset, synthesis makes
+    # them one register, and from between the two groups its wire missed the output budget by 74.3 ps at placement
+    east_pins = pick(ports, ["m_axi_aw", "m_axi_w", "m_axi_b", "m_axi_rready", "m_axi_ar", "m_axi_r"])
     edge(design, east_pins, "east", core[1] + 2, core[3] - 2, die, ["M4", "M6"])
     # north and south pins close together over the central channel, where their buffers and registers can stand:
     # centred on the die they sat over u_slice1 and u_slice3, and the output buffer of scan_out[11] drove 209 ps of
