@@ -193,27 +193,37 @@ for bit, inst in sorted(heads, key=lambda item: item[0]):
     inst.setPlacementStatus("PLACED")
     lines.append(f"head of scan_in[{bit}]: {inst.getName()} moved {moved:.1f} um to its pin, buffers removed: {removed}")
 
-def strip_output_buffers(inst):
-    # walk on from the register's output over single-load buffers that the placer added, keeping the port's own
-    # buffer, whose output net holds the port
+def gather_output_path(inst, x, y):
+    # walk on from the register's output to its port: single-load buffers that the placer added are removed, and the
+    # inverters and the port's own buffer (whose output net holds the port) are moved beside the pin with the
+    # register, since an inverter left where global placement put the register took the path back across the die
     removed = 0
-    while True:
-        net = inst.findITerm("QN").getNet()
+    moved = 0
+    net = inst.findITerm("QN").getNet()
+    for _ in range(16):
         loads = [pin for pin in net.getITerms() if pin.isInputSignal()]
         if net.getBTerms() or len(loads) != 1:
-            return removed
-        buffer = loads[0].getInst()
-        if not buffer.getMaster().getName().startswith("BUF"):
-            return removed
-        downstream = buffer.findITerm("Y").getNet()
-        if downstream is None or downstream.getBTerms():
-            return removed
-        moved = [pin for pin in downstream.getITerms() if pin.isInputSignal()]
-        odb.dbInst_destroy(buffer)
-        for pin in moved:
-            pin.connect(net)
-        odb.dbNet_destroy(downstream)
-        removed += 1
+            break
+        cell = loads[0].getInst()
+        name = cell.getMaster().getName()
+        if not name.startswith(("BUF", "INV")):
+            break
+        downstream = cell.findITerm("Y").getNet()
+        if downstream is None:
+            break
+        if name.startswith("BUF") and not downstream.getBTerms():
+            following = [pin for pin in downstream.getITerms() if pin.isInputSignal()]
+            odb.dbInst_destroy(cell)
+            for pin in following:
+                pin.connect(net)
+            odb.dbNet_destroy(downstream)
+            removed += 1
+            continue
+        cell.setLocation(x, y)
+        cell.setPlacementStatus("PLACED")
+        moved += 1
+        net = downstream
+    return removed, moved
 
 
 def out_port_of(bit):
@@ -224,7 +234,6 @@ def out_port_of(bit):
 
 
 for bit, inst, _ in sorted(tails, key=lambda item: item[0]):
-    removed = strip_output_buffers(inst)
     pin = out_port_of(bit).getBPins()[0].getBBox()
     master = inst.getMaster()
     x = (pin.xMin() + pin.xMax()) // 2 - master.getWidth() // 2
@@ -235,7 +244,9 @@ for bit, inst, _ in sorted(tails, key=lambda item: item[0]):
     moved = (abs(box.xMin() - x) + abs(box.yMin() - y)) / dbu
     inst.setLocation(x, y)
     inst.setPlacementStatus("PLACED")
-    lines.append(f"tail of scan_out[{bit}]: {inst.getName()} moved {moved:.1f} um to its pin, buffers removed: {removed}")
+    removed, beside = gather_output_path(inst, x, y)
+    lines.append(f"tail of scan_out[{bit}]: {inst.getName()} moved {moved:.1f} um to its pin, buffers removed: {removed}, "
+                 f"cells moved beside it: {beside}")
 
 found_tails = sorted(bit for bit, _, _ in tails)
 if found_tails != (sorted(range(first)) if first else []):
