@@ -146,6 +146,14 @@ rmc_slice  final      46,967   +12.1       0.0          +2.1    0         0     
 nikau_rmc  placement  47,276   -113.2      -45,993.5    n/m     n/m       n/m    126,751 um2, 53%  nikau_rmc_gate_enables.rst
 nikau_rmc  tree       47,276   -225.6      -60,059.7    +2.5    n/m       n/m    128,272 um2, 53%  nikau_rmc_gate_enables.rst
 nikau_rmc  route      47,276   -268.2      -95,892.1    n/m     0         n/m    n/m               nikau_rmc_gate_enables.rst
+nikau_rmc  placement  46,950   -75.8       -118.8       n/m     n/m       n/m    126,647 um2, 53%  nikau_rmc_path_mends.rst
+nikau_rmc  tree       46,950   -228.1      -159,734.3   -13.9   n/m       n/m    128,220 um2, 53%  nikau_rmc_path_mends.rst
+nikau_rmc  route      46,950   -246.4      -356,560.4   n/m     0         0      n/m               nikau_rmc_path_mends.rst
+nikau_rmc  final      46,950   -162.8      -1,858.9     -46.5   0         n/m    128,373 um2, 53%  nikau_rmc_path_mends.rst
+nikau_rmc  placement  47,059   -74.3       -265.5       n/m     n/m       n/m    126,633 um2, 53%  nikau_rmc_path_mends.rst
+nikau_rmc  tree       47,059   -196.3      -18,502.6    -47.3   n/m       n/m    128,178 um2, 53%  nikau_rmc_path_mends.rst
+nikau_rmc  route      47,059   -160.2      -27,508.5    n/m     0         0      n/m               nikau_rmc_path_mends.rst
+nikau_rmc  final      47,059   -128.0      -3,783.5     -49.8   0         n/m    128,338 um2, 53%  nikau_rmc_path_mends.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the
@@ -245,6 +253,16 @@ its estimates. The tree row's setup is the slow corner alone and its hold the fa
 its own; the route stage no longer reports hold. The next three are the same flow on the RTL of commit a651ac1, with
 the divider and posting counter mends, its tree row the flow's summary after hold repair.
 
-The last two rows are the slice's slew stage on that layout's ECO database (commit 1802931): the route of every net
-after it and its final stage after the threshold step, from the flow's three-corner report. That slice is signed off
-(runs/signoff.rst).
+The two slice rows after those are the slice's slew stage on that layout's ECO database (commit 1802931): the route
+of every net after it and its final stage after the threshold step, from the flow's three-corner report. That slice is
+signed off (runs/signoff.rst).
+
+The three top rows after them are the top of commit cd38d03 on the signed-off slice's final views with a balanced tree
+(nikau_rmc_gate_enables.rst): placement, the tree stage's summary after hold repair and the global route on its own
+parasitics.
+
+The last eight rows are two tops on the same views (nikau_rmc_path_mends.rst), run A of commit 5a98c81 and run B of
+commit c8330eb, four rows each: placement, the tree stage's summary after hold repair (flow mode, both corners), the
+global route on its own parasitics with no repair, and the final stage after detailed routing, one ECO round and the
+threshold step, from the flow's report in the functional mode with both corners. Their route rows' DRC column is the
+detailed router's count; both were routed past the 30 ps gate by hand.
