@@ -101,7 +101,7 @@ Other targets:
 - So that no clock gate of the top takes its enable from late logic, the tail entries of the dispatch and result queues, the result merge's header entries and the ingress's held entries are clocked in every cycle in which they are free, and the DMA and AXI4 write data registers have data enables on the ungated clock. The power that this costs has not been measured. The result queues' window holds because the slice's response link registers its ready once and its valid once, and no assertion checks it in simulation.
 - LVS traces the top's nets to the slices' pins and not inside `rmc_slice`, so a top wire laid over slice nets that reach no slice port goes unreported (runs/signoff.rst).
 - Memory: the top's whole `signoff run` grows to about 19 GB, an ECO route of the top to 14 GB, and one tile of sign-off's router checker to about 11 GB. Beside such a run, give other jobs the out-of-memory killer's first choice (`/proc/PID/oom_score_adj` 1000).
-- Sign-off's `rtl` check at the top reports as different the registers that only register a slice output, so it does not give the hardened slices' outputs the same free value on both sides; its row in `signoff/pending` starts with `tool:`. The top's final netlist is proved equal to its synthesized netlist by sign-off's `equiv`, and `scripts/rtl_equiv.sh` compares the synthesized netlist with the RTL, the slices black boxes on both sides.
+- Sign-off's `rtl` check at the top had reported as different the registers that only register a slice output, on every top judged up to the global-route database of commit cd38d03, and stood in `signoff/pending` with a `tool:` row. On the final database of run B (commit c8330eb, runs/nikau_rmc_path_mends.rst) it passes, 7 of 7 items, with the note that 8 of 56,973 compare points rest on 20,000 random cycles rather than a proof (`u_result_merge.g_record[*].value` bits); the row is removed. Why the same check of signoff 1.6d failed on the earlier database has not been traced. `scripts/rtl_equiv.sh` still compares the synthesized netlist with the RTL, the slices black boxes on both sides.
 - OpenROAD's setup repair ends on signal 11 in `GlobalRouter::addDirtyNet`, called from `dbInst::swapMaster`, in a later ECO round of the slice: three times at a threshold swap and once, with threshold swaps skipped, at a size move (the third round of the rebuild on a new machine). A later round that finds setup met leaves setup to the hold sessions, and what the last round leaves goes to a threshold step that changes no footprint and routes nothing again (`flow/eco_vt.tcl`, commit 2fd7498). A path that a faster flavour cannot close would need a round that the crash stops.
 - With host memory answering writes as slowly as reads (1,500 cycles), three or four slices each fetching eight segments deadlock, on the RTL before and after the mends (a directed run outside the testbench): the list fetch's write count stays at its cap of 15 writes, every busy slice's segment buffer waits to send its write-back, and the write responses wait behind read data that the slices do not take. The committed testbench answers writes sooner and does not reach it. It is not mended. The cap is shared by the four slices, and a slice can want a write-back from each of its trackers, so above 16 trackers one or two busy slices reach it. No run at 17 to 24 trackers answers writes slowly.
 - The list fetch releases a write's place under its cap when `MRSP_DONE` is sent to the slice, not at the write response. The places are released in write order, and `MRSP_DONE` waits while segment data for its slice streams or waits in the slice's input. A write whose response has arrived therefore keeps its place, and holds the places of later writes, while its slice does not take segment data, which the deadlock above needs. Releasing the place at the write response, with `MRSP_DONE` sent apart from staged data, is open.
