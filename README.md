@@ -8,7 +8,7 @@ The picture is the routed top of its fifth build (runs/nikau_rmc_fifth_build.rst
 
 ## Status
 
-The design is **not signed off**. Five faults against the specification were mended in the RTL, and both levels were laid out again from the result (commit c6b1b5f, runs/rtl_mends_layout.rst). The slice `rmc_slice` of that RTL is **signed off**: after its ECO, its input port buffers and a slew stage that split one clock leaf and three long nets, its whole `signoff run` ends SIGNOFF PASS with 27 checks passed, setup +12.1 ps at SS and hold +2.1 ps (runs/rtl_mends_layout.rst, runs/signoff.rst). The top `nikau_rmc` of that RTL was routed clean as a trial on the slice's tree-stage views and given one ECO round on the slice's final views. Its whole `signoff run` ends SIGNOFF FAIL with 20 checks passed (LVS's and DRC's own items, routing, IR drop at 1.546%, equivalence and the 24 gate-level runs among them): setup -77.1 ps at `scan_out[11]` and -59.1 ps at the posting counter, hold -21.6 ps at FF, port register skew 70.0 ps, clock pin slew 87.7 ps and 60 to 77 pins over the slew limit are open, and the GDS, LEF and levels items fail because the trial was made on the slice's earlier views (runs/signoff.rst). The north and south pins now sit over the central channel, the tree stage times setup on the slow corner alone, and the RTL of commit a651ac1 opens the divider's gate on the registered phase and registers the posting pulse; that top reaches -127.5 ps at the global route, against -225.5 ps before, and has not been routed (runs/nikau_rmc_top_timing.rst). The top's RTL has changed since (commits 98e25ab to c4ff165). Dispatch queues of 14 entries meet the throughput goal, and every clock gate of the top takes its enable from registers or has given way to a data enable, so that the tree builder can balance latency. On the top of commit cd38d03 (47,276 cells) the tree puts the top's registers within 385.6 to 528.3 ps at SS (skew 142.7 ps), the hold repair converges and `rst_n` no longer limits setup, but the global route reads -268.2 ps, led by the list fetch's arbitration into the AXI4 write data registers (runs/nikau_rmc_gate_enables.rst). No top of the present RTL has been routed or judged by `signoff run`. Earlier slices were signed off on machines since replaced, the last at commit 5c13469 on the RTL before the mends. On the earlier RTL the last top judged by `signoff run` was its third build (runs/signoff.rst).
+The design is **not signed off**. Five faults against the specification were mended in the RTL, and both levels were laid out again from the result (commit c6b1b5f, runs/rtl_mends_layout.rst). The slice `rmc_slice` of that RTL is **signed off**: after its ECO, its input port buffers and a slew stage that split one clock leaf and three long nets, its whole `signoff run` ends SIGNOFF PASS with 27 checks passed, setup +12.1 ps at SS and hold +2.1 ps (runs/rtl_mends_layout.rst, runs/signoff.rst). The top `nikau_rmc` of that RTL was routed clean as a trial on the slice's tree-stage views and given one ECO round on the slice's final views. Its whole `signoff run` ends SIGNOFF FAIL with 20 checks passed (LVS's and DRC's own items, routing, IR drop at 1.546%, equivalence and the 24 gate-level runs among them): setup -77.1 ps at `scan_out[11]` and -59.1 ps at the posting counter, hold -21.6 ps at FF, port register skew 70.0 ps, clock pin slew 87.7 ps and 60 to 77 pins over the slew limit are open, and the GDS, LEF and levels items fail because the trial was made on the slice's earlier views (runs/signoff.rst). The north and south pins now sit over the central channel, the tree stage times setup on the slow corner alone, and the RTL of commit a651ac1 opens the divider's gate on the registered phase and registers the posting pulse; that top reaches -127.5 ps at the global route, against -225.5 ps before, and has not been routed (runs/nikau_rmc_top_timing.rst). The top's RTL has changed since (commits 98e25ab to c4ff165). Dispatch queues of 14 entries meet the throughput goal, and every clock gate of the top takes its enable from registers or has given way to a data enable, so that the tree builder can balance latency. On the top of commit cd38d03 (47,276 cells) the tree puts the top's registers within 385.6 to 528.3 ps at SS (skew 142.7 ps), the hold repair converges and `rst_n` no longer limits setup, but the global route reads -268.2 ps, led by the list fetch's arbitration into the AXI4 write data registers (runs/nikau_rmc_gate_enables.rst). Four RTL and layout mends followed (commits 5a98c81 to c8330eb): the AXI4 write data registers load from the list fetch's request stage, the overflow base is taken into the list fetch over two cycles, the slices' scan outputs are registered beside the pins, and the ingress registers each link's slice select beside its pin register. The top of commit c8330eb (run B, 47,059 cells) was routed clean past the global route's 30 ps gate by hand and given one ECO round; the flow's final report reads setup -128.0 ps at SS (TNS -3,783.5 ps) and hold -49.8 ps at FF (runs/nikau_rmc_path_mends.rst). What is left: `rst_n` from its west pin into the AXI4 handshake registers on the east edge, which the tree clocks 106 ps before the mean from which the port budget counts; `dma_ready` into the DMA output registers' data enable (-45.3 ps); and hold from `m_axi_rdata` into the east staging collar's observation registers, which the tree clocks late. The sign-off run on run B is recorded in runs/signoff.rst, with the checks that had reported by the session's end. Earlier slices were signed off on machines since replaced, the last at commit 5c13469 on the RTL before the mends. On the earlier RTL the last top judged by `signoff run` was its third build (runs/signoff.rst).
 
 The top's misses, by class, on that build and on the two builds after it (runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst):
 
@@ -33,24 +33,24 @@ The layouts of this README's current figures are built from the RTL of commit c6
 | Headers per 1,000 cycles | 1,000 | 1,000: each of the nine windows accepts 10,000 headers in 10,000 cycles, the bursts with keys uniform over every slice and set included | bench `+test=workload +seed=1`, RTL, commit cd38d03 |
 | BIST of 24 RAMs | at most 40,000 cycles | 5,139 cycles | bench `+test=bist`, RTL, whole slice run |
 | Slice setup slack, SS | not negative | +12.1 ps, hold +2.1 ps, SIGNOFF PASS (commit c6b1b5f with the slew stage of commit 1802931) | sign-off's sixth run on that layout, runs/signoff.rst |
-| Top setup slack, SS | not negative | trial top of commit c6b1b5f after its ECO: sign-off -77.1 ps, hold -21.6 ps at FF (missed); top of commit a651ac1 at its global route: -127.5 ps; top of commit cd38d03 at its global route: -268.2 ps (missed) | runs/signoff.rst, runs/nikau_rmc_top_timing.rst, runs/nikau_rmc_gate_enables.rst |
+| Top setup slack, SS | not negative | run B, top of commit c8330eb after one ECO round: sign-off -129.0 ps at SS (153 endpoints), hold -48.8 ps at FF (missed); trial top of commit c6b1b5f after its ECO: sign-off -77.1 ps, hold -21.6 ps at FF (missed) | runs/signoff.rst, runs/nikau_rmc_path_mends.rst |
 | Slice routing | no violation | second and third passes clean in 8 and 7 detailed-route iterations; sign-off's routing, DRC and LVS pass | runs/rmc_slice_second_pass.rst, runs/signoff.rst |
 | Top routing | no violation | every build clean after detailed routing and after its ECO route; sign-off's routing check passes on the third build (0 rule violations, no open or short) | runs/nikau_rmc_third_pass.rst, runs/signoff.rst |
 | Slice cells | planned 24,000, ceiling 48,000 | 46,967 (2.0 times the plan) | synthesis at commit c6b1b5f, runs/rtl_mends_layout.rst |
-| Top cells | planned 16,000, ceiling 32,000 | 47,222 (missed: over the ceiling); 49,414 with 24 trackers at commit 6bf6c9b | synthesis at commit c4ff165, `MISS_TRACKERS` 8 (47,276 at commit cd38d03, the RTL of the last layout runs) |
-| SLVT share | at most 25% | slice 13.5% of 54,477 cells (commit c6b1b5f after its slew stage), top 9.3% of 64,604 (trial top of commit c6b1b5f) | `flow/vt_mix.py` at the final stage |
+| Top cells | planned 16,000, ceiling 32,000 | 47,059 (missed: over the ceiling); 49,414 with 24 trackers at commit 6bf6c9b | synthesis at commit c8330eb, `MISS_TRACKERS` 8, the RTL of run B |
+| SLVT share | at most 25% | slice 13.5% of 54,477 cells (commit c6b1b5f after its slew stage), top 9.3% of 65,288 (run B, commit c8330eb) | `flow/vt_mix.py` at the final stage |
 | Utilization | slice 54%, top 52% at the start | slice 54%, placed 56%, final 59% (rebuilds of commits 054836c and 8e2b4cd; 58% on the third pass); top 52%, placed and final 53% | floorplan and runs table |
-| Scan chains | within 10% of each other | slice 2,476 each, top 2,307 to 2,308, all 23 chains 7.3% apart | `scripts/check_targets.py` on the third-pass slice and second-pass top |
-| Clock insertion and skew | 590 ps and 100 ps across both levels | fourth build, `scripts/clock_tree.tcl`: 690.9 ps and skew 273.4 ps at SS over 55,809 clock pins (missed); fifth build, the final stage's report: the top's registers 395.3 to 647.2 ps at SS, skew 251.9 ps with the slices' flops by their views (missed); top of commit cd38d03 at its tree stage: the top's registers 385.6 to 528.3 ps, skew 142.7 ps, the slices' flops 414.1 to 502.1 ps by their views (skew missed) | runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst, runs/nikau_rmc_gate_enables.rst |
+| Scan chains | within 10% of each other | run B: the slices' chains 2,484 to 2,485 flops with their top registers, the top's 2,552 to 2,553, all 23 chains 2.8% apart; `scripts/scan_flush.py` flushes all 23 on its routed netlists | `scripts/check_targets.py` and `scripts/scan_flush.py` on run B (runs/signoff.rst) |
+| Clock insertion and skew | 590 ps and 100 ps across both levels | run B after its ECO, `scripts/clock_tree.tcl`: 639.5 ps and skew 149.0 ps at SS over 57,612 clock pins, 447.3 ps and 121.9 ps at FF (missed); fourth build, `scripts/clock_tree.tcl`: 690.9 ps and skew 273.4 ps at SS over 55,809 clock pins (missed); fifth build, the final stage's report: the top's registers 395.3 to 647.2 ps at SS, skew 251.9 ps with the slices' flops by their views (missed); top of commit cd38d03 at its tree stage: the top's registers 385.6 to 528.3 ps, skew 142.7 ps, the slices' flops 414.1 to 502.1 ps by their views (skew missed) | runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst, runs/nikau_rmc_gate_enables.rst |
 | Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.686% on VDD and 0.551% on VSS (signed-off slice of commit c6b1b5f), top 1.546% and 1.484% (trial top of that RTL); `scripts/ir_sum.py` on the two runs: 2.232% and 2.036% | whole runs of both levels (runs/signoff.rst) |
-| Line and branch coverage | 90% | 99.2% of lines, 98.8% of branches | `signoff run --only coverage` in CI at commit c4ff165 |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | `signoff run --only mutants` in CI at commit c4ff165 |
+| Line and branch coverage | 90% | 99.2% of lines, 98.8% of branches | `signoff run --only coverage` in CI at commit 21f3188, and in the sign-off run on run B |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | `signoff run --only mutants` in CI at commit 21f3188, and in the sign-off run on run B |
 
 ## Test
 
     make check
 
-`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets and of the slice's tied-output lists, `tests/miss_trackers.sh` (the testbench at 9, 12, 16, 17, 20, 22 and 24 trackers), each of which is also shown refusing a bad input. It ends with a line `N passed, N failed, N listed misses` and fails if any step failed. A step with a row of its own in `signoff/pending` is a listed miss: it runs in full, its failure is counted as a miss and not as a pass, and a pass while the row is still there fails the run, so the row must go with the mend. No step has such a row now. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder `.ci/run` gave 22 passed, 0 failed and 0 listed misses at commit 3062bb8 in about 17 minutes and again at commits a651ac1 (the divider and posting counter mends) and 08933c3 (the ingress's order bits in a form that Icarus elaborates), in about 25 minutes each, with `CI_CORES=3` beside other runs, and again at commits c4ff165 (14-entry dispatch queues, clock gate windows and their checks) and adb5ae9 (latency balancing in the tree stage), in about 26 minutes each. The commits after it change documents and run records.
+`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets and of the slice's tied-output lists, `tests/miss_trackers.sh` (the testbench at 9, 12, 16, 17, 20, 22 and 24 trackers), each of which is also shown refusing a bad input. It ends with a line `N passed, N failed, N listed misses` and fails if any step failed. A step with a row of its own in `signoff/pending` is a listed miss: it runs in full, its failure is counted as a miss and not as a pass, and a pass while the row is still there fails the run, so the row must go with the mend. No step has such a row now. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder `.ci/run` gave 22 passed, 0 failed and 0 listed misses at commit 3062bb8 in about 17 minutes and again at commits a651ac1 (the divider and posting counter mends) and 08933c3 (the ingress's order bits in a form that Icarus elaborates), in about 25 minutes each, with `CI_CORES=3` beside other runs, and again at commits c4ff165 (14-entry dispatch queues, clock gate windows and their checks) and adb5ae9 (latency balancing in the tree stage), in about 26 minutes each, and at commit 21f3188 (the path mends of runs/nikau_rmc_path_mends.rst) in about 19 minutes. The commits after it change documents, run records and `signoff/pending`.
 
 Other targets:
 
