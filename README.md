@@ -8,7 +8,7 @@ The picture is the routed top of its fifth build (runs/nikau_rmc_fifth_build.rst
 
 ## Status
 
-The design is **not signed off**. Five faults against the specification were mended in the RTL, and both levels were laid out again from the result (commit c6b1b5f, runs/rtl_mends_layout.rst). The slice `rmc_slice` of that RTL is **signed off**: after its ECO, its input port buffers and a slew stage that split one clock leaf and three long nets, its whole `signoff run` ends SIGNOFF PASS with 27 checks passed, setup +12.1 ps at SS and hold +2.1 ps (runs/rtl_mends_layout.rst, runs/signoff.rst). The top `nikau_rmc` of that RTL was routed clean as a trial on the slice's tree-stage views and given one ECO round on the slice's final views. Its whole `signoff run` ends SIGNOFF FAIL with 20 checks passed (LVS's and DRC's own items, routing, IR drop at 1.546%, equivalence and the 24 gate-level runs among them): setup -77.1 ps at `scan_out[11]` and -59.1 ps at the posting counter, hold -21.6 ps at FF, port register skew 70.0 ps, clock pin slew 87.7 ps and 60 to 77 pins over the slew limit are open, and the GDS, LEF and levels items fail because the trial was made on the slice's earlier views (runs/signoff.rst). The north and south pins now sit over the central channel, the tree stage times setup on the slow corner alone, and the RTL of commit a651ac1 opens the divider's gate on the registered phase and registers the posting pulse; that top reaches -127.5 ps at the global route, against -225.5 ps before, and has not been routed (runs/nikau_rmc_top_timing.rst). The top's RTL has changed since (commits 98e25ab to c4ff165). Dispatch queues of 14 entries meet the throughput goal, and every clock gate of the top takes its enable from registers or has given way to a data enable, so that the tree builder can balance latency. On the top of commit cd38d03 (47,276 cells) the tree puts the top's registers within 385.6 to 528.3 ps at SS (skew 142.7 ps), the hold repair converges and `rst_n` no longer limits setup, but the global route reads -268.2 ps, led by the list fetch's arbitration into the AXI4 write data registers (runs/nikau_rmc_gate_enables.rst). Four RTL and layout mends followed (commits 5a98c81 to c8330eb): the AXI4 write data registers load from the list fetch's request stage, the overflow base is taken into the list fetch over two cycles, the slices' scan outputs are registered beside the pins, and the ingress registers each link's slice select beside its pin register. The top of commit c8330eb (run B, 47,059 cells) was routed clean past the global route's 30 ps gate by hand and given one ECO round; the flow's final report reads setup -128.0 ps at SS (TNS -3,783.5 ps) and hold -49.8 ps at FF (runs/nikau_rmc_path_mends.rst). What is left: `rst_n` from its west pin into the AXI4 handshake registers on the east edge, which the tree clocks 106 ps before the mean from which the port budget counts; `dma_ready` into the DMA output registers' data enable (-45.3 ps); and hold from `m_axi_rdata` into the east staging collar's observation registers, which the tree clocks late. Run B was judged by `signoff run` in two parts, every check but `drc`, and `drc` alone (runs/signoff.rst): LVS, DRC (504 of 2,520 windows), the macro views, equivalence, the `rtl` check, the 24 gate-level runs, crossings, power, IR drop (1.55% on VDD, 1.49% on VSS), routing, sdc, constrained and exceptions are among the 22 checks that pass, and LVS, DRC and the macro views fail only on pending rows that they no longer need (removed); slack (setup -129.0 ps at SS, hold -48.8 ps at FF), clocks (port register skew 83.4 ps against 50 ps) and electrical (5 pins over the slew limit at SS) and levels (the top's RTL changed since the slice's run) are open, and `record` fails against runs/signoff.csv, which a run in parts does not rewrite. Earlier slices were signed off on machines since replaced, the last at commit 5c13469 on the RTL before the mends. On the earlier RTL the last top judged by `signoff run` was its third build (runs/signoff.rst).
+The design is **not signed off**. Five faults against the specification were mended in the RTL, and both levels were laid out again from the result (commit c6b1b5f, runs/rtl_mends_layout.rst). The slice `rmc_slice` of that RTL is **signed off**: after its ECO, its input port buffers and a slew stage that split one clock leaf and three long nets, its whole `signoff run` ends SIGNOFF PASS with 27 checks passed, setup +12.1 ps at SS and hold +2.1 ps (runs/rtl_mends_layout.rst, runs/signoff.rst). The top `nikau_rmc` of that RTL was routed clean as a trial on the slice's tree-stage views and given one ECO round on the slice's final views. Its whole `signoff run` ends SIGNOFF FAIL with 20 checks passed (LVS's and DRC's own items, routing, IR drop at 1.546%, equivalence and the 24 gate-level runs among them): setup -77.1 ps at `scan_out[11]` and -59.1 ps at the posting counter, hold -21.6 ps at FF, port register skew 70.0 ps, clock pin slew 87.7 ps and 60 to 77 pins over the slew limit are open, and the GDS, LEF and levels items fail because the trial was made on the slice's earlier views (runs/signoff.rst). The north and south pins now sit over the central channel, the tree stage times setup on the slow corner alone, and the RTL of commit a651ac1 opens the divider's gate on the registered phase and registers the posting pulse; that top reaches -127.5 ps at the global route, against -225.5 ps before, and has not been routed (runs/nikau_rmc_top_timing.rst). The top's RTL has changed since (commits 98e25ab to c4ff165). Dispatch queues of 14 entries meet the throughput goal, and every clock gate of the top takes its enable from registers or has given way to a data enable, so that the tree builder can balance latency. On the top of commit cd38d03 (47,276 cells) the tree puts the top's registers within 385.6 to 528.3 ps at SS (skew 142.7 ps), the hold repair converges and `rst_n` no longer limits setup, but the global route reads -268.2 ps, led by the list fetch's arbitration into the AXI4 write data registers (runs/nikau_rmc_gate_enables.rst). Four RTL and layout mends followed (commits 5a98c81 to c8330eb): the AXI4 write data registers load from the list fetch's request stage, the overflow base is taken into the list fetch over two cycles, the slices' scan outputs are registered beside the pins, and the ingress registers each link's slice select beside its pin register. The top of commit c8330eb (run B, 47,059 cells) was routed clean past the global route's 30 ps gate by hand and given one ECO round; the flow's final report reads setup -128.0 ps at SS (TNS -3,783.5 ps) and hold -49.8 ps at FF (runs/nikau_rmc_path_mends.rst). What is left: `rst_n` from its west pin into the AXI4 handshake registers on the east edge, which the tree clocks 106 ps before the mean from which the port budget counts; `dma_ready` into the DMA output registers' data enable (-45.3 ps); and hold from `m_axi_rdata` into the east staging collar's observation registers, which the tree clocks late. Run B was judged by `signoff run` in two parts, every check but `drc`, and `drc` alone (runs/signoff.rst): equivalence, the `rtl` check, the 24 gate-level runs, crossings, power, IR drop (1.55% on VDD, 1.49% on VSS), routing, sdc, constrained and exceptions are among the 22 checks that pass; LVS, DRC (504 of 2,520 windows) and the macro views pass all their own items and failed only on pending rows that they no longer need, now removed; slack (setup -129.0 ps at SS, hold -48.8 ps at FF), clocks (port register skew 83.4 ps against 50 ps), electrical (5 pins over the slew limit at SS) and levels (the top's RTL changed since the slice's run) are open, and `record` fails against runs/signoff.csv, which a run in parts does not rewrite. Earlier slices were signed off on machines since replaced, the last at commit 5c13469 on the RTL before the mends. On the earlier RTL the last top judged by `signoff run` was its third build (runs/signoff.rst).
 
 The top's misses, by class, on that build and on the two builds after it (runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst):
 
