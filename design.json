@@ -64,7 +64,7 @@
       "+test=workload +seed=1",
       "+test=latency +seed=2",
       "+test=bist +seed=3 +bist_fault=7 +bist_fault_path=u_slice1.g_data_ram[1]",
-      "+test=overflow,kinds,fetches +seed=4",
+      "+test=overflow,kinds,fetches,late_writes,shared_limit +seed=4",
       "+test=diversion +seed=5",
       "+test=axi_error +seed=6",
       "+test=random +seed=7",

@@ -865,6 +865,7 @@ module nikau_tb;
   task automatic wait_postings_done(bit keep_returning);
     logic [31:0] accepted;
     logic [31:0] done;
+    logic [31:0] status;
     longint start;
     start = bench_cycle;
     while ((post_queue.size() > 0 || post_valid) && bench_cycle - start < 6000) begin
@@ -888,8 +889,9 @@ module nikau_tb;
         break;
       end
       if (bench_cycle - start > 6000) begin
-        fail($sformatf("POSTINGS_DONE %0d did not reach POSTINGS_ACCEPTED %0d within 6000 cycles (%0d posting(s) inside)",
-                       done, accepted, accepted - done));
+        read_register(REG_STATUS, status);
+        fail($sformatf("POSTINGS_DONE %0d did not reach POSTINGS_ACCEPTED %0d within 6000 cycles (%0d posting(s) inside, STATUS %08h)",
+                       done, accepted, accepted - done, status));
         break;
       end
       if (keep_returning) begin
@@ -965,6 +967,7 @@ module nikau_tb;
     memory_seeds = '0;
     memory_base = '0;
     memory_error_kind = 0;
+    memory_write_delay = -1;
     links_closed_since = bench_cycle;
     cycles(length);
     rst_n = 1'b1;
@@ -1719,6 +1722,113 @@ module nikau_tb;
     wait_idle("after the reads in flight");
     check_counters();
     $display("FIGURE segment_reads_in_flight %0d", least);
+  endtask
+
+  // eight postings on every set of a slice, four of them spilled, and the seventh posting's key of each set
+  task automatic fill_sets(int first_slice, int slices, int first_set, int sets, ref logic [79:0] seventh [$]);
+    logic [79:0] key;
+    for (int i = 0; i < 8; i++) begin
+      for (int s = 0; s < sets; s++) begin
+        for (int l = first_slice; l < first_slice + slices; l++) begin
+          key = fresh_key_in(2'(l), 8'(first_set + s));
+          post(key);
+          if (i == 6) begin
+            seventh.push_back(key);
+          end
+        end
+      end
+    end
+  endtask
+
+  // misses whose write responses come as late as their reads, on 16 sets of each busy slice
+  task automatic test_late_writes();
+    logic [79:0] seventh [$];
+    int slices;
+    int latency;
+    longint start;
+    slices = 3;
+    latency = 150;
+    void'($value$plusargs("late_slices=%d", slices));
+    void'($value$plusargs("late_latency=%d", latency));
+    bring_up($urandom(), random_base());
+    dma_ready_percent = 100;
+    memory_ready_percent = 100;
+    memory_gap_percent = 0;
+    memory_latency_min = 2;
+    memory_latency_max = 8;
+    fill_sets(0, slices, 0, 16, seventh);
+    wait_drained(20000);
+    wait_idle("before the late writes");
+
+    // one header a cycle over the busy slices
+    memory_read_delay = latency;
+    memory_write_delay = latency;
+    start = bench_cycle;
+    foreach (seventh[i]) begin
+      send_header(seventh[i]);
+    end
+    wait_drained(6 * latency + 6000);
+    $display("bench: %0d slice(s) with reads and write responses %0d cycles late: %0d of %0d headers answered in %0d cycles",
+             slices, latency, seventh.size() - reference.headers.size(), seventh.size(), bench_cycle - start);
+    wait_memory();
+    memory_read_delay = -1;
+    memory_write_delay = -1;
+    wait_idle("after the late writes");
+    check_counters();
+  endtask
+
+  // host memory that holds a limited number of reads and writes together; slice 0 misses first, then slice 1
+  task automatic test_shared_limit();
+    logic [79:0] first [$];
+    logic [79:0] second [$];
+    int trackers;
+    int limit;
+    int rounds;
+    longint start;
+    trackers = 8;
+    rounds = 4;
+    void'($value$plusargs("trackers=%d", trackers));
+    void'($value$plusargs("limit_rounds=%d", rounds));
+    limit = memory_limit;
+
+    // the hang depends on the order of the answers, so each round has its own seeds and latencies
+    for (int round = 0; round < rounds; round++) begin
+      bring_up($urandom(), random_base());
+      memory_limit = (limit > 0) ? limit : 32;
+      dma_ready_percent = 100;
+      memory_ready_percent = 100;
+      memory_gap_percent = 0;
+      memory_latency_min = 100;
+      memory_latency_max = 200;
+      first.delete();
+      second.delete();
+      fill_sets(0, 1, 0, 2 * trackers, first);
+      fill_sets(1, 1, 0, 8, second);
+      wait_drained(20000);
+      wait_idle("before the shared limit");
+
+      memory_reads_peak = '{default: 0};
+      memory_reads_answered = '{default: 0};
+      start = bench_cycle;
+      foreach (first[i]) begin
+        send_header(first[i]);
+      end
+      foreach (second[i]) begin
+        send_header(second[i]);
+      end
+      wait_drained(8000);
+      $display("bench: round %0d, %0d transactions at most: %0d of %0d headers answered in %0d cycles, slice 0 held %0d segment reads in flight before its first answer",
+               round, memory_limit, first.size() + second.size() - reference.headers.size(),
+               first.size() + second.size(), bench_cycle - start, memory_reads_peak[0]);
+      if (memory_reads_peak[0] != trackers) begin
+        fail($sformatf("%0d transactions at most: slice 0 held %0d segment reads in flight before its first answer, expected %0d",
+                       memory_limit, memory_reads_peak[0], trackers));
+      end
+      wait_memory();
+      wait_idle("after the shared limit");
+      check_counters();
+      memory_limit = limit;
+    end
   endtask
 
   // postings that were never in host memory match as hits, also when the header was chained behind a fetch
@@ -2860,6 +2970,7 @@ module nikau_tb;
 
   function automatic longint test_watchdog(string name);
     int trackers;
+    int rounds;
     case (name)
       "workload": return 130000;
       "latency": return 10000;
@@ -2873,6 +2984,14 @@ module nikau_tb;
       "reset_lite": return 20000;
       "clears": return 30000;
       "registers": return 15000;
+      "late_writes": return 30000;
+      "shared_limit": begin
+        trackers = 8;
+        rounds = 4;
+        void'($value$plusargs("trackers=%d", trackers));
+        void'($value$plusargs("limit_rounds=%d", rounds));
+        return longint'(rounds) * (4000 + 250 * longint'(trackers));
+      end
       "fetches": begin
         trackers = 8;
         void'($value$plusargs("trackers=%d", trackers));
@@ -2897,6 +3016,8 @@ module nikau_tb;
       "reset_lite": test_reset_lite();
       "clears": test_clears();
       "registers": test_registers();
+      "late_writes": test_late_writes();
+      "shared_limit": test_shared_limit();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask

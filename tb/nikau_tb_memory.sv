@@ -44,6 +44,7 @@ module nikau_tb_memory (
     logic [255:0] data;
     logic [31:0]  strobe;
     logic         last;
+    longint       cycle;
   } beat_t;
 
   logic [255:0] store [longint];
@@ -54,6 +55,9 @@ module nikau_tb_memory (
   burst_t       responses [$];
   burst_t       reads [$];
   int           read_beat;
+
+  // under a shared limit, the address channel that gets the last place
+  bit           write_turn;
 
   // requests seen but not yet accepted, for the issue checks
   logic         aw_waiting;
@@ -137,6 +141,7 @@ module nikau_tb_memory (
   function automatic void finish_write();
     burst_t request;
     beat_t beats [2];
+    longint last_beat;
     int number;
     logic [3:0] keep;
     logic [255:0] merged;
@@ -144,6 +149,7 @@ module nikau_tb_memory (
     request = write_addresses.pop_front();
     for (int i = 0; i <= int'(request.length) && i < 2; i++) begin
       beats[i] = write_beats.pop_front();
+      last_beat = beats[i].cycle;
       if (beats[i].last != (i == int'(request.length))) begin
         fail($sformatf("host memory: WLAST %0d on beat %0d of a burst of AWLEN %0d", beats[i].last, i,
                        request.length));
@@ -203,7 +209,8 @@ module nikau_tb_memory (
       store[longint'((request.address >> 5) + 64'(i))] = merged;
     end
     request.response = error ? RESP_SLVERR : RESP_OKAY;
-    request.due = bench_cycle + longint'(latency());
+    request.due = (memory_write_delay >= 0) ? last_beat + longint'(memory_write_delay)
+                                            : bench_cycle + longint'(latency());
     responses.push_back(request);
   endfunction
 
@@ -214,6 +221,7 @@ module nikau_tb_memory (
     reads.delete();
     writes_open.delete();
     read_beat = 0;
+    write_turn = 1'b0;
     aw_waiting = 1'b0;
     ar_waiting = 1'b0;
     w_waiting = 1'b0;
@@ -232,6 +240,7 @@ module nikau_tb_memory (
   endfunction
 
   initial begin
+    void'($value$plusargs("memory_limit=%d", memory_limit));
     clear_all();
     m_axi_awready = 1'b0;
     m_axi_wready = 1'b0;
@@ -275,6 +284,7 @@ module nikau_tb_memory (
     bit b_fire;
     bit r_fire;
     int beats_ready;
+    int held;
 
     aw_fire = m_axi_awvalid && m_axi_awready;
     w_fire = m_axi_wvalid && m_axi_wready;
@@ -325,6 +335,7 @@ module nikau_tb_memory (
       beat.data = m_axi_wdata;
       beat.strobe = m_axi_wstrb;
       beat.last = m_axi_wlast;
+      beat.cycle = bench_cycle;
       write_beats.push_back(beat);
     end
     while (write_addresses.size() > 0 && write_beats.size() > int'(write_addresses[0].length)) begin
@@ -393,6 +404,23 @@ module nikau_tb_memory (
     next_awready = chance(memory_ready_percent);
     next_wready = chance(memory_ready_percent);
     next_arready = chance(memory_ready_percent);
+
+    // shared limit: a read holds its place to its last beat and a write to its response, and the last free place
+    // goes to reads and writes in turns
+    if (aw_fire) begin
+      write_turn = 1'b0;
+    end
+    if (ar_fire) begin
+      write_turn = 1'b1;
+    end
+    held = reads.size() + write_addresses.size() + responses.size();
+    if (memory_limit > 0 && held >= memory_limit) begin
+      next_awready = 1'b0;
+      next_arready = 1'b0;
+    end else if (memory_limit > 0 && held == memory_limit - 1) begin
+      next_awready = next_awready && write_turn;
+      next_arready = next_arready && !write_turn;
+    end
     if (m_axi_bvalid && !b_fire) begin
       next_bvalid = 1'b1;
     end else if (responses.size() > 0 && responses[0].due <= bench_cycle && !chance(memory_gap_percent)) begin

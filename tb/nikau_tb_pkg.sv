@@ -57,6 +57,12 @@ package nikau_tb_pkg;
   // a fixed read latency when not negative, else the range above
   int memory_read_delay = -1;
 
+  // a fixed write response latency, counted from the last data beat, when not negative
+  int memory_write_delay = -1;
+
+  // reads and writes of this master that host memory holds at once, 0 for no limit
+  int memory_limit = 0;
+
   // segment reads taken and not yet answered in full, by slice, and their most before the slice's first answer
   int memory_reads_open [4];
   int memory_reads_peak [4];
