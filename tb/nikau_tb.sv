@@ -96,6 +96,8 @@ module nikau_tb;
   header_item_t  rx_queue [$];
   posting_item_t post_queue [$];
   int            dma_ready_percent = 100;
+  int            dma_stall_cycles = 0;
+  int            dma_stall_period = 0;
   bit            rx_fire;
   bit            post_fire;
   bit            dma_fire;
@@ -468,6 +470,11 @@ module nikau_tb;
       @(posedge clk);
       #(drive_delay_ns);
       dma_ready = rst_n && (int'($urandom_range(99, 0)) < dma_ready_percent);
+
+      // stalls at the start of every period
+      if (dma_stall_period > 0 && bench_cycle % dma_stall_period < dma_stall_cycles) begin
+        dma_ready = 1'b0;
+      end
     end
   end
 
@@ -968,6 +975,7 @@ module nikau_tb;
     memory_base = '0;
     memory_error_kind = 0;
     memory_write_delay = -1;
+    dma_stall_period = 0;
     links_closed_since = bench_cycle;
     cycles(length);
     rst_n = 1'b1;
@@ -2366,18 +2374,38 @@ module nikau_tb;
     stress = 0;
     void'($value$plusargs("stress=%d", stress));
     bring_up($urandom(), random_base());
-    memory_ready_percent = stress ? 30 : 60;
-    memory_gap_percent = stress ? 60 : 30;
-    memory_latency_min = 1;
-    memory_latency_max = stress ? 120 : 50;
-    dma_ready_percent = stress ? 25 : 60;
-    make_pool(stress ? 6 : 12, stress ? 3 : 5);
-    random_rx_gap = stress ? 0 : 2;
-    random_post_gap = stress ? 0 : 1;
-    random_phase_gap = stress ? 0 : 3;
-    random_fresh_percent = stress ? 10 : 20;
-    random_unexpected_percent = stress ? 4 : 6;
-    random_traffic(stress ? 12000 : 14000, 500);
+    if (stress == 2) begin
+
+      // late answers, slow readies, long DMA stalls and records returned slowly
+      memory_ready_percent = 40;
+      memory_gap_percent = 0;
+      memory_latency_min = 60;
+      memory_latency_max = 300;
+      dma_ready_percent = 100;
+      dma_stall_cycles = 400;
+      dma_stall_period = 2000;
+      make_pool(12, 5);
+      random_rx_gap = 0;
+      random_post_gap = 0;
+      random_phase_gap = 2;
+      random_fresh_percent = 20;
+      random_unexpected_percent = 6;
+      random_traffic(15000, 1500);
+      dma_stall_period = 0;
+    end else begin
+      memory_ready_percent = stress ? 30 : 60;
+      memory_gap_percent = stress ? 60 : 30;
+      memory_latency_min = 1;
+      memory_latency_max = stress ? 120 : 50;
+      dma_ready_percent = stress ? 25 : 60;
+      make_pool(stress ? 6 : 12, stress ? 3 : 5);
+      random_rx_gap = stress ? 0 : 2;
+      random_post_gap = stress ? 0 : 1;
+      random_phase_gap = stress ? 0 : 3;
+      random_fresh_percent = stress ? 10 : 20;
+      random_unexpected_percent = stress ? 4 : 6;
+      random_traffic(stress ? 12000 : 14000, 500);
+    end
     wait_idle("at the end");
     check_counters();
     $display("bench: %0d headers, %0d postings, results by kind: %0d hit %0d overflow hit %0d unexpected %0d refused",
@@ -2970,6 +2998,7 @@ module nikau_tb;
 
   function automatic longint test_watchdog(string name);
     int trackers;
+    int stress;
     int rounds;
     case (name)
       "workload": return 130000;
@@ -2979,7 +3008,11 @@ module nikau_tb;
       "kinds": return 20000;
       "diversion": return 15000;
       "axi_error": return 20000;
-      "random": return 30000;
+      "random": begin
+        stress = 0;
+        void'($value$plusargs("stress=%d", stress));
+        return (stress == 2) ? 40000 : 30000;
+      end
       "reset_core": return 20000;
       "reset_lite": return 20000;
       "clears": return 30000;

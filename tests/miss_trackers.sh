@@ -53,7 +53,15 @@ for count in "${counts[@]}"; do
   fi
 
   runs=("+test=fetches +trackers=$count +seed=4" "+test=latency +seed=2" "+test=overflow +seed=4"
-    "+test=random +stress=1 +seed=8")
+    "+test=random +stress=1 +seed=8" "+test=late_writes,shared_limit +trackers=$count +seed=14")
+
+  # at the largest count two busy slices already fill the write cap, and random traffic holds back the host path
+  if ((count == 24)); then
+    runs+=("+test=late_writes +late_slices=2 +late_latency=200 +seed=15")
+    for seed in 21 22 23 24; do
+      runs+=("+test=random +stress=2 +seed=$seed")
+    done
+  fi
   for plusargs in "${runs[@]}"; do
     name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
     # shellcheck disable=SC2086
