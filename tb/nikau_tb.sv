@@ -1280,7 +1280,7 @@ module nikau_tb;
     int bursts;
     string what;
     seeds = 5;
-    bursts = 4;
+    bursts = 40;
     void'($value$plusargs("workload_seeds=%d", seeds));
     void'($value$plusargs("bursts=%d", bursts));
     worst = 10000;
@@ -1288,7 +1288,7 @@ module nikau_tb;
       void'($urandom(seed + i));
       what = (i >= seeds) ? "burst" : "workload";
       workload_window(i >= seeds, counted);
-      $display("bench: %s seed %0d: %0d headers per 1,000 cycles", what, seed + i, counted / 10);
+      $display("bench: %s seed %0d: %0d.%0d headers per 1,000 cycles", what, seed + i, counted / 10, counted % 10);
       if (counted < worst) begin
         worst = counted;
       end
@@ -2999,9 +2999,17 @@ module nikau_tb;
   function automatic longint test_watchdog(string name);
     int trackers;
     int stress;
+    int seeds;
+    int bursts;
     int rounds;
     case (name)
-      "workload": return 130000;
+      "workload": begin
+        seeds = 5;
+        bursts = 40;
+        void'($value$plusargs("workload_seeds=%d", seeds));
+        void'($value$plusargs("bursts=%d", bursts));
+        return 12000 * longint'(seeds + bursts) + 22000;
+      end
       "latency": return 10000;
       "bist": return 30000;
       "overflow": return 30000;
