@@ -66,14 +66,16 @@ module rmc_list_fetch (
 
   localparam int REQUEST_BITS = 2 + 8 + 5 + 2 + 4 + 128;
   localparam int WRITES = 16;
+  localparam int TRACKERS = rmc_slice_pkg::MISS_TRACKERS;
+  localparam int OWED_BITS = $clog2(TRACKERS);
 
-  // each slice stages at most 16 segments. Above 16 trackers its read ring is twice as long, and rready holds
-  // back the data of a segment whose slice has all 16 staging slots full
-  localparam int STAGED = 16;
-  localparam bit LONG_RING = rmc_slice_pkg::MISS_TRACKERS > STAGED;
-  localparam int RING = LONG_RING ? 2 * STAGED : STAGED;
+  // every segment read has a staging slot of its own, so rready never waits. Above 16 trackers each slice has 32
+  // slots, and each beat's staging is two banks of RAM
+  localparam int STAGED = TRACKERS > 16 ? 32 : 16;
+  localparam int BANKS = STAGED / 16;
+  localparam int RING = STAGED;
   localparam int RING_BITS = $clog2(RING);
-  localparam int FILL_BITS = LONG_RING ? RING_BITS + 1 : RING_BITS;
+  localparam int SLOT_BITS = 2 + RING_BITS;
   localparam int ORDER = 4 * RING;
   localparam int ORDER_BITS = $clog2(ORDER);
 
@@ -153,15 +155,13 @@ module rmc_list_fetch (
   logic                          write_response_take;
   logic                          read_beat;
 
-  // read rings, one entry a segment read, and sixteen staging slots a slice
+  // read rings, one entry and one staging slot a segment read
   logic [3:0][RING_BITS:0]       alloc_pointer;
   logic [3:0][RING_BITS:0]       read_pointer;
-  logic [3:0][FILL_BITS-1:0]     fill_pointer;
+  logic [3:0][RING_BITS-1:0]     fill_pointer;
   logic [3:0][RING_BITS-1:0]     alloc_index;
   logic [3:0][RING_BITS-1:0]     read_index;
-  logic [3:0][3:0]               read_slot;
-  logic [63:0]                   filled;
-  logic [3:0]                    head_unstaged;
+  logic [4*RING-1:0]             filled;
   logic [4:0]                    ring_tracker [4][RING];
   logic [3:0]                    ring_space;
   logic [3:0]                    ring_empty;
@@ -169,23 +169,20 @@ module rmc_list_fetch (
   logic [ORDER_BITS-1:0]         order_head;
   logic [ORDER_BITS-1:0]         order_tail;
   logic [1:0]                    fill_slice;
-  logic [FILL_BITS-1:0]          fill_index;
-  logic [3:0]                    fill_slot;
+  logic [RING_BITS-1:0]          fill_slot;
   logic                          segment_end;
-  logic                          read_room;
 
-  // outstanding writes in AXI order
+  // outstanding writes in AXI order, and the completions owed to each slice
   logic [1:0]                    write_slice [WRITES];
   logic [4:0]                    write_tracker [WRITES];
-  logic [WRITES-1:0]             write_complete;
   logic [3:0]                    write_head;
   logic [3:0]                    write_tail;
-  logic [3:0]                    write_response;
   logic [4:0]                    write_count;
   logic                          write_push;
   logic                          write_room;
-  logic [1:0]                    emit_write_slice;
-  logic                          emit_write_ready;
+  logic [3:0][TRACKERS-1:0]      done_owed;
+  logic [3:0]                    done_ready;
+  logic [3:0][4:0]               done_tracker;
 
   // segment streaming
   logic [3:0]                    ready_sampled;
@@ -216,10 +213,12 @@ module rmc_list_fetch (
   logic [127:0]                  beat_data;
 
   // staging RAM ports
-  logic [1:0]                    ram_write;
-  logic [1:0]                    ram_read;
-  logic [5:0]                    write_address;
-  logic [5:0]                    read_address;
+  logic [1:0][BANKS-1:0]         ram_write;
+  logic [1:0][BANKS-1:0]         ram_read;
+  logic [SLOT_BITS-1:0]          write_address;
+  logic [SLOT_BITS-1:0]          read_address;
+  logic [1:0][BANKS-1:0][255:0]  bank_rdata;
+  logic [1:0][BANKS-1:0]         bank_fail;
   logic [1:0][255:0]             ram_rdata;
 
   // spine input registers and request queues
@@ -409,7 +408,7 @@ module rmc_list_fetch (
       m_axi_arvalid <= read_load || (m_axi_arvalid && !m_axi_arready);
       m_axi_awvalid <= address_load || (m_axi_awvalid && !m_axi_awready);
       m_axi_wvalid <= data_load || (m_axi_wvalid && !m_axi_wready);
-      m_axi_rready <= read_room;
+      m_axi_rready <= 1'b1;
       m_axi_bready <= 1'b1;
     end
   end
@@ -492,16 +491,14 @@ module rmc_list_fetch (
     end
   end
 
-  // read order and read rings, entry i of a ring staged in slot i mod 16 of its slice
+  // read order and read rings, entry i of a ring staged in slot i of its slice
   for (genvar s = 0; s < 4; s++) begin : g_ring
     assign alloc_index[s] = alloc_pointer[s][RING_BITS-1:0];
     assign read_index[s] = read_pointer[s][RING_BITS-1:0];
-    assign read_slot[s] = read_pointer[s][3:0];
   end
 
   assign fill_slice = read_order[order_head];
-  assign fill_index = fill_pointer[fill_slice];
-  assign fill_slot = fill_index[3:0];
+  assign fill_slot = fill_pointer[fill_slice];
   assign segment_end = read_take && rlast_pin;
 
   always_ff @(posedge clk) begin
@@ -534,119 +531,73 @@ module rmc_list_fetch (
       end
 
       // a read that meets the fatal flag is answered from the ring without a burst
-      if (stage_valid && stage_read && fatal && !LONG_RING) begin
-        filled[{stage_slice, 4'(stage_index)}] <= 1'b1;
-      end
-      if (segment_end && !(fatal && LONG_RING)) begin
-        filled[{fill_slice, fill_slot}] <= 1'b1;
+      if (stage_valid && stage_read && fatal) begin
+        filled[{stage_slice, stage_index}] <= 1'b1;
       end
       if (segment_end) begin
-        fill_pointer[fill_slice] <= fill_index + 1'b1;
+        filled[{fill_slice, fill_slot}] <= 1'b1;
+        fill_pointer[fill_slice] <= fill_slot + 1'b1;
         order_head <= order_head + 1'b1;
       end
 
       for (int s = 0; s < 4; s++) begin
         if ((emit_data[s] && (beat_slot_read == 2'd3)) || emit_error[s]) begin
-          filled[{2'(s), read_slot[s]}] <= 1'b0;
+          filled[{2'(s), read_index[s]}] <= 1'b0;
           read_pointer[s] <= read_pointer[s] + 1'b1;
         end
       end
     end
   end
 
-  if (LONG_RING) begin : g_long_ring
-    logic [3:0][RING-1:0]    unstaged;
-    logic [ORDER_BITS-1:0]   order_next;
-    logic [ORDER_BITS-1:0]   order_after;
-    logic [3:0][RING_BITS:0] fill_next;
-    logic [1:0]              first_slice;
-    logic [1:0]              second_slice;
-    logic [RING_BITS:0]      first_position;
-    logic [RING_BITS:0]      second_position;
-    logic                    first_room;
-    logic                    second_room;
-
-    // once the fatal flag is set, a read is answered in its ring entry without staged data, because its slot
-    // may still hold the segment of the entry 16 before it
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        unstaged <= '0;
-      end else begin
-        if (stage_valid && stage_read && fatal) begin
-          unstaged[stage_slice][stage_index] <= 1'b1;
-        end
-        if (segment_end && fatal) begin
-          unstaged[fill_slice][fill_index[RING_BITS-1:0]] <= 1'b1;
-        end
-        for (int s = 0; s < 4; s++) begin
-          if ((emit_data[s] && (beat_slot_read == 2'd3)) || emit_error[s]) begin
-            unstaged[s][read_index[s]] <= 1'b0;
-          end
-        end
-      end
-    end
-
-    for (genvar s = 0; s < 4; s++) begin : g_head
-      assign head_unstaged[s] = unstaged[s][read_index[s]];
-    end
-
-    // rready is a register and a beat may already be at the port, so it rises only while the segments of the
-    // next two beats in read order have free slots. An empty read order needs none
-    assign order_next = order_head + ORDER_BITS'(segment_end);
-    assign order_after = order_next + 1'b1;
-
-    always_comb begin
-      for (int s = 0; s < 4; s++) begin
-        fill_next[s] = fill_pointer[s] + (RING_BITS + 1)'(segment_end && (fill_slice == 2'(s)));
-      end
-      first_slice = read_order[order_next];
-      second_slice = read_order[order_after];
-      first_position = fill_next[first_slice];
-      second_position = fill_next[second_slice] + (RING_BITS + 1)'(second_slice == first_slice);
-      first_room = (order_next == order_tail)
-                   || ((first_position - read_pointer[first_slice]) < (RING_BITS + 1)'(STAGED));
-      second_room = (order_next == order_tail) || (order_after == order_tail)
-                    || ((second_position - read_pointer[second_slice]) < (RING_BITS + 1)'(STAGED));
-    end
-
-    // after an error response every beat is taken and none is staged
-    assign read_room = fatal || (first_room && second_room);
-  end else begin : g_short_ring
-    assign head_unstaged = '0;
-    assign read_room = 1'b1;
-  end
-
-  // outstanding writes
+  // outstanding writes. A write holds a place under the cap from its address to its response, and its
+  // completion then waits for its own slice alone, so that a slice that takes no response holds no other
+  // slice's writes. Each write holds its tracker until the completion, so a slice is owed one at most a tracker.
+  // A write after the fatal flag has no burst and is owed at once
   always_ff @(posedge clk) begin
-    if (write_push) begin
+    if (address_load) begin
       write_slice[write_tail] <= stage_slice;
       write_tracker[write_tail] <= stage_tracker;
     end
   end
 
-  assign emit_write_slice = write_slice[write_head];
-  assign emit_write_ready = (write_count != 5'd0) && write_complete[write_head];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_head <= '0;
       write_tail <= '0;
-      write_response <= '0;
       write_count <= '0;
-      write_complete <= '0;
+      done_owed <= '0;
     end else begin
-      if (write_push) begin
+      if (address_load) begin
         write_tail <= write_tail + 4'd1;
-        write_complete[write_tail] <= fatal;
       end
-      if (write_response_take) begin
-        write_response <= write_response + 4'd1;
-        write_complete[write_response] <= 1'b1;
-      end
-      if (emit_write != 4'd0) begin
+      if (write_response_take && (write_count != 5'd0)) begin
         write_head <= write_head + 4'd1;
       end
-      write_count <= write_count + 5'(write_push) - 5'(emit_write != 4'd0);
+      write_count <= write_count + 5'(address_load) - 5'(write_response_take && (write_count != 5'd0));
+
+      for (int s = 0; s < 4; s++) begin
+        if (emit_write[s]) begin
+          done_owed[s][OWED_BITS'(done_tracker[s])] <= 1'b0;
+        end
+      end
+      if (write_response_take && (write_count != 5'd0)) begin
+        done_owed[write_slice[write_head]][OWED_BITS'(write_tracker[write_head])] <= 1'b1;
+      end
+      if (write_push && fatal) begin
+        done_owed[stage_slice][OWED_BITS'(stage_tracker)] <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      done_ready[s] = done_owed[s] != '0;
+      done_tracker[s] = 5'd0;
+      for (int t = TRACKERS - 1; t >= 0; t--) begin
+        if (done_owed[s][t]) begin
+          done_tracker[s] = 5'(t);
+        end
+      end
     end
   end
 
@@ -657,14 +608,13 @@ module rmc_list_fetch (
       slot_now = active[s] ? beat_slot[s] : 2'd0;
       next_slot[s] = slot_now;
       next_ram[s] = slot_now[1];
-      head_filled[s] = filled[{2'(s), read_slot[s]}] || head_unstaged[s];
+      head_filled[s] = filled[{2'(s), read_index[s]}];
       stream_want[s] = ready_sampled[s] && !inflight[s] && (active[s] || (head_filled[s] && !fatal))
                        && !(read_take && (read_beat == slot_now[1]));
       send_allowed[s] = ready_sampled[s] && !(mrsp_valid[s] && sent_once[s] && sent_twice[s]);
       emit_data[s] = inflight[s] && send_allowed[s];
       emit_error[s] = send_allowed[s] && !inflight[s] && !active[s] && head_filled[s] && fatal;
-      emit_write[s] = emit_write_ready && (emit_write_slice == 2'(s)) && send_allowed[s] && !inflight[s]
-                      && !active[s] && !emit_error[s];
+      emit_write[s] = done_ready[s] && send_allowed[s] && !inflight[s] && !active[s] && !emit_error[s];
     end
   end
 
@@ -710,31 +660,37 @@ module rmc_list_fetch (
     beat_slot_read <= next_slot[pick_index];
   end
 
-  // staging RAMs: beat 0 of a segment in RAM 0, beat 1 in RAM 1; R writes take precedence
+  // staging RAMs: beat 0 of a segment in RAM 0, beat 1 in RAM 1, above 16 trackers slices 2 and 3 in a second
+  // bank; R writes take precedence
   assign write_address = {fill_slice, fill_slot};
-  assign read_address = {pick_index, read_slot[pick_index]};
+  assign read_address = {pick_index, read_index[pick_index]};
   assign pick_ram = next_ram[pick_index];
 
   for (genvar i = 0; i < 2; i++) begin : g_staging
-    assign ram_write[i] = read_take && !(fatal && LONG_RING) && (read_beat == 1'(i));
-    assign ram_read[i] = pick && (pick_ram == 1'(i));
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign ram_write[i][b] = read_take && (read_beat == 1'(i)) && (BANKS == 1 || write_address[SLOT_BITS-1] == 1'(b));
+      assign ram_read[i][b] = pick && (pick_ram == 1'(i)) && (BANKS == 1 || read_address[SLOT_BITS-1] == 1'(b));
 
-    rmc_sram_64x256 u_ram (
-      .clk(clk),
-      .rst_n(rst_n),
-      .scan_mode(scan_mode),
-      .ce(ram_write[i] || ram_read[i]),
-      .we(ram_write[i]),
-      .addr(ram_write[i] ? write_address : read_address),
-      .wdata(rdata_pin),
-      .rdata(ram_rdata[i]),
-      .bist_run(bist_run),
-      .bist_op(bist_op),
-      .bist_address(bist_address),
-      .bist_background(bist_background),
-      .bist_compare(bist_compare),
-      .bist_fail(bist_fail[i])
-    );
+      rmc_sram_64x256 u_ram (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_mode(scan_mode),
+        .ce(ram_write[i][b] || ram_read[i][b]),
+        .we(ram_write[i][b]),
+        .addr(ram_write[i][b] ? write_address[5:0] : read_address[5:0]),
+        .wdata(rdata_pin),
+        .rdata(bank_rdata[i][b]),
+        .bist_run(bist_run),
+        .bist_op(bist_op),
+        .bist_address(bist_address),
+        .bist_background(bist_background),
+        .bist_compare(bist_compare),
+        .bist_fail(bank_fail[i][b])
+      );
+    end
+
+    assign ram_rdata[i] = bank_rdata[i][BANKS == 1 ? 0 : beat_slice[1]];
+    assign bist_fail[i] = |bank_fail[i];
   end
 
   assign beat_word = ram_rdata[beat_slot_read[1]];
@@ -768,7 +724,7 @@ module rmc_list_fetch (
         mrsp_last[s] <= 1'b1;
       end else if (emit_write[s]) begin
         mrsp_kind[s] <= fatal ? MRSP_ERROR : MRSP_DONE;
-        mrsp_tracker[s] <= write_tracker[write_head];
+        mrsp_tracker[s] <= done_tracker[s];
         mrsp_slot[s] <= 2'd0;
         mrsp_last[s] <= 1'b1;
       end
@@ -789,7 +745,7 @@ module rmc_list_fetch (
   end
 
   assign empty = (queue_empty == 4'hf) && !stage_valid && !m_axi_arvalid
-                 && !m_axi_awvalid && !m_axi_wvalid && (ring_empty == 4'hf) && (write_count == 5'd0)
+                 && !m_axi_awvalid && !m_axi_wvalid && (ring_empty == 4'hf) && (write_count == 5'd0) && (done_owed == '0)
                  && !write_back_lock && !beat_valid && (mrsp_valid == 4'd0);
 
   // checks wait for a reset, because gate simulation starts every flop at any value
@@ -798,6 +754,18 @@ module rmc_list_fetch (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       checks_on <= 1'b1;
+    end
+  end
+
+  // a write's completion is owed once, and a response answers a write
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
+      assert (!(write_response_take && (write_count == 5'd0)))
+        else $error("list fetch write response with no write outstanding");
+      assert (!(write_response_take && (write_count != 5'd0) && done_owed[write_slice[write_head]][OWED_BITS'(write_tracker[write_head])]))
+        else $error("list fetch completion owed twice to one tracker");
+      assert (!(write_push && fatal && done_owed[stage_slice][OWED_BITS'(stage_tracker)]))
+        else $error("list fetch completion owed twice to one tracker");
     end
   end
 
