@@ -757,3 +757,237 @@ proc hang_divider_gate {gate reach_um report} {
   close $channel
   puts "clock: divider gate fed for the lite_clk registers at [format %+.1f $miss] ps against the register mean"
 }
+
+# registers on the paths of the ports, the clk domain only: sign-off holds each within 30 ps of the register mean,
+# and their port budgets count from that mean
+proc port_registers {excluded} {
+  set registers {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set skip 0
+    foreach pattern $excluded {
+      if {[string match $pattern [$port getName]]} {
+        set skip 1
+      }
+    }
+    if {$skip || [$port getNet] eq "NULL"} continue
+
+    # through logic, forward from an input and backward from an output, to the first registers
+    set forward [expr {[$port getIoType] eq "INPUT"}]
+    set nets [list [$port getNet]]
+    set seen [dict create [[$port getNet] getName] 1]
+    for {set level 0} {$level < 16 && [llength $nets]} {incr level} {
+      set next {}
+      foreach net $nets {
+        foreach pin [$net getITerms] {
+          if {$forward ? ![$pin isInputSignal] : ![$pin isOutputSignal]} continue
+          set inst [$pin getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock] || [string match {ICG*} [$master getName]]} continue
+          if {[$master isSequential]} {
+            foreach clock_pin [$inst getITerms] {
+              if {[[$clock_pin getMTerm] getSigType] eq "CLOCK" && [$clock_pin isInputSignal]} {
+                dict set registers [$clock_pin getName] $clock_pin
+              }
+            }
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {$forward ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || [dict exists $seen [$other_net getName]]} continue
+            dict set seen [$other_net getName] 1
+            lappend next $other_net
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return $registers
+}
+
+# port registers off the register mean leave their leaf in groups, one group a leaf and direction. a group gets a
+# buffer of its own beside it, fed from the tree net whose arrival puts it on the mean (slow corner), measured and
+# corrected a few times like the rams' feeds; an early group behind a clock gate gets delay cells on its pins instead,
+# and a late one there is left and reported
+proc hang_port_registers {excluded tolerance_ps reach_um report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival clk slow]
+  set root [[$block findBTerm clk] getNet]
+  set tree [tree_nets $root]
+  set candidates {}
+  foreach net $tree {
+    lassign [net_driver $net] driver location is_port
+    if {$driver eq ""} continue
+    set arrival [expr {$is_port ? 0.0 : [clock_arrival $driver slow]}]
+    if {$arrival eq ""} continue
+    lappend candidates [list $net $arrival {*}$location]
+  }
+  set channel [open $report w]
+
+  # groups by leaf and direction
+  set groups {}
+  set checked 0
+  dict for {name pin} [port_registers $excluded] {
+    set arrival [clock_arrival $name slow]
+    if {$arrival eq ""} continue
+    incr checked
+    set offset [expr {$arrival - $mean}]
+    if {abs($offset) <= $tolerance_ps} continue
+    set key [list [[$pin getNet] getName] [expr {$offset < 0 ? "early" : "late"}]]
+    dict lappend groups $key $pin
+  }
+  puts $channel "register mean [format %.1f $mean] ps (slow), $checked port registers, [dict size $groups] groups\
+    more than $tolerance_ps ps off"
+
+  # a buffer for each group on the ungated tree, delay cells for early gated groups
+  set master [[ord::get_db] findMaster $::env(PORT_CLOCK_BUFFER)]
+  set buffers {}
+  set gated {}
+  set delays 0
+  set index 0
+  dict for {key pins} $groups {
+    lassign $key net_name direction
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [pin_location $pin] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    set net [$block findNet $net_name]
+    if {[lsearch -exact $tree $net] < 0} {
+      if {$direction eq "late"} {
+        puts $channel "$net_name: [llength $pins] late registers behind a clock gate, left"
+        continue
+      }
+      lappend gated [list $net_name $pins $x $y]
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master port_clock_buffer_$index]
+    set group_net [odb::dbNet_create $block port_clock_$index]
+    $group_net setSigType CLOCK
+    [$buffer findITerm Y] connect $group_net
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $group_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffers [list $buffer $pins $x $y $mean]
+    incr index
+  }
+
+  # feeds chosen by expected arrival, then moved by the miss just measured
+  set ::wire_ps_per_um 0.3
+  for {set round 0} {$round < 6} {incr round} {
+    foreach item $buffers {
+      lassign $item buffer pins x y target
+      set best ""
+      set best_cost 1e30
+      foreach candidate $candidates {
+        lassign $candidate net arrival net_x net_y
+        set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+        if {$distance > $reach_um} continue
+        set cost [expr {abs($arrival + $::wire_ps_per_um * $distance + 20.0 - $target) + 0.02 * $distance}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best $net
+        }
+      }
+      if {$best eq ""} {
+        utl::error FLW 24 "no tree net within $reach_um um of [$buffer getName]"
+      }
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $best
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set mean [mean_clock_arrival clk slow]
+    set settled 1
+    set next {}
+    foreach item $buffers {
+      lassign $item buffer pins x y target
+      set arrivals [lmap pin $pins { clock_arrival [$pin getName] slow }]
+      set miss [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $mean}]
+      if {abs($miss) > $tolerance_ps / 2.0} {
+        set settled 0
+      }
+      lappend next [list $buffer $pins $x $y [expr {$target - $miss}]]
+    }
+    set buffers $next
+    if {$settled} break
+  }
+
+  # an early feed is brought up to the mean with delay cells
+  foreach item $buffers {
+    lassign $item buffer pins x y target
+    for {set step 0} {$step < 4} {incr step} {
+      set arrivals [lmap pin $pins { clock_arrival [$pin getName] slow }]
+      set miss [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $mean}]
+      if {$miss > -$tolerance_ps / 2.0} break
+      insert_buffer -buffer_cell $::env(RAM_CLOCK_DELAY) -load_pins [get_pins [$buffer getName]/A] \
+        -buffer_name port_clock_delay_$delays -net_name port_clock_delay_net_$delays \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr delays
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+    }
+  }
+
+  # early groups behind clock gates
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach item $gated {
+    lassign $item net_name pins x y
+    set loads {}
+    foreach pin $pins {
+      lappend loads {*}[get_pins [$pin getName]]
+    }
+    set offset [expr {[clock_arrival [$pin getName] slow] - $mean}]
+    set steps [expr {min(4, int(round(-$offset / $::env(GATE_DELAY_STEP_PS))))}]
+    for {set step 0} {$step < $steps} {incr step} {
+      insert_buffer -buffer_cell $::env(GATE_DELAY_CELL) -load_pins $loads \
+        -buffer_name port_clock_delay_$delays -net_name port_clock_delay_net_$delays \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr delays
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    puts $channel "$net_name: [llength $pins] early registers behind a clock gate at [format %+.1f $offset] ps,\
+      $steps delay cells"
+  }
+
+  # result
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival clk slow]
+  set worst_early 0.0
+  set worst_late 0.0
+  set over 0
+  dict for {name pin} [port_registers $excluded] {
+    set arrival [clock_arrival $name slow]
+    if {$arrival eq ""} continue
+    set offset [expr {$arrival - $mean}]
+    set worst_early [expr {min($worst_early, $offset)}]
+    set worst_late [expr {max($worst_late, $offset)}]
+    if {abs($offset) > $tolerance_ps} {
+      incr over
+      puts $channel "[format %-60s $name] [format %+7.1f $offset] ps"
+    }
+  }
+  puts $channel "[llength $buffers] group buffers, $delays delay cells; port registers [format %+.1f $worst_early] to\
+    [format %+.1f $worst_late] ps from the register mean, $over more than $tolerance_ps ps off"
+  close $channel
+  puts "clock: port registers [format %+.1f $worst_early] to [format %+.1f $worst_late] ps from the register mean,\
+    $over more than $tolerance_ps ps off"
+}

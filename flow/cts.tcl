@@ -47,6 +47,13 @@ if {[llength $block_pins]} {
     $reports/cts_block_trunk.txt
   detailed_placement
 }
+
+# port registers on the register mean
+if {[info exists ::env(PORT_CLOCK_TOLERANCE_PS)]} {
+  hang_port_registers $::env(PORT_CLOCK_EXCLUDED) $::env(PORT_CLOCK_TOLERANCE_PS) $::env(PORT_CLOCK_REACH_UM) \
+    $reports/cts_port_registers.txt
+  detailed_placement
+}
 write_db $out/cts_tree.odb
 
 # port budgets follow the tree from here on

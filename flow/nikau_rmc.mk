@@ -34,6 +34,11 @@ nikau_rmc_SETTINGS := \
 nikau_rmc_SETTINGS += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=50 CTS_BUFFER_DISTANCE=80 \
   RAM_CLOCK_EARLY_PS=12 RAM_CLOCK_REACH_UM=200 HOLD_MARGIN_PS=5 HOLD_SETUP_MARGIN_PS=100
 
+# registers on the paths of the ports within 20 ps of the register mean, against sign-off's 50 ps; the reset, the test
+# pins and the lite_clk ports are left to their own trees
+nikau_rmc_SETTINGS += PORT_CLOCK_TOLERANCE_PS=20 PORT_CLOCK_REACH_UM=150 PORT_CLOCK_BUFFER=BUFx4_ASAP7_75t_SL \
+  PORT_CLOCK_EXCLUDED="clk rst_n lite_phase scan_* s_axil_*"
+
 # the slices' clock pins are left out of the tree builder, which gave them and the clock gates a macro tree of their own
 # and padded the registers behind it to the slices' insertion; a trunk down the central channel and along the spine
 # reaches them instead, timed so that the middle of each slice's flops meets the top's register mean. its buffers
