@@ -74,11 +74,7 @@ Host memory master (AXI4)
 
 The master has no ID signals, so every channel is in order. Addresses are 64 bits and data 256 bits. Only the signals below exist. AxPROT, AxCACHE, AxLOCK, AxQOS and user signals are not driven.
 
-``m_axi_bready`` is high outside a core reset. So is ``m_axi_rready`` when every slice has at most 16 miss trackers (``MISS_TRACKERS``, 8 to 24, default 8), because a segment read is then issued only when its data can be staged.
-
-With more than 16 trackers a slice can have up to ``MISS_TRACKERS`` segment reads outstanding, and the engine stages 16 segments for each slice. The reads of a slice are numbered in the order in which their read addresses are presented, and read i is staged in slot i mod 16 of its slice. The slice takes read i at the edge at which the engine sends it the fourth and last slot transfer of that segment, and slot i mod 16 is then free for read i + 16. The read order is the order in which read addresses are presented, over all slices, and the next read is the first in that order whose last beat has not been transferred.
-
-``m_axi_rready`` is a register. It is low after edge n when the next read or the read after it, counting the beats transferred and the reads taken up to edge n - 1, is read i of a slice that had not taken read i - 16 by edge n - 1. Only reads whose address was presented by edge n - 1 count, and with no such read ``m_axi_rready`` is high. It rises at the edge after the one at which the slice takes the read that held the slot, unless the other of the two reads still waits for its own slot. The rule looks two reads ahead, because one more beat can be transferred after ``m_axi_rready`` falls. From the second edge after a non-OKAY response on, ``m_axi_rready`` is high, as given under Where requests meet.
+``m_axi_rready`` and ``m_axi_bready`` are high outside a core reset at every tracker count (``MISS_TRACKERS``, 8 to 24, default 8), because every segment read has a staging slot of its own. The engine has at most one segment read outstanding for each miss tracker, 4 x ``MISS_TRACKERS`` in all (32 at the default, 96 at 24). It has at most 15 writes whose write address has been presented and whose write response has not yet been transferred.
 
 .. list-table::
    :header-rows: 1
@@ -278,10 +274,6 @@ The host also keeps these rules of operation, which the engine does not check:
 - OVF_BASE points to 65,536 bytes of host memory (4 slices x 256 sets x 64 bytes), aligned to 64 bytes, that nothing else writes while the engine is enabled. The region needs no initial contents, because the engine reads a segment only after it has written it since the last clear.
 - After a clear the host treats every posting that it sent before as discarded and every diversion count as zero, and it returns no record taken before the clear.
 - After STATUS.FATAL is set the host asserts ``rst_n`` before it uses the engine again.
-- With ``MISS_TRACKERS`` above 16, host memory goes on while read data waits on ``m_axi_rready``. It accepts read addresses until this master has 4 x ``MISS_TRACKERS`` reads outstanding (68 at 17 trackers, 80 at 20 and 96 at 24), accepts write addresses and write data until it has 15 writes outstanding, and returns write responses. The engine never has more outstanding, because each miss tracker has at most one read and the list fetch holds at most 15 writes.
-- With ``MISS_TRACKERS`` above 16, ``dma_ready`` never waits for read data that can queue behind this master's read data in the host memory path.
-
-Both rules follow from the way a slice takes its staged segments. A slice takes its next segment only after the completion of the segment before it has passed the slice's pipeline. Where that segment is written back, the engine must first take the write-back, which waits for a place under the cap of 15 writes and for host memory to accept the write address and write data ahead of it. The completion enters the slice's pipeline only while the slice's response queue has room. That queue drains into the result merge, which takes no response from any slice while its queue of posting records is full, and that queue waits on ``dma_ready``. Above 16 trackers ``m_axi_rready`` can therefore wait on write acceptance and on ``dma_ready``. These rules are conditions on the NIC for builds above 16 trackers, and :doc:`integration` gives what they ask of the interconnect.
 
 Results
 ~~~~~~~
@@ -348,7 +340,7 @@ Registers are 32 bits wide at word addresses. A write honours its byte strobes. 
      - BIST_FAIL
      - RO
      - 0
-     - one bit a RAM, set when it failed the last run: bit 5L is the tag RAM of slice L, bits 5L+1 to 5L+4 its data RAMs 0 to 3, bit 20 the header RAM, bit 21 the completion RAM, bits 22 and 23 the staging RAMs 0 and 1
+     - one bit a RAM, set when it failed the last run: bit 5L is the tag RAM of slice L, bits 5L+1 to 5L+4 its data RAMs 0 to 3, bit 20 the header RAM, bit 21 the completion RAM, bits 22 and 23 the staging RAMs 0 and 1 (above 16 trackers each of the two covers both banks of its staging RAM)
    * - 0x10
      - SEEDS
      - RW
@@ -398,7 +390,7 @@ Resets, clears and modes
 
 A clear takes 256 cycles. It empties every set (valid bits, overflow counts and diversion counts), so every posting is discarded. It follows the core reset, every BIST run, and every write of SEEDS, OVF_BASE_LO or OVF_BASE_HI. While ``rst_n`` is low, during a clear, during a BIST run, while ENABLE is 0, and after a fatal error, ``rx_ready`` and ``post_ready`` are low.
 
-A BIST run tests all 24 RAMs at once with March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) over 256 addresses, first with a solid and then with a checkerboard background. It ends with BIST_DONE, sets BIST_PASS when no RAM failed, and then clears the engine. A run takes under 40,000 cycles.
+A BIST run tests all 24 RAMs at once (26 above 16 trackers, where each staging RAM has a second bank) with March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) over 256 addresses, first with a solid and then with a checkerboard background. It ends with BIST_DONE, sets BIST_PASS when no RAM failed, and then clears the engine. A run takes under 40,000 cycles.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -488,7 +480,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - Two memory requests on one segment
      - The later one waits until every earlier write to the segment has had its response. Requests on different segments go out in any order
    * - A non-OKAY response on AXI4
-     - STATUS.FATAL is set. Each header accepted and not yet given a result completes exactly once, with its normal result or with kind error (free for each header). Each posting accepted and not yet counted in POSTINGS_DONE takes effect normally or returns as a posting error record (free for each posting). Every transfer accepted after the response completes as an error. No AXI4 request is presented for the first time more than one cycle after the edge at which the response is transferred. A request already presented is held until it is accepted, and its burst completes. ``m_axi_bready`` stays high, and ``m_axi_rready`` is high from the second edge after the response at the latest, so every outstanding response is taken. A later error response has no further effect. A slice that is held at a count of 32 finishes its queued operations, as errors, once RELEASE has brought its counts below 32
+     - STATUS.FATAL is set. Each header accepted and not yet given a result completes exactly once, with its normal result or with kind error (free for each header). Each posting accepted and not yet counted in POSTINGS_DONE takes effect normally or returns as a posting error record (free for each posting). Every transfer accepted after the response completes as an error. No AXI4 request is presented for the first time more than one cycle after the edge at which the response is transferred. A request already presented is held until it is accepted, and its burst completes. ``m_axi_bready`` and ``m_axi_rready`` stay high, so every outstanding response is taken. A later error response has no further effect. A slice that is held at a count of 32 finishes its queued operations, as errors, once RELEASE has brought its counts below 32
    * - A clear or a BIST run and traffic
      - Neither meets an operation, because both start only on an idle engine with ENABLE at 0 (or after ``rst_n``). The links accept nothing until ENABLE is written 1 after the clear
 
