@@ -75,7 +75,7 @@ Units
    * - Result merge
      - takes one slice response a cycle (round robin, with backpressure) and alternates header results and posting records on the DMA link when both wait
    * - List fetch unit
-     - takes slice memory requests, issues the AXI4 bursts, stages segments in two 64x256 RAMs, streams them to the slice and reports write completion
+     - takes slice memory requests, issues the AXI4 bursts, stages segments in two 64x256 RAMs (four above 16 trackers), streams them to the slice and reports write completion
    * - BIST controller
      - March C- with solid and checkerboard backgrounds on all 24 RAMs at once, broadcast to the collars, one fail bit for each RAM
    * - Registers
@@ -207,7 +207,7 @@ Memories and collars
      - ``fakeram7_64x256``
      - ``rmc_sram_64x256``
      - 33.25 x 46.80
-     - 2
+     - 2 (4 above 16 trackers)
      - top, east
 
 Every macro has its pins on one side edge on M4. Read data appears in the cycle after a read, and a write returns the old word. With the enable low the read data is undefined, so it is used only in the cycle after a read. Simulation uses the project's own models of the three macros.
@@ -400,9 +400,13 @@ The top's dispatch queues have 14 entries and can fill completely. Each link of 
      - 1, 1, 4, 4
      - scan. ``scan_out[22:16]`` is tied low in RTL and ``scan_out[15:0]`` registers the slices' scan outputs; the chains are stitched in layout
 
-A read is one ``mreq`` transfer, answered by four ``MRSP_DATA`` transfers for slots 0 to 3 in order, the last on slot 3. The beats may have gaps but are never interleaved with another response of the same slice. A spill is one transfer, answered by one ``MRSP_DONE`` after the write response. A write-back is four transfers for slots 0 to 3 in order with the same ``keep``, answered by one ``MRSP_DONE``. After a fatal AXI error the top answers each outstanding and each later request of the slice with one ``MRSP_ERROR`` (last high) and issues no AXI request. A segment that is already streaming to the slice is sent in full first. Read data transferred after the error response reaches no slice, and above 16 trackers it is dropped at the port without a write to the staging RAMs, because its slot may still hold the segment of the read 16 before it while that segment streams. The top serves each slice's requests in order for each type. A slice never sends a request for a segment that has an earlier write outstanding.
+A read is one ``mreq`` transfer, answered by four ``MRSP_DATA`` transfers for slots 0 to 3 in order, the last on slot 3. The beats may have gaps but are never interleaved with another response of the same slice. A spill is one transfer, answered by one ``MRSP_DONE`` after the write response. A write-back is four transfers for slots 0 to 3 in order with the same ``keep``, answered by one ``MRSP_DONE`` after the write response. The top issues each slice's requests in order for each type and answers its reads in the same order. A slice never sends a request for a segment that has an earlier write outstanding.
 
-The staging RAMs hold 16 segments for each slice, beat 0 of a segment in RAM 0 and beat 1 at the same address of RAM 1. The list fetch keeps a read ring for each slice, one entry for each segment read in issue order, and the order of the reads across slices on AXI4. With at most 16 trackers a ring has 16 entries, each with its own staging slot, so a read is issued only with a free slot and ``m_axi_rready`` stays high. Above 16 trackers a ring has 32 entries and the read order 128, entry i stages its segment in slot i mod 16, and ``m_axi_rready`` follows the rule of :doc:`interface` under Host memory master, which looks at the slots of the next two reads in read order. A slice has at most one read for each tracker, so four busy slices have up to 4 x ``MISS_TRACKERS`` segment reads outstanding (96 at 24), and neither the rings nor the read order fill. The two RAMs hold 64 segments.
+The ``MRSP_DONE`` of a write is owed to its slice from the write response on, one bit for each tracker, and is sent as soon as that slice's response link is free, whatever the other slices do. When several are owed to one slice, the lowest tracker number goes first, so a slice's completions need not follow the order of its writes. After a fatal AXI error the top answers each outstanding and each later request of the slice with one ``MRSP_ERROR`` (last high) and issues no AXI request. A write issued after the error has no burst and is owed at once. A segment that is already streaming to the slice is sent in full first, and read data transferred after the error response reaches no slice.
+
+The list fetch holds at most 15 writes outstanding. A write takes its place when its write address is presented and frees it at its write response, and a spill or write-back waits while all 15 places are taken. Because a place never waits for a slice to take a response, a slice that holds a segment for its write-back cannot stop the writes of the other slices.
+
+Every segment read has a staging slot of its own, beat 0 of the segment in staging RAM 0 and beat 1 at the same address of RAM 1. With at most 16 trackers each slice has 16 slots, which fill the two 64x256 RAMs. Above 16 trackers each slice has 32 slots, and each staging RAM gets a second bank, which holds slices 2 and 3, so such a build has four staging RAMs. The list fetch keeps a read ring for each slice, with one entry for each slot, and the order of the reads across slices on AXI4 (64 reads, or 128 above 16 trackers). Read i of a slice is staged in slot i mod 16, or i mod 32 above 16 trackers. A slice has at most one read for each tracker, so its ring never fills, read data always finds a free slot, and ``m_axi_rready`` and ``m_axi_bready`` are high outside a core reset.
 
 Slice port budgets
 ------------------
@@ -716,7 +720,7 @@ Each slice has four chains of F_s / 4 flops, where F_s is the slice's flop count
 BIST
 ----
 
-A run starts from a write of BIST_CONTROL and tests all 24 RAMs at once with March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) over 256 addresses, first with a solid and then with a checkerboard background. The controller in the spine broadcasts one operation a cycle to the slices, whose input registers pass it to the five collars, and to the top's four collars. A RAM ignores addresses beyond its depth. Each collar compares the read data one cycle after the read and keeps a sticky fail bit.
+A run starts from a write of BIST_CONTROL and tests all 24 RAMs at once with March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) over 256 addresses, first with a solid and then with a checkerboard background. The controller in the spine broadcasts one operation a cycle to the slices, whose input registers pass it to the five collars, and to the top's four collars. A RAM ignores addresses beyond its depth. Each collar compares the read data one cycle after the read and keeps a sticky fail bit. Above 16 trackers the second banks of the staging RAMs have collars of their own and are tested in the same run, and the fail bit of each staging RAM is the OR of its two banks.
 
 A run takes 2 backgrounds x 10 operations x 256 addresses = 5,120 cycles of RAM operations, plus the BIST_CLEAR cycle at the start and a pipeline drain of a few cycles before the fail bits are read. The estimate was about 5,140 cycles against the limit of 40,000, and ``+test=bist`` measures 5,139 as BIST_CYCLES (RTL in Verilator). The 256-cycle clear that follows a run is not counted. The broadcast is registered on both sides of the slice edge and closes at 1.0 GHz like every other slice port.
 
@@ -783,3 +787,5 @@ Status
 The layouts of both levels were built from the RTL of commit 7bf555e, with one later change for a report line: the top registers the scan inputs of the slices' chains (``slice_scan_in`` in ``rtl/nikau_rmc.sv``), because the 0.40 ns input budget, the wire to the slices and the slice's own input path did not fit in one cycle. Five faults against the specification were then mended in the RTL itself, each with a test of its own in the testbench (tb/README.rst): a register write taken before ``s_axil_aresetn`` was lost, a slice kept fewer segment fetches in flight than it has trackers, a burst to one slice stopped both links, a replayed header was given kind 2 for a posting that never left the cache, and ``MISS_TRACKERS`` above 16 did not elaborate. The present layout is built from that RTL (commit c6b1b5f, runs/rtl_mends_layout.rst).
 
 Two report lines of the top have since called for RTL changes. Its ``scan_out[15:0]`` reached the pins from the slices without a register (the worst path at the top's third placement, -71.2 ps, runs/nikau_rmc_third_pass.rst, and -75.8 ps at the placement of commit 5a98c81): the top now registers them beside the pins. The list fetch's arbitration drove the AXI4 write data registers' enables across the east column (-268.2 ps at the global route of commit cd38d03): those registers now load from the request stage. The list fetch's ``beat_slot_read`` drives the ``mrsp_data`` beat mux with a fanout that the tree stage of a trial left at -215.1 ps.
+
+The list fetch was changed after the present layout as well (commit 67585fd). It frees a write's place under the cap of 15 at the write response and gives every segment read a staging slot of its own at every tracker count. At 8 trackers the design keeps its 24 RAMs, and no layout has yet been built from this RTL.
