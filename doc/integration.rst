@@ -69,14 +69,7 @@ Resets
 Host memory path
 ----------------
 
-With at most 16 miss trackers a slice (8 in this build), ``m_axi_rready`` and ``m_axi_bready`` are high outside a core reset, and a segment read is issued only when its data can be staged.
-
-A build with more than 16 trackers stages 16 segments for each slice but can have 4 x ``MISS_TRACKERS`` segment reads outstanding (68 at 17 trackers, 96 at 24) and up to 15 writes. It lowers ``m_axi_rready`` while the next read data would find its slice's staging full, by the rule that :doc:`interface` gives under Host memory master, and a slice takes its next staged segment only as host memory accepts its write-backs and its results drain toward the DMA link. Such a build places two conditions on the NIC, given as host rules in :doc:`interface`, and no test of the block checks them:
-
-- The interconnect and host memory keep accepting read addresses up to 4 x ``MISS_TRACKERS`` reads outstanding and write addresses and write data up to 15 writes, and keep returning write responses, while read data waits on ``m_axi_rready``. A transaction limit shared by reads and writes, a write address held back while a read limit is reached, a read limit below 4 x ``MISS_TRACKERS``, or a memory port that serves requests one at a time in arrival order breaks this, and the engine then stops.
-- ``m_axi_rready`` can wait on ``dma_ready``. The interconnect therefore buffers the read data of every read that it accepts from this master, up to 4 x ``MISS_TRACKERS`` bursts of two beats, so that no other master's read data waits behind it. Otherwise no master that ``dma_ready`` waits for, such as a DMA engine that reads host memory before it takes results, may share the read path with this master.
-
-Even with both conditions met, host memory that answers writes as late as reads (1,500 cycles) can stop the engine while several slices fetch, in this build as well. This is an open weakness of the design.
+``m_axi_rready`` and ``m_axi_bready`` are high outside a core reset at every tracker count, because every segment read has a staging slot of its own. Read data and write responses for this master are therefore taken at the first edge at which they are valid, and the block places no condition on the interconnect's transaction limits or read data buffering. At most 4 x ``MISS_TRACKERS`` segment reads (32 in this build, 96 at 24 trackers) and 15 writes are outstanding at once, as :doc:`interface` gives under Host memory master.
 
 Bring-up
 --------
@@ -112,7 +105,7 @@ A BIST run tests all 24 RAMs at once with March C- at 1.0 GHz and reports pass o
 6. Wait until STATUS reads CLEARING 0, because the run ends with a clear that discards every posting.
 7. Write CONTROL with ENABLE 1 and post again.
 
-A run takes under 40,000 cycles, and the testbench measures 5,139 on the RTL.
+A run takes under 40,000 cycles, and the testbench measures 5,139 on the RTL. A build with more than 16 trackers has a second bank of each staging RAM, which the same run tests, and bits 22 and 23 each report both banks of their RAM.
 
 .. list-table:: BIST_FAIL (0x0C)
    :header-rows: 1
