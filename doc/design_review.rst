@@ -136,29 +136,29 @@ The tests are the testbench's runs, named by their plusargs. The scripts are the
      - slice synthesis in the run table
      - yes
    * - C5
-     - With 24 trackers the interconnect allows this master 32 transactions, reads and writes together. Slice 0 issues reads 0 to 23 and slice 1 reads 0 to 7. Slice 0 stages reads 0 to 15, and ``m_axi_rready`` falls for its read 16. Each segment that slice 0 takes lets read 16 in and a new read take the freed place, so the limit is reached again, and the write-back that slice 0 must send before it takes its next segment is never accepted. The engine stops. The host rule gave no figures, so no part could be checked against it.
+     - With 24 trackers the interconnect allows this master 32 transactions, reads and writes together. Slice 0 issues reads 0 to 23 and slice 1 reads 0 to 7. Slice 0 stages reads 0 to 15, and ``m_axi_rready`` falls for its read 16. Each segment that slice 0 takes lets read 16 in and a new read take the freed place, so the limit is reached again, and the write-back that slice 0 must send before it takes its next segment is never accepted. The engine stops.
      - serious
-     - Not mended in the design. The host rules of :doc:`interface` give the figures for builds above 16 trackers (4 x ``MISS_TRACKERS`` reads and 15 writes accepted, and write responses returned, while read data waits), and :doc:`integration` names the interconnect behaviours that break them. They are conditions on the NIC.
-     - none yet. The testbench's host memory takes requests with no limit, and no run holds it to exactly these figures
-     - no run
+     - Mended in the list fetch (commit 67585fd, ``rtl/rmc_list_fetch.sv``). Every segment read has a staging slot of its own at every tracker count. Above 16 trackers a slice has 32 slots, in a second bank of each staging RAM, so ``m_axi_rready`` is high outside a core reset and the host rules and NIC conditions for such builds are withdrawn.
+     - test: see the test plan
+     - no run yet
    * - C6
      - With 24 trackers slice 0 has 16 segments staged and not taken, and the next beat is its own. ``dma_ready`` is low and the record queue is full, so the result merge takes no response and slice 0's response queue has no room. Stage A takes no tracker completion, the write-back is not sent, no staged segment is taken, and ``m_axi_rready`` stays low. A DMA engine that reads host memory through the same path and waits for that read before it raises ``dma_ready`` waits for ever. At 16 trackers or fewer ``m_axi_rready`` is always high.
      - serious
-     - Not mended in the design. :doc:`interface` states that ``m_axi_rready`` can wait on ``dma_ready`` above 16 trackers, and :doc:`integration` asks the NIC to buffer this master's read data or to keep masters that ``dma_ready`` waits for off its read path. Response queue room reserved for tracker completions would remove the dependency, and is an open item.
-     - none yet
-     - no run
+     - Mended with C5 (commit 67585fd, ``rtl/rmc_list_fetch.sv``). ``m_axi_rready`` no longer waits for a slice to take a staged segment, so it does not depend on ``dma_ready``, and the NIC needs no buffering of this master's read data.
+     - test: see the test plan
+     - no run yet
    * - C7
-     - Host memory that keeps every host rule but answers writes as late as reads (1,500 cycles) stops the engine. The list fetch's write count reaches its cap of 15, busy slices wait to send their write-backs, and the write responses wait behind read data that those slices do not take. At 8 trackers three or four busy slices reach it. The cap is shared by the four slices while a slice can want a write-back from each tracker, so above 16 trackers one or two busy slices reach it.
+     - Host memory that keeps every host rule but answers writes as late as reads (1,500 cycles) stops the engine. The list fetch's write count reaches its cap of 15 and its places are freed only in write order, when the ``MRSP_DONE`` of the oldest write reaches its slice. That slice's segment buffer holds a segment and takes no response while its write-back waits for a place, and the other busy slices' write-backs wait as well. At 8 trackers three busy slices reach it and at 24 trackers two, as does random traffic with slow host memory at 24.
      - serious
-     - Not mended, an open item. Releasing the write count at the write response, with ``MRSP_DONE`` sent apart from staged data, would remove it.
-     - a directed run outside the testbench at 8 trackers deadlocks. No run at 17 to 24 trackers answers writes slowly
-     - fails at 8 trackers, not run at 17 to 24
+     - Mended in the list fetch (commit 67585fd, ``rtl/rmc_list_fetch.sv``). A write holds its place under the cap from its write address to its write response. Its ``MRSP_DONE`` is then owed to its slice, one bit for each tracker, and is sent whenever that slice's response link is free, whatever the other slices do. A slice's completions go out by tracker number, not in write order.
+     - test: see the test plan
+     - no run yet
    * - C8
      - The rule for ``m_axi_rready`` was not exact. Read literally, with reads t to t + 14 of slice 0 staged and beat 0 of read t + 15 transferred, read t + 15 was not yet staged, so the next two beats could be taken, and beat 0 of read t + 16 would go into the slot of read t, which had not been taken. The word "taken" was not defined.
      - minor
-     - :doc:`interface` gives the exact rule under Host memory master, by read number and slot, with the edges at which ``m_axi_rready`` falls and rises, and defines the take as the fourth slot transfer to the slice. The RTL already followed it.
-     - ``+test=fetches`` at 17, 20, 22 and 24 trackers (read data waits at the port in 405 cycles with four busy slices at 24, and every result is checked). No check at the ports holds ``m_axi_rready`` to the rule itself
-     - RTL, all counts pass
+     - Made exact in :doc:`interface` at first. With the mend of C5 (commit 67585fd) ``m_axi_rready`` no longer falls outside a core reset, and the rule is withdrawn.
+     - test: see the test plan
+     - no run yet
    * - C9
      - The plan said that stage A takes nothing while the trackers have no room, and only the hold was limited to new operations. Read so, above 16 trackers a refill tracker with 15 parked behind it could never inject its completion, and the slice would stop.
      - minor
