@@ -163,15 +163,19 @@ Throughput
 
 A header and a posting each take one stage A slot, and a posting's tag write takes one more tag RAM cycle in a cycle without a read. At one header and one posting a cycle, spread evenly over four slices, each slice's stage A is loaded to 0.5 and its tag port to 0.75. Same-set sequences need no hold because of the forwarding. The workload run holds ``rx_valid`` and ``dma_ready`` high for 10,000 cycles with one posting a cycle and reports the headers accepted per 1,000 cycles, which must be 1,000.
 
-.. list-table:: Workload run (``+test=workload``, RTL in Verilator)
+.. list-table:: Workload run (``+test=workload``, RTL in Verilator, dispatch queues of 14 entries)
    :header-rows: 1
 
-   * - Seed
-     - Headers per 1,000 cycles
-   * - 1 to 10
+   * - Windows
+     - Headers per 1,000 cycles, worst window
+   * - workload, seeds 1 to 5
      - 1,000
+   * - bursts with uniform keys, seeds 6 to 45 (the run that sign-off reads)
+     - 1,000
+   * - bursts with uniform keys, seeds 101 to 140
+     - 995.8 (seed 136), a miss of the target
 
-A burst of operations for one slice can still fill its dispatch queue. Only the link whose next operation is for that slice then stops, and it resumes as soon as the queue has room. The queues have 14 entries, the smallest even depth (two writes of a cycle take entries of opposite parity) with which each of the workload run's nine windows of 10,000 cycles (five seeds of the workload and four bursts with keys uniform over every slice and set) accepts a header in every cycle. Before the present slice pipeline and flow control the run gave 920.
+A burst of operations for one slice can still fill its dispatch queue. Only the link whose next operation is for that slice then stops, and it resumes as soon as the queue has room. The queues have 14 entries, the smallest even depth (two writes of a cycle take entries of opposite parity) with which each window of the workload run's first nine accepts a header in every cycle. Uniform keys do not keep to that: the bursts with the seeds 101 to 140 fall short at every depth tried, with a worst window of 999.0 at 16 entries, 998.5 at 18, 999.0 at 20 and 999.5 at 24, so a deeper queue alone does not meet the target, and the target is missed for some uniform key sequences. Before the present slice pipeline and flow control the run gave 920.
 
 Memories and collars
 --------------------
@@ -761,7 +765,7 @@ Budgets
      - edge 11, 11 cycles measured
      - 12 cycles
    * - Throughput
-     - 1,000 headers per 1,000 cycles, 1,000 measured (seeds 1 to 10)
+     - 1,000 headers per 1,000 cycles; 1,000 in the workload run's 45 windows, 995.8 in the worst of 40 other uniform key sequences (missed)
      - 1,000
    * - Clock insertion, skew
      - 450 ps, 100 ps as the sum of its terms

@@ -154,6 +154,10 @@ nikau_rmc  placement  47,059   -74.3       -265.5       n/m     n/m       n/m   
 nikau_rmc  tree       47,059   -196.3      -18,502.6    -47.3   n/m       n/m    128,178 um2, 53%  nikau_rmc_path_mends.rst
 nikau_rmc  route      47,059   -160.2      -27,508.5    n/m     0         0      n/m               nikau_rmc_path_mends.rst
 nikau_rmc  final      47,059   -128.0      -3,783.5     -49.8   0         n/m    128,338 um2, 53%  nikau_rmc_path_mends.rst
+nikau_rmc  placement  46,960   +0.3        0.0          n/m     n/m       n/m    126,663 um2, 53%  nikau_rmc_write_cap.rst
+nikau_rmc  tree       46,960   -411.4      -61,179.0    -89.3   n/m       n/m    128,299 um2, 53%  nikau_rmc_write_cap.rst
+nikau_rmc  route      46,960   -188.5      -24,701.7    n/m     0         0      n/m               nikau_rmc_write_cap.rst
+nikau_rmc  final      46,960   -70.1       -890.9       -83.8   0         n/m    128,462 um2, 53%  nikau_rmc_write_cap.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the

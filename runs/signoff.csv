@@ -1,20 +1,20 @@
 name,figure,value
 nikau_rmc,bench_bist_cycles,5139
-nikau_rmc,bench_headers_per_kcycle,999
+nikau_rmc,bench_headers_per_kcycle,1000
 nikau_rmc,bench_hit_latency_cycles,11
 nikau_rmc,bench_segment_reads_in_flight,8
-nikau_rmc,cell_area_um2,11631.7
-nikau_rmc,core_area_um2,239514
-nikau_rmc,die_area_um2,244017
+nikau_rmc,cell_area_um2,12214.7
+nikau_rmc,core_area_um2,240692
+nikau_rmc,die_area_um2,245207
 nikau_rmc,excepted_endpoints,0
 nikau_rmc,exceptions,5
-nikau_rmc,hold_slack_ns,-0.021574
+nikau_rmc,hold_slack_ns,-0.031819
 nikau_rmc,period_ns,1
-nikau_rmc,power_mw,49.5713
-nikau_rmc,setup_slack_ns,-0.077114
-nikau_rmc,synth_cells,44437
-nikau_rmc,timed_endpoints,106704
-nikau_rmc,wire_length_um,877566
+nikau_rmc,power_mw,239.549
+nikau_rmc,setup_slack_ns,0.006836
+nikau_rmc,synth_cells,46952
+nikau_rmc,timed_endpoints,115125
+nikau_rmc,wire_length_um,899829
 rmc_slice,bench_bist_cycles,5139
 rmc_slice,bench_headers_per_kcycle,999
 rmc_slice,bench_hit_latency_cycles,11

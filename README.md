@@ -2,55 +2,54 @@
 
 Nikau-RMC is the rendezvous match engine of a supercomputer NIC. Arriving message headers (context, source, tag) are matched against receives that the host has posted, and one result for each header leaves for the DMA engine in arrival order. Posted receives are held in a four-way, 256-set cache in each of four hardened slices (`rmc_slice`), backed by overflow segments in host memory that the top (`nikau_rmc`) reads and writes over an AXI4 master. The design has 24 SRAMs and is built in ASAP7 at 1.0 GHz with the project's own Yosys and OpenROAD flow.
 
-![Top level, fifth build](runs/nikau_rmc_final_eco5.png)
+![Top level, run C](runs/nikau_rmc_final_c.png)
 
-The picture is the routed top of its fifth build (runs/nikau_rmc_fifth_build.rst): the four slices in a 2 x 2 array around the spine, the reorder buffer RAMs west and the staging RAMs east, flops blue, logic green and buffers orange.
+The picture is the routed top of run C (runs/nikau_rmc_write_cap.rst): the four slices in a 2 x 2 array around the spine, the reorder buffer RAMs west and the staging RAMs east, flops blue, logic green and buffers orange.
 
 ## Status
 
-The design is **not signed off**. Five faults against the specification were mended in the RTL, and both levels were laid out again from the result (commit c6b1b5f, runs/rtl_mends_layout.rst). The slice `rmc_slice` of that RTL is **signed off**: after its ECO, its input port buffers and a slew stage that split one clock leaf and three long nets, its whole `signoff run` ends SIGNOFF PASS with 27 checks passed, setup +12.1 ps at SS and hold +2.1 ps (runs/rtl_mends_layout.rst, runs/signoff.rst). The top `nikau_rmc` of that RTL was routed clean as a trial on the slice's tree-stage views and given one ECO round on the slice's final views. Its whole `signoff run` ends SIGNOFF FAIL with 20 checks passed (LVS's and DRC's own items, routing, IR drop at 1.546%, equivalence and the 24 gate-level runs among them): setup -77.1 ps at `scan_out[11]` and -59.1 ps at the posting counter, hold -21.6 ps at FF, port register skew 70.0 ps, clock pin slew 87.7 ps and 60 to 77 pins over the slew limit are open, and the GDS, LEF and levels items fail because the trial was made on the slice's earlier views (runs/signoff.rst). The north and south pins now sit over the central channel, the tree stage times setup on the slow corner alone, and the RTL of commit a651ac1 opens the divider's gate on the registered phase and registers the posting pulse; that top reaches -127.5 ps at the global route, against -225.5 ps before, and has not been routed (runs/nikau_rmc_top_timing.rst). The top's RTL has changed since (commits 98e25ab to c4ff165). Dispatch queues of 14 entries meet the throughput goal, and every clock gate of the top takes its enable from registers or has given way to a data enable, so that the tree builder can balance latency. On the top of commit cd38d03 (47,276 cells) the tree puts the top's registers within 385.6 to 528.3 ps at SS (skew 142.7 ps), the hold repair converges and `rst_n` no longer limits setup, but the global route reads -268.2 ps, led by the list fetch's arbitration into the AXI4 write data registers (runs/nikau_rmc_gate_enables.rst). Four RTL and layout mends followed (commits 5a98c81 to c8330eb): the AXI4 write data registers load from the list fetch's request stage, the overflow base is taken into the list fetch over two cycles, the slices' scan outputs are registered beside the pins, and the ingress registers each link's slice select beside its pin register. The top of commit c8330eb (run B, 47,059 cells) was routed clean past the global route's 30 ps gate by hand and given one ECO round; the flow's final report reads setup -128.0 ps at SS (TNS -3,783.5 ps) and hold -49.8 ps at FF (runs/nikau_rmc_path_mends.rst). What is left: `rst_n` from its west pin into the AXI4 handshake registers on the east edge, which the tree clocks 106 ps before the mean from which the port budget counts; `dma_ready` into the DMA output registers' data enable (-45.3 ps); and hold from `m_axi_rdata` into the east staging collar's observation registers, which the tree clocks late. Run B was judged by `signoff run` in two parts, every check but `drc`, and `drc` alone (runs/signoff.rst): equivalence, the `rtl` check, the 24 gate-level runs, crossings, power, IR drop (1.55% on VDD, 1.49% on VSS), routing, sdc, constrained and exceptions are among the 22 checks that pass; LVS, DRC (504 of 2,520 windows) and the macro views pass all their own items and failed only on pending rows that they no longer need, now removed; slack (setup -129.0 ps at SS, hold -48.8 ps at FF), clocks (port register skew 83.4 ps against 50 ps), electrical (5 pins over the slew limit at SS) and levels (the top's RTL changed since the slice's run) are open, and `record` fails against runs/signoff.csv, which a run in parts does not rewrite. Earlier slices were signed off on machines since replaced, the last at commit 5c13469 on the RTL before the mends. On the earlier RTL the last top judged by `signoff run` was its third build (runs/signoff.rst).
+The design is **not signed off**. The slice `rmc_slice` is **signed off**: its whole `signoff run` on the present RTL (commit d742cc8) ends SIGNOFF PASS with 28 checks passed, setup +12.1 ps at SS and hold +2.1 ps, on the layout of commit c6b1b5f with the slew stage of commit 1802931, whose RTL the slice still has (runs/signoff.rst).
 
-The top's misses, by class, on that build and on the two builds after it (runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst):
+The top `nikau_rmc` of commit d742cc8 (run C, runs/nikau_rmc_write_cap.rst) was laid out once from synthesis to GDS on the signed-off slice's final views. Its RTL mends two faults of the list fetch that stopped the engine for good with input that AXI4 allows: a write's place under the cap of 15 is now freed at its write response, with its completion owed to its own slice, and every segment read has a staging slot of its own at every tracker count, so that `m_axi_rready` stays high outside a core reset. Its tree stage hangs the port registers on the register mean. Its whole `signoff run` ends `SIGNOFF FAIL nikau_rmc (not signed off): 25 passed; failed: levels; open: slack, clocks, electrical` (runs/signoff.rst). Setup is met in every mode and corner, and equivalence, the `rtl` check, the 24 gate-level runs, crossings, LVS, DRC on its sample, routing, power and IR drop (1.553% on VDD, 1.493% on VSS) are among the checks that pass. `levels` passed its own item and failed only on its pending row, now removed. What is open:
 
-| Class | Worst figure | Cause, as read from the reports |
+| Class | Worst figure, run C | Cause, as read from the reports |
 |---|---|---|
-| Setup, SS | -130.4 ps in sign-off (third build); -60.6 ps in the flow's report (fifth build) | hold buffers that the ECO's shift sessions put on the posting-link and AXI4-Lite inputs; `rst_n` from the west edge into the handshake registers at the north and east edges |
-| Hold, FF | -30.7 ps in sign-off, 263 endpoints (third build) | the east staging RAM's write data from its collar's observation flops |
-| Hold, shift | -109.4 ps at SS (third build) | the AXI4-Lite port registers, clocked about 150 ps after the mean through the divider's gate, against a minimum input delay of 0 |
-| Electrical | 28 pins over 320 ps at SS (third build); 23 in the flow's report (fifth build) | hold buffers (HB4xp67) and input buffers on long wires; the ECO's slew step runs before its hold sessions |
-| Clocks | port register skew 160.0 ps against 50 ps; insertion 690.9 ps against 590 ps and skew 273.4 ps against 100 ps across both levels (`scripts/clock_tree.tcl`, fourth build) | the clock port at the middle of the north edge of a 695 by 350 um die, an H-tree over the whole die, and gated sub-trees about 107 ps deeper than the ungated branches |
-| DRC | 42 `M4.S.2` markers inside the slices (third build) | the slice grid's VIA45 37 nm from M4 wire ends at the tag RAM's pins; fixed in the slice (commit 8e2b4cd), not yet judged at the top |
-| Antenna | not applicable | the kit has no antenna rules |
-| IR | passes: 1.556% at the top, 2.074% summed with the slice against 3% | |
+| Setup | met at SS, TT and FF in every mode | |
+| Hold, FF | -2.0 ps, 10 endpoints, func | `m_axi_rdata` into the east staging collar's input registers |
+| Hold, shift | -31.8 ps at FF, -26.1 ps at TT, -12.9 ps at SS | `s_axil_rready` into `s_axil_rvalid`, which the shift mode times on `clk` at the pin's minimum input delay of 0 |
+| Electrical | 17 pins over 320 ps at SS (worst 368.8 ps), 6 at TT | long nets into logic inputs and output port buffers, left by the ECO round |
+| Clocks | port register skew 74.4 ps at SS against 50 ps (32 of 1,092 port registers over), 67.2 ps at TT, 63.3 ps at FF; clock pin slew passes | the latest is `slice_scan_in[14]`, a register of a `scan_in` port, which the tree stage's port register step leaves out |
+| Clock insertion and skew, both levels | 638.3 ps against 590 ps and 143.3 ps against 100 ps at SS (`scripts/clock_tree.tcl`) | the latest sinks are the slices' own flops, the earliest the list fetch's registers |
+| Flat timing | setup -6.6 ps at SS (TNS -12.5 ps), hold -5.6 ps at FF (`scripts/flat_timing.tcl`) | paths that cross into a slice, timed on both levels' parasitics |
 
-The fourth and fifth builds put the re-signed slices under the third build's routed top and ran its ECO again by hand; their stages before the ECO keep stale stamps, so `make` rebuilds the top from its floorplan, and neither build was judged by `signoff run` (the fifth build's run was ended with its machine). The clock targets have been missed by four tree trials (runs/nikau_rmc_clock_trials.rst) and five builds; the best insertion is 647.2 ps at SS on the top's registers (fifth build). Every check that fails stands in `signoff/pending` with its figure.
+The last misses are small and lie on routed paths, so a scripted ECO stage on run C's routed database (hold buffers on the few inputs, drivers for the slow nets) is the next step; it has not been written. The top's cell count stays over its ceiling. Every check that fails stands in `signoff/pending` with its figure, and runs/signoff.rst gives the run's whole report.
 
-The layouts of this README's current figures are built from the RTL of commit c6b1b5f, which mends five faults against the specification (runs/rtl_mends_layout.rst); the earlier builds named below are of the RTL of commit 7bf555e. Figures marked RTL come from the testbench in Verilator.
+The top's figures below come from run C (commit d742cc8) and the slice's from its layout of commit c6b1b5f (runs/rtl_mends_layout.rst), unless a row names another run. Figures marked RTL come from the testbench in Verilator.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Hit latency | at most 12 cycles | 11 cycles | bench `+test=latency`, RTL, whole slice run (runs/signoff.rst) |
-| Headers per 1,000 cycles | 1,000 | 1,000: each of the nine windows accepts 10,000 headers in 10,000 cycles, the bursts with keys uniform over every slice and set included | bench `+test=workload +seed=1`, RTL, commit cd38d03 |
+| Headers per 1,000 cycles | 1,000 | 1,000 in every window of the workload run (five workload seeds and 40 bursts with uniform keys, seeds 6 to 45); missed for other uniform key sequences: 995.8 in the worst of the bursts with seeds 101 to 140 (seed 136), and no dispatch queue depth from 16 to 24 reaches 1,000 in all of them | bench `+test=workload`, RTL, commit d742cc8; seeds 101 to 140 in four runs of `+test=workload +workload_seeds=0 +bursts=10` with `+seed` 101, 111, 121 and 131 |
 | BIST of 24 RAMs | at most 40,000 cycles | 5,139 cycles | bench `+test=bist`, RTL, whole slice run |
-| Slice setup slack, SS | not negative | +12.1 ps, hold +2.1 ps, SIGNOFF PASS (commit c6b1b5f with the slew stage of commit 1802931) | sign-off's sixth run on that layout, runs/signoff.rst |
-| Top setup slack, SS | not negative | run B, top of commit c8330eb after one ECO round: sign-off -129.0 ps at SS (153 endpoints), hold -48.8 ps at FF (missed); trial top of commit c6b1b5f after its ECO: sign-off -77.1 ps, hold -21.6 ps at FF (missed) | runs/signoff.rst, runs/nikau_rmc_path_mends.rst |
+| Slice setup slack, SS | not negative | +12.1 ps, hold +2.1 ps, SIGNOFF PASS (commit c6b1b5f with the slew stage of commit 1802931) | the slice's whole run on commit d742cc8, runs/signoff.rst |
+| Top setup slack, SS | not negative | run C, top of commit d742cc8 after one ECO round: met in every mode and corner (+6.8 ps); hold -2.0 ps at FF and -31.8 ps in shift at FF (missed); run B, commit c8330eb: setup -129.0 ps (missed) | runs/signoff.rst, runs/nikau_rmc_write_cap.rst |
 | Slice routing | no violation | second and third passes clean in 8 and 7 detailed-route iterations; sign-off's routing, DRC and LVS pass | runs/rmc_slice_second_pass.rst, runs/signoff.rst |
-| Top routing | no violation | every build clean after detailed routing and after its ECO route; sign-off's routing check passes on the third build (0 rule violations, no open or short) | runs/nikau_rmc_third_pass.rst, runs/signoff.rst |
+| Top routing | no violation | every build clean after detailed routing and after its ECO route; sign-off's routing check passes on run C (0 rule violations, no open or short) | runs/nikau_rmc_write_cap.rst, runs/signoff.rst |
 | Slice cells | planned 24,000, ceiling 48,000 | 46,967 (2.0 times the plan) | synthesis at commit c6b1b5f, runs/rtl_mends_layout.rst |
-| Top cells | planned 16,000, ceiling 32,000 | 47,059 (missed: over the ceiling); 49,414 with 24 trackers at commit 6bf6c9b | synthesis at commit c8330eb, `MISS_TRACKERS` 8, the RTL of run B |
-| SLVT share | at most 25% | slice 13.5% of 54,477 cells (commit c6b1b5f after its slew stage), top 9.3% of 65,288 (run B, commit c8330eb) | `flow/vt_mix.py` at the final stage |
+| Top cells | planned 16,000, ceiling 32,000 | 46,960 (missed: over the ceiling); 49,414 with 24 trackers at commit 6bf6c9b | synthesis at commit d742cc8, `MISS_TRACKERS` 8, the RTL of run C |
+| SLVT share | at most 25% | slice 13.5% of 54,477 cells (commit c6b1b5f after its slew stage), top 8.9% of 66,821 (run C, commit d742cc8) | `flow/vt_mix.py` at the final stage, `scripts/vt_mix.py` on run C |
 | Utilization | slice 54%, top 52% at the start | slice 54%, placed 56%, final 59% (rebuilds of commits 054836c and 8e2b4cd; 58% on the third pass); top 52%, placed and final 53% | floorplan and runs table |
-| Scan chains | within 10% of each other | run B: the slices' chains 2,484 to 2,485 flops with their top registers, the top's 2,552 to 2,553, all 23 chains 2.8% apart; `scripts/scan_flush.py` flushes all 23 on its routed netlists | `scripts/check_targets.py` and `scripts/scan_flush.py` on run B (runs/signoff.rst) |
-| Clock insertion and skew | 590 ps and 100 ps across both levels | run B after its ECO, `scripts/clock_tree.tcl`: 639.5 ps and skew 149.0 ps at SS over 57,612 clock pins, 447.3 ps and 121.9 ps at FF (missed); fourth build, `scripts/clock_tree.tcl`: 690.9 ps and skew 273.4 ps at SS over 55,809 clock pins (missed); fifth build, the final stage's report: the top's registers 395.3 to 647.2 ps at SS, skew 251.9 ps with the slices' flops by their views (missed); top of commit cd38d03 at its tree stage: the top's registers 385.6 to 528.3 ps, skew 142.7 ps, the slices' flops 414.1 to 502.1 ps by their views (skew missed) | runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst, runs/nikau_rmc_gate_enables.rst |
-| Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.686% on VDD and 0.551% on VSS (signed-off slice of commit c6b1b5f), top 1.546% and 1.484% (trial top of that RTL); `scripts/ir_sum.py` on the two runs: 2.232% and 2.036% | whole runs of both levels (runs/signoff.rst) |
-| Line and branch coverage | 90% | 99.2% of lines, 98.8% of branches | `signoff run --only coverage` in CI at commit 21f3188, and in the sign-off run on run B |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | `signoff run --only mutants` in CI at commit 21f3188, and in the sign-off run on run B |
+| Scan chains | within 10% of each other | run C: the slices' chains 2,484 to 2,485 flops with their top registers, all 23 chains 2,484 to 2,550 flops, 2.7% apart; `scripts/scan_flush.py` flushes all 23 on its routed netlists | `scripts/check_targets.py` and `scripts/scan_flush.py` on run C (runs/signoff.rst) |
+| Clock insertion and skew | 590 ps and 100 ps across both levels | run C after its ECO, `scripts/clock_tree.tcl`: 638.3 ps and skew 143.3 ps at SS over 57,590 clock pins, 441.9 ps and 116.3 ps at FF (missed); run B after its ECO: 639.5 ps and skew 149.0 ps at SS over 57,612 clock pins, 447.3 ps and 121.9 ps at FF (missed); fourth build, `scripts/clock_tree.tcl`: 690.9 ps and skew 273.4 ps at SS over 55,809 clock pins (missed); fifth build, the final stage's report: the top's registers 395.3 to 647.2 ps at SS, skew 251.9 ps with the slices' flops by their views (missed); top of commit cd38d03 at its tree stage: the top's registers 385.6 to 528.3 ps, skew 142.7 ps, the slices' flops 414.1 to 502.1 ps by their views (skew missed) | runs/nikau_rmc_fourth_build.rst, runs/nikau_rmc_fifth_build.rst, runs/nikau_rmc_gate_enables.rst |
+| Static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.689% on VDD and 0.554% on VSS, top 1.553% and 1.493% (run C); `scripts/ir_sum.py` on the two runs: 2.242% and 2.047% | whole runs of both levels on commit d742cc8 (runs/signoff.rst) |
+| Line and branch coverage | 90% | 99.1% of lines, 98.7% of branches | the sign-off run on run C, commit d742cc8 |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | the sign-off run on run C, commit d742cc8 |
 
 ## Test
 
     make check
 
-`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets and of the slice's tied-output lists, `tests/miss_trackers.sh` (the testbench at 9, 12, 16, 17, 20, 22 and 24 trackers), each of which is also shown refusing a bad input. It ends with a line `N passed, N failed, N listed misses` and fails if any step failed. A step with a row of its own in `signoff/pending` is a listed miss: it runs in full, its failure is counted as a miss and not as a pass, and a pass while the row is still there fails the run, so the row must go with the mend. No step has such a row now. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder `.ci/run` gave 22 passed, 0 failed and 0 listed misses at commit 3062bb8 in about 17 minutes and again at commits a651ac1 (the divider and posting counter mends) and 08933c3 (the ingress's order bits in a form that Icarus elaborates), in about 25 minutes each, with `CI_CORES=3` beside other runs, and again at commits c4ff165 (14-entry dispatch queues, clock gate windows and their checks) and adb5ae9 (latency balancing in the tree stage), in about 26 minutes each, and at commit 21f3188 (the path mends of runs/nikau_rmc_path_mends.rst) in about 19 minutes. The commits after it change documents, run records and `signoff/pending`.
+`make check` (scripts/ci.sh) runs the reference model's tests, `signoff run --only lock,design,bench` on both levels with coverage and mutants on the top, the flow of `rmc_slice` through global and detailed placement, `signoff run --early` on the placed slice and on the top's netlist, the top floorplan, and the project's checks of the floorplan, scan and threshold targets and of the slice's tied-output lists, `tests/miss_trackers.sh` (the testbench at 9, 12, 16, 17, 20, 22 and 24 trackers), each of which is also shown refusing a bad input. It ends with a line `N passed, N failed, N listed misses` and fails if any step failed. A step with a row of its own in `signoff/pending` is a listed miss: it runs in full, its failure is counted as a miss and not as a pass, and a pass while the row is still there fails the run, so the row must go with the mend. One step has such a row now: `tests/miss_trackers.sh`, whose slow host path traffic at 24 trackers fails (Open items). `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and an empty build folder `.ci/run` gave 22 passed, 0 failed and 0 listed misses at commit 3062bb8 in about 17 minutes and again at commits a651ac1 (the divider and posting counter mends) and 08933c3 (the ingress's order bits in a form that Icarus elaborates), in about 25 minutes each, with `CI_CORES=3` beside other runs, and again at commits c4ff165 (14-entry dispatch queues, clock gate windows and their checks) and adb5ae9 (latency balancing in the tree stage), in about 26 minutes each, and at commit 21f3188 (the path mends of runs/nikau_rmc_path_mends.rst) in about 19 minutes. At commit d742cc8 (the list fetch mends, the port register step and the new tests) it gave 21 passed, 0 failed and 1 listed miss (`miss_trackers`) in about 21 minutes, beside the top's sign-off run. The commits after it change documents, run records and `signoff/pending`.
 
 Other targets:
 
@@ -88,15 +87,17 @@ Other targets:
 ## Open items and known weaknesses
 
 - Top clock tree. The specification caps insertion at 590 ps from the `clk` port to every flop and RAM clock pin, with 100 ps of skew across both levels. The plan's estimate of 250 ps at the top does not hold on this die: the port sits at the middle of the north edge, about 190 ps reach the builder's root at the die's middle, an H-tree of five levels spans the whole die, and the registers behind clock gates come one gated sub-tree (about 107 ps) after the ungated ones. Four tree trials (latency balancing, larger buffers, gated branches moved up the tree, a stem from the port) and five builds have missed both figures; the best is the fifth build's 395.3 to 647.2 ps on the top's registers at SS (runs/nikau_rmc_clock_trials.rst, runs/nikau_rmc_fifth_build.rst). On the committed flow from the floorplan (early slice views) the tree stage reaches 389.9 to 639.7 ps with 249.8 ps of skew; a step that fed late clock gates from earlier tree nets put the registers of 9 gates on the mean on one placement but left insertion and skew where they were in two flow runs, and was not kept (runs/nikau_rmc_tree_stage.rst). The plan's own trunk, down the central channel with local trees at taps, has not been tried.
-- Port register skew. Sign-off holds every port register within 50 ps of the clock's mean. The ECO delays the port registers that come early (297 registers to none with 104 cells on the fifth build), but 567 come more than 30 ps late, behind clock gates with deep sub-trees. The latest are the DMA output registers: the tree stage puts two delay cells in front of their gate, since its enable depends on `dma_ready` in the same cycle and misses setup by 59.1 ps even with them. The AXI4 write data gates have no enable slack either; the address gates and the posting gate have about 0.5 ns and could hang higher in the tree, which no build has done.
+- Port register skew. Sign-off holds every register on a port's paths within 50 ps of the clock's mean. Since commit 5289074 the tree stage traces those registers from the ports through logic (the reset, test and AXI4-Lite ports aside) and hangs each group more than 20 ps off the mean on a tree net that brings it back, or gives an early group behind a clock gate delay cells; on run C it left the 1,047 registers it found within -18.6 to +34.9 ps at the tree stage. At sign-off 32 of 1,092 registers were still more than 50 ps off (74.4 ps at SS, latest `slice_scan_in[14]`), against 180 on run B: sign-off counts the registers of the `scan_in` and `scan_out` ports too, which the step leaves out. Tried on run B's placement, the same step left late groups on the east edge at up to +99.9 ps, because every tree net within its reach there came late, so the step depends on the tree that it starts from.
 - ECO order. The ECO's slew step runs before its hold sessions, so nothing repairs the slew that hold buffers make (23 violators in the fifth build's flow report, among them HB4xp67 strings on the AXI4-Lite inputs). A session in shift mode cannot see functional setup, so endpoints within 250 ps of functional setup at SS keep their shift-mode hold misses, and on the third build the fast-corner shift session still took the posting-link inputs' functional setup to -130.4 ps.
-- `rst_n` enters at the west edge and resets the handshake registers of every port at the first edge (those of the AXI4-Lite slave at the first or the second, since the divider's gate takes the registered phase alone), so that no port accepts a transfer while the logic behind it is in reset. At the mouth of the spine its paths to the AXI4-Lite handshake registers ran about 540 um and missed setup by up to 60.6 ps (fifth build). The pin now sits between the receive and posting links (commit 46c5e1b), which took the tree stage's setup from -167.1 ps to about -100 ps in two trials on early slice views and to -140.9 ps on the signed-off slice's final views (runs/nikau_rmc_tree_stage.rst); `rst_n` to `rx_ready`, whose conditions are combined in the spine, stays the worst path. A registered copy would change the reset behaviour that the specification and the bench require, so it is not applied. No routed top has this pin yet.
+- `rst_n` enters at the west edge, as the architecture places it, and resets the handshake registers of every port at the first edge, so that no port accepts a transfer while the logic behind it is in reset. Its paths to the AXI4 handshake registers on the east edge run about 700 um. On run B the tree clocked those registers 106 ps before the register mean from which the budget counts, and `rst_n` into `m_axi_awvalid` missed setup by 129.0 ps at sign-off. On run C the tree stage puts the port registers on the mean and the path meets setup, but its margin rests on that step.
 - The top's sixth build (routed on the signed-off slice, `rst_n` between the receive and posting links) had a whole `signoff run` that was ended with its machine after 2 hours 25 minutes: 17 checks, LVS and DRC on its sample passed, slack (setup -48.4 ps at SS, shift hold -128.1 ps), electrical (231 pins) and the `rtl` check's `tool:` row were open, and clocks, routing, sdc and the rest had not reported (runs/nikau_rmc_sixth_build.rst). Its ECO reached setup +5.6 ps in the flow's report, with no sign-off figure. The seventh build, on the slice rebuilt on the next machine, was routed clean; its ECO was unfinished at the session's end (runs/nikau_rmc_seventh_build.rst). A build of both levels and the top's whole run take longer than one working session, so `make signoff` cannot end inside one.
 - The top's fourth and fifth builds were made by hand on the third build's routed database (the ECO and final stages run with the committed scripts, with the re-signed slice's views and GDS), and all three were lost with their machine, so no top build stands. `make signoff` has not been run as one command; each level's stages and checks have been run one at a time.
 - The slice's routed result does not repeat from one machine to the next at a fixed thread count: its rebuild on a new machine gave the earlier rebuild's placement and tree figures exactly, but +26.1 ps after the global route where the earlier one read +14.8 ps, and -2.9 ps after its ECO rounds where the earlier one read +4.6 ps (runs/rmc_slice_eco.rst). The cause was not traced.
 - Corners loaded together. With the slow and fast corners in one OpenSTA session, `lite_clk` takes its latency up to the divider's gate from the other corner, 123 ps off at the top's tree stage (`rst_n` into `s_axil_rvalid` -129.7 ps with both corners, -7.6 ps with the slow corner alone). The tree stage's setup repair and the global route now time the slow corner alone (commit d1d57f1). The tree stage's hold repair, the ECO's setup repair and the final report still load corners together, so the last layout's -65 ps into the AXI4-Lite handshake registers and its hold of -117.8 ps are such readings (runs/nikau_rmc_top_timing.rst).
 - Top clock skew and setup at the tree stage. With latency balancing and every gate's enable from registers, 17,248 of the top's 17,641 clock pins lie within 50 ps of the mean at SS (352 early, 41 late) on the top of commit cd38d03, against 7,504 of 16,333 registers on the last trial without balancing. Its hold repair still puts in 8,168 buffers. Of the hold misses at the fast corner alone before the repair, 3,632 are scan inputs, whose chain neighbours are clocked apart because the chains are stitched by location before the tree, and 736 are data pins. After the repair the functional mode reads -149.4 ps with both corners loaded (-120.0 ps at the slow corner alone) against -124.9 ps before it. The worst path at its global route is the list fetch's arbitration from `m_axi_awvalid` into the AXI4 write data registers' data enables (-268.2 ps) (runs/nikau_rmc_gate_enables.rst).
-- The chains are stitched by location without lockup latches.
+- The chains are stitched by location without lockup latches, and nothing brings a chain's first flop to its `scan_in` pin: on run C chain 16 begins at `dma_data[18]` in the west column, about 600 um from its pin on the south edge, and its path from the pin was the worst at the global route (-188.5 ps) until the ECO round buffered it.
+- Sustained workload. Every window of the bench's workload run accepts 1,000 headers per 1,000 cycles, but uniform keys do not always: of the bursts with the seeds 101 to 140, seed 136 gives 995.8 and seed 127 gives 999.8 with the 14-entry dispatch queues, and queues of 16 to 24 entries still fall short on some of them (worst 999.0, 998.5, 999.0 and 999.5 at 16, 18, 20 and 24). The target is missed for such sequences; the cause is not traced further than a burst of operations for one slice.
+- Slow host path traffic (`+test=random +stress=2`: reads and write responses 60 to 300 cycles late, host memory ready 40% of the time, DMA stalls of 400 cycles, last returns every 1,500 cycles) leaves postings uncounted in POSTINGS_DONE for over 6,000 cycles, with STATUS.HOLD clear, until the host's last returns are written: seeds 21, 23 and 24 at 24 trackers and seeds 44 and 46 at 8, before and after the list fetch mends, while every header is answered. The run fails in tests/miss_trackers.sh and stands in `signoff/pending` as a listed miss. Whether the engine would go on without those returns has not been found out.
 - Both levels are far above the planned cell counts: the slice has 46,967 cells at the smallest tracker count (8), against 24,000 planned, and the top 47,222, with the dispatch queues of 14 that the throughput needs, against a ceiling of 32,000.
 - So that no clock gate of the top takes its enable from late logic, the tail entries of the dispatch and result queues, the result merge's header entries and the ingress's held entries are clocked in every cycle in which they are free, and the DMA and AXI4 write data registers have data enables on the ungated clock. The power that this costs has not been measured. The result queues' window holds because the slice's response link registers its ready once and its valid once, and no assertion checks it in simulation.
 - LVS traces the top's nets to the slices' pins and not inside `rmc_slice`, so a top wire laid over slice nets that reach no slice port goes unreported (runs/signoff.rst).
