@@ -868,17 +868,29 @@ module nikau_tb;
     end
   endtask
 
-  // postings paused until POSTINGS_ACCEPTED covers them all and POSTINGS_DONE equals it
+  // postings paused until POSTINGS_ACCEPTED covers them all and POSTINGS_DONE equals it. A posting can wait behind
+  // the fetches and spills of its set for longer than 6,000 cycles, and the specification sets no limit, so the
+  // pause gives up only after 6,000 cycles with no posting accepted or done and no read or write answered
   task automatic wait_postings_done(bit keep_returning);
     logic [31:0] accepted;
     logic [31:0] done;
+    logic [31:0] done_seen;
     logic [31:0] status;
-    longint start;
-    start = bench_cycle;
-    while ((post_queue.size() > 0 || post_valid) && bench_cycle - start < 6000) begin
+    longint progress;
+    int accepted_seen;
+    int responses_seen;
+    progress = bench_cycle;
+    accepted_seen = postings_accepted;
+    responses_seen = memory_responses;
+    while ((post_queue.size() > 0 || post_valid) && bench_cycle - progress < 6000) begin
       cycles(keep_returning ? 50 : 1);
       if (keep_returning) begin
         return_partial();
+      end
+      if (postings_accepted != accepted_seen || memory_responses != responses_seen) begin
+        progress = bench_cycle;
+        accepted_seen = postings_accepted;
+        responses_seen = memory_responses;
       end
     end
     read_register(REG_POSTINGS_ACCEPTED, accepted);
@@ -886,6 +898,7 @@ module nikau_tb;
       fail($sformatf("pause for a last return: POSTINGS_ACCEPTED %0d, %0d postings accepted, %0d not accepted",
                      accepted, postings_accepted, post_queue.size()));
     end
+    done_seen = '0;
     forever begin
       read_register(REG_POSTINGS_DONE, done);
       if (done == accepted) begin
@@ -895,9 +908,14 @@ module nikau_tb;
         fail($sformatf("POSTINGS_DONE %0d above POSTINGS_ACCEPTED %0d", done, accepted));
         break;
       end
-      if (bench_cycle - start > 6000) begin
+      if (done != done_seen || memory_responses != responses_seen) begin
+        progress = bench_cycle;
+        done_seen = done;
+        responses_seen = memory_responses;
+      end
+      if (bench_cycle - progress > 6000) begin
         read_register(REG_STATUS, status);
-        fail($sformatf("POSTINGS_DONE %0d did not reach POSTINGS_ACCEPTED %0d within 6000 cycles (%0d posting(s) inside, STATUS %08h)",
+        fail($sformatf("POSTINGS_DONE %0d did not reach POSTINGS_ACCEPTED %0d, with no posting done and no host memory response for 6000 cycles (%0d posting(s) inside, STATUS %08h)",
                        done, accepted, accepted - done, status));
         break;
       end

@@ -345,6 +345,7 @@ module nikau_tb_memory (
     // write responses, in order
     if (b_fire) begin
       request = responses.pop_front();
+      memory_responses++;
       number = segment(request.address, "write");
       if (number >= 0 && writes_open.exists(number)) begin
         writes_open[number]--;
@@ -389,6 +390,7 @@ module nikau_tb_memory (
       end
       if (m_axi_rlast) begin
         request = reads.pop_front();
+        memory_responses++;
         number = read_slice(request.address);
         if (number >= 0) begin
           memory_reads_open[number]--;

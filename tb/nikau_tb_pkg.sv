@@ -54,6 +54,9 @@ package nikau_tb_pkg;
   int memory_write_backs = 0;
   int memory_outstanding = 0;
 
+  // read bursts answered in full and write responses given, the ends of every fetch and spill
+  int memory_responses = 0;
+
   // a fixed read latency when not negative, else the range above
   int memory_read_delay = -1;
 
