@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 out=build/miss_trackers
 jobs=${TRACKER_JOBS:-3}
 counts=("$@")
-((${#counts[@]} > 0)) || counts=(9 12 16 17 20 22 24)
+((${#counts[@]} > 0)) || counts=(8 9 12 16 17 20 22 24)
 status=0
 
 fail() {
@@ -54,6 +54,12 @@ for count in "${counts[@]}"; do
 
   runs=("+test=fetches +trackers=$count +seed=4" "+test=latency +seed=2" "+test=overflow +seed=4"
     "+test=random +stress=1 +seed=8" "+test=late_writes,shared_limit +trackers=$count +seed=14")
+
+  # the default count is run by sign-off's bench, so here it gets the slow host path traffic alone, on seeds that hold
+  # one set's chain for over 6,000 cycles
+  if ((count == 8)); then
+    runs=("+test=random +stress=2 +seed=44" "+test=random +stress=2 +seed=46")
+  fi
 
   # at the largest count two busy slices already fill the write cap, and random traffic holds back the host path
   if ((count == 24)); then
