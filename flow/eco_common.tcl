@@ -620,3 +620,408 @@ proc delay_early_port_registers {clock cell early_ps most_steps report} {
   close $channel
   return $added
 }
+
+# a cell put by odb between a net and some of its loads, with a new net for them, placed at x y (dbu); both nets are
+# estimated. insert_buffer stopped on a net that odb had changed before (EST-0104), so the eco's own steps use this
+proc odb_buffer {master_name net loads x y prefix} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_net_$index] ne "NULL"} {
+    incr index
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${prefix}_$index]
+  set new_net [odb::dbNet_create $block ${prefix}_net_$index]
+  $new_net setSigType [$net getSigType]
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $new_net
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new_net
+  set core [$block getCoreArea]
+  set master [$inst getMaster]
+  set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  est::estimate_parasitic_net [sta::find_net [$net getName]]
+  est::estimate_parasitic_net [sta::find_net [$new_net getName]]
+  return [list $inst $new_net]
+}
+
+# split_slow_nets by odb, for a session in which insert_buffer stops (EST-0104): the slow loads of each net go behind a
+# buffer halfway between the driver and their middle
+proc split_slow_loads {report buffer_cell} {
+  report_check_types -max_slew -violators > $report
+  set loads {}
+  foreach line [split [exec cat $report] "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      set pin [sta::find_pin $pin_name]
+      if {$pin eq "NULL" || $pin eq "" || [get_property $pin direction] ne "input"} continue
+      set db_pin [sta::sta_to_db_pin $pin]
+      dict lappend loads [[$db_pin getNet] getName] $db_pin
+    }
+  }
+  set block [ord::get_db_block]
+  set changes {}
+  dict for {net_name pins} $loads {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [pin_location $driver] driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [pin_location $pin] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {round(($driver_x + $sum_x / double([llength $pins])) / 2.0)}]
+    set y [expr {round(($driver_y + $sum_y / double([llength $pins])) / 2.0)}]
+    lassign [odb_buffer $buffer_cell $net $pins $x $y eco_close_slew] inst
+    lappend changes "$net_name: [llength $pins] loads behind [$inst getName] at [format %.2f [$block dbuToMicrons $x]]\
+      [format %.2f [$block dbuToMicrons $y]] um"
+  }
+  return $changes
+}
+
+# clk's rising latency at a pin object, midway between early and late, at one corner, in ps
+proc pin_clock_arrival {pin corner} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+# the group buffer inst fed from a tree net (a candidate: name, arrival, x, y) through repeaters at most step_um
+# apart, put from the group's end; returns the chain from the group buffer up
+proc feed_group {inst candidate x y repeater_cell step_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $candidate feed arrival feed_x feed_y
+  set chain [list $inst]
+  set distance [expr {(abs($feed_x - $x) + abs($feed_y - $y)) / double($dbu)}]
+  set hops [expr {int(ceil($distance / $step_um))}]
+  set feed_net [$block findNet $feed]
+  [$inst findITerm A] connect $feed_net
+  est::estimate_parasitic_net [sta::find_net $feed]
+  # the first repeater stands beside the feed's driver, so that the feed's other loads see only its pin
+  for {set hop [expr {$hops - 1}]} {$hop >= 0} {incr hop -1} {
+    set fraction [expr {$hop / double($hops)}]
+    set hop_x [expr {round($feed_x + ($x - $feed_x) * $fraction)}]
+    set hop_y [expr {round($feed_y + ($y - $feed_y) * $fraction)}]
+    lassign [odb_buffer $repeater_cell $feed_net [list [[lindex $chain end] findITerm A]] $hop_x $hop_y \
+      eco_port_clock_repeater] repeater
+    lappend chain $repeater
+  }
+  return $chain
+}
+
+# the late port registers of the clk tree leave their leaves in groups, one group a leaf. a group gets a buffer of its
+# own beside it, fed from an ungated tree net through repeaters at most step_um apart; the net is the one whose
+# arrival and distance put the group on the register mean at the slow corner, tried again with an earlier net while
+# the group stays late, and an early group gets delay cells. new and changed nets are timed on placement estimates
+proc hang_late_port_registers {buffer_cell repeater_cell delay_cell late_ps reach_um step_um report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins [port_register_clock_pins]
+  lassign [port_register_arrivals clk slow $pins] mean arrivals
+  set channel [open $report w]
+  puts $channel "[dict size $arrivals] port registers on clk, register mean [format %.1f $mean] ps at the slow corner"
+
+  set groups {}
+  dict for {pin time} $arrivals {
+    if {$time > $mean + $late_ps} {
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set root [[$block findBTerm clk] getNet]
+  set candidates {}
+  foreach net [tree_nets $root] {
+    if {[dict exists $groups [$net getName]]} continue
+    lassign [net_driver $net] driver location is_port
+    if {$driver eq "" || $is_port} continue
+    set arrival [clock_arrival $driver slow]
+    if {$arrival eq ""} continue
+    lappend candidates [list [$net getName] $arrival {*}$location]
+  }
+
+  set index 0
+  set repeaters 0
+  set delays 0
+  dict for {net_name group} $groups {
+    set x 0
+    set y 0
+    foreach pin $group {
+      lassign [pin_location [sta::sta_to_db_pin $pin]] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set buffer eco_port_clock_buffer_$index
+    set group_net eco_port_clock_$index
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $buffer]
+    set net [odb::dbNet_create $block $group_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    foreach pin $group {
+      set db_pin [sta::sta_to_db_pin $pin]
+      $db_pin disconnect
+      $db_pin connect $net
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    est::estimate_parasitic_net [sta::find_net $net_name]
+    puts $channel "$net_name: [llength $group] registers from [format %+.1f [expr {[dict get $arrivals [lindex $group 0]] - $mean}]] ps\
+      behind $buffer"
+
+    # feeds by predicted arrival, each tried once: a repeater and its wire about 25 ps, the group buffer 20 ps. a
+    # group still late comes off its chain and tries an earlier feed; the least late of the chains is kept
+    set tried {}
+    set target $mean
+    set best_miss 1e30
+    set best_feed ""
+    for {set attempt 0} {$attempt < 6} {incr attempt} {
+      set choice ""
+      set best_cost 1e30
+      foreach candidate $candidates {
+        lassign $candidate feed arrival feed_x feed_y
+        if {$feed in $tried} continue
+        set distance [expr {(abs($feed_x - $x) + abs($feed_y - $y)) / double($dbu)}]
+        if {$distance > $reach_um} continue
+        set hops [expr {int(ceil($distance / $step_um))}]
+        set cost [expr {abs($arrival + 25.0 * $hops + 0.1 * $distance + 20.0 - $target) + 0.02 * $distance}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set choice $candidate
+        }
+      }
+      if {$attempt == 5 || $choice eq ""} {
+        set choice $best_feed
+      }
+      if {$choice eq ""} break
+      lassign $choice feed arrival feed_x feed_y
+      lappend tried $feed
+      set chain [feed_group $inst $choice $x $y $repeater_cell $step_um]
+      sta::worst_slack_cmd max
+      set times [lmap pin $group { pin_clock_arrival $pin slow }]
+      set miss [expr {[tcl::mathop::+ {*}$times] / double([llength $times]) - $mean}]
+      set line "  from $feed at [format %.1f $arrival] ps, [expr {[llength $chain] - 1}] repeaters: [format %+.1f $miss] ps"
+      puts $channel $line
+      puts "eco close: $line"
+      if {$miss <= $late_ps / 2.0 || $choice eq $best_feed} break
+      if {abs($miss) < abs($best_miss)} {
+        set best_miss $miss
+        set best_feed $choice
+      }
+      foreach repeater [lrange $chain 1 end] {
+        set output [[$repeater findITerm Y] getNet]
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $output
+      }
+      [$inst findITerm A] disconnect
+      est::estimate_parasitic_net [sta::find_net $feed]
+      set target [expr {$target - $miss}]
+    }
+    if {[[$inst findITerm A] getNet] eq "NULL"} {
+      utl::error FLW 49 "no feed within $reach_um um of $buffer"
+    }
+    incr repeaters [expr {[llength $chain] - 1}]
+
+    # an early group waits on delay cells
+    for {set step 0} {$step < 4} {incr step} {
+      sta::worst_slack_cmd max
+      set times [lmap pin $group { pin_clock_arrival $pin slow }]
+      set miss [expr {[tcl::mathop::+ {*}$times] / double([llength $times]) - $mean}]
+      if {$miss > -$late_ps / 2.0} break
+      set feed_net [[$inst findITerm A] getNet]
+      odb_buffer $delay_cell $feed_net [list [$inst findITerm A]] $x $y eco_port_clock_delay
+      incr delays
+    }
+    sta::worst_slack_cmd max
+    set times [lmap pin $group { pin_clock_arrival $pin slow }]
+    puts $channel "  $buffer: [format %+.1f [expr {[tcl::mathfunc::min {*}$times] - $mean}]] to\
+      [format %+.1f [expr {[tcl::mathfunc::max {*}$times] - $mean}]] ps"
+    incr index
+  }
+
+  sta::worst_slack_cmd max
+  lassign [port_register_arrivals clk slow $pins] mean arrivals
+  set times [lsort -real [dict values $arrivals]]
+  set over 0
+  foreach time $times {
+    if {abs($time - $mean) > $late_ps} {
+      incr over
+    }
+  }
+  puts $channel "after: $index group buffers, $repeaters repeaters, $delays delay cells; register mean [format %.1f $mean] ps,\
+    port registers [format %+.1f [expr {[lindex $times 0] - $mean}]] to [format %+.1f [expr {[lindex $times end] - $mean}]] ps,\
+    $over more than $late_ps ps off"
+  close $channel
+  puts [exec cat $report]
+  return $index
+}
+
+# a delay cell between a driver and every load of its net, placed beside the driver; returns the loads' new net
+proc delay_net {cell net location} {
+  set db_net [sta::sta_to_db_net $net]
+  set loads {}
+  foreach pin [$db_net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads $pin
+    }
+  }
+  lassign $location x y
+  lassign [odb_buffer $cell $db_net $loads $x $y eco_close_hold] inst new_net
+  return [sta::find_net [$new_net getName]]
+}
+
+# a delay cell in front of one load pin, placed beside it; returns the pin's new net
+proc delay_pin {cell pin} {
+  set db_pin [sta::sta_to_db_pin $pin]
+  lassign [pin_location $db_pin] x y
+  lassign [odb_buffer $cell [$db_pin getNet] [list $db_pin] $x $y eco_close_hold] inst new_net
+  return [sta::find_net [$new_net getName]]
+}
+
+# takes out the delay cell that drives a net: its loads go back to the cell's input net
+proc undo_delay {net} {
+  set output_net [sta::sta_to_db_net $net]
+  set inst ""
+  foreach pin [$output_net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set inst [$pin getInst]
+    }
+  }
+  set input_net [[$inst findITerm A] getNet]
+  foreach pin [$output_net getITerms] {
+    if {[$pin getInst] eq $inst} continue
+    $pin disconnect
+    $pin connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  est::estimate_parasitic_net [sta::find_net [$input_net getName]]
+}
+
+proc macro_input_pins {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set masters [[$inst getMaster] getName] 1
+    }
+  }
+  set pins {}
+  foreach master [dict keys $masters] {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "direction == input"] {
+      if {[llength [get_nets -quiet -of_objects $pin]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc pin_slack {pin kind} {
+  set slack [get_property $pin $kind]
+  return [expr {$slack eq "" || $slack eq "INF" ? 1e30 : $slack}]
+}
+
+# the port's first pin: the output of its input buffer, or nothing where the port meets logic directly
+proc port_first_pin {port} {
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return ""
+  }
+  set loads {}
+  foreach pin [[$bterm getNet] getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads $pin
+    }
+  }
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+          return [get_pins [$inst getName]/[[$pin getMTerm] getName]]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# hold misses of the session's mode repaired where they start: a miss from an input port gets delay cells behind its
+# input buffer, which delay no register's path; an endpoint of scan data, or one with setup to spare, gets them in
+# front of its pin. setup: func slack at the slow corner of each pin by name, for a session in shift mode, or empty to
+# read the session's own. a step that leaves less than guard_ps of that slack is taken out again
+proc close_hold {cell margin_ps guard_ps most_steps setup channel} {
+  set block [ord::get_db_block]
+  set cells 0
+  set own [expr {![dict size $setup]}]
+
+  # input ports
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    set first [port_first_pin $port]
+    if {$first eq ""} continue
+    set slack [pin_slack $first slack_min]
+    if {$slack >= $margin_ps} continue
+    set start_setup [pin_slack $first slack_max]
+    set first_name [get_full_name $first]
+    set allowed [expr {$own ? 1e30 : ([dict exists $setup $first_name] ? [dict get $setup $first_name] - $guard_ps : 0)}]
+    set net [get_nets -of_objects $first]
+    set location [pin_location [sta::sta_to_db_pin $first]]
+    set steps 0
+    while {$steps < $most_steps && [pin_slack $first slack_min] < $margin_ps} {
+      set next [delay_net $cell $net $location]
+      set lost [expr {$start_setup - [pin_slack $first slack_max]}]
+      if {($own && [pin_slack $first slack_max] < $guard_ps) || (!$own && $lost > $allowed)} {
+        undo_delay $next
+        break
+      }
+      set net $next
+      incr cells
+      incr steps
+    }
+    puts $channel "$name: hold [format %.1f $slack] to [format %.1f [pin_slack $first slack_min]] ps with $steps delay cells"
+  }
+
+  # endpoints
+  foreach pin [concat [all_registers -data_pins] [macro_input_pins]] {
+    set slack [pin_slack $pin slack_min]
+    if {$slack >= $margin_ps} continue
+    set name [get_full_name $pin]
+    set scan [expr {[get_property $pin lib_pin_name] eq "SI"}]
+    set start_setup [pin_slack $pin slack_max]
+    set allowed [expr {$own ? 1e30 : ([dict exists $setup $name] ? [dict get $setup $name] - $guard_ps : 0)}]
+    set steps 0
+    while {$steps < $most_steps && [pin_slack $pin slack_min] < $margin_ps} {
+      set next [delay_pin $cell $pin]
+      set lost [expr {$start_setup - [pin_slack $pin slack_max]}]
+      if {!$scan && (($own && [pin_slack $pin slack_max] < $guard_ps) || (!$own && $lost > $allowed))} {
+        undo_delay $next
+        break
+      }
+      incr cells
+      incr steps
+    }
+    puts $channel "$name: hold [format %.1f $slack] to [format %.1f [pin_slack $pin slack_min]] ps with $steps delay cells"
+  }
+  return $cells
+}

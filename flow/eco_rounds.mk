@@ -26,3 +26,15 @@ export ECO_PORT_CLOCK_CELL := BUFx4_ASAP7_75t_L
 # setup slack at the slow corner under which the threshold step after the rounds moves the cells of a path to a faster
 # flavour of the same footprint (flow/eco_vt.tcl), on the extracted wires and without routing again
 export ECO_VT_MARGIN_PS := 5
+
+# the closing eco stage on a finished eco database (flow/eco_close.tcl): port registers more than ECO_CLOSE_PORT_LATE_PS
+# late at the slow corner get a buffer fed through repeaters from an earlier tree net, and hold misses left by the
+# threshold step get delay cells where they start, keeping ECO_CLOSE_SETUP_GUARD_PS of func setup
+export ECO_CLOSE_PORT_LATE_PS := 30
+export ECO_CLOSE_PORT_REACH_UM := 320
+export ECO_CLOSE_PORT_STEP_UM := 80
+export ECO_CLOSE_PORT_BUFFER := BUFx12_ASAP7_75t_SL
+export ECO_CLOSE_PORT_REPEATER := BUFx12_ASAP7_75t_SL
+export ECO_CLOSE_HOLD_CELL := HB2xp67_ASAP7_75t_R
+export ECO_CLOSE_HOLD_MARGIN_PS := 5
+export ECO_CLOSE_SETUP_GUARD_PS := 20
