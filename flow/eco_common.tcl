@@ -778,7 +778,27 @@ proc hang_late_port_registers {buffer_cell repeater_cell delay_cell late_ps reac
     }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    est::estimate_parasitic_net [sta::find_net $net_name]
+
+    # a leaf buffer left with no load goes, since the router refuses a pin that no guide reaches (DRT-0222)
+    set leaf [$block findNet $net_name]
+    set leaf_loads 0
+    set leaf_driver ""
+    foreach pin [$leaf getITerms] {
+      if {[$pin isInputSignal]} {
+        incr leaf_loads
+      } elseif {[$pin isOutputSignal]} {
+        set leaf_driver [$pin getInst]
+      }
+    }
+    if {!$leaf_loads && $leaf_driver ne ""} {
+      set leaf_input [[$leaf_driver findITerm A] getNet]
+      odb::dbInst_destroy $leaf_driver
+      odb::dbNet_destroy $leaf
+      est::estimate_parasitic_net [sta::find_net [$leaf_input getName]]
+      puts $channel "$net_name: its driver removed"
+    } else {
+      est::estimate_parasitic_net [sta::find_net $net_name]
+    }
     puts $channel "$net_name: [llength $group] registers from [format %+.1f [expr {[dict get $arrivals [lindex $group 0]] - $mean}]] ps\
       behind $buffer"
 
