@@ -73,7 +73,7 @@ unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 if {$mode eq "func"} {
   # slew at the eco's aim
-  set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
+  set_max_transition $::env(ECO_CLOSE_SLEW_LIMIT_PS) [current_design]
   set grown [grow_slow_drivers $reports/eco_close_grow.txt]
 
   # a resized driver's nets are estimated again
@@ -111,7 +111,8 @@ if {$mode eq "shift"} {
   close $channel
 }
 set channel [open $reports/${name}_hold.txt w]
-close_hold $::env(ECO_CLOSE_HOLD_CELL) $::env(ECO_CLOSE_HOLD_MARGIN_PS) $::env(ECO_CLOSE_SETUP_GUARD_PS) 6 $setup $channel
+close_hold $::env(ECO_CLOSE_HOLD_CELL) $::env(ECO_CLOSE_HOLD_MARGIN_PS) $::env(ECO_CLOSE_SCAN_HOLD_MARGIN_PS) \
+  $::env(ECO_CLOSE_SETUP_GUARD_PS) 6 $setup $channel
 close $channel
 lappend lines [timing_line after]
 

@@ -981,12 +981,20 @@ proc port_first_pin {port} {
 
 # hold misses of the session's mode repaired where they start: a miss from an input port gets delay cells behind its
 # input buffer, which delay no register's path; an endpoint of scan data, or one with setup to spare, gets them in
-# front of its pin. setup: func slack at the slow corner of each pin by name, for a session in shift mode, or empty to
+# front of its pin, scan inputs with a margin of their own. setup: func slack at the slow corner of each pin by name, for a session in shift mode, or empty to
 # read the session's own. a step that leaves less than guard_ps of that slack is taken out again
-proc close_hold {cell margin_ps guard_ps most_steps setup channel} {
+proc close_hold {cell margin_ps scan_margin_ps guard_ps most_steps setup channel} {
   set block [ord::get_db_block]
   set cells 0
   set own [expr {![dict size $setup]}]
+
+  # a step taken out again leaves its net on a placement estimate, which read up to 34 ps more hold than the extracted
+  # wire at rx_data[64] in shift, so the endpoints behind it keep the hold read before any step
+  set before {}
+  foreach pin [concat [all_registers -data_pins] [macro_input_pins]] {
+    dict set before $pin [pin_slack $pin slack_min]
+  }
+  set suspect {}
 
   # input ports
   set clock_ports {}
@@ -1013,6 +1021,11 @@ proc close_hold {cell margin_ps guard_ps most_steps setup channel} {
       set lost [expr {$start_setup - [pin_slack $first slack_max]}]
       if {($own && [pin_slack $first slack_max] < $guard_ps) || (!$own && $lost > $allowed)} {
         undo_delay $next
+        foreach endpoint [get_fanout -from $first -endpoints_only -flat] {
+          if {[dict exists $before $endpoint]} {
+            dict set suspect $endpoint [dict get $before $endpoint]
+          }
+        }
         break
       }
       set net $next
@@ -1025,17 +1038,31 @@ proc close_hold {cell margin_ps guard_ps most_steps setup channel} {
   # endpoints
   foreach pin [concat [all_registers -data_pins] [macro_input_pins]] {
     set slack [pin_slack $pin slack_min]
-    if {$slack >= $margin_ps} continue
-    set name [get_full_name $pin]
+    set optimism [expr {[dict exists $suspect $pin] ? max(0.0, $slack - [dict get $suspect $pin]) : 0.0}]
+    set slack [expr {$slack - $optimism}]
+    if {$slack >= max($margin_ps, $scan_margin_ps)} continue
     set scan [expr {[get_property $pin lib_pin_name] eq "SI"}]
+    set aim [expr {($scan ? $scan_margin_ps : $margin_ps) + $optimism}]
+    if {$slack + $optimism >= $aim} continue
+    set name [get_full_name $pin]
     set start_setup [pin_slack $pin slack_max]
     set allowed [expr {$own ? 1e30 : ([dict exists $setup $name] ? [dict get $setup $name] - $guard_ps : 0)}]
     set steps 0
-    while {$steps < $most_steps && [pin_slack $pin slack_min] < $margin_ps} {
+    while {$steps < $most_steps && [pin_slack $pin slack_min] < $aim} {
       set next [delay_pin $cell $pin]
       set lost [expr {$start_setup - [pin_slack $pin slack_max]}]
       if {!$scan && (($own && [pin_slack $pin slack_max] < $guard_ps) || (!$own && $lost > $allowed))} {
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects \
+          [get_pins -of_objects $next -filter "direction == output"]] -filter "direction == input"]] \
+          -filter "direction == output"]
         undo_delay $next
+        if {[llength $driver]} {
+          foreach endpoint [get_fanout -from $driver -endpoints_only -flat] {
+            if {[dict exists $before $endpoint] && ![dict exists $suspect $endpoint]} {
+              dict set suspect $endpoint [dict get $before $endpoint]
+            }
+          }
+        }
         break
       }
       incr cells

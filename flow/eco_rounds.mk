@@ -36,5 +36,11 @@ export ECO_CLOSE_PORT_STEP_UM := 80
 export ECO_CLOSE_PORT_BUFFER := BUFx12_ASAP7_75t_SL
 export ECO_CLOSE_PORT_REPEATER := BUFx12_ASAP7_75t_SL
 export ECO_CLOSE_HOLD_CELL := HB2xp67_ASAP7_75t_R
-export ECO_CLOSE_HOLD_MARGIN_PS := 5
 export ECO_CLOSE_SETUP_GUARD_PS := 20
+
+# the route of every net after a closing pass moves the figures that it aimed at: on run C's first pass scan inputs
+# lost up to 12 ps of hold, data inputs up to 6 ps, and ten loads that had been under 290 ps came out at up to 370 ps.
+# a second pass aims further off
+export ECO_CLOSE_HOLD_MARGIN_PS := 8
+export ECO_CLOSE_SCAN_HOLD_MARGIN_PS := 10
+export ECO_CLOSE_SLEW_LIMIT_PS := 260
