@@ -74,6 +74,8 @@ unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 if {$mode eq "func"} {
   # slew at the eco's aim
   set_max_transition $::env(ECO_CLOSE_SLEW_LIMIT_PS) [current_design]
+  set pulled [pull_input_buffers $::env(ECO_CLOSE_SLEW_LIMIT_PS)]
+  lappend lines "[llength $pulled] input buffers moved to their ports" {*}$pulled
   set grown [grow_slow_drivers $reports/eco_close_grow.txt]
 
   # a resized driver's nets are estimated again

@@ -690,6 +690,40 @@ proc split_slow_loads {report buffer_cell} {
   return $changes
 }
 
+# an input buffer whose input pin is slower than limit_ps at any corner moves beside its port: the port's own wire
+# to it is the slow part, which no driver of the block's can mend
+proc pull_input_buffers {limit_ps} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set changes {}
+  foreach port [get_ports -filter "direction == input"] {
+    set first [port_first_pin $port]
+    if {$first eq ""} continue
+    set inst [[sta::sta_to_db_pin $first] getInst]
+    set input [get_pins [$inst getName]/A]
+    set slew 0.0
+    foreach corner {slow typical fast} {
+      set slew [expr {max($slew, [pin_slew $input $corner])}]
+    }
+    if {$slew <= $limit_ps} continue
+    set bterm [$block findBTerm [get_full_name $port]]
+    set box [$bterm getBBox]
+    set master [$inst getMaster]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation $x $y
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} {
+        est::estimate_parasitic_net [sta::find_net [[$pin getNet] getName]]
+      }
+    }
+    lappend changes "[get_full_name $port]: [$inst getName] at [format %.1f $slew] ps moved\
+      [format %.1f [$block dbuToMicrons [expr {abs($x - $old_x) + abs($y - $old_y)}]]] um to its port"
+  }
+  return $changes
+}
+
 # clk's rising latency at a pin object, midway between early and late, at one corner, in ps
 proc pin_clock_arrival {pin corner} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
