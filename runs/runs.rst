@@ -158,6 +158,7 @@ nikau_rmc  placement  46,960   +0.3        0.0          n/m     n/m       n/m   
 nikau_rmc  tree       46,960   -411.4      -61,179.0    -89.3   n/m       n/m    128,299 um2, 53%  nikau_rmc_write_cap.rst
 nikau_rmc  route      46,960   -188.5      -24,701.7    n/m     0         0      n/m               nikau_rmc_write_cap.rst
 nikau_rmc  final      46,960   -70.1       -890.9       -83.8   0         n/m    128,462 um2, 53%  nikau_rmc_write_cap.rst
+nikau_rmc  close      46,960   +7.3        0.0          +4.0    0         0      128,812 um2, 54%  nikau_rmc_close.rst
 =========  =========  =======  ==========  ===========  ======  ========  =====  ================  ==============================
 
 Cells are those of the synthesized netlist the run started from (n/r: the clock tree trials ran on a placement of the
@@ -270,3 +271,6 @@ commit c8330eb, four rows each: placement, the tree stage's summary after hold r
 global route on its own parasitics with no repair, and the final stage after detailed routing, one ECO round and the
 threshold step, from the flow's report in the functional mode with both corners. Their route rows' DRC column is the
 detailed router's count; both were routed past the 30 ps gate by hand.
+
+The close row is run C after the second pass of its closing ECO stage (nikau_rmc_close.rst), from single-corner
+sessions on its extracted wires: setup in the functional mode at SS, hold at FF in the functional and shift modes.
