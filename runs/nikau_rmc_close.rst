@@ -86,5 +86,7 @@ at sign-off).
 
 .. image:: nikau_rmc_final_close.png
 
-The second pass leaves the two slow pins above. A third pass, which moves an input buffer whose input pin stays
-slow beside its port (commit 2e5a6ba), was started on a copy of the second pass's database and has not been judged.
+Its whole sign-off run (runs/signoff.rst) ends ``SIGNOFF FAIL nikau_rmc (not signed off): 28 passed; failed:
+electrical``: slack and clocks pass, and electrical fails on the two slow pins above. A third pass, which moves an input buffer whose input pin stays
+slow beside its port (commit 2e5a6ba), was started on a copy of the second pass's database at 2 and then 3 threads beside the sign-off run, and was
+still routing when this was written; it has not been judged.

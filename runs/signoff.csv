@@ -3,18 +3,18 @@ nikau_rmc,bench_bist_cycles,5139
 nikau_rmc,bench_headers_per_kcycle,1000
 nikau_rmc,bench_hit_latency_cycles,11
 nikau_rmc,bench_segment_reads_in_flight,8
-nikau_rmc,cell_area_um2,12214.7
+nikau_rmc,cell_area_um2,12565.2
 nikau_rmc,core_area_um2,240692
 nikau_rmc,die_area_um2,245207
 nikau_rmc,excepted_endpoints,0
 nikau_rmc,exceptions,5
-nikau_rmc,hold_slack_ns,-0.031819
+nikau_rmc,hold_slack_ns,0.004001
 nikau_rmc,period_ns,1
-nikau_rmc,power_mw,239.549
-nikau_rmc,setup_slack_ns,0.006836
+nikau_rmc,power_mw,239.801
+nikau_rmc,setup_slack_ns,0.007314
 nikau_rmc,synth_cells,46952
 nikau_rmc,timed_endpoints,115125
-nikau_rmc,wire_length_um,899829
+nikau_rmc,wire_length_um,904340
 rmc_slice,bench_bist_cycles,5139
 rmc_slice,bench_headers_per_kcycle,999
 rmc_slice,bench_hit_latency_cycles,11
