@@ -71,7 +71,7 @@ Hold at FF, func                -2.0 ps (10 endpoints)                +4.0 ps
 Hold at FF, shift               -31.8 ps (23 endpoints)               +4.0 ps
 Cell pins over 320 ps at SS     17, worst ``_57440_/A1`` 368.8 ps     2: ``input556/A`` 365.4 ps and
                                                                       ``place18178/A`` 321.2 ps
-Port register skew at SS        74.4 ps (32 of 1,092 over 50 ps)      see runs/signoff.rst
+Port register skew at SS        74.4 ps (32 of 1,092 over 50 ps)      34.1 ps at sign-off (0 over 50 ps)
 Top's registers at SS           465.4 to 599.3 ps, skew 133.8 ps      465.3 to 562.5 ps, skew 97.2 ps
 (final report)
 Standard cells, SLVT share      66,821, 8.9%                          71,477, 8.4%
