@@ -87,6 +87,17 @@ at sign-off).
 .. image:: nikau_rmc_final_close.png
 
 Its whole sign-off run (runs/signoff.rst) ends ``SIGNOFF FAIL nikau_rmc (not signed off): 28 passed; failed:
-electrical``: slack and clocks pass, and electrical fails on the two slow pins above. A third pass, which moves an input buffer whose input pin stays
-slow beside its port (commit 2e5a6ba), was started on a copy of the second pass's database at 2 and then 3 threads beside the sign-off run, and was
-still routing when this was written; it has not been judged.
+electrical``: slack and clocks pass, and electrical fails on the two slow pins above.
+
+Third pass
+----------
+
+A third pass (commit 2e5a6ba) moves an input buffer whose input pin stays over the slew aim beside its port: four
+were moved, ``input556`` of ``s_axil_wdata[0]`` by 133.6 um, with 17 drivers grown, 20 nets split and 262 delay cells.
+It ran on a copy of the second pass's database at 2 and then 3 threads beside the sign-off run, and routed clean. The
+own checks after its threshold step read func setup +7.7 ps at SS and no cell pin over 320 ps at SS (only the
+``scan_out[17]`` port and the slices' ``rel_set[6]`` pins); after its route, before that step, func hold +5.2 ps and
+shift hold +0.5 ps at FF. Before the threshold step, setup read -20.3 ps at ``dma_data[18]/SI`` in func: a scan input
+is exempt from the stage's setup guard, but the head of chain 16 is timed from its ``scan_in`` port with the port's
+budget of 400 ps, so a delay cell there costs setup. The threshold step recovered it. The third pass has no sign-off
+run, since a whole run takes longer than what was left of the session.

@@ -10,7 +10,7 @@ The picture is the routed top of run C after its second closing pass (runs/nikau
 
 The design is **not signed off**. The slice `rmc_slice` is **signed off**: its whole `signoff run` at commit 387b4fe (the present RTL and testbench) ends SIGNOFF PASS with 28 checks passed, setup +12.1 ps at SS and hold +2.1 ps, on the layout of commit c6b1b5f with the slew stage of commit 1802931, whose RTL the slice still has (runs/signoff.rst).
 
-The top `nikau_rmc` is run C (runs/nikau_rmc_write_cap.rst), the RTL of commit d742cc8 laid out once from synthesis to GDS on the signed-off slice's final views, followed by two passes of the closing ECO stage on its routed database (`flow/eco_close.tcl`, runs/nikau_rmc_close.rst). Run C's whole `signoff run` had met setup in every mode and corner and left hold (-2.0 ps at FF in func, -31.8 ps in shift), slew (17 pins) and port register skew (74.4 ps) open. The closing stage moves the late port registers (the test ports' registers at the south edge, +73 ps) to buffers of their own fed from earlier tree nets, mends each hold miss where it starts (behind an AXI4-Lite input's buffer for the shift mode, in front of a scan or data pin otherwise), and grows or splits the slow nets. After its second pass the project's own single-corner checks read func setup +7.3 ps at SS, hold +4.0 ps at FF in func and shift, and two cell pins over 320 ps at SS (`input556/A` 365.4 ps, at the end of its port's own wire, and `place18178/A` 321.2 ps). Its whole `signoff run` (checkout of commit 36c3849, runs/signoff.rst) ends `SIGNOFF FAIL nikau_rmc (not signed off): 28 passed; failed: electrical`. Slack passes (54 of 54 items, setup +7.3 ps at SS and hold +4.0 ps at FF in every mode), clocks passes (port register skew 34.1 ps at SS, 0 of 1,092 port registers over 50 ps), and routing, DRC on its sample, LVS, equivalence, the `rtl` check, the 24 gate-level runs, crossings, power and IR drop (1.553% on VDD, 1.493% on VSS) are among the other checks that pass. Electrical fails on those two pins at SS in every mode. A third closing pass (commit 2e5a6ba) moves such an input buffer beside its port; it was still routing when this was written and has not been judged.
+The top `nikau_rmc` is run C (runs/nikau_rmc_write_cap.rst), the RTL of commit d742cc8 laid out once from synthesis to GDS on the signed-off slice's final views, followed by two passes of the closing ECO stage on its routed database (`flow/eco_close.tcl`, runs/nikau_rmc_close.rst). Run C's whole `signoff run` had met setup in every mode and corner and left hold (-2.0 ps at FF in func, -31.8 ps in shift), slew (17 pins) and port register skew (74.4 ps) open. The closing stage moves the late port registers (the test ports' registers at the south edge, +73 ps) to buffers of their own fed from earlier tree nets, mends each hold miss where it starts (behind an AXI4-Lite input's buffer for the shift mode, in front of a scan or data pin otherwise), and grows or splits the slow nets. After its second pass the project's own single-corner checks read func setup +7.3 ps at SS, hold +4.0 ps at FF in func and shift, and two cell pins over 320 ps at SS (`input556/A` 365.4 ps, at the end of its port's own wire, and `place18178/A` 321.2 ps). Its whole `signoff run` (checkout of commit 36c3849, runs/signoff.rst) ends `SIGNOFF FAIL nikau_rmc (not signed off): 28 passed; failed: electrical`. Slack passes (54 of 54 items, setup +7.3 ps at SS and hold +4.0 ps at FF in every mode), clocks passes (port register skew 34.1 ps at SS, 0 of 1,092 port registers over 50 ps), and routing, DRC on its sample, LVS, equivalence, the `rtl` check, the 24 gate-level runs, crossings, power and IR drop (1.553% on VDD, 1.493% on VSS) are among the other checks that pass. Electrical fails on those two pins at SS in every mode. A third closing pass (commit 2e5a6ba) moves such an input buffer beside its port. On its own single-corner checks it reads func setup +7.7 ps at SS, hold +5.2 ps at FF in func and +0.5 ps in shift, and no cell pin over 320 ps, but it has had no `signoff run`, so the top stays not signed off.
 
 The top's cell count stays over its ceiling, and the clock insertion across both levels, flat timing and the four-state simulation of the RTL stay missed (table below). Every check that fails stands in `signoff/pending` with its figure, and runs/signoff.rst gives the runs' whole reports.
 
@@ -79,7 +79,7 @@ Other targets:
 
 - Top clock tree. The specification caps insertion at 590 ps from the `clk` port to every flop and RAM clock pin, with 100 ps of skew across both levels. The plan's estimate of 250 ps at the top does not hold on this die: the port sits at the middle of the north edge, about 190 ps reach the builder's root at the die's middle, an H-tree of five levels spans the whole die, and the registers behind clock gates come one gated sub-tree (about 107 ps) after the ungated ones. Four tree trials (latency balancing, larger buffers, gated branches moved up the tree, a stem from the port) and five builds have missed both figures; the best is the fifth build's 395.3 to 647.2 ps on the top's registers at SS (runs/nikau_rmc_clock_trials.rst, runs/nikau_rmc_fifth_build.rst). On the committed flow from the floorplan (early slice views) the tree stage reaches 389.9 to 639.7 ps with 249.8 ps of skew; a step that fed late clock gates from earlier tree nets put the registers of 9 gates on the mean on one placement but left insertion and skew where they were in two flow runs, and was not kept (runs/nikau_rmc_tree_stage.rst). The plan's own trunk, down the central channel with local trees at taps, has not been tried.
 - Port register skew. Sign-off holds every register on a port's paths within 50 ps of the clock's mean. Since commit 5289074 the tree stage traces those registers from the ports through logic (the reset, test and AXI4-Lite ports aside) and hangs each group more than 20 ps off the mean on a tree net that brings it back; on run C it left the 1,047 registers it found within -18.6 to +34.9 ps at the tree stage, and sign-off still found 32 of 1,092 more than 50 ps off (74.4 ps at SS, the `scan_in` and `scan_out` registers, which the step leaves out). The closing stage moved those to buffers of their own on the routed database. Its first pass timed their feeds, two level-two tree nets, on Steiner estimates, which is the likely cause, not traced further, of the route that followed taking scan inputs elsewhere up to 12 ps off their hold. The tree stage's step still leaves the test ports out, so a new layout would need the closing stage again.
-- ECO order. The ECO's slew step runs before its hold sessions, so nothing in the ECO round repairs the slew that hold buffers make, and a session in shift mode cannot see functional setup, so the round's shift sessions leave out every endpoint within 250 ps of functional setup at SS (on run C the AXI4-Lite handshake registers, which `rst_n` reaches). The closing stage (`flow/eco_close.tcl`) mends what that leaves on the routed database: it repairs a shift-mode miss at the input port where it starts and checks each step against the func session's setup at that pin. Its own limit is the route of every net that follows each pass: on run C's first pass that route took scan inputs up to 12 ps and data inputs up to 9 ps off the hold it had aimed at, and ten loads from under 290 ps to up to 370 ps, so the stage was run twice, the second time with wider aims (runs/nikau_rmc_close.rst).
+- ECO order. The ECO's slew step runs before its hold sessions, so nothing in the ECO round repairs the slew that hold buffers make, and a session in shift mode cannot see functional setup, so the round's shift sessions leave out every endpoint within 250 ps of functional setup at SS (on run C the AXI4-Lite handshake registers, which `rst_n` reaches). The closing stage (`flow/eco_close.tcl`) mends what that leaves on the routed database: it repairs a shift-mode miss at the input port where it starts and checks each step against the func session's setup at that pin. Its own limit is the route of every net that follows each pass: on run C's first pass that route took scan inputs up to 12 ps and data inputs up to 9 ps off the hold it had aimed at, and ten loads from under 290 ps to up to 370 ps, so the stage was run twice, the second time with wider aims (runs/nikau_rmc_close.rst). A scan input is exempt from the stage's setup guard, which is wrong for a chain's head: in func its path from the `scan_in` port has the port's budget of 400 ps, and on the third pass a delay cell at `dma_data[18]/SI` took it to -20.3 ps until the threshold step recovered it.
 - `rst_n` enters at the west edge, as the architecture places it, and resets the handshake registers of every port at the first edge, so that no port accepts a transfer while the logic behind it is in reset. Its paths to the AXI4 handshake registers on the east edge run about 700 um. On run B the tree clocked those registers 106 ps before the register mean from which the budget counts, and `rst_n` into `m_axi_awvalid` missed setup by 129.0 ps at sign-off. On run C the tree stage puts the port registers on the mean and the path meets setup, but its margin rests on that step.
 - The top's sixth build (routed on the signed-off slice, `rst_n` between the receive and posting links) had a whole `signoff run` that was ended with its machine after 2 hours 25 minutes: 17 checks, LVS and DRC on its sample passed, slack (setup -48.4 ps at SS, shift hold -128.1 ps), electrical (231 pins) and the `rtl` check's `tool:` row were open, and clocks, routing, sdc and the rest had not reported (runs/nikau_rmc_sixth_build.rst). Its ECO reached setup +5.6 ps in the flow's report, with no sign-off figure. The seventh build, on the slice rebuilt on the next machine, was routed clean; its ECO was unfinished at the session's end (runs/nikau_rmc_seventh_build.rst). A build of both levels and the top's whole run take longer than one working session, so `make signoff` cannot end inside one.
 - The top's fourth and fifth builds were made by hand on the third build's routed database (the ECO and final stages run with the committed scripts, with the re-signed slice's views and GDS), and all three were lost with their machine, so no top build stands. `make signoff` has not been run as one command; each level's stages and checks have been run one at a time.
