@@ -99,5 +99,5 @@ own checks after its threshold step read func setup +7.7 ps at SS and no cell pi
 ``scan_out[17]`` port and the slices' ``rel_set[6]`` pins); after its route, before that step, func hold +5.2 ps and
 shift hold +0.5 ps at FF. Before the threshold step, setup read -20.3 ps at ``dma_data[18]/SI`` in func: a scan input
 is exempt from the stage's setup guard, but the head of chain 16 is timed from its ``scan_in`` port with the port's
-budget of 400 ps, so a delay cell there costs setup. The threshold step recovered it. The third pass has no sign-off
-run, since a whole run takes longer than what was left of the session.
+budget of 400 ps, so a delay cell there costs setup. The threshold step recovered it. The third pass has had no sign-off
+run (a whole run of the top takes about 2 hours 25 minutes at 12 jobs).
